@@ -211,7 +211,7 @@ sign-extended to 32 bits), and words 2 to K + 1 are the FP32 components 0 to K -
 at a stride of K + 2, so the block holds N = V (K + 2) words, and word p belongs to vertex p div (K + 2).
 
 The words are coded in groups of four, G = ceil(N/4) groups per block. Words of the last group beyond N are padding. They are
-decoded like the others and never read. A group starts with a 4-bit selector, followed by one field for each of its four words
+decoded like the others and never read, and the fabric codes them as zero deltas. A group starts with a 4-bit selector, followed by one field for each of its four words
 in order. Selector bit i set means that word i is a 5-bit palette index, and clear means that it is a signed delta of the width
 that the configuration gives. The groups are packed back to back as one bit string, least significant bit first, starting at bit
 0 of the first payload beat. A group may straddle two beats. The bits after the last group up to the end of its beat are zero,
@@ -334,9 +334,14 @@ reciprocal determinant r, and for each component u, setup computes in this order
      - C = u0 - t
      - rounded
 
-A two-term product multiplies two FP32 values by two fixed-point position values, adds the two products exactly and rounds the
-sum once. The plane of component u is then u(x, y) = A x + B y + C with x and y in pixels. The positions and r are shared by all
-components of a triangle.
+A two-term product multiplies two FP32 values by two fixed-point position values p1 and p2 (integers in units of 2^-8
+pixel), so it computes (f1 p1 + f2 p2) 2^-8 exactly and rounds the sum once. Positions therefore count in pixels, and r must be
+the reciprocal of the determinant in square pixels. The plane of component u is then u(x, y) = A x + B y + C with x and y in
+pixels. The positions and r are shared by all components of a triangle.
+
+The special-value rules apply to every step on its own. An operand with exponent 255 gives 0x7FC00000 even where its position
+factor is zero, so an overflow in steps 1 to 4 also makes C a NaN through t. Every zero result is +0, and -0 operands count as
+zero. The test against 2^-126 follows the rounding, so a value just below 2^-126 that rounds up to it stays 0x00800000.
 
 Interpolation arithmetic
 ------------------------
@@ -349,7 +354,7 @@ and Y = 2 py + 1, odd numbers below 64.
    result is +0.
 3. Each non-zero operand becomes a 28-bit two's complement mantissa aligned to emax: its 24-bit significand (hidden one
    included) is shifted left by 3, then right by emax - e, dropping the bits shifted out (truncation of the magnitude towards
-   zero), and the sign is applied. A shift of 27 or more gives 0. Zero operands give 0. These are A', B' and C'.
+   zero, not of the two's complement value), and the sign is applied. A shift of 27 or more gives 0. Zero operands give 0. These are A', B' and C'.
 4. S = A' X + B' Y + 2 C' is formed exactly as an integer (at most 36 bits with sign).
 5. The result is S x 2^(emax - 154), rounded once by the rules of `Setup arithmetic`_ (nearest even, overflow to infinity,
    results below 2^-126 to +0).

@@ -1,0 +1,12 @@
+# Reference model vectors and model tests, run from the repository root
+
+PYTHON ?= python3
+CASE_NAMES := workload stalls resets k_sweep tiles fp_special random
+
+.PHONY: cases model-test
+
+cases:
+	PYTHONDONTWRITEBYTECODE=1 $(PYTHON) model/make_cases.py $(CASE_NAMES)
+
+model-test:
+	PYTHONDONTWRITEBYTECODE=1 $(PYTHON) -m pytest -q -p no:cacheprovider model/test_model.py

@@ -1,0 +1,985 @@
+#!/usr/bin/env python3
+"""Writes the testbench's vector cases in tests/cases/ from the reference model."""
+
+import argparse
+import os
+import random
+import struct
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import attr_interp_model as model  # noqa: E402
+
+REPOSITORY = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+CASE_ROOT = os.path.join(REPOSITORY, "tests", "cases")
+UNIT = 256
+
+
+# Values and positions
+
+def fp32(value):
+    return struct.unpack("<I", struct.pack("<f", value))[0]
+
+
+def fp32_value(bits):
+    return struct.unpack("<f", struct.pack("<I", bits))[0]
+
+
+def position_word(units):
+    return units & model.WORD_MASK
+
+
+def is_position_word(word):
+    return (word >> 23) in (0, 0x1FF)
+
+
+def is_plain_value(word):
+    return word in (0, 0x80000000) or 1 <= model.exponent_field(word) <= 254
+
+
+def determinant(first, second, third):
+    return ((second[0] - first[0]) * (third[1] - first[1])
+            - (third[0] - first[0]) * (second[1] - first[1]))
+
+
+def reciprocal_determinant(first, second, third):
+    """1/det with det in square pixels, as the binning pass would write it."""
+    return fp32(UNIT * UNIT / determinant(first, second, third))
+
+
+def coverage(first, second, third):
+    """Quads of the tile with covered pixel centres, in raster order, as (qx, qy, mask)."""
+    area = determinant(first, second, third)
+    if area == 0:
+        return []
+    sign = 1 if area > 0 else -1
+    low_x = max(0, min(first[0], second[0], third[0]) // UNIT)
+    high_x = min(31, max(first[0], second[0], third[0]) // UNIT)
+    low_y = max(0, min(first[1], second[1], third[1]) // UNIT)
+    high_y = min(31, max(first[1], second[1], third[1]) // UNIT)
+    masks = {}
+    for pixel_y in range(low_y, high_y + 1):
+        for pixel_x in range(low_x, high_x + 1):
+            centre = (UNIT * pixel_x + UNIT // 2, UNIT * pixel_y + UNIT // 2)
+            edges = (determinant(second, third, centre), determinant(third, first, centre),
+                     determinant(first, second, centre))
+            if all(sign * edge >= 0 for edge in edges):
+                key = (pixel_y // 2, pixel_x // 2)
+                masks[key] = masks.get(key, 0) | 1 << ((pixel_x & 1) | (pixel_y & 1) << 1)
+    return [(quad_x, quad_y, masks[(quad_y, quad_x)]) for quad_y, quad_x in sorted(masks)]
+
+
+def random_value(rng):
+    kind = rng.random()
+    if kind < 0.3:
+        return fp32(rng.uniform(0.0, 1.0))
+    if kind < 0.5:
+        return fp32(rng.uniform(-1.0, 1.0))
+    if kind < 0.7:
+        return fp32(rng.uniform(-100.0, 100.0))
+    if kind < 0.8:
+        return rng.choice((0, fp32(1.0), fp32(0.5), fp32(-1.0)))
+    return fp32(rng.choice((-1, 1)) * 2.0 ** rng.uniform(-30, 30))
+
+
+SPECIAL_VALUES = (
+    0x00000000, 0x80000000, 0x00000001, 0x807FFFFF, 0x00400000, 0x7F800000, 0xFF800000,
+    0x7FC00000, 0xFFC00001, 0x7FA00000, 0x7F7FFFFF, 0xFF7FFFFF, 0x00800000, 0x80800001,
+)
+
+
+def special_value(rng):
+    kind = rng.random()
+    if kind < 0.5:
+        return rng.choice(SPECIAL_VALUES)
+    if kind < 0.75:
+        return fp32(rng.choice((-1, 1)) * 2.0 ** rng.uniform(120, 127.9))
+    return fp32(rng.choice((-1, 1)) * 2.0 ** rng.uniform(-126, -118))
+
+
+# Surface attributes, one plane-like function per component
+
+ATTRIBUTE_KINDS = (
+    ("color", 0.0, 1.0, 0.02),
+    ("color", 0.0, 1.0, 0.02),
+    ("color", 0.0, 1.0, 0.02),
+    ("alpha", 1.0, 1.0, 0.0),
+    ("normal", -1.0, 1.0, 0.03),
+    ("normal", -1.0, 1.0, 0.03),
+    ("normal", -1.0, 1.0, 0.03),
+    ("texcoord", 0.0, 4.0, 0.1),
+    ("texcoord", 0.0, 4.0, 0.1),
+    ("depth", 0.2, 0.9, 0.001),
+    ("world", -50.0, 50.0, 0.3),
+    ("world", -50.0, 50.0, 0.3),
+    ("world", -50.0, 50.0, 0.3),
+    ("texcoord", 0.0, 8.0, 0.2),
+    ("texcoord", 0.0, 8.0, 0.2),
+    ("inverse_w", 0.05, 1.0, 0.002),
+)
+
+
+class Surface:
+    def __init__(self, rng, components):
+        self.functions = []
+        for component in range(components):
+            kind, low, high, slope = ATTRIBUTE_KINDS[component % len(ATTRIBUTE_KINDS)]
+            self.functions.append((kind, rng.uniform(low, high), rng.uniform(-slope, slope),
+                                   rng.uniform(-slope, slope)))
+        self.rng = rng
+
+    def values(self, x, y):
+        words = []
+        for kind, base, slope_x, slope_y in self.functions:
+            if kind == "alpha":
+                words.append(fp32(1.0))
+                continue
+            value = base + slope_x * x / UNIT + slope_y * y / UNIT
+            value *= 1.0 + self.rng.uniform(-1e-4, 1e-4)
+            words.append(fp32(value))
+        return words
+
+
+def common_palette(rng, positions=8, constants=True):
+    """Palette of grid positions, common constants and surface-like values."""
+    step = 32 // positions
+    entries = [position_word(UNIT * step * index) for index in range(positions)]
+    if constants:
+        entries += [fp32(value) for value in (0.0, 1.0, 0.5, 0.25, 0.75, -1.0, -0.5, 2.0)]
+    while len(entries) < model.PALETTE_ENTRIES:
+        word = fp32(round(rng.uniform(-1.0, 1.0), 3))
+        if word not in entries:
+            entries.append(word)
+    return entries
+
+
+# Tile blocks
+
+class Tile:
+    """One tile block: its vertices, triangles and the rasterizer's quads for it."""
+
+    def __init__(self, rng, components, width_code, palette, palette_share=0.0):
+        self.rng = rng
+        self.components = components
+        self.width_code = width_code
+        self.width = model.DELTA_WIDTHS[width_code]
+        self.palette = palette
+        self.palette_share = palette_share
+        self.vertices = []
+        self.triangles = []
+        self.quads = []
+        self.uncovered_allowed = False
+        self.preferences = None
+        self.tag = None
+        self.quad_words = None
+
+    def encodable(self, word, previous):
+        return word in self.palette or model.delta_fits(word, previous, self.width)
+
+    def nearest_palette(self, word, slot):
+        if slot < 2:
+            choices = [entry for entry in self.palette if is_position_word(entry)]
+            target = model.position(word)
+            return min(choices, key=lambda entry: abs(model.position(entry) - target))
+        choices = [entry for entry in self.palette
+                   if entry == 0 or (is_plain_value(entry) and not is_position_word(entry))]
+        target = fp32_value(word) if is_plain_value(word) else 0.0
+        return min(choices, key=lambda entry: abs(fp32_value(entry) - target))
+
+    def fit(self, word, slot):
+        """The word itself if the coding can carry it, else the closest word it can."""
+        previous = self.vertices[-1][slot] if self.vertices else 0
+        if self.encodable(word, previous):
+            return word
+        if self.vertices:
+            limit = (1 << (self.width - 1)) - 1
+            step = max(-limit, min(limit, model.signed_delta(word, previous)))
+            candidate = (previous + step) & model.WORD_MASK
+            plain = is_position_word(candidate) if slot < 2 else is_plain_value(candidate)
+            if plain and (slot < 2 or (candidate >> 31) == (word >> 31)):
+                return candidate
+        return self.nearest_palette(word, slot)
+
+    def add_vertex(self, x, y, values, exact=False):
+        words = [position_word(x), position_word(y)] + list(values)
+        if len(words) != self.components + 2:
+            raise ValueError("vertex length differs from K + 2")
+        if exact:
+            previous = self.vertices[-1] if self.vertices else [0] * len(words)
+            for slot, word in enumerate(words):
+                if not self.encodable(word, previous[slot]):
+                    raise ValueError(f"vertex word {slot} cannot be coded")
+        else:
+            words = [self.fit(word, slot) for slot, word in enumerate(words)]
+        self.vertices.append(words)
+        return len(self.vertices) - 1
+
+    def point(self, index):
+        vertex = self.vertices[index]
+        return model.position(vertex[0]), model.position(vertex[1])
+
+    def add_triangle(self, indices, reciprocal=None):
+        points = [self.point(index) for index in indices]
+        if reciprocal is None:
+            if determinant(*points) == 0:
+                return None
+            reciprocal = reciprocal_determinant(*points)
+        self.triangles.append(model.Triangle(tuple(indices), reciprocal))
+        return len(self.triangles) - 1
+
+    def triangle_coverage(self, triangle):
+        return coverage(*(self.point(index) for index in self.triangles[triangle].indices))
+
+    def covered_quads(self, triangle, limit=None, fallback=True):
+        """Quads (qx, qy, mask) of a triangle, at most limit of them, never none."""
+        quads = self.triangle_coverage(triangle)
+        if limit is not None and len(quads) > limit:
+            start = self.rng.randrange(len(quads) - limit + 1)
+            quads = quads[start:start + limit]
+        if not quads and fallback:
+            points = [self.point(index) for index in self.triangles[triangle].indices]
+            centre_x = sum(point[0] for point in points) // 3 // UNIT
+            centre_y = sum(point[1] for point in points) // 3 // UNIT
+            quads = [(min(15, max(0, centre_x // 2)), min(15, max(0, centre_y // 2)),
+                      self.rng.randrange(1, 16))]
+        return quads
+
+    def add_quads(self, triangle, quads):
+        for quad_x, quad_y, mask in quads:
+            self.quads.append((mask, quad_x, quad_y, triangle))
+
+    def cover_all(self, limit=3):
+        for triangle in range(len(self.triangles)):
+            self.add_quads(triangle, self.covered_quads(triangle, self.rng.randint(1, limit)))
+
+    def random_vertices(self, count, surface=None, spread=(-12, 44), special_rate=0.0):
+        for _ in range(count):
+            x = self.rng.randint(spread[0] * UNIT, spread[1] * UNIT)
+            y = self.rng.randint(spread[0] * UNIT, spread[1] * UNIT)
+            values = (surface.values(x, y) if surface
+                      else [random_value(self.rng) for _ in range(self.components)])
+            for slot in range(len(values)):
+                if self.rng.random() < special_rate:
+                    values[slot] = special_value(self.rng)
+            self.add_vertex(x, y, values)
+
+    def random_triangles(self, count, near=None):
+        """Triangles on random vertices; near limits the index distance between corners."""
+        tries = 0
+        while len(self.triangles) < count:
+            tries += 1
+            if tries > 100 * count + 1000:
+                raise RuntimeError("no non-degenerate triangles among these vertices")
+            first = self.rng.randrange(len(self.vertices))
+            if near:
+                low = max(0, first - near)
+                high = min(len(self.vertices) - 1, first + near)
+                others = self.rng.sample(range(low, high + 1), 3)
+                indices = [first] + [index for index in others if index != first][:2]
+            else:
+                indices = self.rng.sample(range(len(self.vertices)), 3)
+            if len(set(indices)) == 3:
+                self.add_triangle(indices)
+
+    def prefer_palette(self, index):
+        return self.preferences[index]
+
+    def make_preferences(self):
+        count = len(self.vertices) * (self.components + 2)
+        self.preferences = [self.rng.random() < self.palette_share for _ in range(count)]
+
+
+def grid_mesh(tile, columns, rows, spacing, origin=(0, 0), surface=None, jitter=0):
+    """Vertices of a regular grid, row by row; returns the index of each grid point."""
+    index = {}
+    for row in range(rows):
+        for column in range(columns):
+            x = origin[0] + column * spacing
+            y = origin[1] + row * spacing
+            if jitter:
+                x += tile.rng.randint(-jitter, jitter)
+                y += tile.rng.randint(-jitter, jitter)
+            values = (surface.values(x, y) if surface
+                      else [random_value(tile.rng) for _ in range(tile.components)])
+            index[(column, row)] = tile.add_vertex(x, y, values)
+    return index
+
+
+def grid_triangles(tile, index, cells):
+    for column, row in cells:
+        tile.add_triangle((index[(column, row)], index[(column + 1, row)], index[(column, row + 1)]))
+        tile.add_triangle((index[(column + 1, row)], index[(column + 1, row + 1)],
+                           index[(column, row + 1)]))
+
+
+def four_quad_pair(tile, surface, origin):
+    """Two triangles sharing an edge, each covering exactly four quads of the tile."""
+    base_x, base_y = origin
+    near = (-UNIT // 2, UNIT // 2)
+    far = (3 * UNIT, 4 * UNIT)
+    for _ in range(5000):
+        corners = [
+            (base_x + tile.rng.randint(*near), base_y + tile.rng.randint(*near)),
+            (base_x + tile.rng.randint(*far), base_y + tile.rng.randint(*near)),
+            (base_x + tile.rng.randint(*far), base_y + tile.rng.randint(*far)),
+            (base_x + tile.rng.randint(*near), base_y + tile.rng.randint(*far)),
+        ]
+        halves = ((corners[0], corners[1], corners[3]), (corners[1], corners[2], corners[3]))
+        if all(determinant(*half) != 0 and len(coverage(*half)) == 4 for half in halves):
+            break
+    else:
+        raise RuntimeError("no four-quad pair found")
+    index = [tile.add_vertex(x, y, surface.values(x, y)) for x, y in corners]
+    for indices in ((index[0], index[1], index[3]), (index[1], index[2], index[3])):
+        triangle = tile.add_triangle(indices)
+        quads = tile.triangle_coverage(triangle)
+        if len(quads) != 4:
+            raise RuntimeError("coding moved a vertex of a four-quad pair")
+        tile.add_quads(triangle, quads)
+
+
+# Cases
+
+class Case:
+    def __init__(self, name, seed, first_tag=0):
+        self.name = name
+        self.rng = random.Random(seed)
+        self.writer = model.StreamWriter()
+        self.tiles = []
+        self.next_tag = first_tag
+        self.components = None
+        self.width_code = None
+        self.palette = None
+
+    def config(self, components, width_code):
+        self.components = components
+        self.width_code = width_code
+        self.writer.config(components, width_code)
+
+    def load_palette(self, entries):
+        self.palette = list(entries)
+        self.writer.load_palette(entries)
+
+    def tile(self, palette_share=0.0):
+        return Tile(self.rng, self.components, self.width_code, self.palette, palette_share)
+
+    def add(self, tile, release="last"):
+        """Put a tile block into the stream; returns its block number."""
+        if tile.components != self.components or tile.width_code != self.width_code:
+            raise ValueError("tile built for another configuration")
+        tile.tag = self.next_tag
+        self.next_tag = (self.next_tag + 1) & 0xFF
+        if tile.preferences is None:
+            tile.make_preferences()
+        self.writer.block(tile.tag, tile.vertices, tile.triangles, tile.prefer_palette)
+        tile.quad_words = finish_quads(self.rng, tile, release)
+        self.tiles.append(tile)
+        return len(self.tiles) - 1
+
+
+def finish_quads(rng, tile, release):
+    """Coverage words of a tile's quads, with the release on the last or on a marker."""
+    words = []
+    for position, (mask, quad_x, quad_y, triangle) in enumerate(tile.quads):
+        last = release == "last" and position == len(tile.quads) - 1
+        words.append(model.Quad(mask, quad_x, quad_y, triangle, tile.tag, last).word())
+    if release == "marker" or not words:
+        marker = model.Quad(0, rng.randrange(16), rng.randrange(16), rng.randrange(256), tile.tag,
+                            True)
+        words.append(marker.word())
+    return words
+
+
+def interleave(rng, blocks, tiles, stay=0.7):
+    """Random rasterizer order over the given blocks, at most two tiles open."""
+    order = []
+    taken = {block: 0 for block in blocks}
+    waiting = list(blocks)
+    open_blocks = []
+    current = None
+    while waiting or open_blocks:
+        choices = list(open_blocks)
+        if len(open_blocks) < 2 and waiting:
+            choices.append(waiting[0])
+        if current in open_blocks and rng.random() < stay:
+            block = current
+        else:
+            block = rng.choice(choices)
+        if block not in open_blocks:
+            waiting.pop(0)
+            open_blocks.append(block)
+        order.append((block, taken[block]))
+        taken[block] += 1
+        if taken[block] == len(tiles[block].quad_words):
+            open_blocks.remove(block)
+        current = block
+    return order
+
+
+def whole(block, tile, start=0, stop=None):
+    stop = len(tile.quad_words) if stop is None else stop
+    return [(block, position) for position in range(start, stop)]
+
+
+def check_contract(blocks, quad_words, uncovered_allowed=()):
+    """Raise ValueError where the stream limits or the rasterizer contract are broken."""
+    tags = [block.tag for block in blocks]
+    if len(set(tags)) != len(tags):
+        raise ValueError("a tag repeats within the case")
+    for previous, following in zip(tags, tags[1:]):
+        if following != (previous + 1) & 0xFF:
+            raise ValueError("tags are not sequential")
+    for block in blocks:
+        if block.rows() > model.MAX_ROWS:
+            raise ValueError(f"block {block.tag:#x} needs {block.rows()} rows")
+        if len(block.vertices) * (block.components + 2) > model.MAX_BLOCK_WORDS:
+            raise ValueError(f"block {block.tag:#x} overfills half the vertex ring")
+
+    number = {tag: position for position, tag in enumerate(tags)}
+    next_visit = 0
+    open_tags = set()
+    released = set()
+    covered = {tag: set() for tag in tags}
+    for word in quad_words:
+        quad = model.Quad.from_word(word)
+        if word >> 29:
+            raise ValueError("coverage bits [31:29] are set")
+        if quad.tag not in number or quad.tag in released:
+            raise ValueError(f"quad for tile {quad.tag:#x}, which is unknown or released")
+        if quad.tag not in open_tags:
+            if number[quad.tag] != next_visit:
+                raise ValueError(f"tile {quad.tag:#x} visited out of stream order")
+            next_visit += 1
+            open_tags.add(quad.tag)
+            if len(open_tags) > 2:
+                raise ValueError("more than two tiles open")
+        if quad.mask == 0 and not quad.release:
+            raise ValueError("empty mask without the release bit")
+        if quad.mask:
+            if quad.triangle >= len(blocks[number[quad.tag]].triangles):
+                raise ValueError(f"triangle {quad.triangle} beyond tile {quad.tag:#x}")
+            covered[quad.tag].add(quad.triangle)
+        if quad.release:
+            open_tags.discard(quad.tag)
+            released.add(quad.tag)
+    if len(released) != len(tags):
+        raise ValueError("a tile is never released")
+    for block in blocks:
+        if block.tag not in uncovered_allowed and len(covered[block.tag]) != len(block.triangles):
+            raise ValueError(f"tile {block.tag:#x} has triangles without a quad")
+
+
+class Vectors:
+    def __init__(self, name, beats, blocks, quads, expect):
+        self.name = name
+        self.beats = beats
+        self.blocks = blocks
+        self.quads = quads
+        self.expect = expect
+        self.events = None
+
+
+def render(case, order):
+    """Decode the case's stream with the model and compute every expected beat."""
+    beats = case.writer.beats
+    blocks = model.parse_stream(beats)
+    if len(blocks) != len(case.tiles):
+        raise RuntimeError("decoded block count differs")
+    for block, tile, placement in zip(blocks, case.tiles, case.writer.blocks):
+        if block.vertices != tile.vertices or block.triangles != tile.triangles:
+            raise RuntimeError(f"block {tile.tag:#x} decodes differently from what was coded")
+        if block.placement != placement:
+            raise RuntimeError(f"block {tile.tag:#x} placement differs")
+
+    if sorted(order) != sorted((number, position) for number, tile in enumerate(case.tiles)
+                               for position in range(len(tile.quad_words))):
+        raise RuntimeError("the quad order does not hold every quad exactly once")
+    quad_words = [case.tiles[number].quad_words[position] for number, position in order]
+    uncovered = {tile.tag for tile in case.tiles if tile.uncovered_allowed}
+    check_contract(blocks, quad_words, uncovered)
+
+    model.reset_events()
+    for block in blocks:
+        block.compute_planes()
+    quads = []
+    expect = []
+    for (number, _), word in zip(order, quad_words):
+        quad = model.Quad.from_word(word)
+        result = []
+        if quad.mask:
+            result = model.quad_beats(blocks[number].planes[quad.triangle], quad.x, quad.y)
+        quads.append((word, len(expect), len(result)))
+        expect += result
+    vectors = Vectors(case.name, beats, [block.placement for block in blocks], quads, expect)
+    vectors.events = dict(model.events)
+    return vectors
+
+
+def write_vectors(vectors, folder):
+    os.makedirs(folder, exist_ok=True)
+    banner = f"// generated by model/make_cases.py {vectors.name} -- do not edit\n"
+    files = {
+        "counts.hex": [f"{len(vectors.beats):08x} {len(vectors.blocks):08x} "
+                       f"{len(vectors.quads):08x} {len(vectors.expect):08x}"],
+        "stream.hex": [f"{beat:032x}" for beat in vectors.beats],
+        "blocks.hex": [f"{block.tag:08x} {block.config_index:08x} {block.palette_index:08x} "
+                       f"{block.header_index:08x} {block.end_index:08x}" for block in vectors.blocks],
+        "quads.hex": [f"{word:08x} {first:08x} {count:08x}" for word, first, count in vectors.quads],
+        "expect.hex": [f"{beat:064x}" for beat in vectors.expect],
+    }
+    for name, lines in files.items():
+        with open(os.path.join(folder, name), "w", newline="\n") as handle:
+            handle.write(banner)
+            for line in lines:
+                handle.write(line + "\n")
+
+
+# Case: workload
+
+def case_workload():
+    case = Case("workload", 0x5EED0001)
+    rng = case.rng
+
+    # block 0, palette-coded grid mesh that fills the FIFO
+    grid = [position_word(UNIT * 4 * index) for index in range(8)]
+    values = [fp32(value) for value in (0.0, 1.0, 0.5, 0.25, 0.75, -1.0, -0.5, 2.0)]
+    values += [fp32(round(rng.uniform(-1.0, 1.0), 3)) for _ in range(16)]
+    case.load_palette(grid + values)
+    case.config(14, 0)
+    mesh = case.tile(palette_share=1.0)
+    index = {}
+    for row in range(8):
+        for column in range(8):
+            words = [values[(3 * column + 5 * row + component) % len(values)] for component in range(14)]
+            index[(column, row)] = mesh.add_vertex(UNIT * 4 * column, UNIT * 4 * row, words, exact=True)
+    grid_triangles(mesh, index, rng.sample([(column, row) for column in range(7) for row in range(7)], 5))
+    for triangle in range(len(mesh.triangles)):
+        mesh.add_quads(triangle, mesh.covered_quads(triangle))
+    first = case.add(mesh)
+
+    # block 1, in setup while its first quads arrive; K = 12 keeps it out of the K = 16 window
+    case.config(12, 1)
+    case.load_palette(common_palette(rng))
+    ahead = case.tile(palette_share=0.5)
+    build_four_quad_tile(ahead, Surface(rng, 12), 16)
+    by_triangle = {}
+    for quad in ahead.quads:
+        by_triangle.setdefault(quad[3], []).append(quad)
+    ahead.quads = ([by_triangle[triangle][0] for triangle in sorted(by_triangle)]
+                   + [quad for triangle in sorted(by_triangle) for quad in by_triangle[triangle][1:]])
+    window = [case.add(ahead)]
+
+    # throughput window, eight tiles at K = 16, each four pages
+    case.config(16, 2)
+    palette = common_palette(rng)
+    case.load_palette(palette)
+    for _ in range(8):
+        tile = case.tile(palette_share=1.0)
+        build_four_quad_tile(tile, Surface(rng, 16), 16)
+        window.append(case.add(tile))
+
+    order = whole(first, case.tiles[first]) + whole(window[0], case.tiles[window[0]])
+    order += chained(window[1:], case.tiles, overlap=4)
+    return case, order
+
+
+def build_four_quad_tile(tile, surface, triangles):
+    spots = [(column, row) for column in range(4) for row in range(4)]
+    tile.rng.shuffle(spots)
+    for column, row in spots[:triangles // 2]:
+        four_quad_pair(tile, surface, (UNIT * (8 * column + 1), UNIT * (8 * row + 1)))
+
+
+def chained(blocks, tiles, overlap):
+    """Tiles one after another, the first overlap quads of each inside its predecessor's tail."""
+    order = []
+    for position, block in enumerate(blocks):
+        count = len(tiles[block].quad_words)
+        start = overlap if position else 0
+        if position + 1 < len(blocks):
+            order += whole(block, tiles[block], start, count - overlap)
+            order += whole(blocks[position + 1], tiles[blocks[position + 1]], 0, overlap)
+            order += whole(block, tiles[block], count - overlap)
+        else:
+            order += whole(block, tiles[block], start)
+    return order
+
+
+# Case: stalls
+
+def case_stalls():
+    case = Case("stalls", 0x5EED0002, first_tag=0x40)
+    rng = case.rng
+    blocks = []
+    for number, components in enumerate((2, 4, 5, 8, 5, 4)):
+        if number % 2 == 0:
+            case.load_palette(common_palette(rng))
+        case.config(components, rng.choice((1, 2, 2)))
+        tile = case.tile(palette_share=0.3)
+        tile.random_vertices(rng.randint(14, 24))
+        tile.random_triangles(rng.randint(10, 16), near=6)
+        tile.cover_all(limit=4)
+        blocks.append(case.add(tile, release=rng.choice(("last", "marker"))))
+    return case, interleave(rng, blocks, case.tiles)
+
+
+# Case: resets
+
+def case_resets():
+    case = Case("resets", 0x5EED0003, first_tag=0x10)
+    rng = case.rng
+    blocks = []
+    plan = ((4, 2, 12), (6, 1, 10), (8, 0, 14), (3, 2, 16), (4, 1, 12), (2, 2, 16), (6, 0, 10),
+            (5, 2, 12))
+    for number, (components, width_code, triangles) in enumerate(plan):
+        if number in (0, 3, 6):
+            case.load_palette(common_palette(rng))
+        if number == 0 or plan[number - 1][:2] != (components, width_code):
+            case.config(components, width_code)
+        if number == 2:
+            # long palette-coded vertex data, so the FIFO is full in mid-tile
+            tile = case.tile(palette_share=1.0)
+            surface = Surface(rng, components)
+            index = grid_mesh(tile, 10, 10, 4 * UNIT, origin=(-2 * UNIT, -2 * UNIT), surface=surface)
+            grid_triangles(tile, index, rng.sample([(c, r) for c in range(9) for r in range(9)],
+                                                   triangles // 2))
+        else:
+            tile = case.tile(palette_share=0.3)
+            tile.random_vertices(rng.randint(12, 20), surface=Surface(rng, components))
+            tile.random_triangles(triangles, near=5)
+        tile.cover_all(limit=3)
+        blocks.append(case.add(tile, release="marker" if number == 5 else "last"))
+    return case, interleave(rng, blocks, case.tiles, stay=0.6)
+
+
+# Case: k_sweep
+
+def case_k_sweep():
+    case = Case("k_sweep", 0x5EED0004, first_tag=0xF8)
+    rng = case.rng
+    blocks = []
+    plan = [(components, width_code) for components in (1, 2, 3, 15, 16) for width_code in (0, 1, 2)]
+    for number, (components, width_code) in enumerate(plan):
+        if number % 4 == 0:
+            case.load_palette(common_palette(rng, positions=16))
+        case.config(components, width_code)
+        tile = case.tile(palette_share=0.25)
+        vertex_count = max(6, 240 // (components + 2))
+        surface = Surface(rng, components) if number % 2 else None
+        tile.random_vertices(vertex_count, surface=surface, spread=(-4, 36))
+        tile.random_triangles(rng.randint(4, 8) if components > 8 else rng.randint(6, 10), near=4)
+        tile.cover_all(limit=3)
+        blocks.append(case.add(tile))
+    order = []
+    for block in blocks:
+        order += whole(block, case.tiles[block])
+    return case, order
+
+
+# Case: tiles
+
+def case_tiles():
+    case = Case("tiles", 0x5EED0005, first_tag=0x20)
+    rng = case.rng
+    case.load_palette(common_palette(rng))
+
+    def pairs_back_to_back(tile):
+        for triangle in range(len(tile.triangles)):
+            tile.add_quads(triangle, tile.covered_quads(triangle, 2))
+            while sum(1 for quad in tile.quads if quad[3] == triangle) < 2:
+                tile.add_quads(triangle, [(rng.randrange(16), rng.randrange(16), 0xF)])
+
+    # A and B, K = 2, short setup, two-quad triangles
+    case.config(2, 1)
+    small = []
+    for _ in range(2):
+        tile = case.tile(palette_share=0.2)
+        index = grid_mesh(tile, 5, 3, 8 * UNIT, surface=Surface(rng, 2), jitter=64)
+        grid_triangles(tile, index, [(c, r) for r in range(2) for c in range(4)])
+        pairs_back_to_back(tile)
+        small.append(case.add(tile))
+
+    # C, K = 4, 128 rows and a long setup
+    case.config(4, 2)
+    long_setup = case.tile(palette_share=0.2)
+    index = grid_mesh(long_setup, 5, 9, 8 * UNIT, origin=(0, -16 * UNIT), surface=Surface(rng, 4))
+    grid_triangles(long_setup, index, [(c, r) for r in range(8) for c in range(4)])
+    for triangle in range(len(long_setup.triangles)):
+        long_setup.add_quads(triangle, long_setup.covered_quads(triangle, rng.randint(1, 2)))
+    block_c = case.add(long_setup)
+
+    # D, K = 1, 128 triangles of two quads
+    case.config(1, 0)
+    case.load_palette(common_palette(rng, positions=16))
+    fine = case.tile(palette_share=0.6)
+    index = grid_mesh(fine, 9, 9, 4 * UNIT, surface=Surface(rng, 1))
+    grid_triangles(fine, index, [(c, r) for r in range(8) for c in range(8)])
+    pairs_back_to_back(fine)
+    block_d = case.add(fine)
+
+    # E, K = 16, 128 rows, a triangle change on every quad
+    case.config(16, 2)
+    wide = case.tile(palette_share=0.3)
+    surface = Surface(rng, 16)
+    build_four_quad_tile(wide, surface, 16)
+    rounds = {}
+    for quad in wide.quads:
+        rounds.setdefault(quad[3], []).append(quad)
+    wide.quads = [rounds[triangle][turn] for turn in range(2) for triangle in sorted(rounds)]
+    block_e = case.add(wide)
+
+    # F, empty block; G, triangles that cover no pixel centre
+    empty = case.tile()
+    block_f = case.add(empty, release="marker")
+    case.config(3, 2)
+    slivers = case.tile()
+    for offset in range(3):
+        base = (8 + 6 * offset) * UNIT
+        first = slivers.add_vertex(base + 10, base + 10, [random_value(rng) for _ in range(3)])
+        second = slivers.add_vertex(base + 100, base + 20, [random_value(rng) for _ in range(3)])
+        third = slivers.add_vertex(base + 30, base + 90, [random_value(rng) for _ in range(3)])
+        slivers.add_triangle((first, second, third))
+    if any(slivers.triangle_coverage(triangle) for triangle in range(3)):
+        raise RuntimeError("a sliver covers a pixel centre")
+    slivers.uncovered_allowed = True
+    block_g = case.add(slivers, release="marker")
+
+    # H, K = 5, 126 rows in random order
+    case.config(5, 1)
+    scattered = case.tile(palette_share=0.3)
+    scattered.random_vertices(40, surface=Surface(rng, 5))
+    scattered.random_triangles(42, near=8)
+    scattered.cover_all(limit=2)
+    rng.shuffle(scattered.quads)
+    block_h = case.add(scattered)
+
+    # I, K = 1, a triangle change on every quad
+    case.config(1, 2)
+    tight = case.tile()
+    tight.random_vertices(12)
+    tight.random_triangles(8, near=4)
+    for triangle in range(8):
+        tight.add_quads(triangle, tight.covered_quads(triangle, 3))
+    rounds = {}
+    for quad in tight.quads:
+        rounds.setdefault(quad[3], []).append(quad)
+    tight.quads = []
+    for turn in range(max(len(quads) for quads in rounds.values())):
+        tight.quads += [rounds[triangle][turn] for triangle in sorted(rounds) if turn < len(rounds[triangle])]
+    block_i = case.add(tight, release="marker")
+
+    # A and B interleaved by triangle while C is in setup
+    tile_a, tile_b, tile_c = (case.tiles[block] for block in (small[0], small[1], block_c))
+    order = []
+    for triangle in range(16):
+        order += whole(small[0], tile_a, 2 * triangle, 2 * triangle + 2)
+        if triangle < 8:
+            order += whole(small[1], tile_b, 2 * triangle, 2 * triangle + 2)
+
+    # C's first quads wait for setup between resident quads of B
+    firsts = []
+    for position, quad in enumerate(tile_c.quads):
+        if quad[3] not in {tile_c.quads[earlier][3] for earlier in firsts}:
+            firsts.append(position)
+    for triangle in range(8, 16):
+        order.append((block_c, firsts[triangle - 8]))
+        order += whole(small[1], tile_b, 2 * triangle, 2 * triangle + 2)
+
+    # a quad of D while C is still in setup, then the rest of C and D
+    order.append((block_d, 0))
+    order += [(block_c, position) for position in range(len(tile_c.quad_words))
+              if position not in firsts[:8]]
+    order += whole(block_d, case.tiles[block_d], 1)
+    for block in (block_e, block_f, block_g, block_h, block_i):
+        order += whole(block, case.tiles[block])
+    return case, order
+
+
+# Case: fp_special
+
+def designed_components():
+    """Component triples (u0, u1, u2) for a unit right triangle at the origin with r = 1."""
+    one = fp32(1.0)
+    return [
+        (one, fp32(1.0 + 2.0 ** -23), one),
+        (one, one, fp32(1.0 - 2.0 ** -24)),
+        (0, fp32(1.5 * 2.0 ** 127), 0),
+        (0, 0, fp32(-1.5 * 2.0 ** 127)),
+        (0, fp32(1.5 * 2.0 ** -126), 0),
+        (fp32(-0.5), fp32(0.5), fp32(-0.5)),
+        (fp32(1.0 + 2.0 ** -23), fp32(1024.0), fp32(-3.0)),
+        (one, fp32(2.0 ** 40), one),
+        (0, 0, 0),
+        (0x00000001, 0x807FFFFF, 0x00400000),
+        (0x7FC00000, one, fp32(2.0)),
+        (one, 0x7F800000, 0),
+        (0xFF800000, 0xFF800000, 0xFF800000),
+        (one, fp32(2.0), 0x7FA00000),
+        (fp32(-3.0e38), fp32(3.0e38), 0),
+        (one, fp32(2.0 ** 24 + 2), fp32(2.0 ** 24 + 4)),
+        (fp32(3.0), fp32(3.0), fp32(3.0 + 2.0 ** -22)),
+        (fp32(2.0 ** -100), fp32(2.0 ** -100 * 3), fp32(-(2.0 ** -100))),
+        (fp32(0.1), fp32(0.1), fp32(0.1)),
+        (0x80000000, fp32(1.0e-38), fp32(-1.0e-38)),
+        (fp32(1.1754944e-38), fp32(1.1754945e-38), fp32(1.1754943e-38)),
+        (fp32(-7.5), fp32(65536.0), fp32(0.375)),
+        (fp32(2.0 ** 126), fp32(-(2.0 ** 126)), fp32(2.0 ** 126)),
+        (fp32(1.0 - 2.0 ** -24), one, fp32(1.0 - 2.0 ** -23)),
+    ]
+
+
+def case_fp_special():
+    case = Case("fp_special", 0x5EED0006, first_tag=0x60)
+    rng = case.rng
+    palette = common_palette(rng)
+    palette[-8:] = SPECIAL_VALUES[1:9]
+    case.load_palette(palette)
+    blocks = []
+
+    def corner_quads(tile, triangle):
+        spots = [(0, 0), (15, 15), (0, 15), (rng.randrange(16), rng.randrange(16))]
+        tile.add_quads(triangle, [(x, y, rng.randrange(1, 16)) for x, y in spots])
+
+    # unit right triangles carry the designed values straight into A, B and C
+    case.config(8, 2)
+    designed = designed_components()
+    exact = case.tile(palette_share=0.2)
+    for start in range(0, len(designed), 8):
+        chunk = designed[start:start + 8]
+        while len(chunk) < 8:
+            chunk.append(tuple(random_value(rng) for _ in range(3)))
+        corners = ((0, 0), (UNIT, 0), (0, UNIT))
+        indices = [exact.add_vertex(x, y, [triple[corner] for triple in chunk], exact=True)
+                   for corner, (x, y) in enumerate(corners)]
+        corner_quads(exact, exact.add_triangle(indices))
+    # the same values away from the origin, where C = u0 - t can cancel
+    for start in range(0, len(designed), 8):
+        chunk = designed[start:start + 8]
+        while len(chunk) < 8:
+            chunk.append(tuple(random_value(rng) for _ in range(3)))
+        corners = ((5 * UNIT, 7 * UNIT), (7 * UNIT, 7 * UNIT), (5 * UNIT, 9 * UNIT))
+        indices = [exact.add_vertex(x, y, [triple[corner] for triple in chunk], exact=True)
+                   for corner, (x, y) in enumerate(corners)]
+        corner_quads(exact, exact.add_triangle(indices))
+    blocks.append(case.add(exact))
+
+    # special reciprocals and geometry that rounds a just below 2**-126
+    case.config(4, 2)
+    geometry = case.tile()
+    surface = Surface(rng, 4)
+    reciprocals = (0x00000000, 0x80000000, 0x00000005, 0x7F800000, 0xFF800000, 0x7FC00000,
+                   fp32(2.0 ** 127), fp32(2.0 ** -126), fp32(-(2.0 ** 100)), None)
+    for reciprocal in reciprocals:
+        corners = [(rng.randint(0, 30 * UNIT), rng.randint(0, 30 * UNIT)) for _ in range(3)]
+        if determinant(*corners) == 0:
+            corners[2] = (corners[2][0] + UNIT, corners[2][1] + 3 * UNIT)
+        indices = [geometry.add_vertex(x, y, surface.values(x, y)) for x, y in corners]
+        corner_quads(geometry, geometry.add_triangle(indices, reciprocal))
+    tiny = fp32(2080895 * 2.0 ** -146)
+    for height in (129, 128):
+        # d1 * 129 is (2**28 - 1) * 2**-154, which rounds up to 2**-126
+        corners = ((0, 0), (UNIT, 0), (0, height))
+        indices = [geometry.add_vertex(x, y, [0 if corner != 1 else tiny, tiny, fp32(1.5), 0])
+                   for corner, (x, y) in enumerate(corners)]
+        corner_quads(geometry, geometry.add_triangle(indices))
+    corners = ((0, 0), (2 * UNIT, UNIT), (0, UNIT))
+    indices = [geometry.add_vertex(x, y, [fp32(1.0) if corner == 0 else fp32(2.5),
+                                          fp32(-4.0), fp32(0.75), fp32(1.0e30)])
+               for corner, (x, y) in enumerate(corners)]
+    corner_quads(geometry, geometry.add_triangle(indices))
+    corners = ((0x7FFFFF, 0x7FFFFF), (-0x800000, 0x7FFFFF), (0x7FFFFF, -0x800000))
+    indices = [geometry.add_vertex(x, y, [fp32(1.0e30), fp32(-2.0), fp32(3.0e-30), fp32(1.0)])
+               for x, y in corners]
+    corner_quads(geometry, geometry.add_triangle(indices))
+    blocks.append(case.add(geometry, release="marker"))
+
+    # random special values
+    case.config(6, 2)
+    mixed = case.tile(palette_share=0.3)
+    for _ in range(24):
+        x = rng.randint(-40 * UNIT, 70 * UNIT)
+        y = rng.randint(-40 * UNIT, 70 * UNIT)
+        values = [special_value(rng) if rng.random() < 0.4 else random_value(rng) for _ in range(6)]
+        mixed.add_vertex(x, y, values)
+    mixed.random_triangles(16)
+    for triangle in range(0, 16, 3):
+        mixed.triangles[triangle] = model.Triangle(mixed.triangles[triangle].indices,
+                                                   special_value(rng))
+    mixed.cover_all(limit=2)
+    blocks.append(case.add(mixed))
+    return case, interleave(rng, blocks, case.tiles)
+
+
+# Case: random
+
+def case_random():
+    case = Case("random", 0x5EED0007, first_tag=0x80)
+    rng = case.rng
+    blocks = []
+    beats = 0
+    while beats < 1800:
+        if not blocks or rng.random() < 0.3:
+            case.load_palette(common_palette(rng, positions=rng.choice((4, 8, 16))))
+        if not blocks or rng.random() < 0.6:
+            case.config(rng.randint(1, 16), rng.randrange(3))
+        components = case.components
+        tile = case.tile(palette_share=rng.random())
+        roll = rng.random()
+        if roll < 0.08:
+            tile.random_vertices(rng.randint(0, 4))
+            release = "marker"
+        else:
+            limit_rows = model.MAX_ROWS // -(-components // 2)
+            limit_vertices = model.MAX_BLOCK_WORDS // (components + 2)
+            vertex_count = rng.randint(3, min(limit_vertices, 40))
+            surface = Surface(rng, components) if rng.random() < 0.5 else None
+            special_rate = 0.1 if rng.random() < 0.2 else 0.0
+            tile.random_vertices(vertex_count, surface=surface, special_rate=special_rate)
+            tile.random_triangles(rng.randint(1, min(limit_rows, 24)), near=rng.choice((None, 4)))
+            tile.cover_all(limit=rng.randint(1, 4))
+            if rng.random() < 0.3:
+                rng.shuffle(tile.quads)
+            release = rng.choice(("last", "marker"))
+        blocks.append(case.add(tile, release=release))
+        beats += sum(-(-components // 2) for word in tile.quad_words if word & 0xF)
+    return case, interleave(rng, blocks, case.tiles, stay=rng.choice((0.3, 0.7)))
+
+
+CASES = {
+    "workload": case_workload,
+    "stalls": case_stalls,
+    "resets": case_resets,
+    "k_sweep": case_k_sweep,
+    "tiles": case_tiles,
+    "fp_special": case_fp_special,
+    "random": case_random,
+}
+
+
+def build(name):
+    case, order = CASES[name]()
+    return render(case, order)
+
+
+def summary(vectors):
+    corners = sorted(key for key in vectors.events if key.split(".")[1] not in ("inexact", "exact_zero"))
+    return (f"{vectors.name}: {len(vectors.beats)} stream beats, {len(vectors.blocks)} blocks, "
+            f"{len(vectors.quads)} quads, {len(vectors.expect)} result beats; "
+            f"corners {', '.join(corners) or 'none'}")
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("cases", nargs="*", default=sorted(CASES), help="case names, all by default")
+    parser.add_argument("--out", default=CASE_ROOT, help="folder that receives one folder per case")
+    arguments = parser.parse_args()
+    for name in arguments.cases:
+        if name not in CASES:
+            parser.error(f"unknown case {name}; known: {' '.join(sorted(CASES))}")
+        vectors = build(name)
+        write_vectors(vectors, os.path.join(arguments.out, name))
+        print(summary(vectors))
+
+
+if __name__ == "__main__":
+    main()
