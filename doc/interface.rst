@@ -1,0 +1,419 @@
+attr_interp interface
+=====================
+
+This page says what a testbench or an integrator can see of ``attr_interp``: the behaviour of every port cycle by cycle,
+the architectural registers behind them, and the outcome wherever two requests meet on one address or resource. Formats,
+arithmetic and the admission rule are in the specification (sections "Ports", "Residency and admission" and "Resets"), and
+the signals between units in the microarchitecture page. Cycle numbers are core cycles, and a quad accepted in cycle 0
+passes pipeline cycle n in cycle n.
+
+Ports
+-----
+
+Every stream transfers in a cycle in which valid and ready are both high. The tables give when a port accepts, where its
+outputs come from, and what it does in reset. ``fabric_reset`` and ``core_reset`` are the outputs of the two reset
+synchronizers, so a port stops two or three of its own clock edges after its reset pin falls.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Accepts or presents when
+     - Driven from
+     - In reset
+   * - ``param_ready``
+     - the FIFO has room for the beat after any beat taken in this cycle, no flush is running and both domains are out
+       of reset
+     - a ``fabric_clk`` register, gated by ``fabric_reset`` so that the first reset cycle already refuses
+     - low during either reset and until the flush handshake has finished
+   * - ``cov_ready``
+     - the admission rule holds for ``cov_data`` (below), the previous quad has issued its last beat, every earlier
+       beat will be presented by the new quad's cycle 8 with ``frag_ready`` high, and a tile header has been taken since
+       the last core reset
+     - registered S, S + 1, W and flags, compared with ``cov_data`` in the same cycle
+     - low during a core reset and until the first tile header after it
+   * - ``frag_valid``, ``frag_data``, ``frag_last``
+     - a beat is held in the output register
+     - the output register, which holds while ``frag_ready`` is low
+     - ``frag_valid`` low from the second cycle of a core reset
+   * - ``scan_out``
+     - never
+     - tied low
+     -
+
+Architectural registers
+-----------------------
+
+Parameter FIFO
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Domain
+     - Width
+     - After reset
+     - Meaning
+   * - entries
+     - fabric
+     - 8 x 128
+     - unchanged
+     - beats, entry p written at write pointer p mod 8
+   * - write pointer
+     - fabric
+     - 4
+     - 0, set by the flush only
+     - binary count of beats written, sent to the core side in Gray code
+   * - read pointer
+     - core
+     - 4
+     - 0
+     - binary count of beats popped, sent to the fabric side in Gray code
+   * - flush state
+     - fabric
+     - 2
+     - request
+     - run, request, clear, release
+   * - hold, acknowledge
+     - core
+     - 1, 1
+     - 1, 0
+     - the core side shows an empty FIFO while hold is set and answers the request with acknowledge
+
+The FIFO holds ``write pointer - read pointer`` beats (0 to 8). The core side shows up to two oldest entries and pops up
+to two a cycle.
+
+Vertex and triangle rings
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Width
+     - After a core reset
+     - Meaning
+   * - vertex write pointer
+     - 9
+     - 0
+     - next group of four words in the ring of 2048 words (512 groups), where slot s lies in bank s mod 4 at row s div 4
+   * - triangle write pointer
+     - 8
+     - 0
+     - next record in the ring of 256
+   * - open block bases
+     - 9, 8
+     - 0
+     - both pointers at the open block's header, the rewind point of an abort
+   * - block queue
+     - 4 x 17
+     - empty
+     - the bases of every block that setup has not released, oldest first. The rings never write past the oldest.
+   * - ``block_active``, ``block_tag``, ``block_records``
+     - 1, 8, 8
+     - 0
+     - the open block and its records written so far
+
+A block's words start at its header's vertex pointer (``hdr_vertex_base``, a multiple of 4 words) and its records at its
+triangle pointer. All vertex words of a block are written before its first record counts in ``block_records``.
+
+Tile table
+~~~~~~~~~~
+
+The tile table has four entries. An entry is taken by a tile header and freed by a release or after an abort. Blocks that
+are not yet complete are kept in stream order in a list of entry numbers, whose head is the tile in setup (S).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Width
+     - After a core reset
+     - Meaning
+   * - entry valid
+     - 4 x 1
+     - 0
+     - entry taken by a header and not yet freed
+   * - tag, K, T
+     - 8, 5, 8
+     - unchanged
+     - from the header
+   * - page list
+     - 12
+     - unchanged
+     - four 3-bit page numbers, entry 0 in [2:0], of which the first ceil(T ceil(K/2) / 32) are used
+   * - page mask
+     - 8
+     - unchanged
+     - the same pages as a mask, freed together
+   * - vertex base, triangle base
+     - 11, 8
+     - unchanged
+     - from the header, passed to setup
+   * - ended
+     - 1
+     - 0
+     - the block's tile end has arrived
+   * - issued
+     - 1
+     - 0
+     - setup has handed over the block's last plane (``issue_done``)
+   * - written
+     - 8
+     - 0
+     - triangles of the block whose last plane is in its SRAM
+   * - free pages
+     - 8
+     - all free
+     - one bit a page
+   * - order list, head, count
+     - 4 x 2, 2, 3
+     - empty
+     - incomplete blocks, oldest first
+   * - fetch offset
+     - 3
+     - 0
+     - blocks in the list that setup has read. The next one is shown on ``issue_*``.
+   * - done offset
+     - 3
+     - 0
+     - blocks in the list whose last plane setup has handed over
+   * - S, S + 1, W
+     - 8, 8, 8
+     - 0, 1, 0
+     - ``admit_setup_tag``, ``admit_next_tag``, ``admit_written``
+   * - admission enabled
+     - 1
+     - 0
+     - ``admit_enable``: a header has been taken since the core reset
+   * - block in progress, its entry
+     - 1, 2
+     - 0
+     - a header taken whose end or abort has not arrived
+   * - header pages
+     - 5
+     - unchanged
+     - pages of the offered header as a thermometer code, bit 4 for more than four
+   * - abort hold
+     - 4, 2, 8
+     - 0
+     - cycles left, entry and pages of an aborted block
+
+An entry is in one of these states:
+
+.. list-table::
+   :header-rows: 1
+
+   * - State
+     - Condition
+     - Left by
+   * - free
+     - not valid
+     - a tile header
+   * - in setup
+     - valid, in the order list
+     - completion: ended, issued and written = T, checked one cycle after the last of them is set
+   * - complete
+     - valid, out of the list
+     - ``release_valid`` with its tag
+   * - aborting
+     - valid, abort hold running on it
+     - the end of the hold, 9 cycles after the abort
+
+A header takes the lowest free entry and the lowest free pages in page order. For example, with pages 0, 3 and 5 to 7
+free, a block of three pages gets the page list 0, 3, 5. Row q of a block lies at coefficient row 32 page[q div 32] +
+q mod 32.
+
+S is the block at the head of the list, or the tag after the newest block when the list is empty. When the head block
+completes, S moves to the next block in the cycle after, one block per cycle. W is the written count of S, registered
+like S, so a triangle whose last plane is written in cycle c counts for admission from cycle c + 1. A triangle is counted
+for the oldest listed block that still has triangles to write, which is S unless S has all its triangles and waits for
+its end or for ``issue_done``. The first header after a core reset sets S to its tag.
+
+Setup sees one block on ``issue_*``: the oldest listed block that it has not read yet. It moves on when setup pulses
+``setup_release_valid`` for the shown block, so that setup reads the next block while its planes for the previous one are
+still in flight. ``issue_done`` must come no earlier than the block's ``setup_release_valid`` (an empty block sends both
+in one cycle).
+
+Coefficient write queue
+~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Width
+     - After a core reset
+     - Meaning
+   * - entries
+     - 4 x 115
+     - unchanged
+     - row, SRAM, last flag and ``plane_data`` [104:0]. Bits [127:105] are written as zero.
+   * - head, count
+     - 2, 3
+     - 0
+     - oldest entry and number queued
+   * - drop marks
+     - 4 x 1
+     - 0
+     - the entry belongs to an aborted block and is discarded when it reaches the head
+
+``plane_ready`` is high when the queue has a free entry or no read is made in this cycle. In a cycle without a read the
+oldest plane is written, and the second oldest with it when it goes to the other SRAM and does not also end a triangle. A
+plane that finds the queue empty in such a cycle is written in the cycle it arrives. ``triangle_written`` pulses in the
+cycle in which a plane marked last is written, at most once a cycle and in stream order.
+
+Where requests meet
+-------------------
+
+Decoder writes against setup reads on a vertex bank
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - setup reads a bank of the pair that the decoder writes next
+     - the read wins, and the decoder's two slots wait a cycle, both of them
+   * - setup's two read ports name one bank
+     - port 0 wins, ``vertex_read_ready[1]`` is low and port 1 waits
+   * - setup reads the triangle ring while the decoder writes a record
+     - the read wins, and the record waits a cycle
+   * - setup reads a slot that the decoder has not written
+     - cannot happen: setup reads a block's vertices only for records that count in ``block_records``, and every vertex
+       of a block is written before its first record counts
+   * - the decoder would write over a slot or record that setup has not released
+     - cannot happen: the decoder waits while the ring's used space from the oldest unreleased block is at its limit
+
+Read data returns two cycles after the request is taken, in request order for each port.
+
+Setup writes against interpolator reads on a coefficient row
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - a read and a queued write in one cycle, on any rows
+     - the read takes both SRAMs and the write waits in the queue
+   * - the queue is full in a read cycle
+     - ``plane_ready`` is low and setup holds its plane
+   * - the queue is full in a cycle without a read
+     - ``plane_ready`` is high, because the head is written in that cycle
+   * - a read of a row whose new plane is still queued
+     - the read returns the old content. No admitted quad does this, because W counts a triangle only once its last
+       plane is in the SRAM and a quad admitted in cycle c reads in cycle c + 2
+   * - two queued planes for one SRAM
+     - written one a cycle, in order
+   * - eight read cycles in every 32 and a plane every two cycles (four-quad triangles at K = 16)
+     - no plane waits: four planes arrive in a read burst, the queue holds them, and it drains two a cycle afterwards
+
+A beat of the register file path reads no SRAM, so quads after the first of a triangle leave the SRAMs to the queue.
+
+A release against quads in flight
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A release quad is admitted only when its block is complete and the previous quad has issued its last beat.
+``release_valid`` comes in the cycle after the release quad passes cycle 3 (cycle 4 of its last beat), and the entry and
+pages are free from the next cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - an earlier quad of the tile is still in the pipeline
+     - it has read its rows in its cycles 2 and 3, before the release quad's cycle 2, so the free is safe
+   * - a lookup of the released tag in the ``release_valid`` cycle
+     - still hits
+   * - a header waits for the released pages
+     - ``hdr_ready`` rises in the cycle after the free, and the header is taken then at the earliest
+   * - a release names a tag that has no complete entry
+     - ruled out by the admission rule. The entry of an aborted block is never freed by a release.
+
+Admission against setup progress
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - a quad of S, triangle i, in the cycle in which triangle i's last plane is written
+     - refused, and accepted from the next cycle on
+   * - a quad of S + 1 whose planes are written already
+     - refused until S moves to it, one cycle after its predecessor completes
+   * - S completes in the same cycle as a triangle of the next block is written
+     - the next block starts with W = 1
+   * - an empty block between S and the block being written
+     - triangles count for the block being written, and S passes the empty block at its end and ``issue_done``
+   * - a quad of a tag older than S, or more than one ahead
+     - accepted: by the rasterizer contract it is a complete resident block
+
+A header against a full table
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The front end waits at a header until ``hdr_ready``, which is registered. The header's page count is registered in the
+cycle after it is first offered, and ``hdr_ready`` is high from the cycle after that when a table entry is free, the
+block's pages are free and no abort hold is running. It falls in the cycle after a header is taken, so headers are taken
+at most every third cycle. The order of releases is free. A header that needs more than four pages (over 128 rows) is
+never taken, which the fabric contract rules out.
+
+An abort against a quad in flight
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``abort_valid`` names the block in progress, whose header was taken and whose end was not. Its quads can be in flight,
+because quads of S are admitted as soon as their triangle is written.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - a quad of the block admitted in the abort cycle or before
+     - completes with correct results: the entry answers lookups and its pages stay reserved for 9 cycles after the abort
+       cycle, which covers the last row read of a K = 16 quad admitted in the abort cycle
+   * - a quad of the block offered after the abort
+     - refused while its triangle is not written again: if the block was S, W returns to 0 under the same tag
+   * - planes of the block in the write queue, or arriving during the hold
+     - dropped: never written and never counted
+   * - a triangle of the block written in the abort cycle
+     - not counted
+   * - setup has been shown the block, has read it, or computes it
+     - ``setup_abort`` in the abort cycle. Setup ignores it if it has not taken the block or hands over its last plane
+       in that cycle.
+   * - a header offered during the hold
+     - waits until the hold ends
+   * - the block is sent again under the same tag
+     - it takes a new entry and pages like any header and starts from W = 0
+
+Resets against transfers in flight
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Fabric reset alone
+     - Core reset alone
+     - Both
+   * - ``param_*``
+     - refused from the first reset cycle. Beats in the FIFO are flushed and the block in progress is aborted as above.
+     - refused from the third ``fabric_clk`` edge after ``core_reset`` rises (two synchronizer stages and the ready
+       register). Beats taken before that are flushed.
+     - as core reset
+   * - ``cov_*``
+     - unaffected, except quads of the aborted block as above
+     - ``cov_ready`` low and quads in flight dropped. The first quad after the reset is accepted only after a header.
+     - as core reset
+   * - ``frag_*``
+     - unaffected
+     - ``frag_valid`` low from the cycle after ``core_reset`` rises, and undelivered beats dropped
+     - as core reset
+
+After the flush ``param_ready`` rises only when both domains are out of reset, and the first beat offered then is taken.
+A core reset clears the tile table, the pages, the order list, the rings and the write queue. A fabric reset alone
+leaves the tile table, setup's other blocks and the interpolator untouched.
