@@ -91,8 +91,10 @@ and waits a cycle when setup takes one of those banks.
 Residency and setup
 -------------------
 
-``residency`` holds the tile table and assigns blocks to setup in stream order. It gives setup the block to issue and takes the
-next one when setup has issued the last plane of the current one.
+``residency`` holds the tile table and assigns blocks to setup in stream order. It shows setup the next block as soon as setup
+has read everything of the current one (``setup_release_valid``), so that setup starts the next block while the last planes of
+the current one are still in its pipeline. Waiting for ``issue_done`` instead cost about 32 cycles a block, which on four-page
+tiles at K = 16 lowered the lane throughput to about 0.94. ``issue_done`` pulses arrive in block order and mark blocks issued.
 
 .. list-table::
    :header-rows: 1
@@ -118,7 +120,11 @@ next one when setup has issued the last plane of the current one.
        end has arrived)
    * - ``setup_abort``
      - 1
-     - residency to setup: drop the assigned block at once (fabric flush of the block in progress)
+     - residency to setup: drop the assigned block at once (fabric flush of the block in progress); held until that block's
+       own ``issue_done``, and setup ignores it in the cycle in which it finishes the block
+   * - ``abort_pages``
+     - 8
+     - residency to coef_store: pages of an aborted block, whose queued and arriving planes are dropped and not counted
 
 Setup and the coefficient store
 -------------------------------
@@ -149,7 +155,8 @@ Setup writes planes through a four-plane queue in ``coef_store``.
        [127:105] zero
    * - ``triangle_written``
      - 1
-     - coef_store to residency: pulse, the plane marked last has been written into its SRAM
+     - coef_store to residency: pulse, the plane marked last has been written into its SRAM. It counts for the oldest block
+       that still has triangles to write, which need not be S when an empty block lies between them
 
 The interpolator reads both SRAMs at one row in cycle 2 of a quad (``coef_read``, ``coef_row``), and the data appears on
 ``coef_data_0`` and ``coef_data_1`` in cycle 3. A read takes both SRAMs for its cycle, and a queued write waits.
@@ -185,10 +192,135 @@ Residency and the interpolator
 Interpolator
 ------------
 
-``interp_ctrl`` accepts quads at the port (``cov_ready``), looks up the block, issues ceil(K/2) beats, reads the coefficient
-SRAMs for the first quad of a triangle or its 16-plane register file otherwise, aligns A, B and C to their largest exponent and
-loads the broadcast registers of the two component slots. Lane ``u_lane_n`` computes pixel n mod 4 of slot n div 4. The lanes'
-results go to ``out_buffer``, which drives ``frag_*`` and tells ``interp_ctrl`` how many beats are still undelivered.
+``interp_ctrl`` accepts quads at the port (``cov_ready``), looks up the block, issues ceil(K/2) beats on consecutive cycles,
+fetches each beat's two planes, aligns A, B and C to their largest exponent and loads the broadcast registers of the two
+component slots. Lane ``u_lane_n`` computes pixel n mod 4 of slot n div 4 from its slot's broadcast registers. The lanes'
+results go to ``out_buffer``, which drives ``frag_*`` and tells ``interp_ctrl`` how many beats it holds. A register named
+``sN_`` holds its value during cycle N of a beat, counted from the quad's acceptance in cycle 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Unit
+     - Work
+     - Registers loaded at its end
+   * - 0
+     - ``interp_ctrl``
+     - admission
+     - ``s1_`` quad and beat state
+   * - 1
+     - ``interp_ctrl``
+     - lookup, triangle change, block row and page, next beat
+     - ``s2_`` (``s2_read`` and ``s2_row`` drive ``coef_read`` and ``coef_row``)
+   * - 2
+     - ``interp_ctrl``
+     - SRAM access; register file read and shift amounts for quads of two or more beats
+     - ``s3_``
+   * - 3
+     - ``interp_ctrl``
+     - shift amounts of the SRAM planes (new triangle) or of file entry 0 (one-beat quads), source select, shift by the
+       amount's multiple of 4; register file write
+     - ``s4_`` (``s4_release`` drives ``release_valid``)
+   * - 4
+     - ``interp_ctrl``
+     - rest of the shift, signs, odd multiples, emax + 6
+     - ``s5_`` broadcast registers
+   * - 5
+     - ``interp_lane``
+     - partial product select, compressor tree to carry-save form
+     - ``s6_``
+   * - 6
+     - ``interp_lane``
+     - exact sum S and its magnitude
+     - ``s7_``
+   * - 7
+     - ``interp_lane``
+     - leading zero count, normalizing shift, exponent, sticky bit
+     - ``s8_``
+   * - 8
+     - ``interp_lane``, ``out_buffer``
+     - rounding, overflow, flush, packing; into the output register or the buffer
+     - ``s9_`` output register (``frag_*``), buffer entries
+
+The first quad of a triangle reads both SRAMs, one row per beat, and the same beat writes the row into entry j of the 16-plane
+register file at the end of cycle 3. Later quads of the triangle read the file. A quad of two or more beats reads entry j in
+its cycle 2, at least one cycle after the first quad wrote it. A one-beat quad (K of 1 or 2) can follow the first quad one
+cycle behind, so it reads entry 0 in cycle 3, after the write at the end of the previous cycle. A quad with the release bit
+clears the file's triangle, so a tag that comes back 256 tiles later reads the SRAMs again. On the last beat at odd K, slot 1
+is forced to zero planes (never special) and its lanes give +0.
+
+``cov_ready`` is the AND of a part that depends on ``cov_data`` (the tag compares with S and S + 1 and the triangle compare
+with W) and a part from registers. The register part needs the previous quad on its last beat, which on the quad's first
+beat comes from ``lookup_components`` (K of 1 or 2), and room in the output. The room test counts the beats in cycles 1 to 8
+as a one-hot register and takes the beats held in ``out_buffer`` as registered flags. A new quad is taken only if at most
+nine beats are undelivered at the start of its cycle 0. Those nine are then presented in cycles 0 to 8 if ``frag_ready``
+stays high, and the new quad's first beat is presented in cycle 9.
+
+``out_buffer`` holds 16 beats of 257 bits besides the output register. Nine undelivered beats at acceptance and the eight of
+a K = 16 quad make 17, so the buffer and the register hold every beat that admission allows. A beat goes straight into the
+output register when the buffer is empty and the register is free or taken in the same cycle. ``frag_ready`` drives only the
+output register's clock gate, the buffer pointers and counts, and never a data multiplexer.
+
+Signals between the interpolator's units:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Width
+     - From, to
+     - Meaning
+   * - ``s5_valid``, ``s6_valid``, ``s7_valid``
+     - 1 each
+     - ``interp_ctrl`` to every lane
+     - a beat is in cycle 5, 6 or 7; clock enables of the lane's ``s6_``, ``s7_`` and ``s8_`` registers
+   * - ``quad_x``, ``quad_y``
+     - 4, 4
+     - ``interp_ctrl`` to the top
+     - qx and qy of the beat in cycle 5
+   * - ``pixel_x``, ``pixel_y``
+     - 5, 5
+     - top to lane n
+     - px = {``quad_x``, n[0]} and py = {``quad_y``, n[1]}; the lane uses X = 2 px + 1 and Y = 2 py + 1
+   * - ``broadcast_0``, ``broadcast_1``
+     - 278 each
+     - ``interp_ctrl`` to lanes 0 to 3 and 4 to 7 (port ``broadcast``)
+     - broadcast registers of slot 0 and slot 1, layout below
+   * - ``result``
+     - 32
+     - lane n to ``out_buffer``
+     - FP32 result of the beat in cycle 8, ``beat_data[32n+31:32n]``
+   * - ``beat_valid``, ``beat_last``
+     - 1, 1
+     - ``interp_ctrl`` to ``out_buffer``
+     - a beat is in cycle 8, and it is the quad's last
+   * - ``held_at_most``
+     - 9, bits [9:1]
+     - ``out_buffer`` to ``interp_ctrl``
+     - bit k: at most k beats are in the buffer and the output register, at the start of the cycle
+
+Layout of ``broadcast_0`` and ``broadcast_1`` (two's complement values):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Value
+   * - [27:0]
+     - A'
+   * - [57:28], [88:58], [119:89]
+     - 3A', 5A', 7A'
+   * - [147:120]
+     - B'
+   * - [177:148], [208:178], [239:209]
+     - 3B', 5B', 7B'
+   * - [267:240]
+     - C'
+   * - [276:268]
+     - emax + 6, the exponent field of a result whose leading one is bit 33 of \|S\|
+   * - [277]
+     - special: the result is the quiet NaN
 
 Top
 ---

@@ -513,7 +513,7 @@ Internal units
      - one pixel of one component slot: table multiply, exact sum, normalize, round
    * - ``u_out_buffer``
      - ``out_buffer``
-     - 17 beats of 257 bits and the output register
+     - 16 entries of 257 bits and the output register, 17 beats in all
 
 The interpolator's pipeline runs over nine cycles, with register groups named ``s1_`` to ``s9_``:
 
@@ -527,11 +527,13 @@ The interpolator's pipeline runs over nine cycles, with register groups named ``
    * - 1
      - coverage register, page lookup, triangle change test, plane row address
    * - 2
-     - coefficient SRAM access for the first quad of a triangle
+     - coefficient SRAM access for the first quad of a triangle; register file read and shift amounts for later quads of two
+       or more beats
    * - 3
-     - SRAM data or register file read, exponent maximum, shift amounts, register file write
+     - SRAM data, or register file read for one-beat quads, exponent maximum, shift amounts, coarse alignment, register file
+       write
    * - 4
-     - alignment, odd multiples, broadcast registers
+     - fine alignment, odd multiples, broadcast registers
    * - 5
      - lane table select and compressor tree
    * - 6
