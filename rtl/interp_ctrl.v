@@ -331,9 +331,9 @@ module interp_ctrl (
       wire sram_special = sram_planes[105*slot + 104];
       wire first_special = first_planes[105*slot + 104];
 
-      assign aligned_emax[8*slot +: 8] = ({8{from_sram}} & sram_planes[105*slot + 96 +: 8])
-                                       | ({8{s3_from_first}} & first_planes[105*slot + 96 +: 8])
-                                       | ({8{s3_from_file}} & s3_file_emax[8*slot +: 8]);
+      assign aligned_emax[8*slot +: 8] = {8{~zero_slot}} & (({8{from_sram}} & sram_planes[105*slot + 96 +: 8])
+                                                         | ({8{s3_from_first}} & first_planes[105*slot + 96 +: 8])
+                                                         | ({8{s3_from_file}} & s3_file_emax[8*slot +: 8]));
       assign aligned_special[slot] = ~zero_slot & ((from_sram & sram_special)
                                                  | (s3_from_first & first_special)
                                                  | (s3_from_file & s3_file_special[slot]));
@@ -371,7 +371,7 @@ module interp_ctrl (
         assign coarse_operands[81*slot + 27*operand +: 27] = coarse;
         assign fine_amounts[2*INDEX +: 2] = chosen[24:23];
         assign aligned_flush[INDEX] = chosen[28] | zero_slot;
-        assign aligned_signs[INDEX] = chosen[29];
+        assign aligned_signs[INDEX] = chosen[29] & ~zero_slot;
       end
     end
   endgenerate
