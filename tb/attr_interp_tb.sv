@@ -1,0 +1,1528 @@
+// Top-level testbench of attr_interp, driven by the cases in tests/cases
+
+module attr_interp_tb;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  localparam int MAX_BEATS = 1 << 16;
+  localparam int MAX_BLOCKS = 1024;
+  localparam int MAX_QUADS = 1 << 15;
+  localparam int MAX_RESULTS = 1 << 16;
+  localparam int MAX_PAYLOAD = 512;
+  localparam int LATENCY = 9;
+  localparam int WATCHDOG_CYCLES = 4000;
+  localparam int MAX_FAILURES = 10;
+
+  localparam int MONITOR_BETWEEN = 0;
+  localparam int MONITOR_PALETTE = 1;
+  localparam int MONITOR_WANT_VERTICES = 2;
+  localparam int MONITOR_VERTICES = 3;
+  localparam int MONITOR_WANT_RECORDS = 4;
+  localparam int MONITOR_RECORDS = 5;
+  localparam int MONITOR_WANT_END = 6;
+
+  localparam int RESET_CORE = 1;
+  localparam int RESET_FABRIC = 2;
+  localparam int RESET_BOTH = 3;
+
+  // Ports
+  logic         clk = 1'b0;
+  logic         rst_n = 1'b0;
+  logic         fabric_clk = 1'b0;
+  logic         fabric_rst_n = 1'b0;
+  logic         param_valid = 1'b0;
+  logic [127:0] param_data = '0;
+  wire          param_ready;
+  logic         cov_valid = 1'b0;
+  logic [31:0]  cov_data = '0;
+  wire          cov_ready;
+  wire          frag_valid;
+  logic         frag_ready = 1'b1;
+  wire  [255:0] frag_data;
+  wire          frag_last;
+  logic         scan_en = 1'b0;
+  logic [15:0]  scan_in = '0;
+  wire  [15:0]  scan_out;
+
+  attr_interp dut (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .fabric_clk   (fabric_clk),
+    .fabric_rst_n (fabric_rst_n),
+    .param_valid  (param_valid),
+    .param_ready  (param_ready),
+    .param_data   (param_data),
+    .cov_valid    (cov_valid),
+    .cov_ready    (cov_ready),
+    .cov_data     (cov_data),
+    .frag_valid   (frag_valid),
+    .frag_ready   (frag_ready),
+    .frag_data    (frag_data),
+    .frag_last    (frag_last),
+    .scan_en      (scan_en),
+    .scan_in      (scan_in),
+    .scan_out     (scan_out)
+  );
+
+  // Run settings
+  string       test_name = "";
+  string       case_name = "";
+  string       case_root = "tests/cases";
+  int unsigned seed = 1;
+  real         core_period = 0.909;
+  real         fabric_period = 1.25;
+  real         fabric_phase = 0.0;
+  int          param_gap_pct = 0;
+  int          cov_gap_pct = 0;
+  int          frag_stall_pct = 0;
+  int          core_resets = 0;
+  int          fabric_resets = 0;
+  int          both_resets = 0;
+  int          max_cycles = 200000;
+  bit          report_figures = 1'b0;
+  bit          settings_ok = 1'b0;
+  bit          configured = 1'b0;
+  int          failures = 0;
+
+  // Case files
+  logic [31:0]  counts [0:3];
+  logic [127:0] stream [0:MAX_BEATS-1];
+  logic [31:0]  block_words [0:5*MAX_BLOCKS-1];
+  logic [31:0]  quad_words [0:3*MAX_QUADS-1];
+  logic [255:0] results [0:MAX_RESULTS-1];
+  int           beat_count = 0;
+  int           block_count = 0;
+  int           quad_count = 0;
+  int           result_count = 0;
+
+  // Blocks
+  int         block_tag [0:MAX_BLOCKS-1];
+  int         block_config [0:MAX_BLOCKS-1];
+  int         block_palette [0:MAX_BLOCKS-1];
+  int         block_first [0:MAX_BLOCKS-1];
+  int         block_last [0:MAX_BLOCKS-1];
+  int         block_components [0:MAX_BLOCKS-1];
+  int         block_triangles [0:MAX_BLOCKS-1];
+  int         block_first_quad [0:MAX_BLOCKS-1];
+  bit         block_in_window [0:MAX_BLOCKS-1];
+  bit         block_released [0:MAX_BLOCKS-1];
+  int         block_records_sent [0:MAX_BLOCKS-1];
+  bit         block_end_sent [0:MAX_BLOCKS-1];
+  int         beat_block [0:MAX_BEATS-1];
+  logic [7:0] triangle_quads [0:MAX_BLOCKS-1][0:255];
+
+  // Quads
+  logic [31:0] quad_cov [0:MAX_QUADS-1];
+  int          quad_first [0:MAX_QUADS-1];
+  int          quad_beats [0:MAX_QUADS-1];
+  int          quad_block [0:MAX_QUADS-1];
+  bit          quad_leads_triangle [0:MAX_QUADS-1];
+  bit          quad_done [0:MAX_QUADS-1];
+  bit          quad_forgiven [0:MAX_QUADS-1];
+
+  // Reset sequencing, shared by both clock domains
+  bit   checks_on = 1'b0;
+  bit   power_on = 1'b1;
+  bit   reset_active = 1'b1;
+  bit   core_reset_held = 1'b1;
+  bit   param_must_be_low = 1'b0;
+  int   param_low_after_release = 0;
+  bit   core_must_be_low = 1'b0;
+  int   core_low_after_release = 0;
+  bit   core_restart_request = 1'b0;
+  bit   fabric_restart_request = 1'b0;
+  int   fabric_restart_block = 0;
+  bit   fabric_discard = 1'b1;
+  bit   discard_pending = 1'b0;
+  bit   header_since_core_reset = 1'b0;
+  int   resets_done = 0;
+  int   event_threshold [0:15];
+  int   event_kind [0:15];
+  int   event_count = 0;
+
+  // Random streams, one per process
+  logic [31:0] fabric_random = 32'h1;
+  logic [31:0] raster_random = 32'h2;
+  logic [31:0] stall_random = 32'h3;
+  logic [31:0] reset_random = 32'h4;
+
+  // Fabric driver
+  int   fabric_cycle = 0;
+  int   stream_cursor = 0;
+  int   prefix_index [0:9];
+  int   prefix_count = 0;
+  int   prefix_position = 0;
+  bit   offer_valid = 1'b0;
+  int   offer_index = 0;
+  bit   offer_from_prefix = 1'b0;
+  int   param_gap = 0;
+  int   param_transfers = 0;
+  int   full_run = 0;
+  bit   stream_mid_tile = 1'b0;
+  bit   fifo_full_mid_tile = 1'b0;
+  bit   fabric_done = 1'b0;
+
+  // Stream monitor
+  bit           seen_config = 1'b0;
+  bit           seen_palette = 1'b0;
+  int           monitor_state = MONITOR_BETWEEN;
+  int           monitor_payload_left = 0;
+  int           monitor_payload_beat = 0;
+  int           monitor_components = 0;
+  int           monitor_width = 8;
+  int           monitor_tag = 0;
+  int           monitor_triangles = 0;
+  int           monitor_vertices = 0;
+  int           monitor_block = -1;
+  bit           monitor_last_tag_valid = 1'b0;
+  int           monitor_last_tag = 0;
+  logic [511:0] group_bits = '0;
+  int           group_bit_count = 0;
+  int           groups_left = 0;
+
+  // Decoder rate, taken on the first vertex packet after power-on
+  bit   power_on_vertex_packet = 1'b0;
+  bit   decode_capture = 1'b0;
+  bit   decode_captured = 1'b0;
+  bit   decode_full_seen = 1'b0;
+  int   decode_beats = 0;
+  real  decode_words [0:MAX_PAYLOAD-1];
+  real  decode_time [0:MAX_PAYLOAD-1];
+  bit   decode_counted [0:MAX_PAYLOAD-1];
+
+  // Rasterizer
+  int   core_cycle = 0;
+  int   last_progress = 0;
+  int   quad_cursor = 0;
+  int   skip_below = 0;
+  bit   raster_valid = 1'b0;
+  int   raster_quad = 0;
+  int   cov_gap = 0;
+  bit   raster_pause = 1'b0;
+  int   stall_left = 0;
+  bit   frag_ready_next = 1'b1;
+  int   accepted_count = 0;
+
+  // Checker: quads accepted and not yet delivered, in order
+  int           pending_quad [0:MAX_QUADS-1];
+  int           pending_accept [0:MAX_QUADS-1];
+  int           pending_head = 0;
+  int           pending_tail = 0;
+  int           head_beat = 0;
+  bit           head_presented = 1'b0;
+  int           last_ready_low = -1;
+  int           ready_low_count = 0;
+  bit           held_valid = 1'b0;
+  logic [255:0] held_data = '0;
+  logic         held_last = 1'b0;
+  int           beats_checked = 0;
+
+  // Figures
+  int   latency_min = 1 << 30;
+  int   latency_max = -1;
+  int   latency_quads = 0;
+  int   window_first_block = 0;
+  int   window_last_block = -1;
+  int   window_blocks = 0;
+  int   window_first_cycle = -1;
+  int   window_first_count = 0;
+  int   window_first_lows = 0;
+  int   window_last_cycle = -1;
+  int   window_last_count = 0;
+  int   window_last_lows = 0;
+  int   lead_previous_quad = -1;
+  int   lead_previous_cycle = 0;
+  int   lead_pairs = 0;
+  int   lead_cycles = 0;
+  int   lead_components = 1;
+  int   lead_tag = 0;
+  int   best_lead_pairs = 0;
+  int   best_lead_cycles = 0;
+  int   best_lead_components = 1;
+  int   best_lead_tag = 0;
+
+  function automatic logic [31:0] xorshift(input logic [31:0] state);
+    logic [31:0] next;
+    next = state ^ (state << 13);
+    next = next ^ (next >> 17);
+    next = next ^ (next << 5);
+    return next;
+  endfunction
+
+  function automatic int ceil_half(input int value);
+    return (value + 1) / 2;
+  endfunction
+
+  function automatic logic [31:0] text_hash(input string text);
+    logic [31:0] hash;
+    hash = 32'h811c9dc5;
+    for (int i = 0; i < text.len(); i++)
+      hash = (hash ^ {24'b0, text[i]}) * 32'h01000193;
+    return hash;
+  endfunction
+
+  task automatic fail(input string message);
+    failures++;
+    $display("BENCH FAIL %s (%0.3f ns)", message, $realtime);
+    if (failures >= MAX_FAILURES) begin
+      $display("BENCH FAIL stopping after %0d failures", failures);
+      $finish;
+    end
+  endtask
+
+  task automatic configure();
+    string       text;
+    int          value;
+    logic [31:0] mix;
+
+    if (!$value$plusargs("test=%s", test_name)) begin
+      fail("no +test= given");
+      return;
+    end
+
+    if (test_name == "workload") begin
+      case_name = "workload";
+      report_figures = 1'b1;
+    end else if (test_name == "frag_stalls") begin
+      case_name = "stalls";
+      frag_stall_pct = 30;
+      param_gap_pct = 20;
+    end else if (test_name == "core_reset") begin
+      case_name = "resets";
+      core_resets = 2;
+      cov_gap_pct = 10;
+    end else if (test_name == "fabric_reset") begin
+      case_name = "resets";
+      fabric_resets = 2;
+    end else if (test_name == "both_resets") begin
+      case_name = "resets";
+      both_resets = 2;
+      frag_stall_pct = 10;
+      param_gap_pct = 10;
+    end else if (test_name == "k_sweep") begin
+      case_name = "k_sweep";
+      param_gap_pct = 10;
+    end else if (test_name == "tiles") begin
+      case_name = "tiles";
+    end else if (test_name == "fp_special") begin
+      case_name = "fp_special";
+    end else if (test_name == "random_mix") begin
+      case_name = "random";
+      param_gap_pct = 25;
+      cov_gap_pct = 15;
+      frag_stall_pct = 25;
+      both_resets = 1;
+    end else begin
+      fail($sformatf("unknown test %s", test_name));
+      return;
+    end
+
+    // Overrides
+    if ($value$plusargs("case=%s", text))
+      case_name = text;
+    if ($value$plusargs("cases=%s", text))
+      case_root = text;
+    if ($value$plusargs("seed=%d", value))
+      seed = value;
+    if ($value$plusargs("param_gaps=%d", value))
+      param_gap_pct = value;
+    if ($value$plusargs("cov_gaps=%d", value))
+      cov_gap_pct = value;
+    if ($value$plusargs("frag_stalls=%d", value))
+      frag_stall_pct = value;
+    if ($value$plusargs("core_resets=%d", value))
+      core_resets = value;
+    if ($value$plusargs("fabric_resets=%d", value))
+      fabric_resets = value;
+    if ($value$plusargs("both_resets=%d", value))
+      both_resets = value;
+    if ($value$plusargs("max_cycles=%d", value))
+      max_cycles = value;
+    if (!$value$plusargs("period_ns=%f", core_period))
+      core_period = 0.909;
+    if (core_period <= 0.0) begin
+      fail("+period_ns must be positive");
+      return;
+    end
+
+    // Seeds, and a fabric phase and drift that differ between runs
+    mix = text_hash(test_name) ^ (seed * 32'h9e3779b9);
+    if (mix == 0)
+      mix = 32'h1234567;
+    for (int i = 0; i < 4; i++)
+      mix = xorshift(mix);
+    fabric_random = mix;
+    raster_random = xorshift(mix ^ 32'h5a5a5a5a);
+    stall_random = xorshift(mix ^ 32'h3c3c3c3c);
+    reset_random = xorshift(mix ^ 32'h0f0f0f0f);
+    mix = xorshift(mix);
+    fabric_phase = 1.25 * (mix % 1000) / 1000.0;
+    mix = xorshift(mix);
+    fabric_period = 1.25 * (1.0 + ((mix % 601) - 300.0) * 1.0e-6);
+
+    $display("bench: test %s, case %s/%s, seed %0d, clk %0.4f ns, fabric_clk %0.6f ns from %0.3f ns",
+             test_name, case_root, case_name, seed, core_period, fabric_period, fabric_phase);
+    settings_ok = 1'b1;
+  endtask
+
+  // A missing or short file leaves the all-ones fill in place, which no field of a valid case can hold
+  task automatic load_case();
+    string folder;
+
+    folder = {case_root, "/", case_name, "/"};
+    for (int i = 0; i < 4; i++)
+      counts[i] = '1;
+    $readmemh({folder, "counts.hex"}, counts);
+    beat_count = counts[0];
+    block_count = counts[1];
+    quad_count = counts[2];
+    result_count = counts[3];
+    if ($isunknown({counts[0], counts[1], counts[2], counts[3]}) || counts[3] == '1
+        || beat_count > MAX_BEATS || block_count > MAX_BLOCKS || quad_count > MAX_QUADS
+        || result_count > MAX_RESULTS || beat_count < 1 || block_count < 1 || quad_count < 1) begin
+      fail($sformatf("%scounts.hex missing or out of range: %h %h %h %h", folder, counts[0], counts[1], counts[2],
+                     counts[3]));
+      return;
+    end
+
+    stream[0] = '1;
+    stream[beat_count - 1] = '1;
+    block_words[0] = '1;
+    block_words[5 * block_count - 1] = '1;
+    quad_words[0] = '1;
+    quad_words[3 * quad_count - 1] = '1;
+    results[0] = '1;
+    results[result_count > 0 ? result_count - 1 : 0] = '1;
+    $readmemh({folder, "stream.hex"}, stream, 0, beat_count - 1);
+    $readmemh({folder, "blocks.hex"}, block_words, 0, 5 * block_count - 1);
+    $readmemh({folder, "quads.hex"}, quad_words, 0, 3 * quad_count - 1);
+    if (result_count > 0)
+      $readmemh({folder, "expect.hex"}, results, 0, result_count - 1);
+    if (stream[0] == '1 || stream[beat_count - 1] == '1)
+      fail($sformatf("%sstream.hex missing or shorter than %0d beats", folder, beat_count));
+    if (block_words[0] == '1 || block_words[5 * block_count - 1] == '1)
+      fail($sformatf("%sblocks.hex missing or shorter than %0d blocks", folder, block_count));
+    if (quad_words[0] == '1 || quad_words[3 * quad_count - 1] == '1)
+      fail($sformatf("%squads.hex missing or shorter than %0d quads", folder, quad_count));
+    if (result_count > 0 && (results[0] == '1 || results[result_count - 1] == '1))
+      fail($sformatf("%sexpect.hex missing or shorter than %0d beats", folder, result_count));
+    $display("bench: %0d stream beats, %0d blocks, %0d quads, %0d result beats",
+             beat_count, block_count, quad_count, result_count);
+  endtask
+
+  task automatic check_blocks();
+    int previous_last;
+
+    for (int j = 0; j < MAX_BEATS; j++)
+      beat_block[j] = -1;
+    previous_last = -1;
+    for (int b = 0; b < block_count; b++) begin
+      block_tag[b] = block_words[5*b];
+      block_config[b] = block_words[5*b+1];
+      block_palette[b] = block_words[5*b+2];
+      block_first[b] = block_words[5*b+3];
+      block_last[b] = block_words[5*b+4];
+      block_components[b] = 1;
+      block_triangles[b] = 0;
+      block_first_quad[b] = -1;
+      block_released[b] = 1'b0;
+      block_records_sent[b] = 0;
+      block_end_sent[b] = 1'b0;
+      block_in_window[b] = 1'b0;
+      for (int i = 0; i < 256; i++)
+        triangle_quads[b][i] = 8'd0;
+      if (block_config[b] < 0 || block_config[b] >= beat_count || block_palette[b] < 0
+          || block_palette[b] + 8 >= beat_count || block_first[b] <= previous_last
+          || block_last[b] <= block_first[b] || block_last[b] >= beat_count) begin
+        fail($sformatf("blocks.hex: block %0d has indices out of order", b));
+        continue;
+      end
+      previous_last = block_last[b];
+      block_components[b] = stream[block_config[b]][8:4];
+      block_triangles[b] = stream[block_first[b]][23:16];
+      if (stream[block_config[b]][3:0] != 4'd1 || stream[block_palette[b]][3:0] != 4'd2
+          || stream[block_first[b]][3:0] != 4'd3 || stream[block_last[b]][3:0] != 4'd6)
+        fail($sformatf("blocks.hex: block %0d does not point at its packets", b));
+      if (stream[block_first[b]][15:8] != block_tag[b][7:0] || stream[block_last[b]][15:8] != block_tag[b][7:0])
+        fail($sformatf("blocks.hex: block %0d tag %0d differs from its header or end", b, block_tag[b]));
+      for (int j = block_first[b]; j <= block_last[b]; j++)
+        beat_block[j] = b;
+    end
+  endtask
+
+  task automatic check_quads();
+    int          open_tiles;
+    int          next_block;
+    int          tag_block [0:255];
+    int          block;
+    int          tag;
+    int          triangle;
+    logic [31:0] word;
+
+    for (int t = 0; t < 256; t++)
+      tag_block[t] = -1;
+    open_tiles = 0;
+    next_block = 0;
+    for (int q = 0; q < quad_count; q++) begin
+      word = quad_words[3*q];
+      quad_cov[q] = word;
+      quad_first[q] = quad_words[3*q+1];
+      quad_beats[q] = quad_words[3*q+2];
+      quad_done[q] = 1'b0;
+      quad_forgiven[q] = 1'b0;
+      quad_leads_triangle[q] = 1'b0;
+      quad_block[q] = 0;
+      tag = word[27:20];
+      triangle = word[19:12];
+      if (word[31:29] != 3'b000)
+        fail($sformatf("quads.hex: quad %0d sets bits [31:29]", q));
+
+      // First visits in stream order, at most two open tiles
+      if (tag_block[tag] < 0) begin
+        if (next_block >= block_count || block_tag[next_block] != tag) begin
+          fail($sformatf("quads.hex: quad %0d visits tag %0d out of stream order", q, tag));
+          return;
+        end
+        tag_block[tag] = next_block;
+        block_first_quad[next_block] = q;
+        next_block++;
+        open_tiles++;
+        if (open_tiles > 2)
+          fail($sformatf("quads.hex: quad %0d opens a third tile", q));
+      end
+      block = tag_block[tag];
+      quad_block[q] = block;
+
+      if (word[3:0] == 4'd0) begin
+        if (!word[28] || quad_beats[q] != 0)
+          fail($sformatf("quads.hex: release marker %0d without release bit or with beats", q));
+      end else begin
+        if (quad_beats[q] != ceil_half(block_components[block]))
+          fail($sformatf("quads.hex: quad %0d has %0d beats, K is %0d", q, quad_beats[q], block_components[block]));
+        if (triangle >= block_triangles[block])
+          fail($sformatf("quads.hex: quad %0d names triangle %0d of %0d", q, triangle, block_triangles[block]));
+        if (quad_first[q] < 0 || quad_first[q] + quad_beats[q] > result_count)
+          fail($sformatf("quads.hex: quad %0d points past expect.hex", q));
+        if (triangle_quads[block][triangle] == 8'd0)
+          quad_leads_triangle[q] = 1'b1;
+        if (triangle_quads[block][triangle] != 8'hff)
+          triangle_quads[block][triangle] = triangle_quads[block][triangle] + 8'd1;
+      end
+
+      if (word[28]) begin
+        tag_block[tag] = -1;
+        open_tiles--;
+      end
+    end
+    if (next_block != block_count || open_tiles != 0)
+      fail($sformatf("quads.hex: %0d of %0d blocks visited, %0d tiles left open", next_block, block_count, open_tiles));
+  endtask
+
+  // The throughput window is the longest run of K = 16 blocks whose triangles have four quads each
+  task automatic find_window();
+    int start;
+    int length;
+    bit eligible;
+
+    start = 0;
+    length = 0;
+    window_blocks = 0;
+    for (int b = 0; b < block_count; b++) begin
+      eligible = block_components[b] == 16 && block_triangles[b] > 0;
+      for (int i = 0; i < block_triangles[b] && eligible; i++)
+        if (triangle_quads[b][i] != 8'd4)
+          eligible = 1'b0;
+      if (!eligible) begin
+        length = 0;
+        continue;
+      end
+      if (length == 0)
+        start = b;
+      length++;
+      if (length > window_blocks) begin
+        window_first_block = start;
+        window_blocks = length;
+      end
+    end
+    window_last_block = window_first_block + window_blocks - 1;
+    for (int b = 0; b < window_blocks; b++)
+      block_in_window[window_first_block + b] = 1'b1;
+  endtask
+
+  // Clocks
+
+  initial begin : core_clock
+    real edge_time;
+    wait (configured);
+    edge_time = $realtime + core_period / 2.0;
+    forever begin
+      #(edge_time - $realtime);
+      clk = ~clk;
+      edge_time = edge_time + core_period / 2.0;
+    end
+  end
+
+  initial begin : fabric_clock
+    real edge_time;
+    wait (configured);
+    edge_time = $realtime + fabric_phase + fabric_period / 2.0;
+    forever begin
+      #(edge_time - $realtime);
+      fabric_clk = ~fabric_clk;
+      edge_time = edge_time + fabric_period / 2.0;
+    end
+  end
+
+  // Fabric: stream driver and contract monitor
+
+  function automatic int next_beat_index(output bit from_prefix);
+    from_prefix = 1'b0;
+    if (prefix_position < prefix_count) begin
+      from_prefix = 1'b1;
+      return prefix_index[prefix_position];
+    end
+    if (stream_cursor < beat_count)
+      return stream_cursor;
+    return -1;
+  endfunction
+
+  task automatic monitor_reset();
+    seen_config = 1'b0;
+    seen_palette = 1'b0;
+    monitor_state = MONITOR_BETWEEN;
+    monitor_payload_left = 0;
+    monitor_last_tag_valid = 1'b0;
+    monitor_block = -1;
+    group_bits = '0;
+    group_bit_count = 0;
+    groups_left = 0;
+    decode_capture = 1'b0;
+  endtask
+
+  task automatic credit_words(input int beat, input real words);
+    if (decode_capture && beat >= 0 && beat < MAX_PAYLOAD)
+      decode_words[beat] = decode_words[beat] + words;
+  endtask
+
+  // Groups are parsed as their bits arrive, to find the packet's end and check its padding
+  task automatic monitor_vertex_beat(input logic [127:0] data);
+    logic [3:0] select;
+    int         need;
+    int         in_earlier;
+    int         in_previous;
+
+    group_bits = group_bits | ({384'b0, data} << group_bit_count);
+    group_bit_count += 128;
+    if (decode_capture && monitor_payload_beat < MAX_PAYLOAD) begin
+      decode_words[monitor_payload_beat] = 0.0;
+      decode_time[monitor_payload_beat] = $realtime;
+      decode_counted[monitor_payload_beat] = decode_full_seen;
+      decode_beats = monitor_payload_beat + 1;
+    end
+
+    while (groups_left > 0 && group_bit_count >= 4) begin
+      select = group_bits[3:0];
+      need = 4;
+      for (int i = 0; i < 4; i++)
+        need += select[i] ? 5 : monitor_width;
+      if (group_bit_count < need)
+        break;
+
+      // A group's four words are shared among the beats that carry its bits
+      in_earlier = group_bit_count - 128;
+      if (in_earlier < 0)
+        in_earlier = 0;
+      if (in_earlier > need)
+        in_earlier = need;
+      in_previous = in_earlier > 128 ? 128 : in_earlier;
+      credit_words(monitor_payload_beat, 4.0 * (need - in_earlier) / need);
+      credit_words(monitor_payload_beat - 1, 4.0 * in_previous / need);
+      credit_words(monitor_payload_beat - 2, 4.0 * (in_earlier - in_previous) / need);
+
+      group_bits = group_bits >> need;
+      group_bit_count -= need;
+      groups_left--;
+    end
+
+    monitor_payload_beat++;
+    if (groups_left == 0) begin
+      if (group_bits != '0)
+        fail($sformatf("fabric contract: tag %0d vertex data has nonzero bits after its last group", monitor_tag));
+      group_bits = '0;
+      group_bit_count = 0;
+      monitor_state = MONITOR_WANT_RECORDS;
+      if (decode_capture) begin
+        decode_capture = 1'b0;
+        decode_captured = 1'b1;
+      end
+    end
+  endtask
+
+  task automatic monitor_records_beat(input logic [127:0] data);
+    logic [63:0] record;
+    int          index;
+
+    for (int half = 0; half < 2; half++) begin
+      index = 2 * monitor_payload_beat + half;
+      record = half == 0 ? data[63:0] : data[127:64];
+      if (index < monitor_triangles) begin
+        if (record[9:0] >= monitor_vertices || record[19:10] >= monitor_vertices || record[29:20] >= monitor_vertices)
+          fail($sformatf("fabric contract: tag %0d record %0d names a vertex beyond V = %0d",
+                         monitor_tag, index, monitor_vertices));
+        if (record[31:30] != 2'b00)
+          fail($sformatf("fabric contract: tag %0d record %0d sets bits [31:30]", monitor_tag, index));
+      end
+    end
+    monitor_payload_beat++;
+    monitor_payload_left--;
+    // A block that the design keeps may be sent again after a fabric reset, so the count only grows
+    if (monitor_block >= 0 && block_records_sent[monitor_block] < 2 * monitor_payload_beat)
+      block_records_sent[monitor_block] = 2 * monitor_payload_beat > monitor_triangles ? monitor_triangles
+                                                                                      : 2 * monitor_payload_beat;
+    if (monitor_payload_left == 0)
+      monitor_state = MONITOR_WANT_END;
+  endtask
+
+  // Every beat that the design keeps is held to the fabric's side of the stream contract
+  task automatic monitor_beat(input int index, input logic [127:0] data);
+    int kind;
+    int rows;
+    int words;
+
+    if (monitor_state == MONITOR_PALETTE) begin
+      monitor_payload_left--;
+      if (monitor_payload_left == 0) begin
+        seen_palette = 1'b1;
+        monitor_state = MONITOR_BETWEEN;
+      end
+      return;
+    end
+    if (monitor_state == MONITOR_VERTICES) begin
+      monitor_vertex_beat(data);
+      return;
+    end
+    if (monitor_state == MONITOR_RECORDS) begin
+      monitor_records_beat(data);
+      return;
+    end
+
+    kind = data[3:0];
+    case (kind)
+      1: begin
+        if (monitor_state != MONITOR_BETWEEN)
+          fail($sformatf("fabric contract: configuration packet inside tag %0d", monitor_tag));
+        if (data[8:4] < 1 || data[8:4] > 16 || data[10:9] > 2 || data[127:11] != '0)
+          fail($sformatf("fabric contract: bad configuration packet %h", data));
+        monitor_components = data[8:4];
+        monitor_width = data[10:9] == 2'd0 ? 8 : data[10:9] == 2'd1 ? 16 : 32;
+        seen_config = 1'b1;
+      end
+      2: begin
+        if (monitor_state != MONITOR_BETWEEN)
+          fail($sformatf("fabric contract: palette packet inside tag %0d", monitor_tag));
+        if (data[127:4] != '0)
+          fail("fabric contract: palette header sets unnamed bits");
+        monitor_state = MONITOR_PALETTE;
+        monitor_payload_left = 8;
+      end
+      3: begin
+        monitor_tag = data[15:8];
+        monitor_triangles = data[23:16];
+        monitor_vertices = data[33:24];
+        monitor_block = beat_block[index];
+        rows = monitor_triangles * ceil_half(monitor_components);
+        words = monitor_vertices * (monitor_components + 2);
+        if (monitor_state != MONITOR_BETWEEN)
+          fail($sformatf("fabric contract: tile header %0d inside another block", monitor_tag));
+        if (!seen_config || !seen_palette)
+          fail($sformatf("fabric contract: tile header %0d before a configuration and palette", monitor_tag));
+        if (data[127:34] != '0)
+          fail($sformatf("fabric contract: tile header %0d sets unnamed bits", monitor_tag));
+        if (monitor_triangles > 128)
+          fail($sformatf("fabric contract: tile header %0d has T = %0d", monitor_tag, monitor_triangles));
+        if (rows > 128)
+          fail($sformatf("fabric contract: tile header %0d needs %0d coefficient rows, over 128", monitor_tag, rows));
+        if (words > 1024)
+          fail($sformatf("fabric contract: tile header %0d has %0d vertex words, over 1024", monitor_tag, words));
+        if (monitor_last_tag_valid && monitor_tag != ((monitor_last_tag + 1) & 255))
+          fail($sformatf("fabric contract: tag %0d follows tag %0d", monitor_tag, monitor_last_tag));
+        monitor_state = MONITOR_WANT_VERTICES;
+        header_since_core_reset = 1'b1;
+      end
+      4: begin
+        if (monitor_state != MONITOR_WANT_VERTICES || data[127:4] != '0)
+          fail($sformatf("fabric contract: misplaced vertex data packet in tag %0d", monitor_tag));
+        groups_left = (monitor_vertices * (monitor_components + 2) + 3) / 4;
+        group_bits = '0;
+        group_bit_count = 0;
+        monitor_payload_beat = 0;
+        if (power_on_vertex_packet) begin
+          power_on_vertex_packet = 1'b0;
+          decode_capture = groups_left > 0;
+          decode_full_seen = 1'b0;
+          decode_beats = 0;
+        end
+        monitor_state = groups_left > 0 ? MONITOR_VERTICES : MONITOR_WANT_RECORDS;
+      end
+      5: begin
+        if (monitor_state != MONITOR_WANT_RECORDS || data[127:4] != '0)
+          fail($sformatf("fabric contract: misplaced triangle record packet in tag %0d", monitor_tag));
+        monitor_payload_left = ceil_half(monitor_triangles);
+        monitor_payload_beat = 0;
+        monitor_state = monitor_payload_left > 0 ? MONITOR_RECORDS : MONITOR_WANT_END;
+      end
+      6: begin
+        if (monitor_state != MONITOR_WANT_END || data[15:8] != monitor_tag[7:0] || data[127:16] != '0)
+          fail($sformatf("fabric contract: misplaced tile end %0d in tag %0d", data[15:8], monitor_tag));
+        monitor_state = MONITOR_BETWEEN;
+        monitor_last_tag_valid = 1'b1;
+        monitor_last_tag = monitor_tag;
+        if (monitor_block >= 0)
+          block_end_sent[monitor_block] = 1'b1;
+      end
+      default:
+        fail($sformatf("fabric contract: beat %0d has packet type %0d", index, kind));
+    endcase
+  endtask
+
+  // After a reset the fabric resends the configuration and palette of the oldest unreleased tile, then its block on
+  task automatic fabric_restart();
+    int block;
+
+    prefix_count = 0;
+    prefix_position = 0;
+    monitor_reset();
+    if (power_on) begin
+      stream_cursor = 0;
+      power_on_vertex_packet = 1'b1;
+      decode_captured = 1'b0;
+    end else begin
+      block = fabric_restart_block;
+      if (block < block_count) begin
+        prefix_index[0] = block_config[block];
+        for (int i = 0; i < 9; i++)
+          prefix_index[1 + i] = block_palette[block] + i;
+        prefix_count = 10;
+        stream_cursor = block_first[block];
+      end else begin
+        stream_cursor = beat_count;
+      end
+    end
+    offer_valid = 1'b0;
+    param_gap = 0;
+    fabric_discard = 1'b0;
+    fabric_done = 1'b0;
+  endtask
+
+  task automatic fabric_edge();
+    bit took;
+    bit from_prefix;
+    int index;
+
+    fabric_cycle++;
+    took = offer_valid && param_valid && param_ready === 1'b1;
+
+    if (checks_on) begin
+      if ($isunknown(param_ready))
+        fail("param_ready is unknown after reset");
+      if ((param_must_be_low || param_low_after_release > 0) && param_ready !== 1'b0)
+        fail("param_ready is high while a reset or the FIFO flush is in progress");
+    end
+    if (param_low_after_release > 0 && !param_must_be_low)
+      param_low_after_release--;
+
+    // FIFO full with the fabric in the middle of a tile block
+    if (offer_valid && param_valid && param_ready === 1'b0 && !reset_active)
+      full_run++;
+    else
+      full_run = 0;
+    stream_mid_tile = offer_valid && !offer_from_prefix && beat_block[offer_index] >= 0
+                      && offer_index > block_first[beat_block[offer_index]] && !reset_active;
+    fifo_full_mid_tile = full_run >= 3 && stream_mid_tile;
+    if (decode_capture && offer_valid && param_valid && param_ready === 1'b0 && !reset_active)
+      decode_full_seen = 1'b1;
+
+    // The core has dropped the block in progress once the flush is done; until then quads of it may pass
+    if (discard_pending && !param_must_be_low && param_low_after_release == 0 && param_ready === 1'b1) begin
+      discard_pending = 1'b0;
+      for (int b = 0; b < block_count; b++)
+        if (!block_end_sent[b])
+          block_records_sent[b] = 0;
+    end
+
+    // Transfer; beats taken between a reset and the flush are lost in the FIFO
+    if (took) begin
+      param_transfers++;
+      last_progress = core_cycle;
+      if (!fabric_discard) begin
+        index = offer_index;
+        monitor_beat(index, stream[index]);
+        if (offer_from_prefix)
+          prefix_position++;
+        else
+          stream_cursor++;
+      end
+    end
+
+    if (fabric_restart_request) begin
+      fabric_restart_request = 1'b0;
+      fabric_restart();
+      took = 1'b1;
+    end
+
+    // Next beat; a beat on offer stays until taken
+    if (!offer_valid || took) begin
+      index = next_beat_index(from_prefix);
+      offer_valid = 1'b0;
+      if (index >= 0) begin
+        if (param_gap > 0 && !reset_active) begin
+          param_gap--;
+        end else begin
+          fabric_random = xorshift(fabric_random);
+          if (!reset_active && param_gap_pct > 0 && fabric_random % 100 < param_gap_pct) begin
+            fabric_random = xorshift(fabric_random);
+            param_gap = fabric_random % 6;
+          end else begin
+            offer_valid = 1'b1;
+            offer_index = index;
+            offer_from_prefix = from_prefix;
+          end
+        end
+      end
+      fabric_done = index < 0 && !fabric_discard;
+    end
+  endtask
+
+  always @(posedge fabric_clk)
+    if (configured)
+      fabric_edge();
+
+  always @(negedge fabric_clk) begin
+    param_valid <= offer_valid;
+    if (offer_valid)
+      param_data <= stream[offer_index];
+  end
+
+  // Rasterizer and result checker
+
+  function automatic int pending_size();
+    return pending_tail - pending_head;
+  endfunction
+
+  function automatic int oldest_unreleased();
+    for (int b = 0; b < block_count; b++)
+      if (!block_released[b])
+        return b;
+    return block_count;
+  endfunction
+
+  task automatic close_lead_run();
+    if (lead_pairs > best_lead_pairs) begin
+      best_lead_pairs = lead_pairs;
+      best_lead_cycles = lead_cycles;
+      best_lead_components = lead_components;
+      best_lead_tag = lead_tag;
+    end
+    lead_pairs = 0;
+    lead_cycles = 0;
+    lead_previous_quad = -1;
+  endtask
+
+  // Setup rate: first quads of consecutive triangles of one block, each held back longer than quad issue needs
+  task automatic track_leading_quad(input int quad);
+    int block;
+    int delta;
+
+    block = quad_block[quad];
+    if (!quad_leads_triangle[quad]) begin
+      close_lead_run();
+      return;
+    end
+    delta = core_cycle - lead_previous_cycle;
+    if (lead_previous_quad >= 0 && quad_block[lead_previous_quad] == block
+        && quad_cov[quad][19:12] == quad_cov[lead_previous_quad][19:12] + 8'd1
+        && delta > ceil_half(block_components[block])) begin
+      lead_pairs++;
+      lead_cycles += delta;
+      lead_components = block_components[block];
+      lead_tag = block_tag[block];
+    end else begin
+      close_lead_run();
+    end
+    lead_previous_quad = quad;
+    lead_previous_cycle = core_cycle;
+  endtask
+
+  task automatic accept_quad(input int quad);
+    int block;
+    int triangle;
+
+    block = quad_block[quad];
+    triangle = quad_cov[quad][19:12];
+    accepted_count++;
+    last_progress = core_cycle;
+
+    // The design cannot have the triangle's planes before the fabric sent its record
+    if (!header_since_core_reset)
+      fail($sformatf("quad %0d accepted before any tile header was sent after reset", quad));
+    if (quad_beats[quad] > 0 && block_records_sent[block] <= triangle)
+      fail($sformatf("quad %0d (tag %0d triangle %0d) accepted before its triangle record was sent",
+                     quad, block_tag[block], triangle));
+    if (quad_cov[quad][28] && !block_end_sent[block])
+      fail($sformatf("release quad %0d (tag %0d) accepted before its tile end was sent", quad, block_tag[block]));
+
+    // An older block without its tile end is still in setup, so this one is at least S + 1
+    for (int b = skip_below; b < block; b++)
+      if (!block_end_sent[b]) begin
+        fail($sformatf("quad %0d (tag %0d) accepted while tag %0d had not been sent to its end",
+                       quad, block_tag[block], block_tag[b]));
+        break;
+      end
+
+    if (quad_beats[quad] > 0) begin
+      pending_quad[pending_tail % MAX_QUADS] = quad;
+      pending_accept[pending_tail % MAX_QUADS] = core_cycle;
+      pending_tail++;
+    end else begin
+      quad_done[quad] = 1'b1;
+    end
+    if (quad_cov[quad][28])
+      block_released[block] = 1'b1;
+    track_leading_quad(quad);
+  endtask
+
+  task automatic check_beat(input logic [255:0] data, input logic last);
+    int quad;
+    int expected_index;
+    bit expected_last;
+
+    quad = pending_quad[pending_head % MAX_QUADS];
+    expected_index = quad_first[quad] + head_beat;
+    expected_last = head_beat == quad_beats[quad] - 1;
+    beats_checked++;
+    last_progress = core_cycle;
+
+    if (data !== results[expected_index])
+      fail($sformatf("quad %0d (cov %h) beat %0d: got %h, expected %h",
+                     quad, quad_cov[quad], head_beat, data, results[expected_index]));
+    if (last !== expected_last)
+      fail($sformatf("quad %0d (cov %h) beat %0d: frag_last is %b", quad, quad_cov[quad], head_beat, last));
+
+    // Throughput window
+    if (window_blocks > 0 && block_in_window[quad_block[quad]]) begin
+      if (window_first_cycle < 0 && quad_block[quad] == window_first_block) begin
+        window_first_cycle = core_cycle;
+        window_first_count = beats_checked;
+        window_first_lows = ready_low_count;
+      end
+      if (quad_block[quad] == window_last_block) begin
+        window_last_cycle = core_cycle;
+        window_last_count = beats_checked;
+        window_last_lows = ready_low_count;
+      end
+    end
+
+    head_beat++;
+    head_presented = 1'b0;
+    if (head_beat == quad_beats[quad]) begin
+      quad_done[quad] = 1'b1;
+      pending_head++;
+      head_beat = 0;
+    end
+  endtask
+
+  // Quads that a core reset took with it come round again, unless their tile was already released
+  task automatic core_restart();
+    int block;
+    int quad;
+
+    block = oldest_unreleased();
+    while (pending_size() > 0) begin
+      quad = pending_quad[pending_head % MAX_QUADS];
+      if (quad_block[quad] < block && !quad_done[quad])
+        quad_forgiven[quad] = 1'b1;
+      pending_head++;
+    end
+    head_beat = 0;
+    head_presented = 1'b0;
+    held_valid = 1'b0;
+    for (int b = block; b < block_count; b++)
+      block_released[b] = 1'b0;
+    for (int b = 0; b < block_count; b++) begin
+      block_records_sent[b] = 0;
+      block_end_sent[b] = 1'b0;
+    end
+    discard_pending = 1'b0;
+    skip_below = block;
+    quad_cursor = block < block_count ? block_first_quad[block] : quad_count;
+    raster_valid = 1'b0;
+    cov_gap = 0;
+    header_since_core_reset = 1'b0;
+    close_lead_run();
+    fabric_restart_block = block;
+    fabric_restart_request = 1'b1;
+  endtask
+
+  task automatic check_outputs(input logic valid, input logic ready, input logic [255:0] data, input logic last,
+                               input logic accept_ready);
+    int quad;
+    int accept;
+    int latency;
+
+    if ($isunknown({accept_ready, valid, last}))
+      fail($sformatf("control output unknown: cov_ready %b frag_valid %b frag_last %b", accept_ready, valid, last));
+    if ((core_must_be_low || core_low_after_release > 0) && (accept_ready !== 1'b0 || valid !== 1'b0))
+      fail($sformatf("cov_ready %b or frag_valid %b high during core reset", accept_ready, valid));
+    if (!header_since_core_reset && accept_ready === 1'b1)
+      fail("cov_ready high before a tile header was sent after reset");
+
+    // A beat that was not taken stays presented
+    if (held_valid && !core_reset_held && (valid !== 1'b1 || data !== held_data || last !== held_last))
+      fail("frag_* changed while frag_ready was low");
+
+    if (valid === 1'b1) begin
+      if (pending_size() == 0) begin
+        fail($sformatf("frag_valid with no quad outstanding (data %h)", data));
+      end else if (head_beat == 0 && !head_presented) begin
+        // First beat of a quad: 9 cycles after acceptance when frag_ready was high meanwhile
+        head_presented = 1'b1;
+        quad = pending_quad[pending_head % MAX_QUADS];
+        accept = pending_accept[pending_head % MAX_QUADS];
+        latency = core_cycle - accept;
+        if (latency < LATENCY)
+          fail($sformatf("quad %0d (cov %h) first beat after %0d cycles", quad, quad_cov[quad], latency));
+        else if (last_ready_low < accept) begin
+          if (latency != LATENCY)
+            fail($sformatf("quad %0d (cov %h) first beat after %0d cycles with frag_ready high",
+                           quad, quad_cov[quad], latency));
+          if (latency < latency_min)
+            latency_min = latency;
+          if (latency > latency_max)
+            latency_max = latency;
+          latency_quads++;
+        end
+      end
+      if (ready === 1'b1 && pending_size() > 0)
+        check_beat(data, last);
+    end
+
+    held_valid = valid === 1'b1 && ready !== 1'b1;
+    held_data = data;
+    held_last = last;
+    if (ready !== 1'b1) begin
+      last_ready_low = core_cycle;
+      ready_low_count++;
+    end
+  endtask
+
+  task automatic core_edge();
+    logic accept_ready;
+
+    core_cycle++;
+    accept_ready = cov_ready;
+
+    if (core_cycle > max_cycles) begin
+      fail($sformatf("run exceeded %0d cycles", max_cycles));
+      $finish;
+    end
+    if (checks_on && core_cycle - last_progress > WATCHDOG_CYCLES) begin
+      fail($sformatf("watchdog: no transfer on any port for %0d cycles (%0d quads pending, quad %0d of %0d next)",
+                     WATCHDOG_CYCLES, pending_size(), quad_cursor, quad_count));
+      $finish;
+    end
+
+    if (checks_on) begin
+      check_outputs(frag_valid, frag_ready, frag_data, frag_last, accept_ready);
+      if (raster_valid && cov_valid && accept_ready === 1'b1) begin
+        accept_quad(raster_quad);
+        quad_cursor = raster_quad + 1;
+        raster_valid = 1'b0;
+      end
+      if (core_low_after_release > 0 && !core_must_be_low)
+        core_low_after_release--;
+    end
+
+    if (core_restart_request) begin
+      core_restart_request = 1'b0;
+      core_restart();
+    end
+
+    // Next quad; a quad on offer stays until taken
+    if (!raster_valid && checks_on) begin
+      while (quad_cursor < quad_count && quad_block[quad_cursor] < skip_below)
+        quad_cursor++;
+      if (quad_cursor < quad_count && !raster_pause) begin
+        if (cov_gap > 0 && !reset_active) begin
+          cov_gap--;
+        end else begin
+          raster_random = xorshift(raster_random);
+          if (!reset_active && cov_gap_pct > 0 && raster_random % 100 < cov_gap_pct) begin
+            raster_random = xorshift(raster_random);
+            cov_gap = raster_random % 8;
+          end else begin
+            raster_valid = 1'b1;
+            raster_quad = quad_cursor;
+          end
+        end
+      end
+    end
+
+    // Output stalls come in bursts
+    if (stall_left > 0) begin
+      stall_left--;
+      frag_ready_next = 1'b0;
+    end else begin
+      stall_random = xorshift(stall_random);
+      if (frag_stall_pct > 0 && stall_random % 100 < frag_stall_pct) begin
+        stall_random = xorshift(stall_random);
+        stall_left = stall_random % 24;
+        frag_ready_next = 1'b0;
+      end else begin
+        frag_ready_next = 1'b1;
+      end
+    end
+  endtask
+
+  always @(posedge clk)
+    if (configured)
+      core_edge();
+
+  always @(negedge clk) begin
+    cov_valid <= raster_valid;
+    if (raster_valid)
+      cov_data <= quad_cov[raster_quad];
+    frag_ready <= frag_ready_next;
+  end
+
+  // Resets
+
+  task automatic random_delay(input real span);
+    reset_random = xorshift(reset_random);
+    #(span * (reset_random % 1000) / 1000.0);
+  endtask
+
+  task automatic release_core();
+    random_delay(core_period);
+    rst_n = 1'b1;
+    core_reset_held = 1'b0;
+    core_must_be_low = 1'b0;
+    core_low_after_release = 2;
+    param_low_after_release = 2;
+  endtask
+
+  task automatic release_fabric();
+    random_delay(fabric_period);
+    fabric_rst_n = 1'b1;
+    param_low_after_release = 2;
+  endtask
+
+  // Asserts the resets asynchronously, restarts traffic once both domains must have seen them, then releases them
+  task automatic pulse_reset(input bit core, input bit fabric);
+    int hold;
+    int gap;
+
+    reset_active = 1'b1;
+    random_delay(core_period);
+    fabric_discard = 1'b1;
+    if (core) begin
+      rst_n = 1'b0;
+      core_reset_held = 1'b1;
+    end
+    if (fabric)
+      fabric_rst_n = 1'b0;
+
+    // Synchronizers and the flush request take a few cycles of each clock
+    repeat (5) @(posedge clk);
+    repeat (5) @(posedge fabric_clk);
+    #(0.1);
+    param_must_be_low = 1'b1;
+    if (core) begin
+      core_must_be_low = 1'b1;
+      core_restart_request = 1'b1;
+      wait (!core_restart_request);
+    end else begin
+      fabric_restart_block = oldest_unreleased();
+      fabric_restart_request = 1'b1;
+      discard_pending = 1'b1;
+    end
+    wait (!fabric_restart_request);
+    if (power_on) begin
+      power_on = 1'b0;
+      checks_on = 1'b1;
+      last_progress = core_cycle;
+    end
+    raster_pause = 1'b0;
+
+    // Hold, then release in either order
+    reset_random = xorshift(reset_random);
+    hold = 4 + reset_random % 12;
+    repeat (hold) @(posedge clk);
+    reset_random = xorshift(reset_random);
+    gap = reset_random % 6;
+    if (core && fabric && reset_random[8]) begin
+      release_fabric();
+      repeat (gap) @(posedge clk);
+      release_core();
+    end else begin
+      if (core)
+        release_core();
+      if (core && fabric)
+        repeat (gap) @(posedge clk);
+      if (fabric)
+        release_fabric();
+    end
+    param_must_be_low = 1'b0;
+
+    repeat (12) @(posedge clk);
+    reset_active = 1'b0;
+    resets_done++;
+  endtask
+
+  task automatic schedule_resets();
+    int swap;
+
+    event_count = 0;
+    for (int i = 0; i < core_resets && event_count < 16; i++) begin
+      event_kind[event_count] = RESET_CORE;
+      event_threshold[event_count] = quad_count * (i + 1) / (core_resets + 1);
+      event_count++;
+    end
+    for (int i = 0; i < fabric_resets && event_count < 16; i++) begin
+      event_kind[event_count] = RESET_FABRIC;
+      event_threshold[event_count] = quad_count * (2 * i + 1) / (2 * fabric_resets + 2);
+      event_count++;
+    end
+    for (int i = 0; i < both_resets && event_count < 16; i++) begin
+      event_kind[event_count] = RESET_BOTH;
+      event_threshold[event_count] = quad_count * (2 * i + 1) / (2 * both_resets + 1);
+      event_count++;
+    end
+    for (int i = 1; i < event_count; i++)
+      for (int j = i; j > 0 && event_threshold[j-1] > event_threshold[j]; j--) begin
+        swap = event_threshold[j];
+        event_threshold[j] = event_threshold[j-1];
+        event_threshold[j-1] = swap;
+        swap = event_kind[j];
+        event_kind[j] = event_kind[j-1];
+        event_kind[j-1] = swap;
+      end
+  endtask
+
+  function automatic bit run_complete();
+    return checks_on && !reset_active && quad_cursor >= quad_count && !raster_valid && pending_size() == 0
+           && fabric_done && !offer_valid;
+  endfunction
+
+  task automatic run_resets();
+    int    waited;
+    string kind;
+    bit    first_core_event;
+
+    first_core_event = 1'b1;
+    for (int e = 0; e < event_count; e++) begin
+      while (accepted_count < event_threshold[e] && !run_complete())
+        @(posedge clk);
+      if (run_complete()) begin
+        fail($sformatf("traffic ended before reset %0d could be applied", e + 1));
+        return;
+      end
+
+      if (event_kind[e] == RESET_FABRIC) begin
+        // The rasterizer pauses if the FIFO does not fill by itself, so that resident tiles hold the decoder
+        waited = 0;
+        while (!fifo_full_mid_tile) begin
+          @(posedge clk);
+          waited++;
+          if (waited == 200)
+            raster_pause = 1'b1;
+          if (waited > 3000) begin
+            raster_pause = 1'b0;
+            fail("fabric reset: the FIFO never filled in the middle of a tile");
+            return;
+          end
+        end
+        $display("bench: fabric reset at %0.3f ns, stream beat %0d, %0d quads accepted", $realtime, offer_index,
+                 accepted_count);
+        pulse_reset(1'b0, 1'b1);
+      end else begin
+        // The first core reset of a run comes with a tile block half sent, the others with beats in flight
+        waited = 0;
+        while (first_core_event ? !stream_mid_tile : pending_size() == 0) begin
+          @(posedge clk);
+          waited++;
+          if (waited > 2000) begin
+            fail("core reset: the stream never stood in the middle of a tile");
+            return;
+          end
+          if (!first_core_event && waited >= 200)
+            break;
+        end
+        first_core_event = 1'b0;
+        kind = event_kind[e] == RESET_CORE ? "core" : "core and fabric";
+        $display("bench: %s reset at %0.3f ns, stream beat %0d, %0d quads accepted, %0d in flight", kind, $realtime,
+                 offer_index, accepted_count, pending_size());
+        pulse_reset(1'b1, event_kind[e] == RESET_BOTH);
+      end
+    end
+  endtask
+
+  task automatic report_figures_now();
+    real throughput;
+    real words;
+    real span;
+    real sum_time;
+    real sum_words;
+    real mean_time;
+    real mean_words;
+    real covariance;
+    real variance;
+    int  first;
+    int  last;
+
+    // Lane throughput over the K = 16 window
+    if (window_blocks < 2 || window_first_cycle < 0 || window_last_cycle < window_first_cycle)
+      fail($sformatf("lane_throughput: no window of K = 16 tiles with four-quad triangles (%0d tiles)",
+                     window_blocks));
+    else if (window_last_lows != window_first_lows)
+      fail("lane_throughput: frag_ready fell inside the window");
+    else begin
+      throughput = 1.0 * (window_last_count - window_first_count + 1) / (window_last_cycle - window_first_cycle + 1);
+      $display("bench: lane_throughput over tags %0d to %0d, %0d beats in %0d cycles",
+               block_tag[window_first_block], block_tag[window_last_block],
+               window_last_count - window_first_count + 1, window_last_cycle - window_first_cycle + 1);
+      $display("FIGURE lane_throughput %0.3f", throughput);
+      if (window_last_count - window_first_count != window_last_cycle - window_first_cycle)
+        fail($sformatf("lane_throughput: %0d cycles of the window without a beat",
+                       window_last_cycle - window_first_cycle - (window_last_count - window_first_count)));
+    end
+
+    // Latency over quads during whose wait frag_ready stayed high
+    if (latency_quads == 0)
+      fail("quad_latency: no quad measured");
+    else begin
+      $display("FIGURE quad_latency_min %0d", latency_min);
+      $display("FIGURE quad_latency_max %0d", latency_max);
+    end
+
+    // Decoder rate while the FIFO is full. Each acceptance lands on a fabric edge up to one fabric period after
+    // the decoder freed the slot, which moves the ratio taken at the two ends by about 1% over one vertex packet.
+    // The rate is therefore the least-squares slope of words against time over all those beats, and it is given
+    // to two decimals, the resolution that a packet of at most 1024 words allows.
+    first = -1;
+    last = -1;
+    for (int k = 0; k < decode_beats && k < MAX_PAYLOAD; k++)
+      if (decode_counted[k]) begin
+        if (first < 0)
+          first = k;
+        last = k;
+      end
+    if (!decode_captured || first < 0 || last - first < 8)
+      fail($sformatf("decode_words_per_cycle: the first vertex packet kept the FIFO full for %0d beats only",
+                     first < 0 ? 0 : last - first + 1));
+    else begin
+      words = 0.0;
+      sum_time = 0.0;
+      sum_words = 0.0;
+      for (int k = first; k <= last; k++) begin
+        if (k > first)
+          words += decode_words[k];
+        sum_time += decode_time[k];
+        sum_words += words;
+      end
+      mean_time = sum_time / (last - first + 1);
+      mean_words = sum_words / (last - first + 1);
+      words = 0.0;
+      covariance = 0.0;
+      variance = 0.0;
+      for (int k = first; k <= last; k++) begin
+        if (k > first)
+          words += decode_words[k];
+        covariance += (decode_time[k] - mean_time) * (words - mean_words);
+        variance += (decode_time[k] - mean_time) * (decode_time[k] - mean_time);
+      end
+      span = decode_time[last] - decode_time[first];
+      $display("bench: decode_words_per_cycle over beats %0d to %0d of %0d, %0.1f words in %0.3f ns, slope %0.4f, %0.3f at the ends, %0.3f with the first beat's words",
+               first, last, decode_beats, words, span, covariance / variance * core_period, words / (span / core_period),
+               (words + decode_words[first]) / (span / core_period));
+      $display("FIGURE decode_words_per_cycle %0.2f", covariance / variance * core_period);
+      if (covariance / variance * core_period < 3.98)
+        fail("decode_words_per_cycle: the decoder falls short of four words per cycle");
+    end
+
+    // Setup rate
+    close_lead_run();
+    if (best_lead_pairs < 2)
+      fail("setup_cycles_per_plane: no block whose triangles' first quads waited on setup");
+    else begin
+      $display("bench: setup_cycles_per_plane over %0d triangles of tag %0d at K = %0d, %0d cycles",
+               best_lead_pairs, best_lead_tag, best_lead_components, best_lead_cycles);
+      $display("FIGURE setup_cycles_per_plane %0.3f", 1.0 * best_lead_cycles / (best_lead_pairs * best_lead_components));
+      if (best_lead_cycles > 2 * best_lead_pairs * best_lead_components)
+        fail("setup_cycles_per_plane: setup takes more than two cycles a plane");
+    end
+  endtask
+
+  task automatic finish_run();
+    int unfinished;
+    int unreleased;
+
+    // Nothing more may appear on frag_*
+    repeat (40) @(posedge clk);
+
+    unfinished = 0;
+    for (int q = 0; q < quad_count; q++)
+      if (!quad_done[q] && !quad_forgiven[q]) begin
+        if (unfinished < 4)
+          fail($sformatf("quad %0d (cov %h) never delivered", q, quad_cov[q]));
+        unfinished++;
+      end
+    unreleased = 0;
+    for (int b = 0; b < block_count; b++)
+      if (!block_released[b])
+        unreleased++;
+    if (unfinished > 0 || unreleased > 0)
+      fail($sformatf("%0d quads undelivered, %0d tiles unreleased", unfinished, unreleased));
+    if (resets_done != event_count + 1)
+      fail($sformatf("%0d of %0d resets applied", resets_done - 1, event_count));
+
+    $display("bench: %0d cycles, %0d stream beats, %0d quads accepted, %0d result beats checked, %0d resets",
+             core_cycle, param_transfers, accepted_count, beats_checked, resets_done - 1);
+
+    if (report_figures)
+      report_figures_now();
+
+    if (failures == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL %0d failures", failures);
+    $finish;
+  endtask
+
+  initial begin : run
+    configure();
+    if (settings_ok)
+      load_case();
+    if (settings_ok && failures == 0) begin
+      check_blocks();
+      check_quads();
+      find_window();
+    end
+    if (!settings_ok || failures > 0) begin
+      $display("BENCH FAIL the run cannot start");
+      $finish;
+    end else begin
+      schedule_resets();
+      configured = 1'b1;
+
+      // Power-on: both resets low from time zero
+      pulse_reset(1'b1, 1'b1);
+
+      run_resets();
+      while (!run_complete())
+        @(posedge clk);
+      finish_run();
+    end
+  end
+
+endmodule
