@@ -181,10 +181,10 @@ Residency and the interpolator
      - W, triangles of S whose planes are all written, registered
    * - ``lookup_tag``
      - 8
-     - interpolator to residency, cycle 1: tag of the quad in the coverage register
+     - interpolator to residency, cycle 0: tag of the quad offered on ``cov_data``
    * - ``lookup_components``, ``lookup_pages``
      - 5, 12
-     - residency's answer in the same cycle
+     - residency's answer in the same cycle, registered with the quad in ``s1_``
    * - ``release_valid``, ``release_tag``
      - 1, 8
      - interpolator to residency: a release quad has passed cycle 3; its entry and pages are freed
@@ -207,11 +207,11 @@ results go to ``out_buffer``, which drives ``frag_*`` and tells ``interp_ctrl`` 
      - Registers loaded at its end
    * - 0
      - ``interp_ctrl``
-     - admission
-     - ``s1_`` quad and beat state
+     - admission, page lookup
+     - ``s1_`` quad and beat state, K and page list
    * - 1
      - ``interp_ctrl``
-     - lookup, triangle change, block row and page, next beat
+     - triangle change, block row and page, next beat
      - ``s2_`` (``s2_read`` and ``s2_row`` drive ``coef_read`` and ``coef_row``)
    * - 2
      - ``interp_ctrl``
@@ -250,9 +250,14 @@ cycle behind, so it reads entry 0 in cycle 3, after the write at the end of the 
 clears the file's triangle, so a tag that comes back 256 tiles later reads the SRAMs again. On the last beat at odd K, slot 1
 is forced to zero planes (never special) and its lanes give +0.
 
+The page lookup runs in cycle 0 on the tag at the pins and is registered with the quad. The table can't change under it,
+because an entry is allocated long before any quad of its tile can be admitted and freed only after the tile's release. Cycle 1
+and the register part of ``cov_ready`` then start from flops. With the lookup in cycle 1, the tag compare and the K multiplexer
+lay in front of ``cov_ready``, which missed its 514 ps output budget by 105 ps in the first placement.
+
 ``cov_ready`` is the AND of a part that depends on ``cov_data`` (the tag compares with S and S + 1 and the triangle compare
 with W) and a part from registers. The register part needs the previous quad on its last beat, which on the quad's first
-beat comes from ``lookup_components`` (K of 1 or 2), and room in the output. The room test counts the beats in cycles 1 to 8
+beat comes from the K registered with it (K of 1 or 2), and room in the output. The room test counts the beats in cycles 1 to 8
 as a one-hot register and takes the beats held in ``out_buffer`` as registered flags. A new quad is taken only if at most
 nine beats are undelivered at the start of its cycle 0. Those nine are then presented in cycles 0 to 8 if ``frag_ready``
 stays high, and the new quad's first beat is presented in cycle 9.

@@ -523,9 +523,9 @@ The interpolator's pipeline runs over nine cycles, with register groups named ``
    * - Cycle
      - Work
    * - 0
-     - admission at the port
+     - admission at the port, page lookup
    * - 1
-     - coverage register, page lookup, triangle change test, plane row address
+     - coverage register, triangle change test, plane row address
    * - 2
      - coefficient SRAM access for the first quad of a triangle; register file read and shift amounts for later quads of two
        or more beats

@@ -81,6 +81,9 @@ module interp_ctrl (
   reg  [7:0] s1_triangle;
   reg  [3:0] s1_quad_x;
   reg  [3:0] s1_quad_y;
+  reg  [2:0] s1_lookup_final_beat;
+  reg        s1_lookup_odd;
+  reg  [11:0] s1_pages;
 
   // Triangle held in the register file
   reg  [7:0] file_tag;
@@ -99,10 +102,14 @@ module interp_ctrl (
   wire       setup_quad_ready = ~offered_release & (|offered_mask) & triangle_written;
   wire       offered_ready = ~in_next & (~in_setup | setup_quad_ready);
 
-  // The quad in cycle 1 must be on its last beat. On its first beat that depends on the lookup.
+  // Page lookup on the offered tag. Its result is registered with the quad, so that cycle 1 and cov_ready
+  // start from flops and not from the tile table.
+  assign lookup_tag = offered_tag;
   wire [2:0] lookup_final_beat = lookup_components[3:1] - {2'd0, ~lookup_components[0]};
   wire       unused_lookup_bits = lookup_components[4];
-  wire       s1_last = s1_first ? (lookup_final_beat == 3'd0) : s1_last_known;
+
+  // The quad in cycle 1 must be on its last beat.
+  wire       s1_last = s1_first ? (s1_lookup_final_beat == 3'd0) : s1_last_known;
   wire       s1_done = s1_marker | s1_last;
   wire       issue_free = ~s1_valid | s1_done;
   wire       s1_continue = s1_valid & ~s1_done;
@@ -125,10 +132,8 @@ module interp_ctrl (
   wire       beat_enters = s1_continue | (accept & (|offered_mask));
 
   // Cycle 1: coverage register and beat issue
-  assign lookup_tag = s1_tag;
-
-  wire [2:0] final_beat = s1_first ? lookup_final_beat : s1_final_beat;
-  wire       odd = s1_first ? lookup_components[0] : s1_odd;
+  wire [2:0] final_beat = s1_first ? s1_lookup_final_beat : s1_final_beat;
+  wire       odd = s1_first ? s1_lookup_odd : s1_odd;
 
   wire       same_triangle = file_valid & (s1_tag == file_tag) & (s1_triangle == file_triangle);
   wire       new_triangle = s1_first ? ~same_triangle : s1_new_triangle;
@@ -147,7 +152,7 @@ module interp_ctrl (
   reg  [6:0] first_row;
 
   always @* begin
-    case (lookup_final_beat)
+    case (s1_lookup_final_beat)
       3'd0:    first_row = triangle_1;
       3'd1:    first_row = triangle_2;
       3'd2:    first_row = triangle_3;
@@ -161,7 +166,7 @@ module interp_ctrl (
 
   wire [6:0] row_after = s1_row + 7'd1;
   wire [6:0] block_row = s1_first ? first_row : row_after;
-  wire [2:0] page = lookup_pages[3*block_row[6:5] +: 3];
+  wire [2:0] page = s1_pages[3*block_row[6:5] +: 3];
 
   // The quad's fields are written only when s1 is free, so a refused quad leaves no trace.
   wire       s1_quad_clk;
@@ -182,6 +187,9 @@ module interp_ctrl (
     s1_triangle <= offered_triangle;
     s1_quad_x <= cov_data[7:4];
     s1_quad_y <= cov_data[11:8];
+    s1_lookup_final_beat <= lookup_final_beat;
+    s1_lookup_odd <= lookup_components[0];
+    s1_pages <= lookup_pages;
   end
 
   clock_gate u_s1_step_clock_gate (
