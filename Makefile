@@ -1,0 +1,79 @@
+# attr_interp: synthesis, layout and the checks that CI runs
+
+DESIGN_TOP := attr_interp
+BUILD := build
+SYNTH_DIR := $(BUILD)/synth
+PNR_DIR := $(BUILD)/pnr
+STAMPS := $(BUILD)/stamps
+
+RTL_FILES := $(sort $(wildcard rtl/*.v))
+FUNC_SDC := constraints/func.sdc
+SHIFT_SDC := constraints/shift.sdc
+SIGNOFF_CONFIG := signoff/$(DESIGN_TOP).toml
+
+# Settings that the layout scripts read
+export DESIGN_TOP FUNC_SDC SHIFT_SDC
+export NETLIST := $(SYNTH_DIR)/$(DESIGN_TOP).v
+export RESULTS_DIR := $(PNR_DIR)
+export REPORTS_DIR := $(PNR_DIR)/reports
+
+.NOTPARALLEL:
+.DELETE_ON_ERROR:
+.DEFAULT_GOAL := flow-ci
+.PHONY: synth floorplan place report flow-ci equiv early check-floorplan clean FORCE
+
+include tools/tools.mk
+-include model/model.mk
+
+synth: $(NETLIST) $(SYNTH_DIR)/reports/cells.txt
+floorplan: $(PNR_DIR)/2_floorplan.odb
+place: $(PNR_DIR)/3_place.odb
+report: $(SYNTH_DIR)/reports/cells.txt $(PNR_DIR)/reports/3_place_func.summary.txt \
+    $(PNR_DIR)/reports/3_place_shift.summary.txt $(PNR_DIR)/reports/3_place_cells.txt
+
+# CI runs synthesis through placement, the reports and the floorplan check here, then the equivalence check and early.
+flow-ci: place report check-floorplan
+
+equiv: $(BUILD)/equiv/report.json
+
+early: $(PNR_DIR)/3_place.def
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $< --out $(BUILD)/signoff/early
+
+check-floorplan: $(PNR_DIR)/3_place.def
+	CHECK_DEF=$< openroad -no_splash -exit -threads $(THREADS) scripts/check_floorplan.tcl \
+	    > $(PNR_DIR)/logs/check_floorplan.log 2>&1 || { cat $(PNR_DIR)/logs/check_floorplan.log; exit 1; }
+	@grep -E "^(PASS|FAIL)" $(PNR_DIR)/logs/check_floorplan.log
+
+$(PNR_DIR)/3_place.def: $(PNR_DIR)/3_place.odb
+
+# Cells by module and flavor
+$(SYNTH_DIR)/reports/cells.txt: $(NETLIST) scripts/cell_report.py
+	python3 scripts/cell_report.py $< $(ALL_LIBS) > $@
+	@tail -4 $@
+
+$(PNR_DIR)/reports/3_place_cells.txt: $(PNR_DIR)/3_place.v scripts/cell_report.py
+	python3 scripts/cell_report.py $< $(ALL_LIBS) > $@
+	@tail -4 $@
+
+# Stamps
+# A stage reruns when the content of its inputs changes, not their dates. A stamp holds the checksums of its
+# inputs and is rewritten only when they differ, so a stage that is rebuilt into the same bytes stops the chain.
+$(STAMPS)/%.sha256: FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+FORCE:
+
+$(STAMPS)/synth.sha256: $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl tools/tools.mk
+$(STAMPS)/2_floorplan.sha256: $(NETLIST) $(FUNC_SDC) flow/common.tcl flow/2_floorplan.tcl flow/scan_swap.tcl \
+    flow/macros.tcl flow/pins.tcl flow/pdn.tcl
+$(STAMPS)/3_place.sha256: $(PNR_DIR)/2_floorplan.odb $(FUNC_SDC) flow/common.tcl flow/3_place.tcl
+
+clean:
+	rm -rf $(SYNTH_DIR) $(PNR_DIR) $(STAMPS) $(BUILD)/equiv $(BUILD)/signoff/early
+
+# Layout picture for the README, from the latest placed layout
+picture: $(PNR_DIR)/3_place.def scripts/layout_picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=doc/images/attr_interp_placed.png \
+	    openroad -no_splash -exit scripts/layout_picture.tcl > $(PNR_DIR)/logs/picture.log 2>&1

@@ -1,0 +1,295 @@
+# Floorplan check on a layout DEF, run in openroad: openroad -exit scripts/check_floorplan.tcl
+# CHECK_DEF names the DEF (default build/pnr/3_place.def). Every failed rule prints FAIL and the run exits 1.
+
+set platform $::env(FLOW_HOME)/platforms/asap7
+set def [expr {[info exists ::env(CHECK_DEF)] ? $::env(CHECK_DEF) : "build/pnr/3_place.def"}]
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach lef {asap7sc7p5t_28_L_1x_220121a asap7sc7p5t_28_SL_1x_220121a asap7sc7p5t_28_R_1x_220121a
+             fakeram_256x64 fakeram_256x128} {
+    read_lef $platform/lef/$lef.lef
+}
+read_def $def
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set failures 0
+
+proc result {passed rule detail} {
+    puts "[expr {$passed ? {PASS} : {FAIL}}] $rule: $detail"
+    if {!$passed} {
+        incr ::failures
+    }
+}
+
+proc um {value} {
+    format %.2f [expr {double($value) / $::dbu}]
+}
+
+# Strict overlap of a box {xMin yMin xMax yMax} with the notch, so shapes that end on its edge pass.
+proc in_notch {box} {
+    lassign $box x0 y0 x1 y1
+    lassign $::notch n0 m0 n1 m1
+    expr {$x1 > $n0 && $x0 < $n1 && $y1 > $m0 && $y0 < $m1}
+}
+
+proc box_of {shape} {
+    list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]
+}
+
+# Outline
+# The die is an L whose missing quarter is the northeast corner of its bounding box.
+set die [$block getDieArea]
+set points [[$block getDieAreaPolygon] getPoints]
+set inner {}
+for {set i 0} {$i < [$points size]} {incr i} {
+    set point [$points get $i]
+    set x [$point getX]
+    set y [$point getY]
+    if {$x != [$die xMin] && $x != [$die xMax] && $y != [$die yMin] && $y != [$die yMax]} {
+        lappend inner [list $x $y]
+    }
+}
+set width [$die dx]
+set height [$die dy]
+set aspect [expr {double($width) / $height}]
+result [expr {$aspect >= 1.2 && $aspect <= 1.4}] outline "bounding box [um $width] x [um $height] um, [format %.2f $aspect]:1"
+if {[llength [lsort -unique $inner]] != 1} {
+    result 0 notch "the die is no L with one inner corner"
+    exit 1
+}
+lassign [lindex $inner 0] notch_x notch_y
+set notch [list $notch_x $notch_y [$die xMax] [$die yMax]]
+set quarter [expr {abs($notch_x - $width / 2.0) <= 0.02 * $width && abs($notch_y - $height / 2.0) <= 0.02 * $height}]
+result $quarter notch "inner corner at ([um $notch_x], [um $notch_y]) um"
+
+# Utilization of the L core
+# Standard cells and macros over the core less its notch, as the floorplan document counts them. The core's
+# margin is that of its rows from the die, and the same on every side.
+set core [$block getCoreArea]
+set margin [expr {[$core xMin] - [$die xMin]}]
+set core_area [expr {double([$core dx]) * [$core dy] - double([$core xMax] - $notch_x + $margin) * ([$core yMax] - $notch_y + $margin)}]
+set cell_area 0.0
+set unplaced 0
+set flops 0
+set scan_flops 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] in {CORE_WELLTAP CORE_SPACER ENDCAP}} {
+        continue
+    }
+    set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight]}]
+    if {![$inst isPlaced]} {
+        incr unplaced
+    }
+    if {[regexp {^(DFF|DHL|DLL|SDF)} [$master getName]]} {
+        incr flops
+        if {[string match SDF* [$master getName]]} {
+            incr scan_flops
+        }
+    }
+}
+set utilization [expr {100 * $cell_area / $core_area}]
+result [expr {$utilization >= 50 && $utilization <= 70}] utilization \
+    "[format %.1f $utilization]% of [format %.0f [expr {$core_area / $dbu / $dbu}]] um2, to lie within 50% and 70%"
+
+# Notch keep-out
+set intruders {}
+foreach inst [$block getInsts] {
+    if {[$inst isPlaced] && [in_notch [box_of [$inst getBBox]]]} {
+        lappend intruders "cell [$inst getName]"
+    }
+}
+foreach row [$block getRows] {
+    if {[in_notch [box_of [$row getBBox]]]} {
+        lappend intruders "row [$row getName]"
+    }
+}
+foreach bterm [$block getBTerms] {
+    foreach bpin [$bterm getBPins] {
+        foreach shape [$bpin getBoxes] {
+            if {[in_notch [box_of $shape]]} {
+                lappend intruders "pin [$bterm getName]"
+            }
+        }
+    }
+}
+set decoder [odb::dbWireDecoder]
+set wired_layers {}
+foreach net [$block getNets] {
+    foreach swire [$net getSWires] {
+        foreach shape [$swire getWires] {
+            if {[in_notch [box_of $shape]]} {
+                lappend intruders "grid [$net getName]"
+                break
+            }
+        }
+    }
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+        continue
+    }
+    $decoder begin $wire
+    set last {}
+    while {[set step [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+        if {$step == $odb::dbWireDecoder_PATH || $step == $odb::dbWireDecoder_JUNCTION || $step == $odb::dbWireDecoder_SHORT} {
+            set last {}
+        } elseif {$step == $odb::dbWireDecoder_POINT || $step == $odb::dbWireDecoder_POINT_EXT} {
+            lassign [$decoder getPoint] x y
+            set layer [[$decoder getLayer] getName]
+            dict set wired_layers $layer 1
+            if {[llength $last] && [in_notch [list [expr {min($x, [lindex $last 0])}] [expr {min($y, [lindex $last 1])}] \
+                                               [expr {max($x, [lindex $last 0]) + 1}] [expr {max($y, [lindex $last 1]) + 1}]]]} {
+                lappend intruders "wire [$net getName]"
+            }
+            set last [list $x $y]
+        } elseif {$step == $odb::dbWireDecoder_RECT} {
+            if {[in_notch [box_of [$decoder getRect]]]} {
+                lappend intruders "wire [$net getName]"
+            }
+        }
+    }
+}
+set placement_keepout 0
+foreach blockage [$block getBlockages] {
+    if {![$blockage isSoft] && [box_of [$blockage getBBox]] eq $notch} {
+        set placement_keepout 1
+    }
+}
+set routing_keepout {}
+foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if {[box_of $box] eq $notch} {
+        dict set routing_keepout [[$box getTechLayer] getName] 1
+    }
+}
+set open_layers {}
+foreach layer [[ord::get_db_tech] getLayers] {
+    if {[$layer getType] eq "ROUTING" && ![dict exists $routing_keepout [$layer getName]]} {
+        lappend open_layers [$layer getName]
+    }
+}
+result [expr {![llength $intruders]}] notch_empty \
+    "[llength $intruders] shapes inside: [join [lrange [lsort -unique $intruders] 0 9] {, }]"
+result [expr {$placement_keepout && ![llength $open_layers]}] notch_blockage \
+    "placement [expr {$placement_keepout ? {blocked} : {open}}], routing layers without obstruction: [join $open_layers { }]"
+
+# Pins by edge
+# Each group of ports has its edge and, where it shares one, its stretch of that edge.
+set half_width [expr {[$die xMin] + $width / 2}]
+set misplaced {}
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {[$bterm getSigType] in {POWER GROUND}} {
+        continue
+    }
+    foreach bpin [$bterm getBPins] {
+        foreach shape [$bpin getBoxes] {
+            set x [expr {([$shape xMin] + [$shape xMax]) / 2}]
+            set y [expr {([$shape yMin] + [$shape yMax]) / 2}]
+            set west [expr {[$shape xMin] == [$die xMin]}]
+            set east [expr {[$shape xMax] == [$die xMax]}]
+            set south [expr {[$shape yMin] == [$die yMin]}]
+            switch -glob -- $name {
+                param_* - fabric_clk - fabric_rst_n { set good $west }
+                cov_* { set good [expr {$south && $x >= $half_width}] }
+                frag_* { set good [expr {$east && $y <= $notch_y}] }
+                clk - rst_n { set good [expr {$south && abs($x - $notch_x) <= 5 * $dbu}] }
+                scan_* { set good [expr {$south && $x <= $half_width}] }
+                default { set good 0 }
+            }
+            set level [[$shape getTechLayer] getRoutingLevel]
+            if {!$good || $level < 1 || $level > 7} {
+                lappend misplaced "$name ([um $x], [um $y]) [[$shape getTechLayer] getName]"
+            }
+        }
+    }
+}
+result [expr {![llength $misplaced]}] pins "[llength $misplaced] off their edge or layer: [join [lrange $misplaced 0 9] {, }]"
+
+# Macros
+# Only R0 and MY keep the fakerams' M4 pins and supply stripes upright. In front of the pins, 10 um of channel
+# must stay free of other macros and inside the core.
+set macros {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        lappend macros $inst
+    }
+}
+set faults {}
+foreach macro $macros {
+    set box [box_of [$macro getBBox]]
+    lassign $box x0 y0 x1 y1
+    set orient [$macro getOrient]
+    if {$orient ni {R0 MY}} {
+        lappend faults "[$macro getName] turned $orient"
+        continue
+    }
+    if {[in_notch $box] || $x0 < [$core xMin] || $y0 < [$core yMin] || $x1 > [$core xMax] || $y1 > [$core yMax]} {
+        lappend faults "[$macro getName] outside the L core"
+    }
+    set pin_low $y1
+    set pin_high $y0
+    foreach mterm [[$macro getMaster] getMTerms] {
+        if {[$mterm getSigType] in {POWER GROUND}} {
+            continue
+        }
+        foreach mpin [$mterm getMPins] {
+            foreach shape [$mpin getGeometry] {
+                set pin_low [expr {min($pin_low, $y0 + [$shape yMin])}]
+                set pin_high [expr {max($pin_high, $y0 + [$shape yMax])}]
+            }
+        }
+    }
+    set reach [expr {round(9.99 * $dbu)}]
+    set front [expr {$orient eq "R0" ? [list [expr {$x0 - $reach}] $pin_low $x0 $pin_high]
+                                     : [list $x1 $pin_low [expr {$x1 + $reach}] $pin_high]}]
+    lassign $front f0 g0 f1 g1
+    if {$f0 < [$core xMin] || $f1 > [$core xMax] || [in_notch $front]} {
+        lappend faults "[$macro getName] faces the outline"
+    }
+    foreach other $macros {
+        lassign [box_of [$other getBBox]] o0 p0 o1 p1
+        if {$other ne $macro && $o1 > $f0 && $o0 < $f1 && $p1 > $g0 && $p0 < $g1} {
+            lappend faults "[$macro getName] has [$other getName] within 10 um of its pins"
+        }
+        if {$other ne $macro && $o1 > $x0 && $o0 < $x1 && $p1 > $y0 && $p0 < $y1} {
+            lappend faults "[$macro getName] overlaps [$other getName]"
+        }
+    }
+}
+result [expr {[llength $macros] == 7 && ![llength $faults]}] macros \
+    "[llength $macros] macros; [expr {[llength $faults] ? [join [lsort -unique $faults] {, }] : {R0 or MY, channels clear}}]"
+
+# Routing layers
+# Signals may use M1 to M7, as the layout scripts set them; the grid's pins are on M8 and M9.
+set settings [read [open flow/common.tcl]]
+set signal_range [expr {[regexp -- {set_routing_layers -signal (M\d+)-M(\d+)} $settings -> lowest top] ? $top : 0}]
+set high_wires {}
+foreach layer [dict keys $wired_layers] {
+    if {[[[ord::get_db_tech] findLayer $layer] getRoutingLevel] > 7} {
+        lappend high_wires $layer
+    }
+}
+set supply_layers {}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} {
+        foreach bpin [$bterm getBPins] {
+            foreach shape [$bpin getBoxes] {
+                dict set supply_layers [[$shape getTechLayer] getName] 1
+            }
+        }
+    }
+}
+result [expr {$signal_range >= 1 && $signal_range <= 7 && ![llength $high_wires]}] signal_layers \
+    "scripts route signals up to M$signal_range, wires found above M7: [llength $high_wires]"
+result [expr {[lsort [dict keys $supply_layers]] eq {M8 M9}}] supply_pins "on [lsort [dict keys $supply_layers]]"
+
+# Scan
+result [expr {$flops > 0 && $scan_flops == $flops && !$unplaced}] scan_flops \
+    "$scan_flops of $flops flops are scan flops, $unplaced cells unplaced"
+
+if {$failures} {
+    puts "FAIL $failures rules"
+    exit 1
+}
+puts "PASS all rules"
