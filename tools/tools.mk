@@ -1,0 +1,86 @@
+# How synthesis (gatesyn), layout (laypnr), four-state simulation (Poppy) and equivalence (eqcheck) are called
+
+# Every job runs on four threads, and make runs one job at a time.
+THREADS := 4
+export THREADS
+
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+export PLATFORM_DIR
+
+# Slow corner libraries, by flavor
+asap7_libs = $(foreach vt,$(1),$(addprefix $(LIB_DIR)/asap7sc7p5t_, \
+    INVBUF_$(vt)_SS_nldm_220122.lib.gz SIMPLE_$(vt)_SS_nldm_211120.lib.gz AO_$(vt)_SS_nldm_211120.lib.gz \
+    OA_$(vt)_SS_nldm_211120.lib.gz SEQ_$(vt)_SS_nldm_220123.lib))
+MACRO_LIBS := $(LIB_DIR)/fakeram_256x64.lib $(LIB_DIR)/fakeram_256x128.lib
+ALL_LIBS := $(call asap7_libs,LVT SLVT RVT) $(MACRO_LIBS)
+
+# Logs
+# A failed step prints the end of its log.
+run_logged = mkdir -p $(dir $(2)) && ($(1)) > $(2) 2>&1 || { tail -40 $(2); echo "failed, see $(2)"; exit 1; }
+
+# Synthesis
+# The first library sets the units, and the macros come last. RVT is left to recovery after routing.
+SYNTH := gatesyn
+SYNTH_EFFORT ?= medium
+SYNTH_LIBS := $(call asap7_libs,LVT SLVT) $(MACRO_LIBS)
+SYNTH_LEFS := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+    $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+
+$(SYNTH_DIR)/$(DESIGN_TOP).v: $(STAMPS)/synth.sha256
+	@rm -rf $(SYNTH_DIR)/stages
+	@$(call run_logged, \
+	    DESIGN_TOP=$(DESIGN_TOP) SYNTH_DIR=$(SYNTH_DIR) SYNTH_SDC=$(FUNC_SDC) SDC_DIR=/opt/signoff \
+	    RTL_FILES="$(RTL_FILES)" SYNTH_LIBS="$(SYNTH_LIBS)" SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_LEFS="$(SYNTH_LEFS)" TECH_LEF=$(TECH_LEF) \
+	    $(SYNTH) tools/synth.tcl,$(SYNTH_DIR)/logs/synth.log)
+	@grep -h "FLOW-040" $(SYNTH_DIR)/logs/synth.log
+
+# Layout
+# laypnr runs the OpenROAD scripts of flow/ as they stand. A constraint that matches nothing is only a warning
+# to the timer, so the log is searched for those warnings and the stage fails on any.
+LAYOUT := laypnr -threads $(THREADS) -no_splash -exit
+unmatched_constraints := \[WARNING STA-[0-9]+\] .*(not found|does nothing)
+
+$(PNR_DIR)/%.odb: $(STAMPS)/%.sha256
+	@$(call run_logged,$(LAYOUT) flow/$*.tcl,$(PNR_DIR)/logs/$*.log)
+	@if grep -E "$(unmatched_constraints)" $(PNR_DIR)/logs/$*.log; then \
+	    echo "a constraint matches nothing, see $(PNR_DIR)/logs/$*.log"; exit 1; fi
+
+$(PNR_DIR)/reports/%_func.summary.txt: $(PNR_DIR)/%.odb $(FUNC_SDC) flow/report.tcl
+	@$(call run_logged,REPORT_STAGE=$* REPORT_MODE=func $(LAYOUT) flow/report.tcl,$(PNR_DIR)/logs/$*_report_func.log)
+	@cat $@
+
+$(PNR_DIR)/reports/%_shift.summary.txt: $(PNR_DIR)/%.odb $(SHIFT_SDC) flow/report.tcl
+	@$(call run_logged,REPORT_STAGE=$* REPORT_MODE=shift $(LAYOUT) flow/report.tcl,$(PNR_DIR)/logs/$*_report_shift.log)
+	@cat $@
+
+# Equivalence
+# eqcheck refuses paths through links and inputs in its own folder, so it runs in the real build folder with
+# its inputs in in/. The reference and a copy of the netlist lose scan_out, which stays tied low until the
+# chains are stitched, and scan_en is held low by the job.
+EQUIV := eqcheck
+EQUIV_DIR = $(realpath $(BUILD))/equiv
+
+$(BUILD)/equiv/in/ref.v: $(STAMPS)/synth.sha256
+	@mkdir -p $(dir $@)
+	@$(call run_logged, \
+	    $(SYNTH) ref --top $(DESIGN_TOP) $(addprefix --lib ,$(SYNTH_LIBS)) --remove-port scan_out \
+	    --findings $(BUILD)/equiv/in/findings.txt -o $@ $(RTL_FILES),$(BUILD)/equiv/logs/ref.log)
+
+$(BUILD)/equiv/in/net.v: $(PNR_DIR)/3_place.v scripts/remove_ports.py
+	@mkdir -p $(dir $@)
+	python3 scripts/remove_ports.py scan_out < $< > $@
+	rm -rf $(BUILD)/equiv/in/stages
+	cp -r $(SYNTH_DIR)/stages $(BUILD)/equiv/in/stages
+
+$(PNR_DIR)/3_place.v: $(PNR_DIR)/3_place.odb
+
+$(BUILD)/equiv/report.json: $(BUILD)/equiv/in/ref.v $(BUILD)/equiv/in/net.v tools/eqcheck.yaml
+	@$(call run_logged,cd $(EQUIV_DIR) && $(EQUIV) --config $(CURDIR)/tools/eqcheck.yaml,$(BUILD)/equiv/logs/eqcheck.log)
+	@tail -5 $(BUILD)/equiv/logs/eqcheck.log
+
+# Four-state simulation
+# Poppy compiles and runs in one call and starts every register at X.
+FOURSTATE_SIM := poppy sim
+export FOURSTATE_SIM
