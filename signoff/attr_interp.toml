@@ -1,10 +1,14 @@
 include = "signoff/attr_interp.limits.toml"
 design = "design.json"
 
+[vars]
+# The layout that the layout checks read; -D layout=build/pnr/3_place judges the placed database
+layout = "build/pnr/6_final"
+
 [files]
 synth = "build/synth/attr_interp.v"
-def = "build/pnr/6_final.def"
-gds = "build/pnr/6_final.gds"
+def = "$layout.def"
+gds = "$layout.gds"
 
 [[mode]]
 name = "func"
@@ -25,3 +29,37 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by location after the first global placement"
+
+[[allow]]
+what = "unread_input"
+names = ["cov_data[29]", "cov_data[30]", "cov_data[31]"]
+reason = "reserved bits of the coverage word, which the specification leaves unread"
+
+# Crossings between the fabric and core clocks, all inside the parameter FIFO
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_param_fifo.write_gray", "u_param_fifo.read_gray", "u_param_fifo.flush_request", "u_param_fifo.acknowledge"]
+reason = "Gray-coded pointers and the flush request and acknowledge, each bit into its own two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_param_fifo.g_entry[*].entry_data"]
+reason = "FIFO words, read by the core only at entries that the synchronized write pointer has passed"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset_sync.stage1"]
+reason = "asynchronous core reset into its two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["fabric_rst_n"]
+to = ["u_fabric_reset_sync.stage1"]
+reason = "asynchronous fabric reset into its two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core_reset_sync.stage2"]
+reason = "the synchronized core reset reaches the fabric side only through a second synchronizer, which starts the flush there"
