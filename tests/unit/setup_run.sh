@@ -6,7 +6,7 @@ set -u
 cd "$(dirname "$0")/../.."
 root=$(pwd)
 what=${1:-all}
-simulator=${SIMULATOR:-poppy}
+simulator=${FOURSTATE_SIM:?the four-state simulator command, set by tools/tools.mk}
 
 units_files="rtl/fp32_add.v rtl/fp32_mul.v rtl/two_term_product.v rtl/clock_gate.v tests/unit/coef_models.v"
 pipe_files="rtl/setup_pipe.v $units_files"
@@ -22,7 +22,7 @@ simulate() {
     for file in $sources; do
         paths="$paths $root/$file"
     done
-    if (cd "$folder" && $simulator sim $paths --top "$top" "$@") > "$log" 2>&1 \
+    if (cd "$folder" && $simulator $paths --top "$top" "$@") > "$log" 2>&1 \
         && grep -q "^[0-9]* passed, 0 failed" "$log"; then
         runs_passed=$((runs_passed + 1))
         echo "pass: $top $* ($(grep -h 'setup_cycles_per_plane\| passed,' "$log" | tr '\n' ' '))"
