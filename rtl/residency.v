@@ -386,8 +386,14 @@ module residency (
     .gated_clk   (order_clk)
   );
 
+  // Decoded write. Read by Yosys, the indexed form becomes a part select with a signed base, which
+  // Verilator shifts wrongly in sign-off's mutant runs.
   always @(posedge order_clk) begin
-    order_list[2*push_position +: 2] <= free_entry;
+    for (n = 0; n < 4; n = n + 1) begin
+      if (push_position == n) begin
+        order_list[2*n +: 2] <= free_entry;
+      end
+    end
   end
 
   // Header handshake and the block in progress
