@@ -68,7 +68,8 @@
       "+test=tiles",
       "+test=fp_special",
       "+test=random_mix +seed=11",
-      "+test=random_mix +seed=12"
+      "+test=random_mix +seed=12",
+      "+test=early_release"
     ]
   },
   "spec": "doc/spec.rst",

@@ -557,29 +557,47 @@ def case_workload():
         mesh.add_quads(triangle, mesh.covered_quads(triangle))
     first = case.add(mesh)
 
-    # block 1, in setup while its first quads arrive; K = 12 keeps it out of the K = 16 window
-    case.config(12, 1)
+    # block 1, in setup while the first quads of its triangles arrive back to back. Each of those quads reads the
+    # coefficient SRAMs for eight cycles while setup writes, so the setup rate is measured with its blocked cycles.
+    case.config(16, 1)
     case.load_palette(common_palette(rng))
     ahead = case.tile(palette_share=0.5)
-    build_four_quad_tile(ahead, Surface(rng, 12), 16)
+    build_four_quad_tile(ahead, Surface(rng, 16), 16)
     by_triangle = {}
     for quad in ahead.quads:
         by_triangle.setdefault(quad[3], []).append(quad)
     ahead.quads = ([by_triangle[triangle][0] for triangle in sorted(by_triangle)]
                    + [quad for triangle in sorted(by_triangle) for quad in by_triangle[triangle][1:]])
-    window = [case.add(ahead)]
+    setup = case.add(ahead)
 
-    # throughput window, eight tiles at K = 16, each four pages
+    # block 2, K = 2 with long runs of quads, where the testbench stalls the output once. It also keeps block 1
+    # out of the throughput window.
+    case.config(2, 1)
+    stall = case.tile(palette_share=0.3)
+    index = grid_mesh(stall, 3, 3, 16 * UNIT, surface=Surface(rng, 2))
+    grid_triangles(stall, index, [(column, row) for row in range(2) for column in range(2)])
+    for triangle in range(len(stall.triangles)):
+        stall.add_quads(triangle, stall.covered_quads(triangle, 12))
+    stall_block = case.add(stall)
+
+    # throughput window, sixteen tiles at K = 16 of four pages each: 256 triangles, eight times what the
+    # coefficient store holds
     case.config(16, 2)
     palette = common_palette(rng)
     case.load_palette(palette)
-    for _ in range(8):
+    window = []
+    for _ in range(16):
         tile = case.tile(palette_share=1.0)
         build_four_quad_tile(tile, Surface(rng, 16), 16)
         window.append(case.add(tile))
 
-    order = whole(first, case.tiles[first]) + whole(window[0], case.tiles[window[0]])
-    order += chained(window[1:], case.tiles, overlap=4)
+    # block 2 is visited between the first quads of block 1 and the rest, so that block 1's release comes late
+    # and the first window tile is set up ahead of the interpolator, as in the steady state
+    leading = len(ahead.triangles)
+    order = whole(first, case.tiles[first]) + whole(setup, case.tiles[setup], 0, leading)
+    order += whole(stall_block, case.tiles[stall_block])
+    order += whole(setup, case.tiles[setup], leading)
+    order += chained(window, case.tiles, overlap=4)
     return case, order
 
 
@@ -630,9 +648,9 @@ def case_resets():
     rng = case.rng
     blocks = []
     plan = ((4, 2, 12), (6, 1, 10), (8, 0, 14), (3, 2, 16), (4, 1, 12), (2, 2, 16), (6, 0, 10),
-            (5, 2, 12))
+            (5, 2, 12), (4, 2, 10), (3, 1, 12), (6, 2, 8), (2, 0, 16))
     for number, (components, width_code, triangles) in enumerate(plan):
-        if number in (0, 3, 6):
+        if number in (0, 3, 6, 9):
             case.load_palette(common_palette(rng))
         if number == 0 or plan[number - 1][:2] != (components, width_code):
             case.config(components, width_code)
@@ -650,6 +668,50 @@ def case_resets():
         tile.cover_all(limit=3)
         blocks.append(case.add(tile, release="marker" if number == 5 else "last"))
     return case, interleave(rng, blocks, case.tiles, stay=0.6)
+
+
+# Case: release
+
+def case_release():
+    case = Case("release", 0x5EED0008, first_tag=0x09)
+    rng = case.rng
+    case.load_palette(common_palette(rng))
+    blocks = []
+
+    def small_tile():
+        tile = case.tile(palette_share=0.3)
+        tile.random_vertices(rng.randint(12, 16), surface=Surface(rng, 4))
+        tile.random_triangles(rng.randint(6, 10), near=5)
+        tile.cover_all(limit=3)
+        return tile
+
+    case.config(4, 2)
+    blocks.append(case.add(small_tile()))
+
+    # four pages, with the quads of triangle 2 last, so that the release rides on a quad of an early triangle. The
+    # testbench offers it while it holds back the tile end.
+    case.config(16, 2)
+    early = case.tile(palette_share=0.5)
+    build_four_quad_tile(early, Surface(rng, 16), 16)
+    early.quads = ([quad for quad in early.quads if quad[3] != 2]
+                   + [quad for quad in early.quads if quad[3] == 2])
+    blocks.append(case.add(early))
+
+    # the next tile takes the other four pages, and the rasterizer opens the one after it
+    following = case.tile(palette_share=0.5)
+    build_four_quad_tile(following, Surface(rng, 16), 16)
+    blocks.append(case.add(following))
+    case.config(4, 1)
+    blocks.append(case.add(small_tile()))
+    blocks.append(case.add(small_tile()))
+
+    tiles = case.tiles
+    half = len(tiles[blocks[2]].quad_words) // 2
+    order = whole(blocks[0], tiles[blocks[0]]) + whole(blocks[1], tiles[blocks[1]])
+    order += whole(blocks[2], tiles[blocks[2]], 0, half) + whole(blocks[3], tiles[blocks[3]], 0, 4)
+    order += whole(blocks[2], tiles[blocks[2]], half) + whole(blocks[3], tiles[blocks[3]], 4)
+    order += whole(blocks[4], tiles[blocks[4]])
+    return case, order
 
 
 # Case: k_sweep
@@ -953,6 +1015,7 @@ CASES = {
     "tiles": case_tiles,
     "fp_special": case_fp_special,
     "random": case_random,
+    "release": case_release,
 }
 
 

@@ -25,6 +25,17 @@ module attr_interp_tb;
   localparam int RESET_CORE = 1;
   localparam int RESET_FABRIC = 2;
   localparam int RESET_BOTH = 3;
+  localparam int RESET_FABRIC_AT_END = 4;
+  localparam int RESET_FABRIC_AFTER_END = 5;
+  localparam int RESET_FABRIC_EMPTY = 6;
+  localparam int RESET_FABRIC_RELEASE = 7;
+
+  // Directed scenarios
+  localparam int STALL_AFTER_QUADS = 12;
+  localparam int STALL_CYCLES = 4;
+  localparam int EMPTY_POINTER = 5;
+  localparam int DRAIN_CYCLES = 60;
+  localparam int RELEASE_WAIT = 150;
 
   // Ports
   logic         clk = 1'b0;
@@ -79,6 +90,11 @@ module attr_interp_tb;
   int          core_resets = 0;
   int          fabric_resets = 0;
   int          both_resets = 0;
+  int          directed_kind [0:7];
+  int          directed_count = 0;
+  bit          directed_stall = 1'b0;
+  bit          want_early_visit = 1'b0;
+  int          wanted_unreleased = 0;
   int          max_cycles = 200000;
   bit          report_figures = 1'b0;
   bit          settings_ok = 1'b0;
@@ -111,6 +127,10 @@ module attr_interp_tb;
   bit         block_end_sent [0:MAX_BLOCKS-1];
   int         beat_block [0:MAX_BEATS-1];
   logic [7:0] triangle_quads [0:MAX_BLOCKS-1][0:255];
+  int         block_release_quad [0:MAX_BLOCKS-1];
+  int         block_header_transfer [0:MAX_BLOCKS-1];
+  int         block_setup_bound [0:MAX_BLOCKS-1];
+  bit         block_bound_frozen [0:MAX_BLOCKS-1];
 
   // Quads
   logic [31:0] quad_cov [0:MAX_QUADS-1];
@@ -162,6 +182,12 @@ module attr_interp_tb;
   bit   stream_mid_tile = 1'b0;
   bit   fifo_full_mid_tile = 1'b0;
   bit   fabric_done = 1'b0;
+  int   fifo_pointer = 0;
+  int   fabric_arm = 0;
+  bit   fabric_hold = 1'b0;
+  int   fabric_hold_cycle = 0;
+  int   hold_end_block = -1;
+  bit   end_held = 1'b0;
 
   // Stream monitor
   bit           seen_config = 1'b0;
@@ -203,6 +229,9 @@ module attr_interp_tb;
   int   stall_left = 0;
   bit   frag_ready_next = 1'b1;
   int   accepted_count = 0;
+  int   offer_cycle = 0;
+  bit   visit_counted = 1'b0;
+  int   early_visits = 0;
 
   // Checker: quads accepted and not yet delivered, in order
   int           pending_quad [0:MAX_QUADS-1];
@@ -231,6 +260,8 @@ module attr_interp_tb;
   int   window_last_cycle = -1;
   int   window_last_count = 0;
   int   window_last_lows = 0;
+  int   window_previous_cycle = 0;
+  int   window_gaps = 0;
   int   lead_previous_quad = -1;
   int   lead_previous_cycle = 0;
   int   lead_pairs = 0;
@@ -241,6 +272,16 @@ module attr_interp_tb;
   int   best_lead_cycles = 0;
   int   best_lead_components = 1;
   int   best_lead_tag = 0;
+
+  // Output stall at full rate
+  int   stall_block = -1;
+  int   stall_block_accepts = 0;
+  int   stall_run = 0;
+  int   stall_run_before = 0;
+  int   last_accept_cycle = -2;
+  int   stall_end_cycle = -1;
+  int   stall_backlog = 0;
+  int   stall_followers = 0;
 
   function automatic logic [31:0] xorshift(input logic [31:0] state);
     logic [31:0] next;
@@ -271,6 +312,11 @@ module attr_interp_tb;
     end
   endtask
 
+  task automatic add_directed(input int kind);
+    directed_kind[directed_count] = kind;
+    directed_count++;
+  endtask
+
   task automatic configure();
     string       text;
     int          value;
@@ -284,6 +330,7 @@ module attr_interp_tb;
     if (test_name == "workload") begin
       case_name = "workload";
       report_figures = 1'b1;
+      directed_stall = 1'b1;
     end else if (test_name == "frag_stalls") begin
       case_name = "stalls";
       frag_stall_pct = 30;
@@ -292,9 +339,16 @@ module attr_interp_tb;
       case_name = "resets";
       core_resets = 2;
       cov_gap_pct = 10;
+      wanted_unreleased = 2;
     end else if (test_name == "fabric_reset") begin
       case_name = "resets";
-      fabric_resets = 2;
+      add_directed(RESET_FABRIC);
+      add_directed(RESET_FABRIC_AT_END);
+      add_directed(RESET_FABRIC_EMPTY);
+      add_directed(RESET_FABRIC_AFTER_END);
+    end else if (test_name == "early_release") begin
+      case_name = "release";
+      add_directed(RESET_FABRIC_RELEASE);
     end else if (test_name == "both_resets") begin
       case_name = "resets";
       both_resets = 2;
@@ -305,6 +359,7 @@ module attr_interp_tb;
       param_gap_pct = 10;
     end else if (test_name == "tiles") begin
       case_name = "tiles";
+      want_early_visit = 1'b1;
     end else if (test_name == "fp_special") begin
       case_name = "fp_special";
     end else if (test_name == "random_mix") begin
@@ -430,6 +485,10 @@ module attr_interp_tb;
       block_records_sent[b] = 0;
       block_end_sent[b] = 1'b0;
       block_in_window[b] = 1'b0;
+      block_release_quad[b] = -1;
+      block_header_transfer[b] = -1;
+      block_setup_bound[b] = 0;
+      block_bound_frozen[b] = 1'b0;
       for (int i = 0; i < 256; i++)
         triangle_quads[b][i] = 8'd0;
       if (block_config[b] < 0 || block_config[b] >= beat_count || block_palette[b] < 0
@@ -511,6 +570,7 @@ module attr_interp_tb;
       end
 
       if (word[28]) begin
+        block_release_quad[block] = q;
         tag_block[tag] = -1;
         open_tiles--;
       end
@@ -548,6 +608,32 @@ module attr_interp_tb;
     window_last_block = window_first_block + window_blocks - 1;
     for (int b = 0; b < window_blocks; b++)
       block_in_window[window_first_block + b] = 1'b1;
+  endtask
+
+  // Blocks and quads that the directed scenarios need
+  task automatic find_scenarios();
+    int triangle;
+
+    if (directed_stall) begin
+      for (int b = 0; b < block_count && stall_block < 0; b++)
+        if (block_components[b] <= 2 && block_first_quad[b] >= 0
+            && block_release_quad[b] - block_first_quad[b] > 2 * STALL_AFTER_QUADS)
+          stall_block = b;
+      if (stall_block < 0)
+        fail("output stall: the case has no block with K of 1 or 2 and enough quads");
+    end
+
+    // A release on a visible quad of an early triangle, which the fabric can offer before the tile end
+    for (int e = 0; e < directed_count; e++)
+      if (directed_kind[e] == RESET_FABRIC_RELEASE)
+        for (int b = 0; b < block_count && hold_end_block < 0; b++) begin
+          triangle = quad_cov[block_release_quad[b]][19:12];
+          if (quad_beats[block_release_quad[b]] > 0 && block_triangles[b] > 3 && triangle + 1 < block_triangles[b])
+            hold_end_block = b;
+        end
+    for (int e = 0; e < directed_count; e++)
+      if (directed_kind[e] == RESET_FABRIC_RELEASE && hold_end_block < 0)
+        fail("early release: the case has no tile released on an early triangle");
   endtask
 
   // Clocks
@@ -674,6 +760,15 @@ module attr_interp_tb;
           fail($sformatf("fabric contract: tag %0d record %0d sets bits [31:30]", monitor_tag, index));
       end
     end
+    // Setup writes one plane every two cycles, so the block cannot be complete before this bound. A block whose end
+    // was sent keeps its bound through a fabric reset, because the design may hold it complete already.
+    if (monitor_block >= 0 && !block_bound_frozen[monitor_block])
+      for (int half = 0; half < 2; half++) begin
+        index = 2 * monitor_payload_beat + half;
+        if (index < monitor_triangles
+            && block_setup_bound[monitor_block] < core_cycle + 2 * monitor_components * (monitor_triangles - index))
+          block_setup_bound[monitor_block] = core_cycle + 2 * monitor_components * (monitor_triangles - index);
+      end
     monitor_payload_beat++;
     monitor_payload_left--;
     // A block that the design keeps may be sent again after a fabric reset, so the count only grows
@@ -749,6 +844,8 @@ module attr_interp_tb;
           fail($sformatf("fabric contract: tag %0d follows tag %0d", monitor_tag, monitor_last_tag));
         monitor_state = MONITOR_WANT_VERTICES;
         header_since_core_reset = 1'b1;
+        if (monitor_block >= 0)
+          block_header_transfer[monitor_block] = param_transfers;
       end
       4: begin
         if (monitor_state != MONITOR_WANT_VERTICES || data[127:4] != '0)
@@ -778,8 +875,12 @@ module attr_interp_tb;
         monitor_state = MONITOR_BETWEEN;
         monitor_last_tag_valid = 1'b1;
         monitor_last_tag = monitor_tag;
-        if (monitor_block >= 0)
+        if (monitor_block >= 0) begin
           block_end_sent[monitor_block] = 1'b1;
+          if (!block_bound_frozen[monitor_block] && block_setup_bound[monitor_block] < core_cycle)
+            block_setup_bound[monitor_block] = core_cycle;
+          block_bound_frozen[monitor_block] = 1'b1;
+        end
       end
       default:
         fail($sformatf("fabric contract: beat %0d has packet type %0d", index, kind));
@@ -813,6 +914,35 @@ module attr_interp_tb;
     param_gap = 0;
     fabric_discard = 1'b0;
     fabric_done = 1'b0;
+    fifo_pointer = 0;
+    fabric_arm = 0;
+    fabric_hold = 1'b0;
+  endtask
+
+  function automatic int complete_unreleased(input int below);
+    int count;
+    count = 0;
+    for (int b = skip_below; b < below && b < block_count; b++)
+      if (block_end_sent[b] && !block_released[b])
+        count++;
+    return count;
+  endfunction
+
+  // The fabric stops offering beats once the armed condition is met, and a directed reset follows
+  task automatic check_fabric_arm(input int index);
+    int block;
+
+    block = beat_block[index];
+    if (block < 0)
+      return;
+    if ((fabric_arm == RESET_FABRIC_AT_END || fabric_arm == RESET_FABRIC_AFTER_END) && index == block_last[block]
+        && complete_unreleased(block) > 0)
+      fabric_hold = 1'b1;
+    if (fabric_arm == RESET_FABRIC_EMPTY && fifo_pointer % 16 == EMPTY_POINTER && index > block_first[block]
+        && index < block_last[block])
+      fabric_hold = 1'b1;
+    if (fabric_hold)
+      fabric_hold_cycle = core_cycle;
   endtask
 
   task automatic fabric_edge();
@@ -854,6 +984,7 @@ module attr_interp_tb;
     // Transfer; beats taken between a reset and the flush are lost in the FIFO
     if (took) begin
       param_transfers++;
+      fifo_pointer++;
       last_progress = core_cycle;
       if (!fabric_discard) begin
         index = offer_index;
@@ -862,6 +993,8 @@ module attr_interp_tb;
           prefix_position++;
         else
           stream_cursor++;
+        if (fabric_arm != 0 && !fabric_hold && !offer_from_prefix)
+          check_fabric_arm(index);
       end
     end
 
@@ -875,7 +1008,14 @@ module attr_interp_tb;
     if (!offer_valid || took) begin
       index = next_beat_index(from_prefix);
       offer_valid = 1'b0;
-      if (index >= 0) begin
+      if (index >= 0 && hold_end_block >= 0 && !from_prefix && index == block_last[hold_end_block] && !end_held) begin
+        end_held = 1'b1;
+        fabric_hold = 1'b1;
+        fabric_hold_cycle = core_cycle;
+      end
+      if (fabric_hold) begin
+        // nothing is offered while the fabric holds
+      end else if (index >= 0) begin
         if (param_gap > 0 && !reset_active) begin
           param_gap--;
         end else begin
@@ -954,6 +1094,32 @@ module attr_interp_tb;
     lead_previous_cycle = core_cycle;
   endtask
 
+  // A first visit on offer to a tile whose predecessor is still in setup, once the tile's header has left the front
+  // end (the FIFO and the parser window hold fewer beats than the margin)
+  task automatic note_offer(input int quad);
+    int block;
+
+    block = quad_block[quad];
+    if (quad != block_first_quad[block] || block <= skip_below || block_released[block - 1]
+        || block_triangles[block - 1] == 0 || core_cycle >= block_setup_bound[block - 1]
+        || block_header_transfer[block] < 0 || param_transfers - block_header_transfer[block] < 16)
+      return;
+    visit_counted = 1'b1;
+    early_visits++;
+    if (early_visits <= 4)
+      $display("bench: tag %0d offered in cycle %0d, %0d beats after its header, while tag %0d is in setup until cycle %0d at least",
+               block_tag[block], core_cycle, param_transfers - block_header_transfer[block], block_tag[block - 1],
+               block_setup_bound[block - 1]);
+  endtask
+
+  function automatic int undelivered_beats();
+    int beats;
+    beats = 0;
+    for (int p = pending_head; p < pending_tail; p++)
+      beats += quad_beats[pending_quad[p % MAX_QUADS]];
+    return beats - head_beat;
+  endfunction
+
   task automatic accept_quad(input int quad);
     int block;
     int triangle;
@@ -971,6 +1137,28 @@ module attr_interp_tb;
                      quad, block_tag[block], triangle));
     if (quad_cov[quad][28] && !block_end_sent[block])
       fail($sformatf("release quad %0d (tag %0d) accepted before its tile end was sent", quad, block_tag[block]));
+    if (quad_cov[quad][28] && core_cycle < block_setup_bound[block])
+      fail($sformatf("release quad %0d (tag %0d) accepted in cycle %0d, before its setup can have finished (cycle %0d)",
+                     quad, block_tag[block], core_cycle, block_setup_bound[block]));
+
+    // Setup writes blocks in stream order, so no triangle of this block is written before its predecessor is complete
+    if (quad_beats[quad] > 0 && block > skip_below && core_cycle < block_setup_bound[block - 1])
+      fail($sformatf("quad %0d (tag %0d triangle %0d) accepted in cycle %0d, before tag %0d can have finished setup (cycle %0d)",
+                     quad, block_tag[block], triangle, core_cycle, block_tag[block - 1], block_setup_bound[block - 1]));
+
+    // Full-rate run of quads, then frag_ready low for a few cycles
+    if (core_cycle == last_accept_cycle + 1)
+      stall_run++;
+    else
+      stall_run = 1;
+    last_accept_cycle = core_cycle;
+    if (block == stall_block) begin
+      stall_block_accepts++;
+      if (stall_block_accepts == STALL_AFTER_QUADS) begin
+        stall_left = STALL_CYCLES;
+        stall_run_before = stall_run;
+      end
+    end
 
     // An older block without its tile end is still in setup, so this one is at least S + 1
     for (int b = skip_below; b < block; b++)
@@ -1016,6 +1204,14 @@ module attr_interp_tb;
         window_first_count = beats_checked;
         window_first_lows = ready_low_count;
       end
+      if (window_first_cycle >= 0 && core_cycle != window_first_cycle && core_cycle > window_previous_cycle + 1) begin
+        window_gaps++;
+        if (window_gaps <= 4)
+          $display("bench: throughput window has no beat for %0d cycles before cycle %0d (tag %0d triangle %0d, accepted in cycle %0d)",
+                   core_cycle - window_previous_cycle - 1, core_cycle, block_tag[quad_block[quad]], quad_cov[quad][19:12],
+                   pending_accept[pending_head % MAX_QUADS]);
+      end
+      window_previous_cycle = core_cycle;
       if (quad_block[quad] == window_last_block) begin
         window_last_cycle = core_cycle;
         window_last_count = beats_checked;
@@ -1052,6 +1248,9 @@ module attr_interp_tb;
     for (int b = 0; b < block_count; b++) begin
       block_records_sent[b] = 0;
       block_end_sent[b] = 1'b0;
+      block_header_transfer[b] = -1;
+      block_setup_bound[b] = 0;
+      block_bound_frozen[b] = 1'b0;
     end
     discard_pending = 1'b0;
     skip_below = block;
@@ -1081,6 +1280,12 @@ module attr_interp_tb;
     if (held_valid && !core_reset_held && (valid !== 1'b1 || data !== held_data || last !== held_last))
       fail("frag_* changed while frag_ready was low");
 
+    if (stall_block >= 0 && stall_end_cycle < 0 && stall_block_accepts >= STALL_AFTER_QUADS && ready === 1'b1
+        && last_ready_low == core_cycle - 1) begin
+      stall_end_cycle = core_cycle;
+      stall_backlog = undelivered_beats();
+    end
+
     if (valid === 1'b1) begin
       if (pending_size() == 0) begin
         fail($sformatf("frag_valid with no quad outstanding (data %h)", data));
@@ -1101,6 +1306,8 @@ module attr_interp_tb;
           if (latency > latency_max)
             latency_max = latency;
           latency_quads++;
+          if (stall_end_cycle >= 0 && accept >= stall_end_cycle && quad_block[quad] == stall_block)
+            stall_followers++;
         end
       end
       if (ready === 1'b1 && pending_size() > 0)
@@ -1148,6 +1355,9 @@ module attr_interp_tb;
       core_restart();
     end
 
+    if (raster_valid && !visit_counted)
+      note_offer(raster_quad);
+
     // Next quad; a quad on offer stays until taken
     if (!raster_valid && checks_on) begin
       while (quad_cursor < quad_count && quad_block[quad_cursor] < skip_below)
@@ -1163,6 +1373,8 @@ module attr_interp_tb;
           end else begin
             raster_valid = 1'b1;
             raster_quad = quad_cursor;
+            offer_cycle = core_cycle;
+            visit_counted = 1'b0;
           end
         end
       end
@@ -1298,6 +1510,13 @@ module attr_interp_tb;
       event_threshold[event_count] = quad_count * (2 * i + 1) / (2 * both_resets + 1);
       event_count++;
     end
+    // The early release holds the stream from the start, so it cannot wait for traffic
+    for (int i = 0; i < directed_count && event_count < 16; i++) begin
+      event_kind[event_count] = directed_kind[i];
+      event_threshold[event_count] = directed_kind[i] == RESET_FABRIC_RELEASE ? 0
+                                                                              : quad_count * (i + 1) / (directed_count + 1);
+      event_count++;
+    end
     for (int i = 1; i < event_count; i++)
       for (int j = i; j > 0 && event_threshold[j-1] > event_threshold[j]; j--) begin
         swap = event_threshold[j];
@@ -1316,6 +1535,7 @@ module attr_interp_tb;
 
   task automatic run_resets();
     int    waited;
+    int    release_quad;
     string kind;
     bit    first_core_event;
 
@@ -1345,14 +1565,67 @@ module attr_interp_tb;
         $display("bench: fabric reset at %0.3f ns, stream beat %0d, %0d quads accepted", $realtime, offer_index,
                  accepted_count);
         pulse_reset(1'b0, 1'b1);
-      end else begin
-        // The first core reset of a run comes with a tile block half sent, the others with beats in flight
+      end else if (event_kind[e] == RESET_FABRIC_AT_END || event_kind[e] == RESET_FABRIC_AFTER_END
+                   || event_kind[e] == RESET_FABRIC_EMPTY) begin
+        // A tile end just taken, or long taken, with an older tile complete and unreleased; or the FIFO drained
+        // with both pointers at 5 in the middle of a tile
+        fabric_arm = event_kind[e];
         waited = 0;
-        while (first_core_event ? !stream_mid_tile : pending_size() == 0) begin
+        while (!fabric_hold) begin
           @(posedge clk);
           waited++;
-          if (waited > 2000) begin
-            fail("core reset: the stream never stood in the middle of a tile");
+          if (waited == 200 && event_kind[e] != RESET_FABRIC_EMPTY)
+            raster_pause = 1'b1;
+          if (waited > 4000) begin
+            raster_pause = 1'b0;
+            fabric_arm = 0;
+            fail($sformatf("fabric reset: the stream never reached the state of directed reset %0d", e + 1));
+            return;
+          end
+        end
+        if (event_kind[e] != RESET_FABRIC_AT_END)
+          repeat (DRAIN_CYCLES) @(posedge clk);
+        if (event_kind[e] == RESET_FABRIC_EMPTY)
+          $display("bench: fabric reset with the FIFO drained at pointer %0d for %0d cycles, in tag %0d at stream beat %0d",
+                   EMPTY_POINTER, core_cycle - fabric_hold_cycle, block_tag[beat_block[stream_cursor]], stream_cursor);
+        else
+          $display("bench: fabric reset %0d cycles after the tile end of tag %0d was taken, %0d older tiles complete and unreleased, resending from tag %0d",
+                   core_cycle - fabric_hold_cycle, block_tag[beat_block[stream_cursor - 1]],
+                   complete_unreleased(beat_block[stream_cursor - 1]), block_tag[oldest_unreleased()]);
+        pulse_reset(1'b0, 1'b1);
+      end else if (event_kind[e] == RESET_FABRIC_RELEASE) begin
+        // The release quad waits at the port while the fabric holds its tile end back, then the fabric resets
+        release_quad = block_release_quad[hold_end_block];
+        waited = 0;
+        while (!(end_held && raster_valid && raster_quad == release_quad && core_cycle - offer_cycle >= RELEASE_WAIT)) begin
+          @(posedge clk);
+          waited++;
+          if (block_released[hold_end_block] || waited > 8000) begin
+            fail($sformatf("early release: tag %0d was released or its release quad never waited on the held tile end",
+                           block_tag[hold_end_block]));
+            return;
+          end
+        end
+        if (quad_block[release_quad - 1] != hold_end_block || !quad_done[release_quad - 1]
+            || quad_cov[release_quad - 1][19:12] != quad_cov[release_quad][19:12])
+          fail("early release: the release quad's triangle has no earlier quad delivered, so its planes may be unwritten");
+        $display("bench: fabric reset with the tile end of tag %0d held back, its release quad (triangle %0d) refused for %0d cycles after the triangle's quads passed",
+                 block_tag[hold_end_block], quad_cov[release_quad][19:12], core_cycle - offer_cycle);
+        pulse_reset(1'b0, 1'b1);
+      end else begin
+        // The first core reset of a run comes with a tile block half sent, and in the core_reset run also with two
+        // older tiles complete and unreleased. The others come with beats in flight.
+        waited = 0;
+        while (first_core_event ? !stream_mid_tile || (event_kind[e] == RESET_CORE
+                                                      && complete_unreleased(block_count) < wanted_unreleased)
+                                : pending_size() == 0) begin
+          @(posedge clk);
+          waited++;
+          if (first_core_event && waited == 200)
+            raster_pause = 1'b1;
+          if (waited > 3000) begin
+            raster_pause = 1'b0;
+            fail("core reset: the stream never stood in the middle of a tile with older tiles complete");
             return;
           end
           if (!first_core_event && waited >= 200)
@@ -1360,8 +1633,9 @@ module attr_interp_tb;
         end
         first_core_event = 1'b0;
         kind = event_kind[e] == RESET_CORE ? "core" : "core and fabric";
-        $display("bench: %s reset at %0.3f ns, stream beat %0d, %0d quads accepted, %0d in flight", kind, $realtime,
-                 offer_index, accepted_count, pending_size());
+        $display("bench: %s reset at %0.3f ns, stream beat %0d, %0d quads accepted, %0d in flight, %0d tiles complete and unreleased from tag %0d",
+                 kind, $realtime, offer_index, accepted_count, pending_size(), complete_unreleased(block_count),
+                 block_tag[oldest_unreleased() < block_count ? oldest_unreleased() : 0]);
         pulse_reset(1'b1, event_kind[e] == RESET_BOTH);
       end
     end
@@ -1486,6 +1760,26 @@ module attr_interp_tb;
     if (resets_done != event_count + 1)
       fail($sformatf("%0d of %0d resets applied", resets_done - 1, event_count));
 
+    if (want_early_visit) begin
+      $display("bench: %0d first visits to a tile while its predecessor was in setup", early_visits);
+      if (early_visits == 0)
+        fail("no tile was visited while its predecessor was in setup and its own header was taken");
+    end
+
+    // Quads accepted once frag_ready is high again must see 9 cycles, so the backlog of the stall has to drain
+    if (directed_stall && stall_block >= 0) begin
+      if (stall_end_cycle < 0)
+        fail("output stall: frag_ready never fell in the full-rate run");
+      else begin
+        $display("bench: frag_ready low for %0d cycles in tag %0d after %0d quads at one a cycle, %0d beats undelivered when it rose, %0d quads accepted after it at 9 cycles",
+                 STALL_CYCLES, block_tag[stall_block], stall_run_before, stall_backlog, stall_followers);
+        if (stall_run_before < LATENCY)
+          fail($sformatf("output stall: only %0d quads at one a cycle before the stall", stall_run_before));
+        if (stall_followers < 2 * STALL_AFTER_QUADS)
+          fail($sformatf("output stall: only %0d quads measured after the stall", stall_followers));
+      end
+    end
+
     $display("bench: %0d cycles, %0d stream beats, %0d quads accepted, %0d result beats checked, %0d resets",
              core_cycle, param_transfers, accepted_count, beats_checked, resets_done - 1);
 
@@ -1507,6 +1801,7 @@ module attr_interp_tb;
       check_blocks();
       check_quads();
       find_window();
+      find_scenarios();
     end
     if (!settings_ok || failures > 0) begin
       $display("BENCH FAIL the run cannot start");

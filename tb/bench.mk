@@ -20,7 +20,8 @@ BENCH_RUNS := \
     +test=tiles \
     +test=fp_special \
     +test=random_mix,+seed=11 \
-    +test=random_mix,+seed=12
+    +test=random_mix,+seed=12 \
+    +test=early_release
 
 # Verilator starts every register and memory at random, as the gate-level runs do
 BENCH_VERILATOR := $(BENCH_DIR)/verilator/V$(BENCH_TOP)
@@ -61,7 +62,7 @@ define bench_loop
 	[ $$failed -eq 0 ]
 endef
 
-.PHONY: bench bench-fourstate
+.PHONY: bench bench-fourstate bench-skew
 
 $(BENCH_VERILATOR): $(BENCH_SOURCES) tb/bench.mk
 	@mkdir -p $(@D)
@@ -74,3 +75,18 @@ bench: $(BENCH_VERILATOR)
 
 bench-fourstate: $(BENCH_SOURCES)
 	$(call bench_loop,$(BENCH_DIR)/fourstate,$(BENCH_FOURSTATE_RUN))
+
+# The reset runs again with a synchronizer model in which every bit that changes may resolve one cycle late, on
+# its own. An RTL run with equal synchronizer delays cannot show a Gray pointer that overtakes the flush request.
+SKEW_RTL := $(filter-out rtl/sync_2ff.v,$(BENCH_RTL)) tests/unit/front_sync_2ff_skew.v
+SKEW_RUNS := +test=fabric_reset +test=core_reset +test=both_resets +test=early_release
+SKEW_SEEDS ?= 1 2 3 4 5 6
+
+bench-skew:
+	@failed=0; \
+	for seed in $(SKEW_SEEDS); do \
+	    echo "synchronizer skew, seed $$seed"; \
+	    $(MAKE) --no-print-directory -f tb/bench.mk bench BENCH_DIR=$(BENCH_DIR)/skew BENCH_SEED=$$seed \
+	        BENCH_RTL="$(SKEW_RTL)" BENCH_RUNS="$(SKEW_RUNS)" THREADS=$(BENCH_THREADS) || failed=1; \
+	done; \
+	[ $$failed -eq 0 ]
