@@ -386,8 +386,8 @@ module residency (
     .gated_clk   (order_clk)
   );
 
-  // Decoded write. Read by Yosys, the indexed form becomes a part select with a signed base, which
-  // Verilator shifts wrongly in sign-off's mutant runs.
+  // Decoded write. Read by Yosys, the indexed form becomes a part select with a signed base, and the
+  // simulator of sign-off's mutant runs shifts that wrongly.
   always @(posedge order_clk) begin
     for (n = 0; n < 4; n = n + 1) begin
       if (push_position == n) begin
