@@ -219,20 +219,20 @@ results go to ``out_buffer``, which drives ``frag_*`` and tells ``interp_ctrl`` 
      - ``s3_``
    * - 3
      - ``interp_ctrl``
-     - shift amounts of the SRAM planes (new triangle) or of file entry 0 (one-beat quads), source select, shift by the
-       amount's multiple of 4; register file write
+     - shift amounts of the SRAM planes (new triangle) or of file entry 0 (one-beat quads), source select, alignment
+       shift, flush, inversion of negative mantissas; register file write
      - ``s4_`` (``s4_release`` drives ``release_valid``)
    * - 4
      - ``interp_ctrl``
-     - rest of the shift, signs, odd multiples, emax + 6
+     - signed mantissas, odd multiples, emax + 6
      - ``s5_`` broadcast registers
    * - 5
      - ``interp_lane``
-     - partial product select, compressor tree to carry-save form
+     - partial product select, compressor tree to carry-save form, low 18 bits of S
      - ``s6_``
    * - 6
      - ``interp_lane``
-     - exact sum S and its magnitude
+     - high 17 bits of S by carry select, and the magnitude
      - ``s7_``
    * - 7
      - ``interp_lane``

@@ -530,14 +530,13 @@ The interpolator's pipeline runs over nine cycles, with register groups named ``
      - coefficient SRAM access for the first quad of a triangle; register file read and shift amounts for later quads of two
        or more beats
    * - 3
-     - SRAM data, or register file read for one-beat quads, exponent maximum, shift amounts, coarse alignment, register file
-       write
+     - SRAM data, or register file read for one-beat quads, exponent maximum, shift amounts, alignment, register file write
    * - 4
-     - fine alignment, odd multiples, broadcast registers
+     - odd multiples, broadcast registers
    * - 5
-     - lane table select and compressor tree
+     - lane table select, compressor tree, low half of the final addition
    * - 6
-     - final addition
+     - high half of the final addition, magnitude
    * - 7
      - leading zero count and normalizing shift
    * - 8

@@ -319,15 +319,13 @@ module interp_ctrl (
   // Cycle 3: planes from the SRAMs for a new triangle, else from the file. A one-beat quad reads entry 0 here,
   // because the quad ahead of it may have written that entry at the end of the previous cycle. The SRAM data
   // and entry 0 have shift amount units of their own, so that no multiplexer delays the SRAM path. The
-  // significands are shifted by the amount's multiple of 4 here and by the rest in cycle 4.
+  // significands are aligned here and inverted when negative, which leaves cycle 4 the odd multiples alone.
   wire [209:0] sram_planes = {coef_data_1[104:0], coef_data_0[104:0]};
   wire [209:0] first_planes = file_planes[209:0];
   wire         unused_sram_bits = |{coef_data_1[127:105], coef_data_0[127:105]};
   wire         from_sram = s3_new_triangle;
 
-  wire [2*81-1:0] coarse_operands;
-  wire [11:0]     fine_amounts;
-  wire [5:0]      aligned_flush;
+  wire [6*28-1:0] inverted_operands;
   wire [5:0]      aligned_signs;
   wire [15:0]     aligned_emax;
   wire [1:0]      aligned_special;
@@ -373,13 +371,14 @@ module interp_ctrl (
                            | ({30{s3_from_first}} & {first_value[31], first_flush, first_amount, first_value[22:0]})
                            | ({30{s3_from_file}} & s3_file_operands[90*slot + 30*operand +: 30]);
         wire [26:0] significand = {1'b1, chosen[22:0], 3'b000};
-        wire [26:0] coarse = significand >> {chosen[27:25], 2'b00};
+        wire [26:0] shifted = significand >> chosen[27:23];
+        wire        flush = chosen[28] | zero_slot;
+        wire        sign = chosen[29] & ~zero_slot;
+        wire [26:0] magnitude = flush ? 27'd0 : shifted;
         localparam  INDEX = 3*slot + operand;
 
-        assign coarse_operands[81*slot + 27*operand +: 27] = coarse;
-        assign fine_amounts[2*INDEX +: 2] = chosen[24:23];
-        assign aligned_flush[INDEX] = chosen[28] | zero_slot;
-        assign aligned_signs[INDEX] = chosen[29] & ~zero_slot;
+        assign inverted_operands[28*INDEX +: 28] = {1'b0, magnitude} ^ {28{sign}};
+        assign aligned_signs[INDEX] = sign;
       end
     end
   endgenerate
@@ -408,9 +407,7 @@ module interp_ctrl (
   endgenerate
 
   wire        s4_clk;
-  reg  [161:0] s4_coarse;
-  reg  [11:0] s4_fine;
-  reg  [5:0]  s4_flush;
+  reg  [167:0] s4_inverted;
   reg  [5:0]  s4_signs;
   reg  [15:0] s4_emax;
   reg  [1:0]  s4_special;
@@ -426,9 +423,7 @@ module interp_ctrl (
   );
 
   always @(posedge s4_clk) begin
-    s4_coarse <= coarse_operands;
-    s4_fine <= fine_amounts;
-    s4_flush <= aligned_flush;
+    s4_inverted <= inverted_operands;
     s4_signs <= aligned_signs;
     s4_emax <= aligned_emax;
     s4_special <= aligned_special;
@@ -440,20 +435,10 @@ module interp_ctrl (
   assign release_valid = s4_release;
   assign release_tag = s4_tag;
 
-  // Cycle 4: the rest of the alignment shift, then the signed mantissas and their odd multiples. With X the
-  // magnitude m with every bit inverted when the sign s is set, X + s is the signed mantissa, and the sign
-  // folds into the multiples: 3A' = 4X + 3s - X, 5A' = 4X + 3s + X + 2s, 7A' = 8X + 7s - X.
-  wire [6*28-1:0] inverted;
-
-  generate
-    for (operand = 0; operand < 6; operand = operand + 1) begin : fine_operand
-      wire [26:0] coarse = s4_coarse[27*operand +: 27];
-      wire [26:0] shifted = coarse >> s4_fine[2*operand +: 2];
-      wire [26:0] magnitude = s4_flush[operand] ? 27'd0 : shifted;
-
-      assign inverted[28*operand +: 28] = {1'b0, magnitude} ^ {28{s4_signs[operand]}};
-    end
-  endgenerate
+  // Cycle 4: the signed mantissas and their odd multiples. With X the magnitude m with every bit inverted
+  // when the sign s is set, X + s is the signed mantissa, and the sign folds into the multiples:
+  // 3A' = 4X + 3s - X, 5A' = 4X + 3s + X + 2s, 7A' = 8X + 7s - X.
+  wire [6*28-1:0] inverted = s4_inverted;
 
   wire [2*278-1:0] broadcast_next;
 

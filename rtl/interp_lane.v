@@ -107,9 +107,15 @@ module interp_lane (
                              | (second_sum[33:0] & c_term[33:0])
                              | (second_carry[33:0] & c_term[33:0]);
 
+  // The low 18 bits of S are added here, so that cycle 6 adds only the high 17 bits.
+  wire [34:0] carry_vector = {third_majority, 1'b0};
+  wire [18:0] low_total = {1'b0, third_sum[17:0]} + {1'b0, carry_vector[17:0]};
+
   wire        s6_clk;
-  reg  [34:0] s6_sum;
-  reg  [34:1] s6_carry;
+  reg  [17:0] s6_low;
+  reg         s6_low_carry;
+  reg  [16:0] s6_high_sum;
+  reg  [16:0] s6_high_carry;
   reg  [8:0]  s6_exponent_base;
   reg         s6_special;
 
@@ -121,19 +127,27 @@ module interp_lane (
   );
 
   always @(posedge s6_clk) begin
-    s6_sum <= third_sum;
-    s6_carry <= third_majority;
+    s6_low <= low_total[17:0];
+    s6_low_carry <= low_total[18];
+    s6_high_sum <= third_sum[34:18];
+    s6_high_carry <= carry_vector[34:18];
     s6_exponent_base <= exponent_base;
     s6_special <= special;
   end
 
-  // Cycle 6: exact sum and its magnitude. For negative S, |S| = ~(S - 1), and S - 1 comes from a second
-  // adder behind a row of full adders with an all-ones input.
-  wire [34:0] carry_vector = {s6_carry, 1'b0};
-  wire [34:0] total = s6_sum + carry_vector;
-  wire [33:0] total_less_one = ~(s6_sum[33:0] ^ carry_vector[33:0]) + {s6_sum[32:0] | carry_vector[32:0], 1'b0};
-  wire        negative = total[34];
-  wire [33:0] magnitude = negative ? ~total_less_one : total[33:0];
+  // Cycle 6: high half of S by carry select on the low half's carry, and the magnitude. A negative S takes
+  // |S| = ~S + 1 in both halves, and the low half carries into the high half only when it is zero, so the
+  // high half of S - 2^18 comes beside that of S.
+  wire [16:0] high_plain = s6_high_sum + s6_high_carry;
+  wire [16:0] high_plus_one = s6_high_sum + s6_high_carry + 17'd1;
+  wire [16:0] high_less_one = ~(s6_high_sum ^ s6_high_carry) + {s6_high_sum[15:0] | s6_high_carry[15:0], 1'b0};
+  wire [16:0] high = s6_low_carry ? high_plus_one : high_plain;
+  wire [16:0] high_below = s6_low_carry ? high_plain : high_less_one;
+  wire        negative = high[16];
+  wire        low_zero = s6_low == 18'd0;
+  wire [17:0] low_negated = ~s6_low + 18'd1;
+  wire [15:0] high_negated = low_zero ? ~high_below[15:0] : ~high[15:0];
+  wire [33:0] magnitude = negative ? {high_negated, low_negated} : {high[15:0], s6_low};
 
   wire        s7_clk;
   reg  [33:0] s7_magnitude;
@@ -155,7 +169,7 @@ module interp_lane (
     s7_special <= s6_special;
   end
 
-  // Cycle 7: leading zero count and normalizing shift
+  // Cycle 7: leading zero count and the normalizing shift but its last step by one bit
   wire [5:0]  leading_zeros;
   wire        magnitude_zero;
 
@@ -168,8 +182,8 @@ module interp_lane (
   );
 
   // The leading one of |S| at bit p gives the exponent field p + emax - 27, that is emax + 6 less the count.
-  wire [33:0] normalized = s7_magnitude << leading_zeros;
-  wire        unused_low_bits = |normalized[8:0];
+  wire [33:0] normalized_even = s7_magnitude << {leading_zeros[5:1], 1'b0};
+  wire        unused_low_bits = |normalized_even[7:0];
   wire [9:0]  exponent = {1'b0, s7_exponent_base} - {4'd0, leading_zeros};
 
   // Sticky bit beside the shifter: the bits of |S| that land below the guard bit are its lowest 9 - count
@@ -199,8 +213,8 @@ module interp_lane (
   end
 
   wire        s8_clk;
-  reg  [23:0] s8_mantissa;
-  reg         s8_guard;
+  reg  [25:0] s8_normalized;
+  reg         s8_shift_one;
   reg         s8_sticky;
   reg  [9:0]  s8_exponent;
   reg         s8_sign;
@@ -215,8 +229,8 @@ module interp_lane (
   );
 
   always @(posedge s8_clk) begin
-    s8_mantissa <= normalized[33:10];
-    s8_guard <= normalized[9];
+    s8_normalized <= normalized_even[33:8];
+    s8_shift_one <= leading_zeros[0];
     s8_sticky <= sticky;
     s8_exponent <= exponent;
     s8_sign <= s7_sign;
@@ -224,11 +238,14 @@ module interp_lane (
     s8_special <= s7_special;
   end
 
-  // Cycle 8: round to nearest even. The mantissa's leading one is bit 23, and a carry out of it leaves the
-  // fraction zero.
-  wire        round_up = s8_guard & (s8_sticky | s8_mantissa[0]);
-  wire [24:0] mantissa_up = {1'b0, s8_mantissa} + 25'd1;
-  wire [22:0] fraction = round_up ? mantissa_up[22:0] : s8_mantissa[22:0];
+  // Cycle 8: last normalizing step, then round to nearest even. The mantissa's leading one is bit 23, and a
+  // carry out of it leaves the fraction zero.
+  wire [24:0] normalized = s8_shift_one ? s8_normalized[24:0] : s8_normalized[25:1];
+  wire [23:0] mantissa = normalized[24:1];
+  wire        guard = normalized[0];
+  wire        round_up = guard & (s8_sticky | mantissa[0]);
+  wire [24:0] mantissa_up = {1'b0, mantissa} + 25'd1;
+  wire [22:0] fraction = round_up ? mantissa_up[22:0] : mantissa[22:0];
   wire        carry_out = round_up & mantissa_up[24];
   wire        unused_leading_one = mantissa_up[23];
 
