@@ -63,8 +63,11 @@ whose tops are at 85.1 um, so none of their pins faces the tile color buffer.
 
 The outline is fixed at RTL freeze. Until then a new first synthesis that moves the cell area by more than a few
 percent means a new outline by the same steps, and ``make check-floorplan`` holds the placed utilization of the L
-core between 50% and 70%. Taps, port buffers and repair add about one point at placement (54.6% in the first
-placed run), and the clock tree, hold buffers and timing repair take the rest of that room.
+core between 50% and 70%. The current synthesis has 11,023 um2 of cells without scan, which is 50.9% of the L
+core with the macros. The scan swap, taps and tie cells bring it to 54.8% at the floorplan, and port buffers
+and the electrical and timing repair to 55.5% at placement. The clock tree, hold buffers and the later timing
+repair take the rest of the room. The floorplan stage writes its figure to
+``reports/2_floorplan.utilization.txt`` and the placement reports repeat it, both counted as above.
 
 Macros
 ------
@@ -275,8 +278,18 @@ Checks
 - any cell, row, pin, signal wire or grid shape inside the notch, or a notch without a placement blockage and an
   obstruction on every routing layer;
 - a pin off its edge or stretch, or on a layer above M7;
-- a macro in any orientation but R0 and MY, outside the L core, overlapping another, or with another macro or the
-  outline less than 10 um in front of its pins;
+- a macro in any orientation but R0 and MY, outside the L core, off the site grid in x or the M4 track pitch in
+  y, overlapping another, or with another macro or the outline less than 10 um in front of its pins;
 - a layout script that lets signals above M7, signal wires above M7, or supply pins on layers other than M8 and
   M9;
-- any flop that is not a scan flop, or any unplaced cell.
+- any flop that is not a scan flop, or any unplaced cell;
+- scan chains other than sixteen from ``scan_in[i]`` to ``scan_out[i]`` through every scan flop, fourteen on
+  ``clk`` and two on ``fabric_clk``, each within one flop of the others on its clock, and none ending on the
+  first stage of a synchronizer.
+
+Until the chains are stitched, every scan flop takes its own QN on SI and no chain exists. The check then
+prints ``NOT CHECKED chains`` and ends with ``PASS all rules, but not checked: chains``, so the missing chains
+never read as a pass. A partly stitched layout fails the rule.
+
+``make check-floorplan-selftest`` shows that the check can fail. It copies the placed DEF with vertex bank 0
+turned R90 and ``frag_valid`` moved to the west edge, and passes only if the check fails and names both.

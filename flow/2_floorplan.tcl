@@ -84,3 +84,8 @@ foreach net {VDD VSS} {
 
 write_db $results/2_floorplan.odb
 write_def $results/2_floorplan.def
+
+# Utilization before placement, with the scan flops but without port buffers and repair
+set summary [open $reports/2_floorplan.utilization.txt w]
+puts $summary [l_core_utilization]
+close $summary

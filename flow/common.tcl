@@ -38,3 +38,35 @@ proc set_layers {} {
     set_global_routing_layer_adjustment M2-M7 0.25
     source $::platform/setRC.tcl
 }
+
+# Utilization of the L core
+# Cells and macros over the core less its notch, which the bounding box of the core still counts. Taps and
+# endcaps are left out.
+proc l_core_utilization {} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set cell_area 0.0
+    set macro_area 0.0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+        if {[$master isBlock]} {
+            set macro_area [expr {$macro_area + $area}]
+        } elseif {[$master getType] ni {CORE_SPACER CORE_WELLTAP ENDCAP}} {
+            set cell_area [expr {$cell_area + $area}]
+        }
+    }
+    set core [$block getCoreArea]
+    set die [$block getDieArea]
+    set margin [expr {[$core xMin] - [$die xMin]}]
+    set notch_area 0.0
+    foreach blockage [$block getBlockages] {
+        set box [$blockage getBBox]
+        if {![$blockage isSoft] && [$box xMax] == [$die xMax] && [$box yMax] == [$die yMax]} {
+            set notch_area [expr {double([$core xMax] - [$box xMin] + $margin) * ([$core yMax] - [$box yMin] + $margin)}]
+        }
+    }
+    set core_area [expr {(double([$core dx]) * [$core dy] - $notch_area) / $dbu / $dbu}]
+    format "cells %.1f um2, macros %.1f um2, L core %.1f um2, utilization %.1f%%" \
+        $cell_area $macro_area $core_area [expr {100 * ($cell_area + $macro_area) / $core_area}]
+}

@@ -13,45 +13,28 @@ set out $reports/${stage}_$mode
 set summary [open $out.summary.txt w]
 
 # Slack
-# Clocks are still ideal, so the hold figures leave out skew and the hold buffers to come. In the shift mode
-# OpenSTA passes no edge through a clock gate whose test enable is held at 1, so a timer built on it leaves
-# the registers behind the gates untimed. They are counted, to tell such a reading from a clean one.
+# Clocks are still ideal, so the hold figures leave out skew and the hold buffers to come.
 foreach {side label} {max setup min hold} {
-    puts $summary [format "%-6s WNS %9.1f ps  TNS %12.1f ps" $label \
-        [expr {min(0.0, [worst_slack -$side])}] [total_negative_slack -$side]]
+    set slack [worst_slack -$side]
+    puts $summary [format "%-6s WNS %9.1f ps  TNS %12.1f ps  worst slack %9.1f ps" $label \
+        [expr {min(0.0, $slack)}] [total_negative_slack -$side] $slack]
 }
-with_output_to_variable unclocked { check_setup -no_clock }
-set count [expr {[regexp {There (?:is|are) (\d+) unclocked} $unclocked -> count] ? $count : 0}]
-puts $summary "registers without a clock: $count"
 
-# Utilization of the L core
-# Cells and macros over the core less its notch, which the bounding box of the core still counts.
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-set cell_area 0.0
-set macro_area 0.0
-foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
-    if {[$master isBlock]} {
-        set macro_area [expr {$macro_area + $area}]
-    } elseif {[$master getType] ni {CORE_SPACER CORE_WELLTAP ENDCAP}} {
-        set cell_area [expr {$cell_area + $area}]
-    }
+# Constraint coverage
+# OpenSTA passes no clock edge through a clock gate whose test enable is held at 1, so in the shift mode it
+# leaves every register behind a gate unconstrained. A reading like that must not pass for a clean one.
+with_output_to_variable unclocked { check_setup -no_clock }
+with_output_to_variable unconstrained { check_setup -unconstrained_endpoints }
+set gaps {}
+foreach text [list $unclocked $unconstrained] {
+    lappend gaps [expr {[regexp {There (?:is|are) (\d+) } $text -> count] ? $count : 0}]
 }
-set core [$block getCoreArea]
-set die [$block getDieArea]
-set margin [expr {[$core xMin] - [$die xMin]}]
-set notch_area 0.0
-foreach blockage [$block getBlockages] {
-    set box [$blockage getBBox]
-    if {![$blockage isSoft] && [$box xMax] == [$die xMax] && [$box yMax] == [$die yMax]} {
-        set notch_area [expr {double([$core xMax] - [$box xMin] + $margin) * ([$core yMax] - [$box yMin] + $margin)}]
-    }
-}
-set core_area [expr {(double([$core dx]) * [$core dy] - $notch_area) / $dbu / $dbu}]
-puts $summary [format "cells %.1f um2, macros %.1f um2, L core %.1f um2, utilization %.1f%%" \
-    $cell_area $macro_area $core_area [expr {100 * ($cell_area + $macro_area) / $core_area}]]
+lassign $gaps unclocked_count unconstrained_count
+puts $summary "endpoints [sta::endpoint_count], unconstrained $unconstrained_count, registers without a clock $unclocked_count"
+puts $summary "slew, capacitance and fanout violations: [sta::max_slew_violation_count],\
+ [sta::max_capacitance_violation_count], [sta::max_fanout_violation_count]"
+
+puts $summary [l_core_utilization]
 
 # Worst paths and the modules they cross
 # Module names are the leading parts of the flat instance names, as synthesis keeps the hierarchy there.
@@ -86,3 +69,7 @@ foreach path_end $worst {
 }
 close $summary
 puts [read [open $out.summary.txt]]
+
+if {$unclocked_count || $unconstrained_count} {
+    error "the $mode constraints leave $unconstrained_count endpoints and $unclocked_count registers untimed"
+}

@@ -1,8 +1,8 @@
 # Floorplan check on a layout DEF, run in openroad: openroad -exit scripts/check_floorplan.tcl
-# CHECK_DEF names the DEF (default build/pnr/3_place.def). Every failed rule prints FAIL and the run exits 1.
+# CHECK_DEF names the DEF. Every failed rule prints FAIL and the run exits 1.
 
 set platform $::env(FLOW_HOME)/platforms/asap7
-set def [expr {[info exists ::env(CHECK_DEF)] ? $::env(CHECK_DEF) : "build/pnr/3_place.def"}]
+set def $::env(CHECK_DEF)
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach lef {asap7sc7p5t_28_L_1x_220121a asap7sc7p5t_28_SL_1x_220121a asap7sc7p5t_28_R_1x_220121a
              fakeram_256x64 fakeram_256x128} {
@@ -208,7 +208,10 @@ result [expr {![llength $misplaced]}] pins "[llength $misplaced] off their edge 
 
 # Macros
 # Only R0 and MY keep the fakerams' M4 pins and supply stripes upright. In front of the pins, 10 um of channel
-# must stay free of other macros and inside the core.
+# must stay free of other macros and inside the core. x lies on the site grid and y on the M4 track pitch, so
+# that rows cut cleanly and every pin sits on a track.
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set m4_pitch [[[ord::get_db_tech] findLayer M4] getPitch]
 set macros {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
@@ -226,6 +229,9 @@ foreach macro $macros {
     }
     if {[in_notch $box] || $x0 < [$core xMin] || $y0 < [$core yMin] || $x1 > [$core xMax] || $y1 > [$core yMax]} {
         lappend faults "[$macro getName] outside the L core"
+    }
+    if {$x0 % $site_width || $y0 % $m4_pitch} {
+        lappend faults "[$macro getName] off the grid at ([um $x0], [um $y0])"
     }
     set pin_low $y1
     set pin_high $y0
@@ -288,8 +294,147 @@ result [expr {[lsort [dict keys $supply_layers]] eq {M8 M9}}] supply_pins "on [l
 result [expr {$flops > 0 && $scan_flops == $flops && !$unplaced}] scan_flops \
     "$scan_flops of $flops flops are scan flops, $unplaced cells unplaced"
 
+# Scan chains
+# A chain runs from scan_in[i] through the SI pins and QN outputs of its flops to scan_out[i], with nothing but
+# buffers and inverters between them. Fourteen chains are on clk and two on fabric_clk, balanced within their
+# clock to one flop, and none ends on the first stage of a synchronizer. Before stitching, every flop's SI
+# takes its own QN and no chain exists. The rule then reports itself as not checked, which is no pass.
+proc loads_of {net} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        if {[regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]]} {
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend loads {*}[loads_of [$output getNet]]
+                }
+            }
+        } else {
+            lappend loads [list pin $iterm]
+        }
+    }
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "OUTPUT"} {
+            lappend loads [list port $bterm]
+        }
+    }
+    return $loads
+}
+
+# The clock port behind a flop, through the clock gates and clock buffers
+proc clock_root {flop} {
+    set net [[$flop findITerm CLK] getNet]
+    for {set depth 0} {$net ne "NULL" && $depth < 64} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            return [$bterm getName]
+        }
+        set driver NULL
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "NULL"} {
+            break
+        }
+        set input [$driver findITerm [expr {[string match ICG* [[$driver getMaster] getName]] ? "CLK" : "A"}]]
+        if {$input eq "NULL"} {
+            break
+        }
+        set net [$input getNet]
+    }
+    return none
+}
+
+set self_fed 0
+foreach inst [$block getInsts] {
+    if {![string match SDF* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set own_si [$inst findITerm SI]
+    foreach load [loads_of [[$inst findITerm QN] getNet]] {
+        if {[lindex $load 1] eq $own_si} {
+            incr self_fed
+            break
+        }
+    }
+}
+set chain_faults {}
+set lengths {}
+set on_chains 0
+for {set chain 0} {$chain < 16} {incr chain} {
+    set port [$block findBTerm "scan_in\[$chain\]"]
+    if {$port eq "NULL" || [$port getNet] eq "NULL"} {
+        lappend chain_faults "no scan_in\[$chain\]"
+        continue
+    }
+    set net [$port getNet]
+    set clocks {}
+    set length 0
+    set last NULL
+    while {$length <= $scan_flops} {
+        set next {}
+        set end ""
+        foreach load [loads_of $net] {
+            lassign $load kind object
+            if {$kind eq "port" && [string match scan_out* [$object getName]]} {
+                set end [$object getName]
+            } elseif {$kind eq "pin" && [[$object getMTerm] getName] eq "SI" && [$object getInst] ne $last} {
+                lappend next [$object getInst]
+            }
+        }
+        if {[llength $next] != 1} {
+            break
+        }
+        set last [lindex $next 0]
+        incr length
+        dict set clocks [clock_root $last] 1
+        set net [[$last findITerm QN] getNet]
+    }
+    if {!$length} {
+        continue
+    }
+    incr on_chains $length
+    set domain [join [dict keys $clocks] +]
+    dict lappend lengths $domain $length
+    if {$end ne "scan_out\[$chain\]"} {
+        lappend chain_faults "chain $chain ends at [expr {$end eq {} ? [$last getName] : $end}]"
+    }
+    if {[regexp {sync[^.]*\.stage1} [$last getName]]} {
+        lappend chain_faults "chain $chain ends on [$last getName]"
+    }
+}
+set chain_count [expr {[llength [concat {*}[dict values $lengths]]]}]
+if {!$chain_count && $self_fed == $scan_flops && ![llength $chain_faults]} {
+    puts "NOT CHECKED chains: not stitched yet, 0 of 16 chains, and all $scan_flops scan flops take their own QN on SI"
+    set unchecked chains
+} else {
+    set unchecked {}
+    foreach {domain expected} {clk 14 fabric_clk 2} {
+        set found [expr {[dict exists $lengths $domain] ? [dict get $lengths $domain] : {}}]
+        if {[llength $found] != $expected} {
+            lappend chain_faults "[llength $found] chains on $domain, not $expected"
+        } elseif {[tcl::mathfunc::max {*}$found] - [tcl::mathfunc::min {*}$found] > 1} {
+            lappend chain_faults "chains on $domain from [tcl::mathfunc::min {*}$found] to [tcl::mathfunc::max {*}$found] flops"
+        }
+    }
+    foreach domain [dict keys $lengths] {
+        if {$domain ni {clk fabric_clk}} {
+            lappend chain_faults "[llength [dict get $lengths $domain]] chains on $domain"
+        }
+    }
+    if {$on_chains != $scan_flops} {
+        lappend chain_faults "[expr {$scan_flops - $on_chains}] scan flops on no chain"
+    }
+    result [expr {![llength $chain_faults]}] chains \
+        "$chain_count chains over $on_chains of $scan_flops scan flops; [join [lrange $chain_faults 0 9] {, }]"
+}
+
 if {$failures} {
     puts "FAIL $failures rules"
     exit 1
 }
-puts "PASS all rules"
+puts "PASS all rules[expr {[llength $unchecked] ? ", but not checked: $unchecked" : {}}]"

@@ -1,0 +1,153 @@
+Runs
+====
+
+Every run below went through placement only, so the overflow and DRC columns stay empty until the block is
+routed. Slack is at SS with ideal clocks, 5% OCV and 30 ps of setup uncertainty, in ps. Area is the standard
+cell area in um2 without taps, and utilization is that area plus the macros over the L core (34,097.9 um2).
+Netlist A is the synthesis of commit 2c7b8ac (70,445 cells), netlist B that of the RTL after fa422fb with
+the page lookup and lane edits then in progress (69,206 cells), and netlist C the last one of those edits
+(69,535 cells), which went through the whole CI flow from an empty build folder.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - netlist
+     - stage
+     - func WNS
+     - func TNS
+     - shift worst slack
+     - hold worst slack
+     - overflow
+     - DRC
+     - area (utilization)
+     - record
+   * - stock placement
+     - A
+     - placed
+     - -44.9
+     - -595.9
+     - +72.5
+     - +6.6
+     -
+     -
+     - 12,726 (55.9%)
+     - ``place-timing-repair.rst``
+   * - timing repair at placement
+     - A
+     - placed
+     - -10.6
+     - -18.7
+     - +132.1
+     - +8.4
+     -
+     -
+     - 12,726 (55.9%)
+     - ``place-timing-repair.rst``
+   * - timing repair, no pin swap or remap
+     - A
+     - placed
+     - -20.8
+     - -79.3
+     - +125.3
+     - +8.2
+     -
+     -
+     - 12,702 (55.8%)
+     - ``place-timing-repair.rst``
+   * - stock placement
+     - B
+     - placed
+     - -43.0
+     - -688.6
+     - +118.8
+     - +7.4
+     -
+     -
+     - 12,629 (55.6%)
+     - ``place-timing-repair.rst``
+   * - timing repair at placement
+     - B
+     - placed
+     - +12.2
+     - 0
+     - +169.3
+     - +8.2
+     -
+     -
+     - 12,626 (55.6%)
+     - ``place-timing-repair.rst``
+   * - CI flow, equivalence and early checks
+     - C
+     - placed
+     - +14.6
+     - 0
+     - +134.5
+     - +9.9
+     -
+     -
+     - 12,617 (55.5%)
+     -
+   * - seven damaged copies of the flow
+     - A
+     - six stopped as intended, one ran through rightly
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``flow-failure-modes.rst``
+   * - shift mode read by OpenSTA
+     - A
+     - placed
+     -
+     -
+     - 29,558 endpoints unconstrained
+     -
+     -
+     -
+     -
+     - ``shift-mode-timing.rst``
+
+CI time
+-------
+
+Wall times of the last run, on 8 threads from an empty build folder, one step after the other. The
+equivalence check proved the placed netlist equal to the RTL, and the early sign-off run ended in SIGNOFF
+PARTIAL with its 5 checks passing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - make target
+     - wall time (s)
+   * - synthesis
+     - ``synth``
+     - 40
+   * - floorplan, macros, pins, scan swap, grid
+     - ``floorplan``
+     - 4
+   * - placement with repair
+     - ``place``
+     - 43
+   * - timing reports in both modes, cell counts
+     - ``report``
+     - 20
+   * - floorplan check
+     - ``check-floorplan``
+     - 13
+   * - floorplan check on a damaged copy
+     - ``check-floorplan-selftest``
+     - 15
+   * - equivalence of the placed netlist
+     - ``equiv``
+     - 53
+   * - early sign-off checks on the placed DEF
+     - ``early``
+     - 374
+   * - total
+     -
+     - 562
