@@ -38,21 +38,24 @@ $(SYNTH_DIR)/$(DESIGN_TOP).v: $(STAMPS)/synth.sha256
 
 # Layout
 # laypnr runs the OpenROAD scripts of flow/ as they stand. A constraint that matches nothing is only a warning
-# to the timer, so the log is searched for those warnings and the stage fails on any.
+# to the timer (STA-0349 to STA-0366 for a name, STA-0471 and STA-0472 for an empty exception), so every log
+# that reads an SDC is searched for those warnings and the step fails on any.
 LAYOUT := laypnr -threads $(THREADS) -no_splash -exit
 unmatched_constraints := \[WARNING STA-[0-9]+\] .*(not found|does nothing)
+fail_on_unmatched = if grep -E "$(unmatched_constraints)" $(1); then echo "a constraint matches nothing, see $(1)"; exit 1; fi
 
 $(PNR_DIR)/%.odb: $(STAMPS)/%.sha256
 	@$(call run_logged,$(LAYOUT) flow/$*.tcl,$(PNR_DIR)/logs/$*.log)
-	@if grep -E "$(unmatched_constraints)" $(PNR_DIR)/logs/$*.log; then \
-	    echo "a constraint matches nothing, see $(PNR_DIR)/logs/$*.log"; exit 1; fi
+	@$(call fail_on_unmatched,$(PNR_DIR)/logs/$*.log)
 
-$(PNR_DIR)/reports/%_func.summary.txt: $(PNR_DIR)/%.odb $(FUNC_SDC) flow/report.tcl
+$(PNR_DIR)/reports/%_func.summary.txt: $(STAMPS)/%_report_func.sha256
 	@$(call run_logged,REPORT_STAGE=$* REPORT_MODE=func $(LAYOUT) flow/report.tcl,$(PNR_DIR)/logs/$*_report_func.log)
+	@$(call fail_on_unmatched,$(PNR_DIR)/logs/$*_report_func.log)
 	@cat $@
 
-$(PNR_DIR)/reports/%_shift.summary.txt: $(PNR_DIR)/%.odb $(SHIFT_SDC) flow/report.tcl
+$(PNR_DIR)/reports/%_shift.summary.txt: $(STAMPS)/%_report_shift.sha256
 	@$(call run_logged,REPORT_STAGE=$* REPORT_MODE=shift $(LAYOUT) flow/report.tcl,$(PNR_DIR)/logs/$*_report_shift.log)
+	@$(call fail_on_unmatched,$(PNR_DIR)/logs/$*_report_shift.log)
 	@cat $@
 
 # Equivalence
