@@ -111,6 +111,58 @@ the page lookup and lane edits then in progress (69,206 cells), and netlist C th
      -
      - ``shift-mode-timing.rst``
 
+RTL runs
+--------
+
+Runs that decided RTL changes and the synthesis margin, each a synthesis and placement of the whole block.
+The commit is that of the RTL. The first four placed without timing repair. The record is ``rtl-timing.rst``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage
+     - func WNS
+     - func TNS
+     - stage spread
+   * - lookup in cycle 1, synthesis derate 5%
+     - 25e593a
+     - placed
+     - -105.5
+     - -1192.0
+     -
+   * - lookup in cycle 0, synthesis derate 5%
+     - 2c7b8ac
+     - placed
+     - -63.6
+     - -464.4
+     -
+   * - lookup in cycle 0, synthesis derate 10%
+     - 2c7b8ac
+     - placed
+     - -44.9
+     - -595.9
+     - 243.7
+   * - the same at high synthesis effort
+     - 2c7b8ac
+     - placed
+     - -141.0
+     - -4348.7
+     -
+   * - netlist B with timing repair
+     - fa422fb and edits
+     - placed
+     - +12.2
+     - 0
+     - 195.6
+   * - rebalanced stages with timing repair (netlist C)
+     - 02b98c7
+     - placed
+     - +14.6
+     - 0
+     - 169.8
+
 CI time
 -------
 
