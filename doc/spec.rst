@@ -408,7 +408,10 @@ Rasterizer contract
 * Every tile is released by exactly one quad with the release bit set, its last quad. A tile that covers no pixel centre gets a
   release marker.
 * Triangle indices are below the block's T.
-* After a core reset the rasterizer starts again from the oldest tile that it has not released.
+* After a core reset the rasterizer visits again, in stream order, every tile from the oldest one that it has not released,
+  including tiles that it released before the reset, and releases each once more.
+* The newest tile that the rasterizer has visited lies at most 123 tags after the oldest tile that it has not released (128
+  tags of the parser's drop window, less the four table entries and one).
 
 With at most four pages a tile, two open tiles can never hold more than the eight pages, so the next block in the stream always
 gets its pages after a release. Interpolator reads stall setup writes but never the reverse, and setup can always finish a
@@ -417,8 +420,8 @@ triangle once the rasterizer waits on it.
 Latency and throughput
 ----------------------
 
-A quad accepted in cycle 0 has its first beat presented on ``frag_data`` in cycle 9 if ``frag_ready`` is high in cycles 9 and
-later, with its other beats in consecutive cycles. This holds for every quad of a resident tile, including the first quad after
+A quad accepted in cycle 0 has its first beat presented on ``frag_data`` in cycle 9 if ``frag_ready`` is high in cycles 0 to 8,
+with its other beats in consecutive cycles while ``frag_ready`` stays high. This holds for every quad of a resident tile, including the first quad after
 a triangle change and quads accepted after an output stall. A low ``frag_ready`` holds the output register and the beat stays
 presented.
 
@@ -472,7 +475,9 @@ Both
 
 After either reset the fabric resumes with a configuration packet, a palette, and the tile blocks from the oldest tile that the
 rasterizer has not released. The parser keeps the tag that it expects next, and drops every block whose tag is older (within
-128 behind it) together with all its packets. After a core reset the first tile header sets the expected tag.
+128 behind it) together with all its packets. After a fabric reset alone the parser expects the tag of the discarded block
+again. After a core reset the first tile header sets the expected tag. A tile header whose tag is neither the expected tag nor
+within 128 behind it breaks the stream contract, and the testbench's stream checker flags it.
 
 Internal units
 --------------
