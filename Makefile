@@ -98,7 +98,7 @@ clean:
 
 # Layout picture for the README, from the latest placed layout
 picture: $(PNR_DIR)/3_place.def scripts/layout_picture.tcl
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=doc/images/attr_interp_placed.png \
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=doc/images/attr_interp_placed.jpg \
 	    openroad -no_splash -exit scripts/layout_picture.tcl > $(PNR_DIR)/logs/picture.log 2>&1
 
 # Stage spread of the interpolator on the placed database: worst register-to-register path into each cycle's

@@ -1,4 +1,4 @@
-# Picture of a layout for the README, run as openroad -no_splash -exit scripts/layout_picture.tcl
+# Picture of a layout for the README (PNG or JPEG by its name), run as openroad -no_splash -exit scripts/layout_picture.tcl
 # (QT_QPA_PLATFORM=offscreen) with PICTURE_DEF and PICTURE_PNG in the environment
 
 set platform $::env(PLATFORM_DIR)

@@ -1,0 +1,90 @@
+# attr_interp
+
+`attr_interp` is the compressed parameter-buffer attribute decoder and interpolator of a mobile GPU shader core, on
+ASAP7 at 1.1 GHz. It takes per-tile parameter blocks from the memory fabric on a 128-bit stream, rebuilds FP32
+vertex attributes at four words per cycle, computes plane equations for every triangle and component, and
+interpolates them for each quad that the rasterizer sends. Every quad of a resident tile leaves on the 256-bit
+fragment output exactly 9 core cycles after it was accepted. The block is one flat level with eight interpolator
+lanes, seven fakeram macros and an L-shaped outline around the shader core's tile color buffer.
+
+![Placed layout](doc/images/attr_interp_placed.jpg)
+
+The picture is the placed database (supply straps hidden): vertex banks along the north edge of the west arm, the
+triangle store and parameter pins on the west edge, the two coefficient macros against the south edge west of
+the notch, and the interpolator in the south arm up to the fragment pins on the east edge.
+
+## Status
+
+The specification, the reference model, the rumur models of the residency protocol, the RTL, the testbench,
+the constraints and the flow through detailed placement are complete, and the placed database meets the 909 ps
+clock in both modes. Scan stitching, the clock trees, routing and the GDS are not in the committed flow yet, so
+the block is **not signed off**.
+
+Open:
+
+- the stage spread of the interpolator reads 170 ps on the placed database against 136 ps, to be judged and
+  closed after routing;
+- scan chains are not stitched, so `scan_out` is tied low and `scan_in` unread (in `signoff/pending`);
+- every sign-off check that needs the routed database (routing, antennas, grid and IR drop, DRC, LVS, timing
+  with extracted parasitics, clocks, electrical rules, gate-level simulation of the final netlist);
+- six mutant survivors, within the bars, still without a better test;
+- assertions inside the setup pipeline can fire before the core reset reaches it when simulation starts from
+  random register values (Verilator seeds 3, 7 and 8; sign-off's seed passes).
+
+The figures below come from commit b6233fd (RTL of 02b98c7): the bench and mutant figures from sign-off's
+function checks in CI, the layout figures from the CI flow (netlist C of `runs/runs.rst`), and coverage and
+crossings from separate sign-off runs named in the table.
+
+| target | specification | measured | from |
+|---|---|---|---|
+| `lane_throughput` | at least 1.0 | 1.000 | bench, `test=workload` |
+| `quad_latency_min`, `quad_latency_max` | 9 and 9 cycles | 9 and 9 | bench, `test=workload` |
+| `decode_words_per_cycle` | at least 4.0 | 4.00 | bench, `test=workload` |
+| `setup_cycles_per_plane` | at most 2.0 | 2.000 | bench, `test=workload` |
+| bench runs | all pass | 11 of 11 | sign-off `bench` |
+| mutants | 26 of 30 and 14 of 20 | 27 of 30 and 17 of 20 (six survivors open) | sign-off `mutants` |
+| coverage | 90% of lines and branches | 99.2% and 98.9% | sign-off `coverage`, commit 614750a |
+| cells | about 50,000 planned (ceiling 100,000) | 69,535 after synthesis, 18,195 of them flops | `make synth` |
+| lanes | 8 planned, 6 to 12 accepted | 8 | `doc/floorplan.rst` |
+| outline | L, 1.3:1, 54% starting utilization | 246.456 x 189.54 um, L core 34,097.9 um2, 54.8% at the floorplan, 55.5% placed | `make report` |
+| core clock, placed at SS | WNS no worse than about -45 ps | met, worst slack +14.6 ps | `make report`, mode `func` |
+| shift mode, placed at SS | met | met, worst slack +134.5 ps | `make report`, mode `shift` |
+| SLVT share | at most 25% | 11.0% placed | `make report` |
+| stage spread, cycles 1 to 9 | at most 136 ps after routing | 169.8 ps on the placed database (estimate) | `make stage-spread` |
+| equivalence, placed netlist to RTL | proved | proved | `make equiv` |
+| crossings | every crossing listed and of its scheme | 7 of 7 items pass | sign-off `crossings` on the placed database |
+| constraints before routing | pass | 4 checks pass | `make early` |
+| routing, IR drop, DRC, LVS, sign-off timing | pass | not run: no routed database | |
+
+## Layout of the repository
+
+| folder | contents |
+|---|---|
+| `doc/` | specification, interface, microarchitecture, floorplan, design review and protocol model |
+| `rtl/` | hand-written Verilog, one module per file, with the SRAM, clock gate and synchronizer wrappers |
+| `tb/` | self-checking top-level testbench and its make include |
+| `model/` | bit-exact reference model, case generator, model tests, rumur models of the residency protocol |
+| `tests/` | generated cases (`tests/cases/`) and unit testbenches (`tests/unit/`) |
+| `constraints/` | SDC for the modes `func` and `shift` |
+| `flow/` | OpenROAD scripts by stage |
+| `scripts/` | floorplan and scan check, stage spread, utilization, cell report, layout picture |
+| `signoff/` | sign-off configuration, locked limits and the pending list |
+| `runs/` | table of runs and a record of each run that decided something |
+| `tools/` | how synthesis, the router, the simulator and the equivalence check are called, and their versions |
+
+## Tools and commands
+
+The project needs the tools of `tools/README.rst`, the open tools OpenROAD, Verilator, Yosys and KLayout, Python 3
+with pytest, rumur for `make model`, and the `signoff` command, which is the project's sign-off. Only a `signoff`
+run that ends in SIGNOFF PASS counts as signed off.
+
+| command | what it does |
+|---|---|
+| `bash .ci/run` | the test command: model tests, sign-off's lock, design, bench and mutant checks, the flow through placement with its checks, equivalence of the placed netlist and sign-off's early checks |
+| `make` | synthesis, floorplan, placement, reports and the floorplan check (`make flow-ci`) |
+| `make -f tb/bench.mk bench` | the eleven testbench runs in Verilator |
+| `make model` | the rumur models of the residency protocol (outside CI) |
+| `make equiv`, `make early` | equivalence of the placed netlist with the RTL, and sign-off's early checks on it |
+| `make stage-spread` | stage spread of the interpolator on the placed database |
+
+`build/` holds every result and is never committed.
