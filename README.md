@@ -44,7 +44,7 @@ crossings from separate sign-off runs named in the table.
 | bench runs | all pass | 11 of 11 | sign-off `bench` |
 | mutants | 26 of 30 and 14 of 20 | 27 of 30 and 17 of 20 (six survivors open) | sign-off `mutants` |
 | coverage | 90% of lines and branches | 99.2% and 98.9% | sign-off `coverage`, commit 614750a |
-| cells | about 50,000 planned (ceiling 100,000) | 69,535 after synthesis, 18,195 of them flops | `make synth` |
+| cells | about 50,000 planned (ceiling 100,000) | 69,528 after synthesis, 18,195 of them flops | `make synth` (cell report) |
 | lanes | 8 planned, 6 to 12 accepted | 8 | `doc/floorplan.rst` |
 | outline | L, 1.3:1, 54% starting utilization | 246.456 x 189.54 um, L core 34,097.9 um2, 54.8% at the floorplan, 55.5% placed | `make report` |
 | core clock, placed at SS | WNS no worse than about -45 ps | met, worst slack +14.6 ps | `make report`, mode `func` |
