@@ -69,7 +69,8 @@
       "+test=fp_special",
       "+test=random_mix +seed=11",
       "+test=random_mix +seed=12",
-      "+test=early_release"
+      "+test=early_release",
+      "+test=setup_abort"
     ]
   },
   "spec": "doc/spec.rst",

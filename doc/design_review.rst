@@ -46,7 +46,9 @@ First review
    * - R6. A fabric reset alone strands a partial tile in setup or keeps a stale configuration.
      - serious
      - The block in progress is discarded, configuration and palette become invalid, and the fabric resends.
-     - ``test=fabric_reset`` (first reset with the FIFO full in mid-tile, results against the model)
+     - ``test=fabric_reset`` (first reset with the FIFO full in mid-tile, results against the model, and a reset while
+       setup works on the block in progress with its last records held back); ``test=setup_abort`` (the same reset
+       while coefficient reads on every cycle keep setup from writing, with the previous block's words still queued)
    * - R7. Oversized, empty and unvisited tiles deadlock.
      - serious
      - Blocks of at most 128 rows by contract, a release marker for every tile, an empty block complete at its end.
@@ -56,7 +58,7 @@ First review
      - serious
      - Dense packing by word at a stride of K + 2, two-beat parser window.
      - ``decode_words_per_cycle`` in ``test=workload``; ``test=k_sweep`` (K = 1, 2, 3, 15 and 16, each with 8, 16 and 32-bit
-       deltas)
+       deltas, and the stream paused after every tile header with an older configuration in the FIFO entry that waits)
    * - R9. Setup of the next tile starts only at a release, so the lanes idle between large tiles.
      - serious
      - A quad is admitted as soon as its own triangle is written.

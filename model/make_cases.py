@@ -714,6 +714,53 @@ def case_release():
     return case, order
 
 
+# Case: abort
+
+def case_abort():
+    case = Case("abort", 0x5EED000B, first_tag=0xC0)
+    rng = case.rng
+    case.load_palette(common_palette(rng))
+    blocks = []
+
+    # Three one-page blocks take table entries 0 to 2 from power-on, so the three-page block after them takes entry 3
+    # and setup gets its third page from there
+    case.config(2, 2)
+    for _ in range(3):
+        tile = case.tile(palette_share=0.3)
+        tile.random_vertices(6, surface=Surface(rng, 2))
+        tile.random_triangles(2)
+        tile.cover_all(limit=2)
+        blocks.append(case.add(tile))
+    case.config(16, 2)
+    wide = case.tile(palette_share=0.3)
+    build_four_quad_tile(wide, Surface(rng, 16), 10)
+    blocks.append(case.add(wide))
+
+    # A resident K = 16 tile whose later quads change triangle on every quad, so the interpolator reads the
+    # coefficient SRAMs on every cycle and setup cannot write
+    resident = case.tile(palette_share=0.3)
+    build_four_quad_tile(resident, Surface(rng, 16), 16)
+    rounds = {}
+    for quad in resident.quads:
+        rounds.setdefault(quad[3], []).append(quad)
+    resident.quads = [rounds[triangle][turn] for turn in range(4) for triangle in sorted(rounds)]
+    blocks.append(case.add(resident))
+
+    # Two one-triangle blocks and the block that the fabric reset aborts, all at K = 8
+    case.config(8, 1)
+    for triangles, vertices in ((1, 3), (1, 3), (6, 8)):
+        tile = case.tile(palette_share=0.3)
+        tile.random_vertices(vertices, surface=Surface(rng, 8), spread=(0, 32))
+        tile.random_triangles(triangles, near=None)
+        tile.cover_all(limit=2)
+        blocks.append(case.add(tile))
+
+    order = []
+    for block in blocks:
+        order += whole(block, case.tiles[block])
+    return case, order
+
+
 # Case: k_sweep
 
 def case_k_sweep():
@@ -732,6 +779,29 @@ def case_k_sweep():
         tile.random_triangles(rng.randint(4, 8) if components > 8 else rng.randint(6, 10), near=4)
         tile.cover_all(limit=3)
         blocks.append(case.add(tile))
+
+    # An empty block and a configuration put the previous configuration eight beats ahead of the next vertex
+    # data packet, in the FIFO entry that the packet will take. The testbench pauses the stream after each tile
+    # header, so the parser waits on that entry with a stale configuration in it.
+    rng = random.Random(0x5EED000A)
+    case.rng = rng
+    for stale_code, width_code in ((2, 0), (0, 1)):
+        case.config(1, stale_code)
+        spacer = case.tile(palette_share=1.0)
+        spacer.add_vertex(model.position(case.palette[1]), model.position(case.palette[2]), [case.palette[-1]],
+                          exact=True)
+        blocks.append(case.add(spacer, release="marker"))
+        case.config(3, width_code)
+        tile = case.tile(palette_share=0.25)
+        tile.random_vertices(20, surface=Surface(rng, 3), spread=(-4, 36))
+        tile.random_triangles(6, near=4)
+        tile.cover_all(limit=3)
+        blocks.append(case.add(tile))
+        beats = case.writer.beats
+        header = case.writer.blocks[-1].header_index
+        if beats[header + 1 - 8] & 0x60F != 0x001 | stale_code << 9:
+            raise RuntimeError("the stale configuration is not eight beats ahead of the vertex data")
+
     order = []
     for block in blocks:
         order += whole(block, case.tiles[block])
@@ -969,7 +1039,118 @@ def case_fp_special():
                                                    special_value(rng))
     mixed.cover_all(limit=2)
     blocks.append(case.add(mixed))
-    return case, interleave(rng, blocks, case.tiles)
+    order = interleave(rng, blocks, case.tiles)
+
+    # Later blocks draw from their own generator, so that the blocks above keep their vectors
+    rng = random.Random(0x5EED0009)
+    case.rng = rng
+    case.config(2, 2)
+    block = case.add(cancelling_tile(case, rng))
+    return case, order + whole(block, case.tiles[block])
+
+
+def exact_sum(plane, centre_x, centre_y):
+    """S = A'X + B'Y + 2C' of the interpolation, or None where the result does not come from S."""
+    if any(model.is_nan_or_infinity(bits) for bits in plane):
+        return None
+    exponents = [model.exponent_field(bits) for bits in plane]
+    largest = max(exponents)
+    if largest == 0:
+        return None
+    aligned = []
+    for bits, exponent in zip(plane, exponents):
+        kept = 0
+        if exponent and largest - exponent < 27:
+            kept = (((bits & 0x7FFFFF) | 0x800000) << 3) >> (largest - exponent)
+        aligned.append(-kept if bits >> 31 else kept)
+    return aligned[0] * centre_x + aligned[1] * centre_y + 2 * aligned[2]
+
+
+def cancelling_tile(case, rng):
+    """K = 2 triangles whose planes nearly vanish at one pixel centre of each lane, and position differences
+    that the two-term products must not take for zero."""
+    tile = case.tile()
+
+    # A plane that is zero at vertex 0, placed on a pixel centre, leaves a sum S of a few units there. Every lane
+    # (slot s, pixel n) gets S of 1, 2 and 3 in magnitude, so the normalization sees its smallest inputs.
+    targets = (1, -2, 3, -1, 2, -3)
+    for lane in range(8):
+        slot, pixel = divmod(lane, 4)
+        for turn in range(3):
+            target = targets[(3 * lane + turn) % len(targets)]
+            for _ in range(100000):
+                quad_x, quad_y = rng.randrange(16), rng.randrange(16)
+                pixel_x, pixel_y = 2 * quad_x + (pixel & 1), 2 * quad_y + (pixel >> 1)
+                corners = [(UNIT * pixel_x + UNIT // 2, UNIT * pixel_y + UNIT // 2)]
+                corners += [(corners[0][0] + rng.randint(-2000, 2000), corners[0][1] + rng.randint(-2000, 2000))
+                            for _ in range(2)]
+                if determinant(*corners) == 0:
+                    continue
+                values = [[fp32(rng.uniform(-4.0, 4.0)) for _ in range(2)] for _ in range(3)]
+                values[0][slot] = 0
+                points = [coordinate for corner in corners for coordinate in corner]
+                plane = model.setup_plane(*(row[slot] for row in values), *points,
+                                          reciprocal_determinant(*corners))
+                if exact_sum(plane, 2 * pixel_x + 1, 2 * pixel_y + 1) == target:
+                    break
+            else:
+                raise RuntimeError(f"no plane with S = {target} at lane {lane}")
+            indices = [tile.add_vertex(x, y, row, exact=True) for (x, y), row in zip(corners, values)]
+            tile.add_quads(tile.add_triangle(indices), [(quad_x, quad_y, 0xF)])
+
+    # Position differences of exactly 32 units (1/8 pixel) and of zero beside a much larger or smaller product
+    huge = fp32(2.0 ** 100)
+    one = fp32(1.0)
+    designs = (
+        # x0 and y2 - y0 of 32
+        (((32, 5 * UNIT), (3 * UNIT, 6 * UNIT), (UNIT, 5 * UNIT + 32)),
+         ((0, 0), (fp32(1.5), fp32(-2.0)), (fp32(0.75), fp32(3.0)))),
+        # x0 and y1 - y0 of -32
+        (((-32, 7 * UNIT + 32), (2 * UNIT, 7 * UNIT), (-32 + 3 * UNIT, 9 * UNIT)),
+         ((fp32(0.5), fp32(-1.0)), (fp32(2.5), fp32(0.25)), (fp32(-1.5), fp32(4.0)))),
+        # y2 - y0 and x1 - x0 of zero against differences of 2**100
+        (((UNIT, UNIT), (UNIT, 2 * UNIT), (2 * UNIT, UNIT)), ((0, 0), (huge, one), (one, huge))),
+        # x0 of zero against A near 2**100
+        (((0, UNIT), (UNIT, UNIT), (0, 2 * UNIT)), ((0, 0), (huge, one), (one, huge))),
+    )
+    for corners, values in designs:
+        indices = [tile.add_vertex(x, y, list(row), exact=True) for (x, y), row in zip(corners, values)]
+        triangle = tile.add_triangle(indices)
+        tile.add_quads(triangle, [(0, 0, 0xF), (3, 2, 0x9), (rng.randrange(16), rng.randrange(16), 0xF)])
+
+    # Constant components with the smallest exponent fields, so C is the plane's largest operand. Quads after the
+    # first of each triangle follow it closely and take C from the register file.
+    for exponent in range(1, 5):
+        constants = [(exponent << 23) | rng.getrandbits(23) | sign << 31 for sign in (0, 1)]
+        corners = [(rng.randint(0, 31 * UNIT), rng.randint(0, 31 * UNIT)) for _ in range(3)]
+        while determinant(*corners) == 0:
+            corners[2] = (corners[2][0] + UNIT, corners[2][1])
+        indices = [tile.add_vertex(x, y, constants, exact=True) for x, y in corners]
+        triangle = tile.add_triangle(indices)
+        tile.add_quads(triangle, [(rng.randrange(16), rng.randrange(16), 0xF) for _ in range(4)])
+
+    # u1 - u0 and u2 - u0 with a difference of every length, so the adders' leading one lands on each bit of the sum.
+    # The last differences cross a power of two and leave only guard bits.
+    corners = ((0, 0), (UNIT, 0), (0, UNIT))
+
+    def differing(length):
+        exponent = rng.randint(100, 150)
+        sign = rng.getrandbits(1) << 31
+        if length == 0:
+            step = rng.randint(1, 3)
+            return sign | exponent << 23, sign | (exponent - 1) << 23 | (0x800000 - step)
+        first = rng.randrange(0x800000, 0x1000000)
+        difference = rng.randrange(1 << (length - 1), 1 << length)
+        second = first - difference if first - difference >= 0x800000 else first + difference
+        return sign | exponent << 23 | (first & 0x7FFFFF), sign | exponent << 23 | (second & 0x7FFFFF)
+
+    for length in range(25):
+        pairs = [differing(length), differing(rng.randrange(25))]
+        values = [[pair[0] for pair in pairs], [pair[1] for pair in pairs], [pair[0] for pair in pairs]]
+        values[2][1] = pairs[1][1]
+        indices = [tile.add_vertex(x, y, row, exact=True) for (x, y), row in zip(corners, values)]
+        tile.add_quads(tile.add_triangle(indices), [(rng.randrange(16), rng.randrange(16), 0xF)])
+    return tile
 
 
 # Case: random
@@ -1016,6 +1197,7 @@ CASES = {
     "fp_special": case_fp_special,
     "random": case_random,
     "release": case_release,
+    "abort": case_abort,
 }
 
 

@@ -29,6 +29,8 @@ module attr_interp_tb;
   localparam int RESET_FABRIC_AFTER_END = 5;
   localparam int RESET_FABRIC_EMPTY = 6;
   localparam int RESET_FABRIC_RELEASE = 7;
+  localparam int RESET_FABRIC_SETUP = 8;
+  localparam int RESET_FABRIC_FROZEN = 9;
 
   // Directed scenarios
   localparam int STALL_AFTER_QUADS = 12;
@@ -36,6 +38,10 @@ module attr_interp_tb;
   localparam int EMPTY_POINTER = 5;
   localparam int DRAIN_CYCLES = 60;
   localparam int RELEASE_WAIT = 150;
+  localparam int SETUP_MIN_COMPONENTS = 8;
+  localparam int SETUP_MIN_TRIANGLES = 12;
+  localparam int STORM_QUADS = 8;
+  localparam int FROZEN_WAIT = 16;
 
   // Ports
   logic         clk = 1'b0;
@@ -85,6 +91,7 @@ module attr_interp_tb;
   real         fabric_period = 1.25;
   real         fabric_phase = 0.0;
   int          param_gap_pct = 0;
+  int          header_pause = 0;
   int          cov_gap_pct = 0;
   int          frag_stall_pct = 0;
   int          core_resets = 0;
@@ -188,6 +195,11 @@ module attr_interp_tb;
   int   fabric_hold_cycle = 0;
   int   hold_end_block = -1;
   bit   end_held = 1'b0;
+  int   setup_block = -1;
+  int   storm_block = -1;
+  int   storm_quad = -1;
+  int   frozen_header_block = -1;
+  bit   header_held = 1'b0;
 
   // Stream monitor
   bit           seen_config = 1'b0;
@@ -346,6 +358,10 @@ module attr_interp_tb;
       add_directed(RESET_FABRIC_AT_END);
       add_directed(RESET_FABRIC_EMPTY);
       add_directed(RESET_FABRIC_AFTER_END);
+      add_directed(RESET_FABRIC_SETUP);
+    end else if (test_name == "setup_abort") begin
+      case_name = "abort";
+      add_directed(RESET_FABRIC_FROZEN);
     end else if (test_name == "early_release") begin
       case_name = "release";
       add_directed(RESET_FABRIC_RELEASE);
@@ -357,6 +373,7 @@ module attr_interp_tb;
     end else if (test_name == "k_sweep") begin
       case_name = "k_sweep";
       param_gap_pct = 10;
+      header_pause = 8;
     end else if (test_name == "tiles") begin
       case_name = "tiles";
       want_early_visit = 1'b1;
@@ -382,6 +399,8 @@ module attr_interp_tb;
       seed = value;
     if ($value$plusargs("param_gaps=%d", value))
       param_gap_pct = value;
+    if ($value$plusargs("header_pause=%d", value))
+      header_pause = value;
     if ($value$plusargs("cov_gaps=%d", value))
       cov_gap_pct = value;
     if ($value$plusargs("frag_stalls=%d", value))
@@ -634,6 +653,42 @@ module attr_interp_tb;
     for (int e = 0; e < directed_count; e++)
       if (directed_kind[e] == RESET_FABRIC_RELEASE && hold_end_block < 0)
         fail("early release: the case has no tile released on an early triangle");
+
+    // A K = 16 tile whose quads come back to its triangles, changing triangle on every quad, and three blocks after it
+    for (int e = 0; e < directed_count; e++)
+      if (directed_kind[e] == RESET_FABRIC_FROZEN) begin
+        for (int b = 0; b + 3 < block_count && storm_quad < 0; b++)
+          if (block_components[b] == 16 && block_first_quad[b] >= 0)
+            find_storm(b);
+        if (storm_quad < 0)
+          fail("setup abort: the case has no K = 16 tile that revisits its triangles, followed by three blocks");
+      end
+  endtask
+
+  task automatic find_storm(input int block);
+    bit seen [0:255];
+    int revisits;
+    int previous;
+
+    for (int i = 0; i < 256; i++)
+      seen[i] = 1'b0;
+    revisits = 0;
+    previous = -1;
+    for (int q = block_first_quad[block]; q <= block_release_quad[block]; q++)
+      if (quad_block[q] == block && quad_beats[q] > 0) begin
+        if (seen[quad_cov[q][19:12]] && quad_cov[q][19:12] != previous)
+          revisits++;
+        else if (revisits > 0)
+          return;
+        seen[quad_cov[q][19:12]] = 1'b1;
+        previous = quad_cov[q][19:12];
+        if (revisits == STORM_QUADS) begin
+          storm_block = block;
+          storm_quad = q;
+          frozen_header_block = block + 2;
+          return;
+        end
+      end
   endtask
 
   // Clocks
@@ -941,6 +996,19 @@ module attr_interp_tb;
     if (fabric_arm == RESET_FABRIC_EMPTY && fifo_pointer % 16 == EMPTY_POINTER && index > block_first[block]
         && index < block_last[block])
       fabric_hold = 1'b1;
+
+    if (fabric_arm == RESET_FABRIC_FROZEN && block == frozen_header_block + 1 && index == block_last[block] - 2) begin
+      fabric_hold = 1'b1;
+      setup_block = block;
+    end
+
+    // All but the last records beat of a block that keeps setup busy for a while
+    if (fabric_arm == RESET_FABRIC_SETUP && !block_end_sent[block] && block_components[block] >= SETUP_MIN_COMPONENTS
+        && block_triangles[block] >= SETUP_MIN_TRIANGLES
+        && index == block_last[block] - 2) begin
+      fabric_hold = 1'b1;
+      setup_block = block;
+    end
     if (fabric_hold)
       fabric_hold_cycle = core_cycle;
   endtask
@@ -995,6 +1063,10 @@ module attr_interp_tb;
           stream_cursor++;
         if (fabric_arm != 0 && !fabric_hold && !offer_from_prefix)
           check_fabric_arm(index);
+
+        // The parser then waits on an empty FIFO between a tile header and its vertex data
+        if (header_pause > 0 && stream[index][3:0] == 4'd3)
+          param_gap = header_pause;
       end
     end
 
@@ -1010,6 +1082,12 @@ module attr_interp_tb;
       offer_valid = 1'b0;
       if (index >= 0 && hold_end_block >= 0 && !from_prefix && index == block_last[hold_end_block] && !end_held) begin
         end_held = 1'b1;
+        fabric_hold = 1'b1;
+        fabric_hold_cycle = core_cycle;
+      end
+      if (index >= 0 && frozen_header_block >= 0 && !from_prefix && index == block_first[frozen_header_block]
+          && !header_held) begin
+        header_held = 1'b1;
         fabric_hold = 1'b1;
         fabric_hold_cycle = core_cycle;
       end
@@ -1493,6 +1571,8 @@ module attr_interp_tb;
 
   task automatic schedule_resets();
     int swap;
+    int spaced;
+    int position;
 
     event_count = 0;
     for (int i = 0; i < core_resets && event_count < 16; i++) begin
@@ -1510,11 +1590,23 @@ module attr_interp_tb;
       event_threshold[event_count] = quad_count * (2 * i + 1) / (2 * both_resets + 1);
       event_count++;
     end
-    // The early release holds the stream from the start, so it cannot wait for traffic
+    // The early release holds the stream from the start, and the reset in setup takes the first block that can
+    // hold setup, so neither waits for traffic
+    spaced = 0;
+    for (int i = 0; i < directed_count; i++)
+      if (directed_kind[i] != RESET_FABRIC_RELEASE && directed_kind[i] != RESET_FABRIC_SETUP
+          && directed_kind[i] != RESET_FABRIC_FROZEN)
+        spaced++;
+    position = 0;
     for (int i = 0; i < directed_count && event_count < 16; i++) begin
       event_kind[event_count] = directed_kind[i];
-      event_threshold[event_count] = directed_kind[i] == RESET_FABRIC_RELEASE ? 0
-                                                                              : quad_count * (i + 1) / (directed_count + 1);
+      if (directed_kind[i] == RESET_FABRIC_RELEASE || directed_kind[i] == RESET_FABRIC_SETUP
+          || directed_kind[i] == RESET_FABRIC_FROZEN) begin
+        event_threshold[event_count] = 0;
+      end else begin
+        position++;
+        event_threshold[event_count] = quad_count * position / (spaced + 1);
+      end
       event_count++;
     end
     for (int i = 1; i < event_count; i++)
@@ -1592,6 +1684,59 @@ module attr_interp_tb;
           $display("bench: fabric reset %0d cycles after the tile end of tag %0d was taken, %0d older tiles complete and unreleased, resending from tag %0d",
                    core_cycle - fabric_hold_cycle, block_tag[beat_block[stream_cursor - 1]],
                    complete_unreleased(beat_block[stream_cursor - 1]), block_tag[oldest_unreleased()]);
+        pulse_reset(1'b0, 1'b1);
+      end else if (event_kind[e] == RESET_FABRIC_SETUP) begin
+        // Setup has written a triangle of a block whose last records are held back, so it works on the block
+        // in progress, with more records queued, when the reset aborts it
+        fabric_arm = RESET_FABRIC_SETUP;
+        waited = 0;
+        while (!(fabric_hold && setup_block >= 0 && quad_cursor > block_first_quad[setup_block])) begin
+          @(posedge clk);
+          waited++;
+          if (waited > 6000) begin
+            fabric_arm = 0;
+            fail("fabric reset: setup never wrote a triangle of a block whose records were held back");
+            return;
+          end
+        end
+        $display("bench: fabric reset with %0d of the %0d records of tag %0d taken, once a quad of it was accepted",
+                 block_records_sent[setup_block], block_triangles[setup_block], block_tag[setup_block]);
+        setup_block = -1;
+        pulse_reset(1'b0, 1'b1);
+      end else if (event_kind[e] == RESET_FABRIC_FROZEN) begin
+        // The stream waits before the header of the block after next until the rasterizer has revisited the K = 16
+        // tile's triangles for a while. Every quad then reads the coefficient SRAMs, setup cannot write, and the
+        // rest of the stream reaches setup while it is held. The reset comes once the last block's records are
+        // in, except for the last beat.
+        waited = 0;
+        while (!(header_held && quad_cursor > storm_quad)) begin
+          @(posedge clk);
+          waited++;
+          if (waited > 8000) begin
+            fail("setup abort: the stream never waited for the rasterizer's revisits");
+            return;
+          end
+        end
+        fabric_arm = RESET_FABRIC_FROZEN;
+        fabric_hold = 1'b0;
+        waited = 0;
+        while (setup_block < 0) begin
+          @(posedge clk);
+          waited++;
+          if (waited > 2000) begin
+            fabric_arm = 0;
+            fail("setup abort: the records of the last block never arrived");
+            return;
+          end
+        end
+        repeat (FROZEN_WAIT) @(posedge clk);
+        if (block_released[storm_block])
+          fail($sformatf("setup abort: tag %0d was released before the reset, so nothing held setup",
+                         block_tag[storm_block]));
+        $display("bench: fabric reset with %0d of the %0d records of tag %0d taken, while the quads of tag %0d read the coefficient SRAMs",
+                 block_records_sent[setup_block], block_triangles[setup_block], block_tag[setup_block],
+                 block_tag[storm_block]);
+        setup_block = -1;
         pulse_reset(1'b0, 1'b1);
       end else if (event_kind[e] == RESET_FABRIC_RELEASE) begin
         // The release quad waits at the port while the fabric holds its tile end back, then the fabric resets

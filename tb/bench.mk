@@ -1,4 +1,7 @@
-# Top-level testbench: every run in Verilator (bench) and in the four-state simulator (bench-fourstate)
+# Top-level testbench: every run in Verilator (bench) and in the four-state simulator (bench-fourstate), and the
+# four-state reset check (xcheck)
+
+.DEFAULT_GOAL := bench
 
 BENCH_TOP := attr_interp_tb
 BENCH_DIR := build/bench
@@ -21,14 +24,18 @@ BENCH_RUNS := \
     +test=fp_special \
     +test=random_mix,+seed=11 \
     +test=random_mix,+seed=12 \
-    +test=early_release
+    +test=early_release \
+    +test=setup_abort
 
 # Verilator starts every register and memory at random, as the gate-level runs do
 BENCH_VERILATOR := $(BENCH_DIR)/verilator/V$(BENCH_TOP)
 BENCH_VERILATOR_RUN := $(BENCH_VERILATOR) +verilator+rand+reset+2 +verilator+seed+$(BENCH_SEED)
 
 # Four-state runs start from unknown and are built once into the cache
-# FOURSTATE_SIM comes from the tools include.
+# FOURSTATE_SIM comes from the tools include, which is read here when make did not start from the top Makefile.
+ifeq ($(FOURSTATE_SIM),)
+include tools/tools.mk
+endif
 BENCH_FOURSTATE_RUN = $(FOURSTATE_SIM) --top $(BENCH_TOP) --timescale 1ns/1ps --threads $(BENCH_THREADS) \
     --build-threads $(BENCH_THREADS) --cache $(BENCH_DIR)/fourstate/cache $(BENCH_SOURCES)
 
@@ -62,7 +69,7 @@ define bench_loop
 	[ $$failed -eq 0 ]
 endef
 
-.PHONY: bench bench-fourstate bench-skew
+.PHONY: bench bench-fourstate bench-skew xcheck
 
 $(BENCH_VERILATOR): $(BENCH_SOURCES) tb/bench.mk
 	@mkdir -p $(@D)
@@ -90,3 +97,14 @@ bench-skew:
 	        BENCH_RTL="$(SKEW_RTL)" BENCH_RUNS="$(SKEW_RUNS)" THREADS=$(BENCH_THREADS) || failed=1; \
 	done; \
 	[ $$failed -eq 0 ]
+
+# Control outputs known from the end of each reset, from an all-unknown start. XCHECK_DEFINES=-DXCHECK_INJECT
+# leaves the admission enable unknown once, which the check must report.
+XCHECK_DIR := $(BENCH_DIR)/xcheck
+XCHECK_DEFINES ?=
+XCHECK_SOURCES := $(BENCH_RTL) $(BENCH_MODELS) tb/xcheck_tb.sv
+XCHECK_RUN = $(FOURSTATE_SIM) --top xcheck_tb --timescale 1ns/1ps --threads $(BENCH_THREADS) \
+    --build-threads $(BENCH_THREADS) --cache $(XCHECK_DIR)/cache $(XCHECK_DEFINES) $(XCHECK_SOURCES)
+
+xcheck: $(XCHECK_SOURCES)
+	@XCHECK_LOG=$(XCHECK_DIR)/xcheck.log scripts/reset_xcheck.sh $(XCHECK_RUN)
