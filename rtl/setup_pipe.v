@@ -599,8 +599,19 @@ module setup_pipe (
   wire        data_0 = apply & apply_port_0[5];
   wire        data_1 = apply & apply_port_1[5];
 
+  // The checks start once the core reset has been seen, because the flops that they read start at random
+  // until the reset reaches them. The flag starts at 0 in simulation, only the checks read it, and synthesis
+  // drops it.
+  reg         checks_on = 1'b0;
+
   always @(posedge clk) begin
-    if (!core_reset) begin
+    if (core_reset) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (checks_on && !core_reset) begin
       assert (!data_0 || vertex_data_valid[0]);
       assert (!data_1 || vertex_data_valid[1]);
       assert (!record_flight[1] || abort || record_data_valid);
