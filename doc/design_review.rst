@@ -100,8 +100,9 @@ without the fix. The last column gives the result on the design and on that copy
      - serious
      - Admission compares the tag with S and S + 1. A quad of S + 1 always waits, and the contract rules out later tiles.
      - ``test=tiles`` (a first quad of tag 35 offered after its header was taken, while tag 34 is in setup, which the run
-       requires to happen); in every run, no quad is accepted before its predecessor's setup can have finished; ``make
-       model``
+       requires to happen); in every run, no quad is accepted before its predecessor's setup can have finished;
+       ``test=early_release`` (quads and markers of S + 1 held at the port while S waits for its tile end); ``make
+       model``, ``make model-faults``
      - Passes. Without the fix, ``test=tiles`` and eight other runs fail on that check and on results.
    * - S2. At K = 2 and full rate, four cycles of low ``frag_ready`` leave a backlog of four beats that never drains, so
        every later quad takes 13 cycles.
@@ -123,7 +124,8 @@ without the fix. The last column gives the result on the design and on that copy
      - serious
      - A release is accepted only once its block is complete (tag neither S nor S + 1).
      - ``test=early_release`` (a four-page tile released on a quad of triangle 2, its end held back, then a fabric reset,
-       followed by another four-page tile and a third open tile); ``make model``
+       followed by another four-page tile and a third open tile, and an empty tile whose marker waits the same
+       way); ``make model``, ``make model-faults``
      - Passes, the release waits until the tile is complete after the resend. Without the fix the release is accepted
        before the end and the run hangs.
    * - S5. After a core reset, complete but unreleased tiles are lost. After a fabric reset, the fabric cannot tell whether
@@ -133,7 +135,9 @@ without the fix. The last column gives the result on the design and on that copy
        expected tag. After a core reset the first header sets that tag, and ``cov_ready`` stays low until then.
      - ``test=core_reset`` (first reset with four tiles complete and unreleased and the stream in mid-tile);
        ``test=fabric_reset`` (resets in the cycle after a tile end was taken and 60 cycles after it, each with an older
-       tile unreleased); ``make model``
+       tile unreleased); ``test=early_release`` (fabric reset in the vertex data of a four-page tile with an older
+       tile unreleased, and a core reset after a tile was released before its predecessor); ``make model``, ``make
+       model-faults``
      - Passes. Without the stale-block drop ``test=fabric_reset`` fails on results, and with ``cov_ready`` open after a
        core reset every run fails.
    * - S6. A fabric reset clears the write pointer while the flush request is still crossing, so the core can pop stale

@@ -208,35 +208,44 @@ the testbench case in the last column repeats against the RTL.
    * - message 1, S + 1 admitted
      - Tile A's header is taken and its end has not arrived. The release marker of tile B (tag A + 1) is accepted, and its
        lookup finds no entry.
-     - test case: quads and the marker of S + 1 offered while S waits for its tile end
+     - ``test=early_release``: the fabric holds the tile end of tag 14 (K = 4, two triangles) while the quad of
+       tag 15 waits at the port for 150 cycles, and the end of tag 16 while the marker of the empty tag 17 does
    * - message 2, release of S once its triangles are written
      - An empty tile's header is taken and a fabric reset discards its block before the tile end. Its release marker is
        then accepted (W = T = 0) for a block that is being discarded and that the fabric will send again.
-     - test case: an empty block with a late tile end and a fabric reset before it
+     - ``test=early_release``: the marker of the empty tag 18 waits 150 cycles on its held tile end, then a fabric
+       reset and the resend, followed by three four-page tiles
    * - message 3, ``cov_ready`` before the first header
      - Straight after a core reset, a marker is accepted and finds no entry.
-     - test case: a quad offered in the first cycle after a core reset
+     - every run: a quad is on the port from the first cycle after each core reset, and ``cov_ready`` must stay
+       low until a header has been sent (tags 0 and 1 are refused by the rules for S and S + 1 anyway, so
+       ``test=workload`` alone would not show this)
    * - message 4, resent block not dropped
      - A is complete and unreleased, B is in progress. A fabric reset resends A, and the parser takes A's header while it
        expects B.
-     - test case: fabric reset in mid-block with an older tile resident
+     - ``test=early_release``: fabric reset with the FIFO full in the vertex data of the four-page tag 23 and
+       tag 22 complete and unreleased; ``test=fabric_reset`` (resets after a tile end with an older tile
+       unreleased)
    * - message 5, stream resumed at the block in progress
      - A is complete and unreleased, B is in progress, then a core reset. The stream resumes at B, the rasterizer at A,
        and A's marker finds no entry.
-     - test case: core reset with a complete unreleased tile
+     - ``test=core_reset``: the first reset comes with the stream in mid-tile and four tiles complete and
+       unreleased, and both fabric and rasterizer start again from the oldest of them
    * - message 6, rasterizer skips tiles released before a core reset
      - B is released before A, then a core reset. The rasterizer releases A again but not B, and a fabric reset then
        resumes at C while the parser expects B.
-     - decision 1; test case: core reset after an out-of-order release
+     - decision 1; ``test=early_release``: core reset after the four-page tag 25 is released while tag 24 is
+       open, then the four-page tags 26 and 27 are open together
    * - pipeline 1, no output room test
      - Quads of K = 8 and K = 4 run back to back and ``frag_ready`` is low for one cycle. The next quad is accepted
        with more than nine beats undelivered, and its first beat is presented in cycle 10 although ``frag_ready`` stays
        high from its acceptance on.
-     - test case: one-cycle stall at full rate
+     - ``test=workload``: ``frag_ready`` low for one cycle at full rate at K = 8 and at K = 4, and the next quad
+       must wait a cycle
    * - pipeline 2, S + 1 admitted
      - The empty tile after S is released by its marker while S is still in setup, with S and W taken from the
        registers.
-     - as message 1
+     - as message 1 (the marker of tag 17)
    * - pipeline 3, one-beat quads read the file in cycle 2
      - At K = 2, the release quad of a triangle follows its first quad one cycle behind and reads register file entry 0
        before it is written.
@@ -244,8 +253,11 @@ the testbench case in the last column repeats against the RTL.
    * - pipeline 4, pages freed at acceptance of the release
      - The pages are freed when the release quad is accepted, while its own beats still look them up, and the release
        that passes cycle 3 finds no entry.
-     - test case: a K = 8 release quad followed by a header that needs its pages
+     - ``test=early_release``: tag 19 (K = 8) is released by the only quad of its triangle 31 while the header
+       of the four-page tag 21 waits. The results are checked, but setup writes no plane of the new tile
+       until long after the release quad's last read, so an early hand-over does not show at the ports.
    * - pipeline 5, latency as the specification words it
      - At K = 4 two quads of one triangle are accepted two cycles apart and ``frag_ready`` is low in the first quad's
        cycle 9. The second quad's first beat comes in its cycle 10, although ``frag_ready`` is high from its cycle 9 on.
-     - decision 6, a change to the specification, section "Latency and throughput"
+     - decision 6, a change to the specification, section "Latency and throughput"; ``test=workload`` has the
+       case at K = 4 and leaves the second quad out of the latency figures

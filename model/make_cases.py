@@ -598,6 +598,27 @@ def case_workload():
     order += whole(stall_block, case.tiles[stall_block])
     order += whole(setup, case.tiles[setup], leading)
     order += chained(window, case.tiles, overlap=4)
+
+    # A K = 8 tile and a K = 4 tile after the window, each at full rate, where the testbench drops frag_ready
+    # for single cycles. Their quads come in pairs of one triangle. These blocks draw from their own generator.
+    rng = random.Random(0x5EED000D)
+    case.rng = rng
+    case.config(8, 1)
+    case.load_palette(common_palette(rng))
+    short = []
+    for components, triangles in ((8, 12), (4, 16)):
+        if components != case.components:
+            case.config(components, 1)
+        tile = case.tile(palette_share=0.3)
+        tile.random_vertices(20, surface=Surface(rng, components), spread=(-4, 36))
+        tile.random_triangles(triangles, near=5)
+        for triangle in range(triangles):
+            quads = tile.covered_quads(triangle, 3)
+            while len(quads) < 2:
+                quads.append((rng.randrange(16), rng.randrange(16), 0xF))
+            tile.add_quads(triangle, quads)
+        short.append(case.add(tile))
+    order += chained(short, case.tiles, overlap=2)
     return case, order
 
 
@@ -711,7 +732,106 @@ def case_release():
     order += whole(blocks[2], tiles[blocks[2]], 0, half) + whole(blocks[3], tiles[blocks[3]], 0, 4)
     order += whole(blocks[2], tiles[blocks[2]], half) + whole(blocks[3], tiles[blocks[3]], 4)
     order += whole(blocks[4], tiles[blocks[4]])
-    return case, order
+
+    # Later blocks draw from their own generator, so that the blocks above keep their vectors
+    rng = random.Random(0x5EED000C)
+    case.rng = rng
+    return case, order + release_protocol(case, rng)
+
+
+def four_page_tile(case, rng, last_alone=False):
+    """K = 8 tile of 32 triangles (128 rows), one or two quads a triangle. With last_alone the last triangle
+    has a single quad, placed last, so that the release reads its planes from the SRAMs."""
+    tile = case.tile(palette_share=0.3)
+    tile.random_vertices(24, surface=Surface(rng, 8), spread=(-4, 36))
+    tile.random_triangles(32, near=6)
+    for triangle in range(32):
+        limit = 1 if last_alone and triangle == 31 else 2
+        tile.add_quads(triangle, tile.covered_quads(triangle, limit))
+    return tile
+
+
+def release_protocol(case, rng):
+    """Tiles for the residency cases that the testbench's early_release run drives one after another."""
+    order = []
+
+    # A and B at K = 4: the fabric holds A's tile end while the quad and marker of B (S + 1) wait at the port
+    case.config(4, 2)
+    first = case.tile(palette_share=0.3)
+    first.random_vertices(6, surface=Surface(rng, 4), spread=(0, 32))
+    first.random_triangles(2)
+    for triangle in range(2):
+        first.add_quads(triangle, first.covered_quads(triangle, 1))
+    first.add_quads(1, [(rng.randrange(16), rng.randrange(16), 0xF)])
+    block_a = case.add(first)
+    second = case.tile(palette_share=0.3)
+    second.random_vertices(3, surface=Surface(rng, 4), spread=(0, 32))
+    second.random_triangles(1)
+    second.add_quads(0, [(rng.randrange(16), rng.randrange(16), 0xF)])
+    block_b = case.add(second, release="marker")
+    tile_a = case.tiles[block_a]
+    order += whole(block_a, tile_a, 0, 2) + whole(block_b, case.tiles[block_b])
+    order += whole(block_a, tile_a, 2)
+
+    # The same with an empty B, whose only quad is its marker
+    first = case.tile(palette_share=0.3)
+    first.random_vertices(6, surface=Surface(rng, 4), spread=(0, 32))
+    first.random_triangles(2)
+    for triangle in range(2):
+        first.add_quads(triangle, first.covered_quads(triangle, 1))
+    first.add_quads(1, [(rng.randrange(16), rng.randrange(16), 0xF)])
+    block_a = case.add(first)
+    block_b = case.add(case.tile(), release="marker")
+    tile_a = case.tiles[block_a]
+    order += whole(block_a, tile_a, 0, 2) + whole(block_b, case.tiles[block_b]) + whole(block_a, tile_a, 2)
+
+    # An empty block whose tile end is held while its marker waits, then a fabric reset. Two four-page tiles
+    # follow, and the header of a third waits for pages while the first is released by a K = 8 quad that
+    # reads its planes from the SRAMs.
+    block_empty = case.add(case.tile(), release="marker")
+    case.config(8, 1)
+    pages = [case.add(four_page_tile(case, rng, last_alone=position == 0)) for position in range(3)]
+    tiles = [case.tiles[block] for block in pages]
+    order += whole(block_empty, case.tiles[block_empty])
+    order += whole(pages[0], tiles[0], 0, len(tiles[0].quad_words) - 1)
+    order += whole(pages[1], tiles[1], 0, 8) + whole(pages[0], tiles[0], len(tiles[0].quad_words) - 1)
+    order += whole(pages[1], tiles[1], 8) + whole(pages[2], tiles[2])
+
+    # A complete and unreleased one-page tile, then a four-page tile with long palette-coded vertex data, so the
+    # fabric reset finds the FIFO full in the middle of it
+    case.config(4, 2)
+    resident = case.tile(palette_share=0.3)
+    resident.random_vertices(8, surface=Surface(rng, 4), spread=(0, 32))
+    resident.random_triangles(4, near=3)
+    for triangle in range(4):
+        resident.add_quads(triangle, resident.covered_quads(triangle, 2))
+    block_resident = case.add(resident)
+    case.config(8, 0)
+    palette = common_palette(rng)
+    case.load_palette(palette)
+    coded = case.tile(palette_share=1.0)
+    values = [entry for entry in palette[8:] if entry]
+    index = {}
+    for row in range(8):
+        for column in range(8):
+            words = [values[(5 * column + 3 * row + component) % len(values)] for component in range(8)]
+            index[(column, row)] = coded.add_vertex(UNIT * 4 * column, UNIT * 4 * row, words, exact=True)
+    grid_triangles(coded, index, rng.sample([(column, row) for column in range(7) for row in range(7)], 16))
+    for triangle in range(len(coded.triangles)):
+        coded.add_quads(triangle, coded.covered_quads(triangle, 1))
+    block_coded = case.add(coded)
+    order += whole(block_resident, resident) + whole(block_coded, case.tiles[block_coded])
+
+    # Two four-page tiles, the second released while the first is open, then a core reset. The fabric resends
+    # both and two more four-page tiles that are open together, so they get pages only if the rasterizer releases
+    # both earlier tiles again.
+    case.config(8, 1)
+    case.load_palette(common_palette(rng))
+    revisit = [case.add(four_page_tile(case, rng)) for _ in range(4)]
+    tiles = [case.tiles[block] for block in revisit]
+    order += whole(revisit[0], tiles[0], 0, 6) + whole(revisit[1], tiles[1])
+    order += whole(revisit[0], tiles[0], 6) + chained(revisit[2:], case.tiles, overlap=4)
+    return order
 
 
 # Case: abort

@@ -31,6 +31,9 @@ module attr_interp_tb;
   localparam int RESET_FABRIC_RELEASE = 7;
   localparam int RESET_FABRIC_SETUP = 8;
   localparam int RESET_FABRIC_FROZEN = 9;
+  localparam int RESET_FABRIC_MARKER = 10;
+  localparam int RESET_FABRIC_RESIDENT = 11;
+  localparam int RESET_CORE_REVISIT = 12;
 
   // Directed scenarios
   localparam int STALL_AFTER_QUADS = 12;
@@ -42,6 +45,11 @@ module attr_interp_tb;
   localparam int SETUP_MIN_TRIANGLES = 12;
   localparam int STORM_QUADS = 8;
   localparam int FROZEN_WAIT = 16;
+  localparam int PULSE_AFTER_QUADS = 12;
+  localparam int PULSE_FOLLOWERS = 8;
+  localparam int RESIDENT_PAUSE = 2;
+  localparam int RESIDENT_PAYLOAD = 16;
+  localparam int FOUR_PAGES = 96;
 
   // Ports
   logic         clk = 1'b0;
@@ -194,7 +202,16 @@ module attr_interp_tb;
   bit   fabric_hold = 1'b0;
   int   fabric_hold_cycle = 0;
   int   hold_end_block = -1;
-  bit   end_held = 1'b0;
+  int   marker_block = -1;
+  int   resident_block = -1;
+  int   revisit_block = -1;
+  int   page_release_block = -1;
+  bit   page_release_seen = 1'b0;
+  bit   end_hold [0:MAX_BLOCKS-1];
+  bit   visit_hold [0:MAX_BLOCKS-1];
+  int   visit_holds = 0;
+  int   visit_holds_done = 0;
+  int   held_end_block = -1;
   int   setup_block = -1;
   int   storm_block = -1;
   int   storm_quad = -1;
@@ -244,6 +261,16 @@ module attr_interp_tb;
   int   offer_cycle = 0;
   bit   visit_counted = 1'b0;
   int   early_visits = 0;
+  int   pause_quad = -1;
+  bit   pause_armed = 1'b0;
+
+  // Admission after a core reset
+  bit          reset_watch = 1'b0;
+  int          reset_watch_cycle = -1;
+  bit          reset_watch_offer = 1'b0;
+  logic [31:0] reset_watch_word = '0;
+  int          reset_watch_count = 0;
+  int          first_header_tag = -1;
 
   // Checker: quads accepted and not yet delivered, in order
   int           pending_quad [0:MAX_QUADS-1];
@@ -295,6 +322,16 @@ module attr_interp_tb;
   int   stall_backlog = 0;
   int   stall_followers = 0;
 
+  // Single-cycle output stalls in cycle 9 of a chosen quad
+  int   pulse_count = 0;
+  int   pulse_quad [0:1];
+  int   pulse_cycle [0:1];
+  int   pulse_gap [0:1];
+  int   pulse_followers [0:1];
+  int   pulse_next_accept [0:1];
+  int   pulse_next_latency [0:1];
+  int   pulse_accept [0:1];
+
   function automatic logic [31:0] xorshift(input logic [31:0] state);
     logic [31:0] next;
     next = state ^ (state << 13);
@@ -328,6 +365,23 @@ module attr_interp_tb;
     directed_kind[directed_count] = kind;
     directed_count++;
   endtask
+
+  function automatic bit has_directed(input int kind);
+    for (int e = 0; e < directed_count; e++)
+      if (directed_kind[e] == kind)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // Directed resets that wait for their own state rather than for a share of the traffic
+  function automatic bit waits_for_state(input int kind);
+    return kind == RESET_FABRIC_RELEASE || kind == RESET_FABRIC_SETUP || kind == RESET_FABRIC_FROZEN
+           || kind == RESET_FABRIC_MARKER || kind == RESET_FABRIC_RESIDENT || kind == RESET_CORE_REVISIT;
+  endfunction
+
+  function automatic int block_rows(input int block);
+    return block_triangles[block] * ceil_half(block_components[block]);
+  endfunction
 
   task automatic configure();
     string       text;
@@ -365,6 +419,9 @@ module attr_interp_tb;
     end else if (test_name == "early_release") begin
       case_name = "release";
       add_directed(RESET_FABRIC_RELEASE);
+      add_directed(RESET_FABRIC_MARKER);
+      add_directed(RESET_FABRIC_RESIDENT);
+      add_directed(RESET_CORE_REVISIT);
     end else if (test_name == "both_resets") begin
       case_name = "resets";
       both_resets = 2;
@@ -508,6 +565,8 @@ module attr_interp_tb;
       block_header_transfer[b] = -1;
       block_setup_bound[b] = 0;
       block_bound_frozen[b] = 1'b0;
+      end_hold[b] = 1'b0;
+      visit_hold[b] = 1'b0;
       for (int i = 0; i < 256; i++)
         triangle_quads[b][i] = 8'd0;
       if (block_config[b] < 0 || block_config[b] >= beat_count || block_palette[b] < 0
@@ -640,6 +699,7 @@ module attr_interp_tb;
           stall_block = b;
       if (stall_block < 0)
         fail("output stall: the case has no block with K of 1 or 2 and enough quads");
+      find_pulses();
     end
 
     // A release on a visible quad of an early triangle, which the fabric can offer before the tile end
@@ -653,6 +713,10 @@ module attr_interp_tb;
     for (int e = 0; e < directed_count; e++)
       if (directed_kind[e] == RESET_FABRIC_RELEASE && hold_end_block < 0)
         fail("early release: the case has no tile released on an early triangle");
+    if (hold_end_block >= 0)
+      end_hold[hold_end_block] = 1'b1;
+    if (has_directed(RESET_FABRIC_MARKER))
+      find_protocol_tiles();
 
     // A K = 16 tile whose quads come back to its triangles, changing triangle on every quad, and three blocks after it
     for (int e = 0; e < directed_count; e++)
@@ -663,6 +727,92 @@ module attr_interp_tb;
         if (storm_quad < 0)
           fail("setup abort: the case has no K = 16 tile that revisits its triangles, followed by three blocks");
       end
+  endtask
+
+  // Tiles of the residency cases that follow the early release
+  task automatic find_protocol_tiles();
+    int last;
+
+    // K = 4 tiles of two triangles whose successor (S + 1) is visited before their release
+    for (int b = 0; b + 1 < block_count; b++)
+      if (block_components[b] == 4 && block_triangles[b] == 2 && block_first_quad[b + 1] < block_release_quad[b]) begin
+        visit_hold[b] = 1'b1;
+        end_hold[b] = 1'b1;
+        visit_holds++;
+      end
+    if (visit_holds == 0)
+      fail("S + 1: the case has no two-triangle tile whose successor is visited before its release");
+
+    // An empty tile visited after its predecessor's release, released by a marker
+    for (int b = hold_end_block + 1; b < block_count && marker_block < 0; b++)
+      if (b > 0 && block_triangles[b] == 0 && quad_beats[block_release_quad[b]] == 0
+          && block_first_quad[b] > block_release_quad[b - 1])
+        marker_block = b;
+    if (marker_block < 0)
+      fail("empty release: the case has no empty tile visited on its own");
+    else
+      end_hold[marker_block] = 1'b1;
+
+    for (int b = marker_block + 1; b + 3 < block_count; b++) begin
+      last = block_release_quad[b];
+
+      // A K = 8 four-page tile released by the first quad of a triangle while the next is open and the one
+      // after it waits for pages
+      if (page_release_block < 0 && block_components[b] == 8 && block_rows(b) > FOUR_PAGES
+          && block_rows(b + 1) > FOUR_PAGES && block_rows(b + 2) > FOUR_PAGES && quad_beats[last] > 0
+          && quad_leads_triangle[last] && last > block_first_quad[b + 1]
+          && last < block_release_quad[b + 1] && block_first_quad[b + 2] > last)
+        page_release_block = b;
+
+      // A small tile released after a four-page tile's header
+      if (resident_block < 0 && block_triangles[b] > 0 && block_triangles[b] <= 8 && block_rows(b + 1) > FOUR_PAGES
+          && block_first_quad[b + 1] > block_release_quad[b] && last - block_first_quad[b] > RESIDENT_PAUSE)
+        resident_block = b;
+
+      // Two four-page tiles, the second released first, and two more four-page tiles after them
+      if (revisit_block < 0 && block_rows(b) > FOUR_PAGES && block_rows(b + 1) > FOUR_PAGES
+          && block_rows(b + 2) > FOUR_PAGES && block_rows(b + 3) > FOUR_PAGES
+          && block_release_quad[b + 1] < last)
+        revisit_block = b;
+    end
+    if (page_release_block < 0)
+      fail("page hand-over: the case has no K = 8 four-page tile released while the next two hold and wait for pages");
+    if (resident_block < 0)
+      fail("resident tile: the case has no small tile followed by a four-page tile");
+    if (revisit_block < 0)
+      fail("core reset revisit: the case has no four-page tile released before its predecessor");
+  endtask
+
+  // Single-cycle stalls in a K = 8 tile and in a K = 4 tile whose quads come in pairs of one triangle
+  task automatic find_pulses();
+    int first;
+
+    for (int b = 0; b < block_count; b++) begin
+      first = block_first_quad[b];
+      if (first < 0 || block_in_window[b] || b == stall_block)
+        continue;
+      if (pulse_count == 0 && block_components[b] == 8 && block_release_quad[b] - first > 2 * PULSE_AFTER_QUADS) begin
+        pulse_quad[0] = first + PULSE_AFTER_QUADS;
+        pulse_count = 1;
+      end else if (pulse_count == 1 && block_components[b] == 4) begin
+        for (int q = first + PULSE_AFTER_QUADS; q + PULSE_FOLLOWERS < block_release_quad[b] && pulse_count < 2; q++)
+          if (quad_block[q] == b && quad_leads_triangle[q] && quad_block[q + 1] == b
+              && quad_cov[q + 1][19:12] == quad_cov[q][19:12]) begin
+            pulse_quad[1] = q;
+            pulse_count = 2;
+          end
+      end
+    end
+    if (pulse_count < 2)
+      fail("single-cycle stalls: the case has no K = 8 tile and K = 4 tile with pairs of quads after the window");
+    for (int i = 0; i < 2; i++) begin
+      pulse_cycle[i] = -1;
+      pulse_accept[i] = -1;
+      pulse_gap[i] = -1;
+      pulse_followers[i] = 0;
+      pulse_next_accept[i] = -1;
+      pulse_next_latency[i] = -1;
+    end
   endtask
 
   task automatic find_storm(input int block);
@@ -898,6 +1048,8 @@ module attr_interp_tb;
         if (monitor_last_tag_valid && monitor_tag != ((monitor_last_tag + 1) & 255))
           fail($sformatf("fabric contract: tag %0d follows tag %0d", monitor_tag, monitor_last_tag));
         monitor_state = MONITOR_WANT_VERTICES;
+        if (!header_since_core_reset)
+          first_header_tag = monitor_tag;
         header_since_core_reset = 1'b1;
         if (monitor_block >= 0)
           block_header_transfer[monitor_block] = param_transfers;
@@ -972,6 +1124,7 @@ module attr_interp_tb;
     fifo_pointer = 0;
     fabric_arm = 0;
     fabric_hold = 1'b0;
+    held_end_block = -1;
   endtask
 
   function automatic int complete_unreleased(input int below);
@@ -1080,8 +1233,10 @@ module attr_interp_tb;
     if (!offer_valid || took) begin
       index = next_beat_index(from_prefix);
       offer_valid = 1'b0;
-      if (index >= 0 && hold_end_block >= 0 && !from_prefix && index == block_last[hold_end_block] && !end_held) begin
-        end_held = 1'b1;
+      if (index >= 0 && !from_prefix && beat_block[index] >= 0 && index == block_last[beat_block[index]]
+          && end_hold[beat_block[index]]) begin
+        end_hold[beat_block[index]] = 1'b0;
+        held_end_block = beat_block[index];
         fabric_hold = 1'b1;
         fabric_hold_cycle = core_cycle;
       end
@@ -1223,6 +1378,31 @@ module attr_interp_tb;
     if (quad_beats[quad] > 0 && block > skip_below && core_cycle < block_setup_bound[block - 1])
       fail($sformatf("quad %0d (tag %0d triangle %0d) accepted in cycle %0d, before tag %0d can have finished setup (cycle %0d)",
                      quad, block_tag[block], triangle, core_cycle, block_tag[block - 1], block_setup_bound[block - 1]));
+
+    // Single-cycle stalls: the chosen quad, the quad after it, and the first quad taken after the stall
+    for (int i = 0; i < pulse_count; i++) begin
+      if (quad == pulse_quad[i]) begin
+        pulse_accept[i] = core_cycle;
+        pulse_cycle[i] = core_cycle + LATENCY;
+      end
+      if (quad == pulse_quad[i] + 1)
+        pulse_next_accept[i] = core_cycle;
+      if (pulse_cycle[i] >= 0 && core_cycle > pulse_cycle[i] && pulse_gap[i] < 0)
+        pulse_gap[i] = core_cycle - last_accept_cycle;
+    end
+
+    // The release of a four-page tile while the next one is open, so that the header of the four-page tile after
+    // them, which has left the full FIFO, can only wait for pages
+    if (page_release_block >= 0 && quad == block_release_quad[page_release_block]
+        && block_header_transfer[page_release_block + 2] >= 0
+        && param_transfers - block_header_transfer[page_release_block + 2] > 8 && full_run >= 3
+        && !block_released[page_release_block + 1]) begin
+      page_release_seen = 1'b1;
+      $display("bench: release quad %0d of tag %0d (K = %0d, first quad of triangle %0d, mask %h) accepted in cycle %0d while tag %0d is open and the header of tag %0d (%0d rows) waits for pages, %0d beats behind it with the FIFO full",
+               quad, block_tag[block], block_components[block], triangle, quad_cov[quad][3:0], core_cycle,
+               block_tag[block + 1], block_tag[block + 2], block_rows(block + 2),
+               param_transfers - block_header_transfer[block + 2]);
+    end
 
     // Full-rate run of quads, then frag_ready low for a few cycles
     if (core_cycle == last_accept_cycle + 1)
@@ -1386,7 +1566,14 @@ module attr_interp_tb;
           latency_quads++;
           if (stall_end_cycle >= 0 && accept >= stall_end_cycle && quad_block[quad] == stall_block)
             stall_followers++;
+          for (int i = 0; i < pulse_count; i++)
+            if (pulse_cycle[i] >= 0 && accept > pulse_cycle[i] && quad_block[quad] == quad_block[pulse_quad[i]]
+                && latency == LATENCY)
+              pulse_followers[i]++;
         end
+        for (int i = 0; i < pulse_count; i++)
+          if (quad == pulse_quad[i] + 1)
+            pulse_next_latency[i] = latency;
       end
       if (ready === 1'b1 && pending_size() > 0)
         check_beat(data, last);
@@ -1417,6 +1604,25 @@ module attr_interp_tb;
       $finish;
     end
 
+    if (checks_on && reset_watch && rst_n) begin
+      if (reset_watch_cycle < 0) begin
+        reset_watch_cycle = core_cycle;
+        reset_watch_offer = cov_valid === 1'b1;
+        reset_watch_word = cov_data;
+      end
+      if (accept_ready === 1'b1) begin
+        reset_watch = 1'b0;
+        reset_watch_count++;
+        if (!reset_watch_offer)
+          $display("bench: core reset %0d ended in cycle %0d with no quad offered; cov_ready rose %0d cycles later",
+                   reset_watch_count, reset_watch_cycle, core_cycle - reset_watch_cycle);
+        else
+          $display("bench: core reset %0d ended in cycle %0d with quad %h (tag %0d triangle %0d mask %h) offered; cov_ready rose %0d cycles later, after the header of tag %0d was sent",
+                   reset_watch_count, reset_watch_cycle, reset_watch_word, reset_watch_word[27:20],
+                   reset_watch_word[19:12], reset_watch_word[3:0], core_cycle - reset_watch_cycle, first_header_tag);
+      end
+    end
+
     if (checks_on) begin
       check_outputs(frag_valid, frag_ready, frag_data, frag_last, accept_ready);
       if (raster_valid && cov_valid && accept_ready === 1'b1) begin
@@ -1440,7 +1646,7 @@ module attr_interp_tb;
     if (!raster_valid && checks_on) begin
       while (quad_cursor < quad_count && quad_block[quad_cursor] < skip_below)
         quad_cursor++;
-      if (quad_cursor < quad_count && !raster_pause) begin
+      if (quad_cursor < quad_count && !raster_pause && !(pause_armed && quad_cursor == pause_quad)) begin
         if (cov_gap > 0 && !reset_active) begin
           cov_gap--;
         end else begin
@@ -1458,6 +1664,17 @@ module attr_interp_tb;
       end
     end
 
+    // The fabric lets the held tile end go once the first quad of the next tile (S + 1) has waited long enough
+    if (held_end_block >= 0 && visit_hold[held_end_block] && fabric_hold && raster_valid
+        && raster_quad == block_first_quad[held_end_block + 1] && core_cycle - offer_cycle >= RELEASE_WAIT) begin
+      $display("bench: tile end of tag %0d held while quad %0d of tag %0d (S + 1, triangle %0d, mask %h) was refused for %0d cycles",
+               block_tag[held_end_block], raster_quad, block_tag[held_end_block + 1], quad_cov[raster_quad][19:12],
+               quad_cov[raster_quad][3:0], core_cycle - offer_cycle);
+      visit_holds_done++;
+      held_end_block = -1;
+      fabric_hold = 1'b0;
+    end
+
     // Output stalls come in bursts
     if (stall_left > 0) begin
       stall_left--;
@@ -1472,6 +1689,9 @@ module attr_interp_tb;
         frag_ready_next = 1'b1;
       end
     end
+    for (int i = 0; i < pulse_count; i++)
+      if (core_cycle + 1 == pulse_cycle[i])
+        frag_ready_next = 1'b0;
   endtask
 
   always @(posedge clk)
@@ -1495,6 +1715,8 @@ module attr_interp_tb;
   task automatic release_core();
     random_delay(core_period);
     rst_n = 1'b1;
+    reset_watch = 1'b1;
+    reset_watch_cycle = -1;
     core_reset_held = 1'b0;
     core_must_be_low = 1'b0;
     core_low_after_release = 2;
@@ -1594,14 +1816,12 @@ module attr_interp_tb;
     // hold setup, so neither waits for traffic
     spaced = 0;
     for (int i = 0; i < directed_count; i++)
-      if (directed_kind[i] != RESET_FABRIC_RELEASE && directed_kind[i] != RESET_FABRIC_SETUP
-          && directed_kind[i] != RESET_FABRIC_FROZEN)
+      if (!waits_for_state(directed_kind[i]))
         spaced++;
     position = 0;
     for (int i = 0; i < directed_count && event_count < 16; i++) begin
       event_kind[event_count] = directed_kind[i];
-      if (directed_kind[i] == RESET_FABRIC_RELEASE || directed_kind[i] == RESET_FABRIC_SETUP
-          || directed_kind[i] == RESET_FABRIC_FROZEN) begin
+      if (waits_for_state(directed_kind[i])) begin
         event_threshold[event_count] = 0;
       end else begin
         position++;
@@ -1738,11 +1958,73 @@ module attr_interp_tb;
                  block_tag[storm_block]);
         setup_block = -1;
         pulse_reset(1'b0, 1'b1);
+      end else if (event_kind[e] == RESET_FABRIC_MARKER) begin
+        // The marker of an empty tile waits while the fabric holds the tile end back, then the fabric resets
+        release_quad = block_release_quad[marker_block];
+        waited = 0;
+        while (!(held_end_block == marker_block && raster_valid && raster_quad == release_quad
+                 && core_cycle - offer_cycle >= RELEASE_WAIT)) begin
+          @(posedge clk);
+          waited++;
+          if (block_released[marker_block] || waited > 8000) begin
+            fail($sformatf("empty release: tag %0d was released or its marker never waited on the held tile end",
+                           block_tag[marker_block]));
+            return;
+          end
+        end
+        $display("bench: fabric reset with the tile end of empty tag %0d held back, its marker (quad %0d) refused for %0d cycles",
+                 block_tag[marker_block], release_quad, core_cycle - offer_cycle);
+        pulse_reset(1'b0, 1'b1);
+      end else if (event_kind[e] == RESET_FABRIC_RESIDENT) begin
+        // The rasterizer stops inside a complete small tile until the fabric has sent well into the vertex data
+        // of the four-page tile after it, with the FIFO full. The resent small tile must then be dropped.
+        pause_quad = block_first_quad[resident_block] + RESIDENT_PAUSE;
+        pause_armed = 1'b1;
+        waited = 0;
+        while (!(quad_cursor == pause_quad && !raster_valid && block_end_sent[resident_block]
+                 && monitor_state == MONITOR_VERTICES && monitor_block == resident_block + 1
+                 && monitor_payload_beat > RESIDENT_PAYLOAD && fifo_full_mid_tile)) begin
+          @(posedge clk);
+          waited++;
+          if (waited > 8000) begin
+            pause_armed = 1'b0;
+            fail($sformatf("resident tile: the FIFO never filled in the vertex data of tag %0d with tag %0d unreleased",
+                           block_tag[resident_block + 1], block_tag[resident_block]));
+            return;
+          end
+        end
+        $display("bench: fabric reset with the FIFO full after %0d beats of the vertex data of tag %0d (%0d rows), tag %0d complete and unreleased; resending from tag %0d",
+                 monitor_payload_beat, block_tag[resident_block + 1], block_rows(resident_block + 1),
+                 block_tag[resident_block], block_tag[oldest_unreleased()]);
+        pulse_reset(1'b0, 1'b1);
+        pause_armed = 1'b0;
+      end else if (event_kind[e] == RESET_CORE_REVISIT) begin
+        // A four-page tile is released while its four-page predecessor is open, then the core resets
+        pause_quad = block_release_quad[revisit_block + 1] + 1;
+        pause_armed = 1'b1;
+        waited = 0;
+        while (!(quad_cursor == pause_quad && !raster_valid && block_released[revisit_block + 1])) begin
+          @(posedge clk);
+          waited++;
+          if (waited > 8000) begin
+            pause_armed = 1'b0;
+            fail($sformatf("core reset revisit: tag %0d was never released", block_tag[revisit_block + 1]));
+            return;
+          end
+        end
+        if (block_released[revisit_block])
+          fail($sformatf("core reset revisit: tag %0d was released before the reset", block_tag[revisit_block]));
+        $display("bench: core reset with tag %0d released and tag %0d open; the rasterizer visits both again, and tags %0d and %0d need their pages",
+                 block_tag[revisit_block + 1], block_tag[revisit_block], block_tag[revisit_block + 2],
+                 block_tag[revisit_block + 3]);
+        pause_armed = 1'b0;
+        pulse_reset(1'b1, 1'b0);
       end else if (event_kind[e] == RESET_FABRIC_RELEASE) begin
         // The release quad waits at the port while the fabric holds its tile end back, then the fabric resets
         release_quad = block_release_quad[hold_end_block];
         waited = 0;
-        while (!(end_held && raster_valid && raster_quad == release_quad && core_cycle - offer_cycle >= RELEASE_WAIT)) begin
+        while (!(held_end_block == hold_end_block && raster_valid && raster_quad == release_quad
+                 && core_cycle - offer_cycle >= RELEASE_WAIT)) begin
           @(posedge clk);
           waited++;
           if (block_released[hold_end_block] || waited > 8000) begin
@@ -1923,6 +2205,33 @@ module attr_interp_tb;
         if (stall_followers < 2 * STALL_AFTER_QUADS)
           fail($sformatf("output stall: only %0d quads measured after the stall", stall_followers));
       end
+    end
+
+    if (visit_holds > 0) begin
+      $display("bench: %0d of %0d tiles held at their tile end while S + 1 waited", visit_holds_done, visit_holds);
+      if (visit_holds_done != visit_holds)
+        fail("S + 1: a first visit to S + 1 never waited on a held tile end");
+    end
+    if (page_release_block >= 0 && !page_release_seen)
+      fail($sformatf("page hand-over: tag %0d was not released while tag %0d waited for pages",
+                     block_tag[page_release_block], block_tag[page_release_block + 2]));
+
+    // The quad after each single-cycle stall is held back a cycle, and later quads see 9 cycles again
+    for (int i = 0; i < pulse_count; i++) begin
+      if (pulse_cycle[i] < 0 || pulse_gap[i] < 0) begin
+        fail($sformatf("single-cycle stall %0d: quad %0d or a quad after its stall was never accepted", i, pulse_quad[i]));
+        continue;
+      end
+      $display("bench: frag_ready low in cycle %0d, cycle 9 of quad %0d (tag %0d triangle %0d, K = %0d); the next quad (triangle %0d) accepted %0d cycles later took %0d cycles and is left out of the latency figures; the first quad after the stall came %0d cycles after its predecessor, %0d after it at 9 cycles",
+               pulse_cycle[i], pulse_quad[i], block_tag[quad_block[pulse_quad[i]]], quad_cov[pulse_quad[i]][19:12],
+               block_components[quad_block[pulse_quad[i]]], quad_cov[pulse_quad[i] + 1][19:12],
+               pulse_next_accept[i] - pulse_accept[i], pulse_next_latency[i], pulse_gap[i], pulse_followers[i]);
+      if (pulse_next_latency[i] <= LATENCY)
+        fail($sformatf("single-cycle stall %0d: the stall did not reach the next quad", i));
+      if (pulse_gap[i] <= ceil_half(block_components[quad_block[pulse_quad[i]]]))
+        fail($sformatf("single-cycle stall %0d: cov_ready did not fall after the stall", i));
+      if (pulse_followers[i] < PULSE_FOLLOWERS)
+        fail($sformatf("single-cycle stall %0d: only %0d quads measured after it", i, pulse_followers[i]));
     end
 
     $display("bench: %0d cycles, %0d stream beats, %0d quads accepted, %0d result beats checked, %0d resets",
