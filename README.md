@@ -27,9 +27,10 @@ Open:
 - scan chains are not stitched, so `scan_out` is tied low and `scan_in` unread (in `signoff/pending`);
 - every sign-off check that needs the routed database (routing, antennas, grid and IR drop, DRC, LVS, timing
   with extracted parasitics, clocks, electrical rules, gate-level simulation of the final netlist);
-- six mutant survivors, within the bars, still without a better test;
-- assertions inside the setup pipeline can fire before the core reset reaches it when simulation starts from
-  random register values (Verilator seeds 3, 7 and 8; sign-off's seed passes).
+- one mutant survivor of the first draw (setup's round-robin among vertex reads), which moves port timing that
+  the specification leaves free but no result, order or figure, so no test can fail on it; of the second draw
+  (`--seed 2`, 29 of 30 and 18 of 20), two survivors were traced to states that the stream contract rules out and
+  one was judged unobservable, without a test.
 
 The figures below come from commit b6233fd (RTL of 02b98c7): the bench and mutant figures from sign-off's
 function checks in CI, the layout figures from the CI flow (netlist C of `runs/runs.rst`), and coverage and
@@ -41,9 +42,9 @@ crossings from separate sign-off runs named in the table.
 | `quad_latency_min`, `quad_latency_max` | 9 and 9 cycles | 9 and 9 | bench, `test=workload` |
 | `decode_words_per_cycle` | at least 4.0 | 4.00 | bench, `test=workload` |
 | `setup_cycles_per_plane` | at most 2.0 | 2.000 | bench, `test=workload` |
-| bench runs | all pass | 11 of 11 | sign-off `bench` |
-| mutants | 26 of 30 and 14 of 20 | 27 of 30 and 17 of 20 (six survivors open) | sign-off `mutants` |
-| coverage | 90% of lines and branches | 99.2% and 98.9% | sign-off `coverage`, commit 614750a |
+| bench runs | all pass | 12 of 12, also in four states | sign-off `bench`, commit 230997d |
+| mutants | 26 of 30 and 14 of 20 | 29 of 30 and 20 of 20 | sign-off `mutants`, commit 230997d |
+| coverage | 90% of lines and branches | 99.8% and 99.7% | sign-off `coverage`, commit 230997d |
 | cells | about 50,000 planned (ceiling 100,000) | 69,528 after synthesis, 18,195 of them flops | `make synth` (cell report) |
 | lanes | 8 planned, 6 to 12 accepted | 8 | `doc/floorplan.rst` |
 | outline | L, 1.3:1, 54% starting utilization | 246.456 x 189.54 um, L core 34,097.9 um2, 54.8% at the floorplan, 55.5% placed | `make report` |
@@ -82,7 +83,7 @@ run that ends in SIGNOFF PASS counts as signed off.
 |---|---|
 | `bash .ci/run` | the test command: model tests, sign-off's lock, design, bench and mutant checks, the flow through placement with its checks, equivalence of the placed netlist and sign-off's early checks |
 | `make` | synthesis, floorplan, placement, reports and the floorplan check (`make flow-ci`) |
-| `make -f tb/bench.mk bench` | the eleven testbench runs in Verilator |
+| `make -f tb/bench.mk bench` | the twelve testbench runs in Verilator (`bench-fourstate` in four states, `xcheck` the reset check) |
 | `make model` | the rumur models of the residency protocol (outside CI) |
 | `make equiv`, `make early` | equivalence of the placed netlist with the RTL, and sign-off's early checks on it |
 | `make stage-spread` | stage spread of the interpolator on the placed database |
