@@ -23,6 +23,7 @@ export REPORTS_DIR := $(PNR_DIR)/reports
 .PHONY: synth floorplan place report flow-ci equiv early check-floorplan check-floorplan-selftest stage-spread picture clean FORCE
 
 include tools/tools.mk
+include flow/layout.mk
 -include model/model.mk
 
 synth: $(NETLIST) $(SYNTH_DIR)/reports/cells.txt

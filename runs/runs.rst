@@ -1,12 +1,14 @@
 Runs
 ====
 
-Every run below went through placement only, so the overflow and DRC columns stay empty until the block is
-routed. Slack is at SS with ideal clocks, 5% OCV and 30 ps of setup uncertainty, in ps. Area is the standard
-cell area in um2 without taps, and utilization is that area plus the macros over the L core (34,097.9 um2).
-Netlist A is the synthesis of commit 2c7b8ac (70,445 cells), netlist B that of the RTL after fa422fb with
-the page lookup and lane edits then in progress (69,206 cells), and netlist C the last one of those edits
-(69,535 cells), which went through the whole CI flow from an empty build folder.
+The runs below went through placement only, so their overflow and DRC columns stay empty, except the two
+routed runs. Slack is at SS with ideal clocks, 5% OCV and 30 ps of setup uncertainty, in ps. For the routed
+runs it is sign-off's, with propagated clocks and extracted wires, the worst over all corners, and their DRC
+column counts sign-off's markers. Area is the standard cell area in um2 without taps, and utilization is that
+area plus the macros over the L core (34,097.9 um2). Netlist A is the synthesis of commit 2c7b8ac (70,445
+cells), netlist B that of the RTL after fa422fb with the page lookup and lane edits then in progress (69,206
+cells), and netlist C the last one of those edits (69,535 cells), which went through the whole CI flow from an
+empty build folder.
 
 .. list-table::
    :header-rows: 1
@@ -110,6 +112,28 @@ the page lookup and lane edits then in progress (69,206 cells), and netlist C th
      -
      -
      - ``shift-mode-timing.rst``
+   * - first route, sign-off run
+     - C
+     - routed
+     - +12.8
+     - 0
+     - +124.3
+     - -8.2
+     - 0
+     - 0
+     - 13,542 (58.3%)
+     - ``backend-first-route.rst``
+   * - hold ECO on the routed database
+     - C
+     - routed
+     - +12.8
+     - 0
+     - +124.3
+     - +2.5
+     - 0
+     - 0
+     - 13,542 (58.3%)
+     - ``backend-hold-eco.rst``
 
 RTL runs
 --------

@@ -4,9 +4,11 @@ design = "design.json"
 [vars]
 # The layout that the layout checks read; -D layout=build/pnr/3_place judges the placed database
 layout = "build/pnr/6_final"
+# The synthesized netlist that the layout was built from
+synth = "build/synth/attr_interp.v"
 
 [files]
-synth = "build/synth/attr_interp.v"
+synth = "$synth"
 def = "$layout.def"
 gds = "$layout.gds"
 
@@ -28,7 +30,7 @@ name = "fakeram_256x128"
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan chains are stitched by location after the first global placement"
+reason = "scan chains are stitched by location after placement, and scan_out is tied low until then"
 
 [[allow]]
 what = "unread_input"

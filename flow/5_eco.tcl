@@ -1,0 +1,39 @@
+# Timing ECO on the routed database: repair on extracted wires, reroute the touched nets, extract again
+
+source [file dirname [info script]]/common.tcl
+source [file dirname [info script]]/corners.tcl
+
+read_db $results/5_route.odb
+set ::clock_tree_built 1
+read_sdc $::env(FUNC_SDC)
+set_propagated_clock [all_clocks]
+set_layers
+
+set rules $platform/rcx_patterns.rules
+set_extraction_rules_file $rules
+extract_parasitics -for_timing
+foreach scene {slow fast} {
+    puts [format "routed, %-5s setup %8.1f ps  hold %8.1f ps" $scene \
+        [worst_slack -max -scene $scene] [worst_slack -min -scene $scene]]
+}
+
+# Repair rounds
+# Each round sizes and buffers on extracted wires, reroutes what it touched and keeps the round only if it
+# gains. Only the ends that miss hold are padded, to 3 ps, which covers the difference to the sign-off
+# extraction. Padding every end within the margin took 1,607 buffers for seven failing ends.
+repair_routed_timing -rounds 4 -setup_margin 3 -hold_margin 3 \
+    -extract_args [list -ext_model_file $rules] \
+    -hold_args {-hold_missed_only} \
+    -route_args {-droute_end_iter 64}
+global_connect
+
+extract_parasitics -for_timing
+foreach scene {slow fast} {
+    puts [format "after the ECO, %-5s setup %8.1f ps  hold %8.1f ps" $scene \
+        [worst_slack -max -scene $scene] [worst_slack -min -scene $scene]]
+}
+set markers [detailed_route -check_only -output_drc $reports/5_eco_drc.rpt]
+puts "antenna violations [check_antennas], wiring faults [check_wiring]"
+
+write_db $results/5_eco.odb
+write_def $results/5_eco.def

@@ -1,0 +1,132 @@
+# Layout after placement: broadcast copies, clock trees, routing, the timing ECO, finishing and the GDS, then
+# sign-off, the project's own checks on the final layout and the views that the shader-core integrator takes
+
+.PHONY: broadcast cts route eco final gds signoff signoff-run stage-spread-final slvt-share scan-shift views
+.PHONY: picture-routed
+
+broadcast: $(PNR_DIR)/3_broadcast.odb
+cts: $(PNR_DIR)/4_cts.odb
+route: $(PNR_DIR)/5_route.odb
+eco: $(PNR_DIR)/5_eco.odb
+final: $(PNR_DIR)/6_final.odb $(PNR_DIR)/6_final.def $(PNR_DIR)/6_final.v
+gds: $(PNR_DIR)/6_final.gds
+
+# Stages
+$(STAMPS)/3_broadcast.sha256: $(PNR_DIR)/3_place.odb $(FUNC_SDC) flow/common.tcl flow/3_broadcast.tcl
+$(STAMPS)/4_cts.sha256: $(PNR_DIR)/3_broadcast.odb $(FUNC_SDC) flow/common.tcl flow/corners.tcl \
+    flow/scan_stitch.tcl flow/4_cts.tcl
+$(STAMPS)/5_route.sha256: $(PNR_DIR)/4_cts.odb $(FUNC_SDC) flow/common.tcl flow/corners.tcl flow/5_route.tcl
+$(STAMPS)/5_eco.sha256: $(PNR_DIR)/5_route.odb $(FUNC_SDC) flow/common.tcl flow/corners.tcl flow/5_eco.tcl
+$(STAMPS)/6_final.sha256: $(PNR_DIR)/5_eco.odb $(FUNC_SDC) flow/common.tcl flow/corners.tcl flow/6_final.tcl
+
+$(PNR_DIR)/3_broadcast.v: $(PNR_DIR)/3_broadcast.odb
+$(PNR_DIR)/6_final.def $(PNR_DIR)/6_final.v: $(PNR_DIR)/6_final.odb
+
+# GDS
+# KLayout streams the DEF with the cells' own layouts, as the platform's flow does. The technology file
+# names the LEFs relative to the DEF's folder, so it is written there. The fakerams have no layout and stay
+# empty cells, which sign-off reads as black boxes.
+KLAYOUT_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
+CELL_LEFS := $(foreach vt,L SL R,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+    $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+CELL_GDS := $(foreach vt,L SL R,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(PNR_DIR)/klayout.lyt: $(KLAYOUT_TECH)
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+	    --lef-files $(TECH_LEF) $(CELL_LEFS) --reference-dir $(PNR_DIR)
+
+$(PNR_DIR)/6_final.gds: $(PNR_DIR)/6_final.def $(PNR_DIR)/klayout.lyt
+	@$(call run_logged, \
+	    GDS_ALLOW_EMPTY='fakeram_.*' klayout -zz -rd design_name=$(DESIGN_TOP) -rd in_def=$< \
+	    -rd in_files="$(CELL_GDS)" -rd seal_file= -rd out_file=$@ -rd tech_file=$(PNR_DIR)/klayout.lyt \
+	    -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py,$(PNR_DIR)/logs/6_final_gds.log)
+	@grep -E "ERROR" $(PNR_DIR)/logs/6_final_gds.log && exit 1 || true
+
+# Sign-off
+# One whole run on the final layout, then the project's own scripts on the routed database. The command's
+# verdict is kept until the scripts have run, and make -k signoff goes on past a script that fails.
+SIGNOFF_JOBS := 8
+SIGNOFF_STATUS := $(BUILD)/signoff/full.status
+
+signoff: signoff-run stage-spread-final slvt-share scan-shift
+	@test "$$(cat $(SIGNOFF_STATUS))" = 0 || { echo "sign-off failed, see $(BUILD)/signoff/full"; exit 1; }
+
+signoff-run: $(PNR_DIR)/6_final.def $(PNR_DIR)/6_final.gds
+	@mkdir -p $(BUILD)/signoff
+	signoff run $(SIGNOFF_CONFIG) -D layout=$(PNR_DIR)/6_final -D synth=$(NETLIST) -j $(SIGNOFF_JOBS) \
+	    --out $(BUILD)/signoff/full; echo $$? > $(SIGNOFF_STATUS)
+
+stage-spread-final: $(PNR_DIR)/6_final.odb scripts/stage_spread.tcl
+	@$(call run_logged,SPREAD_STAGE=6_final SPREAD_REPORT=$(PNR_DIR)/reports/6_final_spread.txt \
+	    $(LAYOUT) scripts/stage_spread.tcl,$(PNR_DIR)/logs/6_final_spread.log)
+	@cat $(PNR_DIR)/reports/6_final_spread.txt
+
+# SLVT is capped at 25% of all cells, counted in the final netlist without taps and fillers.
+slvt-share: $(PNR_DIR)/6_final.v scripts/cell_report.py
+	python3 scripts/cell_report.py $< $(ALL_LIBS) > $(PNR_DIR)/reports/6_final_cells.txt
+	@awk '$$1 == "SLVT" { found = 1; share = $$3 + 0; print "SLVT share " $$3 " of all cells, limit 25%" } \
+	    END { exit !(found && share <= 25) }' $(PNR_DIR)/reports/6_final_cells.txt
+
+# Scan shift
+# The final netlist shifts a random pattern through every chain in the four-state simulator, with cell models
+# that Yosys writes from the slow libraries. Those leave out the clock gates, which have models of their own,
+# and the fakerams come from the testbench's models. Chain lengths are taken from the stitching in the clock
+# tree stage's log.
+SCAN_DIR := $(BUILD)/scan_shift
+
+$(SCAN_DIR)/cells.v: $(ALL_LIBS)
+	@mkdir -p $(@D)
+	yosys -q -p "$(foreach lib,$(filter-out %fakeram_256x64.lib %fakeram_256x128.lib,$(ALL_LIBS)),\
+	    read_liberty -ignore_miss_func -ignore_miss_dir $(lib);) write_verilog -noattr $@"
+
+$(SCAN_DIR)/lengths.txt: $(PNR_DIR)/4_cts.odb
+	@mkdir -p $(@D)
+	awk '/^scan chain/ { printf "+length%d=%d\n", $$3, $$6 }' $(PNR_DIR)/logs/4_cts.log > $@
+	@test $$(wc -l < $@) -eq 16 || { echo "the stitching log names $$(wc -l < $@) chains, not 16"; exit 1; }
+
+scan-shift: $(PNR_DIR)/6_final.v $(SCAN_DIR)/cells.v $(SCAN_DIR)/lengths.txt scripts/scan_shift_icg.v \
+    scripts/scan_shift_tb.sv
+	@$(call run_logged,$(FOURSTATE_SIM) --top scan_shift_tb --timescale 1ns/1ps --threads $(THREADS) \
+	    --build-threads $(THREADS) $(SCAN_DIR)/cells.v scripts/scan_shift_icg.v \
+	    $(wildcard tb/models/fakeram_*.v) $(PNR_DIR)/6_final.v scripts/scan_shift_tb.sv $$(cat $(SCAN_DIR)/lengths.txt),$(SCAN_DIR)/scan_shift.log)
+	@grep -E "^scan chain|^SCAN" $(SCAN_DIR)/scan_shift.log
+	@grep -q "^SCAN PASS" $(SCAN_DIR)/scan_shift.log
+
+# Views for the integrator
+# The Liberty models are written one corner to a session, from constraints without the driving cells of the
+# slow library, because a model counts the clock port's driver into every arc.
+VIEWS_DIR := $(BUILD)/views
+VIEW_CORNERS := slow typical fast
+VIEW_FILES := $(addprefix $(VIEWS_DIR)/$(DESIGN_TOP), .gds .lef .v .spef _func.sdc _shift.sdc) \
+    $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN_TOP)_$(corner).lib)
+
+views: $(VIEW_FILES)
+
+$(VIEWS_DIR)/%_views.sdc: constraints/%.sdc
+	@mkdir -p $(@D)
+	grep -v "^set_driving_cell" $< > $@
+
+$(VIEWS_DIR)/$(DESIGN_TOP).gds: $(PNR_DIR)/6_final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS_DIR)/$(DESIGN_TOP).v: $(PNR_DIR)/6_final.v
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS_DIR)/$(DESIGN_TOP)_%.sdc: $(PNR_DIR)/6_final.odb constraints/%.sdc scripts/write_views.tcl
+	@$(call run_logged,VIEW=sdc VIEW_MODE=$* VIEW_SDC=constraints/$*.sdc VIEW_FILE=$@ \
+	    $(LAYOUT) scripts/write_views.tcl,$(VIEWS_DIR)/logs/sdc_$*.log)
+
+$(VIEWS_DIR)/$(DESIGN_TOP)_%.lib: $(PNR_DIR)/6_final.odb $(VIEWS_DIR)/func_views.sdc scripts/write_views.tcl
+	@$(call run_logged,VIEW=liberty VIEW_CORNER=$* VIEW_SDC=$(VIEWS_DIR)/func_views.sdc VIEW_FILE=$@ \
+	    $(LAYOUT) scripts/write_views.tcl,$(VIEWS_DIR)/logs/liberty_$*.log)
+
+$(VIEWS_DIR)/$(DESIGN_TOP).%: $(PNR_DIR)/6_final.odb $(VIEWS_DIR)/func_views.sdc scripts/write_views.tcl
+	@$(call run_logged,VIEW=$* VIEW_SDC=$(VIEWS_DIR)/func_views.sdc VIEW_FILE=$@ \
+	    $(LAYOUT) scripts/write_views.tcl,$(VIEWS_DIR)/logs/$*.log)
+
+# Picture of the routed layout for the README
+picture-routed: $(PNR_DIR)/6_final.def scripts/layout_picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=doc/images/attr_interp_routed.jpg \
+	    openroad -no_splash -exit scripts/layout_picture.tcl > $(PNR_DIR)/logs/picture_routed.log 2>&1
