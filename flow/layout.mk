@@ -2,7 +2,7 @@
 # sign-off, the project's own checks on the final layout and the views that the shader-core integrator takes
 
 .PHONY: broadcast cts route eco final gds signoff signoff-run stage-spread-final slvt-share scan-shift views
-.PHONY: picture-routed
+.PHONY: picture-routed reset-xcheck
 
 broadcast: $(PNR_DIR)/3_broadcast.odb
 cts: $(PNR_DIR)/4_cts.odb
@@ -48,7 +48,7 @@ $(PNR_DIR)/6_final.gds: $(PNR_DIR)/6_final.def $(PNR_DIR)/klayout.lyt
 SIGNOFF_JOBS := 8
 SIGNOFF_STATUS := $(BUILD)/signoff/full.status
 
-signoff: signoff-run stage-spread-final slvt-share scan-shift
+signoff: signoff-run stage-spread-final slvt-share scan-shift reset-xcheck
 	@test "$$(cat $(SIGNOFF_STATUS))" = 0 || { echo "sign-off failed, see $(BUILD)/signoff/full"; exit 1; }
 
 signoff-run: $(PNR_DIR)/6_final.def $(PNR_DIR)/6_final.gds
@@ -66,6 +66,10 @@ slvt-share: $(PNR_DIR)/6_final.v scripts/cell_report.py
 	python3 scripts/cell_report.py $< $(ALL_LIBS) > $(PNR_DIR)/reports/6_final_cells.txt
 	@awk '$$1 == "SLVT" { found = 1; share = $$3 + 0; print "SLVT share " $$3 " of all cells, limit 25%" } \
 	    END { exit !(found && share <= 25) }' $(PNR_DIR)/reports/6_final_cells.txt
+
+# Four-state reset check of the RTL: no control output is unknown after either reset
+reset-xcheck:
+	$(MAKE) -f tb/bench.mk xcheck BENCH_DIR=$(BUILD)/bench
 
 # Scan shift
 # The final netlist shifts a random pattern through every chain in the four-state simulator, with cell models
