@@ -57,6 +57,18 @@ crossings from separate sign-off runs named in the table.
 | constraints before routing | pass | 4 checks pass | `make early` |
 | routing, IR drop, DRC, LVS, sign-off timing | pass | not run: no routed database | |
 
+## RTL freeze
+
+The RTL is frozen at commit ed550d2. From here on an RTL change needs a reason from a report, a review or a
+failing test, named in its commit. The outline is fixed with it:
+
+| item | value |
+|---|---|
+| bounding box | 246.456 x 189.54 um (1.30:1), 46,713 um2 |
+| notch (tile color buffer) | the northeast quarter, from x = 123.228 um and y = 94.77 um |
+| L core | 34,097.9 um2 inside a margin of 1.08 um |
+| starting utilization | sized for 54% from the first synthesis; 54.8% at the floorplan of commit ed550d2, scan flops included |
+
 ## Layout of the repository
 
 | folder | contents |
