@@ -67,7 +67,7 @@ failing test, named in its commit. The outline is fixed with it:
 | bounding box | 246.456 x 189.54 um (1.30:1), 46,713 um2 |
 | notch (tile color buffer) | the northeast quarter, from x = 123.228 um and y = 94.77 um |
 | L core | 34,097.9 um2 inside a margin of 1.08 um |
-| starting utilization | sized for 54% from the first synthesis; 54.8% at the floorplan of commit ed550d2, scan flops included |
+| starting utilization | sized for 54% from the first synthesis; 54.8% at the floorplan with scan flops (netlist C; commit ed550d2 synthesizes to the same 69,528 cells) |
 
 ## Layout of the repository
 
