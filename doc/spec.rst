@@ -440,17 +440,20 @@ The workload run of the testbench prints these lines, each measured at the ports
    * - FIGURE
      - Measured as
    * - ``lane_throughput``
-     - beats taken divided by cycles, over a window of tiles of K = 16 whose triangles have four quads each, with
-       ``frag_ready`` high, from the first beat of the window's first tile to the last beat of its last tile
+     - beats taken divided by cycles, over a window of at least 16 consecutive tiles of K = 16 (256 triangles, eight
+       times the 32 that the coefficient store holds) whose triangles have four quads each, with ``frag_ready`` high,
+       from the first beat of the window's first tile to the last beat of its last tile
    * - ``quad_latency_min``, ``quad_latency_max``
-     - cycles from a quad's acceptance to the presentation of its first beat, over every quad of every run segment during whose
-       life ``frag_ready`` stayed high
+     - cycles from a quad's acceptance to the presentation of its first beat, over every quad during whose life (from its
+       acceptance to its first beat) ``frag_ready`` stayed high, quads accepted after an output stall included
    * - ``decode_words_per_cycle``
      - words carried by the vertex data beats taken while the FIFO is full and the decoder is the bottleneck, divided by the core
        cycles between the first and last of those beats (palette-coded groups, so that the fabric outruns the decoder)
    * - ``setup_cycles_per_plane``
      - core cycles between the acceptance of the first quads of consecutive triangles of a block that is in setup, divided by K,
-       when the rasterizer offers each triangle's first quad as soon as the previous one is accepted
+       when the rasterizer offers each triangle's first quad as soon as the previous one is accepted, at K = 16 on four-quad
+       triangles, so that each first quad reads the coefficient SRAMs for eight cycles while setup writes; every cycle
+       between the acceptances counts
 
 Resets
 ------
