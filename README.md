@@ -7,55 +7,45 @@ interpolates them for each quad that the rasterizer sends. Every quad of a resid
 fragment output exactly 9 core cycles after it was accepted. The block is one flat level with eight interpolator
 lanes, seven fakeram macros and an L-shaped outline around the shader core's tile color buffer.
 
-![Placed layout](doc/images/attr_interp_placed.jpg)
+![Routed layout](doc/images/attr_interp_routed.jpg)
 
-The picture is the placed database (supply straps hidden): vertex banks along the north edge of the west arm, the
-triangle store and parameter pins on the west edge, the two coefficient macros against the south edge west of
-the notch, and the interpolator in the south arm up to the fragment pins on the east edge.
+The picture is the routed database (supply straps hidden): vertex banks along the north edge of the west arm,
+the triangle store and parameter pins on the west edge, the two coefficient macros against the south edge west
+of the notch, and the interpolator in the south arm up to the fragment pins on the east edge. The northeast
+quarter is the shader core's tile color buffer.
 
 ## Status
 
-The specification, the reference model, the rumur models of the residency protocol, the RTL, the testbench,
-the constraints and the flow through detailed placement are complete, and the placed database meets the 909 ps
-clock in both modes. Scan stitching, the clock trees, routing and the GDS are not in the committed flow yet, so
-the block is **not signed off**.
-
-Open:
-
-- the stage spread of the interpolator reads 170 ps on the placed database against 136 ps, to be judged and
-  closed after routing;
-- scan chains are not stitched, so `scan_out` is tied low and `scan_in` unread (in `signoff/pending`);
-- every sign-off check that needs the routed database (routing, antennas, grid and IR drop, DRC, LVS, timing
-  with extracted parasitics, clocks, electrical rules, gate-level simulation of the final netlist);
-- one mutant survivor of the first draw (setup's round-robin among vertex reads), which moves port timing that
-  the specification leaves free but no result, order or figure, so no test can fail on it; of the second draw
-  (`--seed 2`, 29 of 30 and 18 of 20), two survivors were traced to states that the stream contract rules out and
-  one was judged unobservable, without a test.
-
-The figures below come from commit b6233fd (RTL of 02b98c7): the bench and mutant figures from sign-off's
-function checks in CI, the layout figures from the CI flow (netlist C of `runs/runs.rst`), and coverage and
-crossings from separate sign-off runs named in the table.
+The block is **not signed off**. The whole flow runs from RTL to GDS (`make signoff`), and its first whole
+sign-off run (`runs/backend-first-route.rst`, netlist C, the RTL of 02b98c7) passed 26 checks and failed three:
+structure on two pending rows that the stitched chains had made stale (removed since), slack on a hold miss of
+-8.2 ps at the fast corner into six SRAM write-data pins (cleared to +2.5 ps by the ECO stage, judged by
+`signoff --only slack,electrical` on that layout, not by a whole run), and record, which needs a recorded run.
+The project's own stage spread script read 181 ps on that routed database against 136 ps. What stands open is in
+`signoff/pending`.
 
 | target | specification | measured | from |
 |---|---|---|---|
-| `lane_throughput` | at least 1.0 | 1.000 | bench, `test=workload` |
+| `lane_throughput` | at least 1.0 | 1.000 | bench, `test=workload`, commit 230997d |
 | `quad_latency_min`, `quad_latency_max` | 9 and 9 cycles | 9 and 9 | bench, `test=workload` |
 | `decode_words_per_cycle` | at least 4.0 | 4.00 | bench, `test=workload` |
 | `setup_cycles_per_plane` | at most 2.0 | 2.000 | bench, `test=workload` |
 | bench runs | all pass | 12 of 12, also in four states | sign-off `bench`, commit 230997d |
 | mutants | 26 of 30 and 14 of 20 | 29 of 30 and 20 of 20 | sign-off `mutants`, commit 230997d |
 | coverage | 90% of lines and branches | 99.8% and 99.7% | sign-off `coverage`, commit 230997d |
-| cells | about 50,000 planned (ceiling 100,000) | 69,528 after synthesis, 18,195 of them flops | `make synth` (cell report) |
+| cells | about 50,000 planned (ceiling 100,000) | 69,528 after synthesis (18,195 flops), 81,396 routed | cell report, first route |
 | lanes | 8 planned, 6 to 12 accepted | 8 | `doc/floorplan.rst` |
-| outline | L, 1.3:1, 54% starting utilization | 246.456 x 189.54 um, L core 34,097.9 um2, 54.8% at the floorplan, 55.5% placed | `make report` |
-| core clock, placed at SS | WNS no worse than about -45 ps | met, worst slack +14.6 ps | `make report`, mode `func` |
-| shift mode, placed at SS | met | met, worst slack +134.5 ps | `make report`, mode `shift` |
-| SLVT share | at most 25% | 11.0% placed | `make report` |
-| stage spread, cycles 1 to 9 | at most 136 ps after routing | 169.8 ps on the placed database (estimate) | `make stage-spread` |
-| equivalence, placed netlist to RTL | proved | proved | `make equiv` |
-| crossings | every crossing listed and of its scheme | 7 of 7 items pass | sign-off `crossings` on the placed database |
-| constraints before routing | pass | 4 checks pass | `make early` |
-| routing, IR drop, DRC, LVS, sign-off timing | pass | not run: no routed database | |
+| outline | L, 1.3:1, 54% starting utilization | 246.456 x 189.54 um, 54.8% at the floorplan, 58.3% routed | first route |
+| core clock 909 ps, placed at SS | WNS no worse than about -45 ps | met, worst slack +14.6 ps | CI flow, mode `func` |
+| shift mode, placed at SS | met | met, worst slack +134.5 ps | CI flow, mode `shift` |
+| setup and hold, every mode and corner | met | setup +12.8 ps worst; hold -8.2 ps at FF before the ECO, +2.5 ps after | sign-off `slack`, first route |
+| static IR drop | at most 3% per rail | 1.14% (7.9 mV) | sign-off `ir`, first route |
+| DRC, LVS, routing, antennas | pass | pass (antenna N/A: the kit has no rules) | sign-off, first route |
+| SLVT share | at most 25% | 13.2% routed | `make slvt-share`, first route |
+| stage spread, cycles 1 to 9 | at most 136 ps | 181 ps routed | `make stage-spread-final`, first route |
+| scan shift, 16 chains | every chain shifts | 16 of 16 | `make scan-shift`, first route |
+| control outputs after reset, four states | never unknown | pass | `make reset-xcheck` |
+| equivalence with the RTL | proved | placed netlist proved; final netlist proved by sign-off's `equiv`, no answer from the own job (32 broadcast copies) | `make equiv`, sign-off `equiv` |
 
 ## RTL freeze
 
