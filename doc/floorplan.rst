@@ -92,7 +92,7 @@ from the core outline and the macros' own sizes, with x on the site grid and y o
      - 10 um east of bank 0, pins facing it
    * - ``u_vertex_store.u_bank_2``
      - MY
-     - back to back with bank 1
+     - back to back with bank 1, 0.074 um east of it
    * - ``u_vertex_store.u_bank_3``
      - R0
      - 10 um east of bank 2, pins facing it
@@ -106,7 +106,10 @@ from the core outline and the macros' own sizes, with x on the site grid and y o
      - MY
      - south edge, 10 um west of plane RAM 1
 
-The four banks take 86.9 um of the 122 um of the west arm's north edge. The planes of ``u_plane_ram_0`` cross
+Each bank is 16.72 um wide and 42 um tall, and the banks stand from x = 1.08 um to 17.8 um, 27.81 to 44.53 um,
+44.604 to 61.324 um and 71.334 to 88.054 um, so they take 87.0 um of the 122 um of the west arm's north edge.
+Banks 1 and 2 do not touch, because the fakeram's M4 obstruction covers the whole macro and counts as wide
+metal, which needs 0.072 um of space to other M4. With x on the site grid that gap becomes 0.074 um. The planes of ``u_plane_ram_0`` cross
 over ``u_plane_ram_1`` on M5 to M7 to reach the interpolator. Rows stop 2.16 um beside and 1.08 um above and
 below each macro. Soft placement blockages cover the three pin channels, so global placement leaves them free
 while detailed placement and repair can still put buffers there.

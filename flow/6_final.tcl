@@ -3,7 +3,7 @@
 source [file dirname [info script]]/common.tcl
 source [file dirname [info script]]/corners.tcl
 
-read_db $results/5_eco.odb
+read_db $results/5_recover.odb
 set ::clock_tree_built 1
 read_sdc $::env(FUNC_SDC)
 set_propagated_clock [all_clocks]

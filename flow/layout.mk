@@ -1,13 +1,14 @@
-# Layout after placement: broadcast copies, clock trees, routing, the timing ECO, finishing and the GDS, then
-# sign-off, the project's own checks on the final layout and the views that the shader-core integrator takes
+# Layout after placement: broadcast copies, clock trees, routing, the timing ECO, recovery, finishing and the GDS,
+# then sign-off, the project's own checks on the final layout and the views that the shader-core integrator takes
 
-.PHONY: broadcast cts route eco final gds signoff signoff-run stage-spread-final slvt-share scan-shift views
-.PHONY: picture-routed reset-xcheck
+.PHONY: broadcast cts route eco recover final gds signoff signoff-run stage-spread-final slvt-share scan-shift views
+.PHONY: picture-routed reset-xcheck check-floorplan-final
 
 broadcast: $(PNR_DIR)/3_broadcast.odb
 cts: $(PNR_DIR)/4_cts.odb
 route: $(PNR_DIR)/5_route.odb
 eco: $(PNR_DIR)/5_eco.odb
+recover: $(PNR_DIR)/5_recover.odb
 final: $(PNR_DIR)/6_final.odb $(PNR_DIR)/6_final.def $(PNR_DIR)/6_final.v
 gds: $(PNR_DIR)/6_final.gds
 
@@ -17,7 +18,8 @@ $(STAMPS)/4_cts.sha256: $(PNR_DIR)/3_broadcast.odb $(FUNC_SDC) flow/common.tcl f
     flow/scan_stitch.tcl flow/4_cts.tcl
 $(STAMPS)/5_route.sha256: $(PNR_DIR)/4_cts.odb $(FUNC_SDC) flow/common.tcl flow/corners.tcl flow/5_route.tcl
 $(STAMPS)/5_eco.sha256: $(PNR_DIR)/5_route.odb $(FUNC_SDC) flow/common.tcl flow/corners.tcl flow/5_eco.tcl
-$(STAMPS)/6_final.sha256: $(PNR_DIR)/5_eco.odb $(FUNC_SDC) flow/common.tcl flow/corners.tcl flow/6_final.tcl
+$(STAMPS)/5_recover.sha256: $(PNR_DIR)/5_eco.odb $(FUNC_SDC) flow/common.tcl flow/corners.tcl flow/5_recover.tcl
+$(STAMPS)/6_final.sha256: $(PNR_DIR)/5_recover.odb $(FUNC_SDC) flow/common.tcl flow/corners.tcl flow/6_final.tcl
 
 $(PNR_DIR)/3_broadcast.v: $(PNR_DIR)/3_broadcast.odb
 $(PNR_DIR)/6_final.def $(PNR_DIR)/6_final.v: $(PNR_DIR)/6_final.odb
@@ -44,22 +46,30 @@ $(PNR_DIR)/6_final.gds: $(PNR_DIR)/6_final.def $(PNR_DIR)/klayout.lyt
 
 # Sign-off
 # One whole run on the final layout, then the project's own scripts on the routed database. The command's
-# verdict is kept until the scripts have run, and make -k signoff goes on past a script that fails.
+# verdict is kept until the scripts have run, and make -k signoff goes on past a script that fails. The run
+# writes its figures to runs/signoff.csv, which the record check of later runs compares against.
 SIGNOFF_JOBS := 8
 SIGNOFF_STATUS := $(BUILD)/signoff/full.status
 
-signoff: signoff-run stage-spread-final slvt-share scan-shift reset-xcheck
+signoff: signoff-run stage-spread-final slvt-share scan-shift reset-xcheck check-floorplan-final
 	@test "$$(cat $(SIGNOFF_STATUS))" = 0 || { echo "sign-off failed, see $(BUILD)/signoff/full"; exit 1; }
 
 signoff-run: $(PNR_DIR)/6_final.def $(PNR_DIR)/6_final.gds
 	@mkdir -p $(BUILD)/signoff
 	signoff run $(SIGNOFF_CONFIG) -D layout=$(PNR_DIR)/6_final -D synth=$(NETLIST) -j $(SIGNOFF_JOBS) \
-	    --out $(BUILD)/signoff/full; echo $$? > $(SIGNOFF_STATUS)
+	    --record --out $(BUILD)/signoff/full; echo $$? > $(SIGNOFF_STATUS)
 
 stage-spread-final: $(PNR_DIR)/6_final.odb scripts/stage_spread.tcl
 	@$(call run_logged,SPREAD_STAGE=6_final SPREAD_REPORT=$(PNR_DIR)/reports/6_final_spread.txt \
 	    $(LAYOUT) scripts/stage_spread.tcl,$(PNR_DIR)/logs/6_final_spread.log)
 	@cat $(PNR_DIR)/reports/6_final_spread.txt
+
+# Floorplan check on the final layout, where the scan chains are stitched and checked in full
+check-floorplan-final: $(PNR_DIR)/6_final.def scripts/check_floorplan.tcl
+	@$(call run_logged,CHECK_DEF=$< openroad -no_splash -exit -threads $(THREADS) scripts/check_floorplan.tcl, \
+	    $(PNR_DIR)/logs/check_floorplan_final.log)
+	@grep -E "^(PASS|FAIL|NOT CHECKED)" $(PNR_DIR)/logs/check_floorplan_final.log
+	@! grep -q "^NOT CHECKED" $(PNR_DIR)/logs/check_floorplan_final.log
 
 # SLVT is capped at 25% of all cells, counted in the final netlist without taps and fillers.
 slvt-share: $(PNR_DIR)/6_final.v scripts/cell_report.py

@@ -45,7 +45,11 @@ set channel 10.0
 
 # Vertex banks
 # Two mirrored pairs along the north edge of the west arm. In each pair the western bank faces east and the
-# eastern bank faces west, so both share one channel for pins and hold buffers. The pairs meet back to back.
+# eastern bank faces west, so both share one channel for pins and hold buffers. The pairs stand back to back.
+# Each fakeram's M4 obstruction covers the whole macro and counts as wide metal, which needs 0.072 um to
+# other M4. Two banks that touch, or stand one rounding step apart, break that rule, so the second pair
+# starts that far east of the first, rounded up to the next site.
+set back_gap 0.072
 set x $margin
 set channels {}
 foreach pair {{0 1} {2 3}} {
@@ -58,7 +62,7 @@ foreach pair {{0 1} {2 3}} {
     set x [expr {[edge_of $west_bank xMax] + $channel}]
     place_fakeram $east_bank $x $y R0
     lappend channels [list [edge_of $west_bank xMax] $y [edge_of $east_bank xMin] $core_top]
-    set x [edge_of $east_bank xMax]
+    set x [expr {[edge_of $east_bank xMax] + $back_gap}]
 }
 
 # Triangle store

@@ -113,7 +113,10 @@ foreach bterm [$block getBTerms] {
         }
     }
 }
-set decoder [odb::dbWireDecoder]
+# Signal wires are read shape by shape, vias and patches included, as the path iterator gives them.
+set wire_paths [odb::dbWirePathItr]
+set wire_path [odb::dbWirePath]
+set path_shape [odb::dbWirePathShape]
 set wired_layers {}
 foreach net [$block getNets] {
     foreach swire [$net getSWires] {
@@ -128,22 +131,14 @@ foreach net [$block getNets] {
     if {$wire eq "NULL"} {
         continue
     }
-    $decoder begin $wire
-    set last {}
-    while {[set step [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
-        if {$step == $odb::dbWireDecoder_PATH || $step == $odb::dbWireDecoder_JUNCTION || $step == $odb::dbWireDecoder_SHORT} {
-            set last {}
-        } elseif {$step == $odb::dbWireDecoder_POINT || $step == $odb::dbWireDecoder_POINT_EXT} {
-            lassign [$decoder getPoint] x y
-            set layer [[$decoder getLayer] getName]
-            dict set wired_layers $layer 1
-            if {[llength $last] && [in_notch [list [expr {min($x, [lindex $last 0])}] [expr {min($y, [lindex $last 1])}] \
-                                               [expr {max($x, [lindex $last 0]) + 1}] [expr {max($y, [lindex $last 1]) + 1}]]]} {
-                lappend intruders "wire [$net getName]"
+    $wire_paths begin $wire
+    while {[$wire_paths getNextPath $wire_path]} {
+        while {[$wire_paths getNextShape $path_shape]} {
+            set shape [odb::dbWirePathShape_shape_get $path_shape]
+            if {![$shape isVia]} {
+                dict set wired_layers [[$shape getTechLayer] getName] 1
             }
-            set last [list $x $y]
-        } elseif {$step == $odb::dbWireDecoder_RECT} {
-            if {[in_notch [box_of [$decoder getRect]]]} {
+            if {[in_notch [box_of $shape]]} {
                 lappend intruders "wire [$net getName]"
             }
         }

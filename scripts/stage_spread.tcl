@@ -9,8 +9,17 @@ set stage $::env(SPREAD_STAGE)
 read_db $results/$stage.odb
 read_sdc $::env(FUNC_SDC)
 set_layers
-if {[llength [[ord::get_db_block] getNets]] > 0 && [string match *route* $stage]} {
-    estimate_parasitics -global_routing
+# Routed databases are extracted, placed ones estimated
+set routed 0
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getWire] ne "NULL"} {
+        set routed 1
+        break
+    }
+}
+if {$routed} {
+    set_extraction_rules_file $platform/rcx_patterns.rules
+    extract_parasitics -for_timing
 } else {
     estimate_parasitics -placement
 }
