@@ -71,9 +71,13 @@ $(BUILD)/equiv/in/ref.v: $(STAMPS)/synth.sha256
 	    $(SYNTH) ref --top $(DESIGN_TOP) $(addprefix --lib ,$(SYNTH_LIBS)) --remove-port scan_out \
 	    --findings $(BUILD)/equiv/in/findings.txt -o $@ $(RTL_FILES),$(BUILD)/equiv/logs/ref.log)
 
-$(BUILD)/equiv/in/net.v: $(PNR_DIR)/3_place.v scripts/remove_ports.py
+# CI checks the placed netlist. EQUIV_NETLIST names another one, such as the final netlist.
+EQUIV_NETLIST ?= $(PNR_DIR)/3_place.v
+
+$(BUILD)/equiv/in/net.v: $(EQUIV_NETLIST) scripts/remove_ports.py FORCE
 	@mkdir -p $(dir $@)
-	python3 scripts/remove_ports.py scan_out < $< > $@
+	python3 scripts/remove_ports.py scan_out < $< > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 	rm -rf $(BUILD)/equiv/in/stages
 	cp -r $(SYNTH_DIR)/stages $(BUILD)/equiv/in/stages
 
