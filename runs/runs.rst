@@ -1,8 +1,8 @@
 Runs
 ====
 
-The runs below went through placement only, so their overflow and DRC columns stay empty, except the two
-routed runs. Slack is at SS with ideal clocks, 5% OCV and 30 ps of setup uncertainty, in ps. For the routed
+The runs below went through placement only, so their overflow and DRC columns stay empty, except the routed
+runs. Slack is at SS with ideal clocks, 5% OCV and 30 ps of setup uncertainty, in ps. For the routed
 runs it is sign-off's, with propagated clocks and extracted wires, the worst over all corners, and their DRC
 column counts sign-off's markers. Area is the standard cell area in um2 without taps, and utilization is that
 area plus the macros over the L core (34,097.9 um2). Netlist A is the synthesis of commit 2c7b8ac (70,445
@@ -134,6 +134,31 @@ empty build folder.
      - 0
      - 13,542 (58.3%)
      - ``backend-hold-eco.rst``
+   * - recovery on the routed database, slack and electrical only
+     - C
+     - routed
+     - +11.6
+     - 0
+     - +118.4
+     - +2.4
+     - 0
+     -
+     - 13,542 (58.3%)
+     - ``backend-recovery.rst``
+   * - recorded sign-off run from an empty folder, recovery and bank gap
+     - C
+     - routed
+     - +14.2
+     - 0
+     - +125.8
+     - +4.5
+     - 0
+     - 0
+     - 13,823 (59.1%)
+     - ``backend-recovery.rst``
+
+``runs/signoff.csv`` is generated, not edited. The whole sign-off run of ``make signoff`` writes it with
+``--record``, and the record check of every later run holds the main figures to it within 2%.
 
 RTL runs
 --------

@@ -16,36 +16,45 @@ quarter is the shader core's tile color buffer.
 
 ## Status
 
-The block is **not signed off**. The whole flow runs from RTL to GDS (`make signoff`), and its first whole
-sign-off run (`runs/backend-first-route.rst`, netlist C, the RTL of 02b98c7) passed 26 checks and failed three:
-structure on two pending rows that the stitched chains had made stale (removed since), slack on a hold miss of
--8.2 ps at the fast corner into six SRAM write-data pins (cleared to +2.5 ps by the ECO stage, judged by
-`signoff --only slack,electrical` on that layout, not by a whole run), and record, which needs a recorded run.
-The project's own stage spread script read 181 ps on that routed database against 136 ps. What stands open is in
-`signoff/pending`.
+The block is **not signed off**. `make signoff` runs the whole flow from RTL to GDS, the `signoff` command and
+the project's own scripts. Its last clean run (`runs/backend-recovery.rst`, from an empty build folder at
+the content of commit d61e420, RTL of ed550d2) ended in SIGNOFF FAIL with 27 checks passed and one failed: electrical,
+where 12 scan enable pins of the setup pipeline see a slew of up to 0.332 ns against 0.32 ns in both modes. That
+miss stands in `signoff/pending`, with the reason and the fix under trial. Every own script passed in that run.
 
 | target | specification | measured | from |
 |---|---|---|---|
-| `lane_throughput` | at least 1.0 | 1.000 | bench, `test=workload`, commit 230997d |
+| `lane_throughput` | at least 1.0 | 1.000 | bench, `test=workload` |
 | `quad_latency_min`, `quad_latency_max` | 9 and 9 cycles | 9 and 9 | bench, `test=workload` |
 | `decode_words_per_cycle` | at least 4.0 | 4.00 | bench, `test=workload` |
 | `setup_cycles_per_plane` | at most 2.0 | 2.000 | bench, `test=workload` |
-| bench runs | all pass | 12 of 12, also in four states | sign-off `bench`, commit 230997d |
-| mutants | 26 of 30 and 14 of 20 | 29 of 30 and 20 of 20 | sign-off `mutants`, commit 230997d |
-| coverage | 90% of lines and branches | 99.8% and 99.7% | sign-off `coverage`, commit 230997d |
-| cells | about 50,000 planned (ceiling 100,000) | 69,528 after synthesis (18,195 flops), 81,396 routed | cell report, first route |
+| bench runs | all pass | 12 of 12, also in four states | sign-off `bench` |
+| mutants | 26 of 30 and 14 of 20 | 29 of 30 and 20 of 20 | sign-off `mutants` |
+| coverage | 90% of lines and branches | 99.8% and 99.7% | sign-off `coverage` |
+| gate-level simulation | every run on both netlists | pass | sign-off `gatesim` |
+| cells | about 50,000 planned (ceiling 100,000) | 69,528 after synthesis (18,195 flops), 84,815 placed in the final layout | sign-off `size`, `placement` |
 | lanes | 8 planned, 6 to 12 accepted | 8 | `doc/floorplan.rst` |
-| outline | L, 1.3:1, 54% starting utilization | 246.456 x 189.54 um, 54.8% at the floorplan, 58.3% routed | first route |
-| core clock 909 ps, placed at SS | WNS no worse than about -45 ps | met, worst slack +14.6 ps | CI flow, mode `func` |
-| shift mode, placed at SS | met | met, worst slack +134.5 ps | CI flow, mode `shift` |
-| setup and hold, every mode and corner | met | setup +12.8 ps worst; hold -8.2 ps at FF before the ECO, +2.5 ps after | sign-off `slack`, first route |
-| static IR drop | at most 3% per rail | 1.14% (7.9 mV) | sign-off `ir`, first route |
-| DRC, LVS, routing, antennas | pass | pass (antenna N/A: the kit has no rules) | sign-off, first route |
-| SLVT share | at most 25% | 13.2% routed | `make slvt-share`, first route |
-| stage spread, cycles 1 to 9 | at most 136 ps | 181 ps routed | `make stage-spread-final`, first route |
-| scan shift, 16 chains | every chain shifts | 16 of 16 | `make scan-shift`, first route |
+| outline | L, 1.3:1, 54% starting utilization | 246.456 x 189.54 um; 54.8% of the L core at the floorplan, 59.1% final | own report at the floorplan; sign-off `placement` areas over the L core |
+| setup, every mode and corner | not negative | +14.2 ps (func, SS) | sign-off `slack` |
+| hold, every mode and corner | not negative | +4.5 ps (FF) | sign-off `slack` |
+| slew, capacitance, fanout | within the library's limits | 12 scan enable pins over | sign-off `electrical` (pending) |
+| clock trees | skew and port skew within the check's window | skew 33 ps, port skew 10 ps, `clk` latency 258 ps at SS | sign-off `clocks` |
+| static IR drop | at most 3% per rail | 1.13% (7.9 mV) | sign-off `ir` |
+| routing, DRC, LVS | clean | 0 router violations, 0 DRC beyond the stock markers, LVS pass | sign-off `routing`, `drc`, `lvs` |
+| crossings, structure, equivalence | pass | pass | sign-off `crossings`, `structure`, `equiv`, `rtl` |
+| power on the workload | recorded | 78.1 mW | sign-off `power` |
+| stage spread, cycles 1 to 9 | at most 136 ps | 73.0 ps | `make stage-spread-final` |
+| SLVT share | at most 25% | 9.4% (RVT 54.1%, LVT 36.5%) | `make slvt-share` |
+| scan shift, 16 chains | every chain shifts | 16 of 16 | `make scan-shift` |
 | control outputs after reset, four states | never unknown | pass | `make reset-xcheck` |
-| equivalence with the RTL | proved | placed netlist proved; final netlist proved by sign-off's `equiv`, no answer from the own job (32 broadcast copies) | `make equiv`, sign-off `equiv` |
+| floorplan and chains on the final layout | pass | pass | `make check-floorplan-final` |
+| core clock 909 ps, placed at SS (CI) | WNS no worse than about -45 ps | met, worst slack +14.6 ps | CI flow, mode `func` |
+| shift mode, placed at SS (CI) | met | met, worst slack +134.5 ps | CI flow, mode `shift` |
+
+The equivalence job of `tools/` proves the placed netlist equal to the RTL in CI, but gives no answer on the
+final netlist, whose broadcast registers have copies that it cannot pair; sign-off's own equivalence and RTL
+checks pass on that netlist. This stands in `signoff/pending` too. The design is one flat level, so no timing
+across a hierarchy of partitions is needed.
 
 ## RTL freeze
 
