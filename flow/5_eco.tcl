@@ -21,10 +21,7 @@ foreach scene {slow fast} {
 # Each round sizes and buffers on extracted wires, reroutes what it touched and keeps the round only if it
 # gains. Only the ends that miss hold are padded, to 3 ps, which covers the difference to the sign-off
 # extraction. Padding every end within the margin took 1,607 buffers for seven failing ends.
-repair_routed_timing -rounds 4 -setup_margin 3 -hold_margin 3 \
-    -extract_args [list -ext_model_file $rules] \
-    -hold_args {-hold_missed_only} \
-    -route_args {-droute_end_iter 64}
+source [file dirname [info script]]/../tools/routed_repair.tcl
 global_connect
 
 extract_parasitics -for_timing
