@@ -108,8 +108,10 @@ did not touch it. Under func's case analysis scan enable is constant, so no stag
 that tree, while sign-off times it in shift mode. Read with scan enable free, the flow's own extraction shows
 the same 12 pins at up to 345 ps. A trial of ``flow/5_eco.tcl`` that lifts the case analysis for its repair,
 run on a copy of this run's routed database, resized one cell and added one buffer on that net and left no slew
-violation with scan enable free. That change came after the recorded run, was not judged by a whole sign-off
-run, and is not in the committed flow yet.
+violation with scan enable free. After recovery and finishing, sign-off's electrical and slack checks both
+passed on that trial layout (``--only slack,electrical``, 13 of 13 and 36 of 36 items, setup +14.2 ps, hold
++4.5 ps). That change came after the recorded run, was not judged by a whole sign-off run, and is not in the
+committed flow yet.
 
 The project's own scripts passed on the final database: stage spread 73.0 ps against 136.3 ps, SLVT 9.4% of all
 cells, scan shift through all 16 chains, the four-state reset check, and the floorplan check of the final DEF
