@@ -48,8 +48,8 @@ miss stands in `signoff/pending`, with the reason and the fix under trial. Every
 | scan shift, 16 chains | every chain shifts | 16 of 16 | `make scan-shift` |
 | control outputs after reset, four states | never unknown | pass | `make reset-xcheck` |
 | floorplan and chains on the final layout | pass | pass | `make check-floorplan-final` |
-| core clock 909 ps, placed at SS (CI) | WNS no worse than about -45 ps | met, worst slack +14.6 ps | CI flow, mode `func` |
-| shift mode, placed at SS (CI) | met | met, worst slack +134.5 ps | CI flow, mode `shift` |
+| core clock 909 ps, placed at SS (CI) | WNS no worse than about -45 ps | WNS -16.6 ps (one endpoint) at commit b19b6fe; +14.6 ps before the banks moved apart | CI flow, mode `func` |
+| shift mode, placed at SS (CI) | met | met, worst slack +122.1 ps at commit b19b6fe | CI flow, mode `shift` |
 
 The equivalence job of `tools/` proves the placed netlist equal to the RTL in CI, but gives no answer on the
 final netlist, whose broadcast registers have copies that it cannot pair; sign-off's own equivalence and RTL
