@@ -53,7 +53,7 @@ miss stands in `signoff/pending`, with the reason and the fix under trial. Every
 
 The equivalence job of `tools/` proves the placed netlist equal to the RTL in CI, but gives no answer on the
 final netlist, whose broadcast registers have copies that it cannot pair; sign-off's own equivalence and RTL
-checks pass on that netlist. This stands in `signoff/pending` too. The design is one flat level, so no timing
+checks pass on that netlist. This stands in `signoff/pending` too. The stage spread estimate on the placed database, before recovery, is still 170 ps against 136 ps (`runs/rtl-timing.rst`, commit 02b98c7); only the routed figure above meets the limit. The design is one flat level, so no timing
 across a hierarchy of partitions is needed.
 
 ## RTL freeze
