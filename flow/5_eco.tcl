@@ -21,7 +21,12 @@ foreach scene {slow fast} {
 # Each round sizes and buffers on extracted wires, reroutes what it touched and keeps the round only if it
 # gains. Only the ends that miss hold are padded, to 3 ps, which covers the difference to the sign-off
 # extraction. Padding every end within the margin took 1,607 buffers for seven failing ends.
+# Scan enable is held low by func's case analysis, which hides its tree from repair, while sign-off times that
+# tree in shift mode. The repair runs with scan enable free, so that the tree's slew and the shift paths' hold
+# are repaired too, and the case analysis is set again after it.
+unset_case_analysis [get_ports scan_en]
 source [file dirname [info script]]/../tools/routed_repair.tcl
+set_case_analysis 0 [get_ports scan_en]
 global_connect
 
 extract_parasitics -for_timing
