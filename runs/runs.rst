@@ -156,6 +156,17 @@ empty build folder.
      - 0
      - 13,823 (59.1%)
      - ``backend-recovery.rst``
+   * - scan enable repair in the ECO stage, first sign-off pass
+     - C
+     - routed
+     - +14.2
+     - 0
+     - +125.8
+     - +4.5
+     - 0
+     - 0
+     - 13,823 (59.1%)
+     - ``backend-signoff-pass.rst``
 
 ``runs/signoff.csv`` is generated, not edited. The whole sign-off run of ``make signoff`` writes it with
 ``--record``, and the record check of every later run holds the main figures to it within 2%.

@@ -16,11 +16,11 @@ quarter is the shader core's tile color buffer.
 
 ## Status
 
-The block is **not signed off**. `make signoff` runs the whole flow from RTL to GDS, the `signoff` command and
-the project's own scripts. Its last clean run (`runs/backend-recovery.rst`, from an empty build folder at
-the content of commit d61e420, RTL of ed550d2) ended in SIGNOFF FAIL with 27 checks passed and one failed: electrical,
-where 12 scan enable pins of the setup pipeline see a slew of up to 0.332 ns against 0.32 ns in both modes. That
-miss stands in `signoff/pending`, with the reason and the fix under trial. Every own script passed in that run.
+The block is **signed off**. `make signoff` runs the whole flow from RTL to GDS, the `signoff` command and the
+project's own scripts. Its last run (`runs/backend-signoff-pass.rst`, layout from the flow of commit 1dfc2d3,
+sign-off run at commit 15d69b4, RTL of ed550d2) ended in SIGNOFF PASS with 28 checks passed, and every own
+script passed on the same database. The hand-off views (`make views`) were written from that layout. The
+figures below come from that run unless the last column says otherwise.
 
 | target | specification | measured | from |
 |---|---|---|---|
@@ -35,10 +35,10 @@ miss stands in `signoff/pending`, with the reason and the fix under trial. Every
 | cells | about 50,000 planned (ceiling 100,000) | 69,528 after synthesis (18,195 flops), 84,815 placed in the final layout | sign-off `size`, `placement` |
 | lanes | 8 planned, 6 to 12 accepted | 8 | `doc/floorplan.rst` |
 | outline | L, 1.3:1, 54% starting utilization | 246.456 x 189.54 um; 54.8% of the L core at the floorplan, 59.1% final | own report at the floorplan; sign-off `placement` areas over the L core |
-| setup, every mode and corner | not negative | +14.2 ps (func, SS) | sign-off `slack` |
+| setup, every mode and corner | not negative | +14.2 ps (func, SS), +125.8 ps (shift, SS) | sign-off `slack` |
 | hold, every mode and corner | not negative | +4.5 ps (FF) | sign-off `slack` |
-| slew, capacitance, fanout | within the library's limits | 12 scan enable pins over | sign-off `electrical` (pending) |
-| clock trees | skew and port skew within the check's window | skew 33 ps, port skew 10 ps, `clk` latency 258 ps at SS | sign-off `clocks` |
+| slew, capacitance, fanout | within the library's limits | worst slew 0.294 ns against 0.32 ns, no pin over | sign-off `electrical` |
+| clock trees | port skew and clock slew within the check's limits | port skew 10.4 ps (`clk`) and 2.4 ps (`fabric_clk`), clock slew 27.8 ps at TT, mean `clk` latency 258 ps at SS | sign-off `clocks` |
 | static IR drop | at most 3% per rail | 1.13% (7.9 mV) | sign-off `ir` |
 | routing, DRC, LVS | clean | 0 router violations, 0 DRC beyond the stock markers, LVS pass | sign-off `routing`, `drc`, `lvs` |
 | crossings, structure, equivalence | pass | pass | sign-off `crossings`, `structure`, `equiv`, `rtl` |
@@ -51,10 +51,19 @@ miss stands in `signoff/pending`, with the reason and the fix under trial. Every
 | core clock 909 ps, placed at SS (CI) | WNS no worse than about -45 ps | WNS -16.6 ps (one endpoint) at commit b19b6fe; +14.6 ps before the banks moved apart | CI flow, mode `func` |
 | shift mode, placed at SS (CI) | met | met, worst slack +122.1 ps at commit b19b6fe | CI flow, mode `shift` |
 
-The equivalence job of `tools/` proves the placed netlist equal to the RTL in CI, but gives no answer on the
-final netlist, whose broadcast registers have copies that it cannot pair; sign-off's own equivalence and RTL
-checks pass on that netlist. This stands in `signoff/pending` too. The stage spread estimate on the placed database, before recovery, is still 170 ps against 136 ps (`runs/rtl-timing.rst`, commit 02b98c7); only the routed figure above meets the limit. The design is one flat level, so no timing
-across a hierarchy of partitions is needed.
+Open items:
+
+- The equivalence job of `tools/` proves the placed netlist equal to the RTL in CI, but gives no answer on the
+  final netlist, whose 58 broadcast register copies it cannot tie to their registers within its budget.
+  Sign-off's own equivalence and RTL checks pass on that netlist. This stands in `signoff/pending`.
+- The stage spread estimate before the clock tree is 160.2 ps on the placed database and 138.7 ps after the
+  broadcast copies, against 136 ps (`runs/backend-signoff-pass.rst`); the specification judges the routed
+  figure, 73.0 ps above.
+- Sign-off's RTL check rests 957 of 55,734 compare points on random simulation rather than a proof.
+- The RTL reads past the end of the decoder's history for a component count over 16, which the stream
+  contract rules out (K is 1 to 16) and the testbench's stream checker flags.
+
+The design is one flat level, so no timing across a hierarchy of partitions is needed.
 
 ## RTL freeze
 
