@@ -11,6 +11,11 @@ FUNC_SDC := constraints/func.sdc
 SHIFT_SDC := constraints/shift.sdc
 SIGNOFF_CONFIG := signoff/$(DESIGN_TOP).toml
 
+# Installed flow scripts and the Python that has KLayout's module, where the environment does not name them
+FLOW_HOME ?= /opt/orfs/flow
+PYTHON_EXE ?= /opt/eda/bin/python3
+export FLOW_HOME PYTHON_EXE
+
 # Settings that the layout scripts read
 export DESIGN_TOP FUNC_SDC SHIFT_SDC
 export NETLIST := $(SYNTH_DIR)/$(DESIGN_TOP).v
