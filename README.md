@@ -48,8 +48,8 @@ figures below come from that run unless the last column says otherwise.
 | scan shift, 16 chains | every chain shifts | 16 of 16 | `make scan-shift` |
 | control outputs after reset, four states | never unknown | pass | `make reset-xcheck` |
 | floorplan and chains on the final layout | pass | pass | `make check-floorplan-final` |
-| core clock 909 ps, placed at SS (CI) | WNS no worse than about -45 ps | WNS -16.6 ps (one endpoint), CI at commit f2b1a7d | CI flow, mode `func` |
-| shift mode, placed at SS (CI) | met | met, worst slack +122.1 ps, CI at commit f2b1a7d | CI flow, mode `shift` |
+| core clock 909 ps, placed at SS (CI) | WNS no worse than about -45 ps | WNS -16.6 ps (one endpoint), CI at commit e20e88a | CI flow, mode `func` |
+| shift mode, placed at SS (CI) | met | met, worst slack +122.1 ps, CI at commit e20e88a | CI flow, mode `shift` |
 
 Open items:
 
