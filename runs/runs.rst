@@ -226,40 +226,31 @@ The commit is that of the RTL. The first four placed without timing repair. The 
 CI time
 -------
 
-Wall times of the last run, on 8 threads from an empty build folder, one step after the other. The
-equivalence check proved the placed netlist equal to the RTL, and the early sign-off run ended in SIGNOFF
-PARTIAL with its 5 checks passing.
+Wall times of the CI run at commit e20e88a, on 8 threads from an empty build folder and an empty home folder,
+one step after the other (14 min 48 s in all). The equivalence check proved the placed netlist equal to the
+RTL, and the early sign-off run ended in SIGNOFF PARTIAL with its 4 checks passing.
 
 .. list-table::
    :header-rows: 1
 
-   * - step
-     - make target
+   * - step of ``.ci/run``
+     - what it runs
      - wall time (s)
-   * - synthesis
-     - ``synth``
-     - 40
-   * - floorplan, macros, pins, scan swap, grid
-     - ``floorplan``
-     - 4
-   * - placement with repair
-     - ``place``
-     - 43
-   * - timing reports in both modes, cell counts
-     - ``report``
+   * - ``model-tests``
+     - the reference model's tests and generated cases
      - 20
-   * - floorplan check
-     - ``check-floorplan``
+   * - ``signoff-function``
+     - sign-off's lock, design, bench and mutant checks
+     - 293
+   * - ``flow``
+     - synthesis, floorplan, placement, reports and the floorplan check (``make flow-ci``)
+     - 152
+   * - ``floorplan-check-selftest``
+     - the floorplan check on a damaged copy of the placed DEF
      - 13
-   * - floorplan check on a damaged copy
-     - ``check-floorplan-selftest``
-     - 15
-   * - equivalence of the placed netlist
-     - ``equiv``
-     - 53
-   * - early sign-off checks on the placed DEF
-     - ``early``
-     - 374
-   * - total
-     -
-     - 562
+   * - ``equivalence``
+     - equivalence of the placed netlist with the RTL
+     - 57
+   * - ``early``
+     - sign-off's early checks on the placed DEF
+     - 352
