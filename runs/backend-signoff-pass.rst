@@ -110,8 +110,11 @@ unknown of the reference take any value, and is told for each of the 58 copies t
 whenever ``s5_valid`` is set, paired every copy and proved 58,594 of 74,251 goals before its 1,200 s budget ran
 out. Without a reset the claim is false, because at power-up ``s5_valid`` can be set while a register and its
 copy differ. The same job on a netlist with two inputs of one gate swapped also ran out of budget, so the job
-cannot yet tell a fault from a pass. Sign-off's equiv and rtl checks pass on the final netlist, and
-``equiv_final`` stays in ``signoff/pending``.
+cannot yet tell a fault from a pass. A second try compared the placed netlist with the final one, with each copy
+and its register named on both sides, so that the claim would chain onto CI's proof of the placed netlist. It
+also ended without an answer (1,200 s), because the open goals moved to states of the clock gates' latches that
+no run reaches and that the job has no accepted way to rule out. Sign-off's equiv and rtl checks pass on the
+final netlist, and ``equiv_final`` stays in ``signoff/pending``.
 
 Not checked
 -----------
