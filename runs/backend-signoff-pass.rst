@@ -112,7 +112,7 @@ out. Without a reset the claim is false, because at power-up ``s5_valid`` can be
 copy differ. The same job on a netlist with two inputs of one gate swapped also ran out of budget, so the job
 cannot yet tell a fault from a pass. A second try compared the placed netlist with the final one, with each copy
 and its register named on both sides, so that the claim would chain onto CI's proof of the placed netlist. It
-also ended without an answer (1,200 s), because the open goals moved to states of the clock gates' latches that
+also ended without an answer, after 668 s of its 1,200 s budget, because the open goals moved to states of the clock gates' latches that
 no run reaches and that the job has no accepted way to rule out. Sign-off's equiv and rtl checks pass on the
 final netlist, and ``equiv_final`` stays in ``signoff/pending``.
 
