@@ -16,52 +16,62 @@ quarter is the shader core's tile color buffer.
 
 ## Status
 
-The block is **signed off**. `make signoff` runs the whole flow from RTL to GDS, the `signoff` command and the
-project's own scripts. Its last run (`runs/backend-signoff-pass.rst`, layout from the flow of commit 1dfc2d3,
-sign-off run at commit 15d69b4, RTL of ed550d2) ended in SIGNOFF PASS with 28 checks passed, and every own
-script passed on the same database. The hand-off views (`make views`) were written from that layout. The
-figures below come from that run unless the last column says otherwise.
+The block is **signed off**: the last whole `signoff` run ended in SIGNOFF PASS with 28 checks passed, and every
+own script passed on the same database. `make signoff` runs the whole flow from RTL to GDS, the `signoff`
+command and the project's own scripts. The hand-off views (`make views`) were written from that layout.
 
-| target | specification | measured | from |
+Each figure below names its run:
+
+| run | what | commit | record |
 |---|---|---|---|
-| `lane_throughput` | at least 1.0 | 1.000 | bench, `test=workload` |
-| `quad_latency_min`, `quad_latency_max` | 9 and 9 cycles | 9 and 9 | bench, `test=workload` |
-| `decode_words_per_cycle` | at least 4.0 | 4.00 | bench, `test=workload` |
-| `setup_cycles_per_plane` | at most 2.0 | 2.000 | bench, `test=workload` |
-| bench runs | all pass | 12 of 12, also in four states | sign-off `bench` |
-| mutants | 26 of 30 and 14 of 20 | 29 of 30 and 20 of 20 | sign-off `mutants` |
-| coverage | 90% of lines and branches | 99.8% and 99.7% | sign-off `coverage` |
-| gate-level simulation | every run on both netlists | pass | sign-off `gatesim` |
-| cells | about 50,000 planned (ceiling 100,000) | 69,528 after synthesis (18,195 flops), 84,815 placed in the final layout | sign-off `size`, `placement` |
-| lanes | 8 planned, 6 to 12 accepted | 8 | `doc/floorplan.rst` |
-| outline | L, 1.3:1, 54% starting utilization | 246.456 x 189.54 um; 54.8% of the L core at the floorplan, 59.1% final | own report at the floorplan; sign-off `placement` areas over the L core |
-| setup, every mode and corner | not negative | +14.2 ps (func, SS), +125.8 ps (shift, SS) | sign-off `slack` |
-| hold, every mode and corner | not negative | +4.5 ps (FF) | sign-off `slack` |
-| slew, capacitance, fanout | within the library's limits | worst slew 0.294 ns against 0.32 ns, no pin over | sign-off `electrical` |
-| clock trees | port skew and clock slew within the check's limits | port skew 10.4 ps (`clk`) and 2.4 ps (`fabric_clk`), clock slew 27.8 ps at TT, mean `clk` latency 258 ps at SS | sign-off `clocks` |
-| static IR drop | at most 3% per rail | 1.13% (7.9 mV) | sign-off `ir` |
-| routing, DRC, LVS | clean | 0 router violations, 0 DRC beyond the stock markers, LVS pass | sign-off `routing`, `drc`, `lvs` |
-| crossings, structure, equivalence | pass | pass | sign-off `crossings`, `structure`, `equiv`, `rtl` |
-| power on the workload | recorded | 78.1 mW | sign-off `power` |
-| stage spread, cycles 1 to 9 | at most 136 ps | 73.0 ps | `make stage-spread-final` |
-| SLVT share | at most 25% | 9.4% (RVT 54.1%, LVT 36.5%) | `make slvt-share` |
-| scan shift, 16 chains | every chain shifts | 16 of 16 | `make scan-shift` |
-| control outputs after reset, four states | never unknown | pass | `make reset-xcheck` |
-| floorplan and chains on the final layout | pass | pass | `make check-floorplan-final` |
-| core clock 909 ps, placed at SS (CI) | WNS no worse than about -45 ps | WNS -16.6 ps (one endpoint), CI at commit e20e88a | CI flow, mode `func` |
-| shift mode, placed at SS (CI) | met | met, worst slack +122.1 ps, CI at commit e20e88a | CI flow, mode `shift` |
+| S | `signoff run` on the final layout, SIGNOFF PASS | 15d69b4 (layout from the flow of 1dfc2d3, RTL ed550d2) | `runs/backend-signoff-pass.rst`, `runs/signoff.csv` |
+| P | the project's own scripts of `make -k signoff` on the same database | 1dfc2d3 | `runs/backend-signoff-pass.rst` |
+| C | CI (`.ci/run`) from a clean clone, through placement | e20e88a | `runs/runs.rst`, CI time |
 
-Open items:
+| target | specification | measured | run |
+|---|---|---|---|
+| `lane_throughput` | at least 1.0 | 1.000 | S, `bench` (`test=workload`) |
+| `quad_latency_min`, `quad_latency_max` | 9 and 9 cycles | 9 and 9 | S, `bench` (`test=workload`) |
+| `decode_words_per_cycle` | at least 4.0 | 4.00 | S, `bench` (`test=workload`) |
+| `setup_cycles_per_plane` | at most 2.0 | 2.000 | S, `bench` (`test=workload`) |
+| bench runs | all pass | 12 of 12, also in four states | S, `bench` |
+| mutants | 26 of 30 and 14 of 20 | 29 of 30 and 20 of 20 | S, `mutants` |
+| coverage | 90% of lines and branches | 99.8% and 99.7% | S, `coverage` |
+| gate-level simulation | every run on both netlists | pass | S, `gatesim` |
+| cells | about 50,000 planned (ceiling 100,000) | 69,528 after synthesis (18,195 flops), 84,816 placed in the final layout | S, `size` and figures |
+| lanes | 8 planned, 6 to 12 accepted | 8 (decided against the first count in `doc/floorplan.rst`) | RTL parameter `LANES` at ed550d2 |
+| outline | L, 1.3:1, 54% starting utilization | 246.456 x 189.54 um; 54.8% of the L core at the floorplan, 59.1% final | C, floorplan report; P, final summary |
+| setup, every mode and corner | not negative | +14.2 ps (func, SS), +125.8 ps (shift, SS) | S, `slack` |
+| hold, every mode and corner | not negative | +4.5 ps (func and shift, FF) | S, `slack` |
+| slew, capacitance, fanout | within the library's limits | worst slew 0.294 ns against 0.32 ns, no pin over | S, `electrical` |
+| clock trees | skew, port skew and clock slew within the check's limits | skew 33.4 ps, port skew 10.4 ps (`clk`) and 2.4 ps (`fabric_clk`), clock slew 27.8 ps at TT, mean `clk` latency 258 ps at SS | S, `clocks` and figures |
+| static IR drop | at most 3% per rail | 1.13% (7.9 mV) | S, `ir` |
+| routing, DRC, LVS | clean | 0 router violations, 0 DRC beyond the 61,324 stock markers, LVS pass | S, `routing`, `drc`, `lvs` |
+| crossings, structure, equivalence | pass | pass | S, `crossings`, `structure`, `equiv`, `rtl` |
+| power on the workload | recorded | 78.1 mW (leakage 1.05 mW) | S, `power` |
+| stage spread after routing, cycles 1 to 9 | at most 136 ps | 73.0 ps | P, `make stage-spread-final` |
+| SLVT share | at most 25% | 9.4% (RVT 54.1%, LVT 36.5%) | P, `make slvt-share` |
+| scan shift, 16 chains | every chain shifts | 16 of 16 | P, `make scan-shift` |
+| control outputs after reset, four states | never unknown | pass | P, `make reset-xcheck` |
+| floorplan and chains on the final layout | pass | pass | P, `make check-floorplan-final` |
+| core clock 909 ps, placed at SS | WNS no worse than about -45 ps | WNS -16.6 ps (one endpoint) | C, mode `func` |
+| shift mode, placed at SS | met | met, worst slack +122.1 ps | C, mode `shift` |
 
+Closed: every target of the table above, the scan enable slew of the previous run (fixed in the ECO stage at
+1dfc2d3), and the hand-off views.
+
+Open, each also in `signoff/pending` where a check of ours fails:
+
+- The stage spread estimate before the clock tree misses 136 ps: 160.2 ps on the placed database and 138.7 ps
+  after the broadcast copies, read at 1dfc2d3 on the database of run S (`runs/backend-signoff-pass.rst`). The
+  RTL was rebalanced from 244 ps, and the routed figure (73.0 ps, run P) meets the limit.
 - The equivalence job of `tools/` proves the placed netlist equal to the RTL in CI, but gives no answer on the
-  final netlist, whose 58 broadcast register copies it cannot tie to their registers within its budget.
-  Sign-off's own equivalence and RTL checks pass on that netlist. This stands in `signoff/pending`.
-- The stage spread estimate before the clock tree is 160.2 ps on the placed database and 138.7 ps after the
-  broadcast copies, against 136 ps (`runs/backend-signoff-pass.rst`); the specification judges the routed
-  figure, 73.0 ps above.
-- Sign-off's RTL check rests 957 of 55,734 compare points on random simulation rather than a proof.
+  final netlist, whose 58 broadcast register copies it cannot tie to their registers within its budget
+  (58,594 of 74,251 goals proved, `runs/backend-signoff-pass.rst`). Sign-off's own equivalence and RTL checks
+  pass on that netlist (run S).
+- Sign-off's RTL check rests 957 of 55,734 compare points on random simulation rather than a proof (run S).
 - The RTL reads past the end of the decoder's history for a component count over 16, which the stream
-  contract rules out (K is 1 to 16) and the testbench's stream checker flags.
+  contract rules out (K is 1 to 16) and the testbench's contract monitor flags.
 
 The design is one flat level, so no timing across a hierarchy of partitions is needed.
 
