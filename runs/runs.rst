@@ -90,6 +90,28 @@ empty build folder.
      -
      - 12,617 (55.5%)
      -
+   * - setup margin 20 ps in the placement repairs, after the copies
+     - C
+     - placed
+     - +9.2
+     - 0
+     - +123.5
+     - +8.4
+     -
+     -
+     - 12,626 (55.6%)
+     - ``placed-spread-trials.rst``
+   * - setup margin 40 ps in the placement repairs, after the copies
+     - C
+     - placed
+     - +10.3
+     - 0
+     - +135.9
+     - +8.5
+     -
+     -
+     - 12,637 (55.6%)
+     - ``placed-spread-trials.rst``
    * - seven damaged copies of the flow
      - A
      - six stopped as intended, one ran through rightly

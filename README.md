@@ -64,7 +64,9 @@ Open, each also in `signoff/pending` where a check of ours fails:
 
 - The stage spread estimate before the clock tree misses 136 ps: 160.2 ps on the placed database and 138.7 ps
   after the broadcast copies, read at 1dfc2d3 on the database of run S (`runs/backend-signoff-pass.rst`). The
-  RTL was rebalanced from 244 ps, and the routed figure (73.0 ps, run P) meets the limit.
+  RTL was rebalanced from 244 ps, and the routed figure (73.0 ps, run P) meets the limit. A setup margin in the
+  placement repairs shortened the long stages but sped up cycle 1 more, so the spread after the copies grew to
+  177 and 189 ps (`runs/placed-spread-trials.rst`); the flow was left unchanged.
 - The equivalence job of `tools/` proves the placed netlist equal to the RTL in CI, but gives no answer on the
   final netlist, whose 58 broadcast register copies it cannot tie to their registers within its budget
   (58,594 of 74,251 goals proved, `runs/backend-signoff-pass.rst`). Sign-off's own equivalence and RTL checks
