@@ -248,9 +248,10 @@ The commit is that of the RTL. The first four placed without timing repair. The 
 CI time
 -------
 
-Wall times of the CI run at commit e20e88a, on 8 threads from an empty build folder and an empty home folder,
-one step after the other (14 min 48 s in all). The equivalence check proved the placed netlist equal to the
-RTL, and the early sign-off run ended in SIGNOFF PARTIAL with its 4 checks passing.
+Wall times of the CI run at commit 65f61ae, on 8 threads from an empty build folder and an empty home folder,
+one step after the other (11 min 50 s in all). Its placed figures equal those of the run at e20e88a. The
+equivalence check proved the placed netlist equal to the RTL, and the early sign-off run ended in SIGNOFF
+PARTIAL with its 4 checks passing.
 
 .. list-table::
    :header-rows: 1
@@ -260,19 +261,19 @@ RTL, and the early sign-off run ended in SIGNOFF PARTIAL with its 4 checks passi
      - wall time (s)
    * - ``model-tests``
      - the reference model's tests and generated cases
-     - 20
+     - 21
    * - ``signoff-function``
      - sign-off's lock, design, bench and mutant checks
      - 293
    * - ``flow``
      - synthesis, floorplan, placement, reports and the floorplan check (``make flow-ci``)
-     - 152
+     - 104
    * - ``floorplan-check-selftest``
      - the floorplan check on a damaged copy of the placed DEF
-     - 13
+     - 9
    * - ``equivalence``
      - equivalence of the placed netlist with the RTL
-     - 57
+     - 34
    * - ``early``
      - sign-off's early checks on the placed DEF
-     - 352
+     - 248

@@ -26,7 +26,7 @@ Each figure below names its run:
 |---|---|---|---|
 | S | `signoff run` on the final layout, SIGNOFF PASS | 15d69b4 (layout from the flow of 1dfc2d3, RTL ed550d2) | `runs/backend-signoff-pass.rst`, `runs/signoff.csv` |
 | P | the project's own scripts of `make -k signoff` on the same database | 1dfc2d3 | `runs/backend-signoff-pass.rst` |
-| C | CI (`.ci/run`) from a clean clone, through placement | e20e88a | `runs/runs.rst`, CI time |
+| C | CI (`.ci/run`) from a clean clone, through placement | e20e88a, repeated with equal figures at 65f61ae | `runs/runs.rst`, CI time |
 
 | target | specification | measured | run |
 |---|---|---|---|
