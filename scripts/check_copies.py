@@ -1,0 +1,58 @@
+#!/usr/bin/env python3
+"""Check that each broadcast copy is its register's twin: check_copies.py NETLIST [--swap-data]
+
+With --swap-data the first two copies trade their data nets before the check, which must then fail.
+"""
+
+import argparse
+import re
+import sys
+
+INSTANCE = re.compile(r"^\s*(\w+)\s+\\(u_interp_ctrl\.s5_broadcast\[(\d+)\]\$_DFF_P_(_copy)?)\s+\((.*?)\);",
+                      re.M | re.S)
+PIN = re.compile(r"\.(\w+)\(\s*(.*?)\s*\)(?=\s*[,)]|\s*$)", re.S)
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("netlist")
+    parser.add_argument("--swap-data", action="store_true")
+    arguments = parser.parse_args()
+
+    registers = {}
+    copies = {}
+    with open(arguments.netlist) as netlist:
+        text = netlist.read()
+    for match in INSTANCE.finditer(text):
+        master, _, bit, is_copy, pins = match.groups()
+        entry = {"master": master, **dict(PIN.findall(pins))}
+        (copies if is_copy else registers)[int(bit)] = entry
+    if not copies:
+        sys.exit("COPIES FAIL: no broadcast copies in the netlist")
+
+    if arguments.swap_data:
+        first, second = sorted(copies)[:2]
+        copies[first]["D"], copies[second]["D"] = copies[second]["D"], copies[first]["D"]
+
+    # Same cell, clock, data and scan enable: with scan enable low, a copy then takes its register's value at
+    # every edge of the gated clock.
+    faults = []
+    for bit, copy in sorted(copies.items()):
+        register = registers.get(bit)
+        if register is None:
+            faults.append(f"copy of bit {bit} has no register")
+            continue
+        for key in ("master", "CLK", "D", "SE"):
+            if copy.get(key) is None or copy.get(key) != register.get(key):
+                faults.append(f"bit {bit}: {key} of the copy is {copy.get(key)}, of the register {register.get(key)}")
+
+    for fault in faults:
+        print(fault)
+    if faults:
+        print(f"COPIES FAIL {len(faults)} faults in {len(copies)} copies")
+        sys.exit(1)
+    print(f"COPIES PASS {len(copies)} copies with the cell, clock, data and scan enable of their registers")
+
+
+if __name__ == "__main__":
+    main()
