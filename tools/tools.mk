@@ -87,6 +87,33 @@ $(BUILD)/equiv/report.json: $(BUILD)/equiv/in/ref.v $(BUILD)/equiv/in/net.v tool
 	@$(call run_logged,cd $(EQUIV_DIR) && $(EQUIV) --config $(CURDIR)/tools/eqcheck.yaml,$(BUILD)/equiv/logs/eqcheck.log)
 	@tail -5 $(BUILD)/equiv/logs/eqcheck.log
 
+# Final netlist
+# The final netlist is proven in links from the placed one, which the job above proves against the RTL. The
+# copies are folded back into their registers for the first link, so that the repair after them is compared
+# register by register. The last link, from the broadcast netlist to the final one, holds the copies on both
+# sides. The link between the two, which holds only the copies, ends without an answer and stands apart as
+# equiv-copies, with the structural check check-copies in its place.
+EQUIV_FINAL_DIR = $(realpath $(BUILD))/equiv_final
+
+$(BUILD)/equiv_final/in/6_final.v: $(PNR_DIR)/6_final.v $(PNR_DIR)/3_broadcast.v $(PNR_DIR)/3_place.v \
+    $(BUILD)/equiv/in/ref.v scripts/remove_ports.py scripts/fold_copies.py tools/copy_hints.py
+	@mkdir -p $(@D)
+	cp $(BUILD)/equiv/in/ref.v.boxes $(@D)
+	python3 scripts/remove_ports.py scan_out < $(PNR_DIR)/3_place.v > $(@D)/3_place.v
+	python3 scripts/remove_ports.py scan_out < $(PNR_DIR)/3_broadcast.v > $(@D)/3_broadcast.v
+	python3 scripts/fold_copies.py < $(@D)/3_broadcast.v > $(@D)/3_folded.v
+	python3 tools/copy_hints.py < $(@D)/3_broadcast.v > $(@D)/copies.lec
+	python3 scripts/remove_ports.py scan_out < $< > $@
+
+$(BUILD)/equiv_final/%.json: $(BUILD)/equiv_final/in/6_final.v tools/eqcheck_%.yaml
+	@$(call run_logged,cd $(EQUIV_FINAL_DIR) && $(EQUIV) --config $(CURDIR)/tools/eqcheck_$*.yaml, \
+	    $(BUILD)/equiv_final/logs/$*.log)
+	@tail -1 $(BUILD)/equiv_final/logs/$*.log
+
+.PHONY: equiv-final equiv-copies
+equiv-final: $(BUILD)/equiv/report.json $(BUILD)/equiv_final/fold.json $(BUILD)/equiv_final/final.json
+equiv-copies: $(BUILD)/equiv_final/copies.json
+
 # Four-state simulation
 # Poppy compiles and runs in one call and starts every register at X.
 FOURSTATE_SIM := poppy sim
