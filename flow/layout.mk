@@ -2,7 +2,7 @@
 # then sign-off, the project's own checks on the final layout and the views that the shader-core integrator takes
 
 .PHONY: broadcast cts route eco recover final gds signoff signoff-run stage-spread-final slvt-share scan-shift views
-.PHONY: picture-routed reset-xcheck check-floorplan-final
+.PHONY: picture-routed reset-xcheck check-floorplan-final check-copies
 
 broadcast: $(PNR_DIR)/3_broadcast.odb
 cts: $(PNR_DIR)/4_cts.odb
@@ -52,7 +52,8 @@ $(PNR_DIR)/6_final.gds: $(PNR_DIR)/6_final.def $(PNR_DIR)/klayout.lyt
 SIGNOFF_JOBS := 8
 SIGNOFF_STATUS := $(BUILD)/signoff/full.status
 
-signoff: signoff-run stage-spread-final slvt-share scan-shift reset-xcheck check-floorplan-final
+signoff: signoff-run stage-spread-final slvt-share scan-shift reset-xcheck check-floorplan-final check-copies \
+    equiv-final
 	@test "$$(cat $(SIGNOFF_STATUS))" = 0 || { echo "sign-off failed, see $(BUILD)/signoff/full"; exit 1; }
 
 signoff-run: $(PNR_DIR)/6_final.def $(PNR_DIR)/6_final.gds
@@ -71,6 +72,14 @@ check-floorplan-final: $(PNR_DIR)/6_final.def scripts/check_floorplan.tcl
 	    $(PNR_DIR)/logs/check_floorplan_final.log)
 	@grep -E "^(PASS|FAIL|NOT CHECKED)" $(PNR_DIR)/logs/check_floorplan_final.log
 	@! grep -q "^NOT CHECKED" $(PNR_DIR)/logs/check_floorplan_final.log
+
+# Broadcast copies
+# Each copy must have its register's cell, clock, data and scan enable, so that it loads the register's value
+# at every edge. The check must also fail once the first two copies trade their data nets.
+check-copies: $(PNR_DIR)/3_broadcast.v scripts/check_copies.py
+	python3 scripts/check_copies.py $<
+	@if python3 scripts/check_copies.py $< --swap-data > /dev/null; then \
+	    echo "the copy check passed two copies with swapped data"; exit 1; fi
 
 # SLVT is capped at 25% of all cells, counted in the final netlist without taps and fillers.
 slvt-share: $(PNR_DIR)/6_final.v scripts/cell_report.py
