@@ -109,7 +109,8 @@ Our equivalence job still gives no answer on the final netlist. A job that start
 unknown of the reference take any value, and is told for each of the 58 copies that it equals its register
 whenever ``s5_valid`` is set, paired every copy and proved 58,594 of 74,251 goals before its 1,200 s budget ran
 out. Without a reset the claim is false, because at power-up ``s5_valid`` can be set while a register and its
-copy differ. The same job on a netlist with two inputs of one gate swapped also ran out of budget, so the job
+copy differ. (A later run found that this job ticked no clock while the resets were held, so it did start
+from power-up; see ``equivalence-final-chain.rst``.) The same job on a netlist with two inputs of one gate swapped also ran out of budget, so the job
 cannot yet tell a fault from a pass. A second try compared the placed netlist with the final one, with each copy
 and its register named on both sides, so that the claim would chain onto CI's proof of the placed netlist. It
 also ended without an answer, after 668 s of its 1,200 s budget, because the open goals moved to states of the clock gates' latches that

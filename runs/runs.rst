@@ -189,6 +189,17 @@ empty build folder.
      - 0
      - 13,823 (59.1%)
      - ``backend-signoff-pass.rst``
+   * - equivalence of the final netlist in links from the placed one, and the copy check
+     - C
+     - routed, two links proven, the copy link without an answer
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``equivalence-final-chain.rst``
 
 ``runs/signoff.csv`` is generated, not edited. The whole sign-off run of ``make signoff`` writes it with
 ``--record``, and the record check of every later run holds the main figures to it within 2%.

@@ -27,6 +27,7 @@ Each figure below names its run:
 | S | `signoff run` on the final layout, SIGNOFF PASS | 15d69b4 (layout from the flow of 1dfc2d3, RTL ed550d2) | `runs/backend-signoff-pass.rst`, `runs/signoff.csv` |
 | P | the project's own scripts of `make -k signoff` on the same database | 1dfc2d3 | `runs/backend-signoff-pass.rst` |
 | C | CI (`.ci/run`) from a clean clone, through placement | e20e88a, repeated with equal figures at 65f61ae | `runs/runs.rst`, CI time |
+| E | `make check-copies equiv-final` and `make equiv-copies` on the databases of run S | 5975061 | `runs/equivalence-final-chain.rst` |
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -54,6 +55,7 @@ Each figure below names its run:
 | scan shift, 16 chains | every chain shifts | 16 of 16 | P, `make scan-shift` |
 | control outputs after reset, four states | never unknown | pass | P, `make reset-xcheck` |
 | floorplan and chains on the final layout | pass | pass | P, `make check-floorplan-final` |
+| our equivalence of the final netlist, from the placed one | every link proven | proven but for the link that adds the 58 broadcast copies, where a structural check stands in | E |
 | core clock 909 ps, placed at SS | WNS no worse than about -45 ps | WNS -16.6 ps (one endpoint) | C, mode `func` |
 | shift mode, placed at SS | met | met, worst slack +122.1 ps | C, mode `shift` |
 
@@ -67,10 +69,11 @@ Open, each also in `signoff/pending` where a check of ours fails:
   RTL was rebalanced from 244 ps, and the routed figure (73.0 ps, run P) meets the limit. A setup margin in the
   placement repairs shortened the long stages but sped up cycle 1 more, so the spread after the copies grew to
   177 and 189 ps (`runs/placed-spread-trials.rst`); the flow was left unchanged.
-- The equivalence job of `tools/` proves the placed netlist equal to the RTL in CI, but gives no answer on the
-  final netlist, whose 58 broadcast register copies it cannot tie to their registers within its budget
-  (58,594 of 74,251 goals proved, `runs/backend-signoff-pass.rst`). Sign-off's own equivalence and RTL checks
-  pass on that netlist (run S).
+- Our equivalence job proves the placed netlist equal to the RTL in CI, and the final netlist equal to the
+  placed one in links (run E), except for the link that adds the 58 broadcast register copies. That link ends
+  without an answer after its 900 s budget, and a structural check (each copy has its register's cell, clock,
+  data and scan enable) stands in for it (`runs/equivalence-final-chain.rst`). Sign-off's own equivalence and
+  RTL checks pass on the final netlist (run S).
 - Sign-off's RTL check rests 957 of 55,734 compare points on random simulation rather than a proof (run S).
 - The RTL reads past the end of the decoder's history for a component count over 16, which the stream
   contract rules out (K is 1 to 16) and the testbench's contract monitor flags.
@@ -100,7 +103,7 @@ failing test, named in its commit. The outline is fixed with it:
 | `tests/` | generated cases (`tests/cases/`) and unit testbenches (`tests/unit/`) |
 | `constraints/` | SDC for the modes `func` and `shift` |
 | `flow/` | OpenROAD scripts by stage |
-| `scripts/` | floorplan and scan check, stage spread, utilization, cell report, layout picture |
+| `scripts/` | floorplan and scan check, stage spread, copy fold and copy check, utilization, cell report, layout picture |
 | `signoff/` | sign-off configuration, locked limits and the pending list |
 | `runs/` | table of runs and a record of each run that decided something |
 | `tools/` | how synthesis, the router, the simulator and the equivalence check are called, and their versions |
@@ -119,5 +122,7 @@ run that ends in SIGNOFF PASS counts as signed off.
 | `make model` | the rumur models of the residency protocol (outside CI) |
 | `make equiv`, `make early` | equivalence of the placed netlist with the RTL, and sign-off's early checks on it |
 | `make stage-spread` | stage spread of the interpolator on the placed database |
+| `make equiv-final`, `make check-copies` | equivalence of the final netlist in links from the placed one, and the structural check of the broadcast copies (both also in `make signoff`) |
+| `make equiv-copies` | equivalence of the link that adds the broadcast copies, which ends without an answer |
 
 `build/` holds every result and is never committed.
