@@ -200,6 +200,17 @@ empty build folder.
      -
      -
      - ``equivalence-final-chain.rst``
+   * - whole flow and sign-off from an empty build folder, same layout byte for byte
+     - C
+     - routed
+     - +14.2
+     - 0
+     - +125.8
+     - +4.5
+     - 0
+     - 0
+     - 13,823 (59.1%)
+     - ``rebuild-from-empty.rst``
 
 ``runs/signoff.csv`` is generated, not edited. The whole sign-off run of ``make signoff`` writes it with
 ``--record``, and the record check of every later run holds the main figures to it within 2%.

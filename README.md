@@ -17,7 +17,8 @@ quarter is the shader core's tile color buffer.
 ## Status
 
 The block is **signed off**: the last whole `signoff` run ended in SIGNOFF PASS with 28 checks passed, and every
-own script passed on the same database. `make signoff` runs the whole flow from RTL to GDS, the `signoff`
+own script passed on the same database. A `make -k signoff` from an empty build folder at 8beb329 rebuilt the
+same layout byte for byte and passed again (run R). `make signoff` runs the whole flow from RTL to GDS, the `signoff`
 command and the project's own scripts. The hand-off views (`make views`) were written from that layout.
 
 Each figure below names its run:
@@ -28,6 +29,7 @@ Each figure below names its run:
 | P | the project's own scripts of `make -k signoff` on the same database | 1dfc2d3 | `runs/backend-signoff-pass.rst` |
 | C | CI (`.ci/run`) from a clean clone, through placement | e20e88a, repeated with equal figures at 65f61ae | `runs/runs.rst`, CI time |
 | E | `make check-copies equiv-final` and `make equiv-copies` on the databases of run S | 5975061 | `runs/equivalence-final-chain.rst` |
+| R | `make -k signoff` from an empty build folder: the same layout, SIGNOFF PASS, every own script passing | 8beb329 | `runs/rebuild-from-empty.rst` |
 
 | target | specification | measured | run |
 |---|---|---|---|
