@@ -58,7 +58,9 @@ relation had used up its share of the 900 s budget (674 s), with 153 compare poi
 trials of the same job on the same netlists the hints stopped at 74,031 of 74,299 goals, the ``s6_low``
 registers of the eight lanes among the open ones, and stating the relation of the clock gates' latches to
 their enables did not move that count. Trials that let the job choose the registers that the reset leaves
-unset, or that cut out the logic around the copies, ended the same way. The job stays in as ``make equiv-copies`` and in
+unset, or that cut out the logic around the copies, ended the same way. So did the job itself with a budget of
+6,300 s, whose search still stopped at 645 s, and with the search's share raised so that it ran for 2,103 s
+(``tools/logs/equiv_final.txt``). The job stays in as ``make equiv-copies`` and in
 ``signoff/pending`` (``equiv_final``).
 
 A correction
