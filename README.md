@@ -61,8 +61,9 @@ Each figure below names its run:
 | core clock 909 ps, placed at SS | WNS no worse than about -45 ps | WNS -16.6 ps (one endpoint) | C, mode `func` |
 | shift mode, placed at SS | met | met, worst slack +122.1 ps | C, mode `shift` |
 
-Closed: every target of the table above, the scan enable slew of the previous run (fixed in the ECO stage at
-1dfc2d3), and the hand-off views.
+Closed: every target of the table above but our equivalence of the final netlist (open, below), the scan enable
+slew of the previous run (fixed in the ECO stage at 1dfc2d3), the hand-off views, and the rebuild of the whole
+layout from committed files (run R).
 
 Open, each also in `signoff/pending` where a check of ours fails:
 
