@@ -112,6 +112,39 @@ empty build folder.
      -
      - 12,637 (55.6%)
      - ``placed-spread-trials.rst``
+   * - T1, synthesis rebuilds the hand-written adders
+     - own synthesis of ed550d2
+     - placed
+     - +13.1
+     - 0
+     - +175.6
+     - +9.0
+     -
+     -
+     - 12,650 (55.6%)
+     - ``synthesis-spread-trials.rst``
+   * - T2, synthesis delay of 869 ps into cycles 4 and 5
+     - own synthesis of ed550d2
+     - placed
+     - -25.0
+     - -30.5
+     - +144.6
+     - +9.6
+     -
+     -
+     - 12,632 (55.6%)
+     - ``synthesis-spread-trials.rst``
+   * - T3, T1 and T2 together
+     - own synthesis of ed550d2
+     - placed
+     - +14.8
+     - 0
+     - +139.3
+     - +9.3
+     -
+     -
+     - 12,641 (55.6%)
+     - ``synthesis-spread-trials.rst``
    * - seven damaged copies of the flow
      - A
      - six stopped as intended, one ran through rightly

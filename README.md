@@ -71,7 +71,11 @@ Open, each also in `signoff/pending` where a check of ours fails:
   after the broadcast copies, read at 1dfc2d3 on the database of run S (`runs/backend-signoff-pass.rst`). The
   RTL was rebalanced from 244 ps, and the routed figure (73.0 ps, run P) meets the limit. A setup margin in the
   placement repairs shortened the long stages but sped up cycle 1 more, so the spread after the copies grew to
-  177 and 189 ps (`runs/placed-spread-trials.rst`); the flow was left unchanged.
+  177 and 189 ps (`runs/placed-spread-trials.rst`). Three synthesis trials on the long stages grew it to 168 to
+  194 ps: cycle 5 stayed at 886 to 892 ps, which is what synthesis builds from this RTL, and cycle 1 came out
+  22 to 42 ps faster with every new netlist (`runs/synthesis-spread-trials.rst`, from a04432a). With the
+  RTL rebalance, these are three attempts that missed, so the miss stays listed with its best figure, and the
+  flow was left unchanged.
 - Our equivalence job proves the placed netlist equal to the RTL in CI, and the final netlist equal to the
   placed one in links (run E), except for the link that adds the 58 broadcast register copies. That link ends
   without an answer after its 900 s budget, and a structural check (each copy has its register's cell, clock,
