@@ -60,7 +60,9 @@ registers of the eight lanes among the open ones, and stating the relation of th
 their enables did not move that count. Trials that let the job choose the registers that the reset leaves
 unset, or that cut out the logic around the copies, ended the same way. So did the job itself with a budget of
 6,300 s, whose search still stopped at 645 s, and with the search's share raised so that it ran for 2,103 s
-(``tools/logs/equiv_final.txt``). The job stays in as ``make equiv-copies`` and in
+(``tools/logs/equiv_final.txt``). Run again on the databases of the rebuild (``rebuild-from-empty.rst``) with
+the unset registers chosen after the reset, once as it stands and once comparing both netlists only after the
+reset, it stopped at 784 and 781 s without a relation. The job stays in as ``make equiv-copies`` and in
 ``signoff/pending`` (``equiv_final``).
 
 A correction
