@@ -81,8 +81,8 @@ module interp_ctrl (
   reg  [7:0] s1_triangle;
   reg  [3:0] s1_quad_x;
   reg  [3:0] s1_quad_y;
-  reg  [2:0] s1_lookup_final_beat;
-  reg        s1_lookup_odd;
+  reg  [3:0] s1_lookup_components;
+  reg        s1_lookup_single;
   reg  [11:0] s1_pages;
 
   // Triangle held in the register file
@@ -103,13 +103,17 @@ module interp_ctrl (
   wire       offered_ready = ~in_next & (~in_setup | setup_quad_ready);
 
   // Page lookup on the offered tag. Its result is registered with the quad, so that cycle 1 and cov_ready
-  // start from flops and not from the tile table.
+  // start from flops and not from the tile table. Only the one-beat flag is decoded here, for cov_ready; the
+  // last beat number is formed in cycle 1, which has time to spare.
   assign lookup_tag = offered_tag;
   wire [2:0] lookup_final_beat = lookup_components[3:1] - {2'd0, ~lookup_components[0]};
+  wire       lookup_single = lookup_final_beat == 3'd0;
   wire       unused_lookup_bits = lookup_components[4];
 
   // The quad in cycle 1 must be on its last beat.
-  wire       s1_last = s1_first ? (s1_lookup_final_beat == 3'd0) : s1_last_known;
+  wire [2:0] s1_lookup_final_beat = s1_lookup_components[3:1] - {2'd0, ~s1_lookup_components[0]};
+  wire       s1_lookup_odd = s1_lookup_components[0];
+  wire       s1_last = s1_first ? s1_lookup_single : s1_last_known;
   wire       s1_done = s1_marker | s1_last;
   wire       issue_free = ~s1_valid | s1_done;
   wire       s1_continue = s1_valid & ~s1_done;
@@ -187,8 +191,8 @@ module interp_ctrl (
     s1_triangle <= offered_triangle;
     s1_quad_x <= cov_data[7:4];
     s1_quad_y <= cov_data[11:8];
-    s1_lookup_final_beat <= lookup_final_beat;
-    s1_lookup_odd <= lookup_components[0];
+    s1_lookup_components <= lookup_components[3:0];
+    s1_lookup_single <= lookup_single;
     s1_pages <= lookup_pages;
   end
 
