@@ -208,10 +208,10 @@ results go to ``out_buffer``, which drives ``frag_*`` and tells ``interp_ctrl`` 
    * - 0
      - ``interp_ctrl``
      - admission, page lookup
-     - ``s1_`` quad and beat state, K and page list
+     - ``s1_`` quad and beat state, K, its one-beat flag and the page list
    * - 1
      - ``interp_ctrl``
-     - triangle change, block row and page, next beat
+     - last beat number from K, triangle change, block row and page, next beat
      - ``s2_`` (``s2_read`` and ``s2_row`` drive ``coef_read`` and ``coef_row``)
    * - 2
      - ``interp_ctrl``
@@ -257,7 +257,9 @@ lay in front of ``cov_ready``, which missed its 514 ps output budget by 105 ps i
 
 ``cov_ready`` is the AND of a part that depends on ``cov_data`` (the tag compares with S and S + 1 and the triangle compare
 with W) and a part from registers. The register part needs the previous quad on its last beat, which on the quad's first
-beat comes from the K registered with it (K of 1 or 2), and room in the output. The room test counts the beats in cycles 1 to 8
+beat comes from a one-beat flag (K of 1 or 2) registered with the quad, and room in the output. The last beat number,
+ceil(K/2) - 1, is formed in cycle 1 from the registered K, where it selects the triangle's row multiple. Cycle 1 was the
+shortest stage at placement, so the decrement moved there from cycle 0. The room test counts the beats in cycles 1 to 8
 as a one-hot register and takes the beats held in ``out_buffer`` as registered flags. A new quad is taken only if at most
 nine beats are undelivered at the start of its cycle 0. Those nine are then presented in cycles 0 to 8 if ``frag_ready``
 stays high, and the new quad's first beat is presented in cycle 9.

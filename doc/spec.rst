@@ -533,7 +533,7 @@ The interpolator's pipeline runs over nine cycles, with register groups named ``
    * - 0
      - admission at the port, page lookup
    * - 1
-     - coverage register, triangle change test, plane row address
+     - coverage register, last beat number, triangle change test, plane row address
    * - 2
      - coefficient SRAM access for the first quad of a triangle; register file read and shift amounts for later quads of two
        or more beats
