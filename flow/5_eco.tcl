@@ -27,6 +27,11 @@ foreach scene {slow fast} {
 unset_case_analysis [get_ports scan_en]
 source [file dirname [info script]]/../tools/routed_repair.tcl
 set_case_analysis 0 [get_ports scan_en]
+
+# With scan enable free, the shift-mode paths from scan enable miss by some 700 ps at the functional clock,
+# and the rounds above end on them with functional misses of up to 26 ps left. A second repair, on setup
+# alone and with the case analysis set, works those.
+source [file dirname [info script]]/../tools/routed_setup_repair.tcl
 global_connect
 
 extract_parasitics -for_timing

@@ -18,7 +18,7 @@ $(STAMPS)/4_cts.sha256: $(PNR_DIR)/3_broadcast.odb $(FUNC_SDC) flow/common.tcl f
     flow/scan_stitch.tcl flow/4_cts.tcl
 $(STAMPS)/5_route.sha256: $(PNR_DIR)/4_cts.odb $(FUNC_SDC) flow/common.tcl flow/corners.tcl flow/5_route.tcl
 $(STAMPS)/5_eco.sha256: $(PNR_DIR)/5_route.odb $(FUNC_SDC) flow/common.tcl flow/corners.tcl flow/5_eco.tcl \
-    tools/routed_repair.tcl
+    tools/routed_repair.tcl tools/routed_setup_repair.tcl
 $(STAMPS)/5_recover.sha256: $(PNR_DIR)/5_eco.odb $(FUNC_SDC) flow/common.tcl flow/corners.tcl flow/5_recover.tcl
 $(STAMPS)/6_final.sha256: $(PNR_DIR)/5_recover.odb $(FUNC_SDC) flow/common.tcl flow/corners.tcl flow/6_final.tcl
 
