@@ -81,7 +81,7 @@ $(BUILD)/equiv/in/net.v: $(EQUIV_NETLIST) scripts/remove_ports.py FORCE
 	rm -rf $(BUILD)/equiv/in/stages
 	cp -r $(SYNTH_DIR)/stages $(BUILD)/equiv/in/stages
 
-$(PNR_DIR)/3_place.v: $(PNR_DIR)/3_place.odb
+$(PNR_DIR)/3_place.v: $(PNR_DIR)/3_place.odb ;
 
 $(BUILD)/equiv/report.json: $(BUILD)/equiv/in/ref.v $(BUILD)/equiv/in/net.v tools/eqcheck.yaml
 	@$(call run_logged,cd $(EQUIV_DIR) && $(EQUIV) --config $(CURDIR)/tools/eqcheck.yaml,$(BUILD)/equiv/logs/eqcheck.log)
