@@ -68,7 +68,7 @@ check-floorplan-selftest: $(PNR_DIR)/3_place.def scripts/damage_def.py scripts/c
 	    || { echo "the floorplan check missed the misplaced pin"; exit 1; }
 	@rm $(SELFTEST_DIR)/damaged.def
 
-$(PNR_DIR)/3_place.def: $(PNR_DIR)/3_place.odb
+$(PNR_DIR)/3_place.def: $(PNR_DIR)/3_place.odb ;
 $(PNR_DIR)/reports/2_floorplan.utilization.txt: $(PNR_DIR)/2_floorplan.odb
 	@cat $@
 

@@ -22,8 +22,10 @@ $(STAMPS)/5_eco.sha256: $(PNR_DIR)/5_route.odb $(FUNC_SDC) flow/common.tcl flow/
 $(STAMPS)/5_recover.sha256: $(PNR_DIR)/5_eco.odb $(FUNC_SDC) flow/common.tcl flow/corners.tcl flow/5_recover.tcl
 $(STAMPS)/6_final.sha256: $(PNR_DIR)/5_recover.odb $(FUNC_SDC) flow/common.tcl flow/corners.tcl flow/6_final.tcl
 
-$(PNR_DIR)/3_broadcast.v: $(PNR_DIR)/3_broadcast.odb
-$(PNR_DIR)/6_final.def $(PNR_DIR)/6_final.v: $(PNR_DIR)/6_final.odb
+# Files that a stage writes beside its database. Without the empty recipe, make keeps their old dates once
+# the database is rebuilt, and the GDS and the checks behind them stay stale.
+$(PNR_DIR)/3_broadcast.v: $(PNR_DIR)/3_broadcast.odb ;
+$(PNR_DIR)/6_final.def $(PNR_DIR)/6_final.v: $(PNR_DIR)/6_final.odb ;
 
 # GDS
 # KLayout streams the DEF with the cells' own layouts, as the platform's flow does. The technology file
