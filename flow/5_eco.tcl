@@ -32,6 +32,35 @@ set_case_analysis 0 [get_ports scan_en]
 # and the rounds above end on them with functional misses of up to 26 ps left. A second repair, on setup
 # alone and with the case analysis set, works those.
 source [file dirname [info script]]/../tools/routed_setup_repair.tcl
+
+# Last setup misses
+# Combinational LVT cells on each register path still within 3 ps of a miss take their SLVT twin, which has
+# the same footprint and pins, so no wire moves. Paths to ports are left out, because the only one there,
+# cov_ready, is read here about 40 ps worse than sign-off reads it.
+extract_parasitics -for_timing
+set swapped 0
+foreach path [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 -slack_max 3.0] {
+    if {[get_property [$path endpoint] is_port]} {
+        continue
+    }
+    foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if {[get_property $pin direction] ne "output"} {
+            continue
+        }
+        set cell [get_cells -of_objects $pin]
+        set master [get_property $cell ref_name]
+        if {![regexp {^([A-Z].*)_ASAP7_75t_L$} $master -> base] || [regexp {^(SDF|DFF|DHL|DLL|ICG)} $master]} {
+            continue
+        }
+        set twin [get_lib_cells -quiet */${base}_ASAP7_75t_SL]
+        if {[llength $twin] && ![get_property [lindex $twin 0] dont_use]} {
+            replace_cell $cell [lindex $twin 0]
+            incr swapped
+        }
+    }
+}
+puts "cells swapped to SLVT on the last misses: $swapped"
 global_connect
 
 extract_parasitics -for_timing
