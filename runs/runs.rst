@@ -8,7 +8,8 @@ column counts sign-off's markers. Area is the standard cell area in um2 without 
 area plus the macros over the L core (34,097.9 um2). Netlist A is the synthesis of commit 2c7b8ac (70,445
 cells), netlist B that of the RTL after fa422fb with the page lookup and lane edits then in progress (69,206
 cells), and netlist C the last one of those edits (69,535 cells), which went through the whole CI flow from an
-empty build folder.
+empty build folder. Netlist D is the synthesis of commit 226ba88, which forms the last beat number in cycle 1
+(69,198 cells by our cell report, where netlist C counts 69,528).
 
 .. list-table::
    :header-rows: 1
@@ -244,6 +245,39 @@ empty build folder.
      - 0
      - 13,823 (59.1%)
      - ``rebuild-from-empty.rst``
+   * - cycle 1 rebalance, placement and CI flow
+     - D
+     - placed
+     - -13.9
+     - -105.6
+     - +123.4
+     - +7.5
+     -
+     -
+     - 12,592 (55.5%)
+     - ``cycle1-rebalance.rst``
+   * - cycle 1 rebalance, first route, sign-off run
+     - D
+     - routed
+     - -15.7
+     - -139.1
+     -
+     -
+     -
+     -
+     -
+     - ``cycle1-rebalance.rst``
+   * - cycle 1 rebalance, SLVT swap of the last misses, whole flow and sign-off from an empty build folder
+     - D
+     - routed
+     - +0.3
+     - 0
+     - +107.0
+     - +4.9
+     - 0
+     - 0
+     - 13,906 (59.3%)
+     - ``cycle1-rebalance.rst``
 
 ``runs/signoff.csv`` is generated, not edited. The whole sign-off run of ``make signoff`` writes it with
 ``--record``, and the record check of every later run holds the main figures to it within 2%.
