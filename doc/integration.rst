@@ -4,7 +4,7 @@ Integration notes
 ``attr_interp`` is one flat block that the shader core instantiates once. This page lists what the shader-core
 integrator receives and what the block expects from its surroundings. Port behaviour and formats are in the
 attr_interp specification and the attr_interp interface document, and the floorplan and grid in the floorplan
-document. Figures below come from the signed-off run (``runs/backend-signoff-pass.rst``) unless a row says
+document. Figures below come from the signed-off run (``runs/cycle1-rebalance.rst``) unless a row says
 otherwise, and the README says what is still open.
 
 Views
@@ -61,9 +61,9 @@ Supplies
 straps should land on them at that pitch or a multiple of it. Signals stay on M2 to M7, so the chip can route over
 the block on M8 and M9 between the straps.
 
-The block draws 78.1 mW on the workload run of the testbench at 909 ps, by sign-off's power check. Its own static
-drop is 1.13% (7.9 mV) on each rail with feeds on M9, against the 3% that the specification allows. The chip's
-grid down to the M9 straps has the remaining 1.87%, since the two drops add.
+The block draws 78.2 mW on the workload run of the testbench at 909 ps, by sign-off's power check. Its own static
+drop is 1.15% (8.1 mV) on each rail with feeds on M9, against the 3% that the specification allows. The chip's
+grid down to the M9 straps has the remaining 1.85%, since the two drops add.
 
 Clocks and resets
 -----------------
@@ -78,14 +78,14 @@ Clocks and resets
      - port skew, SS (ps)
    * - ``clk``
      - 909
-     - 262 to 320
-     - 258
-     - 10.4
+     - 271 to 332
+     - 264
+     - 10.2
    * - ``fabric_clk``
      - 1250
-     - 138 to 144
-     - 130
-     - 2.4
+     - 130 to 138
+     - 122
+     - 4.0
 
 The insertion delays are the flow's extraction of the final layout with the 5% late derate, over the clock
 pins of every register in the domain. The last two columns are sign-off's clock check.
@@ -133,7 +133,7 @@ between the pins: ``cov_data`` reaches it combinationally, in 149 ps between the
 Scan
 ----
 
-The block has sixteen chains, fourteen on ``clk`` (1,228 or 1,229 flops each) and two on ``fabric_clk`` (525 and
+The block has sixteen chains, fourteen on ``clk`` (1,226 or 1,227 flops each) and two on ``fabric_clk`` (525 and
 526). ``scan_en`` high selects shift in every flop and opens every clock gate. ASAP7's scan flop has only an
 inverted output, and each flop takes the previous one's inverted output on its scan input, so a bit inverts at
 every flop. A pattern loaded into a chain of length n appears at ``scan_out`` inverted when n is odd, and when
