@@ -177,3 +177,10 @@ out 51 ps faster (748.9 ps), so the spread grew to 143.4 ps. The flow keeps the 
 the 137.1 ps after the copies stays listed as a miss of the estimate before the clock tree. The placed
 database, which the trial netlist's bound names, meets the limit, and the routed one, which the specification
 judges, reads 47.0 ps.
+
+Repeat from an empty build folder
+---------------------------------
+
+``make final gds BUILD=build/fresh2 THREADS=8`` at the same commit rebuilt the layout in a second empty folder.
+The synthesized netlist, every stage's DEF and the final netlist have the SHA-256 prefixes above, so the layout
+repeats byte for byte at eight threads. The sign-off run was not repeated on it.
