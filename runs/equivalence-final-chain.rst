@@ -62,7 +62,8 @@ unset, or that cut out the logic around the copies, ended the same way. So did t
 6,300 s, whose search still stopped at 645 s, and with the search's share raised so that it ran for 2,103 s
 (``tools/logs/equiv_final.txt``). Run again on the databases of the rebuild (``rebuild-from-empty.rst``) with
 the unset registers chosen after the reset, once as it stands and once comparing both netlists only after the
-reset, it stopped at 784 and 781 s without a relation. The job stays in as ``make equiv-copies`` and in
+reset, it stopped at 784 and 781 s without a relation. On the rebalanced layout, with 27 copies
+(``cycle1-rebalance.rst``), the committed job stopped at 678 s, again without a relation. The job stays in as ``make equiv-copies`` and in
 ``signoff/pending`` (``equiv_final``).
 
 A correction
