@@ -144,3 +144,8 @@ Flat timing
 
 The design is one flat level, so its timing is signed off on the whole netlist, and no timing across a hierarchy
 of partitions is needed inside the block.
+
+Inside the block, the worst setup path keeps +5.9 ps at SS between registers and +0.3 ps on ``cov_data`` to
+``cov_ready``, and the worst hold path keeps +4.9 ps at FF (a scan path in the output buffer), each beyond the
+30 and 8 ps of uncertainty. A flat timing run of the shader core with this netlist and SPEF should check these
+margins again, since the chip's clock tree and its extraction of the block's surroundings can move them.
