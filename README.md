@@ -27,7 +27,7 @@ Each figure below names its run:
 |---|---|---|---|
 | S | `make -k signoff` from an empty build folder: the `signoff` run on the final layout, SIGNOFF PASS | b3deff5 (RTL 226ba88) | `runs/cycle1-rebalance.rst`, `runs/signoff.csv` |
 | P | the project's own scripts of the same `make -k signoff`, on the same database | b3deff5 | `runs/cycle1-rebalance.rst` |
-| C | CI (`.ci/run`) from a clean clone, through placement | 5d086ee | `runs/runs.rst`, CI time |
+| C | CI (`.ci/run`) from a clean clone, through placement | 5d086ee, repeated with equal figures at e6d38bd | `runs/runs.rst`, CI time |
 | E | `make check-copies equiv-final` on the databases of run S | b3deff5 | `runs/cycle1-rebalance.rst`, `runs/equivalence-final-chain.rst` |
 | R | `make final gds` in a second empty build folder: every netlist and DEF equal to run S's byte for byte | b3deff5 | `runs/cycle1-rebalance.rst` |
 
