@@ -115,7 +115,8 @@ everything from the committed files in 59 minutes and ended in SIGNOFF PASS:
    COPIES PASS 27 copies with the cell, clock, data and scan enable of their registers
 
 Both links of ``make equiv-final`` proved equal (register by register, scan enable at 0). The copy link
-(``make equiv-copies``) was not run on this layout. The run rewrote ``runs/signoff.csv``. The worst setup
+(``make equiv-copies``), run afterwards on the same databases, stopped at 678 s without a relation
+(``equivalence-final-chain.rst``). The run rewrote ``runs/signoff.csv``. The worst setup
 item is the port path ``cov_data[13]`` to ``cov_ready`` at +0.3 ps, and the worst register path is
 +5.9 ps (``u_setup_pipe`` reciprocal into the multiplier's first partial products).
 
@@ -129,7 +130,7 @@ item is the port path ``cov_data[13]`` to ``cov_ready`` at +0.3 ps, and the wors
      - +14.2 / +50.5 / +69.1
      - +0.3 / +41.8 / +63.5
    * - setup SS, register paths only (ps)
-     - +14.2
+     - not recorded
      - +5.9
    * - hold SS / TT / FF (ps)
      - +18.6 / +10.5 / +4.5
@@ -175,8 +176,7 @@ To close the 0.8 ps after the copies, the repair after the copies ran with a set
 of the placed database (six threads). It resized 4,312 cells and left cycle 4 at 892.3 ps, while cycle 8 came
 out 51 ps faster (748.9 ps), so the spread grew to 143.4 ps. The flow keeps the repair without a margin, and
 the 137.1 ps after the copies stays listed as a miss of the estimate before the clock tree. The placed
-database, which the trial netlist's bound names, meets the limit, and the routed one, which the specification
-judges, reads 47.0 ps.
+database meets the limit, and the routed one, which the specification judges, reads 47.0 ps.
 
 Repeat from an empty build folder
 ---------------------------------
