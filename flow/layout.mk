@@ -1,7 +1,7 @@
 # Layout after placement: broadcast copies, clock trees, routing, the timing ECO, recovery, finishing and the GDS,
 # then sign-off, the project's own checks on the final layout and the views that the shader-core integrator takes
 
-.PHONY: broadcast cts route eco recover final gds signoff signoff-run stage-spread-final slvt-share scan-shift views
+.PHONY: broadcast cts route eco recover final gds signoff signoff-run stage-spread-final stage-spread-broadcast slvt-share scan-shift views
 .PHONY: picture-routed reset-xcheck check-floorplan-final check-copies
 
 broadcast: $(PNR_DIR)/3_broadcast.odb
@@ -67,6 +67,13 @@ stage-spread-final: $(PNR_DIR)/6_final.odb scripts/stage_spread.tcl
 	@$(call run_logged,SPREAD_STAGE=6_final SPREAD_REPORT=$(PNR_DIR)/reports/6_final_spread.txt \
 	    $(LAYOUT) scripts/stage_spread.tcl,$(PNR_DIR)/logs/6_final_spread.log)
 	@cat $(PNR_DIR)/reports/6_final_spread.txt
+
+# The same estimate after the broadcast copies, the last database before the clock tree. It is not part of
+# make signoff, and it fails on the signed-off layout (signoff/pending, stage_spread_broadcast).
+stage-spread-broadcast: $(PNR_DIR)/3_broadcast.odb scripts/stage_spread.tcl
+	@$(call run_logged,SPREAD_STAGE=3_broadcast SPREAD_REPORT=$(PNR_DIR)/reports/3_broadcast_spread.txt \
+	    $(LAYOUT) scripts/stage_spread.tcl,$(PNR_DIR)/logs/3_broadcast_spread.log)
+	@cat $(PNR_DIR)/reports/3_broadcast_spread.txt
 
 # Floorplan check on the final layout, where the scan chains are stitched and checked in full
 check-floorplan-final: $(PNR_DIR)/6_final.def scripts/check_floorplan.tcl

@@ -69,7 +69,8 @@ rebuild of the whole layout from committed files (runs S and R).
 Open, each also in `signoff/pending` where a check of ours fails:
 
 - The stage spread estimate after the broadcast copies, the last database before the clock tree, reads
-  137.1 ps against 136.3 ps (run S's database, `runs/cycle1-rebalance.rst`). Cycle 5 grows there from 887.0 to
+  137.1 ps against 136.3 ps (`make stage-spread-broadcast` on run S's database at b3deff5,
+  `runs/cycle1-rebalance.rst`). Cycle 5 grows there from 887.0 to
   893.1 ps, and the repair after the copies, which mends only negative slack, also speeds up the short stages.
   A setup margin of 20 ps in that repair widened the spread to 143.4 ps, so the flow keeps it as it is. The
   placed figure (134.2 ps) and the routed one (47.0 ps, which the specification judges) meet the limit.
@@ -132,6 +133,7 @@ run that ends in SIGNOFF PASS counts as signed off.
 | `make model` | the rumur models of the residency protocol (outside CI) |
 | `make equiv`, `make early` | equivalence of the placed netlist with the RTL, and sign-off's early checks on it |
 | `make stage-spread` | stage spread of the interpolator on the placed database |
+| `make stage-spread-broadcast` | the same estimate after the broadcast copies, which fails (137.1 ps, open below) |
 | `make -k signoff` | the whole flow to GDS, the `signoff` run with `--record`, and the project's own scripts on the final database |
 | `make views` | the hand-off views (GDS, LEF, Liberty for three corners, netlist, SPEF, SDC) from the final database |
 | `make equiv-final`, `make check-copies` | equivalence of the final netlist in links from the placed one, and the structural check of the broadcast copies (both also in `make signoff`) |
