@@ -97,3 +97,9 @@ min = 4.0
 [[goal]]
 figure = "bench_setup_cycles_per_plane"
 max = 2.0
+
+# Outline fixed at RTL freeze: an L in a 246.456 x 189.54 um box (1.3:1),
+# sized for 54% starting utilization of the L core at the first synthesis
+[[goal]]
+figure = "die_area_um2"
+max = 46714
