@@ -124,6 +124,7 @@ set ::clock_tree_built 1
 read_sdc $::env(FUNC_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+align_output_budgets
 
 # Setup repair
 repair_timing -setup -setup_margin 10

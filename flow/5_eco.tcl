@@ -12,6 +12,7 @@ set_layers
 set rules $platform/rcx_patterns.rules
 set_extraction_rules_file $rules
 extract_parasitics -for_timing
+align_output_budgets
 foreach scene {slow fast} {
     puts [format "routed, %-5s setup %8.1f ps  hold %8.1f ps" $scene \
         [worst_slack -max -scene $scene] [worst_slack -min -scene $scene]]
@@ -34,18 +35,15 @@ set_case_analysis 0 [get_ports scan_en]
 source [file dirname [info script]]/../tools/routed_setup_repair.tcl
 
 # Last setup misses
-# Combinational LVT cells on each register path still within 3 ps of a miss take their SLVT twin, which has
-# the same footprint and pins, so no wire moves. Paths to ports are left out, because the only one there,
-# cov_ready, is read here about 40 ps worse than sign-off reads it.
+# Combinational LVT cells on each path still within 3 ps of a miss, port paths included, take their SLVT
+# twin, which has the same footprint and pins, so no wire moves.
 extract_parasitics -for_timing
+align_output_budgets
 set swapped 0
 foreach path [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 -slack_max 3.0] {
-    if {[get_property [$path endpoint] is_port]} {
-        continue
-    }
     foreach point [get_property $path points] {
         set pin [get_property $point pin]
-        if {[get_property $pin direction] ne "output"} {
+        if {[get_property $pin is_port] || [get_property $pin direction] ne "output"} {
             continue
         }
         set cell [get_cells -of_objects $pin]
@@ -64,6 +62,7 @@ puts "cells swapped to SLVT on the last misses: $swapped"
 global_connect
 
 extract_parasitics -for_timing
+align_output_budgets
 foreach scene {slow fast} {
     puts [format "after the ECO, %-5s setup %8.1f ps  hold %8.1f ps" $scene \
         [worst_slack -max -scene $scene] [worst_slack -min -scene $scene]]

@@ -11,6 +11,7 @@ set_layers
 
 set_extraction_rules_file $platform/rcx_patterns.rules
 extract_parasitics -for_timing
+align_output_budgets
 
 proc report_state {label} {
     foreach scene {slow fast} {

@@ -13,6 +13,7 @@ set_layers
 # A run that overflows stops here, since detailed routing would not close on it.
 global_route -congestion_report_file $reports/5_route_congestion.rpt -verbose
 estimate_parasitics -global_routing
+align_output_budgets
 foreach scene {slow fast} {
     puts [format "global route, %-5s setup %8.1f ps  hold %8.1f ps" $scene \
         [worst_slack -max -scene $scene] [worst_slack -min -scene $scene]]
@@ -30,6 +31,7 @@ detailed_placement
 global_route -end_incremental
 global_connect
 estimate_parasitics -global_routing
+align_output_budgets
 foreach scene {slow fast} {
     puts [format "repaired, %-5s setup %8.1f ps  hold %8.1f ps" $scene \
         [worst_slack -max -scene $scene] [worst_slack -min -scene $scene]]

@@ -31,6 +31,7 @@ write_verilog -remove_cells {TAPCELL* FILLER*} $results/6_final.v
 # Slack on extracted wires, for the record
 set_extraction_rules_file $platform/rcx_patterns.rules
 extract_parasitics -for_timing
+align_output_budgets
 set summary [open $reports/6_final.summary.txt w]
 foreach scene {slow fast} {
     puts $summary [format "%-5s setup WNS %8.1f ps  TNS %10.1f ps  hold WNS %8.1f ps  TNS %10.1f ps" $scene \
