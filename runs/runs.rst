@@ -278,6 +278,17 @@ empty build folder. Netlist D is the synthesis of commit 226ba88, which forms th
      - 0
      - 13,906 (59.3%)
      - ``cycle1-rebalance.rst``
+   * - CI with coverage from a clean clone, step times
+     - D
+     - placed
+     - -13.9
+     - -105.6
+     - +123.4
+     - +7.5
+     -
+     -
+     - 12,592 (55.5%)
+     - ``ci-steps.rst``
 
 ``runs/signoff.csv`` is generated, not edited. The whole sign-off run of ``make signoff`` writes it with
 ``--record``, and the record check of every later run holds the main figures to it within 2%.

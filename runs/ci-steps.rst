@@ -1,0 +1,86 @@
+CI steps with coverage
+======================
+
+Since RTL freeze, CI must also run sign-off's coverage check. We added ``coverage`` to the ``--only`` list of
+the ``signoff-function`` step, so one sign-off run judges lock, design, bench, coverage and mutants. Then we
+ran ``.ci/run`` at commit e3bc0be, with that one change to ``.ci/run``, in a clean clone with an empty home
+folder and 8 threads. Every step passed, in 15 min 10 s in all, which is inside the 20 minutes that CI aims at.
+
+Step times
+----------
+
+The earlier times are those of the CI run at 65f61ae in the run table, before coverage was added.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step of ``.ci/run``
+     - what it does
+     - at 65f61ae (s)
+     - at e3bc0be (s)
+   * - ``model-tests``
+     - the reference model's tests and generated cases
+     - 21
+     - 21
+   * - ``signoff-function``
+     - sign-off's lock, design, bench, coverage and mutant checks (coverage only at e3bc0be)
+     - 293
+     - 293
+   * - ``flow``
+     - synthesis, floorplan, placement, reports and the floorplan check (``make flow-ci``)
+     - 104
+     - 104
+   * - ``floorplan-check-selftest``
+     - the floorplan check on a damaged copy of the placed DEF
+     - 9
+     - 13
+   * - ``equivalence``
+     - equivalence of the placed netlist with the RTL
+     - 34
+     - 53
+   * - ``early``
+     - sign-off's early checks on the placed DEF
+     - 248
+     - 425
+   * - total
+     -
+     - 709
+     - 909
+
+The whole run took 910 s, the extra second being the package check at the start. Other jobs shared the machine
+during this run (load average 7 to 9 on 15 cores), and the netlist has changed since 65f61ae. Neither the
+``equivalence`` nor the ``early`` step runs anything that the change to ``.ci/run`` touches, and ``early``
+spends its time in sign-off's own timing of both modes at every corner.
+
+Coverage
+--------
+
+Coverage did not lengthen its step. Sign-off runs its checks side by side, and the step lasts as long as
+mutants do:
+
+.. code-block:: text
+
+   PASS  design       14 of 14 items passed, 13 s
+   PASS  bench        16 of 16 items passed, 45 s
+   PASS  coverage     3 of 3 items passed, 52 s
+   PASS  mutants      2 of 2 items passed, 290 s
+
+The report gives 99.84% of lines (1,267 of 1,269) and 99.65% of branches (572 of 574), against 90% for each.
+The misses are the ``default`` item of the case in ``rtl/packet_parser.v`` (line 245) and one arm of the
+``position_slot`` select in ``rtl/setup_pipe.v`` (line 301). The RTL is hand-written, so sign-off holds it to
+lines and branches and reports no toggle figure. Mutants caught 29 of 30 and 20 of 20, as before.
+
+The bench is built more than once in this run, inside sign-off. The bench check builds it in
+``bench/``, and the mutant check builds the same bench again in ``mutants/bench0/`` (about 25 s). Coverage
+does not reuse either, because it needs a build with line coverage (``coverage/line0/``) and a build of the RTL
+alone (``coverage/alone/``). These builds overlap the mutant runs, and the project cannot share them without
+changing sign-off, so we left them as they are. Coverage alone, as its own run in the same clone, took 64 s.
+A separate CI step would have cost about that much, while in the shared step it adds no wall time that
+we could measure.
+
+Not checked
+-----------
+
+Only one whole CI run was made, while other jobs were using the machine, and its times are not those of an
+idle one. The lock check had nothing to compare in the clone (N/A), as in the earlier CI runs. The placed
+figures equal those of the cycle 1 rebalance (func WNS -13.9 ps, shift worst slack +123.4 ps).
