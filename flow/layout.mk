@@ -135,6 +135,13 @@ VIEW_FILES := $(addprefix $(VIEWS_DIR)/$(DESIGN_TOP), .gds .lef .v .spef _func.s
 
 views: $(VIEW_FILES)
 
+# The abstract and the models name the last commit that changed the sources they are built from, so that a
+# rebuild at a later commit with the same sources gives the same files.
+VIEW_SOURCES := rtl constraints flow/*.tcl tools/synth.tcl tools/tools.mk tools/routed_repair.tcl \
+    tools/routed_setup_repair.tcl scripts/write_views.tcl
+VIEW_COMMIT := $(or $(shell git log -1 --format=%h -- $(VIEW_SOURCES) 2>/dev/null),unknown)
+VIEW_HEADER = make views, from the final layout of the sources at commit $(VIEW_COMMIT)
+
 $(VIEWS_DIR)/%_views.sdc: constraints/%.sdc
 	@mkdir -p $(@D)
 	grep -v "^set_driving_cell" $< > $@
@@ -152,11 +159,11 @@ $(VIEWS_DIR)/$(DESIGN_TOP)_%.sdc: $(PNR_DIR)/6_final.odb constraints/%.sdc scrip
 	    $(LAYOUT) scripts/write_views.tcl,$(VIEWS_DIR)/logs/sdc_$*.log)
 
 $(VIEWS_DIR)/$(DESIGN_TOP)_%.lib: $(PNR_DIR)/6_final.odb $(VIEWS_DIR)/func_views.sdc scripts/write_views.tcl
-	@$(call run_logged,VIEW=liberty VIEW_CORNER=$* VIEW_SDC=$(VIEWS_DIR)/func_views.sdc VIEW_FILE=$@ \
+	@$(call run_logged,VIEW=liberty VIEW_CORNER=$* VIEW_SDC=$(VIEWS_DIR)/func_views.sdc VIEW_FILE=$@ VIEW_HEADER="$(VIEW_HEADER)" \
 	    $(LAYOUT) scripts/write_views.tcl,$(VIEWS_DIR)/logs/liberty_$*.log)
 
 $(VIEWS_DIR)/$(DESIGN_TOP).%: $(PNR_DIR)/6_final.odb $(VIEWS_DIR)/func_views.sdc scripts/write_views.tcl
-	@$(call run_logged,VIEW=$* VIEW_SDC=$(VIEWS_DIR)/func_views.sdc VIEW_FILE=$@ \
+	@$(call run_logged,VIEW=$* VIEW_SDC=$(VIEWS_DIR)/func_views.sdc VIEW_FILE=$@ VIEW_HEADER="$(VIEW_HEADER)" \
 	    $(LAYOUT) scripts/write_views.tcl,$(VIEWS_DIR)/logs/$*.log)
 
 # Picture of the routed layout for the README

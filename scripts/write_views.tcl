@@ -73,3 +73,17 @@ switch $view {
         error "unknown view $view"
     }
 }
+
+# The first line of an abstract or a model names its make target and sources in place of the writer's stamp.
+if {$view in {lef liberty}} {
+    set file [open $::env(VIEW_FILE)]
+    set text [read $file]
+    close $file
+    set header [expr {$view eq "lef" ? "# $::env(VIEW_HEADER)" : "/* $::env(VIEW_HEADER) */"}]
+    if {![regexp {^[^\n]*generated-by[^\n]*\n} $text stamp]} {
+        error "the $view view has no stamp line to replace"
+    }
+    set file [open $::env(VIEW_FILE) w]
+    puts -nonewline $file "$header\n[string range $text [string length $stamp] end]"
+    close $file
+}
