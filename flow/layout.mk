@@ -50,18 +50,22 @@ $(PNR_DIR)/6_final.gds: $(PNR_DIR)/6_final.def $(PNR_DIR)/klayout.lyt
 # Sign-off
 # One whole run on the final layout, then the project's own scripts on the routed database. The command's
 # verdict is kept until the scripts have run, and make -k signoff goes on past a script that fails. The run
-# writes its figures to runs/signoff.csv, which the record check of later runs compares against.
+# writes its figures to runs/signoff.csv, which the record check of later runs compares against, and holds
+# the committed abstract and timing models in views/ against the ones built from this layout.
 SIGNOFF_JOBS := 8
 SIGNOFF_STATUS := $(BUILD)/signoff/full.status
+VIEWS_DIR := $(BUILD)/views
+VIEW_CORNERS := slow typical fast
+COMMITTED_VIEWS := $(VIEWS_DIR)/$(DESIGN_TOP).lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN_TOP)_$(corner).lib)
 
 signoff: signoff-run stage-spread-final slvt-share scan-shift reset-xcheck check-floorplan-final check-copies \
     equiv-final
 	@test "$$(cat $(SIGNOFF_STATUS))" = 0 || { echo "sign-off failed, see $(BUILD)/signoff/full"; exit 1; }
 
-signoff-run: $(PNR_DIR)/6_final.def $(PNR_DIR)/6_final.gds
+signoff-run: $(PNR_DIR)/6_final.def $(PNR_DIR)/6_final.gds $(COMMITTED_VIEWS)
 	@mkdir -p $(BUILD)/signoff
-	signoff run $(SIGNOFF_CONFIG) -D layout=$(PNR_DIR)/6_final -D synth=$(NETLIST) -j $(SIGNOFF_JOBS) \
-	    --record --out $(BUILD)/signoff/full; echo $$? > $(SIGNOFF_STATUS)
+	signoff run $(SIGNOFF_CONFIG) -D layout=$(PNR_DIR)/6_final -D synth=$(NETLIST) -D views=$(VIEWS_DIR) \
+	    -j $(SIGNOFF_JOBS) --record --out $(BUILD)/signoff/full; echo $$? > $(SIGNOFF_STATUS)
 
 stage-spread-final: $(PNR_DIR)/6_final.odb scripts/stage_spread.tcl
 	@$(call run_logged,SPREAD_STAGE=6_final SPREAD_REPORT=$(PNR_DIR)/reports/6_final_spread.txt \
@@ -128,8 +132,6 @@ scan-shift: $(PNR_DIR)/6_final.v $(SCAN_DIR)/cells.v $(SCAN_DIR)/lengths.txt scr
 # Views for the integrator
 # The Liberty models are written one corner to a session, from constraints without the driving cells of the
 # slow library, because a model counts the clock port's driver into every arc.
-VIEWS_DIR := $(BUILD)/views
-VIEW_CORNERS := slow typical fast
 VIEW_FILES := $(addprefix $(VIEWS_DIR)/$(DESIGN_TOP), .gds .lef .v .spef _func.sdc _shift.sdc) \
     $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN_TOP)_$(corner).lib)
 

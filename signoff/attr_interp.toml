@@ -6,6 +6,8 @@ design = "design.json"
 layout = "build/pnr/6_final"
 # The synthesized netlist that the layout was built from
 synth = "build/synth/attr_interp.v"
+# The views that make views built from that layout
+views = "build/views"
 
 [files]
 synth = "$synth"
@@ -65,3 +67,14 @@ reason = "asynchronous fabric reset into its two-flop synchronizer"
 scheme = "reset"
 from = ["u_core_reset_sync.stage2"]
 reason = "the synchronized core reset reaches the fabric side only through a second synchronizer, which starts the flush there"
+
+# Views for the integrator
+# The committed abstract and timing models must equal those that make views builds from the final layout.
+
+[[rebuilt]]
+committed = "views/attr_interp.lef"
+built = "$views/attr_interp.lef"
+
+[[rebuilt]]
+committed = "views/attr_interp_*.lib"
+built = "$views/attr_interp_*.lib"
