@@ -329,8 +329,175 @@ Layout of ``broadcast_0`` and ``broadcast_1`` (two's complement values):
    * - [277]
      - special: the result is the quiet NaN
 
+Lane count
+~~~~~~~~~~
+
+The interpolator has eight lanes, four pixel lanes in each of two component slots. No parameter or ``localparam`` sets
+that number. It is written out in the RTL in these places, which must change together:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - What fixes the count
+   * - ``rtl/attr_interp.v``
+     - eight ``interp_lane`` instances, ``u_lane_0`` to ``u_lane_7``. Lane n takes ``broadcast_0`` for n below 4 and
+       ``broadcast_1`` otherwise, gets its pixel offsets as constants and drives ``beat_data[32n+31:32n]``. The port
+       ``frag_data`` is 256 bits.
+   * - ``rtl/interp_ctrl.v``
+     - two component slots. ``slot`` runs from 0 to 1 in every generate loop, ``s5_broadcast`` is two sets of 278
+       bits, and each of the eight register file entries holds the two planes of one beat (210 bits). A quad has
+       ceil(K/2) beats, and slot 1 gets zero planes on the last beat at odd K.
+   * - ``rtl/coef_store.v``
+     - two ``sram_256x128`` plane SRAMs (``u_plane_ram_0`` for component 2j, ``u_plane_ram_1`` for 2j + 1), with one
+       105-bit plane in each 128-bit row
+   * - ``rtl/out_buffer.v``
+     - beats of 256 bits, held as 257-bit entries with the last flag
+   * - ``rtl/residency.v``, ``rtl/setup_pipe.v``
+     - ceil(K/2) coefficient rows for each triangle, because a row holds the two planes of one beat
+
+The beat layout of the attr_interp specification (Result beats) and its row count for a block (Residency and
+admission) assume the same two slots.
+
+Eight is the only count in the accepted range of 6 to 12 that the coefficient store, setup and the fragment output can
+all feed. Call the lane count L.
+
+#. Every pixel of a quad is interpolated, helper pixels included, so one component of a quad is four results. For the
+   lanes of a beat to work on whole components, L must be a multiple of four, and L / 4 is the number of slots. Six and
+   ten lanes would give 1.5 and 2.5 components a beat, so the four pixels of one component would straddle two beats,
+   and the lanes could no longer share broadcast registers in fixed groups of four. That leaves 8 and 12.
+#. A lane makes one 32-bit result a cycle. ``frag_data`` carries one 256-bit beat a cycle, which is 256 / 32 = 8
+   results. Twelve lanes make 384 bits a cycle, which needs a 384-bit port or holds the lanes to two thirds of their
+   rate.
+#. The first quad of a triangle needs one plane for each slot in every beat. A plane (A, B, C, the largest exponent
+   and the special flag) is 105 bits and fills one 128-bit row, and each of the two macros reads one row a cycle. That
+   gives two planes a cycle, enough for two slots. Twelve lanes would need three planes (315 bits) a cycle, and so a
+   third macro.
+#. Setup writes one plane every two cycles, so a triangle of K components takes 2K cycles of setup. When K is a
+   multiple of L / 4, a quad takes 4K / L beats, and a triangle of Q quads keeps the lanes busy for 4QK / L cycles.
+   Setup keeps up when 4QK / L >= 2K, which is Q >= L / 2. Full rate is required on triangles of four or more quads,
+   so L can be at most 8. Twelve lanes would need six quads a triangle. On four-quad triangles they would run at 2Q / L
+   = 8 / 12 of their rate, because at K = 12 such a triangle keeps them busy for 16 cycles and setup needs 24.
+
+As an example, take eight lanes, K = 16 and triangles of four quads. A quad takes 8 beats and a triangle 32 cycles, and
+setup writes the triangle's 16 planes in the same 32 cycles. The first quad reads the SRAMs in 8 of those cycles, and
+the write queue puts the 16 planes into the other 24, up to two a cycle when they go to different SRAMs.
+
+The first synthesis with eight lanes came out far above the planned size. Since no other count in the range can be fed,
+we kept the lanes and corrected the planned size instead (`Size`_).
+
 Top
 ---
 
 ``attr_interp`` holds the two reset synchronizers (``u_core_reset_sync`` on ``clk``, ``u_fabric_reset_sync`` on
 ``fabric_clk``), the units above and ``scan_out``, which is driven low until the chains are stitched.
+
+Size
+----
+
+The plan put the block at about 50,000 cells, from a unit table that summed to about 53,500. The first synthesis of the
+full RTL gave 67,189 cells, from which the outline was sized (floorplan document, Outline), and the frozen RTL gives
+69,198 cells with 18,196 registers. We keep the design as it is and correct the plan to the measured size. The measured
+column below is ``scripts/cell_report.py`` on the synthesized netlist of the signed-off run, the ``make -k signoff`` at
+b3deff5 from an empty build folder (RTL 226ba88, run S in the README). Macros are not counted, and the corrected plan
+is the measured count rounded to the nearest hundred.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Plan
+     - Measured (run S)
+     - Corrected plan
+   * - ``param_fifo``
+     - 2,500
+     - 1,229
+     - 1,200
+   * - ``packet_parser``, ``attr_decoder``
+     - 6,500
+     - 9,850 (2,353 and 7,497)
+     - 9,900
+   * - ``vertex_store`` control
+     - 1,500
+     - 1,135
+     - 1,100
+   * - ``setup_pipe``
+     - 12,000
+     - 28,076
+     - 28,100
+   * - ``residency``, ``coef_store`` control
+     - 1,500
+     - 2,512 (1,181 and 1,331)
+     - 2,500
+   * - ``interp_ctrl``, register file, broadcast registers
+     - 6,000
+     - 8,164
+     - 8,200
+   * - ``interp_lane``, eight lanes
+     - 16,000 (about 2,000 each)
+     - 6,428 (788 to 820 each)
+     - 6,400 (about 800 each)
+   * - ``out_buffer``, 17 beats of 257 bits
+     - 7,500
+     - 8,372
+     - 8,400
+   * - top level, outside every unit
+     -
+     - 3,432
+     - 3,400
+   * - total
+     - about 53,500
+     - 69,198
+     - about 69,200
+
+The top-level row holds the two reset synchronizers (6 cells) and 3,426 cells that carry no unit's name. Among them
+are the 256 inverters from the output register's inverted outputs to ``frag_data``. The rest are cells that synthesis
+moved across the units' borders and did not group back into one of them. A lane holds no multiplier. It selects four
+partial products from the odd multiples that ``interp_ctrl`` forms once for each slot, and sums them with 2C'. The
+locked ceiling of 100,000 cells stays as it is.
+
+Almost all of the excess is in ``setup_pipe``. The first synthesis counted 26,447 cells there. Counting the cells of
+the same netlist by their instance names inside ``u_setup_pipe`` gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part of ``setup_pipe``
+     - Cells
+     - Registers
+   * - two ``two_term_product`` units (``u_product_0``, ``u_product_1``)
+     - 12,890
+     - 1,118
+   * - two ``fp32_add`` units
+     - 2,396
+     - 272
+   * - one ``fp32_mul``
+     - 1,988
+     - 204
+   * - values carried with each plane (``carry``, ``carry_plane_a``, ``carry_plane_b``) and their clock gates
+     - 1,372
+     - 1,346
+   * - three word queues of eight words
+     - 861
+     - 813
+   * - triangle queue, three entries of 201 bits
+     - 611
+     - 603
+   * - other named registers and their clock gates (record entries, plane output, fetch state)
+     - 1,165
+     - 1,116
+   * - logic named only after ``u_setup_pipe`` (fetch side, port choice, queue selects, plane schedule)
+     - 6,793
+     - 0
+   * - total
+     - 28,076
+     - 5,472
+
+The two-term product units alone are larger than the whole setup figure of the plan. Each forms two exact 48-bit
+products of a 24-bit significand and a 24-bit position magnitude (three 24 x 8 partial products each), shifts the
+smaller one by the exponent difference, adds them in 76 bits, and normalizes and rounds once, over five stages. A
+plane starts every other cycle and takes 20 cycles, so up to ten planes are in flight, and each carries u0, the
+position differences, r, x0 and y0 and its control in registers of its own until the unit that needs them. The
+reciprocal r is not computed here. It comes with the triangle record and only rides along until the multiplier has
+formed A and B. The fetch side keeps three word queues, one for each vertex, and a triangle queue in flops, so that
+setup can start a plane on every other cycle while the vertex banks are shared with the decoder.
