@@ -25,7 +25,8 @@ export REPORTS_DIR := $(PNR_DIR)/reports
 .NOTPARALLEL:
 .DELETE_ON_ERROR:
 .DEFAULT_GOAL := flow-ci
-.PHONY: synth floorplan place report flow-ci equiv early check-floorplan check-floorplan-selftest stage-spread picture clean FORCE
+.PHONY: synth floorplan place report flow-ci equiv early check-floorplan check-floorplan-selftest \
+    check-floorplan-final-selftest stage-spread picture clean FORCE
 
 include tools/tools.mk
 include flow/layout.mk
@@ -67,6 +68,25 @@ check-floorplan-selftest: $(PNR_DIR)/3_place.def scripts/damage_def.py scripts/c
 	@grep -E "^FAIL pins: 1 off their edge or layer: frag_valid " $(SELFTEST_DIR)/check_floorplan.log \
 	    || { echo "the floorplan check missed the misplaced pin"; exit 1; }
 	@rm $(SELFTEST_DIR)/damaged.def
+
+# On a copy of the final DEF with a cell, a wire segment, a via, a patch and a grid strap put into the notch,
+# the floorplan check must fail on the notch alone and name every one of them.
+NOTCH_FAULTS := cell u_interp_ctrl._12438_, grid VDD, wire u_interp_ctrl._05190_, wire u_interp_ctrl._05191_, \
+    wire u_interp_ctrl._05192_
+
+check-floorplan-final-selftest: $(PNR_DIR)/6_final.def scripts/damage_def.py scripts/check_floorplan.tcl
+	@mkdir -p $(SELFTEST_DIR)
+	python3 scripts/damage_def.py $< $(SELFTEST_DIR)/damaged_final.def \
+	    --cell-into-notch u_interp_ctrl._12438_ --wire-into-notch u_interp_ctrl._05190_ \
+	    --via-into-notch u_interp_ctrl._05191_ --patch-into-notch u_interp_ctrl._05192_ --strap-into-notch VDD
+	@if CHECK_DEF=$(SELFTEST_DIR)/damaged_final.def openroad -no_splash -exit -threads $(THREADS) \
+	    scripts/check_floorplan.tcl > $(SELFTEST_DIR)/check_floorplan_final.log 2>&1; then \
+	    echo "the floorplan check passed a final layout with shapes in the notch"; exit 1; fi
+	@grep -Fx "FAIL notch_empty: 5 shapes inside: $(NOTCH_FAULTS)" $(SELFTEST_DIR)/check_floorplan_final.log \
+	    || { echo "the floorplan check missed a shape in the notch"; exit 1; }
+	@grep -Fx "FAIL 1 rules" $(SELFTEST_DIR)/check_floorplan_final.log \
+	    || { echo "the floorplan check failed on more than the notch"; exit 1; }
+	@rm $(SELFTEST_DIR)/damaged_final.def
 
 $(PNR_DIR)/3_place.def: $(PNR_DIR)/3_place.odb ;
 $(PNR_DIR)/reports/2_floorplan.utilization.txt: $(PNR_DIR)/2_floorplan.odb

@@ -296,3 +296,7 @@ never read as a pass. A partly stitched layout fails the rule.
 
 ``make check-floorplan-selftest`` shows that the check can fail. It copies the placed DEF with vertex bank 0
 turned R90 and ``frag_valid`` moved to the west edge, and passes only if the check fails and names both.
+``make check-floorplan-final-selftest`` does the same on the final DEF for the notch. Its copy has a cell, a
+signal wire segment, a via, a patch and a grid strap moved or added into the notch, and the check must fail on
+the notch rule alone and name all five. Patches (``RECT`` in the DEF) are read through the wire decoder, since
+OpenROAD's path iterator leaves them out. Metal fill is not read, because the flow writes none.

@@ -113,10 +113,11 @@ foreach bterm [$block getBTerms] {
         }
     }
 }
-# Signal wires are read shape by shape, vias and patches included, as the path iterator gives them.
+# Signal wires are read shape by shape, segments and vias as the path iterator gives them.
 set wire_paths [odb::dbWirePathItr]
 set wire_path [odb::dbWirePath]
 set path_shape [odb::dbWirePathShape]
+set decoder [odb::dbWireDecoder]
 set wired_layers {}
 foreach net [$block getNets] {
     foreach swire [$net getSWires] {
@@ -139,6 +140,22 @@ foreach net [$block getNets] {
                 dict set wired_layers [[$shape getTechLayer] getName] 1
             }
             if {[in_notch [box_of $shape]]} {
+                lappend intruders "wire [$net getName]"
+            }
+        }
+    }
+
+    # The path iterator leaves out patches (RECT in DEF), so the decoder reads them. Tcl cannot take the
+    # decoder's rectangle, but its four offsets from the current point follow the patch's opcode in the wire.
+    $decoder begin $wire
+    while {[set opcode [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
+        if {$opcode == $::odb::dbWireDecoder_POINT || $opcode == $::odb::dbWireDecoder_POINT_EXT} {
+            lassign [$decoder getPoint] x y
+        } elseif {$opcode == $::odb::dbWireDecoder_RECT} {
+            set patch [$decoder getJunctionId]
+            lassign [lmap offset {0 1 2 3} { $wire getData [expr {$patch + $offset}] }] dx0 dy0 dx1 dy1
+            dict set wired_layers [[$decoder getLayer] getName] 1
+            if {[in_notch [list [expr {$x + $dx0}] [expr {$y + $dy0}] [expr {$x + $dx1}] [expr {$y + $dy1}]]]} {
                 lappend intruders "wire [$net getName]"
             }
         }
