@@ -59,7 +59,7 @@ VIEW_CORNERS := slow typical fast
 COMMITTED_VIEWS := $(VIEWS_DIR)/$(DESIGN_TOP).lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN_TOP)_$(corner).lib)
 
 signoff: signoff-run stage-spread-final slvt-share scan-shift reset-xcheck check-floorplan-final check-copies \
-    equiv-final
+    equiv-final equiv-copies-abc
 	@test "$$(cat $(SIGNOFF_STATUS))" = 0 || { echo "sign-off failed, see $(BUILD)/signoff/full"; exit 1; }
 
 signoff-run: $(PNR_DIR)/6_final.def $(PNR_DIR)/6_final.gds $(COMMITTED_VIEWS)
@@ -93,6 +93,40 @@ check-copies: $(PNR_DIR)/3_broadcast.v scripts/check_copies.py
 	python3 scripts/check_copies.py $<
 	@if python3 scripts/check_copies.py $< --swap-data > /dev/null; then \
 	    echo "the copy check passed two copies with swapped data"; exit 1; fi
+
+# Copy link in ABC
+# Yosys writes an AIGER of the folded and of the broadcast netlist, with scan enable low, the fakerams cut out
+# and every latch at 0, and ABC's register correspondence pairs each copy with its register. A clock input is
+# high in the steps that hold its rising edge, so the two clocks tick freely and the clock gates act as enables.
+# The self-test gives one copy the data of another bit, which must end in a counterexample, and clocks one copy
+# from a data net, which the clock check must refuse.
+.PHONY: equiv-copies-abc equiv-copies-abc-selftest
+COPIES_ABC_DIR := $(BUILD)/equiv_copies_abc
+COPIES_ABC := python3 scripts/equiv_copies_abc.py $(COPIES_ABC_DIR)/3_folded.v $(COPIES_ABC_DIR)/3_broadcast.v \
+    --liberty $(ALL_LIBS) --time-limit 1800
+COPIES_ABC_FILES := $(COPIES_ABC_DIR)/3_folded.v scripts/equiv_copies_abc.py scripts/equiv_tick_cells.v \
+    scripts/equiv_tick_map.v
+
+$(COPIES_ABC_DIR)/3_broadcast.v: $(PNR_DIR)/3_broadcast.v scripts/remove_ports.py
+	@mkdir -p $(@D)
+	python3 scripts/remove_ports.py scan_out < $< > $@
+
+$(COPIES_ABC_DIR)/3_folded.v: $(COPIES_ABC_DIR)/3_broadcast.v scripts/fold_copies.py
+	python3 scripts/fold_copies.py < $< > $@
+
+equiv-copies-abc: $(COPIES_ABC_FILES)
+	$(COPIES_ABC) --work $(COPIES_ABC_DIR)/proof
+
+equiv-copies-abc-selftest: $(COPIES_ABC_FILES)
+	@mkdir -p $(COPIES_ABC_DIR)
+	@$(COPIES_ABC) --work $(COPIES_ABC_DIR)/copy_data --damage copy-data > $(COPIES_ABC_DIR)/copy_data.log || true
+	@cat $(COPIES_ABC_DIR)/copy_data.log
+	@grep -q "^COPY LINK FAIL: ABC found a counterexample" $(COPIES_ABC_DIR)/copy_data.log || \
+	    { echo "no counterexample for a copy with another bit's data"; exit 1; }
+	@$(COPIES_ABC) --work $(COPIES_ABC_DIR)/clock --damage clock > $(COPIES_ABC_DIR)/clock.log || true
+	@cat $(COPIES_ABC_DIR)/clock.log
+	@grep -q "^COPY LINK NOT PROVEN: .* clock faults" $(COPIES_ABC_DIR)/clock.log || \
+	    { echo "the clock check passed a copy clocked by a data net"; exit 1; }
 
 # SLVT is capped at 25% of all cells, counted in the final netlist without taps and fillers.
 slvt-share: $(PNR_DIR)/6_final.v scripts/cell_report.py
