@@ -202,6 +202,16 @@ $(VIEWS_DIR)/$(DESIGN_TOP).%: $(PNR_DIR)/6_final.odb $(VIEWS_DIR)/func_views.sdc
 	@$(call run_logged,VIEW=$* VIEW_SDC=$(VIEWS_DIR)/func_views.sdc VIEW_FILE=$@ VIEW_HEADER="$(VIEW_HEADER)" \
 	    $(LAYOUT) scripts/write_views.tcl,$(VIEWS_DIR)/logs/$*.log)
 
+# Models against sign-off
+# A table of the three Liberty models beside sign-off's timing of the same boundary paths, from the views and
+# the last sign-off run of BUILD, in three single-threaded timing sessions. It has no prerequisites, so that it
+# never rebuilds the views of a signed-off build, and the script stops where a view or report is missing.
+.PHONY: model-table
+MODEL_TABLE_DIR ?= $(VIEWS_DIR)/model_table
+
+model-table:
+	python3 scripts/model_timing_table.py $(BUILD) $(MODEL_TABLE_DIR) $(MODEL_TABLE_ARGS)
+
 # Picture of the routed layout for the README
 picture-routed: $(PNR_DIR)/6_final.def scripts/layout_picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=doc/images/attr_interp_routed.jpg \
