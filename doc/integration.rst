@@ -1,104 +1,171 @@
 Integration notes
 =================
 
-``attr_interp`` is one flat block that the shader core instantiates once. This page lists what the shader-core
-integrator receives and what the block expects from its surroundings. Port behaviour and formats are in the
-attr_interp specification and the attr_interp interface document, and the floorplan and grid in the floorplan
-document. Figures below come from the signed-off run (``runs/cycle1-rebalance.rst``) unless a row says
-otherwise, and the README says what is still open.
+``attr_interp`` is one flat block that the shader core instantiates once, in an L around the tile color buffer.
+This page gives the shader-core integrator what the block delivers and what it expects from the chip. Port
+behaviour and formats are in the attr_interp specification and the attr_interp interface document, and the
+floorplan and grid in the floorplan document. Figures come from the sign-off run of release 1.0 (run V in the
+README) unless a row says otherwise, and the README and the release notes list what is still open.
 
 Views
 -----
 
-``make views`` writes every view into ``build/views/`` from the final database of the flow.
+``make views`` writes every view from the final database of the flow into ``build/views/``, and ``make signoff``
+builds the abstract and the three timing models before its sign-off run. The abstract and the models are also
+committed in ``views/``. Their first line names ``make views`` and the last commit that changed the layout's
+sources, and sign-off's ``rebuilt`` check holds them equal to the ones just built (the abstract byte for byte,
+the models to 1% or 0.5 ps). The other views are large and are rebuilt from the committed files.
 
 .. list-table::
    :header-rows: 1
 
    * - file
      - contents
-   * - ``attr_interp.gds``
-     - layout, merged with the cells' layouts; the fakerams stay empty cells
+     - how it is built
+     - committed
    * - ``attr_interp.lef``
-     - abstract of the bounding box with pins on M4 and M5 and supply pins on M8 and M9; its obstructions cover the L
-       only, so the notch stays free for the tile color buffer
+     - abstract: the bounding box as ``SIZE``, pins, supply pins on M8 and M9, obstructions over the L only
+     - OpenROAD's abstract writer on the final database, with the obstruction cut to the L
+     - ``views/``
    * - ``attr_interp_slow.lib``, ``_typical.lib``, ``_fast.lib``
-     - timing models, one corner written per session, from constraints without the driving cells
+     - timing models at SS, TT and FF
+     - OpenROAD's timing model writer on extracted wires, one corner a session, from ``func.sdc`` without its
+       driving cells, because the model would count the clock port's driver into every arc
+     - ``views/``
+   * - ``attr_interp.gds``
+     - layout merged with the cells' layouts; the fakerams stay empty cells
+     - KLayout from the final DEF
+     - no
    * - ``attr_interp.v``
-     - final netlist
+     - final netlist without taps and fillers
+     - the flow's last stage
+     - no
    * - ``attr_interp.spef``
      - parasitics of the final layout
+     - OpenROAD's extraction
+     - no
    * - ``attr_interp_func.sdc``, ``attr_interp_shift.sdc``
-     - the block's constraints for the two modes
+     - the block's constraints for the two modes, as the timer read them on the final layout
+     - OpenROAD's SDC writer
+     - no
 
-Outline and pins
-----------------
+Outline and the notch
+---------------------
 
-The bounding box is 246.456 by 189.54 um. The northeast quarter, from x = 123.228 um and y = 94.77 um, belongs to
-the tile color buffer, and nothing of the block, grid included, enters it. The block's rows end 1.08 um inside the
-outline on every edge.
+The bounding box is 246.456 by 189.54 um. In the block's own frame (R0, origin at the southwest corner) the
+northeast quarter, from (123.228, 94.77) to (246.456, 189.54) um, is the notch for the tile color buffer, and the
+block has no cell, wire, grid shape or pin in it.
+
+LEF describes a block as a rectangle, so the abstract's ``SIZE`` is the whole bounding box, and only its
+obstructions follow the L. On every layer that carries them (the implant, well, gate and active layers, M1 to M9
+and Pad) they are two rectangles, (0, 0) to (246.456, 94.77) um and (0, 94.77) to (123.228, 189.54) um. A block
+can carry a rectilinear outline on an overlap layer, but ASAP7's technology LEF defines none, so the chip's
+overlap check sees only the box. The chip floorplan must therefore allow the tile color buffer to overlap
+``attr_interp`` on the notch rectangle above, and on nothing more. With the block placed in another orientation
+the rectangle turns with it.
+
+The floorplan stage puts a hard placement blockage and an obstruction on every layer over the notch. Rows, and
+with them the grid's rails, end 1.08 um inside the outline on every edge, the notch's included. The M8 straps end
+1.0 um west of the notch and the M9 straps 1.0 um below it, and no pin is placed on the notch's two edges. The
+router keeps signals off the obstruction but not further, so signal wires and vias run up to 0.05 um from the
+notch's west edge and 0.09 um from its floor. The tile color buffer's own shapes along those edges need the same
+care as at any abutment, and the chip's DRC across the edge settles it. The final floorplan check fails on any
+cell, row, pin, wire segment, via, patch or grid shape inside the notch, and found none on run V's final DEF. Its
+self-test on the final DEF shows it failing on a cell, a wire segment, a via, a patch and a grid strap put there.
+The distances above were measured on run S's final DEF, not on run V's. The two share the floorplan, grid and
+placement, and their wires differ from the clock tree on.
+
+The final DEF carries the notch only as its L-shaped ``DIEAREA``. OpenROAD rebuilds the notch's blockage and
+obstructions from it when it reads the DEF, and a tool that reads the DEF some other way must be given the notch
+as a keep-out.
+
+Pins
+----
+
+Every signal pin is on M4 (west and east edges) or M5 (south edge). The north edge and the notch's edges carry
+none.
 
 .. list-table::
    :header-rows: 1
 
    * - ports
-     - edge
-   * - ``param_*``, ``fabric_clk``, ``fabric_rst_n``
-     - west, 45 to 145 um
-   * - ``scan_en``, ``scan_in``, ``scan_out``
-     - south, west half
-   * - ``clk``, ``rst_n``
-     - south, at the notch line
-   * - ``cov_*``
-     - south, east half
-   * - ``frag_*``
-     - east, below the notch
+     - edge and layer
+     - position (um)
+   * - ``fabric_clk``, ``fabric_rst_n``, ``param_valid``, ``param_ready``, ``param_data[127:0]``
+     - west, M4
+     - y = 45.1 to 78.0
+   * - ``scan_in[15:0]``
+     - south, M5
+     - x = 19.9 to 21.3
+   * - ``scan_en``
+     - south, M5
+     - x = 43.4
+   * - ``scan_out[15:0]``
+     - south, M5
+     - x = 73.1 to 74.9
+   * - ``rst_n``, ``clk``
+     - south, M5
+     - x = 123.3 and 123.4, at the notch line
+   * - ``cov_valid``, ``cov_ready``, ``cov_data[31:0]``
+     - south, M5
+     - x = 129.2 to 244.4
+   * - ``frag_valid``, ``frag_ready``, ``frag_last``, ``frag_data[255:0]``
+     - east, M4
+     - y = 3.2 to 87.4, below the notch
 
 Supplies
 --------
 
-``VDD`` and ``VSS`` are the block's M8 and M9 straps, 1.6 um wide at a pitch of 21.6 um for each pair. The chip's
+``VDD`` and ``VSS`` are the block's M8 and M9 straps, 1.6 um wide, each pair at a pitch of 21.6 um. The chip's
 straps should land on them at that pitch or a multiple of it. Signals stay on M2 to M7, so the chip can route over
 the block on M8 and M9 between the straps.
 
-The block draws 78.2 mW on the workload run of the testbench at 909 ps, by sign-off's power check. Its own static
-drop is 1.15% (8.1 mV) on each rail with feeds on M9, against the 3% that the specification allows. The chip's
-grid down to the M9 straps has the remaining 1.85%, since the two drops add.
+Sign-off's drop analysis feeds the grid at its M9 straps and draws the power of the workload run below. The drop
+is 1.15% (8.0 mV) on each rail against the 3% that the specification allows. The chip's grid down to the M9 straps
+has the remaining 1.85%, since the two drops add. Feeding the straps at bumps rather than along their length adds
+M9's own drop on top (floorplan document, Static drop).
 
-Clocks and resets
------------------
+Power
+-----
+
+On the workload run of the testbench at 909 ps and the typical corner, sign-off's power check gives 78.3 mW: 47.0 mW in the seven fakerams by their Liberty tables, 5.2 mW in the clock
+trees and 1.05 mW of leakage. The fakerams' figure rests on their typical-only view and is an estimate.
+
+Clocks
+------
 
 .. list-table::
    :header-rows: 1
 
    * - clock
      - period (ps)
-     - insertion delay at SS (ps)
-     - mean at the port registers, SS (ps)
-     - port skew, SS (ps)
+     - corner
+     - insertion delay, min to max (ps)
+     - mean arrival at the registers (ps)
+     - port skew (ps)
    * - ``clk``
      - 909
-     - 271 to 332
-     - 264
-     - 10.2
+     - SS / TT / FF
+     - 230.1-303.7 / 166.9-223.6 / 131.3-178.8
+     - 263.6 / 193.9 / 154.2
+     - 12.1 / 10.8 / 9.4
    * - ``fabric_clk``
      - 1250
-     - 130 to 138
-     - 122
-     - 4.0
+     - SS / TT / FF
+     - 112.6-127.8 / 82.6-94.1 / 65.2-75.0
+     - 122.6 / 89.8 / 71.3
+     - 3.6 / 3.4 / 3.2
 
-The insertion delays are the flow's extraction of the final layout with the 5% late derate, over the clock
-pins of every register in the domain. The last two columns are sign-off's clock check.
+The insertion delays are sign-off's timer without derates over every clock pin of the domain, fakerams
+included, from ``make model-table``. The mean arrivals and port skews are sign-off's clock check, with its 5%
+derates, over the registers (the mean of early and late) and over the registers on port paths.
+Sign-off's clock skew figure is 41.4 ps, and the clock slew at the registers is 27.7 ps at most at TT.
+The two clocks are asynchronous, and all crossings lie inside the parameter FIFO, bounded to one core period.
 
-The two clocks are asynchronous. All crossings lie inside the parameter FIFO and are bounded to one core period.
-Port budgets count from the mean arrival of the clock at the port registers, so the chip's clock tree should
-deliver ``clk`` to the pin with the rasterizer's and the fragment pipe's registers in mind: a late ``clk`` at the
-pin moves every port path of the block by the same amount.
-
-``rst_n`` and ``fabric_rst_n`` are asynchronous, active low, and each passes a two-flop synchronizer in its own
-domain. Either may be asserted alone. The fabric must then resume as the specification's section on resets
-says, from the oldest tile that the rasterizer has not released, and after a core reset the rasterizer visits
-every tile again from that one.
+Port budgets count from the mean arrival at the registers. The chip's tree must therefore treat the block's
+``clk`` pin as a sink with that mean as its insertion delay (263.6 ps at SS), balanced against the rasterizer's
+and the fragment pipe's registers, and likewise ``fabric_clk`` against the fabric's. A ``clk`` that reaches the
+pin later than that moves every port path of the block by the same amount.
 
 Interface budgets
 -----------------
@@ -113,7 +180,7 @@ Interface budgets
    * - ``param_*``
      - ``fabric_clk``
      - 690
-     - 10 fF
+     - 10 fF on ``param_ready``
    * - ``cov_*``
      - ``clk``
      - 365
@@ -124,28 +191,172 @@ Interface budgets
      - 4 fF
    * - scan ports
      - both
-     - 40% of the 5 ns shift period
+     - 40% of the period (5 ns in shift)
      - 4 fF
 
-Every input is assumed to be driven by a ``BUFx4_ASAP7_75t_L``. ``cov_ready`` is the one output with logic
-between the pins: ``cov_data`` reaches it combinationally, in 149 ps between the two budgets.
+Every input is assumed to be driven by a ``BUFx4_ASAP7_75t_L``. The minimum delays are 0, and the block holds
+its hold checks against them. ``cov_ready`` is the one output with logic between the pins: ``cov_data`` reaches
+it combinationally, in 149 ps between the two budgets, and that path is the block's worst setup path at +1.3 ps
+at SS.
+
+Resets
+------
+
+``rst_n`` and ``fabric_rst_n`` are asynchronous, active low, and each passes a two-flop synchronizer in its own
+domain. The clock must run during reset, and each reset must stay low for at least three cycles of its clock.
+Either reset may be asserted alone and in either order. Either one flushes the parameter FIFO, and
+``param_ready`` stays low until the flush is done and both domains are out of reset. After a core reset
+``cov_ready`` stays low until a tile header has arrived. The fabric then resumes as the specification's section
+on resets says, from the oldest tile that the rasterizer has not released, and after a core reset the rasterizer
+visits every tile again from that one.
 
 Scan
 ----
 
-The block has sixteen chains, fourteen on ``clk`` (1,226 or 1,227 flops each) and two on ``fabric_clk`` (525 and
-526). ``scan_en`` high selects shift in every flop and opens every clock gate. ASAP7's scan flop has only an
-inverted output, and each flop takes the previous one's inverted output on its scan input, so a bit inverts at
-every flop. A pattern loaded into a chain of length n appears at ``scan_out`` inverted when n is odd, and when
-unloading, the state of the k-th flop from the chain's end comes out inverted when k is odd.
+The block has sixteen chains, fourteen on ``clk`` (1,226 or 1,227 flops) and two on ``fabric_clk`` (525 and
+526), 18,223 scan flops in all. ``scan_en`` high selects shift in every flop and opens every clock gate, and the
+``shift`` mode times shift and capture at 5 ns. ASAP7's scan flop has only an inverted output, and each flop takes
+the previous one's inverted output on its scan input, so a bit inverts at every flop. A pattern loaded into a
+chain of length n appears at ``scan_out`` inverted when n is odd, and the state of the k-th flop from the chain's
+end comes out inverted when k is odd. ``make scan-shift`` shifts a random pattern through every chain of the
+final netlist.
+
+Timing models
+-------------
+
+``make model-table`` times sign-off's database and parasitics of the final layout in sign-off's own timer, with
+the committed constraints, and sets the figures beside those of the three models. Every figure counts from the
+block's pins, with the input driver's delay taken out and its slew kept, and the model's tables are interpolated
+at sign-off's slews and the constraints' loads. Setup and hold of an input are the model's check against
+sign-off's with its 5% derates, which the models' checks carry too. Clock to output, the combinational arc and
+the insertion delays are against sign-off without derates, because the models carry none on their delay arcs,
+and the top's timer applies its own. Capacitance is the pin's and its net's. The figures below are the worst of
+each group of pins, in ps unless marked, from run V's build.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - SS: model / sign-off (difference)
+     - TT
+     - FF
+   * - setup of param_valid, param_data on fabric_clk
+     - 205.5 / 200.8 (+4.7)
+     - 129.6 / 126.4 (+3.2)
+     - 89.8 / 87.7 (+2.1)
+   * - hold of param_valid, param_data on fabric_clk
+     - 61.4 / 62.8 (-1.4)
+     - 51.1 / 51.5 (-0.4)
+     - 45.0 / 45.7 (-0.7)
+   * - setup of cov_valid, cov_data on clk
+     - 209.9 / 209.2 (+0.7)
+     - 144.0 / 144.6 (-0.6)
+     - 109.8 / 111.1 (-1.3)
+   * - hold of cov_valid, cov_data on clk
+     - 182.7 / 179.2 (+3.5)
+     - 136.3 / 132.4 (+3.9)
+     - 109.6 / 106.0 (+3.7)
+   * - setup of frag_ready on clk
+     - 180.1 / 182.1 (-2.0)
+     - 106.2 / 108.4 (-2.2)
+     - 69.3 / 71.7 (-2.4)
+   * - hold of frag_ready on clk
+     - 152.2 / 140.8 (+11.4)
+     - 117.3 / 108.8 (+8.5)
+     - 96.5 / 89.7 (+6.8)
+   * - clk to frag_valid, frag_data, frag_last, late
+     - 482.3 / 478.5 (+3.9)
+     - 337.7 / 334.2 (+3.5)
+     - 256.1 / 252.4 (+3.6)
+   * - clk to frag_valid, frag_data, frag_last, early
+     - 347.0 / 344.0 (+3.0)
+     - 248.7 / 245.6 (+3.1)
+     - 192.7 / 189.9 (+2.8)
+   * - clk to cov_ready, late
+     - 718.7 / 713.5 (+5.2)
+     - 503.1 / 498.9 (+4.2)
+     - 378.0 / 374.9 (+3.1)
+   * - clk to cov_ready, early
+     - 427.2 / 420.5 (+6.6)
+     - 311.1 / 305.7 (+5.4)
+     - 243.5 / 239.7 (+3.8)
+   * - fabric_clk to param_ready, late
+     - 376.1 / 372.1 (+4.0)
+     - 258.6 / 256.0 (+2.6)
+     - 192.2 / 190.6 (+1.7)
+   * - fabric_clk to param_ready, early
+     - 304.6 / 301.4 (+3.2)
+     - 215.7 / 213.7 (+2.0)
+     - 162.3 / 161.1 (+1.2)
+   * - cov_data to cov_ready, late
+     - 139.0 / 138.4 (+0.6)
+     - 100.2 / 99.8 (+0.4)
+     - 79.7 / 79.4 (+0.4)
+   * - cov_data to cov_ready, early
+     - 81.4 / 81.1 (+0.4)
+     - 60.4 / 60.1 (+0.3)
+     - 48.8 / 48.6 (+0.2)
+   * - clk pin capacitance (fF)
+     - 7.49 / 7.87 (-0.37)
+     - 7.58 / 7.96 (-0.37)
+     - 7.72 / 8.10 (-0.37)
+   * - clk insertion delay, min
+     - 233.4 / 230.1 (+3.3)
+     - 170.3 / 166.9 (+3.3)
+     - 134.8 / 131.3 (+3.5)
+   * - clk insertion delay, max
+     - 306.3 / 303.7 (+2.6) (estimate)
+     - 226.2 / 223.6 (+2.6) (estimate)
+     - 181.1 / 178.8 (+2.3) (estimate)
+   * - fabric_clk pin capacitance (fF)
+     - 1.68 / 1.72 (-0.04)
+     - 1.77 / 1.81 (-0.04)
+     - 1.91 / 1.95 (-0.04)
+   * - fabric_clk insertion delay, min
+     - 113.1 / 112.6 (+0.6)
+     - 83.1 / 82.6 (+0.5)
+     - 65.9 / 65.2 (+0.7)
+   * - fabric_clk insertion delay, max
+     - 128.7 / 127.8 (+0.9)
+     - 94.7 / 94.1 (+0.5)
+     - 75.5 / 75.0 (+0.4)
+
+Every difference over 3 ps has the model reading more than sign-off. The models are what the layout tool's
+own timer reads on its own extraction (on run S's layout, the latest ``clk`` to ``cov_ready`` path read within
+0.2 ps of the slow model in that tool), so the differences lie between that extraction and timer and
+sign-off's. The causes below were traced on run S's layout, where the table read alike:
+
+- Wire capacitance. The layout tool's extraction reads about 11% more than sign-off's on the median net, which
+  makes the clock-to-output rows 3 to 7 ps slower in the models. The ``clk`` port's own net goes the other way,
+  which is the whole -0.37 fF of its capacitance row.
+- Cell delay. On the shortest ``frag_ready`` path one AO221x1 reads about 6 ps less in the layout tool than in
+  sign-off at the same slew, so the model asks for 7 to 11 ps more hold there than sign-off found. That is on
+  the safe side for the top. We did not trace why the two timers differ on that cell.
+- The early clock-to-output rows (``cov_ready`` +3.8 to +6.6 ps, ``frag_*`` about +3 ps) have the model's output
+  change later than sign-off's. A top that checks hold at the receiving registers with the models reads up to
+  6.6 ps optimistic there, and should keep that margin or time the block flat.
+- The greatest ``clk`` insertion delay ends at a fakeram's clock pin, whose load comes from its typical-only
+  view, so that row is an estimate. No other boundary path passes a fakeram.
+
+The references differ too. Sign-off counts a port budget from the clock arrival at a reference register near
+the mean of the block's registers (249.0 ps after the ``clk`` pin at SS, without derates), while the models
+count every arc from the pin and carry the block's insertion delay inside their setup, hold and clock-to-output
+figures. A top timed with the models therefore needs no separate allowance for the block's tree.
 
 Flat timing
 -----------
 
-The design is one flat level, so its timing is signed off on the whole netlist, and no timing across a hierarchy
-of partitions is needed inside the block.
+The block is one flat level, and its timing is signed off on the whole netlist. Inside it, the worst setup path
+keeps +1.3 ps at SS (``cov_data`` to ``cov_ready``, register paths +13.2 ps), and the worst hold path +2.4 ps at
+FF (a scan path into the setup pipe's word queue), each beyond the 30 and 8 ps of uncertainty. Flat timing of a
+block inside a chip has read hold 4 to 6 ps worse than the block alone, so a flat run of the shader core with this
+netlist and SPEF must check these margins again, hold first.
 
-Inside the block, the worst setup path keeps +5.9 ps at SS between registers and +0.3 ps on ``cov_data`` to
-``cov_ready``, and the worst hold path keeps +4.9 ps at FF (a scan path in the output buffer), each beyond the
-30 and 8 ps of uncertainty. A flat timing run of the shader core with this netlist and SPEF should check these
-margins again, since the chip's clock tree and its extraction of the block's surroundings can move them.
+Estimated or open
+-----------------
+
+- The fakerams have only a typical view. Sign-off derates their delays by 10% on both sides, and their power and
+  any model arc through them are estimates.
+- Hold keeps +2.4 ps at FF inside the block, less than the 4 to 6 ps that flat timing can take (above).
+- The copy link of the final netlist's equivalence chain is proven only from the all-zero power-up state
+  (README, open items).

@@ -289,6 +289,28 @@ empty build folder. Netlist D is the synthesis of commit 226ba88, which forms th
      -
      - 12,592 (55.5%)
      - ``ci-steps.rst``
+   * - output budgets aligned with sign-off, stages from the tree onward and sign-off (run T)
+     - D
+     - routed
+     - +1.3
+     - 0
+     - +108.4
+     - +2.4
+     - 0
+     - 0
+     - 13,907 (59.3%)
+     - ``port-path-correlation.rst``
+   * - release 1.0, whole flow and sign-off from an empty build folder in a clean checkout (run V)
+     - D
+     - routed
+     - +1.3
+     - 0
+     - +108.4
+     - +2.4
+     - 0
+     - 0
+     - 13,907 (59.3%)
+     - ``release-1.0.rst``
 
 ``runs/signoff.csv`` is generated, not edited. The whole sign-off run of ``make signoff`` writes it with
 ``--record``, and the record check of every later run holds the main figures to it within 2%.
@@ -347,6 +369,9 @@ The commit is that of the RTL. The first four placed without timing repair. The 
 
 CI time
 -------
+
+Since RTL freeze CI also runs sign-off's coverage check, in the same sign-off run as the function checks;
+``ci-steps.rst`` gives the step times of a run with it (15 min 10 s in all). The table below is the earlier run.
 
 Wall times of the CI run at commit 65f61ae, on 8 threads from an empty build folder and an empty home folder,
 one step after the other (11 min 50 s in all). Its placed figures equal those of the run at e20e88a. The
