@@ -78,6 +78,13 @@ changing sign-off, so we left them as they are. Coverage alone, as its own run i
 A separate CI step would have cost about that much, while in the shared step it adds no wall time that
 we could measure.
 
+Release
+-------
+
+CI ran again on a clean clone of d5e912e, the commit that records release 1.0, with an empty home folder and
+nothing else on the machine but one short job. All six steps passed in 693 s (model tests 15, function checks
+258, flow 81, floorplan self-test 10, equivalence 41, early 288), with the same placed figures.
+
 Not checked
 -----------
 

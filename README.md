@@ -32,7 +32,7 @@ Each figure below names its run:
 | X | `signoff run --release` on run V's build | e00e2fe | `runs/release-1.0.rst` |
 | T | the stages from the tree onward with the output budget change, and a whole `signoff` run (SIGNOFF PASS); every netlist and DEF equal to run V's byte for byte | fff839e (layout), 29dfdcc (run) | `runs/port-path-correlation.rst` |
 | A | `make equiv-copies-abc` on run S's databases, whose broadcast netlist equals run V's | c872365 | `runs/equivalence-copies-abc.rst` |
-| C | CI (`.ci/run`) from a clean clone, through placement, with coverage | e3bc0be | `runs/ci-steps.rst` |
+| C | CI (`.ci/run`) from a clean clone with an empty home folder, through placement, with coverage: 6 of 6 steps in 693 s | d5e912e, and e3bc0be with equal figures | `runs/ci-steps.rst` |
 | S | the previous sign-off, the same RTL and placed database | b3deff5 | `runs/cycle1-rebalance.rst` |
 
 | target | specification | measured | run |
@@ -63,7 +63,7 @@ Each figure below names its run:
 | SLVT share | at most 25% | 9.2% | V, `make slvt-share` |
 | scan shift, 16 chains | every chain shifts | 16 of 16 | V, `make scan-shift` |
 | control outputs after reset, four states | never unknown | pass | V, `make reset-xcheck` |
-| floorplan, notch and chains on the final layout | pass | pass, and the self-test on the final DEF fails on shapes in the notch | V, `make check-floorplan-final`; `make check-floorplan-final-selftest` on run S |
+| floorplan, notch and chains on the final layout | pass | pass, and the self-test on the final DEF fails on shapes in the notch | V, `make check-floorplan-final`; `make check-floorplan-final-selftest` on the final DEFs of runs S and V |
 | our equivalence of the final netlist, from the placed one | every link proven | every link proven; the link that adds the 27 broadcast copies only from the all-zero power-up state | V, `make equiv-final equiv-copies-abc` |
 | flow's timer against sign-off on the port path | within 5 ps at SS | +0.8 ps against +1.3 ps | T, `runs/port-path-correlation.rst` |
 | core clock 909 ps, placed at SS | WNS no worse than about -45 ps | WNS -13.9 ps | C, mode `func` |
