@@ -29,6 +29,10 @@ The whole run ended in SIGNOFF PASS, and every own script of ``make signoff`` pa
    COPIES PASS 27 copies with the cell, clock, data and scan enable of their registers
    COPY LINK PASS: ABC proved the folded and broadcast netlists equivalent, 299 s
 
+After the run, ``make check-floorplan-final-selftest`` in the same build put a cell, a wire segment, a via, a
+patch and a grid strap into the notch of a copy of the final DEF, and the check failed on them as it must
+(``FAIL notch_empty: 5 shapes inside``, ``FAIL 1 rules``).
+
 The equivalence job proved both of its links of the final netlist (EQUIVALENT, mode strict), and the placed
 netlist against the RTL (mode replace). ``runs/signoff.csv`` is the record this run wrote.
 
