@@ -33,6 +33,16 @@ After the run, ``make check-floorplan-final-selftest`` in the same build put a c
 patch and a grid strap into the notch of a copy of the final DEF, and the check failed on them as it must
 (``FAIL notch_empty: 5 shapes inside``, ``FAIL 1 rules``).
 
+The stage spread script on run V's database after the broadcast copies (``3_broadcast.odb``, run by hand with
+the settings of ``make stage-spread-broadcast``) reads as on run S, whose database it equals, and still fails
+(``signoff/pending``):
+
+.. code-block:: text
+
+   3      s4_            152.9     756.1  u_interp_ctrl.file_entry[0].planes[96]$_DFF_P_/QN -> u_interp_ctrl.s4_inverted[1]$_DFF_P_/D
+   5      s6_             15.9     893.1  u_interp_ctrl.s5_broadcast[367]$_DFF_P_/QN -> u_lane_4.s6_low_carry$_DFF_P_/D
+   spread 137.1 ps, limit 136.3 ps (15% of 909 ps): FAIL
+
 The equivalence job proved both of its links of the final netlist (EQUIVALENT, mode strict), and the placed
 netlist against the RTL (mode replace). ``runs/signoff.csv`` is the record this run wrote.
 

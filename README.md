@@ -59,7 +59,7 @@ Each figure below names its run:
 | power on the workload | recorded | 78.3 mW (leakage 1.05 mW) | V, `power` |
 | hand-off views | committed views equal rebuilt ones | LEF and three Liberty models equal | V, `rebuilt` |
 | stage spread after routing, cycles 1 to 9 | at most 136 ps | 76.8 ps | V, `make stage-spread-final` |
-| stage spread estimate on the placed database | at most 136 ps | 134.2 ps | `make stage-spread` on the placed database of run S, which equals run V's |
+| stage spread estimate on the placed database | at most 136 ps | 134.2 ps | `make stage-spread` on the placed database of run S (b3deff5), which equals run V's byte for byte |
 | SLVT share | at most 25% | 9.2% | V, `make slvt-share` |
 | scan shift, 16 chains | every chain shifts | 16 of 16 | V, `make scan-shift` |
 | control outputs after reset, four states | never unknown | pass | V, `make reset-xcheck` |
@@ -75,28 +75,29 @@ port paths (within 0.5 ps of sign-off), and coverage in CI.
 
 Open, each also in `signoff/pending` where a check of ours fails or stops short:
 
-- The stage spread estimate after the broadcast copies, the last database before the clock tree, reads
-  137.1 ps against 136.3 ps (`make stage-spread-broadcast` on run S's database, which equals run V's,
-  `runs/cycle1-rebalance.rst`). Cycle 5 grows there from 887.0 to 893.1 ps, and the repair after the copies,
-  which mends only negative slack, also speeds up the short stages. A setup margin of 20 ps in that repair
-  widened the spread to 143.4 ps, so the flow keeps it as it is. The placed figure (134.2 ps) and the routed
-  one (76.8 ps, which the specification judges) meet the limit.
-- Our equivalence job proves the placed netlist equal to the RTL in CI, and the final netlist equal to the
-  placed one in links, except the link that adds the 27 broadcast register copies, where it ends without an
-  answer (`make equiv-copies`). ABC proves that link by register correspondence (`make equiv-copies-abc`, in
-  `make signoff`), but only from the power-up state in which every register and copy is 0. A copy has no reset,
-  so at a real power-up it can differ from its register until its first load, and that the lanes never read it
-  before then is argued from `s5_valid`, not proven (`runs/equivalence-copies-abc.rst`). The structural check of
-  each copy stays as a second look. Sign-off's own equivalence and RTL checks pass on the final netlist.
-- Hold keeps +2.4 ps at FF inside the block (a scan path into the setup pipe's word queue), less than run S's
-  +4.9 ps and less than the 4 to 6 ps by which flat timing of a block inside a chip has read hold worse. The
-  routed ECO pads hold only to its own 3 ps margin.
-- `cov_data` to `cov_ready` keeps +1.3 ps at SS. The routed ECO now holds port paths to the same 3 ps margin
-  as register paths, but could not widen this chain of eight SLVT cells between two 365 ps budgets.
-- Sign-off's RTL check proves 17,295 of 18,245 registers' next states equal to the RTL, and rests the other 950
-  on 64 random runs of 20,000 cycles rather than a proof (run V).
-- The RTL reads past the end of the decoder's history for a component count over 16, which the stream
-  contract rules out (K is 1 to 16) and the testbench's contract monitor flags.
+- The stage spread estimate after the broadcast copies, the last database before the clock tree, reads 137.1 ps
+  against 136.3 ps (the stage spread script on run V's database at e00e2fe, and `make stage-spread-broadcast` on run
+  S's equal one, `runs/release-1.0.rst`, `runs/cycle1-rebalance.rst`). Cycle 5 grows there from 887.0 to 893.1 ps,
+  and the repair after the copies, which mends only negative slack, also speeds up the short stages. A setup margin
+  of 20 ps in that repair widened the spread to 143.4 ps, so the flow keeps it as it is. The placed figure (134.2
+  ps) and the routed one (76.8 ps, which the specification judges) meet the limit.
+- Our equivalence job proves the placed netlist equal to the RTL in CI, and the final netlist equal to the placed
+  one in links, except the link that adds the 27 broadcast register copies, where it ends without an answer (`make
+  equiv-copies`, stopped at 678 s of 900 on run S's broadcast netlist, which equals run V's). ABC proves that link
+  by register correspondence (`make equiv-copies-abc`, 299 s in run V), but only from the power-up state in which
+  every register and copy is 0. A copy has no reset, so at a real power-up it can differ from its register until its
+  first load, and that the lanes never read it before then is argued from `s5_valid`, not proven
+  (`runs/equivalence-copies-abc.rst`). The structural check of each copy stays as a second look. Sign-off's own
+  equivalence and RTL checks pass on the final netlist.
+- Hold keeps +2.4 ps at FF inside the block (a scan path into the setup pipe's word queue), less than run S's +4.9
+  ps and less than the 4 to 6 ps by which flat timing of a block inside a chip has read hold worse. The routed ECO
+  pads hold only to its own 3 ps margin.
+- `cov_data` to `cov_ready` keeps +1.3 ps at SS. The routed ECO now holds port paths to the same 3 ps margin as
+  register paths, but could not widen this chain of eight SLVT cells between two 365 ps budgets.
+- Sign-off's RTL check proves 17,295 of 18,245 registers' next states equal to the RTL, and rests the other 950 on
+  64 random runs of 20,000 cycles rather than a proof (run V).
+- The RTL reads past the end of the decoder's history for a component count over 16, which the stream contract rules
+  out (K is 1 to 16) and the testbench's contract monitor flags.
 
 The design is one flat level, so no timing across a hierarchy of partitions is needed.
 
