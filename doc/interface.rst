@@ -84,6 +84,33 @@ Parameter FIFO
 The FIFO holds ``write pointer - read pointer`` beats (0 to 8). The core side shows up to two oldest entries and pops up
 to two a cycle.
 
+Parser configuration
+~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Domain
+     - Width
+     - After reset
+     - Meaning
+   * - components
+     - core
+     - 5
+     - 1 after a core reset, unchanged by a fabric reset alone
+     - K of the configuration in force, sent with every tile header to the decoder
+   * - width code
+     - core
+     - 2
+     - 0 after a core reset, unchanged by a fabric reset alone
+     - delta width of the configuration in force (8, 16 or 32 bits)
+
+Both load only from a valid configuration packet (K of 1 to 16 and a code of 0, 1 or 2), in the cycle that pops it. From
+release 1.1 on, any other configuration packet is popped as one beat and leaves both unchanged: after K = 4 with 16-bit
+deltas, a packet with K = 17 and one with K = 6 and code 3 leave K = 4 with 16-bit deltas for the next block. Release 1.0
+loads both fields from every configuration packet.
+
 Vertex and triangle rings
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -390,6 +417,16 @@ because quads of S are admitted as soon as their triangle is written.
    * - the block is sent again under the same tag
      - it takes a new entry and pages like any header and starts from W = 0
 
+A configuration packet against a fabric reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The core side stops popping only when the synchronized flush request reaches it, one ``fabric_clk`` cycle and two to three
+core cycles after ``param_ready`` falls. A configuration packet that the fabric saw accepted in that window is loaded if the
+parser reached it before the request, and discarded if not. The fabric cannot tell which, so it resends a valid
+configuration packet ahead of the first block after a fabric reset alone, as the stream contract requires. A core reset
+holds the FIFO empty from its first cycle, so no packet is popped during it, and K = 1 with 8-bit deltas is in force
+until the next valid configuration packet.
+
 Resets against transfers in flight
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -401,7 +438,9 @@ Resets against transfers in flight
      - Core reset alone
      - Both
    * - ``param_*``
-     - refused from the first reset cycle. Beats in the FIFO are flushed and the block in progress is aborted as above.
+     - refused from the first reset cycle. Beats that the core has not taken when the flush request reaches it are
+       flushed, and the block in progress is aborted as above. A configuration packet in that window may or may not be
+       loaded (above).
      - refused from the third ``fabric_clk`` edge after ``core_reset`` rises (two synchronizer stages and the ready
        register). Beats taken before that are flushed.
      - as core reset

@@ -1,7 +1,7 @@
 Release 1.0
 ===========
 
-Release 1.0 of ``attr_interp`` is commit e00e2fe, tagged ``v1.0``. It is the frozen RTL of commit 226ba88 on the
+Release 1.0 of ``attr_interp`` is commit e00e2fe. It is the frozen RTL of commit 226ba88 on the
 layout that the flow of e00e2fe builds, and its sign-off run is a ``make -k signoff`` at that commit from an
 empty build folder in a clean checkout (run V in the README), which ended in SIGNOFF PASS with every own script
 passing. Sign-off's ``--release`` run on the same build (run X) also ended in SIGNOFF PASS, its record check

@@ -197,11 +197,27 @@ when V or T is zero (a lone header beat then). Tags are sequential modulo 256 in
 
 The fabric keeps these limits, which the testbench's stream checker enforces on its own input:
 
-* K is 1 to 16, and the delta width code is 0, 1 or 2.
 * A block's planes fit in 128 coefficient rows: T ceil(K/2) <= 128.
 * A block's vertex words fit in half the vertex ring: V (K + 2) <= 1024.
 * Every vertex index in a triangle record is below V.
-* A configuration packet and a palette precede the first tile block after any reset.
+* A palette precedes the first tile block after any reset.
+* A valid configuration packet precedes the first tile block after a fabric reset alone, blocks that the parser drops
+  included.
+
+A configuration packet is valid when K is 1 to 16 and the delta width code is 0, 1 or 2. The parser loads a valid one. From
+release 1.1 on it takes any other configuration packet as one beat that changes nothing, and such a packet keeps the contract
+as long as its unnamed header bits are zero, whatever K and the code are. The configuration in force at a block's header is
+that of the last valid configuration packet, or K = 1 with 8-bit deltas when there has been none since the last core reset.
+K and the code in the limits above are those in force at the block's header.
+
+For example, after a configuration with K = 4 and 16-bit deltas, tile block 5, a configuration with K = 17, one with K = 6
+and code 3, and tile block 6, block 6 decodes with K = 4 and 16-bit deltas, and each of its quads gives two result beats.
+After a core reset followed by a configuration with K = 0, a palette and a tile block, the block decodes with K = 1 and
+8-bit deltas.
+
+The order of packets stays the fabric's part of the contract: a configuration packet inside a tile block breaks it,
+whatever its fields. Release 1.0 loads every configuration packet as it comes, so on release 1.0 an invalid one breaks the
+contract too.
 
 Vertex data
 ~~~~~~~~~~~
@@ -460,7 +476,9 @@ Resets
 
 Either reset starts a flush of the FIFO by a request and acknowledge handshake between the domains. Both sides hold their
 pointers at zero, the core side treats the FIFO as empty, and ``param_ready`` stays low until the flush is done and both
-domains are out of reset. Beats accepted before ``param_ready`` fell are discarded. The fabric side's write pointer is cleared
+domains are out of reset. Beats that the core has not taken when the flush request reaches it are discarded. After a fabric
+reset alone the core can still take beats for a few core cycles after ``param_ready`` falls, so the fabric resends the
+configuration, the palette and every unreleased block. The fabric side's write pointer is cleared
 only after the core side has acknowledged that it treats the FIFO as empty, so that the core never sees a pointer that moved
 during the flush.
 
@@ -476,9 +494,11 @@ Core reset alone
 Both
    As a core reset.
 
-After either reset the fabric resumes with a configuration packet, a palette, and the tile blocks from the oldest tile that the
-rasterizer has not released. The parser keeps the tag that it expects next, and drops every block whose tag is older (within
-128 behind it) together with all its packets. After a fabric reset alone the parser expects the tag of the discarded block
+After either reset the fabric resumes with a palette and the tile blocks from the oldest tile that the rasterizer has not
+released, each behind the configuration packet that it was coded with. After a fabric reset alone that includes a valid
+configuration packet ahead of the first block, even for blocks coded with K = 1 and 8-bit deltas after a core reset. The
+parser keeps the tag that it expects next, and drops every block whose tag is older (within 128 behind it) together with
+all its packets. Configuration and palette packets between dropped blocks take effect as usual. After a fabric reset alone the parser expects the tag of the discarded block
 again. After a core reset the first tile header sets the expected tag. A tile header whose tag is neither the expected tag nor
 within 128 behind it breaks the stream contract, and the testbench's stream checker flags it.
 

@@ -16,7 +16,7 @@ quarter is the shader core's tile color buffer.
 
 ## Status
 
-**Release 1.0** is commit e00e2fe (tag `v1.0`). A `make -k signoff` at that commit, from an empty build folder
+**Release 1.0** is commit e00e2fe. A `make -k signoff` at that commit, from an empty build folder
 in a clean checkout (run V), ended in SIGNOFF PASS with 29 checks passed, and every own script passed on the
 same database. `signoff run --release` on that build (run X) ended in SIGNOFF PASS too, with 30 checks
 passed. `make views` in that build wrote the hand-off views, whose abstract and timing models equal the
