@@ -30,6 +30,10 @@ export REPORTS_DIR := $(PNR_DIR)/reports
 
 include tools/tools.mk
 include flow/layout.mk
+include eco/eco.mk
+include tools/eco.mk
+-include flow/eco/layout.mk
+-include eco/bench.mk
 -include model/model.mk
 
 synth: $(NETLIST) $(SYNTH_DIR)/reports/cells.txt
