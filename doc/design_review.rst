@@ -149,3 +149,122 @@ without the fix. The last column gives the result on the design and on that copy
      - Passes. The top-level runs cannot show the hazard: with equal synchronizer delays the pointer never overtakes the
        request, and in ``bench-skew`` the stale beats fall inside the block that the reset discards anyway, so a copy with
        the direct pointer reset passes both. The unit test catches that copy with every seed tried.
+
+Review of the configuration check
+---------------------------------
+
+Release 1.1 makes the parser ignore an invalid configuration packet. Before the RTL patch was written, the intended
+change and its specification text were given to a reviewer with no part in them, who worked the cases below against the
+release 1.0 RTL with the change applied on paper, and settled the race of C1 with a simulation of the FIFO and parser.
+``C(K,c)`` is a configuration packet, ``P`` a palette and ``B(t)`` a tile block with tag t. The first draft made the
+configuration optional after every reset and kept it through a fabric reset alone. C1 and C2 turned that into the rule
+that the specification now gives.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 8 30 28
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1. After a fabric reset alone the core can still pop beats for a few cycles after ``param_ready`` falls. With
+       ``C(4,1)``, ``P``, ``B(0)`` and then ``C(8,0)`` waiting behind B(0)'s tile end, ``C(8,0)`` is loaded if the
+       decoder frees the item register up to two core cycles after the reset and flushed if later (simulated), so a
+       configuration that outlives the reset is a race.
+     - serious
+     - A fabric reset alone still makes the configuration invalid, and a valid configuration packet must precede the
+       first block after it. The interface document gives the outcome of a configuration packet against a fabric reset.
+     - ``test=invalid_config`` (fabric resets alone, each resent block behind a valid configuration that must be loaded,
+       with K = 6 in force before); ``make eco-checker-selftest`` (``no_config``: a block after a fabric reset alone
+       with no valid configuration fails the stream checker). The race itself, with the item register freed 0 to 6
+       cycles after the reset, has no directed run.
+   * - C2. With the configuration optional after a fabric reset, ``B(0)`` coded with the reset configuration K = 1 is
+       resent while K = 8 is in force. The parser drops it as stale with 20 groups instead of 6, reads the next packets
+       as group bits and loses its place in the stream.
+     - serious
+     - K = 1 with 8-bit deltas is in force only until a valid configuration after a core reset. After a fabric reset
+       alone the fabric resends a valid configuration ahead of the first block, dropped blocks included, and ``C(1,0)``
+       for blocks coded with the reset configuration.
+     - ``test=invalid_config`` (a fabric reset alone with a block coded with the reset configuration resent behind
+       ``C(1,0)``); ``make eco-checker-selftest`` (``no_config``)
+   * - C3. The draft called an invalid packet one outside the limits that the stream checker enforces, and compared it
+       with a packet of an unknown type, which the model and the checker take as a contract break. Its own example could
+       not run.
+     - serious
+     - The specification defines a valid configuration packet, says that an invalid one keeps the contract while its
+       unnamed bits are zero, and drops the comparison. The model skips it and the checker takes it.
+     - ``test=invalid_config``; ``test=random_mix,seed=11`` (21 invalid packets in the random stream); ``make
+       eco-checker-selftest`` (``config_bit11``: an invalid packet with bit 11 set fails the checker)
+   * - C4. With ``C(4,1)``, ``P``, ``B(5)``, ``C(17,0)``, ``B(6)`` and a reset inside B(6), a block's configuration
+       index that follows every configuration packet makes the testbench expect nine beats a quad and resend
+       ``C(17,0)``.
+     - minor
+     - A block's configuration index is the last valid configuration packet before its header. The testbench also works
+       it out from the stream and fails where the cases disagree.
+     - ``test=invalid_config`` (a core reset and a fabric reset with the resent block's last valid configuration behind
+       an invalid one); the model tests (``make eco-model-test``)
+   * - C5. The draft's Resets section still had the fabric resume with a configuration packet, against the new limits
+       list.
+     - minor
+     - One rule, in the limits list, and the Resets section worded to match it.
+     - ``make eco-checker-selftest`` (``no_config``)
+   * - C6. A check on other bits than [8:4] and [10:9] of the oldest entry: [7:4] passes K = 17 and 24, [9:5] refuses K
+       = 1 and 16, ``K < 16`` refuses 16, and reading the second entry passes ``C(17,0)`` ahead of a header with tag 1.
+     - none, holds
+     - None to the change. The boundary values are in the directed run.
+     - ``test=invalid_config`` (``C(0,0)``, ``C(17,0)``, ``C(24,0)``, ``C(30,1)``, ``C(31,3)``, ``C(0,3)``, ``C(8,3)``,
+       ``C(16,3)``, then ``C(16,1)``, ``C(16,2)``, ``C(1,0)``, ``C(1,2)``, each followed by a block, and ``C(17,0)``
+       ahead of a header that reads as K = 16); ``make eco-mutants`` (the check dropped, K against 15 and K against 17
+       are all killed)
+   * - C7. An invalid packet as the first beat after a core reset or both resets.
+     - none, holds
+     - None. The FIFO is held empty during a core reset, and K = 1 with 8-bit deltas stays.
+     - ``test=invalid_config`` (a core reset whose resent block uses the reset configuration behind invalid packets, and
+       both resets)
+   * - C8. Invalid and valid packets back to back: ``C(4,1)``, ``C(17,0)``; ``C(17,0)``, ``C(6,2)``; ``C(6,2)``,
+       ``C(0,3)``, ``C(31,1)``.
+     - none, holds
+     - None. Configuration beats are handled one a cycle from the oldest entry, and the header item reads the registers
+       a cycle later at the earliest.
+     - ``test=invalid_config`` (these sets and the specification's example)
+   * - C9. An invalid packet before the first palette after a reset.
+     - none, holds
+     - None. A configuration beat touches neither the palette state nor the decoder's palette.
+     - ``test=invalid_config`` (invalid packets at power-on and on every restart, between the configuration and the
+       palette on every third)
+   * - C10. An invalid configuration beat in the second FIFO entry behind a group, record or tile end, with the FIFO
+       full and pops of two beats.
+     - none, holds
+     - None. Fields are decoded only from the oldest entry in the packet state, and two-beat pops happen only inside
+       vertex data.
+     - ``test=invalid_config`` (the fabric offers every cycle until the last reset, so invalid packets wait at a full
+       FIFO; a block whose last group straddles two beats followed by ``C(17,0)`` and ``C(8,0)``). A stalled decoder is
+       only approximated by the full FIFO.
+   * - C11. Configuration packets between dropped blocks after a fabric reset: the text did not say that they take
+       effect.
+     - minor
+     - The Resets section says that configuration and palette packets between dropped blocks take effect as usual.
+     - ``test=invalid_config`` (two fabric resets with a valid and with an invalid packet between dropped blocks)
+   * - C12. A configuration packet inside a tile block, valid or not.
+     - none, holds
+     - None. It stays a contract break whatever its fields.
+     - ``make eco-checker-selftest`` (``config_in_block``, inside a live block). Inside a dropped block it is not
+       tested.
+   * - C13. The interface document listed neither the configuration registers nor the meeting of a configuration packet
+       and a fabric reset.
+     - minor
+     - Both are added.
+     - as C1
+   * - C14. A valid K with width code 3 could load K alone.
+     - minor
+     - The example includes ``C(6,3)``.
+     - ``test=invalid_config`` (``C(8,3)``, ``C(16,3)`` and the example)
+   * - C15. "Beats accepted before ``param_ready`` fell are discarded" is not what the RTL does, which is the root of
+       C1.
+     - minor
+     - The Resets section says which beats are discarded and that the core can still take beats for a few cycles.
+     - as C1
+
+The ECO's testbench plays ``test=invalid_config`` in place of ``test=random_mix,seed=12``, which replays the random case of
+seed 11 with other timing, to stay within twelve runs. Release 1.0's testbench keeps seed 12, which the rows above name.

@@ -68,7 +68,7 @@
       "+test=tiles +cases=build/eco/src/tests/cases",
       "+test=fp_special +cases=build/eco/src/tests/cases",
       "+test=random_mix +seed=11 +cases=build/eco/src/tests/cases",
-      "+test=random_mix +seed=12 +cases=build/eco/src/tests/cases",
+      "+test=invalid_config +cases=build/eco/src/tests/cases",
       "+test=early_release +cases=build/eco/src/tests/cases",
       "+test=setup_abort +cases=build/eco/src/tests/cases"
     ]
