@@ -13,6 +13,10 @@ ECO_RTL_FILES := $(addprefix $(ECO_SRC)/,$(RTL_FILES))
 ECO_NETLIST := $(ECO_DIR)/synth/$(DESIGN_TOP).v
 ECO_PNR_DIR := $(ECO_DIR)/pnr
 
+# Registers whose next state eco/rtl.patch changes. Their cones are patched even where no random pattern reaches the
+# change, and a difference anywhere else stops the ECO.
+ECO_REGISTERS := u_packet_parser.components[[]* u_packet_parser.width_code[[]*
+
 eco-src: $(ECO_SRC)/.patched
 eco-synth: $(ECO_NETLIST)
 

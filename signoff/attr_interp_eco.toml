@@ -76,7 +76,10 @@ reason = "the synchronized core reset reaches the fabric side only through a sec
 start = "$start.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 layers = ["M8", "M9"]
-reason = "a functional ECO on the routed layout of release 1.0 adds and removes only logic cells, and the chip's grid owns M8 and M9"
+except = ["u_packet_parser._3500_", "u_packet_parser._3501_", "u_packet_parser._3502_", "u_packet_parser._3503_",
+          "u_packet_parser._3504_", "u_packet_parser._3505_", "u_packet_parser._3506_", "u_packet_parser._3507_",
+          "u_packet_parser._3514_"]
+reason = "a functional ECO on the routed layout of release 1.0 adds and removes only logic cells, and the chip's grid owns M8 and M9; the cells excepted are the old next-state gates of the parser's configuration registers, which drive nothing once the patched cones take their D pins, so the ECO removes them"
 
 [[goal]]
 figure = "cells_moved"
