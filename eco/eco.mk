@@ -52,7 +52,7 @@ ECO_SIGNOFF_STATUS := $(BUILD)/signoff/eco.status
 ECO_VIEWS_DIR := $(ECO_DIR)/views
 ECO_RELEASE := 1.1
 ECO_COMMITTED_VIEWS := $(ECO_VIEWS_DIR)/$(DESIGN_TOP).lef \
-    $(foreach corner,$(VIEW_CORNERS),$(ECO_VIEWS_DIR)/$(DESIGN_TOP)_$(ECO_RELEASE)_$(corner).lib)
+    $(foreach corner,$(VIEW_CORNERS),$(ECO_VIEWS_DIR)/$(DESIGN_TOP)-$(ECO_RELEASE)_$(corner).lib)
 
 eco-signoff: eco-signoff-run eco-stage-spread eco-slvt-share eco-scan-shift eco-reset-xcheck eco-check-floorplan \
     eco-lef-check
@@ -96,13 +96,14 @@ eco-check-floorplan: $(ECO_PNR_DIR)/6_final.def scripts/check_floorplan.tcl
 	@! grep -q "^NOT CHECKED" $(ECO_PNR_DIR)/logs/check_floorplan_final.log
 
 # Views of release 1.1
-# The timing models are written as release 1.0's, from the ECO's final layout, and named after the release.
+# The timing models are written as release 1.0's, from the ECO's final layout, and named after the release, with a
+# hyphen so that release 1.0's configuration, which holds views/attr_interp_*.lib, does not take them for its own.
 # The abstract must equal release 1.0's below its first line, which names the make target and commit.
 ECO_VIEW_COMMIT := $(or $(shell git log -1 --format=%h -- $(VIEW_SOURCES) eco flow/eco scripts/eco_cones.py \
     tools/eco.mk 2>/dev/null),unknown)
 ECO_VIEW_HEADER = make eco-views, from the ECO's final layout of the sources at commit $(ECO_VIEW_COMMIT)
 ECO_VIEW_FILES := $(addprefix $(ECO_VIEWS_DIR)/$(DESIGN_TOP), .gds .lef .v .spef _func.sdc _shift.sdc) \
-    $(foreach corner,$(VIEW_CORNERS),$(ECO_VIEWS_DIR)/$(DESIGN_TOP)_$(ECO_RELEASE)_$(corner).lib)
+    $(foreach corner,$(VIEW_CORNERS),$(ECO_VIEWS_DIR)/$(DESIGN_TOP)-$(ECO_RELEASE)_$(corner).lib)
 
 eco-views: $(ECO_VIEW_FILES)
 
@@ -122,7 +123,7 @@ $(ECO_VIEWS_DIR)/$(DESIGN_TOP)_%.sdc: $(ECO_PNR_DIR)/6_final.odb constraints/%.s
 	@$(call run_logged,RESULTS_DIR=$(ECO_PNR_DIR) VIEW=sdc VIEW_MODE=$* VIEW_SDC=constraints/$*.sdc VIEW_FILE=$@ \
 	    $(LAYOUT) scripts/write_views.tcl,$(ECO_VIEWS_DIR)/logs/sdc_$*.log)
 
-$(ECO_VIEWS_DIR)/$(DESIGN_TOP)_$(ECO_RELEASE)_%.lib: $(ECO_PNR_DIR)/6_final.odb $(ECO_VIEWS_DIR)/func_views.sdc \
+$(ECO_VIEWS_DIR)/$(DESIGN_TOP)-$(ECO_RELEASE)_%.lib: $(ECO_PNR_DIR)/6_final.odb $(ECO_VIEWS_DIR)/func_views.sdc \
     scripts/write_views.tcl
 	@$(call run_logged,RESULTS_DIR=$(ECO_PNR_DIR) VIEW=liberty VIEW_CORNER=$* VIEW_SDC=$(ECO_VIEWS_DIR)/func_views.sdc \
 	    VIEW_FILE=$@ VIEW_HEADER="$(ECO_VIEW_HEADER)" $(LAYOUT) scripts/write_views.tcl,$(ECO_VIEWS_DIR)/logs/liberty_$*.log)

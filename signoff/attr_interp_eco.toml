@@ -97,3 +97,11 @@ figure = "cells_resized"
 
 [[goal]]
 figure = "nets_rerouted"
+
+# Views for the integrator
+# The committed timing models of release 1.1 must equal those that make eco-views builds from the ECO's final
+# layout. Its abstract equals release 1.0's below the first line (make eco-lef-check).
+
+[[rebuilt]]
+committed = "views/attr_interp-1.1_*.lib"
+built = "$views/attr_interp-1.1_*.lib"
