@@ -131,6 +131,12 @@ picture: $(PNR_DIR)/3_place.def scripts/layout_picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=doc/images/attr_interp_placed.jpg \
 	    openroad -no_splash -exit scripts/layout_picture.tcl > $(PNR_DIR)/logs/picture.log 2>&1
 
+# Picture of the ECO's new cells for the README, highlighted on the ECO's final layout
+.PHONY: eco-picture
+eco-picture: $(ECO_PNR_DIR)/6_final.def scripts/layout_picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=doc/images/attr_interp_eco.jpg PICTURE_HIGHLIGHT='eco_*' \
+	    openroad -gui -no_splash -exit scripts/layout_picture.tcl > $(ECO_PNR_DIR)/logs/picture.log 2>&1
+
 # Stage spread of the interpolator on the placed database: worst register-to-register path into each cycle's
 # registers, SRAM pins and ports aside. It fails above 15% of the period, which the specification sets for the
 # routed database; on the placed one it is an estimate.
