@@ -49,6 +49,14 @@ the models to 1% or 0.5 ps). The other views are large and are rebuilt from the 
      - OpenROAD's SDC writer
      - no
 
+Release 1.1 is release 1.0 with an ECO in the packet parser, and its pins, outline and obstructions are release
+1.0's. ``make eco-views`` writes its views from the ECO's final database into ``build/eco/views/``. Its abstract
+equals ``views/attr_interp.lef`` below the first line, which ``make eco-lef-check`` confirms, so the chip keeps
+that abstract. Its timing models are committed as ``views/attr_interp-1.1_slow.lib``, ``_typical.lib`` and
+``_fast.lib``, headed with ``make eco-views`` and their sources' commit, and the ECO's sign-off configuration holds
+them against rebuilt ones. The fabric side must know one change of the stream contract: after a fabric reset alone
+it resends a valid configuration packet ahead of the first block (specification, "Parameter stream").
+
 Outline and the notch
 ---------------------
 

@@ -91,3 +91,48 @@ Not checked
 Only one whole CI run was made, while other jobs were using the machine, and its times are not those of an
 idle one. The lock check had nothing to compare in the clone (N/A), as in the earlier CI runs. The placed
 figures equal those of the cycle 1 rebalance (func WNS -13.9 ps, shift worst slack +123.4 ps).
+
+Release 1.1's checks
+--------------------
+
+CI also builds release 1.1's patched copy and runs its function checks. We ran ``.ci/run`` at a7cd45b in a
+clean clone with an empty home folder and 8 threads, with a sign-off run of the ECO beside it for most of the
+time. All nine steps passed in 12 min 6 s:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step of ``.ci/run``
+     - what it does
+     - at a7cd45b (s)
+   * - ``model-tests``
+     - the reference model's tests
+     - 13
+   * - ``signoff-function``
+     - sign-off's lock, design, bench, coverage and mutant checks
+     - 222
+   * - ``flow``
+     - synthesis, floorplan, placement, reports and the floorplan check
+     - 69
+   * - ``floorplan-check-selftest``
+     - the floorplan check on a damaged copy of the placed DEF
+     - 8
+   * - ``equivalence``
+     - equivalence of the placed netlist with the RTL
+     - 31
+   * - ``early``
+     - sign-off's early checks on the placed DEF
+     - 257
+   * - ``eco-src``
+     - release 1.1's patched copy of the sources and its cases
+     - 3
+   * - ``eco-function``
+     - sign-off's lock, design and bench checks of the ECO's configuration on that copy
+     - 28
+   * - ``eco-checks``
+     - the patched copy's model tests, the stream checker's self-tests and the mutants of the configuration
+       check
+     - 95
+
+Sign-off's lock check reads N/A in CI, because a clean clone has no locked limits beside it to compare with.
+It passes in the working tree for both configurations.

@@ -311,6 +311,28 @@ empty build folder. Netlist D is the synthesis of commit 226ba88, which forms th
      - 0
      - 13,907 (59.3%)
      - ``release-1.0.rst``
+   * - release 1.0 rebuilt from an empty build folder in a clean checkout, equal to run V, and signed off (run Y)
+     - D
+     - routed
+     - +1.3
+     - 0
+     - +108.4
+     - +2.4
+     - 0
+     - 0
+     - 13,907 (59.3%)
+     - ``eco-1.1.rst``
+   * - release 1.1, the ECO on run Y's release 1.0 (13 cells added, 9 removed), and its sign-off (run Y)
+     - D with the ECO
+     - routed
+     - +1.3
+     - 0
+     - +108.1
+     - +2.4
+     - 0
+     - 0
+     - 13,908 (59.3%)
+     - ``eco-1.1.rst``
 
 ``runs/signoff.csv`` is generated, not edited. The whole sign-off run of ``make signoff`` writes it with
 ``--record``, and the record check of every later run holds the main figures to it within 2%.

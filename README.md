@@ -14,7 +14,26 @@ the triangle store and parameter pins on the west edge, the two coefficient macr
 of the notch, and the interpolator in the south arm up to the fragment pins on the east edge. The northeast
 quarter is the shader core's tile color buffer.
 
+![Release 1.1 ECO](doc/images/attr_interp_eco.jpg)
+
+Release 1.1's 13 new cells, highlighted in the area from (12.9, 41.5) to (46.6, 77.1) um of the west arm where the
+packet parser sits, drawn without wires from the ECO's final DEF of run E, which equals run Y's (`make
+eco-picture`).
+
 ## Status
+
+**Release 1.1** is commit 8a7ef7d: release 1.0 with one functional change in the packet parser, made as an ECO
+on release 1.0's routed database (`doc/release-1.1.rst`). A configuration packet whose K is outside 1 to 16, or
+whose delta width code is 3, is now popped as one beat and changes nothing (specification, "Parameter stream").
+One `make -k signoff THREADS=8` at 8a7ef7d from an empty build folder in a clean checkout (run Y) built release
+1.0 from the RTL and then the ECO on its final database, and ended in **SIGNOFF PASS for both configurations**:
+`attr_interp` with 28 checks passed and `attr_interp-eco` with 29, every own script passing on each database.
+`signoff run --release` on the ECO's configuration in that build (run Z) was still running when this was written. The ECO's frozen check against
+release 1.0's final DEF (ports, pins, pin order, outline, clock tree, placement, M8 and M9) passed with
+`cells_moved` 0 (goal 0), `cells_added` 13 (goal at most 100), `cells_removed` 9, `cells_resized` 0 and
+`nets_rerouted` 45. Its record, with the changed registers and cones and the figures before and after, is
+`runs/eco-1.1.rst`. The ECO's abstract equals release 1.0's, and its three timing models are committed as
+`views/attr_interp-1.1_*.lib`.
 
 **Release 1.0** is commit e00e2fe. A `make -k signoff` at that commit, from an empty build folder
 in a clean checkout (run V), ended in SIGNOFF PASS with 29 checks passed, and every own script passed on the
@@ -22,18 +41,41 @@ same database. `signoff run --release` on that build (run X) ended in SIGNOFF PA
 passed. `make views` in that build wrote the hand-off views, whose abstract and timing models equal the
 committed ones in `views/`. The release notes (`doc/release-1.0.rst`) give the views' SHA-256 prefixes and the
 known limitations, and the integration notes (`doc/integration.rst`) what the shader-core integrator needs.
-`make signoff` runs the whole flow from RTL to GDS, the `signoff` command and the project's own scripts.
+Run Y rebuilt release 1.0's final DEF equal to run V's byte for byte.
+
+`make signoff` runs the whole flow from RTL to GDS for release 1.0, the ECO of release 1.1, both `signoff` runs
+and the project's own scripts on both databases.
 
 Each figure below names its run:
 
 | run | what | commit | record |
 |---|---|---|---|
+| Y | `make -k signoff THREADS=8` from an empty build folder in a clean checkout: release 1.0's layout and sign-off (SIGNOFF PASS), the ECO and its sign-off (SIGNOFF PASS), and the project's own scripts on both databases | 8a7ef7d | `runs/eco-1.1.rst`, `runs/signoff.csv` |
+| Z | `signoff run --release` on the ECO's configuration in run Y's build | 8a7ef7d | `runs/eco-1.1.rst` |
+| E | the ECO in this working tree's build, release 1.0 rebuilt there from empty; its ECO DEF equals run Y's | 4503480 to 8a7ef7d | `runs/eco-1.1.rst` |
+| C2 | CI (`.ci/run`) from a clean clone with an empty home folder, with the ECO's checks: 9 of 9 steps in 726 s | a7cd45b | `runs/ci-steps.rst` |
 | V | `make -k signoff` from an empty build folder in a clean checkout: the `signoff` run on the final layout (SIGNOFF PASS) and the project's own scripts on the same database | e00e2fe | `runs/release-1.0.rst`, `runs/signoff.csv` |
 | X | `signoff run --release` on run V's build | e00e2fe | `runs/release-1.0.rst` |
 | T | the stages from the tree onward with the output budget change, and a whole `signoff` run (SIGNOFF PASS); every netlist and DEF equal to run V's byte for byte | fff839e (layout), 29dfdcc (run) | `runs/port-path-correlation.rst` |
 | A | `make equiv-copies-abc` on run S's databases, whose broadcast netlist equals run V's | c872365 | `runs/equivalence-copies-abc.rst` |
 | C | CI (`.ci/run`) from a clean clone with an empty home folder, through placement, with coverage: 6 of 6 steps in 693 s | d5e912e, and e3bc0be with equal figures | `runs/ci-steps.rst` |
 | S | the previous sign-off, the same RTL and placed database | b3deff5 | `runs/cycle1-rebalance.rst` |
+
+Release 1.1 on run Y, against release 1.0 on the same run:
+
+| target | specification or goal | release 1.0 | release 1.1 |
+|---|---|---|---|
+| cells moved, added | 0, at most 100 | | 0, 13 (9 removed, 0 resized, 45 nets rerouted) |
+| setup, func SS and shift SS | not negative | +1.3 ps, +108.4 ps | +1.3 ps, +108.1 ps |
+| hold, FF | not negative | +2.4 ps | +2.4 ps |
+| power on the workload, IR drop | recorded, at most 3% | 78.32 mW, 1.15% | 78.32 mW, 1.15% |
+| routing, DRC, LVS, equivalence, RTL | clean, pass | pass | pass |
+| bench, coverage, mutants | all, 90%, 85% and 70% | 16 of 16, 99.84% and 99.65%, 29 of 30 and 20 of 20 | 16 of 16, 99.84% and 99.65%, 29 of 30 and 20 of 20 |
+| mutants of the configuration check | killed | | 3 of 3 (`make eco-mutants`) |
+| stage spread after routing, SLVT share, scan shift, reset check, final floorplan check | 136 ps, 25%, pass | 76.8 ps, 9.2%, 16 of 16, pass, pass | 76.8 ps, 9.2%, 16 of 16, pass, pass |
+| abstract, timing models | equal to committed | equal (`rebuilt`) | abstract equal to release 1.0's, models equal (`rebuilt`) |
+
+Release 1.0's targets, from run V:
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -69,9 +111,10 @@ Each figure below names its run:
 | core clock 909 ps, placed at SS | WNS no worse than about -45 ps | WNS -13.9 ps | C, mode `func` |
 | shift mode, placed at SS | met | met, worst slack +123.4 ps | C, mode `shift` |
 
-Closed: every target of the table above, the hand-off views, the rebuild of the whole layout from committed
-files (run V from an empty build folder, and its layout equal to run T's byte for byte), the flow's reading of
-port paths (within 0.5 ps of sign-off), and coverage in CI.
+Closed: every target of the tables above, the hand-off views of both releases, the rebuild of the whole layout
+from committed files (runs V and Y from an empty build folder, their layouts equal to run T's byte for byte),
+the flow's reading of port paths (within 0.5 ps of sign-off), coverage in CI, and release 1.1's ECO with its
+own sign-off, frozen figures, testbench run, checker self-tests and mutants (runs Y and Z, CI at a7cd45b).
 
 Open, each also in `signoff/pending` where a check of ours fails or stops short:
 
@@ -96,8 +139,12 @@ Open, each also in `signoff/pending` where a check of ours fails or stops short:
   register paths, but could not widen this chain of eight SLVT cells between two 365 ps budgets.
 - Sign-off's RTL check proves 17,295 of 18,245 registers' next states equal to the RTL, and rests the other 950 on
   64 random runs of 20,000 cycles rather than a proof (run V).
-- The RTL reads past the end of the decoder's history for a component count over 16, which the stream contract rules
-  out (K is 1 to 16) and the testbench's contract monitor flags.
+- Release 1.1's ECO takes its changed registers from the list in `eco/eco.mk` and from random simulation against
+  release 1.0's final netlist (65,536 patterns); sign-off's `equiv` check proves the result. The race of a
+  configuration packet against a fabric reset has no directed run, a configuration packet inside a dropped block
+  is not among the stream checker's self-tests, and the ECO's testbench plays `test=invalid_config` in place of
+  `test=random_mix,seed=12`; its four-state and skewed-synchronizer runs were not played. Release 1.1's abstract
+  is held to release 1.0's by `make eco-lef-check`, since its first line names another make target and commit.
 
 The design is one flat level, so no timing across a hierarchy of partitions is needed.
 
@@ -124,10 +171,11 @@ moved the last beat number from cycle 0 into cycle 1. The outline is fixed with 
 | `model/` | bit-exact reference model, case generator, model tests, rumur models of the residency protocol |
 | `tests/` | generated cases (`tests/cases/`) and unit testbenches (`tests/unit/`) |
 | `constraints/` | SDC for the modes `func` and `shift` |
-| `flow/` | OpenROAD scripts by stage |
+| `flow/` | OpenROAD scripts by stage, and those of the ECO in `flow/eco/` |
 | `scripts/` | floorplan and scan check, stage spread, copy fold, copy check and copy link in ABC, views, model table, cell report, layout picture |
-| `signoff/` | sign-off configuration, locked limits and the pending list |
-| `views/` | the LEF abstract and the slow, typical and fast timing models of the release, written by `make views` |
+| `eco/` | release 1.1's changes to the RTL, model and testbench as patches on release 1.0's sources, the ECO's design file, its make includes and the mutants of the configuration check |
+| `signoff/` | sign-off configurations of release 1.0 and of the release 1.1 ECO, locked limits and the pending list |
+| `views/` | the LEF abstract of both releases and the slow, typical and fast timing models of release 1.0 (`make views`) and of release 1.1 (`attr_interp-1.1_*.lib`, `make eco-views`) |
 | `runs/` | table of runs and a record of each run that decided something |
 | `tools/` | how synthesis, the router, the simulator and the equivalence check are called, and their versions |
 
@@ -139,19 +187,24 @@ run that ends in SIGNOFF PASS counts as signed off.
 
 | command | what it does |
 |---|---|
-| `bash .ci/run` | the test command: model tests, sign-off's lock, design, bench, coverage and mutant checks, the flow through placement with its checks, equivalence of the placed netlist and sign-off's early checks |
+| `bash .ci/run` | the test command: model tests, sign-off's lock, design, bench, coverage and mutant checks, the flow through placement with its checks, equivalence of the placed netlist and sign-off's early checks, and on release 1.1's patched copy sign-off's lock, design and bench checks, the model tests, the stream checker's self-tests and the mutants of the configuration check |
 | `make` | synthesis, floorplan, placement, reports and the floorplan check (`make flow-ci`) |
 | `make -f tb/bench.mk bench` | the twelve testbench runs in Verilator (`bench-fourstate` in four states, `xcheck` the reset check) |
 | `make model` | the rumur models of the residency protocol (outside CI) |
 | `make equiv`, `make early` | equivalence of the placed netlist with the RTL, and sign-off's early checks on it |
 | `make stage-spread` | stage spread of the interpolator on the placed database |
 | `make stage-spread-broadcast` | the same estimate after the broadcast copies, which fails (137.1 ps, open below) |
-| `make -k signoff` | the whole flow to GDS, the abstract and timing models, the `signoff` run with `--record`, and the project's own scripts on the final database |
+| `make -k signoff` | release 1.0 (`make signoff-1.0`: the whole flow to GDS, the abstract and timing models, the `signoff` run with `--record`, and the project's own scripts on the final database), then release 1.1 (`make eco-signoff`: the ECO on that database, its views, its `signoff` run with `--record` and the project's own scripts on its database) |
 | `make views` | the hand-off views (GDS, LEF, Liberty for three corners, netlist, SPEF, SDC) from the final database |
 | `make model-table` | the timing models beside sign-off's timing of the same boundary paths, after a sign-off run |
 | `make check-floorplan-final-selftest` | the floorplan check on a copy of the final DEF with shapes in the notch, which must fail |
 | `make equiv-final`, `make check-copies` | equivalence of the final netlist in links from the placed one, and the structural check of the broadcast copies (both also in `make signoff`) |
 | `make equiv-copies` | equivalence of the link that adds the broadcast copies, which ends without an answer |
 | `make equiv-copies-abc` | the same link in ABC by register correspondence, from the all-zero state (also in `make signoff`; `equiv-copies-abc-selftest` shows it failing) |
+| `make eco-src`, `make eco-synth` | release 1.1's patched copy of the sources in `build/eco/src` and its synthesis |
+| `make eco-bench`, `make eco-model-test`, `make eco-checker-selftest`, `make eco-mutants` | the patched copy's twelve testbench runs, model tests, the stream checker failing on three contract breaks, and the configuration check's three mutants, each of which must be killed |
+| `make eco-layout`, `make eco-gds`, `make eco-report` | the ECO on release 1.0's final database, its GDS, and both modes' slack before and after |
+| `make eco-views`, `make eco-lef-check` | release 1.1's views, and its abstract against release 1.0's (`eco-lef-check-selftest` shows the check failing) |
+| `make eco-picture` | the ECO's new cells highlighted on its final layout |
 
 `build/` holds every result and is never committed.
