@@ -152,7 +152,9 @@ The design is one flat level, so no timing across a hierarchy of partitions is n
 
 The RTL was frozen at commit ed550d2. From there on an RTL change needs a reason from a report, a review or a
 failing test, named in its commit. It changed once since, at 226ba88, where the placed stage spread report
-moved the last beat number from cycle 0 into cycle 1. The outline is fixed with it:
+moved the last beat number from cycle 0 into cycle 1. Release 1.1's change to the parser stands in
+`eco/rtl.patch`, which the build applies to a copy of the sources, so `rtl/` stays release 1.0's. The outline is
+fixed with it:
 
 | item | value |
 |---|---|
