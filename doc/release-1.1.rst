@@ -10,7 +10,8 @@ examples.
 
 A ``make -k signoff`` at 8a7ef7d from an empty build folder in a clean checkout (run Y in the README) built
 release 1.0 from the RTL and then the ECO on its final database, and ended in SIGNOFF PASS for both
-configurations, with every own script passing on each database. Sign-off's ``--release`` run on the ECO's configuration in the same build (run Z) was still running when this was written. The record of the ECO, with its
+configurations, with every own script passing on each database. Sign-off's ``--release`` run on the ECO's configuration in the same build (run Z) ended in SIGNOFF PASS,
+with 31 checks passed, its lock and record checks included. The record of the ECO, with its
 cones and its figures before and after, is ``runs/eco-1.1.rst``.
 
 What changed for the integrator

@@ -110,7 +110,20 @@ Release run
 -----------
 
 Run Z is ``signoff run signoff/attr_interp_eco.toml --release`` on run Y's build, from a checkout of 8a7ef7d
-beside the locked limits. It started at 22:48 and had not ended when this record was written.
+beside the locked limits, with run Y's ``runs/signoff.csv`` as its record. It started at 22:48 and ended at 23:28
+in SIGNOFF PASS, its lock and record checks included:
+
+.. code-block:: text
+
+   PASS  lock         1 of 1 items passed, 0 s
+   PASS  rebuilt      3 of 3 items passed, 3 s
+   PASS  frozen       9 of 9 items passed, 759 s
+   PASS  slack        36 of 36 items passed, 922 s
+   PASS  mutants      2 of 2 items passed, 2350 s
+   PASS  drc          3 of 3 items passed, 2358 s
+   PASS  goals        8 of 8 items passed, 0 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS attr_interp-eco: 31 passed; not applicable: antenna, levels, faults
 
 Before and after
 ----------------

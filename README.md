@@ -28,7 +28,7 @@ whose delta width code is 3, is now popped as one beat and changes nothing (spec
 One `make -k signoff THREADS=8` at 8a7ef7d from an empty build folder in a clean checkout (run Y) built release
 1.0 from the RTL and then the ECO on its final database, and ended in **SIGNOFF PASS for both configurations**:
 `attr_interp` with 28 checks passed and `attr_interp-eco` with 29, every own script passing on each database.
-`signoff run --release` on the ECO's configuration in that build (run Z) was still running when this was written. The ECO's frozen check against
+`signoff run --release` on the ECO's configuration in that build (run Z) ended in SIGNOFF PASS too, with 31 checks passed, lock and record included. The ECO's frozen check against
 release 1.0's final DEF (ports, pins, pin order, outline, clock tree, placement, M8 and M9) passed with
 `cells_moved` 0 (goal 0), `cells_added` 13 (goal at most 100), `cells_removed` 9, `cells_resized` 0 and
 `nets_rerouted` 45. Its record, with the changed registers and cones and the figures before and after, is
