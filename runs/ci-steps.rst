@@ -136,3 +136,6 @@ time. All nine steps passed in 12 min 6 s:
 
 Sign-off's lock check reads N/A in CI, because a clean clone has no locked limits beside it to compare with.
 It passes in the working tree for both configurations.
+
+At f513655, which adds the records of release 1.1, ``.ci/run`` passed all nine steps again in a clean clone with
+an empty home folder, in 17 min 6 s beside sign-off's ``--release`` run of the ECO (run Z).

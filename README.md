@@ -32,7 +32,7 @@ One `make -k signoff THREADS=8` at 8a7ef7d from an empty build folder in a clean
 release 1.0's final DEF (ports, pins, pin order, outline, clock tree, placement, M8 and M9) passed with
 `cells_moved` 0 (goal 0), `cells_added` 13 (goal at most 100), `cells_removed` 9, `cells_resized` 0 and
 `nets_rerouted` 45. Its record, with the changed registers and cones and the figures before and after, is
-`runs/eco-1.1.rst`. The ECO's abstract equals release 1.0's, and its three timing models are committed as
+`runs/eco-1.1.rst`. The ECO's abstract equals release 1.0's below its first line, and its three timing models are committed as
 `views/attr_interp-1.1_*.lib`.
 
 **Release 1.0** is commit e00e2fe. A `make -k signoff` at that commit, from an empty build folder
@@ -53,7 +53,7 @@ Each figure below names its run:
 | Y | `make -k signoff THREADS=8` from an empty build folder in a clean checkout: release 1.0's layout and sign-off (SIGNOFF PASS), the ECO and its sign-off (SIGNOFF PASS), and the project's own scripts on both databases | 8a7ef7d | `runs/eco-1.1.rst`, `runs/signoff.csv` |
 | Z | `signoff run --release` on the ECO's configuration in run Y's build | 8a7ef7d | `runs/eco-1.1.rst` |
 | E | the ECO in this working tree's build, release 1.0 rebuilt there from empty; its ECO DEF equals run Y's | 4503480 to 8a7ef7d | `runs/eco-1.1.rst` |
-| C2 | CI (`.ci/run`) from a clean clone with an empty home folder, with the ECO's checks: 9 of 9 steps in 726 s | a7cd45b | `runs/ci-steps.rst` |
+| C2 | CI (`.ci/run`) from a clean clone with an empty home folder, with the ECO's checks: 9 of 9 steps in 726 s, and again in 1,026 s beside run Z | a7cd45b, f513655 | `runs/ci-steps.rst` |
 | V | `make -k signoff` from an empty build folder in a clean checkout: the `signoff` run on the final layout (SIGNOFF PASS) and the project's own scripts on the same database | e00e2fe | `runs/release-1.0.rst`, `runs/signoff.csv` |
 | X | `signoff run --release` on run V's build | e00e2fe | `runs/release-1.0.rst` |
 | T | the stages from the tree onward with the output budget change, and a whole `signoff` run (SIGNOFF PASS); every netlist and DEF equal to run V's byte for byte | fff839e (layout), 29dfdcc (run) | `runs/port-path-correlation.rst` |
