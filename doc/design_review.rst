@@ -154,8 +154,9 @@ Review of the configuration check
 ---------------------------------
 
 Release 1.1 makes the parser ignore an invalid configuration packet. Before the RTL patch was written, the intended
-change and its specification text were given to a reviewer with no part in them, who worked the cases below against the
-release 1.0 RTL with the change applied on paper, and settled the race of C1 with a simulation of the FIFO and parser.
+change and its specification text were reviewed apart from their writing. The cases below were worked against the
+release 1.0 RTL with the change applied on paper, and the race of C1 was settled with a simulation of the FIFO and
+parser.
 ``C(K,c)`` is a configuration packet, ``P`` a palette and ``B(t)`` a tile block with tag t. The first draft made the
 configuration optional after every reset and kept it through a fabric reset alone. C1 and C2 turned that into the rule
 that the specification now gives.

@@ -52,9 +52,9 @@ release 1.0's ports, pins, pin order, outline, clock tree, placement and the gri
 DEF. The change could not have been made in metal only, because release 1.0 has no spare cells
 (``runs/eco-1.1.rst``, Metal only).
 
-Before the patch was written, the change and its specification text were reviewed by someone with no part in
-them. The review turned the first draft's rule (the configuration optional and kept after every reset) into the
-one above, and each of its findings stands in the design review with its covering test.
+Before the patch was written, the change and its specification text were reviewed apart from their writing.
+The review turned the first draft's rule (the configuration optional and kept after every reset) into the one
+above, and each of its findings stands in the design review with its covering test.
 
 Known limitations
 -----------------
