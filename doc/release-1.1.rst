@@ -76,5 +76,6 @@ never loaded now.
   patched. Sign-off's ``equiv`` check on the final netlist stands behind it.
 - The race of a configuration packet against a fabric reset has no directed run, a configuration packet inside a
   dropped block is not among the checker's self-tests, and a stalled decoder is only approximated by a full FIFO
-  in ``test=invalid_config``. The ECO's testbench plays that run in place of ``test=random_mix,seed=12``. The
-  four-state and skewed-synchronizer runs were not played with the ECO's testbench.
+  in ``test=invalid_config``. The ECO's testbench plays that run in place of ``test=random_mix,seed=12``. Its
+  four-state and skewed-synchronizer runs were played on the patched copy by hand, outside ``make signoff``
+  (``runs/eco-1.1.rst``, Testbench runs outside sign-off).

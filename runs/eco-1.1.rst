@@ -125,6 +125,19 @@ in SIGNOFF PASS, its lock and record checks included:
    PASS  record       20 of 20 items passed, 0 s
    SIGNOFF PASS attr_interp-eco: 31 passed; not applicable: antenna, levels, faults
 
+Testbench runs outside sign-off
+-------------------------------
+
+At 34b930a, whose ECO sources are those of 8a7ef7d, we also played the patched copy's testbench in the four-state
+simulator and with the skewed synchronizer model, by hand in ``build/eco/src``:
+
+.. code-block:: text
+
+   make -f tb/bench.mk bench-fourstate    bench: 12 passed, 0 failed (runs took 7929 ms together)
+   make -f tb/bench.mk bench-skew         seeds 1 to 6: bench: 4 passed, 0 failed, each
+   make -f tb/bench.mk bench-skew SKEW_RUNS=+test=invalid_config
+                                          seeds 1 to 6: bench: 1 passed, 0 failed, each
+
 Before and after
 ----------------
 

@@ -143,7 +143,7 @@ Open, each also in `signoff/pending` where a check of ours fails or stops short:
   release 1.0's final netlist (65,536 patterns); sign-off's `equiv` check proves the result. The race of a
   configuration packet against a fabric reset has no directed run, a configuration packet inside a dropped block
   is not among the stream checker's self-tests, and the ECO's testbench plays `test=invalid_config` in place of
-  `test=random_mix,seed=12`; its four-state and skewed-synchronizer runs were not played. Release 1.1's abstract
+  `test=random_mix,seed=12`. Release 1.1's abstract
   is held to release 1.0's by `make eco-lef-check`, since its first line names another make target and commit.
 
 The design is one flat level, so no timing across a hierarchy of partitions is needed.
