@@ -33,7 +33,7 @@ include flow/layout.mk
 include eco/eco.mk
 include tools/eco.mk
 -include flow/eco/layout.mk
--include eco/bench.mk
+include tb/checks.mk
 -include model/model.mk
 
 synth: $(NETLIST) $(SYNTH_DIR)/reports/cells.txt

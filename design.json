@@ -68,7 +68,7 @@
       "+test=tiles",
       "+test=fp_special",
       "+test=random_mix +seed=11",
-      "+test=random_mix +seed=12",
+      "+test=invalid_config",
       "+test=early_release",
       "+test=setup_abort"
     ]

@@ -1,6 +1,9 @@
-# Release 1.1: the configuration check, as a functional ECO on release 1.0's routed database
-# The patches of eco/ are applied to a copy of the sources in the build folder. The ECO's synthesis, testbench,
-# mutants and sign-off read that copy, and release 1.0's sources stay as they are.
+# Functional ECO on a released layout
+# A change after release goes in as patches in eco/, which are applied to a copy of the sources in the build
+# folder. The ECO's synthesis, testbench and sign-off read that copy, and the released sources stay as they are.
+# The layout in $(PNR_DIR) is the release that the ECO starts from. Release 1.1's configuration check was made
+# this way on release 1.0 (its commit holds its patches) and is now part of the sources, so eco/ holds no patch
+# and the ECO's targets stop at once; none of them is part of make signoff or CI.
 
 .PHONY: eco-src eco-synth eco-bench
 
@@ -13,9 +16,9 @@ ECO_RTL_FILES := $(addprefix $(ECO_SRC)/,$(RTL_FILES))
 ECO_NETLIST := $(ECO_DIR)/synth/$(DESIGN_TOP).v
 ECO_PNR_DIR := $(ECO_DIR)/pnr
 
-# Registers whose next state eco/rtl.patch changes. Their cones are patched even where no random pattern reaches the
-# change, and a difference anywhere else stops the ECO.
-ECO_REGISTERS := u_packet_parser.components[[]* u_packet_parser.width_code[[]*
+# Registers whose next state the change is meant to reach, as globs (brackets as [[]). Their cones are patched even
+# where no random pattern reaches the change, and a difference anywhere else stops the ECO. A change sets them.
+ECO_REGISTERS :=
 
 eco-src: $(ECO_SRC)/.patched
 eco-synth: $(ECO_NETLIST)
@@ -26,6 +29,7 @@ eco-synth: $(ECO_NETLIST)
 $(STAMPS)/eco_src.sha256: $(ECO_TREE_FILES) $(ECO_PATCHES) eco/eco.mk
 
 $(ECO_SRC)/.patched: $(STAMPS)/eco_src.sha256
+	@test -n "$(ECO_PATCHES)" || { echo "eco/ holds no patch: the ECO flow has no change to make"; exit 1; }
 	@rm -rf $(ECO_SRC)
 	@mkdir -p $(ECO_SRC)
 	tar -cf - $(ECO_TREE) | tar -xf - -C $(ECO_SRC)
@@ -43,14 +47,15 @@ eco-bench: $(ECO_SRC)/.patched
 
 # Sign-off of the ECO
 # One whole run of the ECO's configuration on its final layout, then the project's own scripts on the same
-# database, as for release 1.0. The frozen check compares the layout with release 1.0's final DEF.
+# database, as for the release. The frozen check compares the layout with the release's final DEF.
 .PHONY: eco-signoff eco-signoff-run eco-stage-spread eco-slvt-share eco-scan-shift eco-reset-xcheck \
     eco-check-floorplan eco-views eco-lef-check eco-lef-check-selftest
 
 ECO_SIGNOFF_CONFIG := signoff/$(DESIGN_TOP)_eco.toml
 ECO_SIGNOFF_STATUS := $(BUILD)/signoff/eco.status
 ECO_VIEWS_DIR := $(ECO_DIR)/views
-ECO_RELEASE := 1.1
+# The release that the ECO makes, which names its timing models
+ECO_RELEASE ?= next
 ECO_COMMITTED_VIEWS := $(ECO_VIEWS_DIR)/$(DESIGN_TOP).lef \
     $(foreach corner,$(VIEW_CORNERS),$(ECO_VIEWS_DIR)/$(DESIGN_TOP)-$(ECO_RELEASE)_$(corner).lib)
 
@@ -76,7 +81,7 @@ eco-slvt-share: $(ECO_PNR_DIR)/6_final.v scripts/cell_report.py
 	@awk '$$1 == "SLVT" { found = 1; share = $$3 + 0; print "SLVT share " $$3 " of all cells, limit 25%" } \
 	    END { exit !(found && share <= 25) }' $(ECO_PNR_DIR)/reports/6_final_cells.txt
 
-# The chains are release 1.0's, so their lengths come from its stitching log.
+# The chains are the release's, so their lengths come from its stitching log.
 eco-scan-shift: $(ECO_PNR_DIR)/6_final.v $(SCAN_DIR)/cells.v $(SCAN_DIR)/lengths.txt scripts/scan_shift_icg.v \
     scripts/scan_shift_tb.sv
 	@$(call run_logged,$(FOURSTATE_SIM) --top scan_shift_tb --timescale 1ns/1ps --threads $(THREADS) \
@@ -95,10 +100,10 @@ eco-check-floorplan: $(ECO_PNR_DIR)/6_final.def scripts/check_floorplan.tcl
 	@grep -E "^(PASS|FAIL|NOT CHECKED)" $(ECO_PNR_DIR)/logs/check_floorplan_final.log
 	@! grep -q "^NOT CHECKED" $(ECO_PNR_DIR)/logs/check_floorplan_final.log
 
-# Views of release 1.1
-# The timing models are written as release 1.0's, from the ECO's final layout, and named after the release, with a
-# hyphen so that release 1.0's configuration, which holds views/attr_interp_*.lib, does not take them for its own.
-# The abstract must equal release 1.0's below its first line, which names the make target and commit.
+# Views of the ECO's release
+# The timing models are written as the release's, from the ECO's final layout, and named after the new release,
+# with a hyphen so that release 1.0's views/attr_interp_*.lib do not match them. The abstract must equal release
+# 1.0's below its first line, which names the make target and commit.
 ECO_VIEW_COMMIT := $(or $(shell git log -1 --format=%h -- $(VIEW_SOURCES) eco flow/eco scripts/eco_cones.py \
     tools/eco.mk 2>/dev/null),unknown)
 ECO_VIEW_HEADER = make eco-views, from the ECO's final layout of the sources at commit $(ECO_VIEW_COMMIT)

@@ -1,7 +1,7 @@
 # Layout after placement: broadcast copies, clock trees, routing, the timing ECO, recovery, finishing and the GDS,
 # then sign-off, the project's own checks on the final layout and the views that the shader-core integrator takes
 
-.PHONY: broadcast cts route eco recover final gds signoff signoff-1.0 signoff-run stage-spread-final stage-spread-broadcast slvt-share scan-shift views
+.PHONY: broadcast cts route eco recover final gds signoff signoff-run stage-spread-final stage-spread-broadcast slvt-share scan-shift views
 .PHONY: picture-routed reset-xcheck check-floorplan-final check-copies
 
 broadcast: $(PNR_DIR)/3_broadcast.odb
@@ -58,10 +58,9 @@ VIEWS_DIR := $(BUILD)/views
 VIEW_CORNERS := slow typical fast
 COMMITTED_VIEWS := $(VIEWS_DIR)/$(DESIGN_TOP).lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN_TOP)_$(corner).lib)
 
-# make signoff signs off release 1.0 and then the ECO of release 1.1 (eco/eco.mk).
-signoff: signoff-1.0 eco-signoff
-
-signoff-1.0: signoff-run stage-spread-final slvt-share scan-shift reset-xcheck check-floorplan-final check-copies \
+# make signoff signs off the layout of the sources as they stand. Releases 1.0 and 1.1 are built by make signoff
+# at their own commits (README).
+signoff: signoff-run stage-spread-final slvt-share scan-shift reset-xcheck check-floorplan-final check-copies \
     equiv-final equiv-copies-abc
 	@test "$$(cat $(SIGNOFF_STATUS))" = 0 || { echo "sign-off failed, see $(BUILD)/signoff/full"; exit 1; }
 

@@ -2,6 +2,7 @@
 
 import collections
 from dataclasses import dataclass, field
+from typing import Optional
 
 QUIET_NAN = 0x7FC00000
 POSITIVE_INFINITY = 0x7F800000
@@ -21,6 +22,8 @@ DELTA_WIDTHS = (8, 16, 32)
 PALETTE_ENTRIES = 32
 PALETTE_INDEX_BITS = 5
 MAX_COMPONENTS = 16
+RESET_COMPONENTS = 1
+RESET_WIDTH_CODE = 0
 MAX_ROWS = 128
 MAX_BLOCK_WORDS = 1024
 
@@ -286,10 +289,21 @@ def delta_fits(value, previous, width):
     return -(1 << (width - 1)) <= delta < (1 << (width - 1))
 
 
+def config_valid(components, width_code):
+    return 1 <= components <= MAX_COMPONENTS and width_code in (0, 1, 2)
+
+
+def config_beat(components, width_code):
+    """Configuration header for any field values, valid or not."""
+    if not 0 <= components < 32 or not 0 <= width_code < 4:
+        raise ValueError("configuration field wider than its bits")
+    return PACKET_CONFIG | components << 4 | width_code << 9
+
+
 def config_packet(components, width_code):
-    if not 1 <= components <= MAX_COMPONENTS or width_code not in (0, 1, 2):
+    if not config_valid(components, width_code):
         raise ValueError("configuration out of range")
-    return [PACKET_CONFIG | components << 4 | width_code << 9]
+    return [config_beat(components, width_code)]
 
 
 def palette_packet(entries):
@@ -371,8 +385,9 @@ def record_packet(triangles):
 
 @dataclass
 class BlockPlacement:
+    """Beat indices of a block's packets. config_index is None for a block coded with the reset configuration."""
     tag: int
-    config_index: int
+    config_index: Optional[int]
     palette_index: int
     header_index: int
     end_index: int
@@ -386,8 +401,8 @@ class StreamWriter:
         self.blocks = []
         self.config_index = None
         self.palette_index = None
-        self.components = None
-        self.width_code = None
+        self.components = RESET_COMPONENTS
+        self.width_code = RESET_WIDTH_CODE
         self.palette = None
 
     def config(self, components, width_code):
@@ -396,14 +411,20 @@ class StreamWriter:
         self.width_code = width_code
         self.beats += config_packet(components, width_code)
 
+    def invalid_config(self, components, width_code):
+        """A configuration packet that the parser skips, so the configuration in force stays."""
+        if config_valid(components, width_code):
+            raise ValueError("configuration is valid")
+        self.beats.append(config_beat(components, width_code))
+
     def load_palette(self, entries):
         self.palette_index = len(self.beats)
         self.palette = list(entries)
         self.beats += palette_packet(entries)
 
     def block(self, tag, vertices, triangles, prefer_palette=None):
-        if self.config_index is None or self.palette_index is None:
-            raise ValueError("a configuration and a palette must precede a block")
+        if self.palette_index is None:
+            raise ValueError("a palette must precede a block")
         if any(len(vertex) != self.components + 2 for vertex in vertices):
             raise ValueError("vertex length differs from K + 2")
         words = [word for vertex in vertices for word in vertex]
@@ -487,9 +508,11 @@ def decode_vertex_data(beats, start, vertex_count, components, width_code, palet
 
 
 def parse_stream(beats):
-    """Decode a parameter stream into its tile blocks."""
+    """Decode a parameter stream that starts after a core reset into its tile blocks."""
     blocks = []
-    components = width_code = palette = None
+    components = RESET_COMPONENTS
+    width_code = RESET_WIDTH_CODE
+    palette = None
     config_index = palette_index = None
     index = 0
 
@@ -518,11 +541,12 @@ def parse_stream(beats):
             beat = packet(PACKET_CONFIG)
             if beat >> 11:
                 raise StreamError(f"beat {start}: configuration has bits beyond its fields")
-            components = (beat >> 4) & 0x1F
-            width_code = (beat >> 9) & 0x3
-            if not 1 <= components <= MAX_COMPONENTS or width_code > 2:
-                raise StreamError(f"beat {start}: configuration out of range")
-            config_index = start
+            fields = ((beat >> 4) & 0x1F, (beat >> 9) & 0x3)
+
+            # An invalid configuration is one beat that changes nothing
+            if config_valid(*fields):
+                components, width_code = fields
+                config_index = start
         elif kind == PACKET_PALETTE:
             if packet(PACKET_PALETTE) >> 4:
                 raise StreamError(f"beat {start}: palette header has bits beyond its type")
@@ -532,8 +556,8 @@ def parse_stream(beats):
             palette = tuple(entries)
             palette_index = start
         elif kind == PACKET_HEADER:
-            if config_index is None or palette_index is None:
-                raise StreamError(f"beat {start}: tile header before configuration and palette")
+            if palette_index is None:
+                raise StreamError(f"beat {start}: tile header before a palette")
             beat = packet(PACKET_HEADER)
             if beat >> 34 or (beat >> 4) & 0xF:
                 raise StreamError(f"beat {start}: tile header has bits beyond its fields")

@@ -469,6 +469,163 @@ def test_parser_rejects_malformed_streams():
             model.parse_stream(beats)
 
 
+# Configuration packets
+
+def one_block(rng, components, width_code, palette, tag):
+    """A tile header to tile end coded with the given configuration, and its vertices."""
+    vertices = coded_vertices(rng, components, width_code, palette, 4)
+    words = [word for vertex in vertices for word in vertex]
+    triangles = [model.Triangle((0, 1, 2), 0x3F800000), model.Triangle((1, 2, 3), 0xBF000000)]
+    beats = (model.header_packet(tag, len(triangles), len(vertices))
+             + model.vertex_packet(words, components, width_code, palette)
+             + model.record_packet(triangles) + model.end_packet(tag))
+    return beats, vertices
+
+
+def test_invalid_configuration_changes_nothing():
+    # K = 4 with 16-bit deltas, block 5, K = 17, K = 6 with code 3, block 6 at K = 4 with 16-bit deltas
+    rng = random.Random(31)
+    palette = [rng.getrandbits(32) for _ in range(32)]
+    first, _ = one_block(rng, 4, 1, palette, 5)
+    second, vertices = one_block(rng, 4, 1, palette, 6)
+    beats = (model.config_packet(4, 1) + model.palette_packet(palette) + first
+             + [model.config_beat(17, 0), model.config_beat(6, 3)] + second)
+    blocks = model.parse_stream(beats)
+    assert [(block.tag, block.components, block.width_code) for block in blocks] == [(5, 4, 1), (6, 4, 1)]
+    assert blocks[1].vertices == vertices
+    assert blocks[1].placement.config_index == 0
+    quad = model.quad_beats(blocks[1].compute_planes()[0], 3, 4)
+    assert len(quad) == 2
+
+
+def test_reset_configuration_until_a_valid_packet():
+    # after a core reset, K = 0, a palette and a block: the block decodes with K = 1 and 8-bit deltas
+    rng = random.Random(32)
+    palette = [rng.getrandbits(32) for _ in range(32)]
+    block, vertices = one_block(rng, 1, 0, palette, 9)
+    beats = [model.config_beat(0, 0)] + model.palette_packet(palette) + block
+    parsed = model.parse_stream(beats)[0]
+    assert (parsed.components, parsed.width_code, parsed.vertices) == (1, 0, vertices)
+    assert parsed.placement.config_index is None
+
+
+@pytest.mark.parametrize("fields", make_cases.SKIPPED_FIELDS + make_cases.LOADED_FIELDS)
+def test_configuration_range_edges(fields):
+    rng = random.Random(fields[0] * 4 + fields[1])
+    palette = [rng.getrandbits(32) for _ in range(32)]
+    loaded = model.config_valid(*fields)
+    assert loaded == (fields in make_cases.LOADED_FIELDS)
+    expected = fields if loaded else (4, 1)
+    block, vertices = one_block(rng, *expected, palette, 1)
+    beats = model.config_packet(4, 1) + model.palette_packet(palette) + [model.config_beat(*fields)] + block
+    parsed = model.parse_stream(beats)[0]
+    assert (parsed.components, parsed.width_code, parsed.vertices) == (*expected, vertices)
+    assert parsed.placement.config_index == (10 if loaded else 0)
+
+
+def test_configuration_contract_breaks():
+    rng = random.Random(33)
+    palette = [rng.getrandbits(32) for _ in range(32)]
+    block, _ = one_block(rng, 4, 1, palette, 2)
+    opening = model.config_packet(4, 1) + model.palette_packet(palette)
+    assert len(model.parse_stream(opening + [model.config_beat(17, 0)] + block)) == 1
+
+    # unnamed bits set, whatever the fields, and a configuration packet inside a block, valid or not
+    broken = [
+        opening + [model.config_beat(17, 0) | 1 << 11] + block,
+        opening + [model.config_beat(4, 1) | 1 << 127] + block,
+        opening + block[:1] + [model.config_beat(17, 0)] + block[1:],
+        opening + block[:1] + [model.config_beat(8, 0)] + block[1:],
+        opening + block[:-1] + [model.config_beat(4, 1)] + block[-1:],
+        [model.config_beat(4, 1)] + block,
+    ]
+    for beats in broken:
+        with pytest.raises(model.StreamError):
+            model.parse_stream(beats)
+
+
+def test_writer_keeps_the_last_valid_configuration():
+    rng = random.Random(34)
+    palette = [rng.getrandbits(32) for _ in range(32)]
+    writer = model.StreamWriter()
+    writer.load_palette(palette)
+    plain = writer.block(1, coded_vertices(rng, 1, 0, palette, 3), [])
+    loaded = len(writer.beats)
+    writer.config(4, 1)
+    writer.invalid_config(17, 0)
+    writer.invalid_config(6, 3)
+    coded = writer.block(2, coded_vertices(rng, 4, 1, palette, 3), [])
+    assert plain.config_index is None
+    assert coded.config_index == loaded
+    assert writer.beats[loaded + 1:loaded + 3] == [model.config_beat(17, 0), model.config_beat(6, 3)]
+    assert [block.placement for block in model.parse_stream(writer.beats)] == [plain, coded]
+    with pytest.raises(ValueError):
+        writer.invalid_config(16, 2)
+    with pytest.raises(ValueError):
+        writer.config(0, 1)
+    with pytest.raises(ValueError):
+        model.config_beat(32, 0)
+
+
+def test_round_trip_with_invalid_packets():
+    rng = random.Random(35)
+    writer = model.StreamWriter()
+    palette = [rng.getrandbits(32) for _ in range(32)]
+    writer.load_palette(palette)
+    expected = []
+    for tag in range(40):
+        if rng.random() < 0.5:
+            writer.invalid_config(*make_cases.invalid_fields(rng))
+        if rng.random() < 0.4:
+            writer.config(rng.randint(1, 16), rng.randrange(3))
+        if rng.random() < 0.5:
+            writer.invalid_config(*make_cases.invalid_fields(rng))
+        vertices = coded_vertices(rng, writer.components, writer.width_code, palette, rng.randint(0, 6))
+        placement = writer.block(tag, vertices, [])
+        expected.append((writer.components, writer.width_code, vertices, placement))
+    blocks = model.parse_stream(writer.beats)
+    assert [(block.components, block.width_code, block.vertices, block.placement) for block in blocks] == expected
+
+
+def test_invalid_config_case_holds_every_edge():
+    vectors = make_cases.build("invalid_config")
+    beats = vectors.beats
+    configs = [((beat >> 4) & 0x1F, (beat >> 9) & 0x3) for beat in beats if model.header_type(beat) == 1]
+    for fields in make_cases.SKIPPED_FIELDS + make_cases.LOADED_FIELDS:
+        assert fields in configs
+    blocks = model.parse_stream(beats)
+    assert blocks[0].placement.config_index is None
+    assert (blocks[0].components, blocks[0].width_code) == (1, 0)
+
+    # the header after K = 17 reads as a valid configuration in the packet fields, in some block
+    after = [beats[index + 1] for index in range(len(beats) - 1)
+             if beats[index] == model.config_beat(17, 0) and model.header_type(beats[index + 1]) == 3]
+    assert any(model.config_valid((beat >> 4) & 0x1F, (beat >> 9) & 0x3) for beat in after)
+
+    # Walk the packets between blocks: each block takes the last valid configuration, and some blocks follow
+    # invalid packets alone
+    last_valid = None
+    index = 0
+    behind_invalid = 0
+    for block in blocks:
+        invalid = 0
+        while index < block.placement.header_index:
+            if model.header_type(beats[index]) == model.PACKET_PALETTE:
+                index += 9
+                continue
+            assert model.header_type(beats[index]) == model.PACKET_CONFIG
+            if model.config_valid((beats[index] >> 4) & 0x1F, (beats[index] >> 9) & 0x3):
+                last_valid = index
+                invalid = 0
+            else:
+                invalid += 1
+            index += 1
+        assert block.placement.config_index == last_valid
+        behind_invalid += invalid > 0 and last_valid is not None
+        index = block.placement.end_index + 1
+    assert behind_invalid >= len(make_cases.SKIPPED_FIELDS)
+
+
 # Coverage and results
 
 def test_coverage_word_fields():
@@ -528,8 +685,10 @@ def test_committed_vectors_match_model(name):
     assert all(beat >> 128 == 0 for beat in beats)
 
     blocks = model.parse_stream(beats)
-    assert [[block.tag, block.placement.config_index, block.placement.palette_index,
-             block.placement.header_index, block.placement.end_index] for block in blocks] == placements
+    assert [[block.tag,
+             make_cases.NO_CONFIG if block.placement.config_index is None else block.placement.config_index,
+             block.placement.palette_index, block.placement.header_index, block.placement.end_index]
+            for block in blocks] == placements
     by_tag = {block.tag: block for block in blocks}
     uncovered = {block.tag for block in blocks if block.triangles
                  and all(model.Quad.from_word(word).mask == 0 for word, _, _ in quads
@@ -551,21 +710,27 @@ def test_committed_vectors_match_model(name):
     assert position == len(expect)
 
 
-def test_restart_points_are_whole_packets():
-    vectors = make_cases.build("resets")
+@pytest.mark.parametrize("name", ["resets", "invalid_config"])
+def test_restart_points_are_whole_packets(name):
+    vectors = make_cases.build(name)
     beats = vectors.beats
     for placement in vectors.blocks:
-        assert model.header_type(beats[placement.config_index]) == model.PACKET_CONFIG
         assert model.header_type(beats[placement.palette_index]) == model.PACKET_PALETTE
         assert model.header_type(beats[placement.header_index]) == model.PACKET_HEADER
-        # configuration, palette and the stream from the header decode to the same block
-        resent = (beats[placement.config_index:placement.config_index + 1]
-                  + beats[placement.palette_index:placement.palette_index + 9]
+        # configuration, palette and the stream from the header decode to the same block. A block without a
+        # configuration packet is coded with the reset configuration, which a restart after a fabric reset alone
+        # sends as K = 1 with 8-bit deltas.
+        if placement.config_index is None:
+            configuration = model.config_packet(model.RESET_COMPONENTS, model.RESET_WIDTH_CODE)
+        else:
+            configuration = beats[placement.config_index:placement.config_index + 1]
+            assert model.header_type(configuration[0]) == model.PACKET_CONFIG
+        resent = (configuration + beats[placement.palette_index:placement.palette_index + 9]
                   + beats[placement.header_index:placement.end_index + 1])
         again = model.parse_stream(resent)[0]
         original = [block for block in model.parse_stream(beats) if block.tag == placement.tag][0]
-        assert (again.vertices, again.triangles, again.components) == (
-            original.vertices, original.triangles, original.components)
+        assert (again.vertices, again.triangles, again.components, again.width_code) == (
+            original.vertices, original.triangles, original.components, original.width_code)
 
 
 def test_contract_checker_catches_bad_orders():

@@ -1,4 +1,5 @@
-# Release 1.1: the configuration check as a functional ECO on release 1.0's routed database
+# A functional ECO on a released layout (eco/eco.mk). Release 1.1 was signed off with this configuration at its
+# commit; a later change fills in the cells it removes and the views it commits.
 include = "signoff/attr_interp.limits.toml"
 name = "attr_interp-eco"
 design = "eco/design.json"
@@ -8,7 +9,7 @@ design = "eco/design.json"
 layout = "build/eco/pnr/6_final"
 synth = "build/eco/synth/attr_interp.v"
 views = "build/eco/views"
-# Release 1.0's final layout, which the ECO starts from
+# The released final layout, which the ECO starts from
 start = "build/pnr/6_final"
 
 [files]
@@ -70,16 +71,14 @@ scheme = "reset"
 from = ["u_core_reset_sync.stage2"]
 reason = "the synchronized core reset reaches the fabric side only through a second synchronizer, which starts the flush there"
 
-# What the ECO keeps of release 1.0
+# What the ECO keeps of the release
 
 [frozen]
 start = "$start.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 layers = ["M8", "M9"]
-except = ["u_packet_parser._3500_", "u_packet_parser._3501_", "u_packet_parser._3502_", "u_packet_parser._3503_",
-          "u_packet_parser._3504_", "u_packet_parser._3505_", "u_packet_parser._3506_", "u_packet_parser._3507_",
-          "u_packet_parser._3514_"]
-reason = "a functional ECO on the routed layout of release 1.0 adds and removes only logic cells, and the chip's grid owns M8 and M9; the cells excepted are the old next-state gates of the parser's configuration registers, which drive nothing once the patched cones take their D pins, so the ECO removes them"
+except = []
+reason = "a functional ECO on the routed layout of a release adds and removes only logic cells, and the chip's grid owns M8 and M9; a change lists the old gates that its patched cones leave driving nothing, which the ECO removes"
 
 [[goal]]
 figure = "cells_moved"
@@ -99,9 +98,5 @@ figure = "cells_resized"
 figure = "nets_rerouted"
 
 # Views for the integrator
-# The committed timing models of release 1.1 must equal those that make eco-views builds from the ECO's final
-# layout. Its abstract equals release 1.0's below the first line (make eco-lef-check).
-
-[[rebuilt]]
-committed = "views/attr_interp-1.1_*.lib"
-built = "$views/attr_interp-1.1_*.lib"
+# A change commits the timing models of its release and holds them here with [[rebuilt]], as release 1.1 did.
+# Its abstract must equal release 1.0's below the first line (make eco-lef-check).

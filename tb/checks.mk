@@ -1,25 +1,25 @@
-# Release 1.1 checks on the patched copy: model tests, stream checker self-tests and mutants of the configuration check
+# Checks of the configuration check (doc/spec.rst, "Parameter stream"): stream checker self-tests and mutants,
+# on the sources as they stand. Both came in with release 1.1.
 
-.PHONY: eco-model-test eco-checker-selftest eco-mutants
+.PHONY: checker-selftest config-mutants
 
-ECO_BENCH_DIR := $(CURDIR)/$(ECO_DIR)/bench
-ECO_BENCH_BINARY := $(ECO_BENCH_DIR)/verilator/Vattr_interp_tb
-ECO_SELFTEST_DIR := $(CURDIR)/$(ECO_DIR)/bench-selftest
-ECO_MUTANT_DIR := $(CURDIR)/$(ECO_DIR)/mutants
-ECO_MUTANTS := $(sort $(wildcard eco/mutants/*.patch))
-ECO_BENCH_PERIOD_NS := 0.909
-
-eco-model-test: $(ECO_SRC)/.patched
-	$(MAKE) --no-print-directory -C $(ECO_SRC) -f model/cases.mk model-test
+CHECKS_DIR := $(CURDIR)/$(BUILD)/checks
+CHECKS_BENCH_DIR := $(CHECKS_DIR)/bench
+CHECKS_BENCH_BINARY := $(CHECKS_BENCH_DIR)/verilator/Vattr_interp_tb
+CHECKS_SELFTEST_DIR := $(CHECKS_DIR)/bench-selftest
+CHECKS_MUTANT_DIR := $(CHECKS_DIR)/mutants
+CONFIG_MUTANTS := $(sort $(wildcard tb/mutants/*.patch))
+CHECKS_TREE := rtl tb model tests tools constraints scripts design.json
+CHECKS_BENCH_PERIOD_NS := 0.909
 
 # Stream checker self-tests
 # Each fault goes into the fabric's side of the invalid_config run, which must then end in BENCH FAIL with the
-# checker's own message. The same run without a fault must pass, as it does in eco-bench.
-$(ECO_BENCH_BINARY): $(ECO_SRC)/.patched
-	$(MAKE) --no-print-directory -C $(ECO_SRC) -f tb/bench.mk $@ BENCH_DIR=$(ECO_BENCH_DIR)
+# checker's own message. The same run without a fault must pass, as it does in the bench.
+$(CHECKS_BENCH_BINARY): FORCE
+	$(MAKE) --no-print-directory -f tb/bench.mk $@ BENCH_DIR=$(CHECKS_BENCH_DIR)
 
-eco-checker-selftest: $(ECO_BENCH_BINARY)
-	@mkdir -p $(ECO_SELFTEST_DIR)
+checker-selftest: $(CHECKS_BENCH_BINARY)
+	@mkdir -p $(CHECKS_SELFTEST_DIR)
 	@failed=0; \
 	for fault in none config_bit11 config_in_block no_config; do \
 	    case $$fault in \
@@ -28,9 +28,9 @@ eco-checker-selftest: $(ECO_BENCH_BINARY)
 	        config_in_block) inject=+inject=$$fault; message="configuration packet inside tag" ;; \
 	        no_config) inject=+inject=$$fault; message="before a valid configuration packet after a fabric reset" ;; \
 	    esac; \
-	    log=$(ECO_SELFTEST_DIR)/$$fault.log; \
-	    (cd $(ECO_SRC) && $(ECO_BENCH_BINARY) +verilator+rand+reset+2 +verilator+seed+1 +test=invalid_config $$inject \
-	        +period_ns=$(ECO_BENCH_PERIOD_NS)) > $$log 2>&1; \
+	    log=$(CHECKS_SELFTEST_DIR)/$$fault.log; \
+	    $(CHECKS_BENCH_BINARY) +verilator+rand+reset+2 +verilator+seed+1 +test=invalid_config $$inject \
+	        +period_ns=$(CHECKS_BENCH_PERIOD_NS) > $$log 2>&1; \
 	    verdict=$$(grep '^BENCH ' $$log | tail -1); \
 	    if [ $$fault = none ]; then \
 	        if [ "$$verdict" = "BENCH PASS" ]; then echo "no fault: BENCH PASS"; \
@@ -44,17 +44,17 @@ eco-checker-selftest: $(ECO_BENCH_BINARY)
 	[ $$failed -eq 0 ]
 
 # Mutants of the configuration check
-# Each patch makes one deliberate change to the patched copy's RTL. Every bench run is played on it, and at least one
+# Each patch makes one deliberate change to a copy of the RTL. Every bench run is played on it, and at least one
 # must fail. The runs that fail are the ones that kill the mutant.
-eco-mutants: $(ECO_SRC)/.patched $(ECO_MUTANTS)
-	@mkdir -p $(ECO_MUTANT_DIR)
+config-mutants: $(CONFIG_MUTANTS)
+	@mkdir -p $(CHECKS_MUTANT_DIR)
 	@survivors=0; \
-	for mutant in $(ECO_MUTANTS); do \
+	for mutant in $(CONFIG_MUTANTS); do \
 	    name=$$(basename $$mutant .patch); \
-	    copy=$(ECO_MUTANT_DIR)/$$name; \
+	    copy=$(CHECKS_MUTANT_DIR)/$$name; \
 	    rm -rf $$copy; \
 	    mkdir -p $$copy/src; \
-	    tar -C $(ECO_SRC) -cf - . | tar -C $$copy/src -xf -; \
+	    tar -cf - $(CHECKS_TREE) | tar -C $$copy/src -xf -; \
 	    patch -p1 --quiet --no-backup-if-mismatch -d $$copy/src < $$mutant || exit 1; \
 	    $(MAKE) --no-print-directory -C $$copy/src -f tb/bench.mk bench BENCH_DIR=$$copy/bench > $$copy/bench.log 2>&1; \
 	    if ! grep -q '^bench: [0-9]* passed, [0-9]* failed' $$copy/bench.log; then \
@@ -67,5 +67,5 @@ eco-mutants: $(ECO_SRC)/.patched $(ECO_MUTANTS)
 	        echo "$$name: SURVIVED, every run passed, see $$copy/bench.log"; survivors=$$(( survivors + 1 )); \
 	    fi; \
 	done; \
-	echo "$$survivors of $(words $(ECO_MUTANTS)) mutants survived"; \
+	echo "$$survivors of $(words $(CONFIG_MUTANTS)) mutants survived"; \
 	[ $$survivors -eq 0 ]

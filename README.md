@@ -22,6 +22,23 @@ eco-picture`).
 
 ## Status
 
+**Release 2.0 is in progress on main** and is not signed off: a re-spin of release 1.1's function at the same
+clock, outline, pins and latency, for less standard-cell power on the workload, more hold margin and spare cells.
+Its first step is done: release 1.1's configuration check, which release 1.1 applied as patches to a copy of the
+sources, is now part of `rtl/`, `model/`, `tb/` and `tests/cases/` (the fold). The testbench, its models and the
+cases are the locked ones, and sign-off's `lock` check passes on them. `make signoff` on main builds and signs off
+the folded sources from the RTL; it no longer builds releases 1.0 and 1.1, whose layouts the folded sources do not
+give. No figure in the tables below comes from main: they are releases 1.0's and 1.1's, each from its own commit.
+
+**Signed off: release 1.1**, commit 8a7ef7d, and release 1.0, commit e00e2fe, are built from a checkout of their
+own commit, since their views' first line names the last commit of their sources and sign-off's `rebuilt` check
+compares them byte for byte (an export without history does not serve):
+
+    git worktree add ../attr_interp-1.1 8a7ef7d   # or: git clone REPO ../attr_interp-1.1 && git -C ../attr_interp-1.1 checkout 8a7ef7d
+    cd ../attr_interp-1.1 && make -k signoff THREADS=8
+
+and the same with e00e2fe for release 1.0 (release 1.1's commit builds release 1.0 first and then its ECO).
+
 **Release 1.1** is commit 8a7ef7d: release 1.0 with one functional change in the packet parser, made as an ECO
 on release 1.0's routed database (`doc/release-1.1.rst`). A configuration packet whose K is outside 1 to 16, or
 whose delta width code is 3, is now popped as one beat and changes nothing (specification, "Parameter stream").
@@ -43,8 +60,8 @@ committed ones in `views/`. The release notes (`doc/release-1.0.rst`) give the v
 known limitations, and the integration notes (`doc/integration.rst`) what the shader-core integrator needs.
 Run Y rebuilt release 1.0's final DEF equal to run V's byte for byte.
 
-`make signoff` runs the whole flow from RTL to GDS for release 1.0, the ECO of release 1.1, both `signoff` runs
-and the project's own scripts on both databases.
+At release 1.1's commit, `make signoff` runs the whole flow from RTL to GDS for release 1.0, the ECO of release 1.1,
+both `signoff` runs and the project's own scripts on both databases.
 
 Each figure below names its run:
 
@@ -152,9 +169,9 @@ The design is one flat level, so no timing across a hierarchy of partitions is n
 
 The RTL was frozen at commit ed550d2. From there on an RTL change needs a reason from a report, a review or a
 failing test, named in its commit. It changed once since, at 226ba88, where the placed stage spread report
-moved the last beat number from cycle 0 into cycle 1. Release 1.1's change to the parser stands in
-`eco/rtl.patch`, which the build applies to a copy of the sources, so `rtl/` stays release 1.0's. The outline is
-fixed with it:
+moved the last beat number from cycle 0 into cycle 1. Release 1.1's change to the parser stood in a patch that
+release 1.1's build applied to a copy of the sources; after release 1.1 it was folded into `rtl/`, with release
+1.1's ECO as its reason. The outline is fixed with it:
 
 | item | value |
 |---|---|
@@ -169,14 +186,14 @@ fixed with it:
 |---|---|
 | `doc/` | specification, interface, microarchitecture, floorplan, integration notes, release notes, design review and protocol model |
 | `rtl/` | hand-written Verilog, one module per file, with the SRAM, clock gate and synchronizer wrappers |
-| `tb/` | self-checking top-level testbench and its make include |
+| `tb/` | self-checking top-level testbench, its make include, the stream checker's self-tests and the configuration check's mutants (`tb/checks.mk`, `tb/mutants/`) |
 | `model/` | bit-exact reference model, case generator, model tests, rumur models of the residency protocol |
 | `tests/` | generated cases (`tests/cases/`) and unit testbenches (`tests/unit/`) |
 | `constraints/` | SDC for the modes `func` and `shift` |
 | `flow/` | OpenROAD scripts by stage, and those of the ECO in `flow/eco/` |
 | `scripts/` | floorplan and scan check, stage spread, copy fold, copy check and copy link in ABC, views, model table, cell report, layout picture |
-| `eco/` | release 1.1's changes to the RTL, model and testbench as patches on release 1.0's sources, the ECO's design file, its make includes and the mutants of the configuration check |
-| `signoff/` | sign-off configurations of release 1.0 and of the release 1.1 ECO, locked limits and the pending list |
+| `eco/` | the functional ECO flow on a released layout (make include and design file), with no patch in it since release 1.1's were folded into the sources |
+| `signoff/` | sign-off configuration of the sources, that of a functional ECO, locked limits and the pending list |
 | `views/` | the LEF abstract of both releases and the slow, typical and fast timing models of release 1.0 (`make views`) and of release 1.1 (`attr_interp-1.1_*.lib`, `make eco-views`) |
 | `runs/` | table of runs and a record of each run that decided something |
 | `tools/` | how synthesis, the router, the simulator and the equivalence check are called, and their versions |
@@ -189,24 +206,23 @@ run that ends in SIGNOFF PASS counts as signed off.
 
 | command | what it does |
 |---|---|
-| `bash .ci/run` | the test command: model tests, sign-off's lock, design, bench, coverage and mutant checks, the flow through placement with its checks, equivalence of the placed netlist and sign-off's early checks, and on release 1.1's patched copy sign-off's lock, design and bench checks, the model tests, the stream checker's self-tests and the mutants of the configuration check |
+| `bash .ci/run` | the test command: model tests, sign-off's lock, design, bench, coverage and mutant checks, the flow through placement with its checks, equivalence of the placed netlist, sign-off's early checks, the stream checker's self-tests and the mutants of the configuration check |
 | `make` | synthesis, floorplan, placement, reports and the floorplan check (`make flow-ci`) |
 | `make -f tb/bench.mk bench` | the twelve testbench runs in Verilator (`bench-fourstate` in four states, `xcheck` the reset check) |
 | `make model` | the rumur models of the residency protocol (outside CI) |
 | `make equiv`, `make early` | equivalence of the placed netlist with the RTL, and sign-off's early checks on it |
 | `make stage-spread` | stage spread of the interpolator on the placed database |
 | `make stage-spread-broadcast` | the same estimate after the broadcast copies, which fails (137.1 ps, open below) |
-| `make -k signoff` | release 1.0 (`make signoff-1.0`: the whole flow to GDS, the abstract and timing models, the `signoff` run with `--record`, and the project's own scripts on the final database), then release 1.1 (`make eco-signoff`: the ECO on that database, its views, its `signoff` run with `--record` and the project's own scripts on its database) |
+| `make -k signoff` | the whole flow to GDS from the sources, the abstract and timing models, the `signoff` run with `--record`, and the project's own scripts on the final database (at release 1.1's commit it also made the ECO and its sign-off) |
+| `make checker-selftest`, `make config-mutants` | the stream checker failing on three contract breaks, and the configuration check's three mutants, each of which must be killed |
 | `make views` | the hand-off views (GDS, LEF, Liberty for three corners, netlist, SPEF, SDC) from the final database |
 | `make model-table` | the timing models beside sign-off's timing of the same boundary paths, after a sign-off run |
 | `make check-floorplan-final-selftest` | the floorplan check on a copy of the final DEF with shapes in the notch, which must fail |
 | `make equiv-final`, `make check-copies` | equivalence of the final netlist in links from the placed one, and the structural check of the broadcast copies (both also in `make signoff`) |
 | `make equiv-copies` | equivalence of the link that adds the broadcast copies, which ends without an answer |
 | `make equiv-copies-abc` | the same link in ABC by register correspondence, from the all-zero state (also in `make signoff`; `equiv-copies-abc-selftest` shows it failing) |
-| `make eco-src`, `make eco-synth` | release 1.1's patched copy of the sources in `build/eco/src` and its synthesis |
-| `make eco-bench`, `make eco-model-test`, `make eco-checker-selftest`, `make eco-mutants` | the patched copy's twelve testbench runs, model tests, the stream checker failing on three contract breaks, and the configuration check's three mutants, each of which must be killed |
-| `make eco-layout`, `make eco-gds`, `make eco-report` | the ECO on release 1.0's final database, its GDS, and both modes' slack before and after |
-| `make eco-views`, `make eco-lef-check` | release 1.1's views, and its abstract against release 1.0's (`eco-lef-check-selftest` shows the check failing) |
-| `make eco-picture` | the ECO's new cells highlighted on its final layout |
+| `make eco-src`, `make eco-synth`, `make eco-bench` | for a change after release, put as patches into `eco/`: the patched copy of the sources in `build/eco/src`, its synthesis and its testbench runs |
+| `make eco-layout`, `make eco-gds`, `make eco-report`, `make eco-signoff` | that change as an ECO on the release's final database, its GDS, both modes' slack before and after, and its sign-off (release 1.1 was made so) |
+| `make eco-views`, `make eco-lef-check`, `make eco-picture` | the ECO's views, its abstract against release 1.0's (`eco-lef-check-selftest` shows the check failing), and its new cells on the final layout |
 
 `build/` holds every result and is never committed.
