@@ -56,12 +56,16 @@ SIGNOFF_JOBS := 8
 SIGNOFF_STATUS := $(BUILD)/signoff/full.status
 VIEWS_DIR := $(BUILD)/views
 VIEW_CORNERS := slow typical fast
-COMMITTED_VIEWS := $(VIEWS_DIR)/$(DESIGN_TOP).lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN_TOP)_$(corner).lib)
+# The abstract and timing models are named after the release that the sources make, so that those of releases 1.0
+# (views/attr_interp.lef, views/attr_interp_*.lib) and 1.1 (views/attr_interp-1.1_*.lib) stay beside them.
+VIEW_RELEASE := 2.0
+VIEW_NAME := $(DESIGN_TOP)-$(VIEW_RELEASE)
+COMMITTED_VIEWS := $(VIEWS_DIR)/$(VIEW_NAME).lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(VIEW_NAME)_$(corner).lib)
 
 # make signoff signs off the layout of the sources as they stand. Releases 1.0 and 1.1 are built by make signoff
 # at their own commits (README).
 signoff: signoff-run stage-spread-final slvt-share scan-shift reset-xcheck check-floorplan-final check-copies \
-    equiv-final equiv-copies-abc
+    equiv-final equiv-copies-abc abstract-check
 	@test "$$(cat $(SIGNOFF_STATUS))" = 0 || { echo "sign-off failed, see $(BUILD)/signoff/full"; exit 1; }
 
 signoff-run: $(PNR_DIR)/6_final.def $(PNR_DIR)/6_final.gds $(COMMITTED_VIEWS)
@@ -168,8 +172,7 @@ scan-shift: $(PNR_DIR)/6_final.v $(SCAN_DIR)/cells.v $(SCAN_DIR)/lengths.txt scr
 # Views for the integrator
 # The Liberty models are written one corner to a session, from constraints without the driving cells of the
 # slow library, because a model counts the clock port's driver into every arc.
-VIEW_FILES := $(addprefix $(VIEWS_DIR)/$(DESIGN_TOP), .gds .lef .v .spef _func.sdc _shift.sdc) \
-    $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN_TOP)_$(corner).lib)
+VIEW_FILES := $(addprefix $(VIEWS_DIR)/$(DESIGN_TOP), .gds .v .spef _func.sdc _shift.sdc) $(COMMITTED_VIEWS)
 
 views: $(VIEW_FILES)
 
@@ -196,13 +199,41 @@ $(VIEWS_DIR)/$(DESIGN_TOP)_%.sdc: $(PNR_DIR)/6_final.odb constraints/%.sdc scrip
 	@$(call run_logged,VIEW=sdc VIEW_MODE=$* VIEW_SDC=constraints/$*.sdc VIEW_FILE=$@ \
 	    $(LAYOUT) scripts/write_views.tcl,$(VIEWS_DIR)/logs/sdc_$*.log)
 
-$(VIEWS_DIR)/$(DESIGN_TOP)_%.lib: $(PNR_DIR)/6_final.odb $(VIEWS_DIR)/func_views.sdc scripts/write_views.tcl
+$(VIEWS_DIR)/$(VIEW_NAME)_%.lib: $(PNR_DIR)/6_final.odb $(VIEWS_DIR)/func_views.sdc scripts/write_views.tcl
 	@$(call run_logged,VIEW=liberty VIEW_CORNER=$* VIEW_SDC=$(VIEWS_DIR)/func_views.sdc VIEW_FILE=$@ VIEW_HEADER="$(VIEW_HEADER)" \
 	    $(LAYOUT) scripts/write_views.tcl,$(VIEWS_DIR)/logs/liberty_$*.log)
 
 $(VIEWS_DIR)/$(DESIGN_TOP).%: $(PNR_DIR)/6_final.odb $(VIEWS_DIR)/func_views.sdc scripts/write_views.tcl
 	@$(call run_logged,VIEW=$* VIEW_SDC=$(VIEWS_DIR)/func_views.sdc VIEW_FILE=$@ VIEW_HEADER="$(VIEW_HEADER)" \
 	    $(LAYOUT) scripts/write_views.tcl,$(VIEWS_DIR)/logs/$*.log)
+
+$(VIEWS_DIR)/$(VIEW_NAME).lef: $(PNR_DIR)/6_final.odb $(VIEWS_DIR)/func_views.sdc scripts/write_views.tcl
+	@$(call run_logged,VIEW=lef VIEW_SDC=$(VIEWS_DIR)/func_views.sdc VIEW_FILE=$@ VIEW_HEADER="$(VIEW_HEADER)" \
+	    $(LAYOUT) scripts/write_views.tcl,$(VIEWS_DIR)/logs/lef.log)
+
+# Abstract against release 1.0's
+# Pins, pin order, layers, outline, notch and obstructions stay release 1.0's, so the abstract must equal
+# views/attr_interp.lef below its first line, which names the make target and commit. The self-test moves one pin
+# by one grid step in a copy, which must fail.
+.PHONY: abstract-check abstract-check-selftest
+ABSTRACT_BASE := views/$(DESIGN_TOP).lef
+
+abstract-check: $(VIEWS_DIR)/$(VIEW_NAME).lef $(ABSTRACT_BASE)
+	@tail -n +2 $< > $(VIEWS_DIR)/lef_body.txt
+	@if tail -n +2 $(ABSTRACT_BASE) | cmp -s - $(VIEWS_DIR)/lef_body.txt; then \
+	    echo "PASS the abstract equals release 1.0's below its first line"; \
+	else echo "FAIL the abstract differs from release 1.0's:"; \
+	    tail -n +2 $(ABSTRACT_BASE) | diff - $(VIEWS_DIR)/lef_body.txt | head -20; exit 1; fi
+
+abstract-check-selftest: $(VIEWS_DIR)/$(VIEW_NAME).lef
+	@mkdir -p $(VIEWS_DIR)/selftest
+	@awk '!done && /^ *RECT/ { sub(/RECT +[0-9.]+/, "&1"); done = 1 } { print }' $< > $(VIEWS_DIR)/selftest/$(VIEW_NAME).lef
+	@if $(MAKE) --no-print-directory -o $(VIEWS_DIR)/selftest/$(VIEW_NAME).lef abstract-check \
+	    VIEWS_DIR=$(VIEWS_DIR)/selftest > $(VIEWS_DIR)/selftest/abstract_check.log 2>&1; then \
+	    echo "the abstract check passed a moved pin"; exit 1; fi
+	@grep -q "^FAIL the abstract differs" $(VIEWS_DIR)/selftest/abstract_check.log || \
+	    { cat $(VIEWS_DIR)/selftest/abstract_check.log; exit 1; }
+	@echo "the abstract check fails on a moved pin, as it must"
 
 # Models against sign-off
 # A table of the three Liberty models beside sign-off's timing of the same boundary paths, from the views and

@@ -69,12 +69,13 @@ from = ["u_core_reset_sync.stage2"]
 reason = "the synchronized core reset reaches the fabric side only through a second synchronizer, which starts the flush there"
 
 # Views for the integrator
-# The committed abstract and timing models must equal those that make views builds from the final layout.
+# The committed abstract and timing models of release 2.0 must equal those that make views builds from the final
+# layout. The abstract is also held to release 1.0's (make abstract-check).
 
 [[rebuilt]]
-committed = "views/attr_interp.lef"
-built = "$views/attr_interp.lef"
+committed = "views/attr_interp-2.0.lef"
+built = "$views/attr_interp-2.0.lef"
 
 [[rebuilt]]
-committed = "views/attr_interp_*.lib"
-built = "$views/attr_interp_*.lib"
+committed = "views/attr_interp-2.0_*.lib"
+built = "$views/attr_interp-2.0_*.lib"
