@@ -65,7 +65,7 @@ COMMITTED_VIEWS := $(VIEWS_DIR)/$(VIEW_NAME).lef $(foreach corner,$(VIEW_CORNERS
 # make signoff signs off the layout of the sources as they stand. Releases 1.0 and 1.1 are built by make signoff
 # at their own commits (README).
 signoff: signoff-run stage-spread-final slvt-share scan-shift reset-xcheck check-floorplan-final check-copies \
-    equiv-final equiv-copies-abc abstract-check
+    equiv-final equiv-copies-abc abstract-check slack-classes power-breakdown
 	@test "$$(cat $(SIGNOFF_STATUS))" = 0 || { echo "sign-off failed, see $(BUILD)/signoff/full"; exit 1; }
 
 signoff-run: $(PNR_DIR)/6_final.def $(PNR_DIR)/6_final.gds $(COMMITTED_VIEWS)
@@ -84,6 +84,32 @@ stage-spread-broadcast: $(PNR_DIR)/3_broadcast.odb scripts/stage_spread.tcl
 	@$(call run_logged,SPREAD_STAGE=3_broadcast SPREAD_REPORT=$(PNR_DIR)/reports/3_broadcast_spread.txt \
 	    $(LAYOUT) scripts/stage_spread.tcl,$(PNR_DIR)/logs/3_broadcast_spread.log)
 	@cat $(PNR_DIR)/reports/3_broadcast_spread.txt
+
+# The next two read the last sign-off run of BUILD and have no sign-off run among their prerequisites, so that
+# they never start one; make signoff runs them after it.
+# Setup and hold by kind of path, from sign-off's endpoint tables: register and macro paths keep 10 ps of setup at
+# SS in the functional mode, port paths release 1.1's 1.3 ps, shift setup stays met, and every path keeps 6 ps of
+# hold at FF in both modes for the chip's flat timing.
+.PHONY: slack-classes power-breakdown
+SLACK_FLOORS := internal:func:SS:setup=10 ports:func:SS:setup=1.3 internal:shift:SS:setup=0 ports:shift:SS:setup=0 \
+    internal:func:FF:hold=6 ports:func:FF:hold=6 internal:shift:FF:hold=6 ports:shift:FF:hold=6
+
+slack-classes: scripts/slack_classes.py
+	python3 scripts/slack_classes.py $(BUILD)/signoff/full $(addprefix --floor ,$(SLACK_FLOORS))
+
+# Power by group on the workload, from sign-off's instance table, with the registers split into their clock pins
+# and their data by a second estimate in which the registers' data stand still (scripts/power_estimate.tcl).
+POWER_DIR := $(BUILD)/power
+POWER_LEFS := $(foreach vt,L SL R,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+
+$(POWER_DIR)/clock_only.tsv: $(PNR_DIR)/6_final.odb scripts/power_estimate.tcl
+	@$(call run_logged,POWER_CLOCK_ONLY=1 POWER_DB=$(PNR_DIR)/6_final.odb \
+	    POWER_WIRES=$(BUILD)/signoff/full/parasitics/TT.spef POWER_ACTIVITY=$(BUILD)/signoff/full/activity/activity.tcl \
+	    POWER_TABLE=$@ $(LAYOUT) scripts/power_estimate.tcl,$(POWER_DIR)/clock_only.log)
+
+power-breakdown: $(POWER_DIR)/clock_only.tsv scripts/power_breakdown.py
+	python3 scripts/power_breakdown.py $(BUILD)/signoff/full/power/instances.tsv --synth $(NETLIST) \
+	    --lef $(POWER_LEFS) --clock-only $< | tee $(POWER_DIR)/breakdown.txt
 
 # Floorplan check on the final layout, where the scan chains are stitched and checked in full
 check-floorplan-final: $(PNR_DIR)/6_final.def scripts/check_floorplan.tcl

@@ -24,11 +24,24 @@ eco-picture`).
 
 **Release 2.0 is in progress on main** and is not signed off: a re-spin of release 1.1's function at the same
 clock, outline, pins and latency, for less standard-cell power on the workload, more hold margin and spare cells.
-Its first step is done: release 1.1's configuration check, which release 1.1 applied as patches to a copy of the
-sources, is now part of `rtl/`, `model/`, `tb/` and `tests/cases/` (the fold). The testbench, its models and the
-cases are the locked ones, and sign-off's `lock` check passes on them. `make signoff` on main builds and signs off
-the folded sources from the RTL; it no longer builds releases 1.0 and 1.1, whose layouts the folded sources do not
-give. No figure in the tables below comes from main: they are releases 1.0's and 1.1's, each from its own commit.
+Two steps are done:
+
+- The fold: release 1.1's configuration check, which release 1.1 applied as patches to a copy of the sources, is
+  now part of `rtl/`, `model/`, `tb/` and `tests/cases/` (fa070f5). The testbench, its models and the cases are
+  the locked ones, and sign-off's `lock` check passes on them. CI passed at fa070f5 (7 of 7 steps, 15 min).
+- The baseline (run B, `runs/baseline-2.0.rst`): the folded sources, whose synthesis equals release 1.1's patched
+  netlist byte for byte, laid out anew with release 1.1's flow and settings and release 1.0's pins, ended in
+  **SIGNOFF PASS with 29 checks** and every own script passing. Its standard-cell power on the workload is
+  30.876 mW (`power_mw - macro_power_mw`), the figure that release 2.0 must bring 15% lower, and the record
+  breaks it down: registers 43.0% (clock pins 19.1%), clock tree and gates 15.7%, the setup pipe's logic 13.6%.
+  It widens release 1.1's port path (+16.2 ps against +1.3 ps) and hold (+4.1 against +2.4 ps at FF), and loses
+  the stage spread after the broadcast copies (176.3 against 137.1 ps; placed 135.5 and routed 89.4 ps pass).
+
+`make signoff` on main builds and signs off the sources from the RTL; it no longer builds releases 1.0 and 1.1,
+whose layouts the folded sources do not give. Its views are named after release 2.0 (`views/attr_interp-2.0*`)
+and hold the baseline's until release 2.0's layout replaces them. `make slack-classes`, now in `make signoff`,
+fails on the baseline's hold (+4.1 ps under release 2.0's 6 ps; `signoff/pending`). The tables below are
+releases 1.0's and 1.1's, each from its own commit.
 
 **Signed off: release 1.1**, commit 8a7ef7d, and release 1.0, commit e00e2fe, are built from a checkout of their
 own commit, since their views' first line names the last commit of their sources and sign-off's `rebuilt` check
