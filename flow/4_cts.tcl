@@ -1,4 +1,4 @@
-# Clock trees: scan stitching, trees for clk and fabric_clk, setup and hold repair at both corners
+# Clock trees for clk and fabric_clk, scan stitching on them, setup and hold repair at both corners
 
 source [file dirname [info script]]/common.tcl
 source [file dirname [info script]]/corners.tcl
@@ -7,12 +7,31 @@ read_db $results/3_broadcast.odb
 read_sdc $::env(FUNC_SDC)
 set_layers
 
-# Scan chains
-source [file dirname [info script]]/scan_stitch.tcl
-global_connect
-estimate_parasitics -placement
-repair_design
-detailed_placement
+# The clock port behind a register, through clock gates, buffers and inverters
+proc clock_port {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    for {set depth 0} {$net ne "NULL" && $depth < 100} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            return [$bterm getName]
+        }
+        set driver NULL
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "NULL"} {
+            break
+        }
+        set master [[$driver getMaster] getName]
+        set input [$driver findITerm [expr {[string match ICG* $master] ? "CLK" : "A"}]]
+        if {$input eq "NULL"} {
+            break
+        }
+        set net [$input getNet]
+    }
+    return ""
+}
 
 # SRAM clock pins
 # The tree builder would put the seven fakerams on a tree of their own and clock them well ahead of the
@@ -30,11 +49,13 @@ foreach inst [$block getInsts] {
 # Trees
 # Clock wires are estimated as M5, the lowest layer that the clock routes on, instead of the platform's
 # figure, which is nearly three times as resistive. Skew is bounded so that the registers at the ports stay
-# close to the mean arrival that their budgets count from.
+# close to the mean arrival that their budgets count from. The leaves aim at a slew a quarter above the
+# libraries' pace (load ratio 0.75 for 0.6): with the spare cells among the rows the default aim took the tree
+# from 1,004 to 1,332 buffers and 0.5 mW more on the workload, and this aim gives 1,020 buffers again.
 set_wire_rc -clock -layer M5
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L \
     -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
-    -max_skew 30
+    -max_skew 30 -load_ratio 0.75
 
 # Each SRAM clock pin gets a buffer of its own beside it, driven from the same net as the nearest leaf buffer
 # of its clock that no clock gate lies behind. The pin then sees about the latency of the flops there.
@@ -117,6 +138,15 @@ foreach entry $sram_clocks {
 }
 detailed_placement
 
+# Scan chains, stitched along the leaves of the standing trees
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+source [file dirname [info script]]/scan_stitch.tcl
+global_connect
+estimate_parasitics -placement
+repair_design
+detailed_placement
+
 # Constraints again
 # Port budgets count from the mean clock arrival at the registers, which the constraints find only once a
 # tree exists.
@@ -131,9 +161,10 @@ repair_timing -setup -setup_margin 10
 
 # Hold repair at both corners
 # Scan enable is freed for this step, so the shift paths from QN to SI are repaired along with the
-# functional ones. The 8 ps of uncertainty is in the constraints, and 5 ps more is kept for routing.
+# functional ones. The 8 ps of uncertainty is in the constraints, and 10 ps more is kept for routing and for
+# the 6 ps that the block keeps at FF for the chip's flat timing.
 unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin 10
 set_case_analysis 0 [get_ports scan_en]
 
 detailed_placement

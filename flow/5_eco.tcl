@@ -20,8 +20,8 @@ foreach scene {slow fast} {
 
 # Repair rounds
 # Each round sizes and buffers on extracted wires, reroutes what it touched and keeps the round only if it
-# gains. Only the ends that miss hold are padded, to 3 ps, which covers the difference to the sign-off
-# extraction. Padding every end within the margin took 1,607 buffers for seven failing ends.
+# gains. Only the ends that miss hold are padded, to 8 ps, which covers the difference to the sign-off
+# extraction and keeps the 6 ps at FF that the chip's flat timing needs. Padding every end within the margin took 1,607 buffers for seven failing ends.
 # Scan enable is held low by func's case analysis, which hides its tree from repair, while sign-off times that
 # tree in shift mode. The repair runs with scan enable free, so that the tree's slew and the shift paths' hold
 # are repaired too, and the case analysis is set again after it.

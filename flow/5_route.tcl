@@ -25,7 +25,7 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 5
 unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin 3
+repair_timing -hold -hold_margin 8
 set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 global_route -end_incremental

@@ -1,41 +1,31 @@
-# Scan chain stitching by location
+# Scan chain stitching along the leaves of the clock trees
 # Sixteen chains, fourteen on clk and two on fabric_clk, each as even in length as its clock allows. The flops
 # are ordered along a serpentine of vertical strips and cut into chains of consecutive flops, so each chain
 # covers a compact stretch of the die and every hop is short.
 #
-# SDFH has only QN, so each flop passes on the complement of what it holds and the chains invert. A bit
-# shifted straight through comes out inverted when its chain has an odd length. Unloading, the state of the
-# k-th flop from the chain's end comes out inverted when k is odd, the last flop's own state included.
-
+# The chains are stitched once the clock trees stand, and they follow the leaves of the trees: the flops of
+# one leaf buffer or clock gate come one after another, so that a shift path's launch and capture clocks share
+# the whole tree down to that buffer. The timer then credits the common part in full, the skew left is that of
+# the leaf's own wires, and the shift path's hold needs no buffer. Only the hop from one leaf to the next
+# crosses branches. Leaves are taken along the serpentine by the centre of their flops, and each leaf's flops
+# along it too.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set chain_counts {clk 14 fabric_clk 2}
+# Strips of 20 um for the leaves' centres, whose clusters are some 10 um across, and of 6 um for the flops in a
+# leaf
 set strip_width 6.0
+set leaf_strip_width 20.0
 
-# The clock port behind a register, through clock gates, buffers and inverters
-proc clock_port {inst} {
+# The buffer or gate that drives a register's clock pin
+proc leaf_of {inst} {
     set net [[$inst findITerm CLK] getNet]
-    for {set depth 0} {$net ne "NULL" && $depth < 100} {incr depth} {
-        foreach bterm [$net getBTerms] {
-            return [$bterm getName]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [[$iterm getInst] getName]
         }
-        set driver NULL
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} {
-                set driver [$iterm getInst]
-            }
-        }
-        if {$driver eq "NULL"} {
-            break
-        }
-        set master [[$driver getMaster] getName]
-        set input [$driver findITerm [expr {[string match ICG* $master] ? "CLK" : "A"}]]
-        if {$input eq "NULL"} {
-            break
-        }
-        set net [$input getNet]
     }
-    return ""
+    return [$net getName]
 }
 
 # Flops by clock
@@ -54,7 +44,35 @@ foreach inst [$block getInsts] {
     set strip [expr {int($x / ($strip_width * $dbu))}]
     # Odd strips run downward, so the order snakes through the die.
     set key [expr {$strip % 2 ? -$y : $y}]
-    dict lappend flops $clock [list $strip $key [$inst getName] $inst]
+    set leaf [leaf_of $inst]
+    dict lappend flops $clock [list $strip $key [$inst getName] $inst $x $y $leaf]
+}
+
+# Leaves in serpentine order by the centre of their flops, then each leaf's flops in serpentine order
+proc order_by_leaf {entries strip_width dbu} {
+    set members [dict create]
+    foreach entry $entries {
+        dict lappend members [lindex $entry 6] $entry
+    }
+    set leaves {}
+    dict for {leaf group} $members {
+        set sum_x 0.0
+        set sum_y 0.0
+        foreach entry $group {
+            set sum_x [expr {$sum_x + [lindex $entry 4]}]
+            set sum_y [expr {$sum_y + [lindex $entry 5]}]
+        }
+        set x [expr {$sum_x / [llength $group]}]
+        set y [expr {$sum_y / [llength $group]}]
+        set strip [expr {int($x / ($strip_width * $dbu))}]
+        lappend leaves [list $strip [expr {$strip % 2 ? -$y : $y}] $leaf]
+    }
+    set result {}
+    foreach leaf [lsort -integer -index 0 [lsort -real -index 1 [lsort -index 2 $leaves]]] {
+        set group [dict get $members [lindex $leaf 2]]
+        lappend result {*}[lsort -integer -index 0 [lsort -integer -index 1 [lsort -index 2 $group]]]
+    }
+    return $result
 }
 
 # A synchronizer's first stage goes right before its second stage, which then takes it on SI as well as on D.
@@ -90,6 +108,7 @@ set chains {}
 foreach clock [dict keys $chain_counts] {
     set count [dict get $chain_counts $clock]
     set sorted [lsort -integer -index 0 [lsort -integer -index 1 [lsort -index 2 [dict get $flops $clock]]]]
+    set sorted [order_by_leaf $sorted $leaf_strip_width $dbu]
     set order [lmap entry $sorted { lindex $entry 3 }]
     set order [place_first_stages $order]
     set total [llength $order]
