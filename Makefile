@@ -119,7 +119,7 @@ FORCE:
 $(STAMPS)/synth.sha256: $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl tools/tools.mk
 $(STAMPS)/2_floorplan.sha256: $(NETLIST) $(FUNC_SDC) views/$(DESIGN_TOP).lef flow/common.tcl flow/2_floorplan.tcl \
     flow/scan_swap.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl
-$(STAMPS)/3_place.sha256: $(PNR_DIR)/2_floorplan.odb $(FUNC_SDC) flow/common.tcl flow/3_place.tcl
+$(STAMPS)/3_place.sha256: $(PNR_DIR)/2_floorplan.odb $(FUNC_SDC) flow/common.tcl flow/3_place.tcl flow/spares.tcl
 $(STAMPS)/3_place_report_func.sha256: $(PNR_DIR)/3_place.odb $(FUNC_SDC) flow/common.tcl flow/report.tcl
 $(STAMPS)/3_place_report_shift.sha256: $(PNR_DIR)/3_place.odb $(SHIFT_SDC) flow/common.tcl flow/report.tcl
 

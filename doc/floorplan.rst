@@ -117,8 +117,11 @@ while detailed placement and repair can still put buffers there.
 Pins
 ----
 
-Pins are placed by ``place_pins`` within a stretch of their edge, on M4 on the west and east edges and on M5 on
-the south edge. The stretches follow the placed macros, so no pin lands in front of a macro's back.
+Release 1.0 placed the pins by ``place_pins`` within a stretch of their edge, on M4 on the west and east edges
+and on M5 on the south edge. The stretches follow the placed macros, so no pin lands in front of a macro's back.
+Every later release keeps release 1.0's pins: ``flow/pins.tcl`` places each signal pin on the layer, shape and
+spot that release 1.0's abstract (``views/attr_interp.lef``) gives it, and ``make abstract-check`` holds each
+release's abstract to that one.
 
 .. list-table::
    :header-rows: 1
@@ -141,6 +144,32 @@ the south edge. The stretches follow the placed macros, so no pin lands in front
    * - ``frag_*``
      - east
      - below the notch, 2 to 92.8 um
+
+Spare cells
+-----------
+
+From release 2.0 on, groups of spare cells stand over the standard-cell area of the L, so that the next change
+can be made in metal only. Release 1.1's change of the packet parser would have needed six AO32x1 and one each of
+AO221x1, AO21x1, AND4x1, OR4x1, OR2x2, XOR2x2 and INVx1 inside the parser's area, 33.7 x 35.6 um. Each group holds
+that set, and beside it a NAND2x1, a NOR2x1, inverters of two sizes (INVx1, INVx2) and buffers of two sizes
+(BUFx2, BUFx4): 19 cells of 1.9 um2 in RVT, whose leakage is the lowest and whose footprints an ECO can swap for
+the faster flavors without moving a wire. Every input of a group is tied low through the group's own TIELOx1,
+outputs stay open, and there is no spare flop, since a flop would need a clock and a chain.
+
+Pitch. A group's cells legalize within about 4 x 1 um around its lattice point, so a window of W x H holds a
+whole group wherever it stands if the pitch is at most W - 4 um by H - 1 um, 29.7 x 34.6 um for the parser's
+size. The lattice is 24 x 24 um, from (12, 12) um, which keeps 5.7 um in x and 10.6 um in y for legalization
+and for the points that move. A point on a macro, its halo or a channel takes the nearest place within 12 um
+where the whole group fits in rows, so the rows beside the macros keep their share; a point with none in reach,
+deep in the notch or inside a macro, gets no group. On the folded netlist that gives 62 groups, 20 of them moved,
+with 1,178 cells, 62 tie cells and 118 um2, 0.9% of the cell area.
+
+``flow/spares.tcl`` places the groups after global placement, before legalization and the clock tree, marks them
+dont_touch and fixes them once legal; SPARE_GROUPS limits them to the first few. ``make check-spares`` reads the
+final DEF: every window of 33.7 x 35.6 um on a 2 um step that has half its area in rows must hold the whole set
+(cells counted by their centres, from any group), and every spare input must be on its group's tie net and every
+output open. ``make check-spares-selftest`` drops one group and must see windows fail. Our cell report counts the
+spares apart from the design's cells.
 
 Power grid
 ----------

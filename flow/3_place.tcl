@@ -24,8 +24,12 @@ set_case_analysis 0 [get_ports scan_en]
 # wires (an INVx1 on 18 fF, an AND3x1 on 14 fF at 180 ps of slew), which sizing and buffering mend in place.
 repair_timing -setup
 
+# Spare cells, before the clock tree, legalized with the rest and fixed after
+source [file dirname [info script]]/spares.tcl
+
 # Legalization
 detailed_placement
+fix_spares
 optimize_mirroring
 check_placement -verbose
 

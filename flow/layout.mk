@@ -65,7 +65,7 @@ COMMITTED_VIEWS := $(VIEWS_DIR)/$(VIEW_NAME).lef $(foreach corner,$(VIEW_CORNERS
 # make signoff signs off the layout of the sources as they stand. Releases 1.0 and 1.1 are built by make signoff
 # at their own commits (README).
 signoff: signoff-run stage-spread-final slvt-share scan-shift reset-xcheck check-floorplan-final check-copies \
-    equiv-final equiv-copies-abc abstract-check slack-classes power-breakdown
+    equiv-final equiv-copies-abc abstract-check check-spares slack-classes power-breakdown
 	@test "$$(cat $(SIGNOFF_STATUS))" = 0 || { echo "sign-off failed, see $(BUILD)/signoff/full"; exit 1; }
 
 signoff-run: $(PNR_DIR)/6_final.def $(PNR_DIR)/6_final.gds $(COMMITTED_VIEWS)
@@ -84,6 +84,18 @@ stage-spread-broadcast: $(PNR_DIR)/3_broadcast.odb scripts/stage_spread.tcl
 	@$(call run_logged,SPREAD_STAGE=3_broadcast SPREAD_REPORT=$(PNR_DIR)/reports/3_broadcast_spread.txt \
 	    $(LAYOUT) scripts/stage_spread.tcl,$(PNR_DIR)/logs/3_broadcast_spread.log)
 	@cat $(PNR_DIR)/reports/3_broadcast_spread.txt
+
+# Spare cells on the final layout: every window of the packet parser's size with half its area in rows holds the
+# metal-only set, every spare input is tied and every output open; their groups and places go to
+# reports/spares.txt. The self-test leaves out one group in the south arm, which must leave windows short.
+.PHONY: check-spares check-spares-selftest
+check-spares: $(PNR_DIR)/6_final.def scripts/check_spares.py
+	python3 scripts/check_spares.py $< --list $(PNR_DIR)/reports/spares.txt
+
+check-spares-selftest: $(PNR_DIR)/6_final.def scripts/check_spares.py
+	@if python3 scripts/check_spares.py $< --drop-group spare_06_01 > $(PNR_DIR)/logs/check_spares_selftest.log; then \
+	    echo "the spare check passed a layout without group spare_06_01"; exit 1; fi
+	@grep "^FAIL spare windows" $(PNR_DIR)/logs/check_spares_selftest.log
 
 # The next two read the last sign-off run of BUILD and have no sign-off run among their prerequisites, so that
 # they never start one; make signoff runs them after it.

@@ -3,6 +3,7 @@
 
 cell_report.py NETLIST LIBERTY.. prints one table by top-level instance and one by flavor. Modules are the
 leading part of each instance name (u_lane_3 in u_lane_3.s5_sum[4]); cells at the top count as "top".
+Spare cells (spare_*, with their tie cells) are counted apart, outside the design's totals and flavor shares.
 """
 
 import collections
@@ -45,11 +46,16 @@ def main():
     modules = collections.defaultdict(lambda: [0, 0, 0.0])
     flavors = collections.Counter()
     macros = 0
+    spares = [0, 0.0]
     for master, name in instances(sys.argv[1]):
         if master not in areas:
             sys.exit(f"no Liberty area for {master}")
         if master.startswith("fakeram"):
             macros += 1
+            continue
+        if name.startswith("spare_"):
+            spares[0] += 1
+            spares[1] += areas[master]
             continue
         module = name.split(".", 1)[0] if "." in name else "top"
         row = modules[module]
@@ -64,6 +70,7 @@ def main():
         print(f"{module:24} {row[0]:8d} {row[1]:10d} {row[2]:10.1f}")
     print(f"{'total':24} {total[0]:8d} {total[1]:10d} {total[2]:10.1f}")
     print(f"macros {macros}")
+    print(f"spare cells {spares[0]} ({spares[1]:.1f} um2), not in the total")
     print()
     for flavor, count in sorted(flavors.items()):
         print(f"{flavor:6} {count:8d} {100.0 * count / total[0]:6.1f}%")
