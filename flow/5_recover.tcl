@@ -1,4 +1,4 @@
-# Recovery on the routed database: cells with setup slack to spare move to a slower flavor
+# Recovery on the routed database: cells and flops with setup slack to spare move to a slower flavor
 
 source [file dirname [info script]]/common.tcl
 source [file dirname [info script]]/corners.tcl
@@ -26,9 +26,11 @@ set slew_before [sta::max_slew_violation_count]
 set capacitance_before [sta::max_capacitance_violation_count]
 
 # Candidates
-# Combinational cells off the clock network only. Flops, latches and clock gates stay LVT, and the clock
-# buffers and the cells that sit on clock nets keep their flavor, so the trees keep their skew. Cells that a
-# step has marked dont_touch stay too.
+# Combinational cells off the clock network, and the scan flops. The flops' clock pins take the clock, but
+# their flavor does not change the tree: an RVT flop has nearly the LVT one's clock pin, with less internal
+# power at every clock edge, and a slower path from clock to output, which the slack rule below pays for.
+# Latches and clock gates stay LVT, and the clock buffers and the other cells that sit on clock nets keep
+# their flavor, so the trees keep their skew. Cells that a step has marked dont_touch stay too.
 set block [ord::get_db_block]
 set clock_cells {}
 foreach net [$block getNets] {
@@ -38,13 +40,14 @@ foreach net [$block getNets] {
         }
     }
 }
-
 set output_pins [dict create]
+set database_names [dict create]
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
+    set flop [regexp {^SDFHx[0-9]+_ASAP7_75t_L$} $master]
     if {![regexp {^[A-Z].*_ASAP7_75t_(L|SL)$} $master]
-        || [regexp {^(SDF|DFF|DHL|DLL|ICG|TAPCELL|TIE|FILLER)} $master]
-        || [dict exists $clock_cells [$inst getName]]
+        || (!$flop && [regexp {^(SDF|DFF|DHL|DLL|ICG|TAPCELL|TIE|FILLER)} $master])
+        || (!$flop && [dict exists $clock_cells [$inst getName]])
         || [$inst isDoNotTouch]} {
         continue
     }
@@ -56,14 +59,16 @@ foreach inst [$block getInsts] {
     }
     if {[llength $output] == 1} {
         dict set output_pins [$inst getName] $output
+        dict set database_names [string map {\\ {}} [$inst getName]] [$inst getName]
     }
 }
 puts "recovery candidates: [dict size $output_pins]"
 
-# RVT is freed here, for the combinational cells that the earlier stages could take in the other flavors
+# RVT is freed here, for the combinational cells that the earlier stages could take in the other flavors,
+# and for the scan flops
 unset_dont_use [get_lib_cells *_ASAP7_75t_R]
 # The fast RVT library has no arc from A to Y in its XOR and XNOR cells, so those stay out.
-set_dont_use [get_lib_cells {*x1p*_ASAP7_75t_R *xp*_ASAP7_75t_R *DFF*_ASAP7_75t_R SDF*_ASAP7_75t_R
+set_dont_use [get_lib_cells {*x1p*_ASAP7_75t_R *xp*_ASAP7_75t_R *DFF*_ASAP7_75t_R
                              DHL*_ASAP7_75t_R DLL*_ASAP7_75t_R ICG*_ASAP7_75t_R XOR*_ASAP7_75t_R XNOR*_ASAP7_75t_R}]
 
 # One flavor step at a time: SLVT to LVT, LVT to RVT
@@ -162,7 +167,12 @@ while 1 {
             set net [get_nets -quiet -of_objects $pin]
             set pins [expr {[llength $net] ? [get_pins -quiet -of_objects $net] : $pin}]
             foreach cell [get_cells -quiet -of_objects $pins] {
-                set name [get_full_name $cell]
+                # The timer gives names without the database's escapes, which a flop's bus index carries.
+                set plain [get_full_name $cell]
+                if {![dict exists $database_names $plain]} {
+                    continue
+                }
+                set name [dict get $database_names $plain]
                 if {[dict exists $original $name]} {
                     dict set late $name [dict get $original $name]
                 }
