@@ -68,6 +68,40 @@ scheme = "reset"
 from = ["u_core_reset_sync.stage2"]
 reason = "the synchronized core reset reaches the fabric side only through a second synchronizer, which starts the flush there"
 
+# Release 2.0's targets beside the locked limits
+# Standard-cell power on the locked workload run, at least 15% under the baseline's 30.876 mW (the folded sources
+# with release 1.1's flow and settings, runs/baseline-2.0.rst), over the same workload time.
+
+[[goal]]
+figure = "standard_cell_power_mw"
+value = "power_mw - macro_power_mw"
+max = 26.244
+
+[[goal]]
+figure = "workload_ns"
+min = 9263.164
+max = 9263.164
+
+# Hold keeps 6 ps at FF in both modes for the chip's flat timing, port paths included, and setup in the functional
+# mode at SS no less than release 1.1's port path (+1.3 ps). Register and macro paths keep 10 ps of setup there,
+# which make slack-classes holds apart; shift setup stays met.
+
+[[goal]]
+figure = "hold_slack_func_FF_ns"
+min = 0.006
+
+[[goal]]
+figure = "hold_slack_shift_FF_ns"
+min = 0.006
+
+[[goal]]
+figure = "setup_slack_func_SS_ns"
+min = 0.0013
+
+[[goal]]
+figure = "setup_slack_shift_SS_ns"
+min = 0.0
+
 # Views for the integrator
 # The committed abstract and timing models of release 2.0 must equal those that make views builds from the final
 # layout. The abstract is also held to release 1.0's (make abstract-check).
