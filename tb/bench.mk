@@ -108,3 +108,21 @@ XCHECK_RUN = $(FOURSTATE_SIM) --top xcheck_tb --timescale 1ns/1ps --threads $(BE
 
 xcheck: $(XCHECK_SOURCES)
 	@XCHECK_LOG=$(XCHECK_DIR)/xcheck.log scripts/reset_xcheck.sh $(XCHECK_RUN)
+
+# Ports of the workload run as a VCD (BENCH_DIR/vcd/ports.vcd), for the layout's power trials. The traced build
+# binds tb/port_dump.sv into the testbench; the run must pass as in the bench.
+.PHONY: workload-vcd
+VCD_DIR := $(BENCH_DIR)/vcd
+VCD_NETLIST ?= build/synth/attr_interp.v
+
+workload-vcd: $(BENCH_SOURCES) tb/port_dump.sv scripts/port_vcd.py
+	@mkdir -p $(VCD_DIR)
+	@verilator --binary --timing --trace -Wno-fatal --timescale 1ns/1ps --top-module $(BENCH_TOP) \
+	    --x-assign unique --x-initial unique -j $(BENCH_THREADS) -Mdir $(VCD_DIR)/obj -o V$(BENCH_TOP) \
+	    $(BENCH_SOURCES) tb/port_dump.sv > $(VCD_DIR)/build.log 2>&1 || { grep -m 20 '%Error' $(VCD_DIR)/build.log; exit 1; }
+	cd $(VCD_DIR) && ./obj/V$(BENCH_TOP) +verilator+rand+reset+2 +verilator+seed+$(BENCH_SEED) +test=workload \
+	    +period_ns=$(BENCH_PERIOD_NS) +cases=$(CURDIR)/tests/cases > run.log 2>&1
+	@grep -q '^BENCH PASS' $(VCD_DIR)/run.log || { tail -5 $(VCD_DIR)/run.log; exit 1; }
+	python3 scripts/port_vcd.py $(VCD_DIR)/workload.vcd $(VCD_DIR)/ports.vcd --scope attr_interp_tb.dut \
+	    --netlist $(VCD_NETLIST)
+	@rm $(VCD_DIR)/workload.vcd
