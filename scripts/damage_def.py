@@ -23,7 +23,7 @@ def turn(text, instance):
 
 def move_to_west(text, port):
     pattern = re.compile(r"^(\s*- " + re.escape(port) + r" \+ NET .*?\+ LAYER \w+ \( (-?\d+) -?\d+ \) .*?"
-                         r"\+ PLACED \( )(-?\d+)( -?\d+ \) \w+ ;)", re.M | re.S)
+                         r"\+ (?:PLACED|FIXED) \( )(-?\d+)( -?\d+ \) \w+ ;)", re.M | re.S)
     text, count = pattern.subn(lambda match: match.group(1) + str(-int(match.group(2))) + match.group(4), text,
                                count=1)
     if count != 1:
