@@ -287,3 +287,9 @@ model-table:
 picture-routed: $(PNR_DIR)/6_final.def scripts/layout_picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=doc/images/attr_interp_routed.jpg \
 	    openroad -no_splash -exit scripts/layout_picture.tcl > $(PNR_DIR)/logs/picture_routed.log 2>&1
+
+# Picture of the final layout with the spare cells highlighted, for the README and the release notes
+.PHONY: picture-spares
+picture-spares: $(PNR_DIR)/6_final.def scripts/layout_picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=doc/images/attr_interp_spares.jpg PICTURE_HIGHLIGHT='spare_*' \
+	    openroad -gui -no_splash -exit scripts/layout_picture.tcl > $(PNR_DIR)/logs/picture_spares.log 2>&1
