@@ -292,4 +292,5 @@ picture-routed: $(PNR_DIR)/6_final.def scripts/layout_picture.tcl
 .PHONY: picture-spares
 picture-spares: $(PNR_DIR)/6_final.def scripts/layout_picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=doc/images/attr_interp_spares.jpg PICTURE_HIGHLIGHT='spare_*' \
+	    PICTURE_RESOLUTION=0.15 \
 	    openroad -gui -no_splash -exit scripts/layout_picture.tcl > $(PNR_DIR)/logs/picture_spares.log 2>&1

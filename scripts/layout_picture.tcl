@@ -40,7 +40,9 @@ if {[info exists ::env(PICTURE_HIGHLIGHT)]} {
     puts "[llength $boxes] instances highlighted in [format {%.1f %.1f %.1f %.1f} $x0 $y0 $x1 $y1] um"
     # Wires would hide the cells at this scale.
     lappend options -display_option {{Nets/Signal} false} -display_option {{Nets/Clock} false}
-    save_image -area [list $x0 $y0 $x1 $y1] -resolution 0.03 {*}$options $::env(PICTURE_PNG)
+    # PICTURE_RESOLUTION, in um a pixel, serves a pattern that spreads over the whole die.
+    set resolution [expr {[info exists ::env(PICTURE_RESOLUTION)] ? $::env(PICTURE_RESOLUTION) : 0.03}]
+    save_image -area [list $x0 $y0 $x1 $y1] -resolution $resolution {*}$options $::env(PICTURE_PNG)
 } else {
     save_image -resolution 0.25 {*}$options $::env(PICTURE_PNG)
 }
