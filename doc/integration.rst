@@ -5,7 +5,9 @@ Integration notes
 This page gives the shader-core integrator what the block delivers and what it expects from the chip. Port
 behaviour and formats are in the attr_interp specification and the attr_interp interface document, and the
 floorplan and grid in the floorplan document. Figures come from the sign-off run of release 1.0 (run V in the
-README) unless a row says otherwise, and the README and the release notes list what is still open.
+README) unless a row says otherwise, and the README and the release notes list what is still open. Release 2.0
+keeps this page's pins, outline, grid and port behaviour; its timing models, power, hold margin and spare cells
+are in its release notes, and it is not signed off (release 2.0 notes, Known limitations).
 
 Views
 -----

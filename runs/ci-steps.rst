@@ -139,3 +139,39 @@ It passes in the working tree for both configurations.
 
 At f513655, which adds the records of release 1.1, ``.ci/run`` passed all nine steps again in a clean clone with
 an empty home folder, in 17 min 6 s beside sign-off's ``--release`` run of the ECO (run Z).
+
+Release 2.0
+-----------
+
+From the fold on, the release 1.1 ECO's three steps left CI, and one step runs the stream checker's self-tests
+and the configuration check's mutants on the sources. ``.ci/run`` at 3aed42b (run C3), in a clean clone with an
+empty home folder and 8 threads, beside release 2.0's sign-off run: 7 of 7 steps in 15 min 25 s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step of ``.ci/run``
+     - what it does
+     - at 3aed42b (s)
+   * - ``model-tests``
+     - the reference model's tests and generated cases
+     - 15
+   * - ``signoff-function``
+     - sign-off's lock (against the locked testbench, models and cases), design, bench, coverage and mutant checks
+     - 290
+   * - ``flow``
+     - synthesis, floorplan with release 1.0's pins, placement with the spare cells, reports and the floorplan
+       check (``make flow-ci``)
+     - 114
+   * - ``floorplan-check-selftest``
+     - the floorplan check on a damaged copy of the placed DEF
+     - 12
+   * - ``equivalence``
+     - equivalence of the placed netlist with the RTL
+     - 51
+   * - ``early``
+     - sign-off's early checks on the placed DEF
+     - 338
+   * - ``config-checks``
+     - the stream checker's three self-tests and the configuration check's three mutants
+     - 105

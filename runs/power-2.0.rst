@@ -112,8 +112,9 @@ on release 1.0's layout), because it moves the fakerams' outputs at random. The 
 What limits the goal
 --------------------
 
-The best routed trial reads 30.42 mW, 2.6% under run B's 31.24 mW on the same script; sign-off's figure comes
-from the release run. The 15% goal (4.6 mW) is out of reach of layout alone, and the RTL offers little more:
+The best routed trial reads 30.42 mW, 2.6% under run B's 31.24 mW on the same script. Release 2.0's own run
+(run R, the same flow as that trial) reads 30.328 mW by sign-off, 1.8% under run B's 30.876 mW: registers 12.645
+mW (clock pins 5.758), clock tree and gates 4.819 mW, hold buffers 5,768 for 0.856 mW and 474 um2. The 15% goal (4.6 mW) is out of reach of layout alone, and the RTL offers little more:
 
 - The registers' clock pins draw 5.9 mW. 17,696 of the 18,249 flops already sit behind 187 clock gates, and on the
   workload the lanes are clocked on 91% of the cycles and the setup pipe on 40%: the pipeline is busy, and its

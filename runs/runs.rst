@@ -337,6 +337,54 @@ empty build folder. Netlist D is the synthesis of commit 226ba88, which forms th
 ``runs/signoff.csv`` is generated, not edited. The whole sign-off run of ``make signoff`` writes it with
 ``--record``, and the record check of every later run holds the main figures to it within 2%.
 
+Release 2.0 runs
+----------------
+
+Runs of release 2.0, each from an empty build folder unless said otherwise. Power is sign-off's standard-cell
+power on the workload (``power_mw - macro_power_mw``), or the estimate of ``scripts/power_estimate.tcl`` on run
+B's activity where marked so; slack is sign-off's, in ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what
+     - commit
+     - result
+     - record
+   * - B
+     - the baseline: ``make -k signoff BUILD=build/base THREADS=8`` on the folded sources with release 1.1's flow
+     - cfcbbdc (layout), f9c9d31 (views and sign-off)
+     - SIGNOFF PASS, 29 checks; 30.876 mW; setup +15.1, hold at FF +4.1
+     - ``baseline-2.0.rst``
+   * - trials
+     - chains by leaves, tree settings, spares, RVT flops, the router's power test, each from run B's netlist
+     - uncommitted edits on f9c9d31 to 9ac3341
+     - estimates from 30.41 to 32.74 mW (run B: 31.24 routed, 32.22 after the tree)
+     - ``power-2.0.rst``, ``spares-2.0.rst``
+   * - S1
+     - ``signoff run --only slack`` on the release candidate's trial layout
+     - the flow of 9ac3341
+     - setup +6.1 (ports) and +15.0 (internal), hold at FF +7.9
+     - ``power-2.0.rst``
+   * - V2
+     - ``make views THREADS=8`` in a clean checkout, for the views that release 2.0 commits
+     - 9ac3341
+     - views headed a29dc8b; final DEF equal to run R's byte for byte
+     - ``doc/release-2.0.rst``
+   * - R
+     - release 2.0: ``make -k signoff THREADS=8`` in a clean checkout beside the locked limits
+     - 3aed42b
+     - SIGNOFF OPEN, 28 checks, the power goal open; 30.328 mW; setup +6.1 (ports) and +15.0 (internal),
+       hold at FF +7.9; every own script passed
+     - ``doc/release-2.0.rst``, ``signoff.csv``
+   * - C3
+     - CI (``.ci/run``) from a clean clone with an empty home folder: 7 of 7 steps in 15 min 25 s; at 9ac3341 the
+       floorplan self-test had failed on the fixed pins (mended in f1137c8)
+     - 3aed42b
+     - pass
+     - ``ci-steps.rst``
+
 RTL runs
 --------
 

@@ -14,6 +14,11 @@ the triangle store and parameter pins on the west edge, the two coefficient macr
 of the notch, and the interpolator in the south arm up to the fragment pins on the east edge. The northeast
 quarter is the shader core's tile color buffer.
 
+![Release 2.0 spare cells](doc/images/attr_interp_spares.jpg)
+
+Release 2.0's final layout of run R, drawn without wires, with the 62 groups of spare cells marked in green over
+the L (`make picture-spares`).
+
 ![Release 1.1 ECO](doc/images/attr_interp_eco.jpg)
 
 Release 1.1's 13 new cells, highlighted in the area from (12.9, 41.5) to (46.6, 77.1) um of the west arm where the
@@ -22,26 +27,63 @@ eco-picture`).
 
 ## Status
 
-**Release 2.0 is in progress on main** and is not signed off: a re-spin of release 1.1's function at the same
-clock, outline, pins and latency, for less standard-cell power on the workload, more hold margin and spare cells.
-Two steps are done:
+**Release 2.0** is commit 3aed42b and is **not signed off**: release 1.1's function laid out anew from the RTL at
+the same clock, outline, pins and latency, with hold margin for the chip's flat timing, 62 groups of spare cells
+and the power recovery that the layout gave (`doc/release-2.0.rst`). One `make -k signoff THREADS=8` at 3aed42b
+from an empty build folder in a clean checkout beside the locked limits (run R) built it from the RTL and ended in
+**SIGNOFF OPEN**: 28 checks passed, lock and rebuilt included, and every own script passed on the same database.
+The one open item is a goal of release 2.0's own, the standard-cell power on the workload: 30.328 mW, 1.8% under
+the baseline's 30.876 mW, where the goal asks for 15% (at most 26.244 mW). Three attempts, each judged on
+sign-off's workload activity after the tree and after routing, and what limits the goal are in
+`runs/power-2.0.rst`; the goal stands in `signoff/pending`, and no `--release` run is claimed. Release 1.1 stays the signed-off release.
 
-- The fold: release 1.1's configuration check, which release 1.1 applied as patches to a copy of the sources, is
-  now part of `rtl/`, `model/`, `tb/` and `tests/cases/` (fa070f5). The testbench, its models and the cases are
-  the locked ones, and sign-off's `lock` check passes on them. CI passed at fa070f5 (7 of 7 steps, 15 min).
-- The baseline (run B, `runs/baseline-2.0.rst`): the folded sources, whose synthesis equals release 1.1's patched
-  netlist byte for byte, laid out anew with release 1.1's flow and settings and release 1.0's pins, ended in
-  **SIGNOFF PASS with 29 checks** and every own script passing. Its standard-cell power on the workload is
-  30.876 mW (`power_mw - macro_power_mw`), the figure that release 2.0 must bring 15% lower, and the record
-  breaks it down: registers 43.0% (clock pins 19.1%), clock tree and gates 15.7%, the setup pipe's logic 13.6%.
-  It widens release 1.1's port path (+16.2 ps against +1.3 ps) and hold (+4.1 against +2.4 ps at FF), and loses
-  the stage spread after the broadcast copies (176.3 against 137.1 ps; placed 135.5 and routed 89.4 ps pass).
+| figure | release 1.1 (runs Y, Z) | baseline (run B) | release 2.0 (run R) |
+|---|---|---|---|
+| standard-cell power on the workload (`power_mw - macro_power_mw`) | 31.32 mW | 30.88 mW | **30.33 mW** (-1.8%; goal at most 26.24 mW: missed) |
+| registers: all / at their clock pins | 13.21 mW / not split | 13.29 / 5.91 mW | 12.65 / 5.76 mW |
+| clock tree buffers and clock gates | 5.06 mW (1,071 buffers) | 4.85 mW (1,004 buffers) | 4.82 mW (1,020 buffers) |
+| hold buffers: count, area, power | 12,845, 1,029 um2, 1.07 mW | 11,237, 891 um2, 0.84 mW | 5,768, 474 um2, 0.86 mW |
+| logic, repair and port buffers, the rest | 11.99 mW | 11.90 mW | 12.01 mW |
+| setup, func, SS: register and macro paths / ports (`cov_data` to `cov_ready`) | +13.2 / +1.3 ps | +15.1 / +16.2 ps | +15.0 / +6.1 ps (+17.0 ps) |
+| hold at FF, both modes | +2.4 ps | +4.1 ps | **+7.9 ps** (goal at least 6) |
+| setup, shift, SS | +108.1 ps | +139.8 ps | +92.8 ps |
+| stage spread: routed / placed / after the broadcast copies | 76.8 / 134.2 / 137.1 ps | 89.4 / 135.5 / 176.3 ps | 31.4 / 136.2 / 201.0 ps |
+| cells placed (sign-off's count) / of them spare cells | 85,522 / none | 84,092 / none | 80,307 / 1,240 (62 groups) |
+| cell area / of it spare cells | 13,907 um2 | 13,766 um2 | 13,517 / 119 um2 |
+| SLVT share, IR drop, DRC, LVS | 9.2%, 1.15%, clean, clean | 10.4%, 1.13%, clean, clean | 10.0%, 1.13%, clean, clean |
+| workload time, latency, lane throughput, decode rate | 9,263.164 ns, 9, 1.000, 4.00 | the same | the same |
 
-`make signoff` on main builds and signs off the sources from the RTL; it no longer builds releases 1.0 and 1.1,
-whose layouts the folded sources do not give. Its views are named after release 2.0 (`views/attr_interp-2.0*`)
-and hold the baseline's until release 2.0's layout replaces them. `make slack-classes`, now in `make signoff`,
-fails on the baseline's hold (+4.1 ps under release 2.0's 6 ps; `signoff/pending`). The tables below are
-releases 1.0's and 1.1's, each from its own commit.
+Each figure of the table is sign-off's, or our scripts' on the same database (`make power-breakdown`, `make
+slack-classes`, `make stage-spread*`, `make slvt-share`); release 1.1's register-to-register setup is the figure
+that its record gives. The 6.1 ps port path is a scan output in the functional mode (`scan_out[11]`, the last flop of
+a chain that now ends in the output buffer's slots); `cov_data` to `cov_ready` reads +17.0 ps, with the same
+admission logic and south pins as the baseline, so no placement change was tried for it. What limits the power
+goal, and what each attempt gave, is in `runs/power-2.0.rst`: registers and the clock tree are 57.6% of the
+standard-cell power, the pipeline is busy on the workload, and 17,696 of 18,249 flops already sit behind clock
+gates. The stage spread after the broadcast copies, an estimate before the tree, stays over its bound
+(`signoff/pending`); the routed figure, which the specification judges, is the lowest of the three builds.
+
+Release 2.0, closed: the fold with the locked testbench (lock passes, CI at 3aed42b), the baseline signed off and
+broken down, hold at FF +7.9 ps in both modes, register and macro setup +15.0 ps and port setup no worse than
+release 1.1's, shift setup met, release 1.0's abstract kept (`make abstract-check`), 62 spare groups over the L
+(`make check-spares`: every parser-sized window holds the set), release 2.0's views committed and held by
+`rebuilt`, every locked limit and release 1.1's targets (latency 9, throughput 1.000, decode 4.00, setup 2.000,
+routed stage spread 31.4 ps, SLVT 10.0%, IR 1.13%, die area 46,713 um2, coverage, mutants).
+
+Release 2.0, open (each also in `signoff/pending`):
+
+- Standard-cell power on the workload: 30.328 mW against a goal of at most 26.244 mW (`runs/power-2.0.rst`).
+- The stage spread estimate after the broadcast copies reads 201.0 ps against 136.3 ps (cycle 1 at 680.6 ps against
+  cycle 4 at 881.6 ps); the placed estimate (136.2 ps) and the routed figure (31.4 ps) pass.
+- Our equivalence chain proves the copy link (55 copies) only from the all-zero state, as before; sign-off's
+  `equiv` and `rtl` checks pass.
+- The release 1.1 limitations of the configuration check's tests stand (below).
+
+The baseline (run B, `runs/baseline-2.0.rst`) is the folded sources laid out with release 1.1's flow and
+settings: release 1.1's configuration check, which release 1.1 applied as patches to a copy of the sources, is
+part of `rtl/`, `model/`, `tb/` and `tests/cases/` since fa070f5, with the locked testbench, models and cases,
+and their synthesis equals release 1.1's patched netlist byte for byte. Run B ended in SIGNOFF PASS with 29
+checks and every own script passing.
 
 **Signed off: release 1.1**, commit 8a7ef7d, and release 1.0, commit e00e2fe, are built from a checkout of their
 own commit, since their views' first line names the last commit of their sources and sign-off's `rebuilt` check
@@ -50,7 +92,8 @@ compares them byte for byte (an export without history does not serve):
     git worktree add ../attr_interp-1.1 8a7ef7d   # or: git clone REPO ../attr_interp-1.1 && git -C ../attr_interp-1.1 checkout 8a7ef7d
     cd ../attr_interp-1.1 && make -k signoff THREADS=8
 
-and the same with e00e2fe for release 1.0 (release 1.1's commit builds release 1.0 first and then its ECO).
+and the same with e00e2fe for release 1.0 (release 1.1's commit builds release 1.0 first and then its ECO), and
+with 3aed42b for release 2.0.
 
 **Release 1.1** is commit 8a7ef7d: release 1.0 with one functional change in the packet parser, made as an ECO
 on release 1.0's routed database (`doc/release-1.1.rst`). A configuration packet whose K is outside 1 to 16, or
@@ -80,6 +123,11 @@ Each figure below names its run:
 
 | run | what | commit | record |
 |---|---|---|---|
+| R | release 2.0: `make -k signoff THREADS=8` from an empty build folder in a clean checkout beside the locked limits: layout, views, sign-off (SIGNOFF OPEN, the power goal open) and the project's own scripts | 3aed42b | `doc/release-2.0.rst`, `runs/signoff.csv` |
+| C3 | CI (`.ci/run`) from a clean clone with an empty home folder: 7 of 7 steps in 15 min 25 s | 3aed42b | `runs/ci-steps.rst` |
+| V2 | `make views THREADS=8` in a clean checkout, for release 2.0's committed views; its final DEF equals run R's byte for byte | 9ac3341 | `doc/release-2.0.rst` |
+| B | the baseline: the folded sources with release 1.1's flow, `make -k signoff` (SIGNOFF PASS, 29 checks) | cfcbbdc, f9c9d31 | `runs/baseline-2.0.rst`, `runs/release-1.1-signoff.csv` beside it |
+| trials | release 2.0's power trials, each from run B's netlist, estimated on run B's activity | on f9c9d31 to 9ac3341 | `runs/power-2.0.rst`, `runs/spares-2.0.rst` |
 | Y | `make -k signoff THREADS=8` from an empty build folder in a clean checkout: release 1.0's layout and sign-off (SIGNOFF PASS), the ECO and its sign-off (SIGNOFF PASS), and the project's own scripts on both databases | 8a7ef7d | `runs/eco-1.1.rst`, `runs/signoff.csv` |
 | Z | `signoff run --release` on the ECO's configuration in run Y's build | 8a7ef7d | `runs/eco-1.1.rst` |
 | E | the ECO in this working tree's build, release 1.0 rebuilt there from empty; its ECO DEF equals run Y's | 4503480 to 8a7ef7d | `runs/eco-1.1.rst` |
@@ -140,6 +188,8 @@ Release 1.0's targets, from run V:
 | flow's timer against sign-off on the port path | within 5 ps at SS | +0.8 ps against +1.3 ps | T, `runs/port-path-correlation.rst` |
 | core clock 909 ps, placed at SS | WNS no worse than about -45 ps | WNS -13.9 ps | C, mode `func` |
 | shift mode, placed at SS | met | met, worst slack +123.4 ps | C, mode `shift` |
+
+Of releases 1.0 and 1.1, as they were left at release 1.1:
 
 Closed: every target of the tables above, the hand-off views of both releases, the rebuild of the whole layout
 from committed files (runs V and Y from an empty build folder, their layouts equal to run T's byte for byte),
@@ -206,8 +256,8 @@ release 1.1's build applied to a copy of the sources; after release 1.1 it was f
 | `flow/` | OpenROAD scripts by stage, and those of the ECO in `flow/eco/` |
 | `scripts/` | floorplan and scan check, stage spread, copy fold, copy check and copy link in ABC, views, model table, cell report, layout picture |
 | `eco/` | the functional ECO flow on a released layout (make include and design file), with no patch in it since release 1.1's were folded into the sources |
-| `signoff/` | sign-off configuration of the sources, that of a functional ECO, locked limits and the pending list |
-| `views/` | the LEF abstract of both releases and the slow, typical and fast timing models of release 1.0 (`make views`) and of release 1.1 (`attr_interp-1.1_*.lib`, `make eco-views`) |
+| `signoff/` | sign-off configuration of the sources with release 2.0's goals, that of a functional ECO, locked limits and the pending list |
+| `views/` | the LEF abstract and slow, typical and fast timing models of release 1.0 (`attr_interp.lef`, `attr_interp_*.lib`), the timing models of release 1.1 (`attr_interp-1.1_*.lib`; its abstract is release 1.0's), and the abstract and models of release 2.0 (`attr_interp-2.0*`, `make views`) |
 | `runs/` | table of runs and a record of each run that decided something |
 | `tools/` | how synthesis, the router, the simulator and the equivalence check are called, and their versions |
 
@@ -226,7 +276,9 @@ run that ends in SIGNOFF PASS counts as signed off.
 | `make equiv`, `make early` | equivalence of the placed netlist with the RTL, and sign-off's early checks on it |
 | `make stage-spread` | stage spread of the interpolator on the placed database |
 | `make stage-spread-broadcast` | the same estimate after the broadcast copies, which fails (137.1 ps, open below) |
-| `make -k signoff` | the whole flow to GDS from the sources, the abstract and timing models, the `signoff` run with `--record`, and the project's own scripts on the final database (at release 1.1's commit it also made the ECO and its sign-off) |
+| `make -k signoff` | the whole flow to GDS from the sources, the abstract and timing models, the `signoff` run with `--record`, and the project's own scripts on the final database: stage spread, SLVT share, scan shift, reset check, final floorplan check, copy check, equivalence chain, abstract against release 1.0's, spare cells, slack by kind of path and the power breakdown (at release 1.1's commit it also made the ECO and its sign-off) |
+| `make check-spares-selftest`, `make abstract-check-selftest` | the spare check without one group and the abstract check with one pin moved, each of which must fail |
+| `make -f tb/bench.mk workload-vcd`, `make picture-spares` | the ports of the workload run as a VCD for power trials, and the picture of the spare cells |
 | `make checker-selftest`, `make config-mutants` | the stream checker failing on three contract breaks, and the configuration check's three mutants, each of which must be killed |
 | `make views` | the hand-off views (GDS, LEF, Liberty for three corners, netlist, SPEF, SDC) from the final database |
 | `make model-table` | the timing models beside sign-off's timing of the same boundary paths, after a sign-off run |
