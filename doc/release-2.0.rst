@@ -87,6 +87,18 @@ What changes for the integrator
   metal-only change reconnects them and leaves every other cell where it is. The size figures count them apart:
   1,178 cells and 62 tie cells, 118 um2, outside the design's cells.
 
+The coverage handshake
+----------------------
+
+``cov_data`` to ``cov_ready`` reads +17.0 ps at SS by sign-off in run R (release 1.1: +1.3 ps; run B: +16.2 ps).
+The flow's timer on the same database reads +13.7 ps and gives the path: of the 879 ps between the clock edges
+less the 30 ps of setup uncertainty, the two port budgets of the locked limits take 365 ps each, counted from the
+mean clock arrival at the registers; the rest holds the input buffer, six gates of the admission logic (OA22,
+AOI221, OAI21, AOI21, OA21, all SLVT already) and the output buffer, 135.3 ps, with 0.6 to 1.9 ps of wire at the
+pins. The new layout alone widened it from release 1.1's figure, with the admission logic and the south pins'
+buffers where placement put them, so no placement of their own was tried; what limits it further is the six
+gates' logic depth between two budgets that the chip sets.
+
 Spare groups
 ------------
 
