@@ -89,11 +89,14 @@ checks and every own script passing.
 own commit, since their views' first line names the last commit of their sources and sign-off's `rebuilt` check
 compares them byte for byte (an export without history does not serve):
 
-    git worktree add ../attr_interp-1.1 8a7ef7d   # or: git clone REPO ../attr_interp-1.1 && git -C ../attr_interp-1.1 checkout 8a7ef7d
-    cd ../attr_interp-1.1 && make -k signoff THREADS=8
+    git worktree add /tmp/attr_interp-1.1 8a7ef7d   # or: git clone REPO /tmp/attr_interp-1.1 && git -C /tmp/attr_interp-1.1 checkout 8a7ef7d
+    cd /tmp/attr_interp-1.1 && make -k signoff THREADS=8
 
 and the same with e00e2fe for release 1.0 (release 1.1's commit builds release 1.0 first and then its ECO), and
-with 3aed42b for release 2.0.
+with 3aed42b for release 2.0. Sign-off's `lock` check compares a checkout with the locked files beside it, which
+now hold the folded testbench and cases: at 8a7ef7d, beside them, `signoff run --only lock` fails for both
+configurations on those 9 files, while a checkout away from them reads lock N/A, as in run Y, whose other checks
+all passed. Releases 1.0 and 1.1 passed lock against the locked files of their time (runs X and Z).
 
 **Release 1.1** is commit 8a7ef7d: release 1.0 with one functional change in the packet parser, made as an ECO
 on release 1.0's routed database (`doc/release-1.1.rst`). A configuration packet whose K is outside 1 to 16, or
