@@ -87,12 +87,15 @@ stage-spread-broadcast: $(PNR_DIR)/3_broadcast.odb scripts/stage_spread.tcl
 
 # Spare cells on the final layout: every window of the packet parser's size with half its area in rows holds the
 # metal-only set, every spare input is tied and every output open; their groups and places go to
-# reports/spares.txt. The self-test leaves out one group in the south arm, which must leave windows short.
+# reports/spares.txt. The self-test leaves out one group in the south arm, which must leave windows short. CI
+# checks the placed DEF (SPARES_DEF), where the groups already stand fixed.
 .PHONY: check-spares check-spares-selftest
-check-spares: $(PNR_DIR)/6_final.def scripts/check_spares.py
+SPARES_DEF ?= $(PNR_DIR)/6_final.def
+
+check-spares: $(SPARES_DEF) scripts/check_spares.py
 	python3 scripts/check_spares.py $< --list $(PNR_DIR)/reports/spares.txt
 
-check-spares-selftest: $(PNR_DIR)/6_final.def scripts/check_spares.py
+check-spares-selftest: $(SPARES_DEF) scripts/check_spares.py
 	@if python3 scripts/check_spares.py $< --drop-group spare_06_01 > $(PNR_DIR)/logs/check_spares_selftest.log; then \
 	    echo "the spare check passed a layout without group spare_06_01"; exit 1; fi
 	@grep "^FAIL spare windows" $(PNR_DIR)/logs/check_spares_selftest.log
