@@ -272,7 +272,7 @@ run that ends in SIGNOFF PASS counts as signed off.
 
 | command | what it does |
 |---|---|
-| `bash .ci/run` | the test command: model tests, sign-off's lock, design, bench, coverage and mutant checks, the flow through placement with its checks, equivalence of the placed netlist, sign-off's early checks, the stream checker's self-tests and the mutants of the configuration check |
+| `bash .ci/run` | the test command: model tests, sign-off's lock, design, bench, coverage and mutant checks, the flow through placement with its checks, equivalence of the placed netlist, sign-off's early checks, the stream checker's self-tests and the mutants of the configuration check, and the spare check on the placed layout with its self-test |
 | `make` | synthesis, floorplan, placement, reports and the floorplan check (`make flow-ci`) |
 | `make -f tb/bench.mk bench` | the twelve testbench runs in Verilator (`bench-fourstate` in four states, `xcheck` the reset check) |
 | `make model` | the rumur models of the residency protocol (outside CI) |
