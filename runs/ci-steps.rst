@@ -145,7 +145,12 @@ Release 2.0
 
 From the fold on, the release 1.1 ECO's three steps left CI, and one step runs the stream checker's self-tests
 and the configuration check's mutants on the sources. ``.ci/run`` at 3aed42b (run C3), in a clean clone with an
-empty home folder and 8 threads, beside release 2.0's sign-off run: 7 of 7 steps in 15 min 25 s.
+empty home folder and 8 threads, beside release 2.0's sign-off run: 7 of 7 steps in 15 min 25 s. From e3466e5 on a
+last step checks the spare cells of the placed layout and shows that check failing without one group; at e3466e5
+(run C5) 8 of 8 steps passed in 12 min 12 s, with the machine otherwise idle (model tests 14 s, sign-off's function
+checks 228 s, flow 71 s, floorplan self-test 8 s, equivalence 35 s, early 253 s, configuration checks 90 s, spares
+33 s). Those clones stood away from the locked files, so sign-off's lock check read N/A there; it passed beside them
+in runs B and R.
 
 .. list-table::
    :header-rows: 1

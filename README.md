@@ -127,7 +127,7 @@ Each figure below names its run:
 | run | what | commit | record |
 |---|---|---|---|
 | R | release 2.0: `make -k signoff THREADS=8` from an empty build folder in a clean checkout beside the locked limits: layout, views, sign-off (SIGNOFF OPEN, the power goal open) and the project's own scripts | 3aed42b | `doc/release-2.0.rst`, `runs/signoff.csv` |
-| C3 | CI (`.ci/run`) from a clean clone with an empty home folder: 7 of 7 steps in 15 min 25 s | 3aed42b | `runs/ci-steps.rst` |
+| C3, C5 | CI (`.ci/run`) from a clean clone with an empty home folder: 7 of 7 steps in 15 min 25 s at 3aed42b, and with the spare check 8 of 8 in 12 min 12 s at e3466e5 | 3aed42b, e3466e5 | `runs/ci-steps.rst` |
 | V2 | `make views THREADS=8` in a clean checkout, for release 2.0's committed views; its final DEF equals run R's byte for byte | 9ac3341 | `doc/release-2.0.rst` |
 | B | the baseline: the folded sources with release 1.1's flow, `make -k signoff` (SIGNOFF PASS, 29 checks) | cfcbbdc, f9c9d31 | `runs/baseline-2.0.rst`, `runs/release-1.1-signoff.csv` beside it |
 | trials | release 2.0's power trials, each from run B's netlist, estimated on run B's activity | on f9c9d31 to 9ac3341 | `runs/power-2.0.rst`, `runs/spares-2.0.rst` |
