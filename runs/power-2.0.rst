@@ -5,7 +5,7 @@ Release 2.0's goal is standard-cell power on the workload at least 15% under run
 26.244 mW (``runs/baseline-2.0.rst``). Each idea was laid out from run B's netlist in a build folder of its own
 and judged by ``scripts/power_estimate.tcl``, which puts the activity that sign-off's power check measured on
 run B's workload run onto the trial's database: after the tree with wires estimated from the placement, after
-routing on the flow's own extraction. Pins that run B's activity names take it (95 to 100% of them); the cells
+routing on the flow's own extraction. Pins that run B's activity names take it (94.8 to 100% of them); the cells
 that a trial adds take what the timer propagates. On run B's own final database the script reads 31.24 mW on
 the flow's extraction, and sign-off's 30.876 mW to the third digit on sign-off's SPEF, so the figures below are
 compared with the script's 32.22 mW after the tree and 31.24 mW after routing for run B, not with sign-off's.
