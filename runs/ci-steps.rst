@@ -150,7 +150,8 @@ last step checks the spare cells of the placed layout and shows that check faili
 (run C5) 8 of 8 steps passed in 12 min 12 s, with the machine otherwise idle (model tests 14 s, sign-off's function
 checks 228 s, flow 71 s, floorplan self-test 8 s, equivalence 35 s, early 253 s, configuration checks 90 s, spares
 33 s). Those clones stood away from the locked files, so sign-off's lock check read N/A there; it passed beside them
-in runs B and R.
+in runs B and R. At 49e3004 (run C6), from a clean clone beside the locked files, 8 of 8 steps passed in 12 min 16
+s, and lock passed in both the function step and the early step.
 
 .. list-table::
    :header-rows: 1
