@@ -26,6 +26,21 @@ script on the same database. The working tree held f9c9d31 throughout, beside th
   equivalence chain of the final netlist, the copy link in ABC (291 s) and the abstract equal to release 1.0's
   below its first line.
 
+Run B's verdict line, and the project scripts' lines, as the run printed them (the picture of its routed layout is
+``doc/images/attr_interp_baseline_routed.jpg``):
+
+.. code-block:: text
+
+   SIGNOFF PASS attr_interp: 29 passed; not applicable: frozen, antenna, levels, faults, record
+   spread 89.4 ps, limit 136.3 ps (15% of 909 ps): PASS
+   SLVT share 10.4% of all cells, limit 25%
+   SCAN PASS 16 chains
+   XCHECK PASS
+   PASS all rules
+   COPIES PASS 53 copies with the cell, clock, data and scan enable of their registers
+   COPY LINK PASS: ABC proved the folded and broadcast netlists equivalent, 291 s
+   PASS the abstract equals release 1.0's below its first line
+
 Against release 1.1
 -------------------
 

@@ -14,6 +14,12 @@ the triangle store and parameter pins on the west edge, the two coefficient macr
 of the notch, and the interpolator in the south arm up to the fragment pins on the east edge. The northeast
 quarter is the shader core's tile color buffer.
 
+![Release 2.0 routed layout](doc/images/attr_interp_2.0_routed.jpg)
+
+Release 2.0's routed database of run R (3aed42b), with the same macros, pins and outline as release 1.0's below
+(the baseline's, run B, is `doc/images/attr_interp_baseline_routed.jpg`; sign-off excerpts of both runs are in
+`runs/release-2.0.rst` and `runs/baseline-2.0.rst`).
+
 ![Release 2.0 spare cells](doc/images/attr_interp_spares.jpg)
 
 Release 2.0's final layout of run R, drawn without wires, with the 62 groups of spare cells marked in green over
@@ -38,7 +44,7 @@ sign-off's workload activity after the tree and after routing, and what limits t
 `runs/power-2.0.rst`; the goal stands in `signoff/pending`, and no `--release` run is claimed. Release 1.1
 stays the signed-off release.
 
-| figure | release 1.1 (runs Y, Z) | baseline (run B) | release 2.0 (run R) |
+| figure | release 1.1 (runs Y, Z at 8a7ef7d) | baseline (run B: layout cfcbbdc, sign-off f9c9d31) | release 2.0 (run R at 3aed42b) |
 |---|---|---|---|
 | standard-cell power on the workload (`power_mw - macro_power_mw`) | 31.32 mW | 30.88 mW | **30.33 mW** (-1.8%; goal at most 26.24 mW: missed) |
 | registers: all / at their clock pins | 13.21 mW / not split | 13.29 / 5.91 mW | 12.65 / 5.76 mW |
@@ -64,18 +70,19 @@ standard-cell power, the pipeline is busy on the workload, and 17,696 of 18,249 
 gates. The stage spread after the broadcast copies, an estimate before the tree, stays over its bound
 (`signoff/pending`); the routed figure, which the specification judges, is the lowest of the three builds.
 
-Release 2.0, closed: the fold with the locked testbench (lock passes in runs B and R and in CI run C6), the baseline signed off and
+Release 2.0, closed (figures of run R at 3aed42b unless named): the fold with the locked testbench (lock passes in runs B and R and in CI run C6), the baseline signed off and
 broken down, hold at FF +7.9 ps in both modes, register and macro setup +15.0 ps and port setup no worse than
 release 1.1's, shift setup met, release 1.0's abstract kept (`make abstract-check`), 62 spare groups over the L
 (`make check-spares`: every parser-sized window holds the set), release 2.0's views committed and held by
 `rebuilt`, every locked limit and release 1.1's targets (latency 9, throughput 1.000, decode 4.00, setup 2.000,
 routed stage spread 31.4 ps, SLVT 10.0%, IR 1.13%, die area 46,713 um2, coverage, mutants).
 
-Release 2.0, open (each also in `signoff/pending`):
+Release 2.0, open (each also in `signoff/pending`; figures of run R at 3aed42b):
 
 - Standard-cell power on the workload: 30.328 mW against a goal of at most 26.244 mW (`runs/power-2.0.rst`).
 - The stage spread estimate after the broadcast copies reads 201.0 ps against 136.3 ps (cycle 1 at 680.6 ps against
-  cycle 4 at 881.6 ps); the placed estimate (136.2 ps) and the routed figure (31.4 ps) pass.
+  cycle 4 at 881.6 ps; `make stage-spread-broadcast` on run R's database); the placed estimate (136.2 ps) and the
+  routed figure (31.4 ps) pass.
 - Our equivalence chain proves the copy link (55 copies) only from the all-zero state, as before; sign-off's
   `equiv` and `rtl` checks pass.
 - The release 1.1 limitations of the configuration check's tests stand (below).
@@ -127,7 +134,7 @@ Each figure below names its run:
 
 | run | what | commit | record |
 |---|---|---|---|
-| R | release 2.0: `make -k signoff THREADS=8` from an empty build folder in a clean checkout beside the locked limits: layout, views, sign-off (SIGNOFF OPEN, the power goal open) and the project's own scripts | 3aed42b | `doc/release-2.0.rst`, `runs/signoff.csv` |
+| R | release 2.0: `make -k signoff THREADS=8` from an empty build folder in a clean checkout beside the locked limits: layout, views, sign-off (SIGNOFF OPEN, the power goal open) and the project's own scripts | 3aed42b | `runs/release-2.0.rst`, `doc/release-2.0.rst`, `runs/signoff.csv` |
 | C6 | CI (`.ci/run`) from a clean clone with an empty home folder beside the locked files: 8 of 8 steps in 12 min 16 s, lock passed in both sign-off steps | 49e3004 | `runs/ci-steps.rst` |
 | C3, C5 | CI (`.ci/run`) from a clean clone with an empty home folder away from the locked files (lock N/A): 7 of 7 steps in 15 min 25 s at 3aed42b, and with the spare check 8 of 8 in 12 min 12 s at e3466e5 | 3aed42b, e3466e5 | `runs/ci-steps.rst` |
 | V2 | `make views THREADS=8` in a clean checkout, for release 2.0's committed views; its final DEF equals run R's byte for byte | 9ac3341 | `doc/release-2.0.rst` |
