@@ -83,8 +83,9 @@ Release 2.0, open (each also in `signoff/pending`; figures of run R at 3aed42b):
 - The stage spread estimate after the broadcast copies reads 201.0 ps against 136.3 ps (cycle 1 at 680.6 ps against
   cycle 4 at 881.6 ps; `make stage-spread-broadcast` on run R's database); the placed estimate (136.2 ps) and the
   routed figure (31.4 ps) pass.
-- Our equivalence chain proves the copy link (55 copies) only from the all-zero state, as before; sign-off's
-  `equiv` and `rtl` checks pass.
+- Our equivalence chain proves the copy link (55 copies) only from the all-zero state, as before (ABC, 309 s);
+  `make equiv-copies` ends without an answer on run R's databases (667 s of 900, exit 2); sign-off's `equiv` and
+  `rtl` checks pass.
 - The release 1.1 limitations of the configuration check's tests stand (below).
 
 The baseline (run B, `runs/baseline-2.0.rst`) is the folded sources laid out with release 1.1's flow and
