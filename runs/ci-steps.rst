@@ -151,7 +151,8 @@ last step checks the spare cells of the placed layout and shows that check faili
 checks 228 s, flow 71 s, floorplan self-test 8 s, equivalence 35 s, early 253 s, configuration checks 90 s, spares
 33 s). Those clones stood away from the locked files, so sign-off's lock check read N/A there; it passed beside them
 in runs B and R. At 49e3004 (run C6), from a clean clone beside the locked files, 8 of 8 steps passed in 12 min 16
-s, and lock passed in both the function step and the early step.
+s, and lock passed in both the function step and the early step. At 57d79d3 (run C7), the same way: 8 of 8 steps in 13 min 16 s, lock
+passed in both.
 
 .. list-table::
    :header-rows: 1

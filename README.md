@@ -70,7 +70,7 @@ standard-cell power, the pipeline is busy on the workload, and 17,696 of 18,249 
 gates. The stage spread after the broadcast copies, an estimate before the tree, stays over its bound
 (`signoff/pending`); the routed figure, which the specification judges, is the lowest of the three builds.
 
-Release 2.0, closed (figures of run R at 3aed42b unless named): the fold with the locked testbench (lock passes in runs B and R and in CI run C6), the baseline signed off and
+Release 2.0, closed (figures of run R at 3aed42b unless named): the fold with the locked testbench (lock passes in runs B and R and in CI runs C6 and C7), the baseline signed off and
 broken down, hold at FF +7.9 ps in both modes, register and macro setup +15.0 ps and port setup no worse than
 release 1.1's, shift setup met, release 1.0's abstract kept (`make abstract-check`), 62 spare groups over the L
 (`make check-spares`: every parser-sized window holds the set), release 2.0's views committed and held by
@@ -136,7 +136,7 @@ Each figure below names its run:
 | run | what | commit | record |
 |---|---|---|---|
 | R | release 2.0: `make -k signoff THREADS=8` from an empty build folder in a clean checkout beside the locked limits: layout, views, sign-off (SIGNOFF OPEN, the power goal open) and the project's own scripts | 3aed42b | `runs/release-2.0.rst`, `doc/release-2.0.rst`, `runs/signoff.csv` |
-| C6 | CI (`.ci/run`) from a clean clone with an empty home folder beside the locked files: 8 of 8 steps in 12 min 16 s, lock passed in both sign-off steps | 49e3004 | `runs/ci-steps.rst` |
+| C7, C6 | CI (`.ci/run`) from a clean clone with an empty home folder beside the locked files: 8 of 8 steps in 13 min 16 s at 57d79d3 and in 12 min 16 s at 49e3004, lock passed in both sign-off steps | 57d79d3, 49e3004 | `runs/ci-steps.rst` |
 | C3, C5 | CI (`.ci/run`) from a clean clone with an empty home folder away from the locked files (lock N/A): 7 of 7 steps in 15 min 25 s at 3aed42b, and with the spare check 8 of 8 in 12 min 12 s at e3466e5 | 3aed42b, e3466e5 | `runs/ci-steps.rst` |
 | V2 | `make views THREADS=8` in a clean checkout, for release 2.0's committed views; its final DEF equals run R's byte for byte | 9ac3341 | `doc/release-2.0.rst` |
 | B | the baseline: the folded sources with release 1.1's flow, `make -k signoff` (SIGNOFF PASS, 29 checks) | cfcbbdc, f9c9d31 | `runs/baseline-2.0.rst`, `runs/release-1.1-signoff.csv` beside it |
