@@ -1,7 +1,7 @@
 # Reference model vectors and model tests, run from the repository root
 
 PYTHON ?= python3
-CASE_NAMES := workload stalls resets k_sweep tiles fp_special random release abort invalid_config
+CASE_NAMES := workload stalls resets k_sweep tiles fp_special random release abort invalid_config tag_reuse
 
 .PHONY: cases model-test
 

@@ -424,11 +424,38 @@ def whole(block, tile, start=0, stop=None):
     return [(block, position) for position in range(start, stop)]
 
 
+# The rasterizer's newest tile lies at most this many tags after its oldest unreleased one
+VISIT_SPAN = 123
+
+
+def tile_numbers(tags, quad_words):
+    """Block number of every quad, as visits gives them."""
+    return list(visits(tags, quad_words))
+
+
+def visits(tags, quad_words):
+    """Block number of every quad in turn: the open tile with its tag, else the next tile in stream order. A tag
+    therefore names a new tile once its earlier tile is released."""
+    open_tiles = {}
+    next_visit = 0
+    for word in quad_words:
+        quad = model.Quad.from_word(word)
+        number = open_tiles.get(quad.tag)
+        if number is None:
+            if next_visit >= len(tags) or tags[next_visit] != quad.tag:
+                raise ValueError(f"quad for tile {quad.tag:#x}, which is neither open nor next in stream order")
+            number = next_visit
+            next_visit += 1
+            open_tiles[quad.tag] = number
+        if quad.release:
+            del open_tiles[quad.tag]
+        yield number
+
+
 def check_contract(blocks, quad_words, uncovered_allowed=()):
-    """Raise ValueError where the stream limits or the rasterizer contract are broken."""
+    """Raise ValueError where the stream limits or the rasterizer contract are broken; return the block number
+    of every quad."""
     tags = [block.tag for block in blocks]
-    if len(set(tags)) != len(tags):
-        raise ValueError("a tag repeats within the case")
     for previous, following in zip(tags, tags[1:]):
         if following != (previous + 1) & 0xFF:
             raise ValueError("tags are not sequential")
@@ -438,38 +465,40 @@ def check_contract(blocks, quad_words, uncovered_allowed=()):
         if len(block.vertices) * (block.components + 2) > model.MAX_BLOCK_WORDS:
             raise ValueError(f"block {block.tag:#x} overfills half the vertex ring")
 
-    number = {tag: position for position, tag in enumerate(tags)}
-    next_visit = 0
-    open_tags = set()
-    released = set()
-    covered = {tag: set() for tag in tags}
     for word in quad_words:
-        quad = model.Quad.from_word(word)
         if word >> 29:
             raise ValueError("coverage bits [31:29] are set")
-        if quad.tag not in number or quad.tag in released:
-            raise ValueError(f"quad for tile {quad.tag:#x}, which is unknown or released")
-        if quad.tag not in open_tags:
-            if number[quad.tag] != next_visit:
-                raise ValueError(f"tile {quad.tag:#x} visited out of stream order")
-            next_visit += 1
-            open_tags.add(quad.tag)
-            if len(open_tags) > 2:
+    numbers = []
+    open_tiles = set()
+    released = [False] * len(blocks)
+    covered = [set() for _ in blocks]
+    for word, number in zip(quad_words, visits(tags, quad_words)):
+        quad = model.Quad.from_word(word)
+        numbers.append(number)
+        if number not in open_tiles:
+            open_tiles.add(number)
+            if len(open_tiles) > 2:
                 raise ValueError("more than two tiles open")
+
+            # Every tile before the new one is released or open, so the oldest open one is the oldest unreleased
+            if number - min(open_tiles) > VISIT_SPAN:
+                raise ValueError(f"tile {quad.tag:#x} visited more than {VISIT_SPAN} tags after the oldest "
+                                 f"unreleased tile {tags[min(open_tiles)]:#x}")
         if quad.mask == 0 and not quad.release:
             raise ValueError("empty mask without the release bit")
         if quad.mask:
-            if quad.triangle >= len(blocks[number[quad.tag]].triangles):
+            if quad.triangle >= len(blocks[number].triangles):
                 raise ValueError(f"triangle {quad.triangle} beyond tile {quad.tag:#x}")
-            covered[quad.tag].add(quad.triangle)
+            covered[number].add(quad.triangle)
         if quad.release:
-            open_tags.discard(quad.tag)
-            released.add(quad.tag)
-    if len(released) != len(tags):
+            open_tiles.discard(number)
+            released[number] = True
+    if not all(released):
         raise ValueError("a tile is never released")
-    for block in blocks:
-        if block.tag not in uncovered_allowed and len(covered[block.tag]) != len(block.triangles):
+    for number, block in enumerate(blocks):
+        if block.tag not in uncovered_allowed and len(covered[number]) != len(block.triangles):
             raise ValueError(f"tile {block.tag:#x} has triangles without a quad")
+    return numbers
 
 
 class Vectors:
@@ -499,7 +528,8 @@ def render(case, order):
         raise RuntimeError("the quad order does not hold every quad exactly once")
     quad_words = [case.tiles[number].quad_words[position] for number, position in order]
     uncovered = {tile.tag for tile in case.tiles if tile.uncovered_allowed}
-    check_contract(blocks, quad_words, uncovered)
+    if check_contract(blocks, quad_words, uncovered) != [number for number, _ in order]:
+        raise RuntimeError("a quad's tag names another tile than the one it was built for")
 
     model.reset_events()
     for block in blocks:
@@ -1486,6 +1516,226 @@ def case_invalid_config():
     return case, order
 
 
+# Case: tag_reuse
+
+def lead_with(tile, triangle):
+    """Put the quads of one triangle first, keeping the order within each group."""
+    tile.quads = ([quad for quad in tile.quads if quad[3] == triangle]
+                  + [quad for quad in tile.quads if quad[3] != triangle])
+
+
+def case_tag_reuse():
+    case = Case("tag_reuse", 0x5EED0010, first_tag=0xEC)
+    rng = case.rng
+    case.load_palette(common_palette(rng))
+    tiles = case.tiles
+    order = []
+
+    def configure(components, width_code):
+        if (components, width_code) != (case.components, case.width_code):
+            case.config(components, width_code)
+
+    def small_tile(components, width_code, triangles, vertices, limit):
+        configure(components, width_code)
+        tile = None
+        while tile is None or determinant(tile.point(0), tile.point(1), tile.point(2)) == 0:
+            tile = case.tile(palette_share=0.3)
+            tile.random_vertices(vertices, surface=Surface(rng, components), spread=(-4, 36))
+        tile.random_triangles(triangles, near=4 if vertices > 8 else None)
+        for triangle in range(triangles):
+            tile.add_quads(triangle, tile.covered_quads(triangle, rng.randint(1, limit)))
+        return tile
+
+    def last_triangle():
+        for number, position in reversed(order):
+            quad = model.Quad.from_word(tiles[number].quad_words[position])
+            if quad.mask:
+                return quad.triangle
+        return None
+
+    def chain(tile, release="last", follow=0.5):
+        """Add a tile whose quads follow the last quad so far, often on that quad's triangle index."""
+        previous = last_triangle()
+        if previous is not None and previous < len(tile.triangles) and rng.random() < follow:
+            lead_with(tile, previous)
+        block = case.add(tile, release=release)
+        order.extend(whole(block, tiles[block]))
+        return block
+
+    def empty_tile():
+        block = case.add(case.tile(), release="marker")
+        order.extend(whole(block, tiles[block]))
+        return block
+
+    # Tiles 0 to 2. Tile 1 has K = 8 and 16 triangles, and tile 2 is visited while tile 1 is still in setup,
+    # with a vertex packet long enough that its header has left the front end by then.
+    chain(small_tile(4, 1, 3, 5, 2))
+    first_setup = case.add(small_tile(8, 1, 16, 12, 1))
+    configure(4, 1)
+    long_vertices = case.tile(palette_share=0.1)
+    long_vertices.random_vertices(40, surface=Surface(rng, 4), spread=(-4, 36))
+    long_vertices.random_triangles(4, near=4)
+    long_vertices.cover_all(limit=2)
+    early = case.add(long_vertices)
+    order.extend(whole(first_setup, tiles[first_setup], 0, 2) + whole(early, tiles[early], 0, 1))
+    order.extend(whole(first_setup, tiles[first_setup], 2) + whole(early, tiles[early], 1))
+
+    # Tile 3 stays open while the next 123 tiles are visited, so the newest tile reaches the contract's limit.
+    # Its quads come back between and inside the tiles after it, one of them right after the tag wrap.
+    configure(2, 1)
+    resident = case.tile(palette_share=0.3)
+    resident.random_vertices(10, surface=Surface(rng, 2), spread=(-4, 36))
+    resident.random_triangles(6, near=4)
+    for triangle in range(6):
+        resident.add_quads(triangle, resident.covered_quads(triangle, 3))
+    rng.shuffle(resident.quads)
+    long_open = case.add(resident)
+    resident_quads = len(tiles[long_open].quad_words)
+    order.extend(whole(long_open, tiles[long_open], 0, 2))
+    taken = 2
+
+    # Runs of empty tiles let a later header take the table entry of the last covered tile before the run, and
+    # the covered tile after the run starts on that tile's last triangle index
+    plan = []
+    while len(plan) < VISIT_SPAN - 1:
+        if plan and plan[-1][2] and rng.random() < 0.2:
+            plan += [(0, 0, 0)] * min(rng.randint(1, 3), VISIT_SPAN - 1 - len(plan))
+        else:
+            plan.append((rng.choice((1, 1, 2, 2, 3, 4, 5, 8)), rng.randrange(3), rng.randint(1, 3)))
+    after_empty = False
+    for number, (components, width_code, triangles) in enumerate(plan):
+        wrapped = case.next_tag == 0x00
+        if not triangles:
+            empty_tile()
+            after_empty = True
+            if wrapped:
+                order.append((long_open, taken))
+                taken += 1
+            continue
+        if after_empty:
+            triangles = max(triangles, last_triangle() + 1)
+        tile = small_tile(components, width_code, triangles, rng.randint(3, 5), 2)
+        release = "marker" if rng.random() < 0.2 else "last"
+        if taken < resident_quads - 1 and number % 12 == 6 and len(tile.quads) > 1 and not wrapped:
+            # a quad of the resident tile inside this one, between two of its quads
+            previous = last_triangle()
+            if previous is not None and previous < triangles and rng.random() < 0.5:
+                lead_with(tile, previous)
+            block = case.add(tile, release=release)
+            split = rng.randint(1, len(tile.quads) - 1)
+            order.extend(whole(block, tiles[block], 0, split))
+            order.append((long_open, taken))
+            order.extend(whole(block, tiles[block], split))
+            taken += 1
+        else:
+            chain(tile, release, follow=1.0 if after_empty else 0.5)
+        after_empty = False
+        if taken < resident_quads - 1 and (wrapped or number % 12 == 0):
+            order.append((long_open, taken))
+            taken += 1
+    while taken < resident_quads - 1:
+        order.append((long_open, taken))
+        taken += 1
+
+    # The 123rd tile after it is empty, then the resident tile's release on a covered quad. The contract lets
+    # its tag come back 132 tiles later at the earliest, and these are empty, so no quad in between reaches
+    # the interpolator.
+    empty_tile()
+    order.append((long_open, taken))
+    release_triangle = model.Quad.from_word(tiles[long_open].quad_words[-1]).triangle
+    if not tiles[long_open].quad_words[-1] & 0xF or len(tiles) != long_open + VISIT_SPAN + 1:
+        raise RuntimeError("the resident tile is not released on a covered quad after its 123rd successor")
+    while len(tiles) < long_open + 256:
+        empty_tile()
+
+    # Tags return with other vertices, triangles and coefficients. The resident tile's tag comes first, at the
+    # same K and on the triangle index of its release quad. The others take other K now and then, some of them
+    # more than one page.
+    configure(2, 1)
+    returned = case.tile(palette_share=0.3)
+    returned.random_vertices(8, surface=Surface(rng, 2), spread=(-4, 36))
+    returned.random_triangles(max(4, release_triangle + 1), near=4)
+    for triangle in range(len(returned.triangles)):
+        returned.add_quads(triangle, returned.covered_quads(triangle, 2))
+    lead_with(returned, release_triangle)
+    block = case.add(returned)
+    order.extend(whole(block, tiles[block]))
+    wide = {4: (8, 1, 9, 10), 11: (16, 2, 5, 8), 19: (3, 1, 34, 20), 29: (1, 0, 100, 36)}
+    for number in range(1, 40):
+        old = tiles[len(tiles) - 256]
+        if number in wide:
+            components, width_code, triangles, vertices = wide[number]
+            tile = small_tile(components, width_code, triangles, vertices, 1)
+        else:
+            components = old.components if number % 2 else rng.choice([k for k in range(1, 10)
+                                                                          if k != old.components])
+            tile = small_tile(components, rng.randrange(3), rng.randint(2, 4), rng.randint(4, 6), 2)
+        chain(tile, "marker" if number % 5 == 2 else "last", follow=0.6)
+    check_returning_tags(tiles, order, long_open)
+    return case, order
+
+
+def check_returning_tags(tiles, order, long_open):
+    """Raise unless the returning tags of tag_reuse can show stale state; return its counts."""
+    quads = [(number, model.Quad.from_word(tiles[number].quad_words[position])) for number, position in order]
+    covered = [(number, quad) for number, quad in quads if quad.mask]
+    first_quads = {}
+    for number, quad in covered:
+        first_quads.setdefault((number, quad.triangle), quad)
+
+    def pages(tile):
+        return -(-len(tile.triangles) * -(-tile.components // 2) // 32)
+
+    counts = {"returning": 0, "over_covered": 0, "other_beats": 0, "other_pages": 0}
+    for number in range(256, len(tiles)):
+        new, old = tiles[number], tiles[number - 256]
+        if new.tag != old.tag:
+            raise RuntimeError("a tag does not come back 256 tiles later")
+        if not new.triangles:
+            continue
+        counts["returning"] += 1
+        counts["over_covered"] += bool(old.triangles)
+        counts["other_beats"] += -(-new.components // 2) != -(-old.components // 2)
+        counts["other_pages"] += pages(new) != pages(old)
+
+        # A plane row left from the old tag must give other results on the first quad of each triangle
+        for triangle in range(min(len(new.triangles), len(old.triangles))):
+            quad = first_quads[(number, triangle)]
+            fresh = model.quad_beats(model.triangle_planes(new.vertices, new.triangles[triangle]), quad.x, quad.y)
+            stale = model.quad_beats(model.triangle_planes(old.vertices, old.triangles[triangle]), quad.x, quad.y)
+            if any(first == second for first, second in zip(fresh, stale)):
+                raise RuntimeError(f"tile {number} triangle {triangle} gives a beat of its predecessor's planes")
+
+    # A tile change on one triangle index, where a row left from the tile before must give other results too
+    counts["same_index"] = 0
+    for (first, first_quad), (second, second_quad) in zip(covered, covered[1:]):
+        triangle = second_quad.triangle
+        if first == second or first_quad.triangle != triangle:
+            continue
+        counts["same_index"] += 1
+        fresh = model.quad_beats(model.triangle_planes(tiles[second].vertices, tiles[second].triangles[triangle]),
+                                 second_quad.x, second_quad.y)
+        stale = model.quad_beats(model.triangle_planes(tiles[first].vertices, tiles[first].triangles[triangle]),
+                                 second_quad.x, second_quad.y)
+        if any(one == other for one, other in zip(fresh, stale)):
+            raise RuntimeError(f"tile {second} triangle {triangle} gives a beat of the tile before it")
+    counts["wraps"] = sum(1 for first, second in zip(tiles, tiles[1:]) if (first.tag, second.tag) == (0xFF, 0x00))
+    if (counts["returning"] < 40 or counts["over_covered"] < 20 or counts["other_beats"] < 10
+            or counts["other_pages"] < 4 or counts["same_index"] < 30 or counts["wraps"] < 2):
+        raise RuntimeError(f"tag_reuse falls short: {counts}")
+
+    # Only markers between the resident tile's release and the first quad of its returning tag
+    release = next(index for index, (number, quad) in enumerate(quads) if number == long_open and quad.release)
+    following = next(index for index in range(release + 1, len(quads)) if quads[index][1].mask)
+    number, quad = quads[following]
+    counts["markers"] = following - release - 1
+    if (number != long_open + 256 or counts["markers"] != 256 - VISIT_SPAN - 1
+            or quad.triangle != quads[release][1].triangle):
+        raise RuntimeError("the resident tile's release is not followed by markers alone and then its returning "
+                           "tag on the same triangle")
+    return counts
+
+
 CASES = {
     "workload": case_workload,
     "stalls": case_stalls,
@@ -1497,6 +1747,7 @@ CASES = {
     "release": case_release,
     "abort": case_abort,
     "invalid_config": case_invalid_config,
+    "tag_reuse": case_tag_reuse,
 }
 
 

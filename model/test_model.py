@@ -689,20 +689,21 @@ def test_committed_vectors_match_model(name):
              make_cases.NO_CONFIG if block.placement.config_index is None else block.placement.config_index,
              block.placement.palette_index, block.placement.header_index, block.placement.end_index]
             for block in blocks] == placements
-    by_tag = {block.tag: block for block in blocks}
-    uncovered = {block.tag for block in blocks if block.triangles
-                 and all(model.Quad.from_word(word).mask == 0 for word, _, _ in quads
-                         if model.Quad.from_word(word).tag == block.tag)}
-    make_cases.check_contract(blocks, [word for word, _, _ in quads], uncovered)
+    words = [word for word, _, _ in quads]
+    numbers = make_cases.tile_numbers([block.tag for block in blocks], words)
+    uncovered = {block.tag for number, block in enumerate(blocks) if block.triangles
+                 and all(model.Quad.from_word(word).mask == 0 for word, owner in zip(words, numbers)
+                         if owner == number)}
+    assert make_cases.check_contract(blocks, words, uncovered) == numbers
 
     position = 0
-    for word, first, count in quads:
+    for (word, first, count), number in zip(quads, numbers):
         quad = model.Quad.from_word(word)
         assert first == position
         if quad.mask == 0:
             assert count == 0
             continue
-        block = by_tag[quad.tag]
+        block = blocks[number]
         result = model.quad_beats(block.compute_planes()[quad.triangle], quad.x, quad.y)
         assert count == len(result) == -(-block.components // 2)
         assert expect[first:first + count] == result
@@ -750,6 +751,81 @@ def test_contract_checker_catches_bad_orders():
     for bad in (three_open, out_of_order, never_released, empty_without_release):
         with pytest.raises(ValueError):
             make_cases.check_contract(blocks, bad)
+
+
+def contract_tiles(count, first_tag=0xF0):
+    """Blocks of count tiles, the first three with one triangle and two quads each, the rest empty."""
+    case = make_cases.Case("contract", 0x5EED0100, first_tag)
+    case.load_palette(make_cases.common_palette(case.rng))
+    for number in range(count):
+        tile = case.tile()
+        if number < 3:
+            for x, y in ((0, 0), (8 * make_cases.UNIT, 0), (0, 8 * make_cases.UNIT)):
+                tile.add_vertex(x, y, [make_cases.fp32(1.0)])
+            tile.add_triangle((0, 1, 2))
+            tile.add_quads(0, [(0, 0, 0xF), (1, 1, 0xF)])
+        case.add(tile, release="last" if number < 3 else "marker")
+    return model.parse_stream(case.writer.beats), [tile.quad_words for tile in case.tiles]
+
+
+def test_contract_takes_returning_tags():
+    blocks, words = contract_tiles(260)
+    order = [word for tile in words for word in tile]
+    numbers = make_cases.check_contract(blocks, order)
+    assert blocks[0].tag == blocks[256].tag
+    assert numbers[-4:] == [256, 257, 258, 259]
+
+    # Tile 0 open until its 123rd successor is visited, then released: the tag returns 132 tiles later
+    between = [word for tile in words[1:124] for word in tile]
+    held = words[0][:1] + between + words[0][1:] + [word for tile in words[124:] for word in tile]
+    numbers = make_cases.check_contract(blocks, held)
+    assert numbers[1 + len(between)] == 0 and numbers[-4:] == [256, 257, 258, 259]
+
+
+def test_contract_refuses_tags_it_forbids():
+    blocks, words = contract_tiles(260)
+
+    def flat(tiles):
+        return [word for tile in tiles for word in tile]
+
+    # Tile 0 open while its 124th successor is visited, while its tag comes back, and never released
+    too_far = words[0][:1] + flat(words[1:125]) + words[0][1:] + flat(words[125:])
+    while_open = words[0][:1] + flat(words[1:257]) + words[0][1:] + flat(words[257:])
+    unreleased = [words[0][0], words[0][1] & ~(1 << 28)] + flat(words[1:])
+    for bad in (too_far, while_open, unreleased):
+        with pytest.raises(ValueError, match="more than 123 tags"):
+            make_cases.check_contract(blocks, bad)
+    with pytest.raises(ValueError, match="never released"):
+        make_cases.check_contract(blocks, [words[0][0], words[0][1] & ~(1 << 28)] + flat(words[1:100]))
+
+    third_open = [words[0][0], words[1][0], words[2][0]] + words[0][1:] + words[1][1:] + words[2][1:]
+    with pytest.raises(ValueError, match="more than two tiles open"):
+        make_cases.check_contract(blocks, third_open + flat(words[3:]))
+
+    # A quad of a released tile whose tag has not come back, and a tag out of sequence in the stream
+    with pytest.raises(ValueError, match="neither open nor next"):
+        make_cases.check_contract(blocks, flat(words[:2]) + words[0][:1] + flat(words[2:]))
+    blocks[200].tag = (blocks[200].tag + 1) & 0xFF
+    with pytest.raises(ValueError, match="not sequential"):
+        make_cases.check_contract(blocks, flat(words))
+
+
+def test_tag_reuse_case():
+    case, order = make_cases.case_tag_reuse()
+    counts = make_cases.check_returning_tags(case.tiles, order, 3)
+    assert counts["returning"] >= 40 and counts["wraps"] == 2
+    vectors = make_cases.render(case, order)
+    blocks = model.parse_stream(vectors.beats)
+    words = [word for word, _, _ in vectors.quads]
+    numbers = make_cases.check_contract(blocks, words)
+    assert len(blocks) > 256 and max(numbers) == len(blocks) - 1
+    assert len({block.tag for block in blocks}) == 256
+
+    # The resident tile's release moved one visit later puts the newest tile 124 tags ahead
+    release = max(index for index, number in enumerate(numbers) if number == 3)
+    later = words[:release] + words[release + 1:release + 2] + words[release:release + 1] + words[release + 2:]
+    with pytest.raises(ValueError, match="more than 123 tags"):
+        make_cases.check_contract(blocks, later)
 
 
 def test_fp_special_reaches_every_corner():
