@@ -34,6 +34,7 @@ include eco/eco.mk
 include tools/eco.mk
 -include flow/eco/layout.mk
 include tb/checks.mk
+include tb/netlist_xcheck.mk
 -include model/model.mk
 
 synth: $(NETLIST) $(SYNTH_DIR)/reports/cells.txt

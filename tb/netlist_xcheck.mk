@@ -1,0 +1,110 @@
+# Four-state runs of a gate netlist from an all-unknown start: control outputs known after reset, and no
+# unknown result bit on a valid beat
+
+.PHONY: netlist-xcheck netlist-xcheck-strict netlist-xcheck-selftest
+
+# NETLIST already names the synthesized netlist, which the layout scripts read, so the checked one has a name
+# of its own.
+XCHECK_NETLIST ?= $(PNR_DIR)/6_final.v
+NETLIST_XCHECK_DIR := $(BUILD)/netlist_xcheck
+NETLIST_XCHECK_THREADS := 4
+
+# The reset check's own stimulus with a data monitor bound in, then two cases from power-up
+NETLIST_XCHECK_RUNS ?= reset tests/cases/workload tests/cases/tiles
+NETLIST_XCHECK_SOURCES := tb/xcheck_tb.sv tb/frag_data_xcheck.sv tb/netlist_xcheck_tb.sv
+NETLIST_XCHECK_MODELS := scripts/scan_shift_icg.v $(wildcard tb/models/fakeram_*.v)
+
+# Cell models as in the scan shift run: Yosys writes them from the slow libraries, without the clock gates
+$(NETLIST_XCHECK_DIR)/cells.v: $(ALL_LIBS)
+	@mkdir -p $(@D)
+	yosys -q -p "$(foreach lib,$(filter-out %fakeram_256x64.lib %fakeram_256x128.lib,$(ALL_LIBS)),\
+	    read_liberty -ignore_miss_func -ignore_miss_dir $(lib);) write_verilog -noattr $@"
+
+# A flop whose clock edge is unknown takes its data all the same in those models. Every clock gate's enable is
+# unknown over the first three core edges of the reset, so netlist-xcheck-strict runs again with flops that go
+# unknown on such an edge unless their data equals what they hold. It takes about ten times as long.
+$(NETLIST_XCHECK_DIR)/cells_strict.v: $(NETLIST_XCHECK_DIR)/cells.v
+	perl -0pe 's/(always \@\(posedge CLK\)\n\s+)(\w+) <= (\w+);/$${1}$$2 <= (CLK === 1\x27b1 || $$3 === $$2) ? $$3 : 1\x27bx;/g' \
+	    $< > $@
+	@test $$(grep -c "=== 1'b1 ||" $@) -eq $$(grep -c "always @(posedge CLK)$$" $<) || \
+	    { echo "not every clocked flop of $< was rewritten"; rm $@; exit 1; }
+
+# One run and its verdict: cell models, netlist, run name, log. A run passes when it exits cleanly, prints no
+# XCHECK FAIL and ends its XCHECK lines with XCHECK PASS.
+netlist_xcheck_run = run_xcheck() { \
+    case $$3 in \
+        reset) top=xcheck_tb; sources="tb/xcheck_tb.sv tb/frag_data_xcheck.sv"; args= ;; \
+        *) top=netlist_xcheck_tb; sources=tb/netlist_xcheck_tb.sv; args=+case=$$3 ;; \
+    esac; \
+    start=$$(date +%s%N); \
+    $(FOURSTATE_SIM) --top $$top --timescale 1ns/1ps --threads $(NETLIST_XCHECK_THREADS) \
+        --build-threads $(NETLIST_XCHECK_THREADS) $$1 $(NETLIST_XCHECK_MODELS) $$2 $$sources $$args > $$4 2>&1; \
+    status=$$?; \
+    time=$$(( ($$(date +%s%N) - start) / 1000000 )); \
+    verdict=$$(grep '^XCHECK ' $$4 | tail -1); \
+    if [ $$status -eq 0 ] && [ "$$verdict" = "XCHECK PASS" ] && ! grep -q 'XCHECK FAIL' $$4; then \
+        printf '%-22s pass  %6d ms  %s\n' $$3 $$time "$$(grep -m 1 'beats seen' $$4 | cut -d, -f1-2)"; \
+        return 0; \
+    fi; \
+    printf '%-22s FAIL  %6d ms  exit %d, see %s\n' $$3 $$time $$status $$4; \
+    grep -m 5 'XCHECK FAIL' $$4 | cut -c 1-160 | sed 's/^/    /'; \
+    return 1; \
+}
+
+# Every run on one netlist: cell models, log folder
+define netlist_xcheck_all
+	@mkdir -p $(2)
+	@$(netlist_xcheck_run); \
+	echo "netlist $(XCHECK_NETLIST), cells $(1)"; \
+	failed=0; \
+	for run in $(NETLIST_XCHECK_RUNS); do \
+	    run_xcheck $(1) $(XCHECK_NETLIST) $$run $(2)/$$(basename $$run).log || failed=$$(( failed + 1 )); \
+	done; \
+	if [ $$failed -ne 0 ]; then echo "netlist check: $$failed runs failed"; exit 1; fi; \
+	echo "netlist check: pass"
+endef
+
+netlist-xcheck: $(XCHECK_NETLIST) $(NETLIST_XCHECK_DIR)/cells.v $(NETLIST_XCHECK_MODELS) $(NETLIST_XCHECK_SOURCES)
+	$(call netlist_xcheck_all,$(NETLIST_XCHECK_DIR)/cells.v,$(NETLIST_XCHECK_DIR)/logs)
+
+netlist-xcheck-strict: $(XCHECK_NETLIST) $(NETLIST_XCHECK_DIR)/cells_strict.v $(NETLIST_XCHECK_MODELS) \
+    $(NETLIST_XCHECK_SOURCES)
+	$(call netlist_xcheck_all,$(NETLIST_XCHECK_DIR)/cells_strict.v,$(NETLIST_XCHECK_DIR)/logs_strict)
+
+# Self-test
+# A copy of the netlist with one broadcast copy that never loads, and one with a copy that loads a cycle late,
+# must each leave frag_data unknown on a valid beat. A case whose first expected beat has one bit changed must
+# fail on frag_data with the netlist as it stands.
+NETLIST_XCHECK_SELFTEST := $(NETLIST_XCHECK_DIR)/selftest
+NETLIST_XCHECK_FAULTS := stuck late
+
+netlist-xcheck-selftest: $(XCHECK_NETLIST) $(NETLIST_XCHECK_DIR)/cells.v $(NETLIST_XCHECK_MODELS) \
+    $(NETLIST_XCHECK_SOURCES) scripts/plant_copy_fault.py
+	@mkdir -p $(NETLIST_XCHECK_SELFTEST)
+	@$(netlist_xcheck_run); \
+	cells=$(NETLIST_XCHECK_DIR)/cells.v; \
+	failed=0; \
+	for fault in $(NETLIST_XCHECK_FAULTS); do \
+	    netlist=$(NETLIST_XCHECK_SELFTEST)/$$fault.v; \
+	    python3 scripts/plant_copy_fault.py $$fault < $(XCHECK_NETLIST) > $$netlist || exit 1; \
+	    caught=0; \
+	    for run in $(NETLIST_XCHECK_RUNS); do \
+	        log=$(NETLIST_XCHECK_SELFTEST)/$${fault}_$$(basename $$run).log; \
+	        if ! run_xcheck $$cells $$netlist $$run $$log && grep -q '^XCHECK FAIL frag_data .* unknown' $$log; then \
+	            caught=$$(( caught + 1 )); \
+	        fi; \
+	    done; \
+	    if [ $$caught -eq 0 ]; then echo "the netlist check passed the $$fault copy"; failed=1; \
+	    else echo "the $$fault copy leaves frag_data unknown in $$caught of $(words $(NETLIST_XCHECK_RUNS)) runs, as it must"; fi; \
+	done; \
+	wrong=$(NETLIST_XCHECK_SELFTEST)/tiles_wrong; \
+	mkdir -p $$wrong; \
+	cp tests/cases/tiles/counts.hex tests/cases/tiles/stream.hex tests/cases/tiles/quads.hex $$wrong; \
+	awk '!/^\/\// && !done { $$0 = substr($$0, 1, 63) (substr($$0, 64, 1) == "0" ? "1" : "0"); done = 1 } { print }' \
+	    tests/cases/tiles/expect.hex > $$wrong/expect.hex; \
+	if run_xcheck $$cells $(XCHECK_NETLIST) $$wrong $(NETLIST_XCHECK_SELFTEST)/tiles_wrong.log; then \
+	    echo "the netlist check passed a wrong expected beat"; failed=1; \
+	elif grep -q '^XCHECK FAIL frag_data .* expected' $(NETLIST_XCHECK_SELFTEST)/tiles_wrong.log; then \
+	    echo "a wrong expected beat fails on frag_data, as it must"; \
+	else echo "a wrong expected beat failed, but not on frag_data"; failed=1; fi; \
+	[ $$failed -eq 0 ]
