@@ -113,3 +113,62 @@ built = "$views/attr_interp-2.0.lef"
 [[rebuilt]]
 committed = "views/attr_interp-2.0_*.lib"
 built = "$views/attr_interp-2.0_*.lib"
+
+# Benches beside the main testbench, which the coverage and mutation checks run with it (tb/extra_benches.mk runs
+# them alone): tile tags that return after release, every output at the edges of each reset, and configuration
+# packets against a fabric reset
+
+[[extra_bench]]
+top = "attr_interp_tb"
+files = ["tb/attr_interp_tb.sv"]
+plusargs = [
+    "+test=tiles +case=tag_reuse",
+    "+test=core_reset +case=tag_reuse",
+    "+test=fabric_reset +case=tag_reuse",
+    "+test=both_resets +case=tag_reuse",
+    "+test=fp_special +case=tag_reuse +fabric_resets=5",
+]
+
+[[extra_bench]]
+top = "reset_edges_tb"
+files = ["tb/reset_edges_tb.sv"]
+plusargs = ["+test=core", "+test=fabric", "+test=both"]
+
+[[extra_bench]]
+top = "config_race_tb"
+files = ["tb/config_race_tb.sv"]
+plusargs = ["+test=race", "+test=race_invalid", "+test=dropped", "+test=dropped_sweep"]
+
+# Faults that the new benches and the final netlist's four-state check exist for. Of the RTL faults, only the
+# FIFO's view in the flush cycle also fails a run of the main testbench (early_release).
+
+[[fault]]
+name = "register_file_kept_across_release"
+patch = "tests/faults/regfile_kept.patch"
+command = "make -f tb/extra_benches.mk tag-reuse"
+says = "tag-reuse +test=tiles +case=tag_reuse: FAIL"
+
+[[fault]]
+name = "cov_ready_late_into_core_reset"
+patch = "tests/faults/cov_ready_late.patch"
+command = "make -f tb/extra_benches.mk reset-edges"
+says = "BENCH FAIL cov_ready high in core edge"
+
+[[fault]]
+name = "param_ready_in_first_fabric_reset_cycle"
+patch = "tests/faults/param_ready_in_reset.patch"
+command = "make -f tb/extra_benches.mk config-race"
+says = "BENCH FAIL param_ready high during the fabric reset"
+
+[[fault]]
+name = "fifo_view_in_flush_cycle"
+patch = "tests/faults/fifo_view_in_flush.patch"
+command = "make -f tb/extra_benches.mk config-race"
+says = "config-race +test=race: FAIL"
+
+[[fault]]
+name = "copy_loads_a_cycle_late"
+build = "bash tests/faults/copy_loads_late.sh"
+command = "make netlist-xcheck XCHECK_PREREQUISITE="
+says = "XCHECK FAIL frag_data"
+needs = ["build/pnr/6_final.v"]

@@ -1,0 +1,71 @@
+# Benches beside the main testbench's twelve runs, as the sign-off configuration lists them under extra_bench:
+# returning tile tags (the main testbench on the tag_reuse case), reset edges, and configuration packets
+# against a fabric reset
+
+.PHONY: extra-benches tag-reuse reset-edges config-race
+
+BUILD ?= build
+EXTRA_DIR := $(BUILD)/extra_benches
+EXTRA_THREADS := $(or $(THREADS),4)
+EXTRA_PERIOD_NS := 0.909
+EXTRA_SEED ?= 1
+EXTRA_DESIGN := $(sort $(wildcard rtl/*.v)) $(sort $(wildcard tb/models/*.v))
+
+# One entry a run; a comma stands for the space between two plusargs
+TAG_REUSE_RUNS := \
+    +test=tiles,+case=tag_reuse \
+    +test=core_reset,+case=tag_reuse \
+    +test=fabric_reset,+case=tag_reuse \
+    +test=both_resets,+case=tag_reuse \
+    +test=fp_special,+case=tag_reuse,+fabric_resets=5
+RESET_EDGES_RUNS := +test=core +test=fabric +test=both
+CONFIG_RACE_RUNS := +test=race +test=race_invalid +test=dropped +test=dropped_sweep
+
+# Verilator build of one bench top from tb/TOP.sv
+$(EXTRA_DIR)/%/bench: $(EXTRA_DESIGN) tb/%.sv
+	@mkdir -p $(@D)
+	@verilator --binary --timing -Wno-fatal --timescale 1ns/1ps --top-module $* --x-assign unique \
+	    --x-initial unique -j $(EXTRA_THREADS) -Mdir $(@D)/obj -o ../bench $(EXTRA_DESIGN) tb/$*.sv \
+	    > $(@D)/build.log 2>&1 || { grep -m 20 '%Error' $(@D)/build.log; echo "see $(@D)/build.log"; exit 1; }
+
+# Every run of one bench: its name, its binary, its runs. A run passes when it exits cleanly, prints no
+# BENCH FAIL, and its last BENCH line is BENCH PASS.
+define extra_bench_runs
+	@passed=0; failed=0; \
+	for run in $(3); do \
+	    args=$$(echo $$run | tr ',' ' '); \
+	    log=$(dir $(2))$$(echo $$run | tr -d '+' | tr ',=' '__').log; \
+	    start=$$(date +%s%N); \
+	    $(2) +verilator+rand+reset+2 +verilator+seed+$(EXTRA_SEED) $$args +period_ns=$(EXTRA_PERIOD_NS) > $$log 2>&1; \
+	    status=$$?; \
+	    time=$$(( ($$(date +%s%N) - start) / 1000000 )); \
+	    verdict=$$(grep '^BENCH ' $$log | tail -1); \
+	    if [ $$status -eq 0 ] && [ "$$verdict" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $$log; then \
+	        passed=$$(( passed + 1 )); \
+	        echo "$(1) $$args: pass in $$time ms"; \
+	    else \
+	        failed=$$(( failed + 1 )); \
+	        echo "$(1) $$args: FAIL in $$time ms, exit $$status, see $$log"; \
+	        grep -m 3 -E 'BENCH FAIL|%Error' $$log | cut -c 1-200 | sed 's/^/    /'; \
+	    fi; \
+	done; \
+	echo "$(1): $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+endef
+
+tag-reuse: $(EXTRA_DIR)/attr_interp_tb/bench
+	$(call extra_bench_runs,tag-reuse,$<,$(TAG_REUSE_RUNS))
+
+reset-edges: $(EXTRA_DIR)/reset_edges_tb/bench
+	$(call extra_bench_runs,reset-edges,$<,$(RESET_EDGES_RUNS))
+
+config-race: $(EXTRA_DIR)/config_race_tb/bench
+	$(call extra_bench_runs,config-race,$<,$(CONFIG_RACE_RUNS))
+
+# Every bench is run even when an earlier one fails
+extra-benches:
+	@failed=0; \
+	for bench in tag-reuse reset-edges config-race; do \
+	    $(MAKE) --no-print-directory -f tb/extra_benches.mk $$bench BUILD=$(BUILD) THREADS=$(EXTRA_THREADS) || failed=1; \
+	done; \
+	[ $$failed -eq 0 ]
