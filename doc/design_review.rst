@@ -250,8 +250,8 @@ that the specification now gives.
    * - C12. A configuration packet inside a tile block, valid or not.
      - none, holds
      - None. It stays a contract break whatever its fields.
-     - ``make eco-checker-selftest`` (``config_in_block``, inside a live block). Inside a dropped block it is not
-       tested.
+     - ``make checker-selftest`` (``config_in_block``, inside a live block); inside a dropped block, the stream monitor
+       of ``config_race_tb`` (G3 below).
    * - C13. The interface document listed neither the configuration registers nor the meeting of a configuration packet
        and a fabric reset.
      - minor
@@ -269,3 +269,59 @@ that the specification now gives.
 
 The ECO's testbench plays ``test=invalid_config`` in place of ``test=random_mix,seed=12``, which replays the random case of
 seed 11 with other timing, to stay within twelve runs. Release 1.0's testbench keeps seed 12, which the rows above name.
+
+Verification gaps of release 2.0
+--------------------------------
+
+A reading of the specification, the interface page and the control RTL of release 2.0 found no functional defect,
+but five places where a specified outcome was exercised only by reading the RTL. Each gap now has a test, written
+from the specification and the interface page alone, without the RTL under test, and each test was seen
+to fail on a fault planted for it (``[[fault]]`` entries of the sign-off configuration, files in ``tests/faults``).
+Every new test passes on release 2.0, so its design is unchanged. The benches are sign-off's extra benches, which
+its coverage and mutant checks run; ``tb/extra_benches.mk`` runs them alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 8 30 28
+
+   * - Gap
+     - Severity
+     - Fix
+     - Covered by
+   * - G1. No case repeated a tile tag, so the plane register file's clear on release, the reuse of a tile table entry
+       and the parser's drop window were never played with a tag coming back after 256 tiles.
+     - serious
+     - None in the design. The case generator's contract check follows the rasterizer contract (a tag names the open
+       tile with it, else the next tile in stream order, at most 123 tiles after the oldest unreleased one) instead of
+       refusing any repeated tag.
+     - Case ``tag_reuse`` (299 tiles, two wraps, 40 covered tiles returning under old tags with other planes, tag 0xEF
+       back after 132 empty tiles on the same triangle index) on the main testbench, with and without each kind of
+       reset; fault ``register_file_kept_across_release``
+   * - G2. The main testbench's reset checks start five edges after a reset pin falls, so the cycles in which
+       ``cov_ready``, ``frag_valid`` and ``param_ready`` fall, and the first cycle after each reset, were not checked.
+     - serious
+     - None in the design. The interface page now says that ``param_ready`` falls at the third ``fabric_clk`` edge after
+       ``core_reset`` rises, so that edge still takes a beat; it said "refused from the third edge".
+     - ``reset_edges_tb`` (every output in every cycle around core, fabric and both resets in mid-traffic, inputs
+       offered in every cycle); fault ``cov_ready_late_into_core_reset``
+   * - G3. No directed run put a configuration packet in each cycle of its path when a fabric reset arrives, and no
+       check saw a configuration packet inside a block that the parser drops.
+     - minor
+     - None. The design keeps K and the width code through a fabric reset alone, as the interface page says, and the
+       resent valid packet decides the next block; a late load ahead of a dropped block is harmless at the ports.
+     - ``config_race_tb`` (reset offsets from five fabric edges before acceptance to eight after, at both core clock
+       phases; configuration packets between dropped blocks; a stream monitor for a packet inside a dropped block);
+       faults ``param_ready_in_first_fabric_reset_cycle`` and ``fifo_view_in_flush_cycle``
+   * - G4. That no lane reads a broadcast copy before its first load after reset was argued from ``s5_valid``, and the
+       equivalence chain proves the copy link only from the all-zero state.
+     - serious
+     - None in the design.
+     - ``make netlist-xcheck`` and ``netlist-xcheck-strict`` (the final netlist from an all-unknown start, first quads
+       right after reset); fault ``copy_loads_a_cycle_late``, and ``make netlist-xcheck-selftest`` with a copy that
+       never loads
+   * - G5. The four-state check looked at control outputs only, so an unknown result bit on a valid beat was caught by
+       no check.
+     - serious
+     - None in the design.
+     - ``make netlist-xcheck`` (a ``frag_data`` monitor bound into the reset check's stimulus, and two cases compared
+       beat by beat with the model's results)

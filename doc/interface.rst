@@ -441,8 +441,9 @@ Resets against transfers in flight
      - refused from the first reset cycle. Beats that the core has not taken when the flush request reaches it are
        flushed, and the block in progress is aborted as above. A configuration packet in that window may or may not be
        loaded (above).
-     - refused from the third ``fabric_clk`` edge after ``core_reset`` rises (two synchronizer stages and the ready
-       register). Beats taken before that are flushed.
+     - ``param_ready`` falls at the third ``fabric_clk`` edge after ``core_reset`` rises (two synchronizer stages and
+       the ready register), so a beat offered at that edge is still taken and none after it. Beats taken up to then
+       are flushed.
      - as core reset
    * - ``cov_*``
      - unaffected, except quads of the aborted block as above
