@@ -66,7 +66,7 @@ COMMITTED_VIEWS := $(VIEWS_DIR)/$(VIEW_NAME).lef $(foreach corner,$(VIEW_CORNERS
 # at their own commits (README).
 signoff: signoff-run stage-spread-final slvt-share scan-shift reset-xcheck check-floorplan-final check-copies \
     equiv-final equiv-copies-abc abstract-check check-spares slack-classes power-breakdown netlist-xcheck \
-    netlist-xcheck-strict netlist-xcheck-selftest
+    netlist-xcheck-strict netlist-xcheck-selftest netlist-benches
 	@test "$$(cat $(SIGNOFF_STATUS))" = 0 || { echo "sign-off failed, see $(BUILD)/signoff/full"; exit 1; }
 
 signoff-run: $(PNR_DIR)/6_final.def $(PNR_DIR)/6_final.gds $(COMMITTED_VIEWS)

@@ -6,6 +6,11 @@
 # NETLIST already names the synthesized netlist, which the layout scripts read, so the checked one has a name
 # of its own.
 XCHECK_NETLIST ?= $(PNR_DIR)/6_final.v
+
+# The netlist is a prerequisite, so that make signoff lays it out first. A run on a netlist that is already
+# there, as in a planted fault's copy of the project, sets XCHECK_PREREQUISITE empty so that make leaves its
+# stages alone.
+XCHECK_PREREQUISITE ?= $(XCHECK_NETLIST)
 NETLIST_XCHECK_DIR := $(BUILD)/netlist_xcheck
 NETLIST_XCHECK_THREADS := 4
 
@@ -64,10 +69,10 @@ define netlist_xcheck_all
 	echo "netlist check: pass"
 endef
 
-netlist-xcheck: $(XCHECK_NETLIST) $(NETLIST_XCHECK_DIR)/cells.v $(NETLIST_XCHECK_MODELS) $(NETLIST_XCHECK_SOURCES)
+netlist-xcheck: $(XCHECK_PREREQUISITE) $(NETLIST_XCHECK_DIR)/cells.v $(NETLIST_XCHECK_MODELS) $(NETLIST_XCHECK_SOURCES)
 	$(call netlist_xcheck_all,$(NETLIST_XCHECK_DIR)/cells.v,$(NETLIST_XCHECK_DIR)/logs)
 
-netlist-xcheck-strict: $(XCHECK_NETLIST) $(NETLIST_XCHECK_DIR)/cells_strict.v $(NETLIST_XCHECK_MODELS) \
+netlist-xcheck-strict: $(XCHECK_PREREQUISITE) $(NETLIST_XCHECK_DIR)/cells_strict.v $(NETLIST_XCHECK_MODELS) \
     $(NETLIST_XCHECK_SOURCES)
 	$(call netlist_xcheck_all,$(NETLIST_XCHECK_DIR)/cells_strict.v,$(NETLIST_XCHECK_DIR)/logs_strict)
 
@@ -78,7 +83,7 @@ netlist-xcheck-strict: $(XCHECK_NETLIST) $(NETLIST_XCHECK_DIR)/cells_strict.v $(
 NETLIST_XCHECK_SELFTEST := $(NETLIST_XCHECK_DIR)/selftest
 NETLIST_XCHECK_FAULTS := stuck late
 
-netlist-xcheck-selftest: $(XCHECK_NETLIST) $(NETLIST_XCHECK_DIR)/cells.v $(NETLIST_XCHECK_MODELS) \
+netlist-xcheck-selftest: $(XCHECK_PREREQUISITE) $(NETLIST_XCHECK_DIR)/cells.v $(NETLIST_XCHECK_MODELS) \
     $(NETLIST_XCHECK_SOURCES) scripts/plant_copy_fault.py
 	@mkdir -p $(NETLIST_XCHECK_SELFTEST)
 	@$(netlist_xcheck_run); \
@@ -108,3 +113,49 @@ netlist-xcheck-selftest: $(XCHECK_NETLIST) $(NETLIST_XCHECK_DIR)/cells.v $(NETLI
 	    echo "a wrong expected beat fails on frag_data, as it must"; \
 	else echo "a wrong expected beat failed, but not on frag_data"; failed=1; fi; \
 	[ $$failed -eq 0 ]
+
+# The extra benches on the netlist
+# Every run of tb/extra_benches.mk, in the four-state simulator from an all-unknown start. The reset-edge bench
+# leaves scan_out unchecked there, since the chains are stitched.
+.PHONY: netlist-benches
+NETLIST_BENCH_DIR := $(NETLIST_XCHECK_DIR)/benches
+NETLIST_BENCH_RUNS := \
+    attr_interp_tb:+test=tiles,+case=tag_reuse \
+    attr_interp_tb:+test=core_reset,+case=tag_reuse \
+    attr_interp_tb:+test=fabric_reset,+case=tag_reuse \
+    attr_interp_tb:+test=both_resets,+case=tag_reuse \
+    attr_interp_tb:+test=fp_special,+case=tag_reuse,+fabric_resets=5 \
+    reset_edges_tb:+test=core,+scan_stitched \
+    reset_edges_tb:+test=fabric,+scan_stitched \
+    reset_edges_tb:+test=both,+scan_stitched \
+    config_race_tb:+test=race \
+    config_race_tb:+test=race_invalid \
+    config_race_tb:+test=dropped \
+    config_race_tb:+test=dropped_sweep
+
+netlist-benches: $(XCHECK_PREREQUISITE) $(NETLIST_XCHECK_DIR)/cells.v $(NETLIST_XCHECK_MODELS) tb/attr_interp_tb.sv \
+    tb/reset_edges_tb.sv tb/config_race_tb.sv
+	@mkdir -p $(NETLIST_BENCH_DIR)
+	@echo "netlist $(XCHECK_NETLIST)"; \
+	failed=0; \
+	for entry in $(NETLIST_BENCH_RUNS); do \
+	    top=$${entry%%:*}; \
+	    args=$$(echo $${entry#*:} | tr ',' ' '); \
+	    log=$(NETLIST_BENCH_DIR)/$${top}_$$(echo $${entry#*:} | tr -d '+' | tr ',=' '__').log; \
+	    start=$$(date +%s%N); \
+	    $(FOURSTATE_SIM) --top $$top --timescale 1ns/1ps --threads $(NETLIST_XCHECK_THREADS) \
+	        --build-threads $(NETLIST_XCHECK_THREADS) --cache $(NETLIST_BENCH_DIR)/cache $(NETLIST_XCHECK_DIR)/cells.v \
+	        $(NETLIST_XCHECK_MODELS) $(XCHECK_NETLIST) tb/$$top.sv $$args +period_ns=0.909 > $$log 2>&1; \
+	    status=$$?; \
+	    time=$$(( ($$(date +%s%N) - start) / 1000000 )); \
+	    verdict=$$(grep '^BENCH ' $$log | tail -1); \
+	    if [ $$status -eq 0 ] && [ "$$verdict" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $$log; then \
+	        echo "$$top $$args: pass in $$time ms"; \
+	    else \
+	        echo "$$top $$args: FAIL in $$time ms, exit $$status, see $$log"; \
+	        grep -m 3 'BENCH FAIL' $$log | cut -c 1-200 | sed 's/^/    /'; \
+	        failed=$$(( failed + 1 )); \
+	    fi; \
+	done; \
+	if [ $$failed -ne 0 ]; then echo "netlist benches: $$failed runs failed"; exit 1; fi; \
+	echo "netlist benches: pass"

@@ -85,6 +85,7 @@ module reset_edges_tb;
   real         fabric_phase = 0.0;
   bit          test_core = 1'b0;
   bit          test_fabric = 1'b0;
+  bit          scan_stitched = 1'b0;
   bit          configured = 1'b0;
   int          failures = 0;
 
@@ -280,6 +281,9 @@ module reset_edges_tb;
     if ($value$plusargs("cases=%s", text))
       case_root = text;
     void'($value$plusargs("seed=%d", seed));
+
+    // In a netlist with stitched chains scan_out shows each chain's last flop
+    scan_stitched = $test$plusargs("scan_stitched");
     if (!$value$plusargs("period_ns=%f", core_period))
       core_period = 0.909;
     if (core_period <= 0.2) begin
@@ -574,7 +578,7 @@ module reset_edges_tb;
     took = param_valid === 1'b1 && ready === 1'b1;
     forced = param_forced_low(m);
 
-    if (scan_out !== 16'h0)
+    if (!scan_stitched && scan_out !== 16'h0)
       fail($sformatf("scan_out is %h", scan_out));
     if (!power_on || m >= fabric_fall_edge + 2)
       if ($isunknown(ready))
@@ -870,7 +874,7 @@ module reset_edges_tb;
                      WATCHDOG_CYCLES, pending_size(), quad_cursor, quad_count, stream_cursor));
       $finish;
     end
-    if (scan_out !== 16'h0)
+    if (!scan_stitched && scan_out !== 16'h0)
       fail($sformatf("scan_out is %h", scan_out));
 
     // Synchronizer edges seen from the fabric side, taken at E2 and E'2
