@@ -246,6 +246,22 @@ channel stand at the nearest place where the whole group fits in rows):
      - 
      - 
 
+Verification after release
+--------------------------
+
+Five outcomes that the specification gives were exercised only by reading the RTL: a tile tag that returns after
+256 tiles, the exact cycles at which the ports stop and start around each reset, a configuration packet against a
+fabric reset and inside a dropped block, a lane that reads a broadcast copy before its first load, and an unknown
+result bit on a valid beat. Each now has a test, each test fails on a fault planted for it, and every test passes
+on release 2.0 (``runs/verification-2.0.rst``, design review "Verification gaps of release 2.0"). The design is
+unchanged, so there is no release 2.1.
+
+One ``make -k signoff THREADS=8`` at f15249a from an empty build folder beside the locked limits (run W) rebuilt
+release 2.0 with the new tests in sign-off's configuration: its final DEF equals run R's byte for byte, its views
+equal the committed ones, and it ended in SIGNOFF OPEN on the power goal alone, with 29 checks passed (run R's 28
+and ``faults``, 5 of 5), the twelve new bench runs passing in sign-off's coverage and mutant checks and on the final
+netlist in four states, and the four-state check of the final netlist passing.
+
 Known limitations
 -----------------
 
@@ -253,12 +269,12 @@ Known limitations
 - The stage spread estimate after the broadcast copies, the last database before the clock tree, stays over its
   136.3 ps bound (``signoff/pending``); the placed and routed figures, which the specification judges, pass.
 - Our equivalence chain proves the copy link of the final netlist only from the all-zero state; sign-off's
-  ``equiv`` and ``rtl`` checks pass on the final netlist.
+  ``equiv`` and ``rtl`` checks pass on the final netlist. The four-state netlist check shows, for its runs, that no
+  lane reads a copy before its first load after reset.
 - The fakerams have only a typical view, so their delays carry a 10% derate and their power is an estimate.
 - Sign-off's RTL check rests part of the registers' next states on random runs, as for releases 1.0 and 1.1.
-- Release 1.1's limitations of the configuration check stand: the race of a configuration packet against a
-  fabric reset has no directed run, and a configuration packet inside a dropped block is not among the stream
-  checker's self-tests.
+- Sign-off's ``bench`` and ``gatesim`` checks and a ``--release`` run read only the main testbench's twelve runs;
+  the new benches run in its coverage and mutant checks, in ``make netlist-benches`` and in CI's function step.
 
 How to build it
 ---------------

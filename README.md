@@ -33,6 +33,22 @@ eco-picture`).
 
 ## Status
 
+**Release 2.0's verification** closes five gaps in what the testbench exercised (design review, "Verification gaps
+of release 2.0"; record `runs/verification-2.0.rst`): tile tags that return after 256 tiles (case `tag_reuse` on
+the main testbench), every output in every cycle around each reset (`tb/reset_edges_tb.sv`), configuration packets
+against a fabric reset and around dropped blocks (`tb/config_race_tb.sv`), and the final netlist from an
+all-unknown start with no unknown result bit on a valid beat, broadcast copies included (`make netlist-xcheck`).
+Each was written from the specification and the interface page without the RTL under test, and each fails on a
+fault planted for it (five `[[fault]]` entries, `tests/faults/`); four of the five faults pass the main
+testbench's twelve runs. Every new test passes, so release 2.0's design is unchanged and no release 2.1 was made.
+One `make -k signoff THREADS=8` at f15249a from an empty build folder in a clean checkout beside the locked limits
+(run W) rebuilt release 2.0 with the new tests: its final DEF equals run R's byte for byte, its views equal the
+committed ones, `runs/signoff.csv` came out unchanged, and it ended in **SIGNOFF OPEN on the power goal alone**,
+with 29 checks passed (run R's 28 and `faults`, 5 of 5) and every own script passing, the new ones included.
+Coverage (99.843% of lines, 99.653% of branches) and mutants (29 of 30, 20 of 20) read as before. Sign-off's
+`bench` and `gatesim` checks and a `--release` run read only the main testbench's twelve runs; the twelve new
+runs count in its coverage and mutant checks, and `make netlist-benches` plays them on the final netlist.
+
 **Release 2.0** is commit 3aed42b and is **not signed off**: release 1.1's function laid out anew from the RTL at
 the same clock, outline, pins and latency, with hold margin for the chip's flat timing, 62 groups of spare cells
 and the power recovery that the layout gave (`doc/release-2.0.rst`). One `make -k signoff THREADS=8` at 3aed42b
@@ -83,10 +99,14 @@ Release 2.0, open (each also in `signoff/pending`; figures of run R at 3aed42b):
 - The stage spread estimate after the broadcast copies reads 201.0 ps against 136.3 ps (cycle 1 at 680.6 ps against
   cycle 4 at 881.6 ps; `make stage-spread-broadcast` on run R's database); the placed estimate (136.2 ps) and the
   routed figure (31.4 ps) pass.
-- Our equivalence chain proves the copy link (55 copies) only from the all-zero state, as before (ABC, 309 s);
-  `make equiv-copies` ends without an answer on run R's databases (667 s of 900, exit 2); sign-off's `equiv` and
-  `rtl` checks pass.
-- The release 1.1 limitations of the configuration check's tests stand (below).
+- Our equivalence chain proves the copy link (55 copies) only from the all-zero state, as before (ABC, 309 s in
+  run R, 255 s in run W); `make equiv-copies` ends without an answer on run R's databases (667 s of 900, exit 2);
+  sign-off's `equiv` and `rtl` checks pass. The four-state netlist check (run W) shows, for its runs, that no lane
+  reads a copy before its first load after reset, which is simulation and not a proof.
+- The main testbench, which is locked, counts a beat taken in the two edges before `param_ready` falls at a fabric
+  reset as lost; a run that sign-off does not play (`+test=fp_special +case=tag_reuse +fabric_resets=4`) fails on
+  8 of 24 seeds for that reason (`runs/verification-2.0.rst`).
+- The four-state netlist runs keep `frag_ready` high, so output stalls are played on the RTL only.
 
 The baseline (run B, `runs/baseline-2.0.rst`) is the folded sources laid out with release 1.1's flow and
 settings: release 1.1's configuration check, which release 1.1 applied as patches to a copy of the sources, is
@@ -135,6 +155,7 @@ Each figure below names its run:
 
 | run | what | commit | record |
 |---|---|---|---|
+| W | release 2.0's verification: `make -k signoff THREADS=8` from an empty build folder in a clean checkout beside the locked limits, with the new benches, faults and netlist checks (SIGNOFF OPEN, the power goal open; final DEF equal to run R's) | f15249a | `runs/verification-2.0.rst`, `runs/signoff.csv` (unchanged) |
 | R | release 2.0: `make -k signoff THREADS=8` from an empty build folder in a clean checkout beside the locked limits: layout, views, sign-off (SIGNOFF OPEN, the power goal open) and the project's own scripts | 3aed42b | `runs/release-2.0.rst`, `doc/release-2.0.rst`, `runs/signoff.csv` |
 | C7, C6 | CI (`.ci/run`) from a clean clone with an empty home folder beside the locked files: 8 of 8 steps in 13 min 16 s at 57d79d3 and in 12 min 16 s at 49e3004, lock passed in both sign-off steps | 57d79d3, 49e3004 | `runs/ci-steps.rst` |
 | C3, C5 | CI (`.ci/run`) from a clean clone with an empty home folder away from the locked files (lock N/A): 7 of 7 steps in 15 min 25 s at 3aed42b, and with the spare check 8 of 8 in 12 min 12 s at e3466e5 | 3aed42b, e3466e5 | `runs/ci-steps.rst` |
@@ -234,8 +255,9 @@ Open, each also in `signoff/pending` where a check of ours fails or stops short:
   64 random runs of 20,000 cycles rather than a proof (run V).
 - Release 1.1's ECO takes its changed registers from the list in `eco/eco.mk` and from random simulation against
   release 1.0's final netlist (65,536 patterns); sign-off's `equiv` check proves the result. The race of a
-  configuration packet against a fabric reset has no directed run, a configuration packet inside a dropped block
-  is not among the stream checker's self-tests, and the ECO's testbench plays `test=invalid_config` in place of
+  configuration packet against a fabric reset had no directed run and a configuration packet inside a dropped
+  block was not among the stream checker's self-tests (both closed for release 2.0 by `tb/config_race_tb.sv`), and
+  the ECO's testbench plays `test=invalid_config` in place of
   `test=random_mix,seed=12`. Release 1.1's abstract
   is held to release 1.0's by `make eco-lef-check`, since its first line names another make target and commit.
 
@@ -262,9 +284,9 @@ release 1.1's build applied to a copy of the sources; after release 1.1 it was f
 |---|---|
 | `doc/` | specification, interface, microarchitecture, floorplan, integration notes, release notes, design review and protocol model |
 | `rtl/` | hand-written Verilog, one module per file, with the SRAM, clock gate and synchronizer wrappers |
-| `tb/` | self-checking top-level testbench, its make include, the stream checker's self-tests and the configuration check's mutants (`tb/checks.mk`, `tb/mutants/`) |
+| `tb/` | self-checking top-level testbench, its make include, the stream checker's self-tests and the configuration check's mutants (`tb/checks.mk`, `tb/mutants/`), the reset-edge and configuration-race benches (`tb/extra_benches.mk`), and the four-state netlist check (`tb/netlist_xcheck.mk`) |
 | `model/` | bit-exact reference model, case generator, model tests, rumur models of the residency protocol |
-| `tests/` | generated cases (`tests/cases/`) and unit testbenches (`tests/unit/`) |
+| `tests/` | generated cases (`tests/cases/`), unit testbenches (`tests/unit/`) and the faults that sign-off plants (`tests/faults/`) |
 | `constraints/` | SDC for the modes `func` and `shift` |
 | `flow/` | OpenROAD scripts by stage, and those of the ECO in `flow/eco/` |
 | `scripts/` | floorplan and scan check, stage spread, copy fold, copy check and copy link in ABC, views, model table, cell report, layout picture |
@@ -282,14 +304,16 @@ run that ends in SIGNOFF PASS counts as signed off.
 
 | command | what it does |
 |---|---|
-| `bash .ci/run` | the test command: model tests, sign-off's lock, design, bench, coverage and mutant checks, the flow through placement with its checks, equivalence of the placed netlist, sign-off's early checks, the stream checker's self-tests and the mutants of the configuration check, and the spare check on the placed layout with its self-test |
+| `bash .ci/run` | the test command: model tests, sign-off's lock, design, bench, coverage and mutant checks, the flow through placement with its checks, equivalence of the placed netlist, sign-off's early checks, the stream checker's self-tests and the mutants of the configuration check, the spare check on the placed layout with its self-test, and the four-state netlist check on the placed netlist; the extra benches run inside sign-off's coverage and mutant checks |
 | `make` | synthesis, floorplan, placement, reports and the floorplan check (`make flow-ci`) |
+| `make -f tb/extra_benches.mk extra-benches` | the extra benches alone in Verilator: `tag_reuse` on the main testbench, `reset_edges_tb` and `config_race_tb` (also `tag-reuse`, `reset-edges`, `config-race`) |
+| `make netlist-xcheck`, `netlist-xcheck-strict`, `netlist-xcheck-selftest`, `netlist-benches` | the final netlist (`XCHECK_NETLIST`) in four states from an all-unknown start: no unknown result bit on a valid beat, the same with strict flop models, the check failing on planted copies, and the extra benches on the netlist; all in `make signoff` only, except `netlist-xcheck` on the placed netlist, which CI runs. Sign-off's `faults` check, also in `make signoff` only, plants the five faults of `tests/faults/` |
 | `make -f tb/bench.mk bench` | the twelve testbench runs in Verilator (`bench-fourstate` in four states, `xcheck` the reset check) |
 | `make model` | the rumur models of the residency protocol (outside CI) |
 | `make equiv`, `make early` | equivalence of the placed netlist with the RTL, and sign-off's early checks on it |
 | `make stage-spread` | stage spread of the interpolator on the placed database |
 | `make stage-spread-broadcast` | the same estimate after the broadcast copies, which fails (137.1 ps, open below) |
-| `make -k signoff` | the whole flow to GDS from the sources, the abstract and timing models, the `signoff` run with `--record`, and the project's own scripts on the final database: stage spread, SLVT share, scan shift, reset check, final floorplan check, copy check, equivalence chain, abstract against release 1.0's, spare cells, slack by kind of path and the power breakdown (at release 1.1's commit it also made the ECO and its sign-off) |
+| `make -k signoff` | the whole flow to GDS from the sources, the abstract and timing models, the `signoff` run with `--record`, and the project's own scripts on the final database: stage spread, SLVT share, scan shift, reset check, final floorplan check, copy check, equivalence chain, abstract against release 1.0's, spare cells, slack by kind of path, the power breakdown and the four-state netlist checks (at release 1.1's commit it also made the ECO and its sign-off) |
 | `make check-spares-selftest`, `make abstract-check-selftest` | the spare check without one group and the abstract check with one pin moved, each of which must fail |
 | `make -f tb/bench.mk workload-vcd`, `make picture-spares` | the ports of the workload run as a VCD for power trials, and the picture of the spare cells |
 | `make checker-selftest`, `make config-mutants` | the stream checker failing on three contract breaks, and the configuration check's three mutants, each of which must be killed |
