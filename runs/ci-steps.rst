@@ -182,3 +182,43 @@ passed in both.
    * - ``config-checks``
      - the stream checker's three self-tests and the configuration check's three mutants
      - 105
+
+With the extra benches and the four-state netlist check (release 2.0's verification), ``.ci/run`` at 15b8d49 (run C8)
+in a clean clone beside the locked files with an empty home folder passed 9 of 9 steps in 14 min 5 s, lock passing
+in the function and early steps. The extra benches run inside sign-off's coverage and mutant checks, which made the
+function step 324 s. Sign-off's ``faults`` check, ``netlist-benches`` and the netlist checks of the final netlist
+need a routed layout and run only in ``make signoff``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step of ``.ci/run``
+     - what it does
+     - at 15b8d49 (s)
+   * - ``model-tests``
+     - the reference model's tests, the contract check's self-tests and generated cases
+     - 28
+   * - ``signoff-function``
+     - sign-off's lock, design, bench, coverage and mutant checks, with the twelve runs of the three extra benches
+     - 324
+   * - ``flow``
+     - synthesis through placement, reports and the floorplan check (``make flow-ci``)
+     - 70
+   * - ``floorplan-check-selftest``
+     - the floorplan check on a damaged copy of the placed DEF
+     - 9
+   * - ``equivalence``
+     - equivalence of the placed netlist with the RTL
+     - 29
+   * - ``early``
+     - sign-off's early checks on the placed DEF
+     - 251
+   * - ``config-checks``
+     - the stream checker's three self-tests and the configuration check's three mutants
+     - 93
+   * - ``spares``
+     - the spare check on the placed DEF and its self-test
+     - 29
+   * - ``netlist-xcheck``
+     - the four-state netlist check on the placed netlist (no broadcast copies yet)
+     - 11

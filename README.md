@@ -157,6 +157,7 @@ Each figure below names its run:
 |---|---|---|---|
 | W | release 2.0's verification: `make -k signoff THREADS=8` from an empty build folder in a clean checkout beside the locked limits, with the new benches, faults and netlist checks (SIGNOFF OPEN, the power goal open; final DEF equal to run R's) | f15249a | `runs/verification-2.0.rst`, `runs/signoff.csv` (unchanged) |
 | R | release 2.0: `make -k signoff THREADS=8` from an empty build folder in a clean checkout beside the locked limits: layout, views, sign-off (SIGNOFF OPEN, the power goal open) and the project's own scripts | 3aed42b | `runs/release-2.0.rst`, `doc/release-2.0.rst`, `runs/signoff.csv` |
+| C8 | CI (`.ci/run`) from a clean clone with an empty home folder beside the locked files, with the extra benches and the netlist check: 9 of 9 steps in 14 min 5 s, lock passed; the commits after it touch only the tools' notes and records | 15b8d49 | `runs/ci-steps.rst` |
 | C7, C6 | CI (`.ci/run`) from a clean clone with an empty home folder beside the locked files: 8 of 8 steps in 13 min 16 s at 57d79d3 and in 12 min 16 s at 49e3004, lock passed in both sign-off steps | 57d79d3, 49e3004 | `runs/ci-steps.rst` |
 | C3, C5 | CI (`.ci/run`) from a clean clone with an empty home folder away from the locked files (lock N/A): 7 of 7 steps in 15 min 25 s at 3aed42b, and with the spare check 8 of 8 in 12 min 12 s at e3466e5 | 3aed42b, e3466e5 | `runs/ci-steps.rst` |
 | V2 | `make views THREADS=8` in a clean checkout, for release 2.0's committed views; its final DEF equals run R's byte for byte | 9ac3341 | `doc/release-2.0.rst` |
