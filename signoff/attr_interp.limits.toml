@@ -98,8 +98,8 @@ min = 4.0
 figure = "bench_setup_cycles_per_plane"
 max = 2.0
 
-# Outline fixed at RTL freeze: an L in a 246.456 x 189.54 um box (1.3:1),
-# sized for 54% starting utilization of the L core at the first synthesis
+# Outline of the area-recovery release: the L in a 1.3:1 box at least 10%
+# smaller than the 246.456 x 189.54 um box fixed at RTL freeze (46,713 um2)
 [[goal]]
 figure = "die_area_um2"
-max = 46714
+max = 42042
