@@ -502,6 +502,15 @@ all its packets. Configuration and palette packets between dropped blocks take e
 again. After a core reset the first tile header sets the expected tag. A tile header whose tag is neither the expected tag nor
 within 128 behind it breaks the stream contract, and the testbench's stream checker flags it.
 
+Outline
+-------
+
+``attr_interp`` is an L. The shader core's tile color buffer takes the northeast quarter of a bounding box of about 1.3:1,
+and nothing of the block enters that quarter. Releases 1.0 to 2.0 sized the box for a starting utilization of 54% of the L
+core and kept it fixed from RTL freeze on. From release 3.0 the box is at most 42,042 um2, the chip's cap, because the chip's
+next floorplan asks for the smaller box. This departs from that starting utilization and from the outline fixed at RTL
+freeze. The floorplan document derives the box (section Outline).
+
 Internal units
 --------------
 

@@ -10,10 +10,11 @@ link_design $::env(DESIGN_TOP)
 read_sdc $::env(FUNC_SDC)
 
 # Outline
-# The bounding box is derived in the floorplan document. The northeast quarter belongs to the shader core's
-# tile color buffer, so die and core are an L around it.
-set width 246.456
-set height 189.54
+# The bounding box is derived in the floorplan document: from release 3.0 on, the largest 1.3:1 box with an even
+# number of rows and of sites within the chip's cap of 42,042 um2 (666 rows and 4,328 sites). The northeast
+# quarter belongs to the shader core's tile color buffer, so die and core are an L around it.
+set width 233.712
+set height 179.82
 set site_width 0.054
 set row_height 0.27
 set margin 1.08

@@ -6,9 +6,37 @@ read_db $results/2_floorplan.odb
 read_sdc $::env(FUNC_SDC)
 set_layers
 
+# Notch corner
+# Everything that setup sends to the interpolator turns east around the notch corner, through the band between the
+# eastern coefficient macro and the notch floor and along the top rows of the south arm. The notch takes half of
+# the router's cells at that corner, and the first layouts of the smaller outline overflowed there. Partial
+# blockages hold global placement and its repair to half density over the band and over the corner of the south
+# arm, so that the wires keep their tracks. They go before legalization, which would take them as full blockages
+# over the taps.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set notch [lindex [lmap blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    expr {![$blockage isSoft] && [$box xMax] == [[$block getDieArea] xMax] ? $box : [continue]}
+}] 0]
+set margin [expr {[$core xMin] - [[$block getDieArea] xMin]}]
+set core_notch_x [expr {[$notch xMin] - $margin}]
+set core_notch_y [expr {[$notch yMin] - $margin}]
+set east_plane_ram [[$block findInst u_coef_store.u_plane_ram_1.u_ram] getBBox]
+set corner_reach [expr {round(12.0 * $dbu)}]
+set corner_blockages {}
+foreach box [list \
+    [list [$east_plane_ram xMin] [$east_plane_ram yMax] $core_notch_x $core_notch_y] \
+    [list $core_notch_x [expr {$core_notch_y - $corner_reach}] [expr {$core_notch_x + $corner_reach}] $core_notch_y]] {
+    set blockage [odb::dbBlockage_create $block {*}$box]
+    $blockage setMaxDensity 50
+    lappend corner_blockages $blockage
+}
+
 # Global placement
-# 0.62 leaves the taps and the repair room to spread into at the starting utilization of 54%.
-global_placement -timing_driven -density 0.62
+# 0.68 leaves the taps and the repair room to spread into at the starting utilization of 61%.
+global_placement -timing_driven -density 0.68
 
 # Port buffers and electrical repair
 # scan_en is held by case analysis in both modes, so the port buffers and the repair would leave it alone with
@@ -19,12 +47,24 @@ buffer_ports
 repair_design
 set_case_analysis 0 [get_ports scan_en]
 
+# Port nets
+# Timing repair takes out buffers that it finds idle, and in the smaller outline it took out the port buffer of
+# cov_valid, which sign-off wants between every port and the logic. The nets between the interface ports and their
+# buffers are therefore kept from repair. The buffers can still be sized, and the clock and scan ports, which the
+# tree and the stitching rewire, stay free.
+foreach port [get_ports {param_* cov_* frag_* rst_n fabric_rst_n}] {
+    set_dont_touch [get_nets -of_objects $port]
+}
+
 # Timing repair
 # Synthesis sized the cells without wires. Placed, its worst paths ran through cells too weak for their
 # wires (an INVx1 on 18 fF, an AND3x1 on 14 fF at 180 ps of slew), which sizing and buffering mend in place.
 repair_timing -setup
 
 # Spare cells, before the clock tree, legalized with the rest and fixed after
+foreach blockage $corner_blockages {
+    odb::dbBlockage_destroy $blockage
+}
 source [file dirname [info script]]/spares.tcl
 
 # Legalization

@@ -88,9 +88,11 @@ foreach inst [$block getInsts] {
         }
     }
 }
+# The window moved up from 50% to 70% with release 3.0's smaller box, which starts near 61% at the floorplan and
+# gains about four points from repair and the clock tree.
 set utilization [expr {100 * $cell_area / $core_area}]
-result [expr {$utilization >= 50 && $utilization <= 70}] utilization \
-    "[format %.1f $utilization]% of [format %.0f [expr {$core_area / $dbu / $dbu}]] um2, to lie within 50% and 70%"
+result [expr {$utilization >= 55 && $utilization <= 75}] utilization \
+    "[format %.1f $utilization]% of [format %.0f [expr {$core_area / $dbu / $dbu}]] um2, to lie within 55% and 75%"
 
 # Notch keep-out
 set intruders {}
