@@ -30,6 +30,7 @@ export REPORTS_DIR := $(PNR_DIR)/reports
 
 include tools/tools.mk
 include flow/layout.mk
+include flow/compare.mk
 include eco/eco.mk
 include tools/eco.mk
 -include flow/eco/layout.mk
