@@ -57,16 +57,17 @@ SIGNOFF_STATUS := $(BUILD)/signoff/full.status
 VIEWS_DIR := $(BUILD)/views
 VIEW_CORNERS := slow typical fast
 # The abstract and timing models are named after the release that the sources make, so that those of releases 1.0
-# (views/attr_interp.lef, views/attr_interp_*.lib) and 1.1 (views/attr_interp-1.1_*.lib) stay beside them.
-VIEW_RELEASE := 2.0
+# (views/attr_interp.lef, views/attr_interp_*.lib), 1.1 (views/attr_interp-1.1_*.lib) and 2.0
+# (views/attr_interp-2.0.lef, views/attr_interp-2.0_*.lib) stay beside them.
+VIEW_RELEASE := 3.0
 VIEW_NAME := $(DESIGN_TOP)-$(VIEW_RELEASE)
 COMMITTED_VIEWS := $(VIEWS_DIR)/$(VIEW_NAME).lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(VIEW_NAME)_$(corner).lib)
 
 # make signoff signs off the layout of the sources as they stand. Releases 1.0 and 1.1 are built by make signoff
 # at their own commits (README).
 signoff: signoff-run stage-spread-final slvt-share scan-shift reset-xcheck check-floorplan-final check-copies \
-    equiv-final equiv-copies-abc abstract-check check-spares slack-classes power-breakdown netlist-xcheck \
-    netlist-xcheck-strict netlist-xcheck-selftest netlist-benches
+    equiv-final equiv-copies-abc abstract-check compare-abstract compare-liberty check-spares slack-classes \
+    power-breakdown netlist-xcheck netlist-xcheck-strict netlist-xcheck-selftest netlist-benches
 	@test "$$(cat $(SIGNOFF_STATUS))" = 0 || { echo "sign-off failed, see $(BUILD)/signoff/full"; exit 1; }
 
 signoff-run: $(PNR_DIR)/6_final.def $(PNR_DIR)/6_final.gds $(COMMITTED_VIEWS)
@@ -253,18 +254,19 @@ $(VIEWS_DIR)/$(VIEW_NAME).lef: $(PNR_DIR)/6_final.odb $(VIEWS_DIR)/func_views.sd
 	@$(call run_logged,VIEW=lef VIEW_SDC=$(VIEWS_DIR)/func_views.sdc VIEW_FILE=$@ VIEW_HEADER="$(VIEW_HEADER)" \
 	    $(LAYOUT) scripts/write_views.tcl,$(VIEWS_DIR)/logs/lef.log)
 
-# Abstract against release 1.0's
-# Pins, pin order, layers, outline, notch and obstructions stay release 1.0's, so the abstract must equal
-# views/attr_interp.lef below its first line, which names the make target and commit. The self-test moves one pin
-# by one grid step in a copy, which must fail.
+# Abstract against release 3.0's
+# Release 3.0's smaller outline moved every pin, so its abstract is the base that later releases are held to: the
+# abstract must equal views/attr_interp-3.0.lef below its first line, which names the make target and commit.
+# make compare-abstract holds the pins' names, directions, layers, sides and order to release 2.0's, which are
+# release 1.0's. The self-test moves one pin by one grid step in a copy, which must fail.
 .PHONY: abstract-check abstract-check-selftest
-ABSTRACT_BASE := views/$(DESIGN_TOP).lef
+ABSTRACT_BASE := views/$(DESIGN_TOP)-3.0.lef
 
 abstract-check: $(VIEWS_DIR)/$(VIEW_NAME).lef $(ABSTRACT_BASE)
 	@tail -n +2 $< > $(VIEWS_DIR)/lef_body.txt
 	@if tail -n +2 $(ABSTRACT_BASE) | cmp -s - $(VIEWS_DIR)/lef_body.txt; then \
-	    echo "PASS the abstract equals release 1.0's below its first line"; \
-	else echo "FAIL the abstract differs from release 1.0's:"; \
+	    echo "PASS the abstract equals release 3.0's below its first line"; \
+	else echo "FAIL the abstract differs from release 3.0's:"; \
 	    tail -n +2 $(ABSTRACT_BASE) | diff - $(VIEWS_DIR)/lef_body.txt | head -20; exit 1; fi
 
 abstract-check-selftest: $(VIEWS_DIR)/$(VIEW_NAME).lef
@@ -289,12 +291,33 @@ model-table:
 
 # Picture of the routed layout for the README
 picture-routed: $(PNR_DIR)/6_final.def scripts/layout_picture.tcl
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=doc/images/attr_interp_routed.jpg \
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=doc/images/attr_interp_$(VIEW_RELEASE)_routed.jpg \
 	    openroad -no_splash -exit scripts/layout_picture.tcl > $(PNR_DIR)/logs/picture_routed.log 2>&1
 
 # Picture of the final layout with the spare cells highlighted, for the README and the release notes
 .PHONY: picture-spares
 picture-spares: $(PNR_DIR)/6_final.def scripts/layout_picture.tcl
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=doc/images/attr_interp_spares.jpg PICTURE_HIGHLIGHT='spare_*' \
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=doc/images/attr_interp_$(VIEW_RELEASE)_spares.jpg PICTURE_HIGHLIGHT='spare_*' \
 	    PICTURE_RESOLUTION=0.15 \
 	    openroad -gui -no_splash -exit scripts/layout_picture.tcl > $(PNR_DIR)/logs/picture_spares.log 2>&1
+
+# Density by region and heat maps
+# Placed density of the L core, of each arm and of the band above the coefficient macros, and pictures of the
+# placement density and of the congestion of OpenROAD's own global route, for the run records. DENSITY_DEF names
+# the layout, the placed one by default.
+.PHONY: region-density heatmaps
+DENSITY_DEF ?= $(PNR_DIR)/3_place.def
+HEATMAP_DIR ?= $(PNR_DIR)/reports
+
+region-density: $(DENSITY_DEF) scripts/region_density.tcl
+	@REGION_DEF=$< openroad -no_splash -exit -threads $(THREADS) scripts/region_density.tcl \
+	    > $(PNR_DIR)/logs/region_density.log 2>&1 || { tail -20 $(PNR_DIR)/logs/region_density.log; exit 1; }
+	@sed -n '/^region /,$$p' $(PNR_DIR)/logs/region_density.log
+
+heatmaps: $(DENSITY_DEF) scripts/heatmap_picture.tcl
+	@for map in density congestion; do \
+	    QT_QPA_PLATFORM=offscreen HEATMAP=$$map HEATMAP_DEF=$< HEATMAP_PNG=$(HEATMAP_DIR)/$(basename $(notdir $<))_$$map.jpg \
+	        openroad -gui -no_splash -exit -threads $(THREADS) scripts/heatmap_picture.tcl \
+	        > $(PNR_DIR)/logs/heatmap_$$map.log 2>&1 || { tail -20 $(PNR_DIR)/logs/heatmap_$$map.log; exit 1; }; \
+	    test -s $(HEATMAP_DIR)/$(basename $(notdir $<))_$$map.jpg || { echo "no $$map picture"; exit 1; }; \
+	done

@@ -68,19 +68,29 @@ scheme = "reset"
 from = ["u_core_reset_sync.stage2"]
 reason = "the synchronized core reset reaches the fabric side only through a second synchronizer, which starts the flush there"
 
-# Release 2.0's targets beside the locked limits
-# Standard-cell power on the locked workload run, at least 15% under the baseline's 30.876 mW (the folded sources
-# with release 1.1's flow and settings, runs/baseline-2.0.rst), over the same workload time.
+# Release 3.0's targets beside the locked limits
+# Release 3.0 is release 2.0's design in the smaller outline. Its standard-cell power on the locked workload run
+# may rise at most 1% over release 2.0's 30.328 mW (run R), over the same workload time, so that the smaller
+# outline costs no power. Total power, leakage and the cells placed are recorded beside release 2.0's.
 
 [[goal]]
 figure = "standard_cell_power_mw"
 value = "power_mw - macro_power_mw"
-max = 26.244
+max = 30.63
 
 [[goal]]
 figure = "workload_ns"
 min = 9263.164
 max = 9263.164
+
+[[goal]]
+figure = "power_mw"
+
+[[goal]]
+figure = "leakage_power_mw"
+
+[[goal]]
+figure = "placed_cells"
 
 # Hold keeps 6 ps at FF in both modes for the chip's flat timing, port paths included, and setup in the functional
 # mode at SS no less than release 1.1's port path (+1.3 ps). Register and macro paths keep 10 ps of setup there,
@@ -103,16 +113,17 @@ figure = "setup_slack_shift_SS_ns"
 min = 0.0
 
 # Views for the integrator
-# The committed abstract and timing models of release 2.0 must equal those that make views builds from the final
-# layout. The abstract is also held to release 1.0's (make abstract-check).
+# The committed abstract and timing models of release 3.0 must equal those that make views builds from the final
+# layout. The abstract's pins are also held to release 2.0's names, directions, layers, sides and order
+# (make compare-abstract).
 
 [[rebuilt]]
-committed = "views/attr_interp-2.0.lef"
-built = "$views/attr_interp-2.0.lef"
+committed = "views/attr_interp-3.0.lef"
+built = "$views/attr_interp-3.0.lef"
 
 [[rebuilt]]
-committed = "views/attr_interp-2.0_*.lib"
-built = "$views/attr_interp-2.0_*.lib"
+committed = "views/attr_interp-3.0_*.lib"
+built = "$views/attr_interp-3.0_*.lib"
 
 # Benches beside the main testbench, which the coverage and mutation checks run with it (tb/extra_benches.mk runs
 # them alone): tile tags that return after release, every output at the edges of each reset, and configuration
