@@ -287,7 +287,7 @@ abstract-check-selftest: $(VIEWS_DIR)/$(VIEW_NAME).lef
 MODEL_TABLE_DIR ?= $(VIEWS_DIR)/model_table
 
 model-table:
-	python3 scripts/model_timing_table.py $(BUILD) $(MODEL_TABLE_DIR) $(MODEL_TABLE_ARGS)
+	python3 scripts/model_timing_table.py $(BUILD) $(MODEL_TABLE_DIR) --model-name $(VIEW_NAME) $(MODEL_TABLE_ARGS)
 
 # Picture of the routed layout for the README
 picture-routed: $(PNR_DIR)/6_final.def scripts/layout_picture.tcl

@@ -11,6 +11,8 @@ import sys
 
 CORNERS = (("slow", "SS"), ("typical", "TT"), ("fast", "FF"))
 DESIGN = "attr_interp"
+# The models' name in views/, which each release sets (make views: VIEW_NAME)
+model_name = DESIGN
 
 # name, clock, ports
 INPUTS = (
@@ -460,7 +462,7 @@ def loads_at(folder):
 
 
 def corner_rows(build, view, folder):
-    model = Model(os.path.join(build, "views", f"{DESIGN}_{view}.lib"))
+    model = Model(os.path.join(build, "views", f"{model_name}_{view}.lib"))
     derated = signoff_figures(os.path.join(folder, "derated"))
     nominal = signoff_figures(os.path.join(folder, "nominal"))
     loads = loads_at(folder)
@@ -656,7 +658,7 @@ def write_table(path, build, build_commit, commit, results, notes):
 
 
 def views_commit(build):
-    with open(os.path.join(build, "views", f"{DESIGN}_slow.lib")) as file:
+    with open(os.path.join(build, "views", f"{model_name}_slow.lib")) as file:
         match = re.search(r"at commit (\w+)", file.readline())
     return match.group(1) if match else None
 
@@ -683,12 +685,15 @@ def main():
     parser.add_argument("--notes", help="reStructuredText to append below the tables")
     parser.add_argument("--reuse", action="store_true", help="read the reports of an earlier run in OUTPUT")
     parser.add_argument("--build-commit", help="the sources' commit, where the models do not name it")
+    parser.add_argument("--model-name", default=DESIGN, help="name of the models in views/, such as attr_interp-3.0")
     arguments = parser.parse_args()
+    global model_name
+    model_name = arguments.model_name
     build = os.path.abspath(arguments.build)
     output = os.path.abspath(arguments.output)
 
     for view, _ in CORNERS:
-        model = os.path.join(build, "views", f"{DESIGN}_{view}.lib")
+        model = os.path.join(build, "views", f"{model_name}_{view}.lib")
         if not os.path.isfile(model):
             raise SystemExit(f"missing {model}")
 
