@@ -325,3 +325,55 @@ its coverage and mutant checks run; ``tb/extra_benches.mk`` runs them alone.
      - None in the design.
      - ``make netlist-xcheck`` (a ``frag_data`` monitor bound into the reset check's stimulus, and two cases compared
        beat by beat with the model's results)
+
+Review of the area-recovery plan
+--------------------------------
+
+Release 3.0 lays release 2.0's design out in a box at least 10% smaller, at most 42,042 um2, because the chip's next
+floorplan asks for it. The plan was read beside the requirements, the repository at release 2.0 and the sign-off
+command's help before any layout. Every finding was serious, and each has a run or check in release 3.0's sign-off
+run (run K in the README, commit b66197b) or in the floorplan record (``runs/floorplan-3.0.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 8 30 28
+
+   * - Finding
+     - Severity
+     - Fix
+     - Covered by
+   * - R1. Rounding the box's counts up, as the outline of releases 1.0 to 2.0 was derived, gives 4,330 sites and
+       42,045.5 um2, over the cap.
+     - serious
+     - Both counts are rounded down from the cap: 666 rows and 4,328 sites, 233.712 x 179.82 um, 42,026.1 um2
+       (floorplan document, Outline).
+     - Sign-off's ``die_area_um2`` goal of the locked limits: 42,026.1 um2 in run K
+   * - R2. A goal of +10 ps on sign-off's setup figure would fail on a port path, since that figure includes the
+       ports (release 2.0's worst was ``scan_out[11]`` at +6.1 ps).
+     - serious
+     - Release 2.0's goal form: functional setup at SS at least +1.3 ps on sign-off's figure, and the +10 ps floor for
+       register and macro paths in ``make slack-classes``.
+     - Run K's goals (+16.1 ps) and ``make slack-classes`` in ``make signoff`` (register and macro paths +16.3 ps,
+       ports +16.1 ps)
+   * - R3. The smaller box cannot start at the specification's 54% utilization, and the outline changes after RTL
+       freeze.
+     - serious
+     - The departure and its reason stand in the specification (Outline), the floorplan document (Outline), the
+       README's target table and this table. The floorplan check's window moved to 55% to 75%.
+     - ``make check-floorplan`` and its final run: 60.9% at the floorplan (run F1), 62.0% placed (run L1), 64.3%
+       after routing (run K)
+   * - R4. All seven macros stay in the west arm, so its free rows fall more than the south arm's, and the band
+       between the coefficient macros' halo and the notch floor narrows from about 7.3 um to about 2.4 um.
+     - serious
+     - Density of the L core, of each arm and of the band measured at placement and global route
+       (``make region-density``), with heat maps; partial blockages at the notch corner after global route
+       overflowed there.
+     - Runs P1 to P3 and L1 to L3 (``runs/floorplan-3.0.rst``): the band is 2.646 um of rows, the west arm placed at
+       54.4% and the south arm at 58.2%; L2 overflowed in four router cells at the notch corner, L3 and run K in none
+   * - R5. A new clock tree moves the clock arrival from which every port budget counts, and the same power in a
+       smaller core raises the static drop, so the integrator's figures change.
+     - serious
+     - Release 3.0's insertion delays, mean arrivals per corner, IR drop and the chip's share of the 3% in the
+       integration notes; the Liberty comparison with release 2.0 includes the clock arcs.
+     - Sign-off's ``clocks`` and ``ir`` checks in run K (mean ``clk`` arrival 259.9 ps at SS, drop 1.57%),
+       ``make model-table`` and ``make compare-liberty`` on run K's views

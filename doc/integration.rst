@@ -4,10 +4,97 @@ Integration notes
 ``attr_interp`` is one flat block that the shader core instantiates once, in an L around the tile color buffer.
 This page gives the shader-core integrator what the block delivers and what it expects from the chip. Port
 behaviour and formats are in the attr_interp specification and the attr_interp interface document, and the
-floorplan and grid in the floorplan document. Figures come from the sign-off run of release 1.0 (run V in the
-README) unless a row says otherwise, and the README and the release notes list what is still open. Release 2.0
-keeps this page's pins, outline, grid and port behaviour; its timing models, power, hold margin and spare cells
-are in its release notes, and it is not signed off (release 2.0 notes, Known limitations).
+floorplan and grid in the floorplan document. Release 3.0 is the signed-off release, and the next section gives
+everything that differs for it. The sections after it describe release 1.0, with figures from its sign-off run
+(run V in the README) unless a row says otherwise; their port behaviour, constraints, budgets, resets and scan
+hold for every release. Release 2.0 kept release 1.0's pins, outline and grid, and is not signed off (release 2.0
+notes, Known limitations).
+
+Release 3.0
+-----------
+
+Release 3.0 (commit b66197b, release notes ``doc/release-3.0.rst``) is release 2.0's design in a smaller outline.
+Figures are from its sign-off run (run K in the README) and ``make model-table`` on that run's build.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - release 3.0
+     - releases 1.0 to 2.0
+   * - abstract and timing models
+     - ``views/attr_interp-3.0.lef``, ``views/attr_interp-3.0_slow.lib``, ``_typical.lib``, ``_fast.lib``
+     - ``views/attr_interp.lef``, and each release's models
+   * - bounding box (``SIZE``)
+     - 233.712 x 179.82 um, 42,026.1 um2
+     - 246.456 x 189.54 um, 46,713.3 um2
+   * - notch for the tile color buffer
+     - (116.856, 89.91) to (233.712, 179.82) um
+     - (123.228, 94.77) to (246.456, 189.54) um
+   * - obstructions on every layer
+     - (0, 0) to (233.712, 89.91) um and (0, 89.91) to (116.856, 179.82) um
+     - (0, 0) to (246.456, 94.77) um and (0, 94.77) to (123.228, 189.54) um
+
+Every signal pin keeps its name, direction, layer, shape, edge and order along the edge, and only its coordinate
+along the edge moves. ``make compare-abstract`` holds the built abstract to release 1.0's on all of that, and
+``doc/pins-3.0.rst`` (``make pin-table``) gives every pin's centre in both. The M8 and M9 straps keep their width
+and pitch of 21.6 um, and the interface budgets, loads and drivers are unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - edge and layer
+     - position in release 3.0 (um)
+   * - ``fabric_clk``, ``fabric_rst_n``, ``param_valid``, ``param_ready``, ``param_data[127:0]``
+     - west, M4
+     - y = 44.9 to 74.7
+   * - ``scan_in[15:0]``, ``scan_en``, ``scan_out[15:0]``
+     - south, M5
+     - x = 19.6 to 69.0
+   * - ``rst_n``, ``clk``
+     - south, M5
+     - x = 116.9 and 117.0, at the notch line
+   * - ``cov_valid``, ``cov_ready``, ``cov_data[31:0]``
+     - south, M5
+     - x = 122.6 to 231.8
+   * - ``frag_valid``, ``frag_ready``, ``frag_last``, ``frag_data[255:0]``
+     - east, M4
+     - y = 3.0 to 82.9, below the notch
+
+The new clock trees move the clock arrival from which every port budget counts. The chip's tree must treat the
+``clk`` pin as a sink with the mean arrival below as its insertion delay, and ``fabric_clk`` likewise.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - corner
+     - insertion delay, min to max (ps)
+     - mean arrival at the registers (ps)
+     - release 1.0's mean arrival (ps)
+   * - ``clk``
+     - SS / TT / FF
+     - 229.5-314.8 / 167.5-233.7 / 131.0-187.4
+     - 259.9 / 191.1 / 151.8
+     - 263.6 / 193.9 / 154.2
+   * - ``fabric_clk``
+     - SS / TT / FF
+     - 114.8-130.6 / 84.7-96.0 / 66.7-76.5
+     - 128.2 / 93.9 / 74.4
+     - 122.6 / 89.8 / 71.3
+
+As for release 1.0, the insertion delays are sign-off's timer without derates over every clock pin of the domain,
+fakerams included, and the mean arrivals are sign-off's clock check. Sign-off's clock skew is 39.3 ps, its port
+skew 9.9 ps, and the clock slew at the registers 31.1 ps at most. ``make compare-liberty`` compares each model with
+release 2.0's arc by arc, clock arcs included, and holds it to the interface budgets at these arrivals: at SS the
+least margin is +13.6 ps (``cov_data[14]`` to ``cov_ready``), and ``clk``'s mean arrival may lie anywhere from 225.7
+to 285.9 ps before some budget breaks.
+
+The same power in a smaller core raises the static drop. Sign-off's drop analysis, fed at the M9 straps with the
+workload's power (77.28 mW, 47.0 mW of it in the fakerams), reads 1.57% (10.96 mV) on each rail, against 1.13% for
+release 2.0, so the chip's grid down to the M9 straps has 1.43% of the specification's 3% left. The fakerams' share
+rests on their typical-only view, so the figure is an estimate.
 
 Views
 -----

@@ -222,3 +222,34 @@ need a routed layout and run only in ``make signoff``.
    * - ``netlist-xcheck``
      - the four-state netlist check on the placed netlist (no broadcast copies yet)
      - 11
+
+Release 3.0 adds the step ``view-comparisons``: the committed abstract and timing models of release 3.0 against
+release 1.0's pins and release 2.0's models, and both comparisons failing on damaged copies. ``.ci/run`` at 9e05508
+(run C10), from a clean clone beside the locked files with an empty home folder, passed 10 of 10 steps in 7 min 29 s,
+with lock passing in both sign-off steps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - seconds in run C10
+   * - ``model-tests``
+     - 9
+   * - ``signoff-function``
+     - 178
+   * - ``flow``
+     - 41
+   * - ``floorplan-check-selftest``
+     - 5
+   * - ``equivalence``
+     - 20
+   * - ``early``
+     - 132
+   * - ``config-checks``
+     - 39
+   * - ``spares``
+     - 12
+   * - ``netlist-xcheck``
+     - 4
+   * - ``view-comparisons``
+     - 7

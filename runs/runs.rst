@@ -385,6 +385,57 @@ B's activity where marked so; slack is sign-off's, in ps.
      - pass
      - ``ci-steps.rst``
 
+Release 3.0 runs
+----------------
+
+Runs of release 3.0, release 2.0's netlist in the smaller outline. Slack is sign-off's in ps where the run had a
+sign-off step, else the flow's own; the floorplan record gives the placement and global-route figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what
+     - commit
+     - result
+     - record
+   * - F1, P1 to P3
+     - the new floorplan, placed at densities of 0.64, 0.68 and 0.72 and routed globally
+     - uncommitted edits on 6011079
+     - 60.9% at the floorplan; overflow 1, 0 and 1 router cells
+     - ``floorplan-3.0.rst``
+   * - L1
+     - full layout at 0.68
+     - uncommitted edits on 6011079
+     - 0 router violations; setup +12.7, hold +11.0; ``electrical`` failed on ``cov_valid``'s missing port buffer
+     - ``floorplan-3.0.rst``
+   * - L2
+     - port nets held from repair
+     - uncommitted edits on 6011079
+     - global route overflowed in 4 cells at the notch corner
+     - ``floorplan-3.0.rst``
+   * - L3
+     - half-density blockages at the notch corner; the main build at 490dfde equals it
+     - 490dfde
+     - no overflow, 0 router violations; setup +16.1, hold +9.6, 30.272 mW
+     - ``floorplan-3.0.rst``
+   * - K
+     - release 3.0: ``make -k signoff THREADS=8`` in a clean checkout beside the locked limits, 29 min 28 s
+     - b66197b
+     - SIGNOFF PASS, 30 checks; every own script passed
+     - ``doc/release-3.0.rst``, ``signoff.csv``
+   * - M
+     - ``signoff run --release`` on run K's build
+     - 9e05508
+     - SIGNOFF PASS, 31 checks
+     - ``doc/release-3.0.rst``
+   * - C10
+     - CI (``.ci/run``) from a clean clone with an empty home folder beside the locked files: 10 of 10 steps in 7 min
+       29 s
+     - 9e05508
+     - pass
+     - ``ci-steps.rst``
+
 RTL runs
 --------
 

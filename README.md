@@ -7,31 +7,64 @@ interpolates them for each quad that the rasterizer sends. Every quad of a resid
 fragment output exactly 9 core cycles after it was accepted. The block is one flat level with eight interpolator
 lanes, seven fakeram macros and an L-shaped outline around the shader core's tile color buffer.
 
-![Routed layout](doc/images/attr_interp_routed.jpg)
+![Release 3.0 routed layout](doc/images/attr_interp_3.0_routed.jpg)
 
-The picture is the routed database of run V (supply straps hidden): vertex banks along the north edge of the west arm,
-the triangle store and parameter pins on the west edge, the two coefficient macros against the south edge west
-of the notch, and the interpolator in the south arm up to the fragment pins on the east edge. The northeast
-quarter is the shader core's tile color buffer.
-
-![Release 2.0 routed layout](doc/images/attr_interp_2.0_routed.jpg)
-
-Release 2.0's routed database of run R (3aed42b), with the same macros, pins and outline as release 1.0's below
-(the baseline's, run B, is `doc/images/attr_interp_baseline_routed.jpg`; sign-off excerpts of both runs are in
-`runs/release-2.0.rst` and `runs/baseline-2.0.rst`).
-
-![Release 2.0 spare cells](doc/images/attr_interp_spares.jpg)
-
-Release 2.0's final layout of run R, drawn without wires, with the 62 groups of spare cells marked in green over
-the L (`make picture-spares`).
-
-![Release 1.1 ECO](doc/images/attr_interp_eco.jpg)
-
-Release 1.1's 13 new cells, highlighted in the area from (12.9, 41.5) to (46.6, 77.1) um of the west arm where the
-packet parser sits, drawn without wires from the ECO's final DEF of run E, which equals run Y's (`make
-eco-picture`).
+Release 3.0's routed database of run K (b66197b, supply straps hidden), in its 233.712 x 179.82 um box: vertex banks
+along the north edge of the west arm, the triangle store and parameter pins on the west edge, the two coefficient
+macros against the south edge west of the notch, and the interpolator in the south arm up to the fragment pins on
+the east edge. The northeast quarter is the shader core's tile color buffer. Release 2.0's picture
+(`doc/images/attr_interp_2.0_routed.jpg`) is drawn at the same scale, 0.25 um a pixel.
 
 ## Status
+
+**Release 3.0 is signed off.** It is commit b66197b: release 2.0's design, with the RTL, constraints and synthesis
+unchanged, laid out in a bounding box 10% smaller (233.712 x 179.82 um, 42,026.1 um2, under the chip's cap of 42,042
+um2), with the macros and every pin placed again in release 1.0's order (`doc/release-3.0.rst`, floorplan document,
+record `runs/floorplan-3.0.rst`). One `make -k signoff THREADS=8` at b66197b from an empty build folder in a clean
+checkout beside the locked limits (run K) built it from the RTL and ended in **SIGNOFF PASS** with 30 checks passed,
+lock, rebuilt (4 of 4), goals (13 of 13) and faults (5 of 5) among them, and every own script of `make signoff`
+passed on the same database. `signoff run --release` on run K's build from a checkout of 9e05508 beside the locked files (run M) ended in
+**SIGNOFF PASS** too, with 31 checks passed, record (21 of 21) among them.
+Release 2.0's goal of 15% less standard-cell power than its baseline was missed after three attempts and belongs to
+release 2.0's configuration, which stays at its commit with its OPEN verdict. Release 3.0 does not claim it.
+
+The smaller box departs from the specification's starting utilization of 54% and from the outline fixed at RTL
+freeze, because the chip's next floorplan asks for it (specification, Outline): the L core now starts at 60.9%.
+
+| target of release 3.0 | goal | release 2.0 (run R, 3aed42b) | release 3.0 | run |
+|---|---|---|---|---|
+| `die_area_um2` | at most 42,042 um2 (locked) | 46,713.3 (246.456 x 189.54 um) | **42,026.1** (233.712 x 179.82 um) | K, `goals` |
+| utilization of the L core: floorplan, placed, routed | 55% to 75% (floorplan check); the specification's 54% start no longer holds | 58.2% routed (of 34,098 um2) | 60.9%, 62.1%, 64.3% (of 30,631 um2) | F1 and the main build at 490dfde, floorplan report and `make check-floorplan`; K, `make check-floorplan-final` |
+| standard-cell power on the workload (`power_mw - macro_power_mw`) | at most 30.63 mW | 30.328 mW | **30.272 mW** | K, `goals` |
+| total power, leakage | recorded | 77.34 mW | 77.28 mW, 1.01 mW | K, `power` |
+| cells placed (sign-off's count) | recorded | 80,307 | 78,734 (1,080 of them spare cells and their ties) | K, `placement`; `make power-breakdown` |
+| setup, func, SS, ports included | at least +1.3 ps | +6.1 ps | +16.1 ps (`cov_data[16]` to `cov_ready`) | K, `slack`, `goals` |
+| setup of register and macro paths, func, SS | at least +10 ps | +15.0 ps | +16.3 ps | K, `make slack-classes` |
+| hold at FF, func and shift | at least +6 ps | +7.9 ps | +9.6 ps | K, `slack`, `goals` |
+| setup, shift, SS | not negative | +92.8 ps | +53.7 ps | K, `slack` |
+| `workload_ns`, latency, lane throughput, decode, setup rate | release 2.0's; 9; 1.0; 4.0; 2.0 | 9,263.164; 9; 1.000; 4.00; 2.000 | the same | K, `bench`, `goals` |
+| static IR drop | at most 3% per rail | 1.13% | 1.57% (10.96 mV) | K, `ir` |
+| clock: mean `clk` arrival at SS, skew, port skew, clock slew | within the check's limits | | 259.9 ps, 39.3 ps, 9.9 ps, 31.1 ps | K, `clocks` |
+| routing, DRC, LVS, crossings, equivalence | clean, pass | pass | 0 router violations, no DRC beyond 56,391 stock markers, LVS pass, `crossings`, `equiv`, `rtl` pass | K |
+| bench, gate-level runs, coverage, mutants | all, all, 90%, 85% and 70% | 16 of 16, 24 of 24, 99.84% and 99.65%, 29 of 30 and 20 of 20 | the same (99.8% and 99.7%, 96.7% and 100%) | K |
+| routed stage spread, SLVT share | at most 136.3 ps, at most 25% | 31.4 ps, 10.0% | 105.2 ps, 10.6% | K, `make stage-spread-final`, `make slvt-share` |
+| scan shift, copies, equivalence chain, spares, four-state netlist checks | pass | pass | 16 of 16 chains, 58 copies, chain proven (ABC 146 s), 54 groups, pass | K, own scripts of `make signoff` |
+| abstract and timing models | committed equal to rebuilt; pins as release 2.0's; models within the budgets | equal | equal (`rebuilt` 4 of 4); names, directions, layers, sides and order as release 2.0's; least budget margin +13.6 ps at SS | K, `rebuilt`, `make abstract-check`, `make compare-abstract`, `make compare-liberty` |
+
+Release 3.0, open (each also in `signoff/pending`, none a sign-off item):
+
+- The stage spread estimate after the broadcast copies reads 136.6 ps against 136.3 ps (`make stage-spread-broadcast`
+  on run K's database; 201.0 ps in release 2.0). The routed figure, which the specification judges, passes.
+- Our equivalence chain proves the copy link only from the all-zero state (`equiv_final`), as in release 2.0.
+- The drop rose to 1.57%, above the 1.26% that scaling release 2.0's figure by the core areas gave, so the chip has
+  1.43% of the 3% left (integration notes, Release 3.0).
+- Release 2.0's listed verification weaknesses stand, since the RTL and the testbench are the same.
+
+Figures of this section are those of run K at b66197b unless a row names another run; the commits after b66197b
+touch only records, documents, the model table script's view name and the pin table.
+
+### Earlier releases
+
 
 **Release 2.0's verification** closes five gaps in what the testbench exercised (design review, "Verification gaps
 of release 2.0"; record `runs/verification-2.0.rst`): tile tags that return after 256 tiles (case `tag_reuse` on
@@ -114,18 +147,20 @@ part of `rtl/`, `model/`, `tb/` and `tests/cases/` since fa070f5, with the locke
 and their synthesis equals release 1.1's patched netlist byte for byte. Run B ended in SIGNOFF PASS with 29
 checks and every own script passing.
 
-**Signed off: release 1.1**, commit 8a7ef7d, and release 1.0, commit e00e2fe, are built from a checkout of their
-own commit, since their views' first line names the last commit of their sources and sign-off's `rebuilt` check
-compares them byte for byte (an export without history does not serve):
+**Signed off: release 3.0** (b66197b), release 1.1 (8a7ef7d) and release 1.0 (e00e2fe). Each release, release 2.0
+(3aed42b) included, is built from a checkout of its own commit, since its views' first line names the last commit
+of its sources and sign-off's `rebuilt` check compares them byte for byte (an export without history does not
+serve):
 
     git worktree add /tmp/attr_interp-1.1 8a7ef7d   # or: git clone REPO /tmp/attr_interp-1.1 && git -C /tmp/attr_interp-1.1 checkout 8a7ef7d
     cd /tmp/attr_interp-1.1 && make -k signoff THREADS=8
 
-and the same with e00e2fe for release 1.0 (release 1.1's commit builds release 1.0 first and then its ECO), and
-with 3aed42b for release 2.0. Sign-off's `lock` check compares a checkout with the locked files beside it, which
-now hold the folded testbench and cases: at 8a7ef7d, beside them, `signoff run --only lock` fails for both
-configurations on those 9 files, while a checkout away from them reads lock N/A, as in run Y, whose other checks
-all passed. Releases 1.0 and 1.1 passed lock against the locked files of their time (runs X and Z).
+and the same with e00e2fe for release 1.0 (release 1.1's commit builds release 1.0 first and then its ECO), with
+3aed42b for release 2.0 and with b66197b for release 3.0. Sign-off's `lock` check compares a checkout with the
+locked files beside it, which now hold release 3.0's outline limit and release 2.0's verification benches: at
+3aed42b, beside them, `signoff run --only lock` fails on 10 of the 65 locked files (the limits file and the benches
+that came after it), and at 8a7ef7d on the folded testbench and cases, while a checkout away from them reads lock
+N/A, as in run Y. Releases 1.0, 1.1 and 2.0 passed lock against the locked files of their time (runs X, Z and R).
 
 **Release 1.1** is commit 8a7ef7d: release 1.0 with one functional change in the packet parser, made as an ECO
 on release 1.0's routed database (`doc/release-1.1.rst`). A configuration packet whose K is outside 1 to 16, or
@@ -155,6 +190,11 @@ Each figure below names its run:
 
 | run | what | commit | record |
 |---|---|---|---|
+| M | release 3.0: `signoff run --release` on run K's build from a checkout beside the locked limits (SIGNOFF PASS, 31 checks) | 9e05508 | `doc/release-3.0.rst` |
+| K | release 3.0: `make -k signoff THREADS=8` from an empty build folder in a clean checkout beside the locked limits: layout, views, sign-off (SIGNOFF PASS, 30 checks) and the project's own scripts | b66197b | `doc/release-3.0.rst`, `runs/signoff.csv` |
+| C10 | CI (`.ci/run`) from a clean clone with an empty home folder beside the locked files: 10 of 10 steps in 7 min 29 s, lock passed | 9e05508 | `runs/ci-steps.rst` |
+| L1 to L3 | release 3.0's first full layouts from the synthesis (density 0.68; port nets held; notch-corner blockages), with `signoff run --only slack,electrical,power`; the main build at 490dfde equals L3 | uncommitted edits on 6011079, then 490dfde | `runs/floorplan-3.0.rst` |
+| F1, P1 to P3 | release 3.0's floorplan and three placement densities, each routed globally | uncommitted edits on 6011079 | `runs/floorplan-3.0.rst` |
 | W | release 2.0's verification: `make -k signoff THREADS=8` from an empty build folder in a clean checkout beside the locked limits, with the new benches, faults and netlist checks (SIGNOFF OPEN, the power goal open; final DEF equal to run R's) | f15249a | `runs/verification-2.0.rst`, `runs/signoff.csv` (unchanged) |
 | R | release 2.0: `make -k signoff THREADS=8` from an empty build folder in a clean checkout beside the locked limits: layout, views, sign-off (SIGNOFF OPEN, the power goal open) and the project's own scripts | 3aed42b | `runs/release-2.0.rst`, `doc/release-2.0.rst`, `runs/signoff.csv` |
 | C8 | CI (`.ci/run`) from a clean clone with an empty home folder beside the locked files, with the extra benches and the netlist check: 9 of 9 steps in 14 min 5 s, lock passed; the commits after it touch only the tools' notes and records | 15b8d49 | `runs/ci-steps.rst` |
@@ -264,13 +304,40 @@ Open, each also in `signoff/pending` where a check of ours fails or stops short:
 
 The design is one flat level, so no timing across a hierarchy of partitions is needed.
 
+## Pictures of earlier releases
+
+![Release 1.0 routed layout](doc/images/attr_interp_routed.jpg)
+
+Release 1.0's routed database of run V (supply straps hidden): vertex banks along the north edge of the west arm,
+the triangle store and parameter pins on the west edge, the two coefficient macros against the south edge west
+of the notch, and the interpolator in the south arm up to the fragment pins on the east edge. The northeast
+quarter is the shader core's tile color buffer.
+
+![Release 2.0 routed layout](doc/images/attr_interp_2.0_routed.jpg)
+
+Release 2.0's routed database of run R (3aed42b), with the same macros, pins and outline as release 1.0's below
+(the baseline's, run B, is `doc/images/attr_interp_baseline_routed.jpg`; sign-off excerpts of both runs are in
+`runs/release-2.0.rst` and `runs/baseline-2.0.rst`).
+
+![Release 2.0 spare cells](doc/images/attr_interp_spares.jpg)
+
+Release 2.0's final layout of run R, drawn without wires, with the 62 groups of spare cells marked in green over
+the L (`make picture-spares`).
+
+![Release 1.1 ECO](doc/images/attr_interp_eco.jpg)
+
+Release 1.1's 13 new cells, highlighted in the area from (12.9, 41.5) to (46.6, 77.1) um of the west arm where the
+packet parser sits, drawn without wires from the ECO's final DEF of run E, which equals run Y's (`make
+eco-picture`).
+
 ## RTL freeze
 
 The RTL was frozen at commit ed550d2. From there on an RTL change needs a reason from a report, a review or a
 failing test, named in its commit. It changed once since, at 226ba88, where the placed stage spread report
 moved the last beat number from cycle 0 into cycle 1. Release 1.1's change to the parser stood in a patch that
 release 1.1's build applied to a copy of the sources; after release 1.1 it was folded into `rtl/`, with release
-1.1's ECO as its reason. The outline is fixed with it:
+1.1's ECO as its reason. The outline was fixed with it until release 3.0, which moved it to the chip's smaller
+box (233.712 x 179.82 um, Status above). Releases 1.0 to 2.0 keep this outline:
 
 | item | value |
 |---|---|
@@ -290,10 +357,10 @@ release 1.1's build applied to a copy of the sources; after release 1.1 it was f
 | `tests/` | generated cases (`tests/cases/`), unit testbenches (`tests/unit/`) and the faults that sign-off plants (`tests/faults/`) |
 | `constraints/` | SDC for the modes `func` and `shift` |
 | `flow/` | OpenROAD scripts by stage, and those of the ECO in `flow/eco/` |
-| `scripts/` | floorplan and scan check, stage spread, copy fold, copy check and copy link in ABC, views, model table, cell report, layout picture |
+| `scripts/` | floorplan and scan check, stage spread, copy fold, copy check and copy link in ABC, views, model table, abstract and timing model comparisons, cell report, density by region, heat maps and layout picture |
 | `eco/` | the functional ECO flow on a released layout (make include and design file), with no patch in it since release 1.1's were folded into the sources |
-| `signoff/` | sign-off configuration of the sources with release 2.0's goals, that of a functional ECO, locked limits and the pending list |
-| `views/` | the LEF abstract and slow, typical and fast timing models of release 1.0 (`attr_interp.lef`, `attr_interp_*.lib`), the timing models of release 1.1 (`attr_interp-1.1_*.lib`; its abstract is release 1.0's), and the abstract and models of release 2.0 (`attr_interp-2.0*`, `make views`) |
+| `signoff/` | sign-off configuration of the sources with release 3.0's goals, that of a functional ECO, locked limits and the pending list |
+| `views/` | the LEF abstract and slow, typical and fast timing models of release 1.0 (`attr_interp.lef`, `attr_interp_*.lib`), the timing models of release 1.1 (`attr_interp-1.1_*.lib`; its abstract is release 1.0's), the abstract and models of release 2.0 (`attr_interp-2.0*`) and those of release 3.0 (`attr_interp-3.0*`, `make views`) |
 | `runs/` | table of runs and a record of each run that decided something |
 | `tools/` | how synthesis, the router, the simulator and the equivalence check are called, and their versions |
 
@@ -313,11 +380,13 @@ run that ends in SIGNOFF PASS counts as signed off.
 | `make model` | the rumur models of the residency protocol (outside CI) |
 | `make equiv`, `make early` | equivalence of the placed netlist with the RTL, and sign-off's early checks on it |
 | `make stage-spread` | stage spread of the interpolator on the placed database |
-| `make stage-spread-broadcast` | the same estimate after the broadcast copies, which fails (137.1 ps, open below) |
-| `make -k signoff` | the whole flow to GDS from the sources, the abstract and timing models, the `signoff` run with `--record`, and the project's own scripts on the final database: stage spread, SLVT share, scan shift, reset check, final floorplan check, copy check, equivalence chain, abstract against release 1.0's, spare cells, slack by kind of path, the power breakdown and the four-state netlist checks (at release 1.1's commit it also made the ECO and its sign-off) |
+| `make stage-spread-broadcast` | the same estimate after the broadcast copies, which fails (136.6 ps in run K, open above) |
+| `make -k signoff` | the whole flow to GDS from the sources, the abstract and timing models, the `signoff` run with `--record`, and the project's own scripts on the final database: stage spread, SLVT share, scan shift, reset check, final floorplan check, copy check, equivalence chain, abstract against release 3.0's, pins against release 2.0's, timing models against release 2.0's and the budgets, spare cells, slack by kind of path, the power breakdown and the four-state netlist checks (at release 1.1's commit it also made the ECO and its sign-off) |
 | `make check-spares-selftest`, `make abstract-check-selftest` | the spare check without one group and the abstract check with one pin moved, each of which must fail |
 | `make -f tb/bench.mk workload-vcd`, `make picture-spares` | the ports of the workload run as a VCD for power trials, and the picture of the spare cells |
 | `make checker-selftest`, `make config-mutants` | the stream checker failing on three contract breaks, and the configuration check's three mutants, each of which must be killed |
+| `make compare-abstract`, `make compare-liberty`, `make pin-table` | the built abstract's pins against release 1.0's (which release 2.0 keeps) on names, directions, layers, sides and order; the built timing models against release 2.0's arc by arc and against the interface budgets at each corner; the table of every pin's centre in both (`doc/pins-3.0.rst`); `compare-abstract-selftest` and `compare-liberty-selftest` show each comparison failing on damaged copies |
+| `make region-density`, `make heatmaps` | density of the L core, each arm and the band above the coefficient macros, and pictures of placement density and global-route congestion, of the placed DEF or of `DENSITY_DEF` |
 | `make views` | the hand-off views (GDS, LEF, Liberty for three corners, netlist, SPEF, SDC) from the final database |
 | `make model-table` | the timing models beside sign-off's timing of the same boundary paths, after a sign-off run |
 | `make check-floorplan-final-selftest` | the floorplan check on a copy of the final DEF with shapes in the notch, which must fail |
