@@ -87,7 +87,7 @@ The new clock trees move the clock arrival from which every port budget counts. 
 As for release 1.0, the insertion delays are sign-off's timer without derates over every clock pin of the domain,
 fakerams included, and the mean arrivals are sign-off's clock check. Sign-off's clock skew is 39.3 ps, its port
 skew 9.9 ps, and the clock slew at the registers 31.1 ps at most. ``make compare-liberty`` compares each model with
-release 2.0's arc by arc, clock arcs included, and holds it to the interface budgets at these arrivals: at SS the
+release 2.0's arc by arc, clock arcs included (summary by port group in ``doc/liberty-3.0.rst``), and holds it to the interface budgets at these arrivals: at SS the
 least margin is +13.6 ps (``cov_data[14]`` to ``cov_ready``), and ``clk``'s mean arrival may lie anywhere from 225.7
 to 285.9 ps before some budget breaks.
 

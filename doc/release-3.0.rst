@@ -116,7 +116,11 @@ What changes for the integrator
 
 The integration notes (section "Release 3.0") give the new abstract, the outline and notch, every pin's coordinate,
 the clock arrivals per corner and the drop. Names, directions, layers, sides and order of the pins, and the
-interface budgets, are unchanged.
+interface budgets, are unchanged. ``doc/liberty-3.0.rst`` (``make liberty-table``) sets each timing model beside release 2.0's
+by port group and for the clock pins. At SS the ``clk`` tree's least insertion delay rose from 206.8 to 229.4 ps,
+the latest late clock-to-output of ``param_ready`` from 409.0 to 459.0 ps, and the worst setup of ``cov_*`` fell from
+242.6 to 228.2 ps; every corner keeps every interface budget, the least margin being +13.6 ps at SS
+(``cov_data[14]`` to ``cov_ready``).
 
 .. list-table::
    :header-rows: 1

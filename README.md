@@ -385,7 +385,7 @@ run that ends in SIGNOFF PASS counts as signed off.
 | `make check-spares-selftest`, `make abstract-check-selftest` | the spare check without one group and the abstract check with one pin moved, each of which must fail |
 | `make -f tb/bench.mk workload-vcd`, `make picture-spares` | the ports of the workload run as a VCD for power trials, and the picture of the spare cells |
 | `make checker-selftest`, `make config-mutants` | the stream checker failing on three contract breaks, and the configuration check's three mutants, each of which must be killed |
-| `make compare-abstract`, `make compare-liberty`, `make pin-table` | the built abstract's pins against release 1.0's (which release 2.0 keeps) on names, directions, layers, sides and order; the built timing models against release 2.0's arc by arc and against the interface budgets at each corner; the table of every pin's centre in both (`doc/pins-3.0.rst`); `compare-abstract-selftest` and `compare-liberty-selftest` show each comparison failing on damaged copies |
+| `make compare-abstract`, `make compare-liberty`, `make pin-table`, `make liberty-table` | the built abstract's pins against release 1.0's (which release 2.0 keeps) on names, directions, layers, sides and order; the built timing models against release 2.0's arc by arc and against the interface budgets at each corner; the table of every pin's centre in both (`doc/pins-3.0.rst`) and the models' table by port group (`doc/liberty-3.0.rst`); `compare-abstract-selftest` and `compare-liberty-selftest` show each comparison failing on damaged copies |
 | `make region-density`, `make heatmaps` | density of the L core, each arm and the band above the coefficient macros, and pictures of placement density and global-route congestion, of the placed DEF or of `DENSITY_DEF` |
 | `make views` | the hand-off views (GDS, LEF, Liberty for three corners, netlist, SPEF, SDC) from the final database |
 | `make model-table` | the timing models beside sign-off's timing of the same boundary paths, after a sign-off run |
