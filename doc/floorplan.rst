@@ -422,8 +422,8 @@ the vectorless figure, and for bumps that feed M9 at points rather than along th
 drop on top.
 
 Release 2.0's sign-off IR check gave 1.13% (run R). Scaled with the area of the L core, the same power gives
-about 1.26% for release 3.0 (1.13% x 34,098 / 30,631). Sign-off's IR check on the routed database settles the
-figure.
+about 1.26% for release 3.0 (1.13% x 34,098 / 30,631). Sign-off's IR check on the routed database of release 3.0
+(run K) reads 1.57% (10.96 mV of the typical 0.7 V), 1.4 mV above this section's 9.6 mV and well under 3%.
 
 Rows and taps
 -------------

@@ -10,7 +10,8 @@ document, Outline, Macros and Pins). **Release 3.0 is signed off.**
 One ``make -k signoff THREADS=8`` at b66197b from an empty build folder in a clean checkout beside the locked limits
 (run K in the README) built release 3.0 from the RTL, wrote its views, which equal the committed ones (``rebuilt``,
 4 of 4), and ended in **SIGNOFF PASS** with 30 checks passed, lock, goals (13 of 13) and faults (5 of 5) included.
-Every own script of ``make signoff`` passed on the same database. ``runs/signoff.csv`` is the record that this run
+Every own script of ``make signoff`` passed on the same database. Excerpts of both runs' reports are in
+``runs/release-3.0.rst``. ``runs/signoff.csv`` is the record that this run
 wrote; release 2.0's is kept as ``runs/release-2.0-signoff.csv``. ``signoff run --release`` on run K's build, from a
 checkout of 9e05508 (the commit of that record) beside the locked limits (run M), ended in SIGNOFF PASS with 31
 checks passed, record (21 of 21) included.
