@@ -396,8 +396,8 @@ Size
 ----
 
 The plan put the block at about 50,000 cells, from a unit table that summed to about 53,500. The first synthesis of the
-full RTL gave 67,189 cells, from which the outline was sized (floorplan document, Outline), and the frozen RTL gives
-69,198 cells with 18,196 registers. We keep the design as it is and correct the plan to the measured size. The measured
+full RTL gave 67,189 cells, from which the outline of releases 1.0 to 2.0 was sized (floorplan document, Outline;
+release 3.0's outline follows the chip's cap instead), and the frozen RTL gives 69,198 cells with 18,196 registers. We keep the design as it is and correct the plan to the measured size. The measured
 column below is ``scripts/cell_report.py`` on the synthesized netlist of the signed-off run, the ``make -k signoff`` at
 b3deff5 from an empty build folder (RTL 226ba88, run S in the README). Macros are not counted, and the corrected plan
 is the measured count rounded to the nearest hundred.
