@@ -61,7 +61,9 @@ Release 3.0, open (each also in `signoff/pending`, none a sign-off item):
 - Release 2.0's listed verification weaknesses stand, since the RTL and the testbench are the same.
 
 Figures of this section are those of run K at b66197b unless a row names another run; the commits after b66197b
-touch only records, documents, the model table script's view name and the pin table.
+touch only records, documents, the tools' notes, the model table script's view name, the clock arrivals at which
+`make compare-liberty` holds the budgets (release 3.0's own, from run K), and the generated pin and model tables.
+CI passed at 9e05508 (run C10) and again at later commits of this list.
 
 ### Earlier releases
 
