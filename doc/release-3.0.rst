@@ -146,8 +146,9 @@ Known limitations
 - The drop rose to 1.57%, above the 1.26% that scaling release 2.0's 1.13% by the core areas gives, so the chip's
   grid has 1.43% of the 3% left, against 1.87% with release 2.0. The drop is an estimate where it rests on the
   fakerams' typical-only power.
-- Our equivalence chain proves the copy link only from the all-zero state, and ``make equiv-copies`` was not run on
-  release 3.0 (``equiv_final`` in ``signoff/pending``); sign-off's ``equiv`` and ``rtl`` checks pass.
+- Our equivalence chain proves the copy link only from the all-zero state. ``make equiv-copies`` on release 3.0's
+  databases (the main build at 490dfde, equal to run K's) ends without an answer: no relation found when its search
+  stopped at 578 s, exit 2 (``equiv_final`` in ``signoff/pending``). Sign-off's ``equiv`` and ``rtl`` checks pass.
 - Release 2.0's verification weaknesses stand unchanged (``runs/verification-2.0.rst``), since the RTL and the
   testbench are the same.
 

@@ -131,5 +131,6 @@ against 1,061 by 833.
 What was not run
 ----------------
 
-``make equiv-copies`` and ``make stage-spread-broadcast`` are not part of ``make signoff``. The second was run on the
-main build at 490dfde, whose databases equal run K's, and reads 136.6 ps against 136.3 ps (``signoff/pending``).
+``make equiv-copies`` and ``make stage-spread-broadcast`` are not part of ``make signoff``. Both were run on the main
+build at 490dfde, whose databases equal run K's. The first ended without an answer (no relation found when its
+search stopped at 578 s, exit 2), and the second reads 136.6 ps against 136.3 ps (both in ``signoff/pending``).

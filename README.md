@@ -55,7 +55,9 @@ Release 3.0, open (each also in `signoff/pending`, none a sign-off item):
 
 - The stage spread estimate after the broadcast copies reads 136.6 ps against 136.3 ps (`make stage-spread-broadcast`
   on run K's database; 201.0 ps in release 2.0). The routed figure, which the specification judges, passes.
-- Our equivalence chain proves the copy link only from the all-zero state (`equiv_final`), as in release 2.0.
+- Our equivalence chain proves the copy link only from the all-zero state (`equiv_final`), as in release 2.0; `make
+  equiv-copies` on release 3.0's databases (main build at 490dfde, equal to run K's) ends without an answer (578 s,
+  exit 2).
 - The drop rose to 1.57%, above the 1.26% that scaling release 2.0's figure by the core areas gave, so the chip has
   1.43% of the 3% left (integration notes, Release 3.0).
 - Release 2.0's listed verification weaknesses stand, since the RTL and the testbench are the same.
