@@ -389,6 +389,28 @@ block's pages are free and no abort hold is running. It falls in the cycle after
 at most every third cycle. The order of releases is free. A header that needs more than four pages (over 128 rows) is
 never taken, which the fabric contract rules out.
 
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - the header of a block that the parser drops
+     - never reaches the table. The parser reads the whole block without passing items on, whether an entry is free or
+       not.
+   * - a fabric reset while a header waits for an entry
+     - the header stays and is taken when an entry and its pages are free. The abort item behind it then frees them after
+       the hold (An abort against a quad in flight).
+   * - the resend behind that header
+     - waits in the FIFO and then at the port. The parser pops nothing until its abort item has left for the decoder, and
+       ``param_ready`` is low once the FIFO holds eight beats. Blocks that the parser will drop wait there too.
+   * - quads while the resend waits
+     - accepted for resident tiles by the admission rule, and refused for the cut tile, whose tag is S with W = 0
+   * - the cut block's resent header
+     - taken like any header once the hold is over and an entry and its pages are free
+
+The wait ends with the rasterizer's next release that leaves the cut block's pages free, and the rasterizer contract
+guarantees that release (specification, Resets).
+
 An abort against a quad in flight
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -502,6 +502,27 @@ all its packets. Configuration and palette packets between dropped blocks take e
 again. After a core reset the first tile header sets the expected tag. A tile header whose tag is neither the expected tag nor
 within 128 behind it breaks the stream contract, and the testbench's stream checker flags it.
 
+A block that the parser drops never takes a table entry and never waits for one, whether the table is full or not. It can
+still wait behind the block that a fabric reset cut while that block's header was waiting for a free entry. The cut block
+is closed in stream order: its header takes the first entry that frees, together with its pages, and the abort behind it
+frees them again 9 cycles later. The parser takes nothing from the FIFO until that abort has left it, so the resend stops
+once the FIFO holds eight beats, and ``param_ready`` stays low from then on. Meanwhile quads of resident tiles are accepted
+as usual and their results leave in order, and quads of the cut tile are refused until its block has been sent again.
+When a release frees an entry and the cut block's pages, the cut block is closed, the parser drops the resent blocks that
+are older than it, and the cut block's resent header takes an entry once the abort's hold is over. No block is lost or
+reordered.
+
+For example, with blocks 20 to 23 resident and complete, the rasterizer inside tiles 20 and 21 and not releasing them, and
+block 24's header waiting, a fabric reset makes the fabric resend the palette, a configuration and blocks 20 to 24. The
+FIFO fills with the first eight beats of the resend, and the rest waits at the port, blocks 20 to 23 that the parser will
+drop among them. Quads of tiles 20 and 21 are still accepted. Once the rasterizer releases tile 20, block 24's first header takes the freed entry, the abort
+frees it, blocks 20 to 23 are dropped and block 24 is resident again.
+
+This never deadlocks within the rasterizer contract. Tiles are visited in stream order and at most two are open, so a
+rasterizer that offers a quad of the cut tile has released at least three of the four resident tiles, and a rasterizer
+that has not reached the cut tile still has quads of resident tiles to send, their release quads among them. With at most
+four pages a tile, those releases also free the cut block's pages.
+
 Outline
 -------
 
