@@ -377,3 +377,32 @@ run (run K in the README, commit b66197b) or in the floorplan record (``runs/flo
        integration notes; the Liberty comparison with release 2.0 includes the clock arcs.
      - Sign-off's ``clocks`` and ``ir`` checks in run K (mean ``clk`` arrival 259.9 ps at SS, drop 1.57%),
        ``make model-table`` and ``make compare-liberty`` on run K's views
+
+The tile-table wait
+-------------------
+
+Release 2.0's verification record left one meeting on a shared resource without a stated outcome: with the tile
+table full and the rasterizer holding back its releases, a fabric reset's resend waited behind a block that the
+parser drops, and the specification did not say whether such a block may wait for a table entry. The specification
+(Resets) and the interface page (A header against a full table) now state it. The test was written from those two
+pages without the RTL under test.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 8 30 28
+
+   * - Finding
+     - Severity
+     - Fix
+     - Covered by
+   * - T1. No document said what a block that the parser drops does at a full tile table after a fabric reset, what
+       the ports show meanwhile, or why the wait ends.
+     - minor
+     - None in the design, whose behaviour is the one a user expects. A dropped block never takes or waits for an
+       entry. It waits only behind the block that the reset cut while its header waited for an entry, because that
+       block is closed in stream order. The resend stops once the FIFO holds eight beats, quads of resident tiles
+       are accepted meanwhile, no block is lost or reordered, and the resend goes on with the first release that
+       frees an entry and the cut block's pages, which the rasterizer contract guarantees.
+     - ``table_wait_tb`` (four runs: a cut header with one-page and with multi-page blocks, the cut tile's quads
+       offered as soon as the contract allows, and no header waiting), an extra bench of sign-off and a run of
+       ``make netlist-benches``; fault ``abort_lost_behind_full_table``

@@ -150,8 +150,14 @@ top = "config_race_tb"
 files = ["tb/config_race_tb.sv"]
 plusargs = ["+test=race", "+test=race_invalid", "+test=dropped", "+test=dropped_sweep"]
 
-# Faults that the new benches and the final netlist's four-state check exist for. Of the RTL faults, only the
-# FIFO's view in the flush cycle also fails a run of the main testbench (early_release).
+[[extra_bench]]
+top = "table_wait_tb"
+files = ["tb/table_wait_tb.sv"]
+plusargs = ["+test=cut_header", "+test=cut_pages", "+test=cut_rush", "+test=no_header"]
+
+# Faults that the extra benches and the final netlist's four-state check exist for. Of the RTL faults, the FIFO's
+# view in the flush cycle and the abort lost behind a full table also fail a run of the main testbench
+# (early_release and fabric_reset).
 
 [[fault]]
 name = "register_file_kept_across_release"
@@ -176,6 +182,12 @@ name = "fifo_view_in_flush_cycle"
 patch = "tests/faults/fifo_view_in_flush.patch"
 command = "make -f tb/extra_benches.mk config-race"
 says = "config-race +test=race: FAIL"
+
+[[fault]]
+name = "abort_lost_behind_full_table"
+patch = "tests/faults/abort_lost_behind_full_table.patch"
+command = "make -f tb/extra_benches.mk table-wait"
+says = "BENCH FAIL param_ready high while the resend waits behind the cut header"
 
 [[fault]]
 name = "copy_loads_a_cycle_late"

@@ -1,8 +1,8 @@
 # Benches beside the main testbench's twelve runs, as the sign-off configuration lists them under extra_bench:
-# returning tile tags (the main testbench on the tag_reuse case), reset edges, and configuration packets
-# against a fabric reset
+# returning tile tags (the main testbench on the tag_reuse case), reset edges, configuration packets against a
+# fabric reset, and a fabric reset against a full tile table
 
-.PHONY: extra-benches tag-reuse reset-edges config-race
+.PHONY: extra-benches tag-reuse reset-edges config-race table-wait table-wait-selftest
 
 BUILD ?= build
 EXTRA_DIR := $(BUILD)/extra_benches
@@ -20,6 +20,7 @@ TAG_REUSE_RUNS := \
     +test=fp_special,+case=tag_reuse,+fabric_resets=5
 RESET_EDGES_RUNS := +test=core +test=fabric +test=both
 CONFIG_RACE_RUNS := +test=race +test=race_invalid +test=dropped +test=dropped_sweep
+TABLE_WAIT_RUNS := +test=cut_header +test=cut_pages +test=cut_rush +test=no_header
 
 # Verilator build of one bench top from tb/TOP.sv
 $(EXTRA_DIR)/%/bench: $(EXTRA_DESIGN) tb/%.sv
@@ -62,10 +63,37 @@ reset-edges: $(EXTRA_DIR)/reset_edges_tb/bench
 config-race: $(EXTRA_DIR)/config_race_tb/bench
 	$(call extra_bench_runs,config-race,$<,$(CONFIG_RACE_RUNS))
 
+table-wait: $(EXTRA_DIR)/table_wait_tb/bench
+	$(call extra_bench_runs,table-wait,$<,$(TABLE_WAIT_RUNS))
+
+# Each shifted expectation must fail the run with its own message
+TABLE_WAIT_SELFTESTS := \
+    latency:first.beat.after.9.cycles,.not.10 \
+    resend_depth:the.resend.stopped.after.8.beats,.not.9 \
+    rise_limit:param_ready.still.low.5.core.cycles
+
+table-wait-selftest: $(EXTRA_DIR)/table_wait_tb/bench
+	@failed=0; \
+	for entry in $(TABLE_WAIT_SELFTESTS); do \
+	    name=$${entry%%:*}; \
+	    message=$$(echo $${entry#*:} | tr '.' ' '); \
+	    log=$(dir $<)selftest_$$name.log; \
+	    $< +verilator+rand+reset+2 +verilator+seed+$(EXTRA_SEED) +test=cut_header +selftest=$$name \
+	        +period_ns=$(EXTRA_PERIOD_NS) > $$log 2>&1; \
+	    if grep -q "^BENCH PASS" $$log; then \
+	        echo "table-wait +selftest=$$name: passed, but must fail"; failed=1; \
+	    elif grep -q "^BENCH FAIL .*$$message" $$log; then \
+	        echo "table-wait +selftest=$$name: fails as it must"; grep -m 1 "^BENCH FAIL" $$log | cut -c 1-160 | sed 's/^/    /'; \
+	    else \
+	        echo "table-wait +selftest=$$name: failed without '$$message', see $$log"; failed=1; \
+	    fi; \
+	done; \
+	[ $$failed -eq 0 ]
+
 # Every bench is run even when an earlier one fails
 extra-benches:
 	@failed=0; \
-	for bench in tag-reuse reset-edges config-race; do \
+	for bench in tag-reuse reset-edges config-race table-wait; do \
 	    $(MAKE) --no-print-directory -f tb/extra_benches.mk $$bench BUILD=$(BUILD) THREADS=$(EXTRA_THREADS) || failed=1; \
 	done; \
 	[ $$failed -eq 0 ]

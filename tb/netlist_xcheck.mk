@@ -115,8 +115,8 @@ netlist-xcheck-selftest: $(XCHECK_PREREQUISITE) $(NETLIST_XCHECK_DIR)/cells.v $(
 	[ $$failed -eq 0 ]
 
 # The extra benches on the netlist
-# Every run of tb/extra_benches.mk, in the four-state simulator from an all-unknown start. The reset-edge bench
-# leaves scan_out unchecked there, since the chains are stitched.
+# Every run of tb/extra_benches.mk, in the four-state simulator from an all-unknown start. The reset-edge and
+# table-wait benches leave scan_out unchecked there, since the chains are stitched.
 .PHONY: netlist-benches
 NETLIST_BENCH_DIR := $(NETLIST_XCHECK_DIR)/benches
 NETLIST_BENCH_RUNS := \
@@ -131,10 +131,14 @@ NETLIST_BENCH_RUNS := \
     config_race_tb:+test=race \
     config_race_tb:+test=race_invalid \
     config_race_tb:+test=dropped \
-    config_race_tb:+test=dropped_sweep
+    config_race_tb:+test=dropped_sweep \
+    table_wait_tb:+test=cut_header,+scan_stitched \
+    table_wait_tb:+test=cut_pages,+scan_stitched \
+    table_wait_tb:+test=cut_rush,+scan_stitched \
+    table_wait_tb:+test=no_header,+scan_stitched
 
 netlist-benches: $(XCHECK_PREREQUISITE) $(NETLIST_XCHECK_DIR)/cells.v $(NETLIST_XCHECK_MODELS) tb/attr_interp_tb.sv \
-    tb/reset_edges_tb.sv tb/config_race_tb.sv
+    tb/reset_edges_tb.sv tb/config_race_tb.sv tb/table_wait_tb.sv
 	@mkdir -p $(NETLIST_BENCH_DIR)
 	@echo "netlist $(XCHECK_NETLIST)"; \
 	failed=0; \
