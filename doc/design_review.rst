@@ -332,7 +332,7 @@ Review of the area-recovery plan
 Release 3.0 lays release 2.0's design out in a box at least 10% smaller, at most 42,042 um2, because the chip's next
 floorplan asks for it. The plan was read beside the requirements, the repository at release 2.0 and the sign-off
 command's help before any layout. Every finding was serious, and each has a run or check in release 3.0's sign-off
-run (run K in the README, commit b66197b) or in the floorplan record (``runs/floorplan-3.0.rst``).
+run (run K in the release history, commit b66197b) or in the floorplan record (``runs/floorplan-3.0.rst``).
 
 .. list-table::
    :header-rows: 1

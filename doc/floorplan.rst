@@ -255,8 +255,9 @@ edges, x on the south edge).
      - 3.18 to 87.372
 
 Release 3.0's abstract becomes the base that ``make abstract-check`` holds later releases to. Its pins cannot
-equal release 1.0's, so ``make compare-abstract`` stands beside it and compares it with release 2.0's abstract
-(``views/attr_interp-2.0.lef``) in pin names, directions, layers, sides and the order along each side.
+equal release 1.0's, so ``make compare-abstract`` stands beside it and compares it with the abstract of releases
+1.0 to 2.0 (``views/attr_interp.lef``, which release 2.0's ``views/attr_interp-2.0.lef`` equals below its first
+line) in pin names, directions, layers, sides and the order along each side.
 
 Spare cells
 -----------
@@ -333,13 +334,13 @@ arrays break the deck's via spacing. The chip's M8 and M9 straps are expected at
 Static drop
 ~~~~~~~~~~~
 
-The limit is 3% on each rail. We design against 3% of the slow supply, 18.9 mV, which is stricter than 3% of
-the typical 0.7 V (21 mV) at which sign-off runs the drop. The power comes from a vectorless estimate of the first
-placed run at the typical corner (131 mW with input activity 0.1, of which 22 mW in the macros' own tables) and
-an allowance for the clock tree, which is not built yet. These 150 mW stay the design basis for release 3.0,
-whose RTL and macros are unchanged. On the workload release 2.0 drew 77.3 mW at sign-off (run R), 30.3 mW of it
-in the standard cells and 47.0 mW in the macros' own tables. The macros drew more than their 25 mW of the basis,
-but the block as a whole stayed at about half of it.
+The limit is 3% on each rail. We design against 3% of the slow supply, 18.9 mV, which is stricter than 3% of the
+typical 0.7 V (21 mV) at which sign-off runs the drop. The power comes from a vectorless estimate of the first
+placed run at the typical corner (131 mW with input activity 0.1, of which 22 mW in the macros' own tables) and an
+allowance for the clock tree, which that run did not have yet. These 150 mW stay the design basis for release 3.0,
+whose RTL and macros are unchanged. On the workload release 2.0 drew 77.3 mW at sign-off (run R), 30.3 mW of it in
+the standard cells and 47.0 mW in the macros' own tables. The macros drew more than their 25 mW of the basis, but
+the block as a whole stayed at about half of it.
 
 The same power in release 3.0's smaller core raises the current density. The logic now spreads over the L core
 less the macros, 30,631.0 - 6,320.2 = 24,310.8 um2, where releases 1.0 to 2.0 had 27,777.7 um2. The macros'

@@ -4,106 +4,24 @@ Integration notes
 ``attr_interp`` is one flat block that the shader core instantiates once, in an L around the tile color buffer.
 This page gives the shader-core integrator what the block delivers and what it expects from the chip. Port
 behaviour and formats are in the attr_interp specification and the attr_interp interface document, and the
-floorplan and grid in the floorplan document. Release 3.0 is the signed-off release, and the next section gives
-everything that differs for it. The sections after it describe release 1.0, with figures from its sign-off run
-(run V in the README) unless a row says otherwise; their port behaviour, constraints, budgets, resets and scan
-hold for every release. Release 2.0 kept release 1.0's pins, outline and grid, and is not signed off (release 2.0
-notes, Known limitations).
+floorplan and grid in the floorplan document.
 
-Release 3.0
------------
-
-Release 3.0 (commit b66197b, release notes ``doc/release-3.0.rst``) is release 2.0's design in a smaller outline.
-Figures are from its sign-off run (run K in the README) and ``make model-table`` on that run's build.
-
-.. list-table::
-   :header-rows: 1
-
-   * - item
-     - release 3.0
-     - releases 1.0 to 2.0
-   * - abstract and timing models
-     - ``views/attr_interp-3.0.lef``, ``views/attr_interp-3.0_slow.lib``, ``_typical.lib``, ``_fast.lib``
-     - ``views/attr_interp.lef``, and each release's models
-   * - bounding box (``SIZE``)
-     - 233.712 x 179.82 um, 42,026.1 um2
-     - 246.456 x 189.54 um, 46,713.3 um2
-   * - notch for the tile color buffer
-     - (116.856, 89.91) to (233.712, 179.82) um
-     - (123.228, 94.77) to (246.456, 189.54) um
-   * - obstructions on every layer
-     - (0, 0) to (233.712, 89.91) um and (0, 89.91) to (116.856, 179.82) um
-     - (0, 0) to (246.456, 94.77) um and (0, 94.77) to (123.228, 189.54) um
-
-Every signal pin keeps its name, direction, layer, shape, edge and order along the edge, and only its coordinate
-along the edge moves. ``make compare-abstract`` holds the built abstract to release 1.0's on all of that, and
-``doc/pins-3.0.rst`` (``make pin-table``) gives every pin's centre in both. The M8 and M9 straps keep their width
-and pitch of 21.6 um, and the interface budgets, loads and drivers are unchanged.
-
-.. list-table::
-   :header-rows: 1
-
-   * - ports
-     - edge and layer
-     - position in release 3.0 (um)
-   * - ``fabric_clk``, ``fabric_rst_n``, ``param_valid``, ``param_ready``, ``param_data[127:0]``
-     - west, M4
-     - y = 44.9 to 74.7
-   * - ``scan_in[15:0]``, ``scan_en``, ``scan_out[15:0]``
-     - south, M5
-     - x = 19.6 to 69.0
-   * - ``rst_n``, ``clk``
-     - south, M5
-     - x = 116.9 and 117.0, at the notch line
-   * - ``cov_valid``, ``cov_ready``, ``cov_data[31:0]``
-     - south, M5
-     - x = 122.6 to 231.8
-   * - ``frag_valid``, ``frag_ready``, ``frag_last``, ``frag_data[255:0]``
-     - east, M4
-     - y = 3.0 to 82.9, below the notch
-
-The new clock trees move the clock arrival from which every port budget counts. The chip's tree must treat the
-``clk`` pin as a sink with the mean arrival below as its insertion delay, and ``fabric_clk`` likewise.
-
-.. list-table::
-   :header-rows: 1
-
-   * - clock
-     - corner
-     - insertion delay, min to max (ps)
-     - mean arrival at the registers (ps)
-     - release 1.0's mean arrival (ps)
-   * - ``clk``
-     - SS / TT / FF
-     - 229.5-314.8 / 167.5-233.7 / 131.0-187.4
-     - 259.9 / 191.1 / 151.8
-     - 263.6 / 193.9 / 154.2
-   * - ``fabric_clk``
-     - SS / TT / FF
-     - 114.8-130.6 / 84.7-96.0 / 66.7-76.5
-     - 128.2 / 93.9 / 74.4
-     - 122.6 / 89.8 / 71.3
-
-As for release 1.0, the insertion delays are sign-off's timer without derates over every clock pin of the domain,
-fakerams included, and the mean arrivals are sign-off's clock check. Sign-off's clock skew is 39.3 ps, its port
-skew 9.9 ps, and the clock slew at the registers 31.1 ps at most. ``make compare-liberty`` compares each model with
-release 2.0's arc by arc, clock arcs included (summary by port group in ``doc/liberty-3.0.rst``), and holds it to the interface budgets at these arrivals: at SS the
-least margin is +13.6 ps (``cov_data[14]`` to ``cov_ready``), and ``clk``'s mean arrival may lie anywhere from 225.7
-to 285.9 ps before some budget breaks.
-
-The same power in a smaller core raises the static drop. Sign-off's drop analysis, fed at the M9 straps with the
-workload's power (77.28 mW, 47.0 mW of it in the fakerams), reads 1.57% (10.96 mV) on each rail, against 1.13% for
-release 2.0, so the chip's grid down to the M9 straps has 1.43% of the specification's 3% left. The fakerams' share
-rests on their typical-only view, so the figure is an estimate.
+Release 3.0 (commit b66197b) is the signed-off release, and every section but the last describes it. Its figures
+come from its sign-off run, ``make -k signoff THREADS=8`` at b66197b from an empty build folder (run K in the
+release history). A figure marked "run K" stands in the committed records of that run (its sign-off record, the
+release notes of release 3.0, the release history and the README), and one marked "run K's build" was read from the reports in that run's build
+folder. Releases 1.0 to 2.0 had a larger box, other pin coordinates and other clock arrivals, which the last
+section lists.
 
 Views
 -----
 
-``make views`` writes every view from the final database of the flow into ``build/views/``, and ``make signoff``
-builds the abstract and the three timing models before its sign-off run. The abstract and the models are also
-committed in ``views/``. Their first line names ``make views`` and the last commit that changed the layout's
-sources, and sign-off's ``rebuilt`` check holds them equal to the ones just built (the abstract byte for byte,
-the models to 1% or 0.5 ps). The other views are large and are rebuilt from the committed files.
+``make views`` writes every view from the final database of the flow into ``build/views/``. The abstract and the
+three timing models carry the release in their names and are committed in ``views/``. Their first line names
+``make views`` and commit 490dfde, the last commit that changed the layout's sources. ``make signoff`` builds
+these four before its sign-off run, and sign-off's ``rebuilt`` check holds the committed files equal to the ones
+just built (the abstract byte for byte, the models to 1% or 0.5 ps). In run K it passed on 4 of 4. The other
+views are large and are rebuilt from the committed files.
 
 .. list-table::
    :header-rows: 1
@@ -112,17 +30,18 @@ the models to 1% or 0.5 ps). The other views are large and are rebuilt from the 
      - contents
      - how it is built
      - committed
-   * - ``attr_interp.lef``
-     - abstract: the bounding box as ``SIZE``, pins, supply pins on M8 and M9, obstructions over the L only
-     - OpenROAD's abstract writer on the final database, with the obstruction cut to the L
+   * - ``attr_interp-3.0.lef``
+     - abstract: the bounding box as ``SIZE``, signal pins on M4 and M5, supply pins on M8 and M9, obstructions
+       over the L only
+     - the layout tool's abstract writer on the final database, with the obstruction cut to the L
      - ``views/``
-   * - ``attr_interp_slow.lib``, ``_typical.lib``, ``_fast.lib``
+   * - ``attr_interp-3.0_slow.lib``, ``_typical.lib``, ``_fast.lib``
      - timing models at SS, TT and FF
-     - OpenROAD's timing model writer on extracted wires, one corner a session, from ``func.sdc`` without its
-       driving cells, because the model would count the clock port's driver into every arc
+     - the layout tool's timing model writer on its own extraction, one corner a session, from ``func.sdc``
+       without its driving cells, because the model would count the clock port's driver into every arc
      - ``views/``
    * - ``attr_interp.gds``
-     - layout merged with the cells' layouts; the fakerams stay empty cells
+     - layout merged with the cells' layouts, in which the fakerams stay empty cells
      - KLayout from the final DEF
      - no
    * - ``attr_interp.v``
@@ -131,46 +50,41 @@ the models to 1% or 0.5 ps). The other views are large and are rebuilt from the 
      - no
    * - ``attr_interp.spef``
      - parasitics of the final layout
-     - OpenROAD's extraction
+     - the layout tool's extraction
      - no
    * - ``attr_interp_func.sdc``, ``attr_interp_shift.sdc``
      - the block's constraints for the two modes, as the timer read them on the final layout
-     - OpenROAD's SDC writer
+     - the layout tool's SDC writer
      - no
 
-Release 1.1 is release 1.0 with an ECO in the packet parser, and its pins, outline and obstructions are release
-1.0's. ``make eco-views`` writes its views from the ECO's final database into ``build/eco/views/``. Its abstract
-equals ``views/attr_interp.lef`` below the first line, which ``make eco-lef-check`` confirms, so the chip keeps
-that abstract. Its timing models are committed as ``views/attr_interp-1.1_slow.lib``, ``_typical.lib`` and
-``_fast.lib``, headed with ``make eco-views`` and their sources' commit, and the ECO's sign-off configuration holds
-them against rebuilt ones. The fabric side must know one change of the stream contract: after a fabric reset alone
-it resends a valid configuration packet ahead of the first block (specification, "Parameter stream").
+The views of releases 1.0 to 2.0 stay in ``views/`` beside these (last section).
 
 Outline and the notch
 ---------------------
 
-The bounding box is 246.456 by 189.54 um. In the block's own frame (R0, origin at the southwest corner) the
-northeast quarter, from (123.228, 94.77) to (246.456, 189.54) um, is the notch for the tile color buffer, and the
-block has no cell, wire, grid shape or pin in it.
+The bounding box is 233.712 by 179.82 um (4,328 sites by 666 rows, 42,026.1 um2). In the block's own frame (R0,
+origin at the southwest corner) the northeast quarter, from (116.856, 89.91) to (233.712, 179.82) um, is the
+notch for the tile color buffer. Its inner corner lies 2,164 sites from the west edge and 333 rows from the south
+edge, and the block has no cell, wire, grid shape or pin in it. The floorplan document derives the box from the
+chip's cap of 42,042 um2 (section Outline).
 
 LEF describes a block as a rectangle, so the abstract's ``SIZE`` is the whole bounding box, and only its
 obstructions follow the L. On every layer that carries them (the implant, well, gate and active layers, M1 to M9
-and Pad) they are two rectangles, (0, 0) to (246.456, 94.77) um and (0, 94.77) to (123.228, 189.54) um. A block
+and Pad) they are two rectangles, (0, 0) to (233.712, 89.91) um and (0, 89.91) to (116.856, 179.82) um. A block
 can carry a rectilinear outline on an overlap layer, but ASAP7's technology LEF defines none, so the chip's
 overlap check sees only the box. The chip floorplan must therefore allow the tile color buffer to overlap
 ``attr_interp`` on the notch rectangle above, and on nothing more. With the block placed in another orientation
 the rectangle turns with it.
 
 The floorplan stage puts a hard placement blockage and an obstruction on every layer over the notch. Rows, and
-with them the grid's rails, end 1.08 um inside the outline on every edge, the notch's included. The M8 straps end
-1.0 um west of the notch and the M9 straps 1.0 um below it, and no pin is placed on the notch's two edges. The
-router keeps signals off the obstruction but not further, so signal wires and vias run up to 0.05 um from the
-notch's west edge and 0.09 um from its floor. The tile color buffer's own shapes along those edges need the same
-care as at any abutment, and the chip's DRC across the edge settles it. The final floorplan check fails on any
-cell, row, pin, wire segment, via, patch or grid shape inside the notch, and found none on run V's final DEF. Its
-self-test on the final DEF shows it failing on a cell, a wire segment, a via, a patch and a grid strap put there.
-The distances above were measured on run S's final DEF, not on run V's. The two share the floorplan, grid and
-placement, and their wires differ from the clock tree on.
+with them the grid's rails, end 1.08 um inside the outline on every edge, the notch's included. In the abstract
+the M8 straps of the west arm end 1.0 um west of the notch (x = 115.856 um) and the M9 straps of the south arm
+1.0 um below it (y = 88.91 um), and no pin is placed on the notch's two edges. The router keeps signals off the
+obstruction but not further, so signal wires and vias can run right up to the notch's west edge and floor. The
+tile color buffer's own shapes along those edges need the same care as at any abutment, and the chip's DRC
+across the edge settles it. The final floorplan check fails on any cell, row, pin, wire segment, via, patch or
+grid shape inside the notch, and found none on run K's final DEF (run K's build, ``notch_empty: 0 shapes
+inside``).
 
 The final DEF carries the notch only as its L-shaped ``DIEAREA``. OpenROAD rebuilds the notch's blockage and
 obstructions from it when it reads the DEF, and a tool that reads the DEF some other way must be given the notch
@@ -179,54 +93,105 @@ as a keep-out.
 Pins
 ----
 
-Every signal pin is on M4 (west and east edges) or M5 (south edge). The north edge and the notch's edges carry
-none.
+The block has 460 signal pins, on M4 on the west and east edges and on M5 on the south edge. The north edge and
+the notch's edges carry none. Every pin keeps the name, direction, layer, shape, edge and order along its edge
+that it had in releases 1.0 to 2.0, and only its coordinate along the edge moved with the smaller box. Each group
+lies within a stretch of its edge that the macros or the outline bound (floorplan document, Pins). In run K,
+``make compare-abstract`` held the built abstract to that of releases 1.0 to 2.0 (``views/attr_interp.lef``) on
+names, directions, layers, sides and the order of all 460 pins. The generated table "Pins of release 3.0"
+(``make pin-table``) gives every pin's centre in release 3.0 and in releases 1.0 to 2.0.
+
+The positions below are the centres of the first and last pin of each group in the committed abstract, along the
+edge (y on the west and east edges, x on the south edge).
 
 .. list-table::
    :header-rows: 1
 
    * - ports
+     - pins
      - edge and layer
+     - stretch (um)
      - position (um)
    * - ``fabric_clk``, ``fabric_rst_n``, ``param_valid``, ``param_ready``, ``param_data[127:0]``
+     - 132
      - west, M4
-     - y = 45.1 to 78.0
-   * - ``scan_in[15:0]``
+     - y = 43.104 to 136.704, between the triangle store and the vertex banks
+     - y = 44.9 to 74.7
+   * - ``scan_in[15:0]``, ``scan_en``, ``scan_out[15:0]``
+     - 33
      - south, M5
-     - x = 19.9 to 21.3
-   * - ``scan_en``
-     - south, M5
-     - x = 43.4
-   * - ``scan_out[15:0]``
-     - south, M5
-     - x = 73.1 to 74.9
+     - x = 17.8 to 72.306, between the triangle store and plane RAM 0
+     - ``scan_in`` x = 19.6 to 21.1, ``scan_en`` x = 40.7, ``scan_out`` x = 67.3 to 69.0
    * - ``rst_n``, ``clk``
+     - 2
      - south, M5
-     - x = 123.3 and 123.4, at the notch line
+     - just east of the notch line at x = 116.856
+     - x = 116.9 and 117.0
    * - ``cov_valid``, ``cov_ready``, ``cov_data[31:0]``
+     - 34
      - south, M5
-     - x = 129.2 to 244.4
+     - x = 116.856 to 233.712, below the notch
+     - x = 122.6 to 231.8
    * - ``frag_valid``, ``frag_ready``, ``frag_last``, ``frag_data[255:0]``
+     - 259
      - east, M4
-     - y = 3.2 to 87.4, below the notch
+     - y = 0 to 89.91, below the notch
+     - y = 3.0 to 82.9
 
 Supplies
 --------
 
 ``VDD`` and ``VSS`` are the block's M8 and M9 straps, 1.6 um wide, each pair at a pitch of 21.6 um. The chip's
-straps should land on them at that pitch or a multiple of it. Signals stay on M2 to M7, so the chip can route over
-the block on M8 and M9 between the straps.
+straps should land on them at that pitch or a multiple of it. The table gives the straps' lower left edges in the
+committed abstract.
 
-Sign-off's drop analysis feeds the grid at its M9 straps and draws the power of the workload run below. The drop
-is 1.15% (8.0 mV) on each rail against the 3% that the specification allows. The chip's grid down to the M9 straps
-has the remaining 1.85%, since the two drops add. Feeding the straps at bumps rather than along their length adds
-M9's own drop on top (floorplan document, Static drop).
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - direction
+     - ``VDD``
+     - ``VSS``
+     - extent
+   * - M9
+     - vertical
+     - 11 straps at x = 7.48 + 21.6 n um
+     - 11 straps at x = 4.28 + 21.6 n um
+     - from y = 1.071 um up to 178.749 um, and only up to 88.91 um for the six ``VDD`` and five ``VSS`` straps from
+       x = 115.48 um eastwards
+   * - M8
+     - horizontal
+     - 8 straps at y = 7.48 + 21.6 n um
+     - 9 straps at y = 4.28 + 21.6 n um
+     - from x = 1.08 um to 232.632 um below the notch, and to 115.856 um beside it
+
+Signals stay on M2 to M7 (run K's build, where sign-off finds no signal wire on M1, M8 or M9), so the chip can
+route over the block on M8 and M9 between the straps.
+
+Sign-off's drop analysis feeds the grid at its M9 straps and draws the workload's power (below) at the typical 0.7
+V. In run K it reads 1.57% (10.96 mV) on ``VDD``, against the 3% that the specification allows on each rail. Its
+reports in run K's build put that worst point at the clock buffer of vertex bank 0 near the north edge, and give
+1.15% (8.07 mV) on ``VSS``. The block's drop and the chip's add, so the chip's grid down to the M9 straps has 1.43%
+left. Feeding the straps at bumps rather than along their length adds M9's own drop on top (floorplan document,
+Static drop). The fakerams' share of the power rests on their typical-only view, so the drop is an estimate.
 
 Power
 -----
 
-On the workload run of the testbench at 909 ps and the typical corner, sign-off's power check gives 78.3 mW: 47.0 mW in the seven fakerams by their Liberty tables, 5.2 mW in the clock
-trees and 1.05 mW of leakage. The fakerams' figure rests on their typical-only view and is an estimate.
+On the workload run of the testbench at 909 ps and the typical corner, sign-off's power check in run K gives
+77.28 mW, with 1.01 mW of leakage. The split below is sign-off's report in run K's build.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - power (mW)
+   * - the seven fakerams, as sign-off counts them (estimate, typical-only view)
+     - 47.0
+   * - standard cells, the total less the fakerams
+     - 30.27
+   * - clock power, sign-off's figure
+     - 5.09
 
 Clocks
 ------
@@ -243,26 +208,34 @@ Clocks
    * - ``clk``
      - 909
      - SS / TT / FF
-     - 230.1-303.7 / 166.9-223.6 / 131.3-178.8
-     - 263.6 / 193.9 / 154.2
-     - 12.1 / 10.8 / 9.4
+     - 229.5-314.8 / 167.5-233.7 / 130.9-187.4
+     - 259.9 / 191.1 / 151.8
+     - 8.8 / 9.0 / 9.9
    * - ``fabric_clk``
      - 1250
      - SS / TT / FF
-     - 112.6-127.8 / 82.6-94.1 / 65.2-75.0
-     - 122.6 / 89.8 / 71.3
-     - 3.6 / 3.4 / 3.2
+     - 114.8-130.6 / 84.7-96.0 / 66.7-76.5
+     - 128.2 / 93.9 / 74.4
+     - 4.6 / 2.9 / 2.8
 
-The insertion delays are sign-off's timer without derates over every clock pin of the domain, fakerams
-included, from ``make model-table``. The mean arrivals and port skews are sign-off's clock check, with its 5%
-derates, over the registers (the mean of early and late) and over the registers on port paths.
-Sign-off's clock skew figure is 41.4 ps, and the clock slew at the registers is 27.7 ps at most at TT.
-The two clocks are asynchronous, and all crossings lie inside the parameter FIFO, bounded to one core period.
+The insertion delays are sign-off's timer without derates over every clock pin of the domain, fakerams included,
+counted from the clock pin (``make model-table`` on run K's build). The greatest ``clk`` insertion delay ends at
+the clock pin of vertex bank 3, whose load comes from the fakeram's typical-only view, so that figure is an
+estimate. The mean arrivals (run K) and port skews (run K's build) are sign-off's ``clocks`` check, with its 5%
+derates, over the registers (the mean of early and late) and over the 412 ``clk`` and 1,035 ``fabric_clk``
+registers on port paths. Sign-off times each clock from the input of the ``BUFx4_ASAP7_75t_L`` that the constraints
+put in front of every input pin, clock pins included, so the mean arrivals hold that driver's delay (12.4 ps for
+``clk`` at SS without derates, in the model-table session on run K's build). In run K sign-off's clock skew figure
+is 39.3 ps, and the clock slew at the registers is 31.1 ps at most, at TT. The two clocks are asynchronous, and all
+crossings lie inside the parameter FIFO, bounded to one core period.
 
-Port budgets count from the mean arrival at the registers. The chip's tree must therefore treat the block's
-``clk`` pin as a sink with that mean as its insertion delay (263.6 ps at SS), balanced against the rasterizer's
-and the fragment pipe's registers, and likewise ``fabric_clk`` against the fabric's. A ``clk`` that reaches the
-pin later than that moves every port path of the block by the same amount.
+Port budgets count from the mean arrival at the registers. The chip's tree must therefore treat the block's ``clk``
+pin as a sink whose insertion delay is the block's tree up to that mean, balanced against the rasterizer's and the
+fragment pipe's registers, and likewise ``fabric_clk`` against the fabric's. After the pin, the reference register
+from which sign-off counts the budgets is clocked 247.8 ps later at SS, 182.2 ps at TT and 144.8 ps at FF for
+``clk``, and 122.8, 89.9 and 71.3 ps for ``fabric_clk`` (``make model-table`` on run K's build). A ``clk`` that
+reaches the pin later than the neighbours' registers expect moves every port path of the block by the same amount.
+How far the arrival may move before a budget breaks is given under Interface budgets.
 
 Interface budgets
 -----------------
@@ -292,9 +265,46 @@ Interface budgets
      - 4 fF
 
 Every input is assumed to be driven by a ``BUFx4_ASAP7_75t_L``. The minimum delays are 0, and the block holds
-its hold checks against them. ``cov_ready`` is the one output with logic between the pins: ``cov_data`` reaches
-it combinationally, in 149 ps between the two budgets, and that path is the block's worst setup path at +1.3 ps
-at SS.
+its hold checks against them. ``cov_ready`` is the one output with logic between the pins. ``cov_data`` reaches
+it combinationally, in the 149 ps that the two budgets leave (909 - 365 - 365 - 30), and in run K that path is
+the block's worst setup path at +16.1 ps at SS (``cov_data[16]`` to ``cov_ready``).
+
+``make compare-liberty`` checks that a top timed with the models keeps these budgets. It reads each model at
+20 ps of slew and the loads above, with 30 ps of setup and 8 ps of hold uncertainty and a 5% derate on the
+models' delays, and checks input setup and hold, output setup and hold and the path through ``cov_ready`` against
+the budgets, with the registers at the mean arrival. In run K every check kept its margin at every corner. The
+windows of mean arrival within which every budget holds are from the same comparison's reports in run K's build.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - least margin (ps)
+     - check
+     - ``clk`` arrival that keeps every budget (ps)
+     - ``fabric_clk`` arrival that keeps every budget (ps)
+   * - SS
+     - +13.6
+     - ``cov_data[14]`` through ``cov_ready``, setup
+     - 225.7 to 285.9
+     - 56.2 to 282.5
+   * - TT
+     - +42.3
+     - ``scan_in[14]`` input hold on ``fabric_clk``
+     - 139.8 to 240.4
+     - 49.8 to 195.4
+   * - FF
+     - +26.6
+     - ``scan_in[14]`` input hold on ``fabric_clk``
+     - 114.2 to 181.6
+     - 46.2 to 144.3
+
+The arrivals of the Clocks table lie inside every window. Run K's comparison placed the registers at release
+1.0's mean arrivals moved by the models' change in least insertion delay (262.8 ps for ``clk`` at SS), and from
+commit e76d972 on ``make compare-liberty`` takes run K's own arrivals. The windows, and the margin at SS on a
+path between two ports, do not depend on that choice, while the margins at TT and FF do. The generated table
+"Timing models of release 3.0 against release 2.0" (``make liberty-table``) sets each model beside release 2.0's
+by port group and for the clock pins.
 
 Resets
 ------
@@ -307,16 +317,22 @@ Either reset may be asserted alone and in either order. Either one flushes the p
 on resets says, from the oldest tile that the rasterizer has not released, and after a core reset the rasterizer
 visits every tile again from that one.
 
+The fabric side must follow one rule that release 1.1 added to the stream contract. After a fabric reset alone it
+sends a valid configuration packet ahead of the first block, blocks that the parser drops included, because a
+configuration packet accepted just before the reset may or may not have been loaded (specification, "Parameter
+stream"). After a core reset K = 1 with 8-bit deltas is in force until a valid configuration packet arrives.
+
 Scan
 ----
 
-The block has sixteen chains, fourteen on ``clk`` (1,226 or 1,227 flops) and two on ``fabric_clk`` (525 and
-526), 18,223 scan flops in all. ``scan_en`` high selects shift in every flop and opens every clock gate, and the
-``shift`` mode times shift and capture at 5 ns. ASAP7's scan flop has only an inverted output, and each flop takes
-the previous one's inverted output on its scan input, so a bit inverts at every flop. A pattern loaded into a
-chain of length n appears at ``scan_out`` inverted when n is odd, and the state of the k-th flop from the chain's
-end comes out inverted when k is odd. ``make scan-shift`` shifts a random pattern through every chain of the
-final netlist.
+The block has sixteen chains, fourteen on ``clk`` (1,228 or 1,229 flops) and two on ``fabric_clk`` (526 and
+525), 18,254 scan flops in all (run K, final floorplan and chain check, with the chain lengths from run K's
+build). ``scan_en`` high selects shift in every
+flop and opens every clock gate, and the ``shift`` mode times shift and capture at 5 ns. ASAP7's scan flop has
+only an inverted output, and each flop takes the previous one's inverted output on its scan input, so a bit
+inverts at every flop. A pattern loaded into a chain of length n appears at ``scan_out`` inverted when n is odd,
+and the state of the k-th flop from the chain's end comes out inverted when k is odd. ``make scan-shift`` shifts a
+random pattern through every chain of the final netlist, and passed on 16 of 16 in run K.
 
 Timing models
 -------------
@@ -328,12 +344,212 @@ at sign-off's slews and the constraints' loads. Setup and hold of an input are t
 sign-off's with its 5% derates, which the models' checks carry too. Clock to output, the combinational arc and
 the insertion delays are against sign-off without derates, because the models carry none on their delay arcs,
 and the top's timer applies its own. Capacitance is the pin's and its net's. The figures below are the worst of
-each group of pins, in ps unless marked, from run V's build.
+each group of pins, in ps unless marked, from ``make model-table`` on run K's build.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
+     - SS: model / sign-off (difference)
+     - TT
+     - FF
+   * - setup of param_valid, param_data on fabric_clk
+     - 196.3 / 192.6 (+3.7)
+     - 121.7 / 119.6 (+2.1)
+     - 84.3 / 82.8 (+1.5)
+   * - hold of param_valid, param_data on fabric_clk
+     - 43.7 / 43.3 (+0.4)
+     - 39.6 / 39.1 (+0.6)
+     - 36.5 / 35.6 (+0.8)
+   * - setup of cov_valid, cov_data on clk
+     - 224.4 / 223.7 (+0.7)
+     - 145.1 / 144.3 (+0.8)
+     - 107.3 / 105.6 (+1.7)
+   * - hold of cov_valid, cov_data on clk
+     - 165.2 / 165.9 (-0.7)
+     - 123.9 / 124.0 (-0.1)
+     - 106.0 / 105.9 (+0.0)
+   * - setup of frag_ready on clk
+     - 154.0 / 151.8 (+2.1)
+     - 98.3 / 97.8 (+0.4)
+     - 68.8 / 68.9 (-0.1)
+   * - hold of frag_ready on clk
+     - 180.3 / 179.4 (+0.9)
+     - 133.2 / 132.2 (+1.0)
+     - 106.7 / 105.2 (+1.5)
+   * - clk to frag_valid, frag_data, frag_last, late
+     - 533.5 / 523.8 (+9.7)
+     - 368.6 / 361.6 (+7.0)
+     - 274.3 / 269.0 (+5.3)
+   * - clk to frag_valid, frag_data, frag_last, early
+     - 369.8 / 368.8 (+0.9)
+     - 261.2 / 259.4 (+1.7)
+     - 198.3 / 196.7 (+1.7)
+   * - clk to cov_ready, late
+     - 696.3 / 685.2 (+11.1)
+     - 486.2 / 478.1 (+8.1)
+     - 367.9 / 362.3 (+5.6)
+   * - clk to cov_ready, early
+     - 463.6 / 459.5 (+4.1)
+     - 334.0 / 331.0 (+3.0)
+     - 259.6 / 257.2 (+2.4)
+   * - fabric_clk to param_ready, late
+     - 458.4 / 447.6 (+10.8)
+     - 311.1 / 303.7 (+7.4)
+     - 227.4 / 222.3 (+5.1)
+   * - fabric_clk to param_ready, early
+     - 343.4 / 337.3 (+6.2)
+     - 238.3 / 233.8 (+4.5)
+     - 175.8 / 172.7 (+3.1)
+   * - cov_data to cov_ready, late
+     - 127.2 / 125.1 (+2.1)
+     - 93.4 / 91.4 (+2.1)
+     - 76.0 / 74.2 (+1.7)
+   * - cov_data to cov_ready, early
+     - 70.0 / 69.9 (+0.1)
+     - 52.0 / 51.9 (+0.1)
+     - 42.0 / 41.9 (+0.1)
+   * - clk pin capacitance (fF)
+     - 6.24 / 6.57 (-0.33)
+     - 6.33 / 6.66 (-0.33)
+     - 6.47 / 6.80 (-0.33)
+   * - clk insertion delay, min
+     - 231.5 / 229.5 (+2.0)
+     - 169.5 / 167.5 (+2.0)
+     - 132.8 / 130.9 (+1.8)
+   * - clk insertion delay, max (estimate)
+     - 315.9 / 314.8 (+1.1)
+     - 234.8 / 233.7 (+1.2)
+     - 188.4 / 187.4 (+1.0)
+   * - fabric_clk pin capacitance (fF)
+     - 3.11 / 3.15 (-0.04)
+     - 3.20 / 3.24 (-0.04)
+     - 3.34 / 3.38 (-0.04)
+   * - fabric_clk insertion delay, min
+     - 116.6 / 114.8 (+1.8)
+     - 86.2 / 84.7 (+1.4)
+     - 68.0 / 66.7 (+1.3)
+   * - fabric_clk insertion delay, max
+     - 132.5 / 130.6 (+1.9)
+     - 97.6 / 96.0 (+1.6)
+     - 77.8 / 76.5 (+1.3)
+
+Every difference over 3 ps has the model reading more than sign-off, and the largest are the late
+clock-to-output rows (up to +11.1 ps at SS), which is on the safe side for setup at the receiving registers. Two
+groups go the other way:
+
+- The early clock-to-output rows (``param_ready`` up to +6.2 ps, ``cov_ready`` up to +4.1 ps, ``frag_*`` up to
+  +1.7 ps) have the model's output change later than sign-off's. A top that checks hold at the receiving
+  registers with the models reads up to 6.2 ps optimistic there, and should keep that margin or time the block
+  flat.
+- The hold of ``cov_*`` reads 0.7 ps less in the slow model than in sign-off.
+
+The models are what the layout tool's own timer reads on its own extraction, so the differences lie between that
+extraction and timer and sign-off's. Their causes were traced on release 1.0's layout (last section) and not
+again on release 3.0's.
+
+The references differ too. Sign-off counts a port budget from the clock arrival at a reference register near the
+mean of the block's registers (247.8 ps after the ``clk`` pin at SS), while the models count every arc from the
+pin and carry the block's insertion delay inside their setup, hold and clock-to-output figures. A top timed with
+the models therefore needs no separate allowance for the block's tree.
+
+Flat timing
+-----------
+
+The block is one flat level, and its timing is signed off on the whole netlist. In run K the worst setup path
+keeps +16.1 ps at SS (``cov_data[16]`` to ``cov_ready``), and register and macro paths keep +16.3 ps (``make
+slack-classes``). The worst hold path keeps +9.6 ps at FF in both modes (``u_setup_pipe.assembly[2].x[1]`` to
+``x[4]`` on its scan input), and port paths +18.8 ps, each beyond the 30 and 8 ps of uncertainty. Flat timing of
+a block inside a chip has read hold 4 to 6 ps worse than the block alone, so a flat run of the shader core with
+this netlist and SPEF must check these margins again, hold first.
+
+Estimated or open
+-----------------
+
+- The fakerams have only a typical view. Sign-off derates their delays by 10% on both sides, and their power, the
+  drop where it rests on that power, the greatest ``clk`` insertion delay and any model arc through them are
+  estimates.
+- The early clock-to-output arcs of the models read up to 6.2 ps optimistic for hold at the receiving registers
+  (Timing models), and the causes of the differences were not traced on release 3.0's layout.
+- How close the router brings signal wires to the notch was measured on release 1.0's layout only, and the final
+  floorplan check's self-test with shapes planted in the notch was played on the final DEFs of release 1.0's
+  layout (runs S and V). On run K's final DEF the check itself passed.
+- The copy link of the final netlist's equivalence chain is proven only from the all-zero power-up state, and
+  ``make equiv-copies`` on release 3.0's databases ended without an answer (release notes of release 3.0, Known
+  limitations, which also list the stage spread estimate after the broadcast copies).
+
+Releases 1.0 to 2.0
+-------------------
+
+Releases 1.0 (e00e2fe, run V), 1.1 (8a7ef7d, run Y) and 2.0 (3aed42b, run R, not signed off) share one outline,
+one set of pin coordinates and one grid. Release 1.1 is release 1.0's layout with an ECO in the packet parser, so
+its clock tree is release 1.0's too, and release 2.0 was laid out anew in the same box. Port behaviour,
+constraints, budgets, resets and scan rules are those above. What each release changed for the integrator is in
+the release notes of release 1.0 (What the integrator takes), of release 1.1 (What changed for the integrator)
+and of release 2.0 (What changes for the integrator). Several of the figures below are held in no other document,
+and each names its run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - releases 1.0 to 2.0
+   * - abstract
+     - ``views/attr_interp.lef``, which releases 1.1 and 2.0 keep (release 2.0's ``views/attr_interp-2.0.lef``
+       equals it below its first line)
+   * - timing models
+     - ``views/attr_interp_slow.lib``, ``_typical.lib``, ``_fast.lib`` (1.0), ``views/attr_interp-1.1_*.lib``
+       (1.1), ``views/attr_interp-2.0_*.lib`` (2.0)
+   * - bounding box and notch
+     - 246.456 x 189.54 um (46,713.3 um2), notch from (123.228, 94.77) to (246.456, 189.54) um
+   * - obstructions on every layer
+     - (0, 0) to (246.456, 94.77) um and (0, 94.77) to (123.228, 189.54) um
+   * - pins, same layers, edges and order (every centre in "Pins of release 3.0")
+     - ``param_*`` group y = 45.1 to 78.0, ``scan_in`` x = 19.9 to 21.3, ``scan_en`` x = 43.4, ``scan_out`` x =
+       73.1 to 74.9, ``rst_n`` and ``clk`` x = 123.3 and 123.4, ``cov_*`` x = 129.2 to 244.4, ``frag_*`` y = 3.2 to
+       87.4
+   * - static drop and the chip's share of 3%
+     - 1.15% (8.0 mV) and 1.85% left (1.0, run V), 1.13% and 1.87% left (2.0, run R)
+   * - power on the workload (1.0, run V)
+     - 78.3 mW, of it 47.0 mW in the fakerams, 5.2 mW in the clock trees and 1.05 mW of leakage
+   * - scan (1.0, run V)
+     - fourteen chains of 1,226 or 1,227 flops on ``clk`` and two of 525 and 526 on ``fabric_clk``, 18,223 scan
+       flops
+   * - worst setup and hold inside the block
+     - +1.3 ps at SS (``cov_data`` to ``cov_ready``, register paths +13.2 ps) and +2.4 ps at FF (1.0, run V, and
+       1.1, run Y), +6.1 ps at SS (``scan_out[11]``) and +7.9 ps at FF (2.0, run R)
+
+Release 1.0's clock arrivals are below (run V, from the same checks and ``make model-table`` as above). Sign-off's
+clock skew figure was 41.4 ps and the clock slew at the registers 27.7 ps at most, at TT, and the reference
+register lay 249.0 ps after the ``clk`` pin at SS. Release 2.0's records give no clock arrivals. Its own tree
+is carried in its timing models, whose insertion delays the generated table "Timing models of release 3.0
+against release 2.0" sets beside release 3.0's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock, release 1.0
+     - corner
+     - insertion delay, min to max (ps)
+     - mean arrival at the registers (ps)
+     - port skew (ps)
+   * - ``clk``
+     - SS / TT / FF
+     - 230.1-303.7 / 166.9-223.6 / 131.3-178.8
+     - 263.6 / 193.9 / 154.2
+     - 12.1 / 10.8 / 9.4
+   * - ``fabric_clk``
+     - SS / TT / FF
+     - 112.6-127.8 / 82.6-94.1 / 65.2-75.0
+     - 122.6 / 89.8 / 71.3
+     - 3.6 / 3.4 / 3.2
+
+Release 1.0's models against sign-off, taken as above from run V's build:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure, release 1.0
      - SS: model / sign-off (difference)
      - TT
      - FF
@@ -401,10 +617,10 @@ each group of pins, in ps unless marked, from run V's build.
      - 233.4 / 230.1 (+3.3)
      - 170.3 / 166.9 (+3.3)
      - 134.8 / 131.3 (+3.5)
-   * - clk insertion delay, max
-     - 306.3 / 303.7 (+2.6) (estimate)
-     - 226.2 / 223.6 (+2.6) (estimate)
-     - 181.1 / 178.8 (+2.3) (estimate)
+   * - clk insertion delay, max (estimate)
+     - 306.3 / 303.7 (+2.6)
+     - 226.2 / 223.6 (+2.6)
+     - 181.1 / 178.8 (+2.3)
    * - fabric_clk pin capacitance (fF)
      - 1.68 / 1.72 (-0.04)
      - 1.77 / 1.81 (-0.04)
@@ -418,42 +634,18 @@ each group of pins, in ps unless marked, from run V's build.
      - 94.7 / 94.1 (+0.5)
      - 75.5 / 75.0 (+0.4)
 
-Every difference over 3 ps has the model reading more than sign-off. The models are what the layout tool's
-own timer reads on its own extraction (on run S's layout, the latest ``clk`` to ``cov_ready`` path read within
-0.2 ps of the slow model in that tool), so the differences lie between that extraction and timer and
-sign-off's. The causes below were traced on run S's layout, where the table read alike:
+Every difference over 3 ps had the model reading more than sign-off. The early clock-to-output rows
+(``cov_ready`` +3.8 to +6.6 ps, ``frag_*`` about +3 ps) had the model's output change later than sign-off's, so
+a top that checked hold at the receiving registers with these models read up to 6.6 ps optimistic there.
 
-- Wire capacitance. The layout tool's extraction reads about 11% more than sign-off's on the median net, which
-  makes the clock-to-output rows 3 to 7 ps slower in the models. The ``clk`` port's own net goes the other way,
-  which is the whole -0.37 fF of its capacitance row.
-- Cell delay. On the shortest ``frag_ready`` path one AO221x1 reads about 6 ps less in the layout tool than in
-  sign-off at the same slew, so the model asks for 7 to 11 ps more hold there than sign-off found. That is on
-  the safe side for the top. We did not trace why the two timers differ on that cell.
-- The early clock-to-output rows (``cov_ready`` +3.8 to +6.6 ps, ``frag_*`` about +3 ps) have the model's output
-  change later than sign-off's. A top that checks hold at the receiving registers with the models reads up to
-  6.6 ps optimistic there, and should keep that margin or time the block flat.
-- The greatest ``clk`` insertion delay ends at a fakeram's clock pin, whose load comes from its typical-only
-  view, so that row is an estimate. No other boundary path passes a fakeram.
+The differences were traced on run S's layout, which shares run V's floorplan, grid and placement, and whose
+wires differ from the clock tree on. There the latest ``clk`` to ``cov_ready`` path read within 0.2 ps of the
+slow model in the layout tool's own timer. The layout tool's extraction read about 11% more wire capacitance than
+sign-off's on the median net, which made the clock-to-output rows 3 to 7 ps slower in the models, and the
+``clk`` port's own net went the other way, which is the whole -0.37 fF of its row. On the shortest
+``frag_ready`` path one AO221x1 read about 6 ps less in the layout tool than in sign-off at the same slew, so the
+model asked for 7 to 11 ps more hold there. Why the two timers differ on that cell was not traced.
 
-The references differ too. Sign-off counts a port budget from the clock arrival at a reference register near
-the mean of the block's registers (249.0 ps after the ``clk`` pin at SS, without derates), while the models
-count every arc from the pin and carry the block's insertion delay inside their setup, hold and clock-to-output
-figures. A top timed with the models therefore needs no separate allowance for the block's tree.
-
-Flat timing
------------
-
-The block is one flat level, and its timing is signed off on the whole netlist. Inside it, the worst setup path
-keeps +1.3 ps at SS (``cov_data`` to ``cov_ready``, register paths +13.2 ps), and the worst hold path +2.4 ps at
-FF (a scan path into the setup pipe's word queue), each beyond the 30 and 8 ps of uncertainty. Flat timing of a
-block inside a chip has read hold 4 to 6 ps worse than the block alone, so a flat run of the shader core with this
-netlist and SPEF must check these margins again, hold first.
-
-Estimated or open
------------------
-
-- The fakerams have only a typical view. Sign-off derates their delays by 10% on both sides, and their power and
-  any model arc through them are estimates.
-- Hold keeps +2.4 ps at FF inside the block, less than the 4 to 6 ps that flat timing can take (above).
-- The copy link of the final netlist's equivalence chain is proven only from the all-zero power-up state
-  (README, open items).
+On run S's final DEF, signal wires and vias ran up to 0.05 um from the notch's west edge and 0.09 um from its
+floor. The final floorplan check found no shape in the notch of run V's final DEF, and its self-test failed on a
+cell, a wire segment, a via, a patch and a grid strap planted in the notch of run S's and run V's final DEFs.

@@ -397,10 +397,13 @@ Size
 
 The plan put the block at about 50,000 cells, from a unit table that summed to about 53,500. The first synthesis of the
 full RTL gave 67,189 cells, from which the outline of releases 1.0 to 2.0 was sized (floorplan document, Outline;
-release 3.0's outline follows the chip's cap instead), and the frozen RTL gives 69,198 cells with 18,196 registers. We keep the design as it is and correct the plan to the measured size. The measured
-column below is ``scripts/cell_report.py`` on the synthesized netlist of the signed-off run, the ``make -k signoff`` at
-b3deff5 from an empty build folder (RTL 226ba88, run S in the README). Macros are not counted, and the corrected plan
-is the measured count rounded to the nearest hundred.
+release 3.0's outline follows the chip's cap instead). The frozen RTL of release 1.0 gave 69,198 cells with 18,196
+registers. Release 1.1's change to the packet parser, folded into the RTL for release 2.0, brings the RTL of releases
+2.0 and 3.0 to 69,307 cells by sign-off's count in run K, with the same 18,196 registers (run K's build). We keep the
+design as it is and correct the plan to the measured size. The measured column below is ``scripts/cell_report.py`` on
+release 1.0's synthesized netlist, from the ``make -k signoff`` at b3deff5 from an empty build folder (RTL 226ba88, run
+S in the release history), and was not counted again for the later RTL. Macros are not counted, and the corrected plan is the
+measured count rounded to the nearest hundred.
 
 .. list-table::
    :header-rows: 1

@@ -3,7 +3,7 @@ Release 1.0
 
 Release 1.0 of ``attr_interp`` is commit e00e2fe. It is the frozen RTL of commit 226ba88 on the
 layout that the flow of e00e2fe builds, and its sign-off run is a ``make -k signoff`` at that commit from an
-empty build folder in a clean checkout (run V in the README), which ended in SIGNOFF PASS with every own script
+empty build folder in a clean checkout (run V in the release history), which ended in SIGNOFF PASS with every own script
 passing. Sign-off's ``--release`` run on the same build (run X) also ended in SIGNOFF PASS, its record check
 included. ``make views`` in the same build folder wrote the hand-off views. The record of both runs is
 ``runs/release-1.0.rst``.

@@ -8,7 +8,7 @@ such a packet was loaded, and one bad write corrupted every later tile until the
 reset. The specification's section on the parameter stream and the interface document give the outcome, with
 examples.
 
-A ``make -k signoff`` at 8a7ef7d from an empty build folder in a clean checkout (run Y in the README) built
+A ``make -k signoff`` at 8a7ef7d from an empty build folder in a clean checkout (run Y in the release history) built
 release 1.0 from the RTL and then the ECO on its final database, and ended in SIGNOFF PASS for both
 configurations, with every own script passing on each database. Sign-off's ``--release`` run on the ECO's configuration in the same build (run Z) ended in SIGNOFF PASS,
 with 31 checks passed, its lock and record checks included. The record of the ECO, with its

@@ -8,7 +8,7 @@ standard-cell power on the workload at least 15% under the baseline's, is missed
 SIGNOFF OPEN with that goal on the pending list. Release 1.1 (commit 8a7ef7d) stays the signed-off release.
 
 One ``make -k signoff THREADS=8`` at 3aed42b from an empty build folder in a clean checkout beside the locked
-limits (run R in the README) built release 2.0 from the RTL, wrote its views, which equal the committed ones
+limits (run R in the release history) built release 2.0 from the RTL, wrote its views, which equal the committed ones
 (``rebuilt``, 4 of 4), and ended in SIGNOFF OPEN: 28 checks passed, lock included, and the one item open is the
 power goal, listed in ``signoff/pending``. Every own script passed on the same database: routed stage spread 31.4
 ps, SLVT 10.0% of the design's cells, scan shift through 16 of 16 chains, the four-state reset check, the final

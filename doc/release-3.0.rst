@@ -8,7 +8,7 @@ so are the pins' names, edges, layers and order. The macros and every pin moved 
 document, Outline, Macros and Pins). **Release 3.0 is signed off.**
 
 One ``make -k signoff THREADS=8`` at b66197b from an empty build folder in a clean checkout beside the locked limits
-(run K in the README) built release 3.0 from the RTL, wrote its views, which equal the committed ones (``rebuilt``,
+(run K in the release history) built release 3.0 from the RTL, wrote its views, which equal the committed ones (``rebuilt``,
 4 of 4), and ended in **SIGNOFF PASS** with 30 checks passed, lock, goals (13 of 13) and faults (5 of 5) included.
 Every own script of ``make signoff`` passed on the same database. Excerpts of both runs' reports are in
 ``runs/release-3.0.rst``. ``runs/signoff.csv`` is the record that this run
@@ -115,8 +115,8 @@ mW, 4,536 hold buffers in 364 um2 at 0.74 mW, against 5,768 in 474 um2 at 0.86 m
 What changes for the integrator
 -------------------------------
 
-The integration notes (section "Release 3.0") give the new abstract, the outline and notch, every pin's coordinate,
-the clock arrivals per corner and the drop. Names, directions, layers, sides and order of the pins, and the
+The integration notes (sections Outline and the notch, Pins, Clocks and Supplies) give the new abstract, the outline
+and notch, every pin's coordinate, the clock arrivals per corner and the drop. Names, directions, layers, sides and order of the pins, and the
 interface budgets, are unchanged. ``doc/liberty-3.0.rst`` (``make liberty-table``) sets each timing model beside release 2.0's
 by port group and for the clock pins. At SS the ``clk`` tree's least insertion delay rose from 206.8 to 229.4 ps,
 the latest late clock-to-output of ``param_ready`` from 409.0 to 459.0 ps, and the worst setup of ``cov_*`` fell from

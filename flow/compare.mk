@@ -73,7 +73,7 @@ LIBERTY_BUDGETS := --period clk=909 --period fabric_clk=1250 --budget param=690 
     --budget scan=40% --uncertainty 30 --hold-uncertainty 8 --derate 5 --load 4 --load param_ready=10 --slew 20
 
 # Mean clock arrival at the registers of release 3.0's layout, sign-off's clock check in run K (integration notes,
-# "Release 3.0"). The script moves these by another model's change in insertion delay, so the base release is held
+# Clocks). The script moves these by another model's change in insertion delay, so the base release is held
 # to the same arrivals shifted to its own tree.
 LIBERTY_ARRIVAL_DIR ?= views
 LIBERTY_ARRIVAL_NAME ?= $(DESIGN_TOP)-3.0

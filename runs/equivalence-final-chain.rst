@@ -37,7 +37,7 @@ of the two links on either side of it.
      - register by register (``make equiv-final``)
      - equal, 74,486 compare points, 5.6 s
 
-All runs used the databases of the signed-off layout (run S of the README) and four threads. Both proofs of
+All runs used the databases of the signed-off layout (run S of the release history) and four threads. Both proofs of
 ``make equiv-final`` compare the 260 outputs and the 653 pins of the seven SRAM macros, with scan enable held
 low.
 

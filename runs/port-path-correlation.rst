@@ -80,7 +80,7 @@ On the layout built with the change
 
 The stages from the tree onward ran again with the change (``make final gds``, commit fff839e, from run S's
 placed database, which the change does not touch), and the whole sign-off run on that layout passed (29 checks,
-run T in the README). The flow and sign-off now read the path within 0.5 ps of each other:
+run T in the release history). The flow and sign-off now read the path within 0.5 ps of each other:
 
 .. code-block:: text
 
