@@ -24,7 +24,12 @@ passed. The commits after b66197b change records, documents, the tools' notes, t
 the clock arrivals at which `make compare-liberty` holds the budgets and the generated pin and model tables. CI
 passed at 9e05508 (run C10) and again at later commits.
 
-The hand-off runs are these:
+The hand-off of release 3.0 closes one gap in the specification: what a block that the parser drops does at a
+full tile table after a fabric reset (specification, Resets; interface document, A header against a full table).
+The new bench `table_wait_tb`, written from those pages, passes its four runs on the RTL and on run K's final
+netlist, and fails three of them on the fault planted for it (`abort_lost_behind_full_table`). The design already
+behaved as specified, so no RTL, constraint or layout source changed, and release 3.0 stays at b66197b. The hand-off
+runs confirm it at the hand-off commit:
 
 | run | what | commit | result |
 |---|---|---|---|
@@ -81,6 +86,8 @@ None of these is a sign-off item. The first two stand in `signoff/pending`.
 - Our equivalence chain proves the copy link only from the all-zero state, and `make equiv-copies` ends without an answer (578 s, exit 2).
 - The drop of 1.57% is above the 1.26% that scaling release 2.0's figure gave, and leaves the chip 1.43% of the 3% (integration notes, Supplies).
 - Release 2.0's verification weaknesses stand, because the RTL and the testbench are the same (release history, Release 2.0).
+- The table-wait bench bounds its own waits where the interface gives none: 7 to 16 beats read ahead of an ordinary waiting header, and 100 core cycles from a release to `param_ready` rising (13 to 20 measured).
+- At the next layout change, the notch query in `flow/3_place.tcl` (an `lmap` whose `expr` calls `continue`) becomes a plain loop over the blockages; it stays now, because any change to a layout source re-heads the committed views.
 
 ## Build, test and sign off
 
