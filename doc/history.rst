@@ -530,9 +530,8 @@ Z and R).
 Runs
 ----
 
-The table lists each run that the documents name by letter, with its commit and record. The hand-off runs N
-(``make -k signoff THREADS=8`` at the hand-off commit) and P (``signoff run --release`` on run N's build) are given
-with their results in the README's status.
+The table lists each run that the documents name by letter, with its commit and record. The hand-off runs N and
+P are also given in the README's status.
 
 .. list-table::
    :header-rows: 1
@@ -541,6 +540,19 @@ with their results in the README's status.
      - what
      - commit
      - record
+   * - N
+     - hand-off of release 3.0: ``make -k signoff THREADS=8`` from an empty build folder in a clean checkout beside
+       the locked limits (SIGNOFF PASS, 30 checks, every own script passed, final DEF equal to run K's)
+     - 040bdb8
+     - ``runs/handoff-3.0.rst``
+   * - P
+     - hand-off of release 3.0: ``signoff run --release`` on run N's build (SIGNOFF PASS, 31 checks)
+     - 040bdb8
+     - ``runs/handoff-3.0.rst``
+   * - T1
+     - the tile-table wait bench on the RTL: four runs pass, three shifted expectations and the planted fault fail
+     - 5f4c83d
+     - ``runs/handoff-3.0.rst``
    * - M
      - release 3.0: ``signoff run --release`` on run K's build from a checkout beside the locked limits (SIGNOFF PASS,
        31 checks)

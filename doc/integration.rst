@@ -272,8 +272,9 @@ the block's worst setup path at +16.1 ps at SS (``cov_data[16]`` to ``cov_ready`
 ``make compare-liberty`` checks that a top timed with the models keeps these budgets. It reads each model at
 20 ps of slew and the loads above, with 30 ps of setup and 8 ps of hold uncertainty and a 5% derate on the
 models' delays, and checks input setup and hold, output setup and hold and the path through ``cov_ready`` against
-the budgets, with the registers at the mean arrival. In run K every check kept its margin at every corner. The
-windows of mean arrival within which every budget holds are from the same comparison's reports in run K's build.
+the budgets, with the registers at the mean arrival of the Clocks table. In run N (``make -k signoff`` at the
+hand-off commit 040bdb8, whose views equal run K's) every check kept its margin at every corner. The windows of
+mean arrival within which every budget holds are from the same comparison's reports in run N's build.
 
 .. list-table::
    :header-rows: 1
@@ -289,20 +290,20 @@ windows of mean arrival within which every budget holds are from the same compar
      - 225.7 to 285.9
      - 56.2 to 282.5
    * - TT
-     - +42.3
-     - ``scan_in[14]`` input hold on ``fabric_clk``
+     - +43.4
+     - ``cov_data[0]`` through ``cov_ready``, hold
      - 139.8 to 240.4
      - 49.8 to 195.4
    * - FF
-     - +26.6
+     - +28.2
      - ``scan_in[14]`` input hold on ``fabric_clk``
      - 114.2 to 181.6
      - 46.2 to 144.3
 
-The arrivals of the Clocks table lie inside every window. Run K's comparison placed the registers at release
-1.0's mean arrivals moved by the models' change in least insertion delay (262.8 ps for ``clk`` at SS), and from
-commit e76d972 on ``make compare-liberty`` takes run K's own arrivals. The windows, and the margin at SS on a
-path between two ports, do not depend on that choice, while the margins at TT and FF do. The generated table
+The arrivals of the Clocks table lie inside every window. Run K's comparison, made before commit e76d972, placed
+the registers at release 1.0's mean arrivals moved by the models' change in least insertion delay (262.8 ps for
+``clk`` at SS) and read +42.3 ps at TT and +26.6 ps at FF (both ``scan_in[14]`` input hold on ``fabric_clk``). The
+windows, and the margin at SS on a path between two ports, do not depend on that choice. The generated table
 "Timing models of release 3.0 against release 2.0" (``make liberty-table``) sets each model beside release 2.0's
 by port group and for the clock pins.
 

@@ -435,6 +435,21 @@ sign-off step, else the flow's own; the floorplan record gives the placement and
      - 9e05508
      - pass
      - ``ci-steps.rst``
+   * - T1
+     - the tile-table wait bench's four runs and its self-test on the RTL
+     - working tree committed as 5f4c83d
+     - 4 of 4 pass; three shifted expectations fail as they must; the planted fault fails three runs
+     - ``handoff-3.0.rst``
+   * - N
+     - hand-off: ``make -k signoff THREADS=8`` in a clean checkout beside the locked limits, 27 min 44 s
+     - 040bdb8
+     - SIGNOFF PASS, 30 checks; every own script passed; final DEF equal to run K's
+     - ``handoff-3.0.rst``
+   * - P
+     - ``signoff run --release`` on run N's build
+     - 040bdb8
+     - SIGNOFF PASS, 31 checks
+     - ``handoff-3.0.rst``
 
 RTL runs
 --------

@@ -16,27 +16,23 @@ on the east edge. The empty northeast quarter is the shader core's tile color bu
 
 ## Status
 
-**Release 3.0 is commit b66197b and is signed off.** Run K, one `make -k signoff THREADS=8` at b66197b from an empty
-build folder in a clean checkout beside the locked limits, built it from the RTL and ended in SIGNOFF PASS with 30
-checks passed, and every own script of `make signoff` passed on the same database. Run M, `signoff run --release` on
-run K's build from a checkout of 9e05508 (the commit of run K's record), ended in SIGNOFF PASS with 31 checks
-passed. The commits after b66197b change records, documents, the tools' notes, the model table script's view name,
-the clock arrivals at which `make compare-liberty` holds the budgets and the generated pin and model tables. CI
-passed at 9e05508 (run C10) and again at later commits.
+**Release 3.0 is commit b66197b and is signed off, and commit 040bdb8 hands it off.** At 040bdb8, run N (`make -k
+signoff THREADS=8` from an empty build folder in a clean checkout beside the locked limits, 27 min 44 s) ended in
+SIGNOFF PASS with 30 checks passed, and every own script of `make signoff` passed on the same database. Its final
+DEF equals run K's byte for byte, its views equal the committed ones, and its record equals run K's. Run P
+(`signoff run --release` on run N's build, same checkout) ended in SIGNOFF PASS with 31 checks passed. Release 3.0
+itself was signed off at b66197b by run K (SIGNOFF PASS, 30 checks) and run M (`--release`, 31 checks). Record
+`runs/handoff-3.0.rst`. The commits after 040bdb8 change only records and the integration notes' budget margins,
+which they take from run N. CI: see the runs table in the release history.
 
-The hand-off of release 3.0 closes one gap in the specification: what a block that the parser drops does at a
-full tile table after a fabric reset (specification, Resets; interface document, A header against a full table).
-The new bench `table_wait_tb`, written from those pages, passes its four runs on the RTL and on run K's final
-netlist, and fails three of them on the fault planted for it (`abort_lost_behind_full_table`). The design already
-behaved as specified, so no RTL, constraint or layout source changed, and release 3.0 stays at b66197b. The hand-off
-runs confirm it at the hand-off commit:
+The hand-off closes one gap in the specification: what a block that the parser drops does at a full tile table
+after a fabric reset (specification, Resets; interface document, A header against a full table). The new bench
+`table_wait_tb`, written from those pages, passes its four runs on the RTL and on the final netlist, and fails
+three of them on the fault planted for it (`abort_lost_behind_full_table`). The design already behaved as
+specified, so no RTL, constraint or layout source changed.
 
-| run | what | commit | result |
-|---|---|---|---|
-| N | `make -k signoff THREADS=8` from an empty build folder in a clean checkout beside the locked limits | the hand-off commit | `<to be filled>` |
-| P | `signoff run --release` on run N's build | the hand-off commit | `<to be filled>` |
-
-Every figure in the two tables below comes from run K, except the utilization at the floorplan and after placement.
+Every figure in the two tables below comes from run K, except the utilization at the floorplan and after placement;
+run N read every sign-off figure the same.
 
 | target (specification) | release 3.0 | run |
 |---|---|---|
@@ -86,6 +82,7 @@ None of these is a sign-off item. The first two stand in `signoff/pending`.
 - Our equivalence chain proves the copy link only from the all-zero state, and `make equiv-copies` ends without an answer (578 s, exit 2).
 - The drop of 1.57% is above the 1.26% that scaling release 2.0's figure gave, and leaves the chip 1.43% of the 3% (integration notes, Supplies).
 - Release 2.0's verification weaknesses stand, because the RTL and the testbench are the same (release history, Release 2.0).
+- Sign-off's mutant 23 (`rtl/setup_pipe.v`, the round-robin pointer of the vertex ports) survives: it keeps every result and only lengthens runs by a few cycles, which no specified figure fixes (record `runs/handoff-3.0.rst`).
 - The table-wait bench bounds its own waits where the interface gives none: 7 to 16 beats read ahead of an ordinary waiting header, and 100 core cycles from a release to `param_ready` rising (13 to 20 measured).
 - At the next layout change, the notch query in `flow/3_place.tcl` (an `lmap` whose `expr` calls `continue`) becomes a plain loop over the blockages; it stays now, because any change to a layout source re-heads the committed views.
 
@@ -112,7 +109,7 @@ every result and is never committed.
 | 1.0 | e00e2fe | the frozen RTL (226ba88) in the 246.456 x 189.54 um box | signed off: run V (SIGNOFF PASS, 29 checks), run X `--release` (SIGNOFF PASS, 30 checks) | `doc/release-1.0.rst`, `runs/release-1.0.rst` |
 | 1.1 | 8a7ef7d | release 1.0 with an ECO in the packet parser, which pops an invalid configuration packet and changes nothing | signed off: run Y (SIGNOFF PASS for both configurations), run Z `--release` (SIGNOFF PASS, 31 checks) | `doc/release-1.1.rst`, `runs/eco-1.1.rst` |
 | 2.0 | 3aed42b | release 1.1's function laid out anew, with hold margin, 62 spare groups and power recovery | **not signed off**: run R ended in SIGNOFF OPEN, because its own goal of 15% less standard-cell power was missed after three attempts (30.328 mW against at most 26.244 mW); release 3.0 does not claim that goal | `doc/release-2.0.rst`, `runs/release-2.0.rst`, `runs/power-2.0.rst`, `runs/verification-2.0.rst` |
-| 3.0 | b66197b | release 2.0's design in a box 10% smaller | signed off: run K (SIGNOFF PASS, 30 checks), run M `--release` (SIGNOFF PASS, 31 checks) | `doc/release-3.0.rst`, `runs/release-3.0.rst`, `runs/floorplan-3.0.rst` |
+| 3.0 | b66197b | release 2.0's design in a box 10% smaller | signed off: run K (SIGNOFF PASS, 30 checks), run M `--release` (SIGNOFF PASS, 31 checks); handed off at 040bdb8 with runs N (SIGNOFF PASS, 30 checks) and P `--release` (SIGNOFF PASS, 31 checks) | `doc/release-3.0.rst`, `runs/release-3.0.rst`, `runs/floorplan-3.0.rst`, `runs/handoff-3.0.rst` |
 
 An earlier release is built from a clone or worktree at its own commit, because its views' first line names the last
 commit of their sources and sign-off's `rebuilt` check compares them byte for byte. An export without history does
