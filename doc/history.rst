@@ -549,6 +549,11 @@ P are also given in the README's status.
      - hand-off of release 3.0: ``signoff run --release`` on run N's build (SIGNOFF PASS, 31 checks)
      - 040bdb8
      - ``runs/handoff-3.0.rst``
+   * - C14
+     - CI (``.ci/run``) from a clean clone with an empty home folder beside the locked files: 11 of 11 steps in 7 min
+       45 s, lock passed
+     - fe35b78
+     - ``runs/ci-steps.rst``
    * - T1
      - the tile-table wait bench on the RTL: four runs pass, three shifted expectations and the planted fault fail
      - 5f4c83d

@@ -253,3 +253,35 @@ with lock passing in both sign-off steps.
      - 4
    * - ``view-comparisons``
      - 7
+
+The hand-off adds the step ``table-wait``: the tile-table wait bench's four runs on the RTL and its self-test, in
+which three shifted expectations must fail. ``.ci/run`` at fe35b78 (run C14), from a clean clone beside the locked
+files with an empty home folder, passed 11 of 11 steps in 7 min 45 s, with lock passing in both sign-off steps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - seconds in run C14
+   * - ``model-tests``
+     - 8
+   * - ``signoff-function``
+     - 180
+   * - ``flow``
+     - 42
+   * - ``floorplan-check-selftest``
+     - 5
+   * - ``equivalence``
+     - 19
+   * - ``early``
+     - 140
+   * - ``config-checks``
+     - 39
+   * - ``table-wait``
+     - 7
+   * - ``spares``
+     - 12
+   * - ``netlist-xcheck``
+     - 6
+   * - ``view-comparisons``
+     - 6

@@ -450,6 +450,12 @@ sign-off step, else the flow's own; the floorplan record gives the placement and
      - 040bdb8
      - SIGNOFF PASS, 31 checks
      - ``handoff-3.0.rst``
+   * - C14
+     - CI (``.ci/run``) from a clean clone with an empty home folder beside the locked files: 11 of 11 steps in 7 min
+       45 s
+     - fe35b78
+     - pass
+     - ``ci-steps.rst``
 
 RTL runs
 --------

@@ -23,7 +23,8 @@ DEF equals run K's byte for byte, its views equal the committed ones, and its re
 (`signoff run --release` on run N's build, same checkout) ended in SIGNOFF PASS with 31 checks passed. Release 3.0
 itself was signed off at b66197b by run K (SIGNOFF PASS, 30 checks) and run M (`--release`, 31 checks). Record
 `runs/handoff-3.0.rst`. The commits after 040bdb8 change only records and the integration notes' budget margins,
-which they take from run N. CI: see the runs table in the release history.
+which they take from run N. CI passed 11 of 11 steps at fe35b78 (run C14, from a clean clone beside the locked
+files with an empty home folder, lock passing).
 
 The hand-off closes one gap in the specification: what a block that the parser drops does at a full tile table
 after a fabric reset (specification, Resets; interface document, A header against a full table). The new bench
