@@ -32,8 +32,8 @@ after a fabric reset (specification, Resets; interface document, A header agains
 three of them on the fault planted for it (`abort_lost_behind_full_table`). The design already behaved as
 specified, so no RTL, constraint or layout source changed.
 
-Every figure in the two tables below comes from run K, except the utilization at the floorplan and after placement;
-run N read every sign-off figure the same.
+Every figure in the two tables below comes from run K at b66197b, except the utilization at the floorplan (run F1)
+and after placement (main build at 490dfde); run N at 040bdb8 read every sign-off figure the same.
 
 | target (specification) | release 3.0 | run |
 |---|---|---|
@@ -75,16 +75,19 @@ its endpoint's worst is not listed, but no path of the run is below +16.1 ps.
 | hold at FF, `func` and `shift`; setup, `shift`, SS | at least +6 ps; not negative | +9.6 ps; +53.7 ps |
 | total power, leakage, placed cells | recorded | 77.28 mW, 1.01 mW, 78,734 |
 
-## Open items
+## Closed and open
 
-None of these is a sign-off item. The first two stand in `signoff/pending`.
+Closed at the hand-off (040bdb8): the tile-table wait is specified and tested (run T1 at 5f4c83d, runs N and P at
+040bdb8), the README and the integration notes describe release 3.0, and sign-off passes at the hand-off commit.
 
-- The stage spread estimate after the broadcast copies reads 136.6 ps against 136.3 ps (`make stage-spread-broadcast`).
-- Our equivalence chain proves the copy link only from the all-zero state, and `make equiv-copies` ends without an answer (578 s, exit 2).
-- The drop of 1.57% is above the 1.26% that scaling release 2.0's figure gave, and leaves the chip 1.43% of the 3% (integration notes, Supplies).
+Open, none of them a sign-off item; the first two stand in `signoff/pending`:
+
+- The stage spread estimate after the broadcast copies reads 136.6 ps against 136.3 ps (`make stage-spread-broadcast` on run K's database, b66197b).
+- Our equivalence chain proves the copy link only from the all-zero state (ABC, 126 s in run N at 040bdb8), and `make equiv-copies` ends without an answer (578 s, exit 2, on the main build at 490dfde, whose databases equal run K's).
+- The drop of 1.57% (run K at b66197b, the same in run N) is above the 1.26% that scaling release 2.0's figure gave, and leaves the chip 1.43% of the 3% (integration notes, Supplies).
 - Release 2.0's verification weaknesses stand, because the RTL and the testbench are the same (release history, Release 2.0).
-- Sign-off's mutant 23 (`rtl/setup_pipe.v`, the round-robin pointer of the vertex ports) survives: it keeps every result and only lengthens runs by a few cycles, which no specified figure fixes (record `runs/handoff-3.0.rst`).
-- The table-wait bench bounds its own waits where the interface gives none: 7 to 16 beats read ahead of an ordinary waiting header, and 100 core cycles from a release to `param_ready` rising (13 to 20 measured).
+- Sign-off's mutant 23 (`rtl/setup_pipe.v`, the round-robin pointer of the vertex ports) survives in run N (29 of 30 caught, at 040bdb8). Played on a copy of the sources at 040bdb8, it keeps every result and lengthens the workload run by 2 cycles and the reset runs by 4 to 32, which no specified figure fixes (`runs/handoff-3.0.rst`).
+- The table-wait bench bounds its own waits where the interface gives none: 7 to 16 beats read ahead of an ordinary waiting header, and 100 core cycles from a release to `param_ready` rising (13 to 20 measured in run T1 at 5f4c83d).
 - At the next layout change, the notch query in `flow/3_place.tcl` (an `lmap` whose `expr` calls `continue`) becomes a plain loop over the blockages; it stays now, because any change to a layout source re-heads the committed views.
 
 ## Build, test and sign off
