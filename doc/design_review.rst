@@ -45,7 +45,7 @@ First review
        rises)
    * - R6. A fabric reset alone strands a partial tile in setup or keeps a stale configuration.
      - serious
-     - The block in progress is discarded, configuration and palette become invalid, and the fabric resends.
+     - The block in progress is discarded, and the fabric resends the configuration, the palette and the block.
      - ``test=fabric_reset`` (first reset with the FIFO full in mid-tile, results against the model, and a reset while
        setup works on the block in progress with its last records held back); ``test=setup_abort`` (the same reset
        while coefficient reads on every cycle keep setup from writing, with the previous block's words still queued)

@@ -311,7 +311,8 @@ Resets
 ------
 
 ``rst_n`` and ``fabric_rst_n`` are asynchronous, active low, and each passes a two-flop synchronizer in its own
-domain. The clock must run during reset, and each reset must stay low for at least three cycles of its clock.
+domain. The clock must run during reset, and each reset must stay low for at least three cycles of its clock,
+``rst_n`` also for at least two ``fabric_clk`` cycles.
 Either reset may be asserted alone and in either order. Either one flushes the parameter FIFO, and
 ``param_ready`` stays low until the flush is done and both domains are out of reset. After a core reset
 ``cov_ready`` stays low until a tile header has arrived. The fabric then resumes as the specification's section

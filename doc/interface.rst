@@ -397,12 +397,18 @@ never taken, which the fabric contract rules out.
    * - the header of a block that the parser drops
      - never reaches the table. The parser reads the whole block without passing items on, whether an entry is free or
        not.
+   * - beats behind a header that waits for an entry
+     - the parser and the decoder hold two more items. The parser pops the beats of those items and every beat that
+       carries no item (configuration packets, the header beats of palette, vertex data and record packets, and blocks
+       that it drops), except while an abort item waits for a place. The port then takes beats until the FIFO holds
+       eight.
    * - a fabric reset while a header waits for an entry
-     - the header stays and is taken when an entry and its pages are free. The abort item behind it then frees them after
-       the hold (An abort against a quad in flight).
+     - the header stays and is taken when an entry and its pages are free. The abort item behind it takes one of the two
+       places and frees the entry and pages after the hold (An abort against a quad in flight).
    * - the resend behind that header
-     - waits in the FIFO and then at the port. The parser pops nothing until its abort item has left for the decoder, and
-       ``param_ready`` is low once the FIFO holds eight beats. Blocks that the parser will drop wait there too.
+     - read ahead by the rule above, so the beats that the port takes before ``param_ready`` stays low depend on how
+       many places the header's own items had filled before the reset. Blocks that the parser will drop wait in the
+       FIFO and at the port too.
    * - quads while the resend waits
      - accepted for resident tiles by the admission rule, and refused for the cut tile, whose tag is S with W = 0
    * - the cut block's resent header

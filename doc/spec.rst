@@ -43,7 +43,8 @@ The core clock follows from the core's fragment rate of 4.4 Gpixel/s at one quad
 
 ``rst_n`` and ``fabric_rst_n`` are active low and asynchronous to both clocks. Each passes through a two-flop synchronizer in
 its own domain, and every flop that has a reset uses the synchronized one synchronously. The clock must run during reset, and
-a reset must be held low for at least three cycles of its domain's clock. What a reset of one domain alone does is given in
+a reset must be held low for at least three cycles of its domain's clock, and ``rst_n`` also for at least two
+``fabric_clk`` cycles. What a reset of one domain alone does is given in
 `Resets`_.
 
 Ports
@@ -184,7 +185,8 @@ packet type. Header bits that the table does not name are zero.
    * - 5
      - triangle records
      -
-     - ceil(T/2) beats: record 2i is bits [63:0] of payload beat i, record 2i+1 bits [127:64]
+     - ceil(T/2) beats: record 2i is bits [63:0] of payload beat i, record 2i+1 bits [127:64], and with T odd, bits
+       [127:64] of the last beat are ignored
    * - 6
      - tile end
      - [15:8] tag
@@ -484,8 +486,9 @@ during the flush.
 
 Fabric reset alone
    The core domain discards the block in progress, whose tile end it has not received: its pages and table entry are freed,
-   the vertex and triangle rings rewind to its start and its setup is aborted. The configuration and palette become invalid.
-   Completed blocks and quads in flight are untouched, and ``cov_ready`` keeps working for them.
+   the vertex and triangle rings rewind to its start and its setup is aborted. The configuration and palette keep their
+   values, and the fabric sends both again before the next block, as below. Completed blocks and quads in flight are
+   untouched, and ``cov_ready`` keeps working for them.
 
 Core reset alone
    Everything in the core domain is cleared, the residency table included. ``cov_ready`` and ``frag_valid`` are low during the
@@ -505,18 +508,20 @@ within 128 behind it breaks the stream contract, and the testbench's stream chec
 A block that the parser drops never takes a table entry and never waits for one, whether the table is full or not. It can
 still wait behind the block that a fabric reset cut while that block's header was waiting for a free entry. The cut block
 is closed in stream order: its header takes the first entry that frees, together with its pages, and the abort behind it
-frees them again 9 cycles later. The parser takes nothing from the FIFO until that abort has left it, so the resend stops
-once the FIFO holds eight beats, and ``param_ready`` stays low from then on. Meanwhile quads of resident tiles are accepted
+frees them again 9 cycles later. The parser reads ahead of the waiting header only as far as the interface document's
+section A header against a full table allows, and the port then takes beats until the FIFO holds eight, so
+``param_ready`` stays low from then on. Meanwhile quads of resident tiles are accepted
 as usual and their results leave in order, and quads of the cut tile are refused until its block has been sent again.
 When a release frees an entry and the cut block's pages, the cut block is closed, the parser drops the resent blocks that
 are older than it, and the cut block's resent header takes an entry once the abort's hold is over. No block is lost or
 reordered.
 
-For example, with blocks 20 to 23 resident and complete, the rasterizer inside tiles 20 and 21 and not releasing them, and
-block 24's header waiting, a fabric reset makes the fabric resend the palette, a configuration and blocks 20 to 24. The
-FIFO fills with the first eight beats of the resend, and the rest waits at the port, blocks 20 to 23 that the parser will
-drop among them. Quads of tiles 20 and 21 are still accepted. Once the rasterizer releases tile 20, block 24's first header takes the freed entry, the abort
-frees it, blocks 20 to 23 are dropped and block 24 is resident again.
+For example, with blocks 20 to 23 resident and complete, the rasterizer inside tiles 20 and 21 and not releasing them,
+and block 24's header waiting long enough for its items to fill the two places behind it (interface document, A header
+against a full table), a fabric reset makes the fabric resend the palette, a configuration and blocks 20 to 24. The FIFO
+fills with the first eight beats of the resend, and the rest waits at the port, blocks 20 to 23 that the parser will
+drop among them. Quads of tiles 20 and 21 are still accepted. Once the rasterizer releases tile 20, block 24's first
+header takes the freed entry, the abort frees it, blocks 20 to 23 are dropped and block 24 is resident again.
 
 This never deadlocks within the rasterizer contract. Tiles are visited in stream order and at most two are open, so a
 rasterizer that offers a quad of the cut tile has released at least three of the four resident tiles, and a rasterizer
