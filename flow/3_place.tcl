@@ -16,10 +16,14 @@ set_layers
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
-set notch [lindex [lmap blockage [$block getBlockages] {
+set notch {}
+foreach blockage [$block getBlockages] {
     set box [$blockage getBBox]
-    expr {![$blockage isSoft] && [$box xMax] == [[$block getDieArea] xMax] ? $box : [continue]}
-}] 0]
+    if {![$blockage isSoft] && [$box xMax] == [[$block getDieArea] xMax]} {
+        set notch $box
+        break
+    }
+}
 set margin [expr {[$core xMin] - [[$block getDieArea] xMin]}]
 set core_notch_x [expr {[$notch xMin] - $margin}]
 set core_notch_y [expr {[$notch yMin] - $margin}]
