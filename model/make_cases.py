@@ -312,8 +312,9 @@ def grid_triangles(tile, index, cells):
                            index[(column, row + 1)]))
 
 
-def four_quad_pair(tile, surface, origin):
-    """Two triangles sharing an edge, each covering exactly four quads of the tile."""
+def four_quad_pair(tile, surface, origin, shared=True):
+    """Two triangles sharing an edge, each covering exactly four quads of the tile. Unless shared, each triangle
+    has three vertices of its own."""
     base_x, base_y = origin
     near = (-UNIT // 2, UNIT // 2)
     far = (3 * UNIT, 4 * UNIT)
@@ -329,8 +330,12 @@ def four_quad_pair(tile, surface, origin):
             break
     else:
         raise RuntimeError("no four-quad pair found")
-    index = [tile.add_vertex(x, y, surface.values(x, y)) for x, y in corners]
-    for indices in ((index[0], index[1], index[3]), (index[1], index[2], index[3])):
+    if shared:
+        index = [tile.add_vertex(x, y, surface.values(x, y)) for x, y in corners]
+        triples = ((index[0], index[1], index[3]), (index[1], index[2], index[3]))
+    else:
+        triples = [[tile.add_vertex(x, y, surface.values(x, y)) for x, y in half] for half in halves]
+    for indices in triples:
         triangle = tile.add_triangle(indices)
         quads = tile.triangle_coverage(triangle)
         if len(quads) != 4:
@@ -597,7 +602,7 @@ def case_workload():
     first = case.add(mesh)
 
     # block 1, in setup while the first quads of its triangles arrive back to back. Each of those quads reads the
-    # coefficient SRAMs for eight cycles while setup writes, so the setup rate is measured with its blocked cycles.
+    # coefficient SRAMs for eight cycles while setup writes.
     case.config(16, 1)
     case.load_palette(common_palette(rng))
     ahead = case.tile(palette_share=0.5)
@@ -619,27 +624,10 @@ def case_workload():
         stall.add_quads(triangle, stall.covered_quads(triangle, 12))
     stall_block = case.add(stall)
 
-    # throughput window, sixteen tiles at K = 16 of four pages each: 256 triangles, eight times what the
-    # coefficient store holds
-    case.config(16, 2)
-    palette = common_palette(rng)
-    case.load_palette(palette)
-    window = []
-    for _ in range(16):
-        tile = case.tile(palette_share=1.0)
-        build_four_quad_tile(tile, Surface(rng, 16), 16)
-        window.append(case.add(tile))
-
-    # block 2 is visited between the first quads of block 1 and the rest, so that block 1's release comes late
-    # and the first window tile is set up ahead of the interpolator, as in the steady state
-    leading = len(ahead.triangles)
-    order = whole(first, case.tiles[first]) + whole(setup, case.tiles[setup], 0, leading)
-    order += whole(stall_block, case.tiles[stall_block])
-    order += whole(setup, case.tiles[setup], leading)
-    order += chained(window, case.tiles, overlap=4)
-
-    # A K = 8 tile and a K = 4 tile after the window, each at full rate, where the testbench drops frag_ready
-    # for single cycles. Their quads come in pairs of one triangle. These blocks draw from their own generator.
+    # A K = 8 tile and a K = 4 tile, each at full rate, where the testbench drops frag_ready for single cycles.
+    # Their quads come in pairs of one triangle. Setup works ahead on them while the interpolator takes the rest of
+    # block 1. These blocks draw from their own generator.
+    main_rng = rng
     rng = random.Random(0x5EED000D)
     case.rng = rng
     case.config(8, 1)
@@ -657,15 +645,38 @@ def case_workload():
                 quads.append((rng.randrange(16), rng.randrange(16), 0xF))
             tile.add_quads(triangle, quads)
         short.append(case.add(tile))
+
+    # throughput window, sixteen tiles at K = 16 of four pages each: 256 triangles, eight times what the
+    # coefficient store holds. Each triangle has three vertices of its own. The testbench holds the first window
+    # header until every earlier tile is done, so setup starts the window without a lead.
+    rng = main_rng
+    case.rng = rng
+    case.config(16, 2)
+    palette = common_palette(rng)
+    case.load_palette(palette)
+    window = []
+    for _ in range(16):
+        tile = case.tile(palette_share=1.0)
+        build_four_quad_tile(tile, Surface(rng, 16), 16, shared=False)
+        window.append(case.add(tile))
+
+    # block 2 is visited between the first quads of block 1 and the rest, with both tiles open. The window's quads
+    # come in order, each triangle's four back to back.
+    leading = len(ahead.triangles)
+    order = whole(first, case.tiles[first]) + whole(setup, case.tiles[setup], 0, leading)
+    order += whole(stall_block, case.tiles[stall_block])
+    order += whole(setup, case.tiles[setup], leading)
     order += chained(short, case.tiles, overlap=2)
+    for block in window:
+        order += whole(block, case.tiles[block])
     return case, order
 
 
-def build_four_quad_tile(tile, surface, triangles):
+def build_four_quad_tile(tile, surface, triangles, shared=True):
     spots = [(column, row) for column in range(4) for row in range(4)]
     tile.rng.shuffle(spots)
     for column, row in spots[:triangles // 2]:
-        four_quad_pair(tile, surface, (UNIT * (8 * column + 1), UNIT * (8 * row + 1)))
+        four_quad_pair(tile, surface, (UNIT * (8 * column + 1), UNIT * (8 * row + 1)), shared)
 
 
 def chained(blocks, tiles, overlap):

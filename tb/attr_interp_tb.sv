@@ -68,6 +68,10 @@ module attr_interp_tb;
   localparam int RESIDENT_PAYLOAD = 16;
   localparam int FOUR_PAGES = 96;
 
+  // Throughput window of at least 16 tiles
+  localparam int WINDOW_TILES = 16;
+  localparam int MAX_RUN_BLOCKS = 32;
+
   // Ports
   logic         clk = 1'b0;
   logic         rst_n = 1'b0;
@@ -129,6 +133,11 @@ module attr_interp_tb;
   int          wanted_unreleased = 0;
   int          max_cycles = 200000;
   bit          report_figures = 1'b0;
+  bit          measure_window = 1'b0;
+  int          window_components = 16;
+  int          window_trim = 0;
+  bit          window_hold = 1'b0;
+  string       selftest = "";
   bit          restart_invalid = 1'b0;
   bit          want_invalid_configs = 1'b0;
   int          late_gap_pct = 0;
@@ -343,17 +352,23 @@ module attr_interp_tb;
   int   window_last_count = 0;
   int   window_last_lows = 0;
   int   window_previous_cycle = 0;
+  int   window_previous_block = -1;
   int   window_gaps = 0;
-  int   lead_previous_quad = -1;
-  int   lead_previous_cycle = 0;
-  int   lead_pairs = 0;
-  int   lead_cycles = 0;
-  int   lead_components = 1;
-  int   lead_tag = 0;
-  int   best_lead_pairs = 0;
-  int   best_lead_cycles = 0;
-  int   best_lead_components = 1;
-  int   best_lead_tag = 0;
+  int   window_change_gap_cycles = 0;
+
+  // The run of eligible blocks around the window, with the cycle in which each triangle's first quad was accepted
+  int   run_first_block = 0;
+  int   run_blocks = 0;
+  bit   block_in_run [0:MAX_BLOCKS-1];
+  int   run_lead_cycle [0:MAX_RUN_BLOCKS-1][0:127];
+  int   late_offers = 0;
+  int   late_offer_quad = -1;
+  int   late_offer_cycles = 0;
+  bit   window_held = 1'b0;
+  bit   window_hold_done = 1'b0;
+  int   lead_wait = -1;
+  int   lead_beats = 0;
+  int   last_accept_beats = 0;
 
   // Output stall at full rate
   int   stall_block = -1;
@@ -453,6 +468,8 @@ module attr_interp_tb;
       case_name = "workload";
       report_figures = 1'b1;
       directed_stall = 1'b1;
+      measure_window = 1'b1;
+      window_hold = 1'b1;
     end else if (test_name == "frag_stalls") begin
       case_name = "stalls";
       frag_stall_pct = 30;
@@ -543,6 +560,17 @@ module attr_interp_tb;
       both_resets = value;
     if ($value$plusargs("max_cycles=%d", value))
       max_cycles = value;
+
+    // Shifted expectations, which the window checks must report
+    if ($value$plusargs("selftest=%s", text)) begin
+      selftest = text;
+      if (!measure_window || (selftest != "window_end" && selftest != "setup_bound"
+                              && !(selftest == "lead" && window_hold))) begin
+        fail($sformatf("unknown +selftest=%s for test %s", selftest, test_name));
+        return;
+      end
+      $display("bench: selftest %s shifts one expectation; this run must fail", selftest);
+    end
 
     // Faults in the fabric's own stream, which the stream checker must report
     if ($value$plusargs("inject=%s", text)) begin
@@ -646,6 +674,7 @@ module attr_interp_tb;
       block_records_sent[b] = 0;
       block_end_sent[b] = 1'b0;
       block_in_window[b] = 1'b0;
+      block_in_run[b] = 1'b0;
       block_release_quad[b] = -1;
       block_header_transfer[b] = -1;
       block_setup_bound[b] = 0;
@@ -764,7 +793,8 @@ module attr_interp_tb;
       fail($sformatf("quads.hex: %0d of %0d blocks visited, %0d tiles left open", next_block, block_count, open_tiles));
   endtask
 
-  // The throughput window is the longest run of K = 16 blocks whose triangles have four quads each
+  // The throughput window is the longest run of blocks at the window's K whose triangles have four quads each, less
+  // window_trim blocks at either end
   task automatic find_window();
     int start;
     int length;
@@ -772,9 +802,10 @@ module attr_interp_tb;
 
     start = 0;
     length = 0;
+    run_blocks = 0;
     window_blocks = 0;
     for (int b = 0; b < block_count; b++) begin
-      eligible = block_components[b] == 16 && block_triangles[b] > 0;
+      eligible = block_components[b] == window_components && block_triangles[b] > 0 && length < MAX_RUN_BLOCKS;
       for (int i = 0; i < block_triangles[b] && eligible; i++)
         if (triangle_quads[b][i] != 8'd4)
           eligible = 1'b0;
@@ -785,10 +816,19 @@ module attr_interp_tb;
       if (length == 0)
         start = b;
       length++;
-      if (length > window_blocks) begin
-        window_first_block = start;
-        window_blocks = length;
+      if (length > run_blocks) begin
+        run_first_block = start;
+        run_blocks = length;
       end
+    end
+    for (int b = 0; b < run_blocks; b++) begin
+      block_in_run[run_first_block + b] = 1'b1;
+      for (int i = 0; i < 128; i++)
+        run_lead_cycle[b][i] = -1;
+    end
+    if (run_blocks > 2 * window_trim) begin
+      window_first_block = run_first_block + window_trim;
+      window_blocks = run_blocks - 2 * window_trim;
     end
     window_last_block = window_first_block + window_blocks - 1;
     for (int b = 0; b < window_blocks; b++)
@@ -1494,6 +1534,13 @@ module attr_interp_tb;
         fabric_hold = 1'b1;
         fabric_hold_cycle = core_cycle;
       end
+      if (index >= 0 && window_hold && window_blocks > 0 && !window_hold_done && !from_prefix
+          && index == block_first[window_first_block]) begin
+        window_hold_done = 1'b1;
+        window_held = 1'b1;
+        fabric_hold = 1'b1;
+        fabric_hold_cycle = core_cycle;
+      end
       if (index >= 0 && frozen_header_block >= 0 && !from_prefix && index == block_first[frozen_header_block]
           && !header_held) begin
         header_held = 1'b1;
@@ -1555,43 +1602,6 @@ module attr_interp_tb;
         return b;
     return block_count;
   endfunction
-
-  task automatic close_lead_run();
-    if (lead_pairs > best_lead_pairs) begin
-      best_lead_pairs = lead_pairs;
-      best_lead_cycles = lead_cycles;
-      best_lead_components = lead_components;
-      best_lead_tag = lead_tag;
-    end
-    lead_pairs = 0;
-    lead_cycles = 0;
-    lead_previous_quad = -1;
-  endtask
-
-  // Setup rate: first quads of consecutive triangles of one block, each held back longer than quad issue needs
-  task automatic track_leading_quad(input int quad);
-    int block;
-    int delta;
-
-    block = quad_block[quad];
-    if (!quad_leads_triangle[quad]) begin
-      close_lead_run();
-      return;
-    end
-    delta = core_cycle - lead_previous_cycle;
-    if (lead_previous_quad >= 0 && quad_block[lead_previous_quad] == block
-        && quad_cov[quad][19:12] == quad_cov[lead_previous_quad][19:12] + 8'd1
-        && delta > ceil_half(block_components[block])) begin
-      lead_pairs++;
-      lead_cycles += delta;
-      lead_components = block_components[block];
-      lead_tag = block_tag[block];
-    end else begin
-      close_lead_run();
-    end
-    lead_previous_quad = quad;
-    lead_previous_cycle = core_cycle;
-  endtask
 
   // A first visit on offer to a tile whose predecessor is still in setup, once the tile's header has left the front
   // end (the FIFO and the parser window hold fewer beats than the margin)
@@ -1670,6 +1680,25 @@ module attr_interp_tb;
                param_transfers - block_header_transfer[block + 2]);
     end
 
+    // Window runs: every quad offered in the cycle in which the quad before it was accepted, whether the window's
+    // first quad waited on setup, and the cycle of each triangle's first quad
+    if (measure_window && block_in_run[block]) begin
+      if (accepted_count > 1 && offer_cycle != last_accept_cycle) begin
+        late_offers++;
+        if (late_offer_quad < 0) begin
+          late_offer_quad = quad;
+          late_offer_cycles = offer_cycle - last_accept_cycle;
+        end
+      end
+      if (quad == block_first_quad[window_first_block] && accepted_count > 1) begin
+        lead_wait = core_cycle - last_accept_cycle;
+        lead_beats = last_accept_beats;
+      end
+      if (quad_leads_triangle[quad] && triangle < 128)
+        run_lead_cycle[block - run_first_block][triangle] = core_cycle;
+    end
+    last_accept_beats = quad_beats[quad];
+
     // Full-rate run of quads, then frag_ready low for a few cycles
     if (core_cycle == last_accept_cycle + 1)
       stall_run++;
@@ -1701,7 +1730,6 @@ module attr_interp_tb;
     end
     if (quad_cov[quad][28])
       block_released[block] = 1'b1;
-    track_leading_quad(quad);
   endtask
 
   task automatic check_beat(input logic [255:0] data, input logic last);
@@ -1730,12 +1758,15 @@ module attr_interp_tb;
       end
       if (window_first_cycle >= 0 && core_cycle != window_first_cycle && core_cycle > window_previous_cycle + 1) begin
         window_gaps++;
+        if (quad_block[quad] != window_previous_block)
+          window_change_gap_cycles += core_cycle - window_previous_cycle - 1;
         if (window_gaps <= 4)
           $display("bench: throughput window has no beat for %0d cycles before cycle %0d (tag %0d triangle %0d, accepted in cycle %0d)",
                    core_cycle - window_previous_cycle - 1, core_cycle, block_tag[quad_block[quad]], quad_cov[quad][19:12],
                    pending_accept[pending_head % MAX_QUADS]);
       end
       window_previous_cycle = core_cycle;
+      window_previous_block = quad_block[quad];
       if (quad_block[quad] == window_last_block) begin
         window_last_cycle = core_cycle;
         window_last_count = beats_checked;
@@ -1782,7 +1813,6 @@ module attr_interp_tb;
     raster_valid = 1'b0;
     cov_gap = 0;
     header_since_core_reset = 1'b0;
-    close_lead_run();
     fabric_restart_block = block;
     restart_core = 1'b1;
     fabric_restart_request = 1'b1;
@@ -1929,6 +1959,14 @@ module attr_interp_tb;
           end
         end
       end
+    end
+
+    // The first window header goes once every earlier tile is released and its last beat taken
+    if (window_held && oldest_unreleased() >= window_first_block && pending_size() == 0) begin
+      window_held = 1'b0;
+      fabric_hold = 1'b0;
+      $display("bench: header of tag %0d held for %0d cycles, until every earlier tile was released and delivered",
+               block_tag[window_first_block], core_cycle - fabric_hold_cycle);
     end
 
     // The fabric lets the held tile end go once the first quad of the next tile (S + 1) has waited long enough
@@ -2374,8 +2412,120 @@ module attr_interp_tb;
     end
   endtask
 
+  // Lane throughput and setup rate over the window. The workload run prints them as figures.
+  task automatic report_window();
+    string prefix;
+    real   throughput;
+    int    beats;
+    int    cycles;
+    int    allowed;
+    int    previous_block;
+    int    previous_triangle;
+    int    interval;
+    int    pairs;
+    int    starts;
+    int    missing;
+    int    largest;
+    int    largest_block;
+    int    largest_triangle;
+    int    inside_largest;
+    int    start_largest;
+    int    lead_margin;
+
+    prefix = report_figures ? "FIGURE" : "bench: window";
+
+    // Lane throughput, from the first beat of the window's first tile to the last beat of its last tile
+    if (window_blocks < WINDOW_TILES || window_first_cycle < 0 || window_last_cycle < window_first_cycle)
+      fail($sformatf("lane_throughput: no window of %0d tiles at K = %0d with four-quad triangles (%0d tiles)",
+                     WINDOW_TILES, window_components, window_blocks));
+    else if (window_last_lows != window_first_lows)
+      fail("lane_throughput: frag_ready fell inside the window");
+    else begin
+      beats = window_last_count - window_first_count + 1;
+      cycles = window_last_cycle - window_first_cycle + 1;
+      if (selftest == "window_end")
+        cycles++;
+      throughput = 1.0 * beats / cycles;
+      $display("bench: lane_throughput over tags %0d to %0d at K = %0d, %0d beats in %0d cycles; %0d cycles without a beat, %0d of them before the first beat of a tile",
+               block_tag[window_first_block], block_tag[window_last_block], window_components, beats, cycles,
+               cycles - beats, window_change_gap_cycles);
+      $display("%s lane_throughput %0.3f", prefix, throughput);
+      if (beats != cycles)
+        fail($sformatf("lane_throughput: %0d cycles of the window without a beat, %0d of them before the first beat of a tile",
+                       cycles - beats, window_change_gap_cycles));
+    end
+
+    // Setup may not have started the window ahead: its first quad waits on setup after the quad before it has issued
+    if (window_hold) begin
+      lead_margin = selftest == "lead" ? 1000 : 0;
+      if (lead_wait < 0)
+        fail("lane_throughput: the window's first quad has no quad before it");
+      else if (lead_wait <= lead_beats + lead_margin)
+        fail($sformatf("lane_throughput: setup had a lead when the window started; its first quad was accepted %0d cycles after the quad before it, no more than the %0d that quad's beats take to issue",
+                       lead_wait, lead_beats + lead_margin));
+      else
+        $display("bench: the window's first quad was accepted %0d cycles after the quad before it, which had %0d beats to issue",
+                 lead_wait, lead_beats);
+    end
+
+    // The rasterizer must offer each quad of the run as soon as the one before it is accepted
+    if (late_offers > 0)
+      fail($sformatf("window: %0d quads offered after the cycle in which the quad before them was accepted, first quad %0d (%0d cycles late)",
+                     late_offers, late_offer_quad, late_offer_cycles));
+
+    // Setup rate: the largest interval between the acceptance of the first quads of consecutive triangles in stream
+    // order, block starts included, over the window's triangles and the one before each of them
+    pairs = 0;
+    starts = 0;
+    missing = 0;
+    largest = -1;
+    largest_block = 0;
+    largest_triangle = 0;
+    inside_largest = -1;
+    start_largest = -1;
+    for (int b = window_first_block; b <= window_last_block && window_blocks > 0; b++)
+      for (int i = 0; i < block_triangles[b]; i++) begin
+        if (i == 0 && b == run_first_block)
+          continue;
+        previous_block = i > 0 ? b : b - 1;
+        previous_triangle = i > 0 ? i - 1 : block_triangles[b - 1] - 1;
+        if (run_lead_cycle[b - run_first_block][i] < 0
+            || run_lead_cycle[previous_block - run_first_block][previous_triangle] < 0) begin
+          missing++;
+          continue;
+        end
+        interval = run_lead_cycle[b - run_first_block][i]
+                   - run_lead_cycle[previous_block - run_first_block][previous_triangle];
+        pairs++;
+        if (i == 0) begin
+          starts++;
+          if (interval > start_largest)
+            start_largest = interval;
+        end else if (interval > inside_largest) begin
+          inside_largest = interval;
+        end
+        if (interval > largest) begin
+          largest = interval;
+          largest_block = b;
+          largest_triangle = i;
+        end
+      end
+    allowed = selftest == "setup_bound" ? 2 * window_components - 1 : 2 * window_components;
+    if (pairs == 0 || missing > 0)
+      fail($sformatf("setup_cycles_per_plane: %0d pairs of triangles measured, %0d without an accepted first quad",
+                     pairs, missing));
+    else begin
+      $display("bench: setup_cycles_per_plane over %0d pairs of triangles at K = %0d, %0d of them across block starts; largest interval %0d cycles, into tag %0d triangle %0d; %0d at most inside a block, %0d at most across a block start",
+               pairs, window_components, starts, largest, block_tag[largest_block], largest_triangle, inside_largest,
+               start_largest);
+      $display("%s setup_cycles_per_plane %0.3f", prefix, 1.0 * largest / window_components);
+      if (largest > allowed)
+        fail($sformatf("setup_cycles_per_plane: %0d cycles between the first quads of tag %0d triangle %0d and the triangle before it, over the %0d of two cycles a plane",
+                       largest, block_tag[largest_block], largest_triangle, allowed));
+    end
+  endtask
+
   task automatic report_figures_now();
-    real throughput;
     real words;
     real span;
     real sum_time;
@@ -2386,23 +2536,6 @@ module attr_interp_tb;
     real variance;
     int  first;
     int  last;
-
-    // Lane throughput over the K = 16 window
-    if (window_blocks < 2 || window_first_cycle < 0 || window_last_cycle < window_first_cycle)
-      fail($sformatf("lane_throughput: no window of K = 16 tiles with four-quad triangles (%0d tiles)",
-                     window_blocks));
-    else if (window_last_lows != window_first_lows)
-      fail("lane_throughput: frag_ready fell inside the window");
-    else begin
-      throughput = 1.0 * (window_last_count - window_first_count + 1) / (window_last_cycle - window_first_cycle + 1);
-      $display("bench: lane_throughput over tags %0d to %0d, %0d beats in %0d cycles",
-               block_tag[window_first_block], block_tag[window_last_block],
-               window_last_count - window_first_count + 1, window_last_cycle - window_first_cycle + 1);
-      $display("FIGURE lane_throughput %0.3f", throughput);
-      if (window_last_count - window_first_count != window_last_cycle - window_first_cycle)
-        fail($sformatf("lane_throughput: %0d cycles of the window without a beat",
-                       window_last_cycle - window_first_cycle - (window_last_count - window_first_count)));
-    end
 
     // Latency over quads during whose wait frag_ready stayed high
     if (latency_quads == 0)
@@ -2455,18 +2588,6 @@ module attr_interp_tb;
       $display("FIGURE decode_words_per_cycle %0.2f", covariance / variance * core_period);
       if (covariance / variance * core_period < 3.98)
         fail("decode_words_per_cycle: the decoder falls short of four words per cycle");
-    end
-
-    // Setup rate
-    close_lead_run();
-    if (best_lead_pairs < 2)
-      fail("setup_cycles_per_plane: no block whose triangles' first quads waited on setup");
-    else begin
-      $display("bench: setup_cycles_per_plane over %0d triangles of tag %0d at K = %0d, %0d cycles",
-               best_lead_pairs, best_lead_tag, best_lead_components, best_lead_cycles);
-      $display("FIGURE setup_cycles_per_plane %0.3f", 1.0 * best_lead_cycles / (best_lead_pairs * best_lead_components));
-      if (best_lead_cycles > 2 * best_lead_pairs * best_lead_components)
-        fail("setup_cycles_per_plane: setup takes more than two cycles a plane");
     end
   endtask
 
@@ -2555,6 +2676,8 @@ module attr_interp_tb;
     $display("bench: %0d cycles, %0d stream beats, %0d quads accepted, %0d result beats checked, %0d resets",
              core_cycle, param_transfers, accepted_count, beats_checked, resets_done - 1);
 
+    if (measure_window)
+      report_window();
     if (report_figures)
       report_figures_now();
 
