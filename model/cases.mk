@@ -2,11 +2,16 @@
 
 PYTHON ?= python3
 CASE_NAMES := workload stalls resets k_sweep tiles fp_special random release abort invalid_config tag_reuse
+EXTRA_CASE_NAMES := sustained_k16 sustained_k16_shared sustained_k2
 
-.PHONY: cases model-test
+.PHONY: cases extra-cases model-test
 
 cases:
 	PYTHONDONTWRITEBYTECODE=1 $(PYTHON) model/make_cases.py $(CASE_NAMES)
+
+# Cases of the extra benches, in tests/extra_cases
+extra-cases:
+	PYTHONDONTWRITEBYTECODE=1 $(PYTHON) model/make_cases.py $(EXTRA_CASE_NAMES)
 
 model-test:
 	PYTHONDONTWRITEBYTECODE=1 $(PYTHON) -m pytest -q -p no:cacheprovider model/test_model.py

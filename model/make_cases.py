@@ -672,11 +672,18 @@ def case_workload():
     return case, order
 
 
-def build_four_quad_tile(tile, surface, triangles, shared=True):
+def build_four_quad_tile(tile, surface, triangles, shared=True, distinct=None):
+    """Pairs of four-quad triangles on 16 spots of the tile. Past the first distinct triangles, the records repeat
+    those triangles in turn."""
+    distinct = triangles if distinct is None else distinct
     spots = [(column, row) for column in range(4) for row in range(4)]
     tile.rng.shuffle(spots)
-    for column, row in spots[:triangles // 2]:
+    for column, row in spots[:distinct // 2]:
         four_quad_pair(tile, surface, (UNIT * (8 * column + 1), UNIT * (8 * row + 1)), shared)
+    for triangle in range(distinct, triangles):
+        source = tile.triangles[triangle % distinct]
+        copy = tile.add_triangle(source.indices, source.reciprocal)
+        tile.add_quads(copy, tile.triangle_coverage(copy))
 
 
 def chained(blocks, tiles, overlap):
@@ -1747,6 +1754,40 @@ def check_returning_tags(tiles, order, long_open):
     return counts
 
 
+# Extra cases, for the runs beside the main testbench's twelve
+
+EXTRA_ROOT = os.path.join(REPOSITORY, "tests", "extra_cases")
+SUSTAINED_TILES = 20
+
+
+def case_sustained(name, seed, components, triangles, shared, distinct):
+    """Tiles of four-quad triangles at one K, visited in stream order with each triangle's quads back to back, from
+    the first quad of the stream on."""
+    case = Case(name, seed)
+    rng = case.rng
+    case.load_palette(common_palette(rng))
+    case.config(components, 1)
+    blocks = []
+    for _ in range(SUSTAINED_TILES):
+        tile = case.tile(palette_share=0.3)
+        build_four_quad_tile(tile, Surface(rng, components), triangles, shared, distinct)
+        blocks.append(case.add(tile))
+    order = []
+    for block in blocks:
+        order += whole(block, case.tiles[block])
+    return case, order
+
+
+# At K = 16 every triangle has its own three vertices (V = 48), or pairs share their corners (V = 32). At K = 2
+# the 128 records repeat 32 triangles on shared corners (V = 64), which keeps the vertex stream well inside what
+# the decoder takes beside setup's reads.
+EXTRA_CASES = {
+    "sustained_k16": lambda: case_sustained("sustained_k16", 0x5EED0011, 16, 16, False, None),
+    "sustained_k16_shared": lambda: case_sustained("sustained_k16_shared", 0x5EED0013, 16, 16, True, None),
+    "sustained_k2": lambda: case_sustained("sustained_k2", 0x5EED0012, 2, 128, True, 32),
+}
+
+
 CASES = {
     "workload": case_workload,
     "stalls": case_stalls,
@@ -1763,7 +1804,7 @@ CASES = {
 
 
 def build(name):
-    case, order = CASES[name]()
+    case, order = (CASES.get(name) or EXTRA_CASES[name])()
     return render(case, order)
 
 
@@ -1776,14 +1817,18 @@ def summary(vectors):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("cases", nargs="*", default=sorted(CASES), help="case names, all by default")
-    parser.add_argument("--out", default=CASE_ROOT, help="folder that receives one folder per case")
+    parser.add_argument("cases", nargs="*", default=sorted(CASES),
+                        help="case names, those in tests/cases by default")
+    parser.add_argument("--out", help="folder that receives one folder per case, instead of tests/cases or "
+                                      "tests/extra_cases")
     arguments = parser.parse_args()
+    known = sorted(CASES) + sorted(EXTRA_CASES)
     for name in arguments.cases:
-        if name not in CASES:
-            parser.error(f"unknown case {name}; known: {' '.join(sorted(CASES))}")
+        if name not in known:
+            parser.error(f"unknown case {name}; known: {' '.join(known)}")
+        root = arguments.out or (CASE_ROOT if name in CASES else EXTRA_ROOT)
         vectors = build(name)
-        write_vectors(vectors, os.path.join(arguments.out, name))
+        write_vectors(vectors, os.path.join(root, name))
         print(summary(vectors))
 
 

@@ -673,6 +673,17 @@ def test_committed_case_is_current(name, tmp_path):
                 assert committed.read() == fresh.read(), f"{name}/{file_name} is stale"
 
 
+@pytest.mark.parametrize("name", sorted(make_cases.EXTRA_CASES))
+def test_committed_extra_case_is_current(name, tmp_path):
+    vectors = make_cases.build(name)
+    make_cases.write_vectors(vectors, str(tmp_path))
+    folder = os.path.join(make_cases.EXTRA_ROOT, name)
+    for file_name in ("counts.hex", "stream.hex", "blocks.hex", "quads.hex", "expect.hex"):
+        with open(os.path.join(folder, file_name), "rb") as committed:
+            with open(tmp_path / file_name, "rb") as fresh:
+                assert committed.read() == fresh.read(), f"{name}/{file_name} is stale"
+
+
 @pytest.mark.parametrize("name", CASE_NAMES)
 def test_committed_vectors_match_model(name):
     folder = os.path.join(make_cases.CASE_ROOT, name)

@@ -126,8 +126,9 @@ committed = "views/attr_interp-3.0_*.lib"
 built = "$views/attr_interp-3.0_*.lib"
 
 # Benches beside the main testbench, which the coverage and mutation checks run with it (tb/extra_benches.mk runs
-# them alone): tile tags that return after release, every output at the edges of each reset, and configuration
-# packets against a fabric reset
+# them alone): tile tags that return after release, every output at the edges of each reset, configuration
+# packets against a fabric reset, a fabric reset against a full tile table, and sustained streams of four-quad
+# triangles
 
 [[extra_bench]]
 top = "attr_interp_tb"
@@ -154,6 +155,16 @@ plusargs = ["+test=race", "+test=race_invalid", "+test=dropped", "+test=dropped_
 top = "table_wait_tb"
 files = ["tb/table_wait_tb.sv"]
 plusargs = ["+test=cut_header", "+test=cut_pages", "+test=cut_rush", "+test=no_header"]
+
+# Twenty tiles from the first quad on, one beat a cycle from the third tile's first beat to the 18th tile's last
+[[extra_bench]]
+top = "attr_interp_tb"
+files = ["tb/attr_interp_tb.sv"]
+plusargs = [
+    "+test=sustained +case=sustained_k16",
+    "+test=sustained +case=sustained_k16_shared",
+    "+test=sustained +case=sustained_k2",
+]
 
 # Faults that the extra benches and the final netlist's four-state check exist for. Of the RTL faults, the FIFO's
 # view in the flush cycle and the abort lost behind a full table also fail a run of the main testbench

@@ -68,9 +68,10 @@ module attr_interp_tb;
   localparam int RESIDENT_PAYLOAD = 16;
   localparam int FOUR_PAGES = 96;
 
-  // Throughput window of at least 16 tiles
+  // Throughput window: at least 16 tiles, and the runs of extra tiles on either side of a sustained run's window
   localparam int WINDOW_TILES = 16;
   localparam int MAX_RUN_BLOCKS = 32;
+  localparam int SUSTAINED_TRIM = 2;
 
   // Ports
   logic         clk = 1'b0;
@@ -470,6 +471,12 @@ module attr_interp_tb;
       directed_stall = 1'b1;
       measure_window = 1'b1;
       window_hold = 1'b1;
+    end else if (test_name == "sustained") begin
+      // Tiles of one K, from the first quad of the run on, in a case named by +case
+      case_root = "tests/extra_cases";
+      measure_window = 1'b1;
+      window_components = 0;
+      window_trim = SUSTAINED_TRIM;
     end else if (test_name == "frag_stalls") begin
       case_name = "stalls";
       frag_stall_pct = 30;
@@ -560,6 +567,10 @@ module attr_interp_tb;
       both_resets = value;
     if ($value$plusargs("max_cycles=%d", value))
       max_cycles = value;
+    if (test_name == "sustained" && case_name == "") begin
+      fail("+test=sustained needs +case=");
+      return;
+    end
 
     // Shifted expectations, which the window checks must report
     if ($value$plusargs("selftest=%s", text)) begin
@@ -794,12 +805,14 @@ module attr_interp_tb;
   endtask
 
   // The throughput window is the longest run of blocks at the window's K whose triangles have four quads each, less
-  // window_trim blocks at either end
+  // window_trim blocks at either end. A sustained run takes its K from the case's first block.
   task automatic find_window();
     int start;
     int length;
     bit eligible;
 
+    if (window_components == 0)
+      window_components = block_components[0];
     start = 0;
     length = 0;
     run_blocks = 0;

@@ -1,8 +1,9 @@
 # Benches beside the main testbench's twelve runs, as the sign-off configuration lists them under extra_bench:
 # returning tile tags (the main testbench on the tag_reuse case), reset edges, configuration packets against a
-# fabric reset, and a fabric reset against a full tile table
+# fabric reset, a fabric reset against a full tile table, and sustained streams of four-quad triangles (the main
+# testbench on the cases in tests/extra_cases)
 
-.PHONY: extra-benches tag-reuse reset-edges config-race table-wait table-wait-selftest
+.PHONY: extra-benches tag-reuse reset-edges config-race table-wait table-wait-selftest sustained sustained-selftest
 
 BUILD ?= build
 EXTRA_DIR := $(BUILD)/extra_benches
@@ -21,6 +22,10 @@ TAG_REUSE_RUNS := \
 RESET_EDGES_RUNS := +test=core +test=fabric +test=both
 CONFIG_RACE_RUNS := +test=race +test=race_invalid +test=dropped +test=dropped_sweep
 TABLE_WAIT_RUNS := +test=cut_header +test=cut_pages +test=cut_rush +test=no_header
+SUSTAINED_RUNS := \
+    +test=sustained,+case=sustained_k16 \
+    +test=sustained,+case=sustained_k16_shared \
+    +test=sustained,+case=sustained_k2
 
 # Verilator build of one bench top from tb/TOP.sv
 $(EXTRA_DIR)/%/bench: $(EXTRA_DESIGN) tb/%.sv
@@ -90,10 +95,45 @@ table-wait-selftest: $(EXTRA_DIR)/table_wait_tb/bench
 	done; \
 	[ $$failed -eq 0 ]
 
+sustained: $(EXTRA_DIR)/attr_interp_tb/bench
+	$(call extra_bench_runs,sustained,$<,$(SUSTAINED_RUNS))
+
+# Runs whose expectation is shifted, each of which must fail with its own message. An entry is the run's plusargs
+# and the message, split at the first colon; a comma stands for a space in the plusargs and a dot for one in the
+# message.
+define selftest_runs
+	@set -f; failed=0; \
+	for entry in $(3); do \
+	    args=$$(echo $${entry%%:*} | tr ',' ' '); \
+	    message=$$(echo $${entry#*:} | tr '.' ' '); \
+	    log=$(dir $(2))selftest_$$(echo $${entry%%:*} | tr -d '+' | tr ',=' '__').log; \
+	    $(2) +verilator+rand+reset+2 +verilator+seed+$(EXTRA_SEED) $$args +period_ns=$(EXTRA_PERIOD_NS) > $$log 2>&1; \
+	    if grep -q "^BENCH PASS" $$log; then \
+	        echo "$(1) $$args: passed, but must fail"; failed=1; \
+	    elif grep -q "^BENCH FAIL .*$$message" $$log; then \
+	        echo "$(1) $$args: fails as it must"; grep -m 1 "^BENCH FAIL .*$$message" $$log | cut -c 1-160 | sed 's/^/    /'; \
+	    else \
+	        echo "$(1) $$args: failed without '$$message', see $$log"; failed=1; \
+	    fi; \
+	done; \
+	[ $$failed -eq 0 ]
+endef
+
+# The window checks on the sustained case that shares its corners, and the workload's check that setup starts
+# the window without a lead
+SUSTAINED_SELFTESTS := \
+    +test=sustained,+case=sustained_k16_shared,+selftest=window_end:lane_throughput:.1.cycles.of.the.window \
+    +test=sustained,+case=sustained_k16_shared,+selftest=setup_bound:over.the.31.of.two.cycles.a.plane \
+    +test=sustained,+case=sustained_k16_shared,+cov_gaps=10:quads.offered.after.the.cycle \
+    +test=workload,+selftest=lead:setup.had.a.lead
+
+sustained-selftest: $(EXTRA_DIR)/attr_interp_tb/bench
+	$(call selftest_runs,sustained,$<,$(SUSTAINED_SELFTESTS))
+
 # Every bench is run even when an earlier one fails
 extra-benches:
 	@failed=0; \
-	for bench in tag-reuse reset-edges config-race table-wait; do \
+	for bench in tag-reuse reset-edges config-race table-wait sustained; do \
 	    $(MAKE) --no-print-directory -f tb/extra_benches.mk $$bench BUILD=$(BUILD) THREADS=$(EXTRA_THREADS) || failed=1; \
 	done; \
 	[ $$failed -eq 0 ]

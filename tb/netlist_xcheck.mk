@@ -135,7 +135,10 @@ NETLIST_BENCH_RUNS := \
     table_wait_tb:+test=cut_header,+scan_stitched \
     table_wait_tb:+test=cut_pages,+scan_stitched \
     table_wait_tb:+test=cut_rush,+scan_stitched \
-    table_wait_tb:+test=no_header,+scan_stitched
+    table_wait_tb:+test=no_header,+scan_stitched \
+    attr_interp_tb:+test=sustained,+case=sustained_k16 \
+    attr_interp_tb:+test=sustained,+case=sustained_k16_shared \
+    attr_interp_tb:+test=sustained,+case=sustained_k2
 
 netlist-benches: $(XCHECK_PREREQUISITE) $(NETLIST_XCHECK_DIR)/cells.v $(NETLIST_XCHECK_MODELS) tb/attr_interp_tb.sv \
     tb/reset_edges_tb.sv tb/config_race_tb.sv tb/table_wait_tb.sv
