@@ -684,6 +684,48 @@ def test_committed_extra_case_is_current(name, tmp_path):
                 assert committed.read() == fresh.read(), f"{name}/{file_name} is stale"
 
 
+def test_committed_abort_resend_is_current(tmp_path):
+    make_cases.write_abort_resend(str(tmp_path))
+    root = os.path.join(make_cases.EXTRA_ROOT, "abort_resend")
+    folders = sorted(os.listdir(tmp_path / "abort_resend"))
+    assert folders == sorted(os.listdir(root))
+    for folder in folders:
+        for file_name in sorted(os.listdir(tmp_path / "abort_resend" / folder)):
+            with open(os.path.join(root, folder, file_name), "rb") as committed:
+                with open(tmp_path / "abort_resend" / folder / file_name, "rb") as fresh:
+                    assert committed.read() == fresh.read(), f"abort_resend/{folder}/{file_name} is stale"
+
+
+@pytest.mark.parametrize("components", make_cases.ABORT_COMPONENTS)
+def test_abort_resend_copies(components):
+    """The resend differs from the discarded copy in its component values alone, and in every result beat of
+    the quads that follow it."""
+    folder = os.path.join(make_cases.EXTRA_ROOT, "abort_resend", f"k{components:02d}")
+    first, second, before, quad_count, result_count = read_hex(os.path.join(folder, "counts.hex"))[0]
+    beats = [line[0] for line in read_hex(os.path.join(folder, "stream.hex"))]
+    quads = read_hex(os.path.join(folder, "quads.hex"))
+    expect = [line[0] for line in read_hex(os.path.join(folder, "expect.hex"))]
+    stale = [line[0] for line in read_hex(os.path.join(folder, "stale.hex"))]
+    assert len(beats) == first + second == 2 * first + 1
+    assert len(quads) == quad_count and len(expect) == len(stale) == result_count
+    discarded = model.parse_stream(beats[:first] + [beats[-1]])[0]
+    resent = model.parse_stream(beats[first:])[0]
+    assert discarded.tag == resent.tag == make_cases.ABORT_TAG
+    assert (discarded.components, discarded.width_code) == (resent.components, resent.width_code) == (
+        components, make_cases.ABORT_WIDTH_CODE)
+    assert discarded.triangles == resent.triangles
+    assert [vertex[:2] for vertex in discarded.vertices] == [vertex[:2] for vertex in resent.vertices]
+    for number, (word, index, count) in enumerate(quads):
+        quad = model.Quad.from_word(word)
+        own = discarded if number < before else resent
+        result = model.quad_beats(own.compute_planes()[quad.triangle], quad.x, quad.y)
+        assert expect[index:index + count] == result
+        old = model.quad_beats(discarded.compute_planes()[quad.triangle], quad.x, quad.y)
+        assert stale[index:index + count] == old
+        if number >= before:
+            assert all(new != previous for new, previous in zip(result, old))
+
+
 @pytest.mark.parametrize("name", CASE_NAMES)
 def test_committed_vectors_match_model(name):
     folder = os.path.join(make_cases.CASE_ROOT, name)

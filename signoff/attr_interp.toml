@@ -127,8 +127,8 @@ built = "$views/attr_interp-3.0_*.lib"
 
 # Benches beside the main testbench, which the coverage and mutation checks run with it (tb/extra_benches.mk runs
 # them alone): tile tags that return after release, every output at the edges of each reset, configuration
-# packets against a fabric reset, a fabric reset against a full tile table, and sustained streams of four-quad
-# triangles
+# packets against a fabric reset, a fabric reset against a full tile table, sustained streams of four-quad
+# triangles, and a block aborted while its quads are in flight and sent again with other values
 
 [[extra_bench]]
 top = "attr_interp_tb"
@@ -164,6 +164,23 @@ plusargs = [
     "+test=sustained +case=sustained_k16",
     "+test=sustained +case=sustained_k16_shared",
     "+test=sustained +case=sustained_k2",
+]
+
+[[extra_bench]]
+top = "abort_resend_tb"
+files = ["tb/abort_resend_tb.sv"]
+plusargs = [
+    "+test=late +components=14",
+    "+test=straight +components=14",
+    "+test=during +components=14",
+    "+test=late +components=2",
+    "+test=straight +components=9",
+    "+test=straight +components=10",
+    "+test=straight +components=11",
+    "+test=straight +components=12",
+    "+test=straight +components=13",
+    "+test=straight +components=15",
+    "+test=straight +components=16",
 ]
 
 # Faults that the extra benches and the final netlist's four-state check exist for. Of the RTL faults, the FIFO's

@@ -1,9 +1,11 @@
 # Benches beside the main testbench's twelve runs, as the sign-off configuration lists them under extra_bench:
 # returning tile tags (the main testbench on the tag_reuse case), reset edges, configuration packets against a
-# fabric reset, a fabric reset against a full tile table, and sustained streams of four-quad triangles (the main
-# testbench on the cases in tests/extra_cases)
+# fabric reset, a fabric reset against a full tile table, sustained streams of four-quad triangles (the main
+# testbench on the cases in tests/extra_cases), and a block aborted while its quads are in flight and sent again
+# with other values
 
-.PHONY: extra-benches tag-reuse reset-edges config-race table-wait table-wait-selftest sustained sustained-selftest
+.PHONY: extra-benches tag-reuse reset-edges config-race table-wait table-wait-selftest sustained sustained-selftest \
+    abort-resend abort-resend-selftest
 
 BUILD ?= build
 EXTRA_DIR := $(BUILD)/extra_benches
@@ -26,6 +28,12 @@ SUSTAINED_RUNS := \
     +test=sustained,+case=sustained_k16 \
     +test=sustained,+case=sustained_k16_shared \
     +test=sustained,+case=sustained_k2
+ABORT_RESEND_RUNS := \
+    +test=late,+components=14 \
+    +test=straight,+components=14 \
+    +test=during,+components=14 \
+    +test=late,+components=2 \
+    $(foreach components,9 10 11 12 13 15 16,+test=straight,+components=$(components))
 
 # Verilator build of one bench top from tb/TOP.sv
 $(EXTRA_DIR)/%/bench: $(EXTRA_DESIGN) tb/%.sv
@@ -98,6 +106,9 @@ table-wait-selftest: $(EXTRA_DIR)/table_wait_tb/bench
 sustained: $(EXTRA_DIR)/attr_interp_tb/bench
 	$(call extra_bench_runs,sustained,$<,$(SUSTAINED_RUNS))
 
+abort-resend: $(EXTRA_DIR)/abort_resend_tb/bench
+	$(call extra_bench_runs,abort-resend,$<,$(ABORT_RESEND_RUNS))
+
 # Runs whose expectation is shifted, each of which must fail with its own message. An entry is the run's plusargs
 # and the message, split at the first colon; a comma stands for a space in the plusargs and a dot for one in the
 # message.
@@ -130,10 +141,19 @@ SUSTAINED_SELFTESTS := \
 sustained-selftest: $(EXTRA_DIR)/attr_interp_tb/bench
 	$(call selftest_runs,sustained,$<,$(SUSTAINED_SELFTESTS))
 
+ABORT_RESEND_SELFTESTS := \
+    +test=late,+components=14,+selftest=first_beat:quad.0.of.triangle.2 \
+    +test=late,+components=14,+selftest=resent_beat:quad.4.of.triangle.0 \
+    +test=late,+components=14,+selftest=latency:first.beat.after.9.cycles,.not.10 \
+    +test=during,+components=14,+selftest=admission:not.after.cycle
+
+abort-resend-selftest: $(EXTRA_DIR)/abort_resend_tb/bench
+	$(call selftest_runs,abort-resend,$<,$(ABORT_RESEND_SELFTESTS))
+
 # Every bench is run even when an earlier one fails
 extra-benches:
 	@failed=0; \
-	for bench in tag-reuse reset-edges config-race table-wait sustained; do \
+	for bench in tag-reuse reset-edges config-race table-wait sustained abort-resend; do \
 	    $(MAKE) --no-print-directory -f tb/extra_benches.mk $$bench BUILD=$(BUILD) THREADS=$(EXTRA_THREADS) || failed=1; \
 	done; \
 	[ $$failed -eq 0 ]

@@ -138,10 +138,15 @@ NETLIST_BENCH_RUNS := \
     table_wait_tb:+test=no_header,+scan_stitched \
     attr_interp_tb:+test=sustained,+case=sustained_k16 \
     attr_interp_tb:+test=sustained,+case=sustained_k16_shared \
-    attr_interp_tb:+test=sustained,+case=sustained_k2
+    attr_interp_tb:+test=sustained,+case=sustained_k2 \
+    abort_resend_tb:+test=late,+components=14 \
+    abort_resend_tb:+test=straight,+components=14 \
+    abort_resend_tb:+test=during,+components=14 \
+    abort_resend_tb:+test=late,+components=2 \
+    $(foreach components,9 10 11 12 13 15 16,abort_resend_tb:+test=straight,+components=$(components))
 
 netlist-benches: $(XCHECK_PREREQUISITE) $(NETLIST_XCHECK_DIR)/cells.v $(NETLIST_XCHECK_MODELS) tb/attr_interp_tb.sv \
-    tb/reset_edges_tb.sv tb/config_race_tb.sv tb/table_wait_tb.sv
+    tb/reset_edges_tb.sv tb/config_race_tb.sv tb/table_wait_tb.sv tb/abort_resend_tb.sv
 	@mkdir -p $(NETLIST_BENCH_DIR)
 	@echo "netlist $(XCHECK_NETLIST)"; \
 	failed=0; \
