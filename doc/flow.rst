@@ -18,9 +18,10 @@ Test and sign-off
 
 ``bash .ci/run`` is the test command. It runs the model tests, sign-off's lock, design, bench, coverage and mutant
 checks, the flow through placement with its checks, equivalence of the placed netlist, sign-off's early checks, the
-stream checker's self-tests and the mutants of the configuration check, the spare check on the placed layout with
-its self-test, the four-state netlist check on the placed netlist, and the comparisons of release 3.0's abstract
-and timing models. The extra benches run inside sign-off's coverage and mutant checks.
+stream checker's self-tests and the mutants of the configuration check, the table-wait, sustained-stream and
+abort-resend benches with their self-tests, the spare check on the placed layout with its self-test, the four-state
+netlist check on the placed netlist, and the comparisons of release 3.0's abstract and timing models. The extra
+benches also run inside sign-off's coverage and mutant checks.
 
 ``make -k signoff`` builds the whole flow to GDS from the sources, the abstract and timing models, runs ``signoff``
 with ``--record``, and then the project's own scripts on the final database: stage spread, SLVT share, scan shift,
@@ -48,7 +49,9 @@ Commands
    * - ``make -f tb/extra_benches.mk extra-benches``
      - the extra benches alone in Verilator, which sign-off's configuration lists, each also under a target of its
        own (for example ``tag-reuse`` for case ``tag_reuse`` on the main testbench, ``reset-edges``, ``config-race``,
-       ``table-wait``); ``table-wait-selftest`` shows the table-wait bench failing on three shifted expectations
+       ``table-wait``, ``sustained`` for the sustained cases on the main testbench, ``abort-resend``);
+       ``table-wait-selftest``, ``sustained-selftest`` and ``abort-resend-selftest`` show those benches failing on
+       shifted expectations
    * - ``make netlist-xcheck``, ``netlist-xcheck-strict``, ``netlist-xcheck-selftest``, ``netlist-benches``
      - the final netlist (``XCHECK_NETLIST``) in four states from an all-unknown start: no unknown result bit on a
        valid beat, the same with strict flop models, the check failing on planted copies, and the extra benches on
@@ -119,13 +122,14 @@ Repository layout
      - hand-written Verilog, one module per file, with the SRAM, clock gate and synchronizer wrappers
    * - ``tb/``
      - self-checking top-level testbench, its make include, the stream checker's self-tests and the configuration
-       check's mutants (``tb/checks.mk``, ``tb/mutants/``), the reset-edge and configuration-race benches
-       (``tb/extra_benches.mk``), and the four-state netlist check (``tb/netlist_xcheck.mk``)
+       check's mutants (``tb/checks.mk``, ``tb/mutants/``), the extra benches (``tb/extra_benches.mk``), and the
+       four-state netlist check (``tb/netlist_xcheck.mk``)
    * - ``model/``
      - bit-exact reference model, case generator, model tests, rumur models of the residency protocol
    * - ``tests/``
-     - generated cases (``tests/cases/``), unit testbenches (``tests/unit/``) and the faults that sign-off plants
-       (``tests/faults/``)
+     - generated cases of the main testbench (``tests/cases/``) and of the extra benches (``tests/extra_cases/``,
+       ``make -f model/cases.mk extra-cases``), unit testbenches (``tests/unit/``) and the faults that sign-off
+       plants (``tests/faults/``)
    * - ``constraints/``
      - SDC for the modes ``func`` and ``shift``
    * - ``flow/``
