@@ -312,8 +312,9 @@ def grid_triangles(tile, index, cells):
                            index[(column, row + 1)]))
 
 
-def four_quad_pair(tile, surface, origin):
-    """Two triangles sharing an edge, each covering exactly four quads of the tile."""
+def four_quad_pair(tile, surface, origin, shared=True):
+    """Two triangles sharing an edge, each covering exactly four quads of the tile. Unless shared, each triangle
+    has three vertices of its own."""
     base_x, base_y = origin
     near = (-UNIT // 2, UNIT // 2)
     far = (3 * UNIT, 4 * UNIT)
@@ -329,8 +330,12 @@ def four_quad_pair(tile, surface, origin):
             break
     else:
         raise RuntimeError("no four-quad pair found")
-    index = [tile.add_vertex(x, y, surface.values(x, y)) for x, y in corners]
-    for indices in ((index[0], index[1], index[3]), (index[1], index[2], index[3])):
+    if shared:
+        index = [tile.add_vertex(x, y, surface.values(x, y)) for x, y in corners]
+        triples = ((index[0], index[1], index[3]), (index[1], index[2], index[3]))
+    else:
+        triples = [[tile.add_vertex(x, y, surface.values(x, y)) for x, y in half] for half in halves]
+    for indices in triples:
         triangle = tile.add_triangle(indices)
         quads = tile.triangle_coverage(triangle)
         if len(quads) != 4:
@@ -597,7 +602,7 @@ def case_workload():
     first = case.add(mesh)
 
     # block 1, in setup while the first quads of its triangles arrive back to back. Each of those quads reads the
-    # coefficient SRAMs for eight cycles while setup writes, so the setup rate is measured with its blocked cycles.
+    # coefficient SRAMs for eight cycles while setup writes.
     case.config(16, 1)
     case.load_palette(common_palette(rng))
     ahead = case.tile(palette_share=0.5)
@@ -619,27 +624,10 @@ def case_workload():
         stall.add_quads(triangle, stall.covered_quads(triangle, 12))
     stall_block = case.add(stall)
 
-    # throughput window, sixteen tiles at K = 16 of four pages each: 256 triangles, eight times what the
-    # coefficient store holds
-    case.config(16, 2)
-    palette = common_palette(rng)
-    case.load_palette(palette)
-    window = []
-    for _ in range(16):
-        tile = case.tile(palette_share=1.0)
-        build_four_quad_tile(tile, Surface(rng, 16), 16)
-        window.append(case.add(tile))
-
-    # block 2 is visited between the first quads of block 1 and the rest, so that block 1's release comes late
-    # and the first window tile is set up ahead of the interpolator, as in the steady state
-    leading = len(ahead.triangles)
-    order = whole(first, case.tiles[first]) + whole(setup, case.tiles[setup], 0, leading)
-    order += whole(stall_block, case.tiles[stall_block])
-    order += whole(setup, case.tiles[setup], leading)
-    order += chained(window, case.tiles, overlap=4)
-
-    # A K = 8 tile and a K = 4 tile after the window, each at full rate, where the testbench drops frag_ready
-    # for single cycles. Their quads come in pairs of one triangle. These blocks draw from their own generator.
+    # A K = 8 tile and a K = 4 tile, each at full rate, where the testbench drops frag_ready for single cycles.
+    # Their quads come in pairs of one triangle. Setup works ahead on them while the interpolator takes the rest of
+    # block 1. These blocks draw from their own generator.
+    main_rng = rng
     rng = random.Random(0x5EED000D)
     case.rng = rng
     case.config(8, 1)
@@ -657,15 +645,45 @@ def case_workload():
                 quads.append((rng.randrange(16), rng.randrange(16), 0xF))
             tile.add_quads(triangle, quads)
         short.append(case.add(tile))
+
+    # throughput window, sixteen tiles at K = 16 of four pages each: 256 triangles, eight times what the
+    # coefficient store holds. Each triangle has three vertices of its own. The testbench holds the first window
+    # header until every earlier tile is done, so setup starts the window without a lead.
+    rng = main_rng
+    case.rng = rng
+    case.config(16, 2)
+    palette = common_palette(rng)
+    case.load_palette(palette)
+    window = []
+    for _ in range(16):
+        tile = case.tile(palette_share=1.0)
+        build_four_quad_tile(tile, Surface(rng, 16), 16, shared=False)
+        window.append(case.add(tile))
+
+    # block 2 is visited between the first quads of block 1 and the rest, with both tiles open. The window's quads
+    # come in order, each triangle's four back to back.
+    leading = len(ahead.triangles)
+    order = whole(first, case.tiles[first]) + whole(setup, case.tiles[setup], 0, leading)
+    order += whole(stall_block, case.tiles[stall_block])
+    order += whole(setup, case.tiles[setup], leading)
     order += chained(short, case.tiles, overlap=2)
+    for block in window:
+        order += whole(block, case.tiles[block])
     return case, order
 
 
-def build_four_quad_tile(tile, surface, triangles):
+def build_four_quad_tile(tile, surface, triangles, shared=True, distinct=None):
+    """Pairs of four-quad triangles on 16 spots of the tile. Past the first distinct triangles, the records repeat
+    those triangles in turn."""
+    distinct = triangles if distinct is None else distinct
     spots = [(column, row) for column in range(4) for row in range(4)]
     tile.rng.shuffle(spots)
-    for column, row in spots[:triangles // 2]:
-        four_quad_pair(tile, surface, (UNIT * (8 * column + 1), UNIT * (8 * row + 1)))
+    for column, row in spots[:distinct // 2]:
+        four_quad_pair(tile, surface, (UNIT * (8 * column + 1), UNIT * (8 * row + 1)), shared)
+    for triangle in range(distinct, triangles):
+        source = tile.triangles[triangle % distinct]
+        copy = tile.add_triangle(source.indices, source.reciprocal)
+        tile.add_quads(copy, tile.triangle_coverage(copy))
 
 
 def chained(blocks, tiles, overlap):
@@ -1736,6 +1754,138 @@ def check_returning_tags(tiles, order, long_open):
     return counts
 
 
+# Extra cases, for the runs beside the main testbench's twelve
+
+EXTRA_ROOT = os.path.join(REPOSITORY, "tests", "extra_cases")
+SUSTAINED_TILES = 20
+
+
+def case_sustained(name, seed, components, triangles, shared, distinct):
+    """Tiles of four-quad triangles at one K, visited in stream order with each triangle's quads back to back, from
+    the first quad of the stream on."""
+    case = Case(name, seed)
+    rng = case.rng
+    case.load_palette(common_palette(rng))
+    case.config(components, 1)
+    blocks = []
+    for _ in range(SUSTAINED_TILES):
+        tile = case.tile(palette_share=0.3)
+        build_four_quad_tile(tile, Surface(rng, components), triangles, shared, distinct)
+        blocks.append(case.add(tile))
+    order = []
+    for block in blocks:
+        order += whole(block, case.tiles[block])
+    return case, order
+
+
+# A block that a fabric reset aborts before its tile end, sent again under its tag with other component values.
+# Quads of triangle 2 go before the reset. After the resend come the same two quads again and one quad of every
+# other triangle, the last with the release bit.
+
+ABORT_TAG = 61
+ABORT_TRIANGLES = 6
+ABORT_VERTICES = 12
+ABORT_TRIANGLE = 2
+ABORT_WIDTH_CODE = 2
+ABORT_COMPONENTS = (2, 9, 10, 11, 12, 13, 14, 15, 16)
+
+
+def abort_copies(rng, components):
+    palette = common_palette(rng)
+    discarded = Tile(rng, components, ABORT_WIDTH_CODE, palette)
+    discarded.random_vertices(ABORT_VERTICES, surface=Surface(rng, components), spread=(0, 32))
+    discarded.random_triangles(ABORT_TRIANGLES)
+    resent = Tile(rng, components, ABORT_WIDTH_CODE, palette)
+    surface = Surface(rng, components)
+    for index in range(ABORT_VERTICES):
+        x, y = discarded.point(index)
+        resent.add_vertex(x, y, surface.values(x, y), exact=True)
+    for triangle in discarded.triangles:
+        resent.add_triangle(triangle.indices, triangle.reciprocal)
+    return palette, discarded, resent
+
+
+def abort_stream(palette, components, tile):
+    writer = model.StreamWriter()
+    writer.load_palette(palette)
+    writer.config(components, ABORT_WIDTH_CODE)
+    writer.block(ABORT_TAG, tile.vertices, tile.triangles)
+    block = model.parse_stream(writer.beats)[0]
+    if block.vertices != tile.vertices or block.triangles != tile.triangles:
+        raise RuntimeError(f"tag {ABORT_TAG} at K = {components} decodes differently from what was coded")
+    return writer.beats, block.compute_planes()
+
+
+def abort_quads(tile):
+    """The two quads of triangle 2 (masks 0xF and 0x9), then a quad of every other triangle."""
+    spots = tile.covered_quads(ABORT_TRIANGLE)
+    first = spots[0][:2]
+    second = spots[1][:2] if len(spots) > 1 else ((first[0] + 1) % 16, first[1])
+    repeated = [model.Quad(0xF, *first, ABORT_TRIANGLE, ABORT_TAG, False),
+                model.Quad(0x9, *second, ABORT_TRIANGLE, ABORT_TAG, False)]
+    others = [triangle for triangle in range(ABORT_TRIANGLES) if triangle != ABORT_TRIANGLE]
+    quads = []
+    for triangle in others:
+        quad_x, quad_y, mask = tile.covered_quads(triangle)[0]
+        quads.append(model.Quad(mask, quad_x, quad_y, triangle, ABORT_TAG, triangle == others[-1]))
+    return repeated, quads
+
+
+def case_abort_resend(components):
+    rng = random.Random(0x5EED0200 + components)
+    palette, discarded, resent = abort_copies(rng, components)
+    first, stale_planes = abort_stream(palette, components, discarded)
+    second, planes = abort_stream(palette, components, resent)
+    repeated, others = abort_quads(resent)
+
+    # The fabric holds back the discarded copy's tile end
+    first = first[:-1]
+
+    quads = []
+    expect = []
+    stale = []
+    for number, quad in enumerate(repeated + repeated + others):
+        own = stale_planes if number < len(repeated) else planes
+        beats = model.quad_beats(own[quad.triangle], quad.x, quad.y)
+        old = model.quad_beats(stale_planes[quad.triangle], quad.x, quad.y)
+        if own is planes and any(new == previous for new, previous in zip(beats, old)):
+            raise RuntimeError(f"K = {components}: a beat of triangle {quad.triangle} equals the discarded copy's")
+        quads.append((quad.word(), len(expect), len(beats)))
+        expect += beats
+        stale += old
+    return {
+        "counts.hex": [f"{len(first):08x} {len(second):08x} {len(repeated):08x} {len(quads):08x} "
+                       f"{len(expect):08x}"],
+        "stream.hex": [f"{beat:032x}" for beat in first + second],
+        "quads.hex": [f"{word:08x} {index:08x} {count:08x}" for word, index, count in quads],
+        "expect.hex": [f"{beat:064x}" for beat in expect],
+        "stale.hex": [f"{beat:064x}" for beat in stale],
+    }
+
+
+def write_abort_resend(root):
+    for components in ABORT_COMPONENTS:
+        folder = os.path.join(root, "abort_resend", f"k{components:02d}")
+        os.makedirs(folder, exist_ok=True)
+        banner = f"// generated by model/make_cases.py abort_resend (K = {components}) -- do not edit\n"
+        for name, lines in case_abort_resend(components).items():
+            with open(os.path.join(folder, name), "w", newline="\n") as handle:
+                handle.write(banner)
+                for line in lines:
+                    handle.write(line + "\n")
+    return f"abort_resend: tag {ABORT_TAG} at K = {', '.join(str(value) for value in ABORT_COMPONENTS)}"
+
+
+# At K = 16 every triangle has its own three vertices (V = 48), or pairs share their corners (V = 32). At K = 2
+# the 128 records repeat 32 triangles on shared corners (V = 64), which keeps the vertex stream well inside what
+# the decoder takes beside setup's reads.
+EXTRA_CASES = {
+    "sustained_k16": lambda: case_sustained("sustained_k16", 0x5EED0011, 16, 16, False, None),
+    "sustained_k16_shared": lambda: case_sustained("sustained_k16_shared", 0x5EED0013, 16, 16, True, None),
+    "sustained_k2": lambda: case_sustained("sustained_k2", 0x5EED0012, 2, 128, True, 32),
+}
+
+
 CASES = {
     "workload": case_workload,
     "stalls": case_stalls,
@@ -1752,7 +1902,7 @@ CASES = {
 
 
 def build(name):
-    case, order = CASES[name]()
+    case, order = (CASES.get(name) or EXTRA_CASES[name])()
     return render(case, order)
 
 
@@ -1765,14 +1915,21 @@ def summary(vectors):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("cases", nargs="*", default=sorted(CASES), help="case names, all by default")
-    parser.add_argument("--out", default=CASE_ROOT, help="folder that receives one folder per case")
+    parser.add_argument("cases", nargs="*", default=sorted(CASES),
+                        help="case names, those in tests/cases by default")
+    parser.add_argument("--out", help="folder that receives one folder per case, instead of tests/cases or "
+                                      "tests/extra_cases")
     arguments = parser.parse_args()
+    known = sorted(CASES) + sorted(EXTRA_CASES) + ["abort_resend"]
     for name in arguments.cases:
-        if name not in CASES:
-            parser.error(f"unknown case {name}; known: {' '.join(sorted(CASES))}")
+        if name not in known:
+            parser.error(f"unknown case {name}; known: {' '.join(known)}")
+        root = arguments.out or (CASE_ROOT if name in CASES else EXTRA_ROOT)
+        if name == "abort_resend":
+            print(write_abort_resend(root))
+            continue
         vectors = build(name)
-        write_vectors(vectors, os.path.join(arguments.out, name))
+        write_vectors(vectors, os.path.join(root, name))
         print(summary(vectors))
 
 
