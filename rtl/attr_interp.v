@@ -332,6 +332,7 @@ module attr_interp (
     .lookup_pages      (lookup_pages),
     .release_valid     (release_valid),
     .release_tag       (release_tag),
+    .abort_valid       (abort_valid),
     .coef_read         (coef_read),
     .coef_row          (coef_row),
     .coef_data_0       (coef_data_0),

@@ -24,6 +24,7 @@ module interp_ctrl (
   input  wire [11:0]  lookup_pages,
   output wire         release_valid,
   output wire [7:0]   release_tag,
+  input  wire         abort_valid,
 
   output wire         coef_read,
   output wire [7:0]   coef_row,
@@ -65,6 +66,7 @@ module interp_ctrl (
   reg        s8_valid;
   reg        s8_last;
   reg        file_valid;
+  reg        abort_follow;
   reg  [8:0] inflight;
 
   // Cycle 1 state, qualified by s1_valid
@@ -213,8 +215,11 @@ module interp_ctrl (
     s1_row <= block_row;
   end
 
-  // A release ends the tile, so the next quad with its tag, 256 tiles on, reads the SRAMs again.
+  // A release ends the tile, so the next quad with its tag, 256 tiles on, reads the SRAMs again. An abort
+  // drops the file in its own cycle and the next, because a quad of the aborted block that was accepted in
+  // the abort cycle updates the file one cycle later, and the block sent again may differ.
   wire       file_update = s1_valid & s1_first & ~s1_marker;
+  wire       file_drop = abort_valid | abort_follow | (s1_valid & s1_first & s1_release);
 
   clock_gate u_file_clock_gate (
     .clk         (clk),
@@ -528,6 +533,7 @@ module interp_ctrl (
       s8_last <= 1'b0;
       s2_read <= 1'b0;
       file_valid <= 1'b0;
+      abort_follow <= 1'b0;
       inflight <= 9'd1;
     end else begin
       s1_valid <= s1_continue | accept;
@@ -550,7 +556,8 @@ module interp_ctrl (
       s8_last <= s7_last;
       s2_read <= s1_valid & ~s1_marker & new_triangle;
 
-      if (s1_valid & s1_first & s1_release) begin
+      abort_follow <= abort_valid;
+      if (file_drop) begin
         file_valid <= 1'b0;
       end else if (file_update) begin
         file_valid <= 1'b1;

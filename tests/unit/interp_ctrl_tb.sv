@@ -55,6 +55,7 @@ module interp_ctrl_tb;
     .lookup_pages      (lookup_pages),
     .release_valid     (release_valid),
     .release_tag       (release_tag),
+    .abort_valid       (1'b0),
     .coef_read         (coef_read),
     .coef_row          (coef_row),
     .coef_data_0       (coef_data_0),
