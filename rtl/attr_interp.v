@@ -104,6 +104,7 @@ module attr_interp (
   wire [11:0]  issue_pages;
   wire [10:0]  issue_vertex_base;
   wire [7:0]   issue_triangle_base;
+  wire         issue_taken;
   wire         issue_done;
   wire         setup_abort;
 
@@ -236,6 +237,7 @@ module attr_interp (
     .issue_pages         (issue_pages),
     .issue_vertex_base   (issue_vertex_base),
     .issue_triangle_base (issue_triangle_base),
+    .issue_taken         (issue_taken),
     .issue_done          (issue_done),
     .setup_abort         (setup_abort),
     .block_active        (block_active),
@@ -282,8 +284,8 @@ module attr_interp (
     .issue_pages         (issue_pages),
     .issue_vertex_base   (issue_vertex_base),
     .issue_triangle_base (issue_triangle_base),
+    .issue_taken         (issue_taken),
     .issue_done          (issue_done),
-    .setup_release_valid (setup_release_valid),
     .setup_abort         (setup_abort),
     .triangle_written    (triangle_written),
     .abort_pages         (abort_pages),

@@ -2,7 +2,7 @@
 //
 // A tile header takes a free entry and the lowest free pages, and the entry joins a list that keeps the
 // incomplete blocks in stream order, with the tile in setup (S) at its head. Setup is shown the next block
-// of the list as soon as it has read the one before, and each written triangle counts for the oldest listed
+// of the list as soon as it has taken the one before, and each written triangle counts for the oldest listed
 // block that still has triangles to write. A release frees a complete entry by tag, and an abort frees the
 // block in progress after a hold that lets its quads in flight read their rows.
 
@@ -29,7 +29,7 @@ module residency (
   output wire [10:0] issue_vertex_base,
   output wire [7:0]  issue_triangle_base,
   input  wire        issue_done,
-  input  wire        setup_release_valid,
+  input  wire        issue_taken,
   output wire        setup_abort,
 
   input  wire        triangle_written,
@@ -117,7 +117,7 @@ module residency (
 
   // Setup progress
   assign issue_valid = fetch_offset < order_count;
-  wire        fetch_accept = setup_release_valid & issue_valid;
+  wire        fetch_accept = issue_taken & issue_valid;
   wire        done_accept = issue_done & (done_offset < order_count);
   wire        progress_fetched = (fetch_offset == order_count) | (fetch_accept & (issue_entry == progress_entry));
   wire        progress_issued = |(progress_select & entry_issued) | (done_accept & (done_entry == progress_entry));

@@ -1,7 +1,9 @@
 // Setup pipeline: the plane A, B, C of every triangle and component, one plane every two cycles.
 //
 // A fetch side reads each triangle's record and its vertices' positions into a triangle queue, and streams
-// the component words of its three vertices into three word queues, two slot reads a cycle. The compute
+// the component words of its three vertices into three word queues, two slot reads a cycle. It takes the
+// next block as soon as the records of the current one are all requested, so that it holds up to two blocks
+// and the next block's first triangle is ready when the current block's last plane starts. The compute
 // side starts a plane on every other cycle from the queue heads and runs it through a fixed schedule on
 // two adders, two two-term product units and one multiplier, so that each unit is used at most once per
 // cycle. Values that a plane needs later ride along in registers loaded on the plane's own cycles.
@@ -18,6 +20,7 @@ module setup_pipe (
   input  wire [11:0]  issue_pages,
   input  wire [10:0]  issue_vertex_base,
   input  wire [7:0]   issue_triangle_base,
+  output wire         issue_taken,
   output wire         issue_done,
   input  wire         setup_abort,
 
@@ -66,30 +69,39 @@ module setup_pipe (
   localparam PLANE_DONE = 20;
 
   integer n;
+  genvar number;
   genvar role;
   genvar stage;
 
-  // Block taken from residency
+  // Blocks taken from residency
 
+  // The front block is the newest one taken, whose records are read; the back block is the one before it,
+  // whose reads still finish. Each keeps its K, pages and vertex base in one of two contexts, and every
+  // triangle on the fetch side carries the number of its block's context.
   reg         block_open;
+  reg         back_open;
+  reg         front_context;
   reg  [7:0]  taken_tag;
   reg         newest_pending;
 
-  reg  [4:0]  block_components;
   reg  [7:0]  block_triangles;
-  reg  [11:0] block_pages;
-  reg  [10:0] block_vertex_base;
   reg  [7:0]  block_triangle_base;
+  reg  [7:0]  record_next;
+
+  wire [9:0]  context_components;
+  wire [9:0]  context_stride;
+  wire [1:0]  context_single;
+  wire [23:0] context_pages;
+  wire [21:0] context_vertex_base;
 
   wire        block_empty = block_triangles == 8'd0;
-  wire        single_component = block_components == 5'd1;
-  wire [4:0]  vertex_stride = block_components + 5'd2;
+  wire        front_read_done = record_next == block_triangles;
+  wire        release_back;
+  wire        release_front;
 
-  // A block is taken once: residency keeps showing it until setup has finished it. A block sent again
-  // under the same tag after an abort is taken anew.
-  wire        presented_new = ~(newest_pending & (issue_tag == taken_tag));
-  wire        take = issue_valid & ~block_open & ~setup_abort & presented_new;
-
+  // A block is taken when the front block has requested all its records, or when there is none. An empty
+  // front block is held until it is done.
+  wire        take = issue_valid & ~setup_abort & ~back_open & (~block_open | (front_read_done & ~block_empty));
   wire        block_clk;
 
   clock_gate u_block_clock_gate (
@@ -101,30 +113,60 @@ module setup_pipe (
 
   always @(posedge block_clk) begin
     taken_tag <= issue_tag;
-    block_components <= issue_components;
     block_triangles <= issue_triangles;
-    block_pages <= issue_pages;
-    block_vertex_base <= issue_vertex_base;
     block_triangle_base <= issue_triangle_base;
   end
 
-  // An abort names the newest block that setup took and has not finished, unless residency is still
-  // showing a block that setup has not taken.
+  // The taken block's context is the one that the front block does not use.
+  generate
+    for (number = 0; number < 2; number = number + 1) begin : block_context
+      wire       context_clk;
+      reg  [4:0] components;
+      reg  [4:0] stride;
+      reg        single;
+      reg [11:0] pages;
+      reg [10:0] vertex_base;
+
+      clock_gate u_context_clock_gate (
+        .clk         (clk),
+        .enable      (take & (front_context != number)),
+        .test_enable (scan_en),
+        .gated_clk   (context_clk)
+      );
+
+      always @(posedge context_clk) begin
+        components <= issue_components;
+        stride <= issue_components + 5'd2;
+        single <= issue_components == 5'd1;
+        pages <= issue_pages;
+        vertex_base <= issue_vertex_base;
+      end
+
+      assign context_components[5*number +: 5] = components;
+      assign context_stride[5*number +: 5] = stride;
+      assign context_single[number] = single;
+      assign context_pages[12*number +: 12] = pages;
+      assign context_vertex_base[11*number +: 11] = vertex_base;
+    end
+  endgenerate
+
+  // An abort names the newest block that setup took and has not finished, unless residency still shows a
+  // block that setup has not taken. It removes only that block's triangles, words and reads.
   wire        plane_done;
   reg         plane_newest;
-  wire        abort = setup_abort & newest_pending & ~(plane_done & plane_newest) & ~(issue_valid & presented_new);
+  wire        abort = setup_abort & newest_pending & ~(plane_done & plane_newest) & ~issue_valid;
 
   // Record reads
 
-  reg  [7:0]  record_next;
   reg  [1:0]  record_flight;
-  reg  [3:0]  record_flight_flags;
+  reg  [5:0]  record_flight_flags;
   reg  [1:0]  record_count;
   reg         record_head;
   reg  [63:0] record_entry_0;
   reg  [63:0] record_entry_1;
-  reg  [1:0]  record_flags_0;
-  reg  [1:0]  record_flags_1;
+  reg  [2:0]  record_flags_0;
+  reg  [2:0]  record_flags_1;
+  reg         record_head_context;
 
   wire        in_progress = block_active & (block_tag == taken_tag);
   wire        record_written = ~in_progress | (record_next < block_records);
@@ -134,35 +176,53 @@ module setup_pipe (
                            & (record_credit < 3'd2);
   assign record_read_index = block_triangle_base + record_next;
 
+  // Flags of a record: context, last and first of its block
   wire        record_taken = record_read_valid & record_read_ready;
   wire        record_arrive = record_flight[1] & record_data_valid;
-  wire [1:0]  record_flags = {record_next == block_triangles - 8'd1, record_next == 8'd0};
+  wire [2:0]  record_flags = {front_context, record_next == block_triangles - 8'd1, record_next == 8'd0};
 
   wire [63:0] record_head_entry = record_head ? record_entry_1 : record_entry_0;
-  wire [1:0]  record_head_flags = record_head ? record_flags_1 : record_flags_0;
+  wire [2:0]  record_head_flags = record_head ? record_flags_1 : record_flags_0;
+  wire [2:0]  record_other_flags = record_head ? record_flags_0 : record_flags_1;
   wire        record_pop;
   wire        record_tail = record_head ^ record_count[0];
 
+  // Records of the front block are the newest, so an abort keeps those ahead of them.
+  wire        flight_front_0 = record_flight_flags[2] == front_context;
+  wire        flight_front_1 = record_flight_flags[5] == front_context;
+  wire        head_front = record_head_flags[2] == front_context;
+  wire        other_front = record_other_flags[2] == front_context;
+  wire        arrive_kept = record_arrive & ~flight_front_1;
+  wire [1:0]  record_back = record_pop ? {1'b0, (record_count == 2'd2) & ~other_front}
+                                       : {1'b0, (record_count != 2'd0) & ~head_front}
+                                         + {1'b0, (record_count == 2'd2) & ~other_front};
+
   always @(posedge clk) begin
-    if (core_reset | abort) begin
+    if (core_reset) begin
       record_flight <= 2'd0;
+    end else if (abort) begin
+      record_flight <= {record_flight[0] & ~flight_front_0, 1'b0};
     end else begin
       record_flight <= {record_flight[0], record_taken};
     end
   end
 
   always @(posedge clk) begin
-    if (core_reset | abort) begin
+    if (core_reset) begin
       record_next <= 8'd0;
       record_count <= 2'd0;
       record_head <= 1'b0;
     end else begin
-      if (take) begin
+      if (take | abort) begin
         record_next <= 8'd0;
       end else if (record_taken) begin
         record_next <= record_next + 8'd1;
       end
-      record_count <= record_count + {1'b0, record_arrive} - {1'b0, record_pop};
+      if (abort) begin
+        record_count <= record_back + {1'b0, arrive_kept};
+      end else begin
+        record_count <= record_count + {1'b0, record_arrive} - {1'b0, record_pop};
+      end
       record_head <= record_head ^ record_pop;
     end
   end
@@ -177,7 +237,7 @@ module setup_pipe (
   );
 
   always @(posedge record_flags_clk) begin
-    record_flight_flags <= {record_flight_flags[1:0], record_flags};
+    record_flight_flags <= {record_flight_flags[2:0], record_flags};
   end
 
   wire record_entry_0_clk;
@@ -199,27 +259,43 @@ module setup_pipe (
 
   always @(posedge record_entry_0_clk) begin
     record_entry_0 <= record_data;
-    record_flags_0 <= record_flight_flags[3:2];
+    record_flags_0 <= record_flight_flags[5:3];
   end
 
   always @(posedge record_entry_1_clk) begin
     record_entry_1 <= record_data;
-    record_flags_1 <= record_flight_flags[3:2];
+    record_flags_1 <= record_flight_flags[5:3];
   end
 
-  // Decode: vertex addresses and reuse of the previous triangle's vertices
+  // The head record's context has a register of its own, so that the decode takes its block's stride and
+  // base from a select that does not wait for the head pointer.
+  always @(posedge clk) begin
+    if (core_reset) begin
+      record_head_context <= 1'b0;
+    end else if (record_pop & (record_count == 2'd2)) begin
+      record_head_context <= record_other_flags[2];
+    end else if (record_arrive & ((record_count == 2'd0) | (record_pop & (record_count == 2'd1)))) begin
+      record_head_context <= record_flight_flags[5];
+    end
+  end
+
+  // Decode: vertex addresses and reuse of the previous triangle's vertices, never across a block's start
 
   reg         decode_valid;
   reg  [32:0] decode_start;
   reg  [2:0]  decode_reuse;
   reg  [5:0]  decode_source;
   reg  [31:0] decode_reciprocal;
-  reg  [1:0]  decode_flags;
+  reg  [2:0]  decode_flags;
   reg  [29:0] previous_index;
-  reg         previous_valid;
 
   wire        issue_load;
   wire        decode_load = (record_count != 2'd0) & (~decode_valid | issue_load);
+  wire        decode_front = decode_flags[2] == front_context;
+  wire        decode_single = context_single[decode_flags[2]];
+  wire [4:0]  head_stride = context_stride[5*record_head_context +: 5];
+  wire [10:0] head_vertex_base = context_vertex_base[11*record_head_context +: 11];
+  wire        previous_valid = ~record_head_flags[0];
   assign record_pop = decode_load;
 
   reg  [32:0] head_start;
@@ -233,8 +309,8 @@ module setup_pipe (
     head_source = 6'd0;
     vertex_offset = 11'd0;
     for (n = 0; n < 3; n = n + 1) begin
-      vertex_offset = {1'b0, record_head_entry[10*n +: 10]} * {6'd0, vertex_stride};
-      head_start[11*n +: 11] = block_vertex_base + vertex_offset;
+      vertex_offset = {1'b0, record_head_entry[10*n +: 10]} * {6'd0, head_stride};
+      head_start[11*n +: 11] = head_vertex_base + vertex_offset;
       if (previous_valid && record_head_entry[10*n +: 10] == previous_index[29:20]) begin
         head_reuse[n] = 1'b1;
         head_source[2*n +: 2] = 2'd2;
@@ -251,12 +327,12 @@ module setup_pipe (
   end
 
   always @(posedge clk) begin
-    if (core_reset | abort | take) begin
+    if (core_reset) begin
       decode_valid <= 1'b0;
-      previous_valid <= 1'b0;
+    end else if (decode_load) begin
+      decode_valid <= ~(abort & head_front);
     end else begin
-      decode_valid <= decode_load | (decode_valid & ~issue_load);
-      previous_valid <= previous_valid | decode_load;
+      decode_valid <= decode_valid & ~issue_load & ~(abort & decode_front);
     end
   end
 
@@ -288,14 +364,16 @@ module setup_pipe (
   reg  [2:0]  position_reuse;
   reg  [5:0]  position_source;
   reg  [31:0] position_reciprocal;
-  reg  [1:0]  position_flags;
+  reg  [2:0]  position_flags;
 
   wire [1:0]  position_role = position_todo[0] ? 2'd0 : (position_todo[1] ? 2'd1 : 2'd2);
   wire [10:0] position_word = position_start[11*position_role +: 11];
   wire        position_odd = position_word[0];
   wire [9:0]  position_slot_first = position_word[10:1];
   wire [9:0]  position_slot_second = position_slot_first + 10'd1;
-  wire        position_two_slots = single_component | position_odd;
+  wire        position_front = position_flags[2] == front_context;
+  wire        position_single = context_single[position_flags[2]];
+  wire        position_two_slots = position_single | position_odd;
   wire        position_request = position_valid & (position_todo != 3'd0);
   wire        position_pair = position_request & position_two_slots & ~position_part;
   wire [9:0]  position_slot = position_part ? position_slot_second : position_slot_first;
@@ -306,6 +384,7 @@ module setup_pipe (
   wire [3*WORD_COUNT-1:0] word_count;
   wire [3*WORD_COUNT-1:0] word_room;
   wire [5:0]  address_count;
+  wire [2:0]  stream_active;
 
   wire [2:0]  triangle_credit = {1'b0, triangle_count} + {1'b0, triangle_reserved};
   wire        word_room_single = (word_room[0 +: WORD_COUNT] != 0) & (word_room[WORD_COUNT +: WORD_COUNT] != 0)
@@ -323,23 +402,30 @@ module setup_pipe (
                                  & ~(position_role_done ? (3'd1 << position_role) : 3'd0);
   wire        position_finish = position_valid & (position_todo_next == 3'd0);
 
+  // A triangle of one component puts its words into the word queues only when it is pushed, so it waits
+  // until the streams of earlier triangles are done to keep the words in order.
+  wire        streams_idle = (stream_active == 3'd0) & (address_count == 6'd0);
+
   assign issue_load = decode_valid & (~position_valid | position_finish)
                     & (triangle_credit < TRIANGLE_DEPTH)
-                    & (single_component ? word_room_single : address_room);
+                    & (decode_single ? word_room_single & streams_idle : address_room);
+
+  wire        position_kill = abort & (issue_load ? decode_front : position_front);
+  wire        position_next = issue_load ? ~position_kill : position_valid & ~position_finish & ~position_kill;
 
   always @(posedge clk) begin
-    if (core_reset | abort) begin
+    if (core_reset) begin
       position_valid <= 1'b0;
       position_todo <= 3'd0;
       position_part <= 1'b0;
       position_copy <= 1'b0;
     end else if (issue_load) begin
-      position_valid <= 1'b1;
+      position_valid <= position_next;
       position_todo <= ~decode_reuse;
       position_part <= 1'b0;
-      position_copy <= decode_reuse != 3'd0;
+      position_copy <= (decode_reuse != 3'd0) & ~position_kill;
     end else begin
-      position_valid <= position_valid & ~position_finish;
+      position_valid <= position_next;
       position_todo <= position_todo_next;
       position_part <= ~position_role_done & (position_part | (position_slot_done & position_pair));
       position_copy <= 1'b0;
@@ -374,7 +460,8 @@ module setup_pipe (
   wire [3:0]  stream_high;
   wire [5:0]  stream_words;
   wire [2:0]  stream_grant;
-  wire [2:0]  stream_active;
+  wire [3:0]  stream_context;
+  wire [2:0]  stream_back;
 
   assign stream_eligible[3] = 1'b0;
   assign stream_slot[39:30] = 10'd0;
@@ -435,14 +522,19 @@ module setup_pipe (
   end
 
   // Each stream walks the component words of its vertex, with the start addresses of two triangles queued
+  assign stream_context[3] = 1'b0;
+
   generate
     for (role = 0; role < 3; role = role + 1) begin : stream
       reg  [10:0] word;
       reg  [4:0]  remaining;
+      reg         walk_context;
       reg  [1:0]  queued;
       reg         queue_head;
       reg  [10:0] queue_entry_0;
       reg  [10:0] queue_entry_1;
+      reg         queue_context_0;
+      reg         queue_context_1;
 
       wire        odd = word[0];
       wire        low = ~odd;
@@ -456,17 +548,33 @@ module setup_pipe (
       assign stream_low[role] = low;
       assign stream_high[role] = high;
       assign stream_words[2*role +: 2] = words;
+      assign stream_context[role] = walk_context;
       assign address_count[2*role +: 2] = queued;
 
-      wire        push = issue_load & ~single_component;
+      wire        push = issue_load & ~decode_single;
       wire        finish = stream_grant[role] & ({3'd0, words} == remaining);
       wire        pop = (~stream_active[role] | finish) & (queued != 2'd0);
       wire        tail = queue_head ^ queued[0];
       wire [10:0] head = queue_head ? queue_entry_1 : queue_entry_0;
+      wire        head_context = queue_head ? queue_context_1 : queue_context_0;
       wire [10:0] component_start = decode_start[11*role +: 11] + 11'd2;
       wire        entry_0_clk;
       wire        entry_1_clk;
       wire        word_clk;
+
+      // After an abort the queue keeps the entries of older blocks, which stand ahead of the front block's.
+      wire [1:0]  queued_next = queued + {1'b0, push} - {1'b0, pop};
+      wire        head_next = queue_head ^ pop;
+      wire        entry_0_front = (push & ~tail) ? decode_front : (queue_context_0 == front_context);
+      wire        entry_1_front = (push & tail) ? decode_front : (queue_context_1 == front_context);
+      wire        first_front = head_next ? entry_1_front : entry_0_front;
+      wire        second_front = head_next ? entry_0_front : entry_1_front;
+      wire [1:0]  queued_back = {1'b0, (queued_next != 2'd0) & ~first_front}
+                              + {1'b0, (queued_next == 2'd2) & ~second_front};
+      wire        walk_kill = abort & ((pop ? head_context : walk_context) == front_context);
+
+      assign stream_back[role] = stream_active[role] ? (walk_context != front_context)
+                                                     : (queued != 2'd0) & (head_context != front_context);
 
       clock_gate u_entry_0_clock_gate (
         .clk         (clk),
@@ -484,22 +592,26 @@ module setup_pipe (
 
       always @(posedge entry_0_clk) begin
         queue_entry_0 <= component_start;
+        queue_context_0 <= decode_flags[2];
       end
 
       always @(posedge entry_1_clk) begin
         queue_entry_1 <= component_start;
+        queue_context_1 <= decode_flags[2];
       end
 
       always @(posedge clk) begin
-        if (core_reset | abort) begin
+        if (core_reset) begin
           queued <= 2'd0;
           queue_head <= 1'b0;
           remaining <= 5'd0;
         end else begin
-          queued <= queued + {1'b0, push} - {1'b0, pop};
-          queue_head <= queue_head ^ pop;
-          if (pop) begin
-            remaining <= block_components;
+          queued <= abort ? queued_back : queued_next;
+          queue_head <= head_next;
+          if (walk_kill) begin
+            remaining <= 5'd0;
+          end else if (pop) begin
+            remaining <= context_components[5*head_context +: 5];
           end else if (stream_grant[role]) begin
             remaining <= remaining - {3'd0, words};
           end
@@ -515,19 +627,20 @@ module setup_pipe (
 
       always @(posedge word_clk) begin
         word <= pop ? head : word + {9'd0, words};
+        walk_context <= pop ? head_context : walk_context;
       end
     end
   endgenerate
 
   // Read tracking: every read and copy is applied two cycles after it is issued
 
-  // Port operation: valid, stream (else position), role, position part or low word, odd start or high word
-  wire [5:0]  operation_port_0 = {port_0_taken,
+  // Port operation: context, stream (else position), role, position part or low word, odd start or high word
+  wire [5:0]  operation_port_0 = {port_0_stream ? stream_context[port_0_role] : position_flags[2],
                                   port_0_stream,
                                   port_0_stream ? port_0_role : position_role,
                                   port_0_stream ? stream_low[port_0_role] : position_part,
                                   port_0_stream ? stream_high[port_0_role] : position_odd};
-  wire [5:0]  operation_port_1 = {port_1_taken,
+  wire [5:0]  operation_port_1 = {port_1_stream ? stream_context[port_1_role] : position_flags[2],
                                   port_1_stream,
                                   port_1_stream ? port_1_role : position_role,
                                   port_1_stream ? stream_low[port_1_role] : 1'b1,
@@ -536,25 +649,39 @@ module setup_pipe (
   wire        operation_last = position_finish;
   wire        operation_valid = position_copy | port_0_taken | operation_last;
 
-  reg  [1:0]  operation_flight;
+  reg  [3:0]  operation_port_flight;
   reg  [1:0]  operation_last_flight;
   reg  [1:0]  operation_copy_flight;
   reg  [11:0] operation_ports_0;
   reg  [11:0] operation_ports_1;
   reg  [8:0]  operation_copy_0;
   reg  [8:0]  operation_copy_1;
-  reg  [33:0] operation_triangle_0;
-  reg  [33:0] operation_triangle_1;
+  reg  [34:0] operation_triangle_0;
+  reg  [34:0] operation_triangle_1;
+
+  // An abort drops each read, copy and triangle end of the front block, and keeps those of older blocks.
+  wire [1:0]  port_kill = {2{abort}}
+                        & {operation_port_1[5] == front_context, operation_port_0[5] == front_context};
+  wire [1:0]  flight_kill = {2{abort}}
+                          & {operation_ports_0[11] == front_context, operation_ports_0[5] == front_context};
+  wire        triangle_kill = abort & (operation_triangle_0[34] == front_context);
+  wire        apply_kill = abort & (operation_triangle_1[34] == front_context);
+  wire [1:0]  port_flight_next = {port_1_taken, port_0_taken} & ~port_kill;
+  wire        copy_flight_next = position_copy & ~(abort & position_front);
+  wire        last_flight_next = operation_last & ~(abort & position_front);
+  wire        operation_busy = (operation_port_flight[1:0] != 2'd0) | operation_copy_flight[0]
+                             | operation_last_flight[0];
+  wire        push_next = operation_last_flight[1] & ~apply_kill;
 
   always @(posedge clk) begin
-    if (core_reset | abort) begin
-      operation_flight <= 2'd0;
+    if (core_reset) begin
+      operation_port_flight <= 4'd0;
       operation_last_flight <= 2'd0;
       operation_copy_flight <= 2'd0;
     end else begin
-      operation_flight <= {operation_flight[0], operation_valid};
-      operation_last_flight <= {operation_last_flight[0], operation_last};
-      operation_copy_flight <= {operation_copy_flight[0], position_copy};
+      operation_port_flight <= {operation_port_flight[1:0] & ~flight_kill, port_flight_next};
+      operation_last_flight <= {operation_last_flight[0] & ~triangle_kill, last_flight_next};
+      operation_copy_flight <= {operation_copy_flight[0] & ~triangle_kill, copy_flight_next};
     end
   end
 
@@ -570,7 +697,7 @@ module setup_pipe (
 
   clock_gate u_operation_1_clock_gate (
     .clk         (clk),
-    .enable      (operation_flight[0]),
+    .enable      (operation_busy),
     .test_enable (scan_en),
     .gated_clk   (operation_1_clk)
   );
@@ -588,16 +715,16 @@ module setup_pipe (
   end
 
   // Applied this cycle
-  wire        apply = operation_flight[1];
   wire [5:0]  apply_port_0 = operation_ports_1[5:0];
   wire [5:0]  apply_port_1 = operation_ports_1[11:6];
   wire        apply_copy = operation_copy_flight[1];
   wire [2:0]  apply_reuse = operation_copy_1[8:6];
   wire [5:0]  apply_source = operation_copy_1[5:0];
   wire        apply_last = operation_last_flight[1];
+  wire        apply_single = context_single[operation_triangle_1[34]];
 
-  wire        data_0 = apply & apply_port_0[5];
-  wire        data_1 = apply & apply_port_1[5];
+  wire        data_0 = operation_port_flight[2];
+  wire        data_1 = operation_port_flight[3];
 
   // The checks start once the core reset has been seen, because the flops that they read start at random
   // until the reset reaches them. The flag starts at 0 in simulation, only the checks read it, and synthesis
@@ -615,6 +742,7 @@ module setup_pipe (
       assert (!data_0 || vertex_data_valid[0]);
       assert (!data_1 || vertex_data_valid[1]);
       assert (!record_flight[1] || abort || record_data_valid);
+      assert (record_count == 2'd0 || record_head_context == record_head_flags[2]);
     end
   end
 
@@ -628,7 +756,7 @@ module setup_pipe (
   assign assembly_y[95:72] = 24'd0;
   assign assembly_u[127:96] = 32'd0;
   reg  [31:0] assembly_reciprocal;
-  reg  [1:0]  assembly_flags;
+  reg  [2:0]  assembly_flags;
   reg         push_pending;
 
   generate
@@ -672,7 +800,7 @@ module setup_pipe (
 
       clock_gate u_u_clock_gate (
         .clk         (clk),
-        .enable      (write_u & single_component),
+        .enable      (write_u & apply_single),
         .test_enable (scan_en),
         .gated_clk   (u_clk)
       );
@@ -720,16 +848,21 @@ module setup_pipe (
 
   always @(posedge assembly_clk) begin
     assembly_reciprocal <= operation_triangle_1[31:0];
-    assembly_flags <= operation_triangle_1[33:32];
+    assembly_flags <= operation_triangle_1[34:32];
   end
 
   always @(posedge clk) begin
-    if (core_reset | abort) begin
+    if (core_reset) begin
       push_pending <= 1'b0;
     end else begin
-      push_pending <= apply_last;
+      push_pending <= push_next;
     end
   end
+
+  // Triangle pushed this cycle
+  wire        push_front = assembly_flags[2] == front_context;
+  wire        push_single = context_single[assembly_flags[2]];
+  wire        push_older = push_pending & ~push_front;
 
   // Triangle queue
 
@@ -746,9 +879,9 @@ module setup_pipe (
   wire [24:0] x2 = {assembly_x[71], assembly_x[71:48]};
   wire [24:0] y2 = {assembly_y[71], assembly_y[71:48]};
 
-  wire [TRIANGLE_BITS-1:0] triangle_push_entry = {assembly_flags,
-                                                  block_pages,
-                                                  block_components,
+  wire [TRIANGLE_BITS-1:0] triangle_push_entry = {assembly_flags[1:0],
+                                                  context_pages[12*assembly_flags[2] +: 12],
+                                                  context_components[5*assembly_flags[2] +: 5],
                                                   sign_magnitude(y2 - y0),
                                                   sign_magnitude(y1 - y0),
                                                   sign_magnitude(x2 - x0),
@@ -788,7 +921,18 @@ module setup_pipe (
     end
   endgenerate
 
+  // Older triangles are those of blocks taken before the front block. An abort keeps them, and the credits
+  // of the older triangles still between their issue and their push.
   wire [1:0]  triangle_older_popped = triangle_older - {1'b0, triangle_pop & (triangle_older != 2'd0)};
+  wire [1:0]  triangle_older_next = triangle_older_popped + {1'b0, push_older};
+  wire        last_next = operation_last_flight[0] & ~triangle_kill;
+  wire        last_single = context_single[operation_triangle_0[34]];
+  wire        position_next_single = issue_load ? decode_single : position_single;
+  wire [1:0]  triangle_kept = {1'b0, position_next} + {1'b0, last_flight_next} + {1'b0, last_next}
+                            + {1'b0, push_next};
+  wire [2:0]  single_kept = {2'd0, position_next & position_next_single}
+                          + {2'd0, last_flight_next & position_single}
+                          + {2'd0, last_next & last_single} + {2'd0, push_next & apply_single};
 
   always @(posedge clk) begin
     if (core_reset) begin
@@ -801,16 +945,16 @@ module setup_pipe (
         triangle_head <= (triangle_head == TRIANGLE_DEPTH - 1) ? 2'd0 : triangle_head + 2'd1;
       end
       if (abort) begin
-        triangle_count <= triangle_older_popped;
-        triangle_reserved <= 2'd0;
+        triangle_count <= triangle_older_next;
+        triangle_reserved <= triangle_kept;
       end else begin
         triangle_count <= triangle_count + {1'b0, push_pending} - {1'b0, triangle_pop};
         triangle_reserved <= triangle_reserved + {1'b0, issue_load} - {1'b0, push_pending};
       end
       if (take) begin
-        triangle_older <= triangle_count - {1'b0, triangle_pop};
+        triangle_older <= triangle_count + {1'b0, push_pending} - {1'b0, triangle_pop};
       end else begin
-        triangle_older <= triangle_older_popped;
+        triangle_older <= triangle_older_next;
       end
     end
   end
@@ -836,17 +980,35 @@ module setup_pipe (
       wire        stream_1 = data_1 & apply_port_1[4] & (apply_port_1[3:2] == role);
       wire [1:0]  port = stream_1 ? apply_port_1[1:0] : apply_port_0[1:0];
       wire [63:0] slot_data = stream_1 ? vertex_data_1 : vertex_data_0;
-      wire        single = push_pending & single_component;
+      wire        single = push_pending & push_single;
       wire        stream_write = stream_0 | stream_1;
+      wire        write_context = stream_1 ? apply_port_1[5] : apply_port_0[5];
+      wire        write_front = single ? push_front : (write_context == front_context);
       wire [1:0]  written = single ? 2'd1
                           : (stream_write ? {1'b0, port[1]} + {1'b0, port[0]} : 2'd0);
+      wire [1:0]  written_older = write_front ? 2'd0 : written;
       wire [31:0] first = single ? assembly_u[32*role +: 32] : (port[1] ? slot_data[31:0] : slot_data[63:32]);
       wire [31:0] second = slot_data[63:32];
       wire [WORD_INDEX-1:0] tail = head + count[WORD_INDEX-1:0];
       wire [WORD_INDEX-1:0] tail_next = tail + 1'b1;
-      wire [1:0]  reserve = (issue_load & single_component) ? 2'd1
+      wire [1:0]  reserve = (issue_load & decode_single) ? 2'd1
                           : (stream_grant[role] ? stream_words[2*role +: 2] : 2'd0);
       wire [WORD_COUNT-1:0] older_popped = older - {{WORD_INDEX{1'b0}}, word_pop & (older != 0)};
+      wire [WORD_COUNT-1:0] older_next = older_popped + {{(WORD_COUNT-2){1'b0}}, written_older};
+
+      // Reads of older blocks still in flight after an abort: granted now, or granted a cycle ago
+      wire        grant_kept = stream_grant[role] & (stream_context[role] != front_context);
+      wire        flight_0 = operation_port_flight[0] & ~flight_kill[0] & operation_ports_0[4]
+                           & (operation_ports_0[3:2] == role);
+      wire        flight_1 = operation_port_flight[1] & ~flight_kill[1] & operation_ports_0[10]
+                           & (operation_ports_0[9:8] == role);
+      wire [1:0]  flight_words = flight_1 ? {1'b0, operation_ports_0[7]} + {1'b0, operation_ports_0[6]}
+                                          : {1'b0, operation_ports_0[1]} + {1'b0, operation_ports_0[0]};
+      wire [1:0]  grant_words = grant_kept ? stream_words[2*role +: 2] : 2'd0;
+      wire [1:0]  flight_kept = (flight_0 | flight_1) ? flight_words : 2'd0;
+      wire [WORD_COUNT-1:0] reserved_kept = {{(WORD_COUNT-3){1'b0}}, single_kept}
+                                          + {{(WORD_COUNT-2){1'b0}}, grant_words}
+                                          + {{(WORD_COUNT-2){1'b0}}, flight_kept};
 
       assign word_head[32*role +: 32] = entries[32*head +: 32];
 
@@ -880,16 +1042,16 @@ module setup_pipe (
         end else begin
           head <= head + {{(WORD_INDEX-1){1'b0}}, word_pop};
           if (abort) begin
-            count <= older_popped;
-            reserved <= {WORD_COUNT{1'b0}};
+            count <= older_next;
+            reserved <= reserved_kept;
           end else begin
             count <= count + {{(WORD_COUNT-2){1'b0}}, written} - {{WORD_INDEX{1'b0}}, word_pop};
             reserved <= reserved + {{(WORD_COUNT-2){1'b0}}, reserve} - {{(WORD_COUNT-2){1'b0}}, written};
           end
           if (take) begin
-            older <= count - {{WORD_INDEX{1'b0}}, word_pop};
+            older <= count + {{(WORD_COUNT-2){1'b0}}, written} - {{WORD_INDEX{1'b0}}, word_pop};
           end else begin
-            older <= older_popped;
+            older <= older_next;
           end
         end
       end
@@ -1265,27 +1427,56 @@ module setup_pipe (
 
   assign plane_done = plane_valid & plane_ready & plane_block_end;
 
-  wire fetch_idle = (record_next == block_triangles) & (record_count == 2'd0) & (record_flight == 2'd0)
-                  & ~decode_valid & ~position_valid & (operation_flight == 2'd0) & ~push_pending
-                  & (address_count == 6'd0) & (stream_active == 3'd0);
+  wire fetch_idle = front_read_done & (record_count == 2'd0) & (record_flight == 2'd0) & ~decode_valid
+                  & ~position_valid & (operation_port_flight == 4'd0) & (operation_last_flight == 2'd0)
+                  & (operation_copy_flight == 2'd0) & ~push_pending & (address_count == 6'd0)
+                  & (stream_active == 3'd0);
+
+  // The back block is read to its end when nothing on the fetch side carries its context, which is the one
+  // that the front block does not use. Its items are the oldest ones of every stage.
+  wire triangle_back_0 = (operation_last_flight[0] | operation_copy_flight[0])
+                       & (operation_triangle_0[34] != front_context);
+  wire triangle_back_1 = (operation_last_flight[1] | operation_copy_flight[1])
+                       & (operation_triangle_1[34] != front_context);
+  wire back_busy = (record_flight[0] & ~flight_front_0) | (record_flight[1] & ~flight_front_1)
+                 | ((record_count != 2'd0) & ~head_front) | (decode_valid & ~decode_front)
+                 | (position_valid & ~position_front)
+                 | (operation_port_flight[0] & (operation_ports_0[5] != front_context))
+                 | (operation_port_flight[1] & (operation_ports_0[11] != front_context))
+                 | (operation_port_flight[2] & (operation_ports_1[5] != front_context))
+                 | (operation_port_flight[3] & (operation_ports_1[11] != front_context))
+                 | triangle_back_0 | triangle_back_1 | push_older | (stream_back != 3'd0);
 
   // An empty block is done at its end, after every earlier plane has been handed over.
   wire pipeline_empty = (triangle_count == 2'd0) & (stage_valid == {PLANE_DONE{1'b0}}) & ~plane_valid;
-  wire empty_done = block_open & block_empty & ~in_progress & pipeline_empty & ~abort;
-  wire release_now = block_open & ~block_empty & fetch_idle & ~abort;
+  wire empty_done = block_open & block_empty & ~back_open & ~in_progress & pipeline_empty & ~abort;
 
-  assign setup_release_valid = release_now | empty_done;
+  assign release_back = back_open & ~back_busy;
+  assign release_front = block_open & ~back_open & ~block_empty & fetch_idle & ~abort;
+
+  assign issue_taken = take;
+  assign setup_release_valid = release_back | release_front | empty_done;
   assign issue_done = plane_done | empty_done;
 
   always @(posedge clk) begin
     if (core_reset) begin
       block_open <= 1'b0;
+      back_open <= 1'b0;
+      front_context <= 1'b0;
       newest_pending <= 1'b0;
     end else begin
       if (take) begin
         block_open <= 1'b1;
-      end else if (abort | release_now | empty_done) begin
+      end else if (abort | release_front | empty_done) begin
         block_open <= 1'b0;
+      end
+      if (back_open) begin
+        back_open <= ~release_back;
+      end else begin
+        back_open <= take & block_open & ~release_front;
+      end
+      if (take) begin
+        front_context <= ~front_context;
       end
       if (take) begin
         newest_pending <= 1'b1;

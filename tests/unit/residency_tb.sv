@@ -15,7 +15,7 @@ module residency_tb;
   reg         end_valid = 1'b0;
   reg         abort_valid = 1'b0;
   reg         issue_done = 1'b0;
-  reg         setup_release_valid = 1'b0;
+  reg         issue_taken = 1'b0;
   reg         triangle_written = 1'b0;
   reg  [7:0]  lookup_tag = 8'd0;
   reg         release_valid = 1'b0;
@@ -61,7 +61,7 @@ module residency_tb;
     .issue_vertex_base   (issue_vertex_base),
     .issue_triangle_base (issue_triangle_base),
     .issue_done          (issue_done),
-    .setup_release_valid (setup_release_valid),
+    .issue_taken         (issue_taken),
     .setup_abort         (setup_abort),
     .triangle_written    (triangle_written),
     .abort_pages         (abort_pages),
@@ -113,17 +113,17 @@ module residency_tb;
   endtask
 
   task automatic pulse_fetched();
-    setup_release_valid = 1'b1;
+    issue_taken = 1'b1;
     tick();
-    setup_release_valid = 1'b0;
+    issue_taken = 1'b0;
   endtask
 
-  // An empty block is read and finished in one cycle.
+  // An empty block is taken and finished in one cycle.
   task automatic pulse_empty_done();
-    setup_release_valid = 1'b1;
+    issue_taken = 1'b1;
     issue_done = 1'b1;
     tick();
-    setup_release_valid = 1'b0;
+    issue_taken = 1'b0;
     issue_done = 1'b0;
   endtask
 
@@ -613,11 +613,11 @@ module residency_tb;
         end
       end
 
-      // setup read a block, or finished an empty one
-      if (setup_release_valid) begin
-        check(fetch_busy && fetch_driven, "setup_release_valid from the fetch stage");
+      // setup took a block, or finished an empty one
+      if (issue_taken) begin
+        check(fetch_busy && fetch_driven, "issue_taken from the fetch stage");
         if (empty_driven) begin
-          check(issue_done, "an empty block is read and done together");
+          check(issue_done, "an empty block is taken and done together");
           block_issued[fetch_tag] = 1'b1;
         end else begin
           compute_tags[compute_tail % 8] = fetch_tag;
@@ -754,9 +754,9 @@ module residency_tb;
 
       // next cycle: setup
       issue_done <= 1'b0;
-      setup_release_valid <= 1'b0;
-      // the block shown in a cycle with a release or an abort is the one being left
-      if (!fetch_busy && issue_valid && !setup_release_valid && !abort_valid) begin
+      issue_taken <= 1'b0;
+      // the block shown in a cycle with a take or an abort is the one being left
+      if (!fetch_busy && issue_valid && !issue_taken && !abort_valid) begin
         check(issue_tag == setup_expect, $sformatf("blocks shown in stream order (%0d, expected %0d, cycle %0d)", issue_tag, setup_expect, cycle));
         check((issue_triangles == block_triangles[issue_tag][7:0]) && (issue_components == block_components[issue_tag][4:0]),
               "shown T and K");
@@ -769,7 +769,7 @@ module residency_tb;
       end else if (fetch_busy && !fetch_driven) begin
         if (block_triangles[fetch_tag] == 0) begin
           if (block_ended[fetch_tag] && (compute_head == compute_tail)) begin
-            setup_release_valid <= 1'b1;
+            issue_taken <= 1'b1;
             issue_done <= 1'b1;
             fetch_driven = 1'b1;
             empty_driven = 1'b1;
@@ -777,7 +777,7 @@ module residency_tb;
         end else if (fetch_delay > 0) begin
           fetch_delay = fetch_delay - 1;
         end else if (compute_tail - compute_head < 2) begin
-          setup_release_valid <= 1'b1;
+          issue_taken <= 1'b1;
           fetch_driven = 1'b1;
         end
       end

@@ -79,6 +79,7 @@ module setup_pipe_tb;
   wire [11:0]  issue_pages;
   wire [10:0]  issue_vertex_base;
   wire [7:0]   issue_triangle_base;
+  wire         issue_taken;
   wire         issue_done;
   wire         setup_abort;
   reg          block_active = 1'b0;
@@ -115,6 +116,7 @@ module setup_pipe_tb;
     .issue_pages         (issue_pages),
     .issue_vertex_base   (issue_vertex_base),
     .issue_triangle_base (issue_triangle_base),
+    .issue_taken         (issue_taken),
     .issue_done          (issue_done),
     .setup_abort         (setup_abort),
     .block_active        (block_active),
@@ -150,9 +152,11 @@ module setup_pipe_tb;
   integer abort_block = -1;
   reg     abort_pulse = 1'b0;
 
-  // Residency model: presents the oldest block not yet passed on, which moves on at issue_done or,
-  // with +release, already at setup_release_valid
-  assign issue_valid = !core_reset && present < block_count && block_arrived[present];
+  // Residency model: presents the oldest block not yet passed on. With +release it moves on when setup takes
+  // the block, else it hides the taken block and moves on at its issue_done.
+  reg     present_taken = 1'b0;
+
+  assign issue_valid = !core_reset && present < block_count && block_arrived[present] && !present_taken;
   assign issue_tag = field(present, 0);
   assign issue_components = field(present, 1);
   assign issue_triangles = field(present, 2);
@@ -208,7 +212,8 @@ module setup_pipe_tb;
         fail("control output not low in reset");
       end
     end else if (!core_reset && cycle > 2
-                 && ^{plane_valid, issue_done, setup_release_valid, record_read_valid, vertex_read_valid} === 1'bx) begin
+                 && ^{plane_valid, issue_taken, issue_done, setup_release_valid, record_read_valid,
+                      vertex_read_valid} === 1'bx) begin
       fail("control output unknown");
     end
   end
@@ -292,10 +297,14 @@ module setup_pipe_tb;
           check_plane = 0;
         end
       end
-      if (issue_valid && (release_mode ? setup_release_valid : issue_done)) begin
+      if (release_mode ? (issue_valid && issue_taken) : (present_taken && issue_done)) begin
         present <= next_live(present);
+        present_taken <= 1'b0;
       end else if (present < block_count && block_aborted[present]) begin
         present <= next_live(present);
+        present_taken <= 1'b0;
+      end else if (!release_mode && issue_valid && issue_taken) begin
+        present_taken <= 1'b1;
       end
     end
   end
@@ -437,6 +446,7 @@ module setup_pipe_tb;
         block_aborted[block] = 1'b0;
       end
       present <= 0;
+      present_taken <= 1'b0;
       done_next = 0;
       done_mirror <= 0;
       check_block = 0;
