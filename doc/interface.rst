@@ -201,7 +201,7 @@ are not yet complete are kept in stream order in a list of entry numbers, whose 
    * - fetch offset
      - 3
      - 0
-     - blocks in the list that setup has read. The next one is shown on ``issue_*``.
+     - blocks in the list that setup has taken. The next one is shown on ``issue_*``.
    * - done offset
      - 3
      - 0
@@ -258,10 +258,10 @@ like S, so a triangle whose last plane is written in cycle c counts for admissio
 for the oldest listed block that still has triangles to write, which is S unless S has all its triangles and waits for
 its end or for ``issue_done``. The first header after a core reset sets S to its tag.
 
-Setup sees one block on ``issue_*``: the oldest listed block that it has not read yet. It moves on when setup pulses
-``setup_release_valid`` for the shown block, so that setup reads the next block while its planes for the previous one are
-still in flight. ``issue_done`` must come no earlier than the block's ``setup_release_valid`` (an empty block sends both
-in one cycle).
+Setup sees one block on ``issue_*``: the oldest listed block that it has not taken yet. It moves on when setup pulses
+``issue_taken`` for the shown block. Setup takes a block once it has requested every record of the block before and has read
+the block before that to its end, so it reads at most two blocks at once, and it releases each block's ring space only after
+that block's last read. ``issue_done`` comes after the block's ``issue_taken``.
 
 Coefficient write queue
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -478,4 +478,5 @@ Resets against transfers in flight
 
 After the flush ``param_ready`` rises only when both domains are out of reset, and the first beat offered then is taken.
 A core reset clears the tile table, the pages, the order list, the rings and the write queue. A fabric reset alone
-leaves the tile table, setup's other blocks and the interpolator untouched.
+leaves the tile table and setup's other blocks untouched, and the interpolator drops only the planes that its register file
+keeps, so that the block sent again reads its own planes.

@@ -47,7 +47,8 @@ To the residency table, in stream order:
      - pulse: the tile end of the block in progress, after all its records are written
    * - ``abort_valid``
      - 1
-     - pulse: a fabric flush discarded the block in progress (its header was taken, its end was not)
+     - pulse: a fabric flush discarded the block in progress (its header was taken, its end was not); to residency and to
+       the interpolator
 
 To setup:
 
@@ -92,9 +93,14 @@ Residency and setup
 -------------------
 
 ``residency`` holds the tile table and assigns blocks to setup in stream order. It shows setup the next block as soon as setup
-has read everything of the current one (``setup_release_valid``), so that setup starts the next block while the last planes of
-the current one are still in its pipeline. Waiting for ``issue_done`` instead cost about 32 cycles a block, which on four-page
-tiles at K = 16 lowered the lane throughput to about 0.94. ``issue_done`` pulses arrive in block order and mark blocks issued.
+has taken the current one (``issue_taken``). Setup takes the next block once it has requested every record of the current one
+and has read the block before that to its end, so that the next block's records, positions and first component words are
+fetched while the current block's last words still stream, and its first plane starts two cycles after the current block's last
+plane, as inside a block. At K = 1 the first triangle of a block has three new vertices, whose position reads take two cycles
+more than those of a strip triangle. Setup releases a block's ring space to the vertex store (``setup_release_valid``) only
+after that block's last read. Waiting for ``issue_done`` to show the next block cost about 32 cycles a block, which on
+four-page tiles at K = 16 lowered the lane throughput to about 0.94. ``issue_done`` pulses arrive in block order and mark
+blocks issued.
 
 .. list-table::
    :header-rows: 1
@@ -114,6 +120,9 @@ tiles at K = 16 lowered the lane throughput to about 0.94. ``issue_done`` pulses
    * - ``issue_vertex_base``, ``issue_triangle_base``
      - 11, 8
      - as in the header
+   * - ``issue_taken``
+     - 1
+     - setup to residency: pulse, setup has taken the shown block
    * - ``issue_done``
      - 1
      - setup to residency: pulse, the last plane of the assigned block has entered the write queue (or T = 0 and the block's
@@ -247,8 +256,10 @@ The first quad of a triangle reads both SRAMs, one row per beat, and the same be
 register file at the end of cycle 3. Later quads of the triangle read the file. A quad of two or more beats reads entry j in
 its cycle 2, at least one cycle after the first quad wrote it. A one-beat quad (K of 1 or 2) can follow the first quad one
 cycle behind, so it reads entry 0 in cycle 3, after the write at the end of the previous cycle. A quad with the release bit
-clears the file's triangle, so a tag that comes back 256 tiles later reads the SRAMs again. On the last beat at odd K, slot 1
-is forced to zero planes (never special) and its lanes give +0.
+clears the file's triangle, so a tag that comes back 256 tiles later reads the SRAMs again. ``abort_valid`` clears it in the
+abort cycle and the next, because a quad of the aborted block accepted in the abort cycle updates the file one cycle later, and
+the block sent again under the same tag may carry other values. On the last beat at odd K, slot 1 is forced to zero planes
+(never special) and its lanes give +0.
 
 The page lookup runs in cycle 0 on the tag at the pins and is registered with the quad. The table can't change under it,
 because an entry is allocated long before any quad of its tile can be admitted and freed only after the tile's release. Cycle 1
