@@ -75,9 +75,9 @@ module setup_pipe (
 
   // Blocks taken from residency
 
-  // The front block is the newest one taken, whose records are read; the back block is the one before it,
+  // The front block is the newest one taken, and its records are read. The back block is the one before it,
   // whose reads still finish. Each keeps its K, pages and vertex base in one of two contexts, and every
-  // triangle on the fetch side carries the number of its block's context.
+  // triangle on the fetch side carries the number of its block's context and whether K is 1.
   reg         block_open;
   reg         back_open;
   reg         front_context;
@@ -166,7 +166,9 @@ module setup_pipe (
   reg  [63:0] record_entry_1;
   reg  [2:0]  record_flags_0;
   reg  [2:0]  record_flags_1;
-  reg         record_head_context;
+  reg  [4:0]  record_head_stride;
+  reg  [10:0] record_head_base;
+  reg         record_head_single;
 
   wire        in_progress = block_active & (block_tag == taken_tag);
   wire        record_written = ~in_progress | (record_next < block_records);
@@ -267,16 +269,25 @@ module setup_pipe (
     record_flags_1 <= record_flight_flags[5:3];
   end
 
-  // The head record's context has a register of its own, so that the decode takes its block's stride and
-  // base from a select that does not wait for the head pointer.
-  always @(posedge clk) begin
-    if (core_reset) begin
-      record_head_context <= 1'b0;
-    end else if (record_pop & (record_count == 2'd2)) begin
-      record_head_context <= record_other_flags[2];
-    end else if (record_arrive & ((record_count == 2'd0) | (record_pop & (record_count == 2'd1)))) begin
-      record_head_context <= record_flight_flags[5];
-    end
+  // The head record's stride, base and one-component flag are loaded from its context when the head
+  // changes, so that the decode reads them straight from registers.
+  wire        head_change = (record_pop & (record_count == 2'd2))
+                          | (record_arrive & ((record_count == 2'd0) | (record_pop & (record_count == 2'd1))));
+  wire        head_context_next = (record_pop & (record_count == 2'd2)) ? record_other_flags[2]
+                                                                        : record_flight_flags[5];
+  wire        head_clk;
+
+  clock_gate u_head_clock_gate (
+    .clk         (clk),
+    .enable      (head_change),
+    .test_enable (scan_en),
+    .gated_clk   (head_clk)
+  );
+
+  always @(posedge head_clk) begin
+    record_head_stride <= context_stride[5*head_context_next +: 5];
+    record_head_base <= context_vertex_base[11*head_context_next +: 11];
+    record_head_single <= context_single[head_context_next];
   end
 
   // Decode: vertex addresses and reuse of the previous triangle's vertices, never across a block's start
@@ -287,14 +298,12 @@ module setup_pipe (
   reg  [5:0]  decode_source;
   reg  [31:0] decode_reciprocal;
   reg  [2:0]  decode_flags;
+  reg         decode_single;
   reg  [29:0] previous_index;
 
   wire        issue_load;
   wire        decode_load = (record_count != 2'd0) & (~decode_valid | issue_load);
   wire        decode_front = decode_flags[2] == front_context;
-  wire        decode_single = context_single[decode_flags[2]];
-  wire [4:0]  head_stride = context_stride[5*record_head_context +: 5];
-  wire [10:0] head_vertex_base = context_vertex_base[11*record_head_context +: 11];
   wire        previous_valid = ~record_head_flags[0];
   assign record_pop = decode_load;
 
@@ -309,8 +318,8 @@ module setup_pipe (
     head_source = 6'd0;
     vertex_offset = 11'd0;
     for (n = 0; n < 3; n = n + 1) begin
-      vertex_offset = {1'b0, record_head_entry[10*n +: 10]} * {6'd0, head_stride};
-      head_start[11*n +: 11] = head_vertex_base + vertex_offset;
+      vertex_offset = {1'b0, record_head_entry[10*n +: 10]} * {6'd0, record_head_stride};
+      head_start[11*n +: 11] = record_head_base + vertex_offset;
       if (previous_valid && record_head_entry[10*n +: 10] == previous_index[29:20]) begin
         head_reuse[n] = 1'b1;
         head_source[2*n +: 2] = 2'd2;
@@ -351,6 +360,7 @@ module setup_pipe (
     decode_source <= head_source;
     decode_reciprocal <= record_head_entry[63:32];
     decode_flags <= record_head_flags;
+    decode_single <= record_head_single;
     previous_index <= record_head_entry[29:0];
   end
 
@@ -365,6 +375,7 @@ module setup_pipe (
   reg  [5:0]  position_source;
   reg  [31:0] position_reciprocal;
   reg  [2:0]  position_flags;
+  reg         position_single;
 
   wire [1:0]  position_role = position_todo[0] ? 2'd0 : (position_todo[1] ? 2'd1 : 2'd2);
   wire [10:0] position_word = position_start[11*position_role +: 11];
@@ -372,7 +383,6 @@ module setup_pipe (
   wire [9:0]  position_slot_first = position_word[10:1];
   wire [9:0]  position_slot_second = position_slot_first + 10'd1;
   wire        position_front = position_flags[2] == front_context;
-  wire        position_single = context_single[position_flags[2]];
   wire        position_two_slots = position_single | position_odd;
   wire        position_request = position_valid & (position_todo != 3'd0);
   wire        position_pair = position_request & position_two_slots & ~position_part;
@@ -447,6 +457,7 @@ module setup_pipe (
     position_source <= decode_source;
     position_reciprocal <= decode_reciprocal;
     position_flags <= decode_flags;
+    position_single <= decode_single;
   end
 
   // Component streams, one per vertex of the triangle
@@ -656,8 +667,8 @@ module setup_pipe (
   reg  [11:0] operation_ports_1;
   reg  [8:0]  operation_copy_0;
   reg  [8:0]  operation_copy_1;
-  reg  [34:0] operation_triangle_0;
-  reg  [34:0] operation_triangle_1;
+  reg  [35:0] operation_triangle_0;
+  reg  [35:0] operation_triangle_1;
 
   // An abort drops each read, copy and triangle end of the front block, and keeps those of older blocks.
   wire [1:0]  port_kill = {2{abort}}
@@ -705,7 +716,7 @@ module setup_pipe (
   always @(posedge operation_0_clk) begin
     operation_ports_0 <= {operation_port_1, operation_port_0};
     operation_copy_0 <= {position_reuse, position_source};
-    operation_triangle_0 <= {position_flags, position_reciprocal};
+    operation_triangle_0 <= {position_single, position_flags, position_reciprocal};
   end
 
   always @(posedge operation_1_clk) begin
@@ -721,7 +732,7 @@ module setup_pipe (
   wire [2:0]  apply_reuse = operation_copy_1[8:6];
   wire [5:0]  apply_source = operation_copy_1[5:0];
   wire        apply_last = operation_last_flight[1];
-  wire        apply_single = context_single[operation_triangle_1[34]];
+  wire        apply_single = operation_triangle_1[35];
 
   wire        data_0 = operation_port_flight[2];
   wire        data_1 = operation_port_flight[3];
@@ -742,7 +753,10 @@ module setup_pipe (
       assert (!data_0 || vertex_data_valid[0]);
       assert (!data_1 || vertex_data_valid[1]);
       assert (!record_flight[1] || abort || record_data_valid);
-      assert (record_count == 2'd0 || record_head_context == record_head_flags[2]);
+      assert (record_count == 2'd0 || {record_head_stride, record_head_base, record_head_single}
+                                      == {context_stride[5*record_head_flags[2] +: 5],
+                                          context_vertex_base[11*record_head_flags[2] +: 11],
+                                          context_single[record_head_flags[2]]});
     end
   end
 
@@ -757,6 +771,7 @@ module setup_pipe (
   assign assembly_u[127:96] = 32'd0;
   reg  [31:0] assembly_reciprocal;
   reg  [2:0]  assembly_flags;
+  reg         assembly_single;
   reg         push_pending;
 
   generate
@@ -849,6 +864,7 @@ module setup_pipe (
   always @(posedge assembly_clk) begin
     assembly_reciprocal <= operation_triangle_1[31:0];
     assembly_flags <= operation_triangle_1[34:32];
+    assembly_single <= apply_single;
   end
 
   always @(posedge clk) begin
@@ -861,7 +877,6 @@ module setup_pipe (
 
   // Triangle pushed this cycle
   wire        push_front = assembly_flags[2] == front_context;
-  wire        push_single = context_single[assembly_flags[2]];
   wire        push_older = push_pending & ~push_front;
 
   // Triangle queue
@@ -922,17 +937,19 @@ module setup_pipe (
   endgenerate
 
   // Older triangles are those of blocks taken before the front block. An abort keeps them, and the credits
-  // of the older triangles still between their issue and their push.
+  // of the older triangles still between their issue and their push. Those credits are counted whether or
+  // not an abort comes, so that the late abort only selects them.
   wire [1:0]  triangle_older_popped = triangle_older - {1'b0, triangle_pop & (triangle_older != 2'd0)};
   wire [1:0]  triangle_older_next = triangle_older_popped + {1'b0, push_older};
-  wire        last_next = operation_last_flight[0] & ~triangle_kill;
-  wire        last_single = context_single[operation_triangle_0[34]];
-  wire        position_next_single = issue_load ? decode_single : position_single;
-  wire [1:0]  triangle_kept = {1'b0, position_next} + {1'b0, last_flight_next} + {1'b0, last_next}
-                            + {1'b0, push_next};
-  wire [2:0]  single_kept = {2'd0, position_next & position_next_single}
-                          + {2'd0, last_flight_next & position_single}
-                          + {2'd0, last_next & last_single} + {2'd0, push_next & apply_single};
+  wire        position_kept = issue_load ? ~decode_front : position_valid & ~position_finish & ~position_front;
+  wire        position_kept_single = issue_load ? decode_single : position_single;
+  wire        last_kept_0 = operation_last & ~position_front;
+  wire        last_kept_1 = operation_last_flight[0] & (operation_triangle_0[34] != front_context);
+  wire        push_kept = operation_last_flight[1] & (operation_triangle_1[34] != front_context);
+  wire [1:0]  triangle_kept = {1'b0, position_kept} + {1'b0, last_kept_0} + {1'b0, last_kept_1}
+                            + {1'b0, push_kept};
+  wire [2:0]  single_kept = {2'd0, position_kept & position_kept_single} + {2'd0, last_kept_0 & position_single}
+                          + {2'd0, last_kept_1 & operation_triangle_0[35]} + {2'd0, push_kept & apply_single};
 
   always @(posedge clk) begin
     if (core_reset) begin
@@ -980,7 +997,7 @@ module setup_pipe (
       wire        stream_1 = data_1 & apply_port_1[4] & (apply_port_1[3:2] == role);
       wire [1:0]  port = stream_1 ? apply_port_1[1:0] : apply_port_0[1:0];
       wire [63:0] slot_data = stream_1 ? vertex_data_1 : vertex_data_0;
-      wire        single = push_pending & push_single;
+      wire        single = push_pending & assembly_single;
       wire        stream_write = stream_0 | stream_1;
       wire        write_context = stream_1 ? apply_port_1[5] : apply_port_0[5];
       wire        write_front = single ? push_front : (write_context == front_context);
@@ -998,10 +1015,10 @@ module setup_pipe (
 
       // Reads of older blocks still in flight after an abort: granted now, or granted a cycle ago
       wire        grant_kept = stream_grant[role] & (stream_context[role] != front_context);
-      wire        flight_0 = operation_port_flight[0] & ~flight_kill[0] & operation_ports_0[4]
-                           & (operation_ports_0[3:2] == role);
-      wire        flight_1 = operation_port_flight[1] & ~flight_kill[1] & operation_ports_0[10]
-                           & (operation_ports_0[9:8] == role);
+      wire        flight_0 = operation_port_flight[0] & (operation_ports_0[5] != front_context)
+                           & operation_ports_0[4] & (operation_ports_0[3:2] == role);
+      wire        flight_1 = operation_port_flight[1] & (operation_ports_0[11] != front_context)
+                           & operation_ports_0[10] & (operation_ports_0[9:8] == role);
       wire [1:0]  flight_words = flight_1 ? {1'b0, operation_ports_0[7]} + {1'b0, operation_ports_0[6]}
                                           : {1'b0, operation_ports_0[1]} + {1'b0, operation_ports_0[0]};
       wire [1:0]  grant_words = grant_kept ? stream_words[2*role +: 2] : 2'd0;
