@@ -460,7 +460,8 @@ The workload run of the testbench prints these lines, each measured at the ports
    * - ``lane_throughput``
      - beats taken divided by cycles, over a window of at least 16 consecutive tiles of K = 16 (256 triangles, eight
        times the 32 that the coefficient store holds) whose triangles have four quads each, with ``frag_ready`` high,
-       from the first beat of the window's first tile to the last beat of its last tile
+       from the first beat of the window's first tile to the last beat of its last tile, in a run whose rasterizer
+       offers every quad as soon as it can from its first tile on, so that setup has no lead when the window starts
    * - ``quad_latency_min``, ``quad_latency_max``
      - cycles from a quad's acceptance to the presentation of its first beat, over every quad during whose life (from its
        acceptance to its first beat) ``frag_ready`` stayed high, quads accepted after an output stall included
@@ -468,10 +469,9 @@ The workload run of the testbench prints these lines, each measured at the ports
      - words carried by the vertex data beats taken while the FIFO is full and the decoder is the bottleneck, divided by the core
        cycles between the first and last of those beats (palette-coded groups, so that the fabric outruns the decoder)
    * - ``setup_cycles_per_plane``
-     - core cycles between the acceptance of the first quads of consecutive triangles of a block that is in setup, divided by K,
-       when the rasterizer offers each triangle's first quad as soon as the previous one is accepted, at K = 16 on four-quad
-       triangles, so that each first quad reads the coefficient SRAMs for eight cycles while setup writes; every cycle
-       between the acceptances counts
+     - the largest number of core cycles between the acceptance of the first quads of consecutive triangles in stream
+       order, block starts included, divided by K, in a run at K = 16 on four-quad triangles whose rasterizer offers each
+       triangle's first quad as soon as the previous one is accepted; every cycle between the acceptances counts
 
 Resets
 ------
@@ -487,8 +487,9 @@ during the flush.
 Fabric reset alone
    The core domain discards the block in progress, whose tile end it has not received: its pages and table entry are freed,
    the vertex and triangle rings rewind to its start and its setup is aborted. The configuration and palette keep their
-   values, and the fabric sends both again before the next block, as below. Completed blocks and quads in flight are
-   untouched, and ``cov_ready`` keeps working for them.
+   values, and the fabric sends both again before the next block, as below. A resent block may differ from the discarded
+   copy, and nothing of that copy is used after the abort. Completed blocks and quads in flight are untouched, and
+   ``cov_ready`` keeps working for them.
 
 Core reset alone
    Everything in the core domain is cleared, the residency table included. ``cov_ready`` and ``frag_valid`` are low during the
