@@ -68,20 +68,18 @@ scheme = "reset"
 from = ["u_core_reset_sync.stage2"]
 reason = "the synchronized core reset reaches the fabric side only through a second synchronizer, which starts the flush there"
 
-# Release 3.0's targets beside the locked limits
-# Release 3.0 is release 2.0's design in the smaller outline. Its standard-cell power on the locked workload run
-# may rise at most 1% over release 2.0's 30.328 mW (run R), over the same workload time, so that the smaller
-# outline costs no power. Total power, leakage and the cells placed are recorded beside release 2.0's.
+# Release 4.0's targets beside the locked limits
+# Release 4.0 is release 3.0's outline with setup's block starts and the interpolator's register file repaired.
+# The workload run changed with it, so that its window starts with no setup lead, and release 3.0's layout fails
+# that run's figures, so no power of release 3.0 on it exists to bound release 4.0's against. Power, leakage, the
+# workload's time and the cells placed are recorded.
 
 [[goal]]
 figure = "standard_cell_power_mw"
 value = "power_mw - macro_power_mw"
-max = 30.63
 
 [[goal]]
 figure = "workload_ns"
-min = 9263.164
-max = 9263.164
 
 [[goal]]
 figure = "power_mw"
@@ -113,17 +111,17 @@ figure = "setup_slack_shift_SS_ns"
 min = 0.0
 
 # Views for the integrator
-# The committed abstract and timing models of release 3.0 must equal those that make views builds from the final
+# The committed abstract and timing models of release 4.0 must equal those that make views builds from the final
 # layout. The abstract's pins are also held to release 2.0's names, directions, layers, sides and order
 # (make compare-abstract).
 
 [[rebuilt]]
-committed = "views/attr_interp-3.0.lef"
-built = "$views/attr_interp-3.0.lef"
+committed = "views/attr_interp-4.0.lef"
+built = "$views/attr_interp-4.0.lef"
 
 [[rebuilt]]
-committed = "views/attr_interp-3.0_*.lib"
-built = "$views/attr_interp-3.0_*.lib"
+committed = "views/attr_interp-4.0_*.lib"
+built = "$views/attr_interp-4.0_*.lib"
 
 # Benches beside the main testbench, which the coverage and mutation checks run with it (tb/extra_benches.mk runs
 # them alone): tile tags that return after release, every output at the edges of each reset, configuration
