@@ -137,6 +137,10 @@ Vertex and triangle rings
      - 4 x 17
      - empty
      - the bases of every block that setup has not released, oldest first. The rings never write past the oldest.
+   * - held group
+     - 2 + 1 + 8 + 128
+     - no half held
+     - the halves of the last group that still wait for their banks, with its pair, row and words
    * - ``block_active``, ``block_tag``, ``block_records``
      - 1, 8, 8
      - 0

@@ -86,8 +86,12 @@ To setup:
      - 1
      - from setup: pulse, setup has read everything of its oldest block, whose ring space is freed
 
-Setup reads win over decoder writes on a vertex bank. The decoder writes two slots a cycle into the bank pair {0, 1} or {2, 3}
-and waits a cycle when setup takes one of those banks.
+Setup reads win over decoder writes on a vertex bank. The decoder writes two slots a cycle into the bank pair {0, 1} or {2, 3}.
+When setup reads one of those banks, the vertex store takes the group anyway and holds it, and each half is written in the first
+cycle that its own bank is free. The next group and the next record wait until the held group is written, so a block's vertices
+are in the banks before its first record counts. We hold the group because setup reads 1.5 slots a cycle on triangles with
+three new vertices at K = 2, and a pair with both banks free in the same cycle is then too rare for the decoder's stream: the
+next block's vertices would be written only after the current block's last read.
 
 Residency and setup
 -------------------

@@ -4,7 +4,8 @@
 // 256 triangle records. Items from the decoder arrive in stream order: a group writes its two slots into bank pair {0, 1}
 // or {2, 3}, a record writes the triangle ring, and a tile header waits for residency before it opens the block at the
 // current write pointers. A small queue keeps the start of every block that setup has not released, so that writes never
-// overtake unread data, and an abort rewinds both rings to the start of the open block. Setup reads win over writes.
+// overtake unread data, and an abort rewinds both rings to the start of the open block. Setup reads win over writes, so
+// a group whose banks are read is held and each of its halves is written on the first cycle that its bank is free.
 
 module vertex_store (
   input  wire         clk,
@@ -94,10 +95,16 @@ module vertex_store (
   wire [1:0]   read_take = vertex_read_valid & vertex_read_ready;
   wire         record_take = record_read_valid & record_read_ready;
 
+  // Held group: the halves still to be written, with their data and row
+  reg  [1:0]   held_half;
+  reg          held_pair;
+  reg  [7:0]   held_row;
+  reg  [127:0] held_data;
+  wire         held = held_half != 2'd0;
+
   // Decoder items
   wire         pair = vertex_pointer[0];
   wire [3:0]   bank_read;
-  wire         pair_busy = pair ? (bank_read[2] | bank_read[3]) : (bank_read[0] | bank_read[1]);
   wire         queue_full = queue_count[2];
   wire         is_group = store_kind == ITEM_GROUP;
   wire         is_header = store_kind == ITEM_HEADER;
@@ -107,9 +114,9 @@ module vertex_store (
 
   always @* begin
     case (store_kind)
-      ITEM_GROUP:  store_ready = vertex_room & ~pair_busy;
+      ITEM_GROUP:  store_ready = vertex_room & ~held;
       ITEM_HEADER: store_ready = hdr_ready & ~queue_full;
-      ITEM_RECORD: store_ready = triangle_room & ~record_take;
+      ITEM_RECORD: store_ready = triangle_room & ~record_take & ~held;
       default:     store_ready = 1'b1;
     endcase
   end
@@ -132,7 +139,12 @@ module vertex_store (
   // Vertex banks
   wire [3:0]   port_0_bank = read_take[0] ? (4'd1 << read_bank_0) : 4'd0;
   wire [3:0]   port_1_bank = read_take[1] ? (4'd1 << read_bank_1) : 4'd0;
-  wire [3:0]   bank_write = vertex_write ? (pair ? 4'b1100 : 4'b0011) : 4'b0000;
+  wire [1:0]   write_half = vertex_write ? 2'b11 : held_half;
+  wire         write_pair = held ? held_pair : pair;
+  wire [3:0]   bank_write = write_pair ? {write_half, 2'b00} : {2'b00, write_half};
+  wire [7:0]   write_row = held ? held_row : vertex_pointer[8:1];
+  wire [127:0] write_data = held ? held_data : store_data;
+  wire [1:0]   pair_read = write_pair ? bank_read[3:2] : bank_read[1:0];
   wire [31:0]  bank_address;
 
   assign bank_read = port_0_bank | port_1_bank;
@@ -141,16 +153,41 @@ module vertex_store (
     for (bank = 0; bank < 4; bank = bank + 1) begin : g_address
       assign bank_address[8*bank +: 8] = port_0_bank[bank] ? vertex_read_slot_0[9:2]
                                        : port_1_bank[bank] ? vertex_read_slot_1[9:2]
-                                       : vertex_pointer[8:1];
+                                       : write_row;
     end
   endgenerate
+
+  // A half whose bank is read this cycle stays held. Records wait for the held group, because setup reads a
+  // block's vertices only after its records.
+  always @(posedge clk) begin
+    if (core_reset) begin
+      held_half <= 2'd0;
+    end else begin
+      held_half <= write_half & pair_read;
+    end
+  end
+
+  wire held_clk;
+
+  clock_gate u_held_gate (
+    .clk         (clk),
+    .enable      (vertex_write),
+    .test_enable (scan_en),
+    .gated_clk   (held_clk)
+  );
+
+  always @(posedge held_clk) begin
+    held_pair <= pair;
+    held_row <= vertex_pointer[8:1];
+    held_data <= store_data;
+  end
 
   sram_256x64 u_bank_0 (
     .clk        (clk),
     .enable     (bank_read[0] | bank_write[0]),
     .write      (~bank_read[0]),
     .address    (bank_address[7:0]),
-    .write_data (store_data[63:0]),
+    .write_data (write_data[63:0]),
     .read_data  (bank_read_data[63:0])
   );
 
@@ -159,7 +196,7 @@ module vertex_store (
     .enable     (bank_read[1] | bank_write[1]),
     .write      (~bank_read[1]),
     .address    (bank_address[15:8]),
-    .write_data (store_data[127:64]),
+    .write_data (write_data[127:64]),
     .read_data  (bank_read_data[127:64])
   );
 
@@ -168,7 +205,7 @@ module vertex_store (
     .enable     (bank_read[2] | bank_write[2]),
     .write      (~bank_read[2]),
     .address    (bank_address[23:16]),
-    .write_data (store_data[63:0]),
+    .write_data (write_data[63:0]),
     .read_data  (bank_read_data[191:128])
   );
 
@@ -177,7 +214,7 @@ module vertex_store (
     .enable     (bank_read[3] | bank_write[3]),
     .write      (~bank_read[3]),
     .address    (bank_address[31:24]),
-    .write_data (store_data[127:64]),
+    .write_data (write_data[127:64]),
     .read_data  (bank_read_data[255:192])
   );
 
