@@ -1883,6 +1883,7 @@ EXTRA_CASES = {
     "sustained_k16": lambda: case_sustained("sustained_k16", 0x5EED0011, 16, 16, False, None),
     "sustained_k16_shared": lambda: case_sustained("sustained_k16_shared", 0x5EED0013, 16, 16, True, None),
     "sustained_k2": lambda: case_sustained("sustained_k2", 0x5EED0012, 2, 128, True, 32),
+    "sustained_k2_own": lambda: case_sustained("sustained_k2_own", 0x5EED0014, 2, 128, False, 32),
 }
 
 

@@ -162,6 +162,7 @@ plusargs = [
     "+test=sustained +case=sustained_k16",
     "+test=sustained +case=sustained_k16_shared",
     "+test=sustained +case=sustained_k2",
+    "+test=sustained +case=sustained_k2_own",
 ]
 
 [[extra_bench]]

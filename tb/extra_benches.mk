@@ -27,7 +27,8 @@ TABLE_WAIT_RUNS := +test=cut_header +test=cut_pages +test=cut_rush +test=no_head
 SUSTAINED_RUNS := \
     +test=sustained,+case=sustained_k16 \
     +test=sustained,+case=sustained_k16_shared \
-    +test=sustained,+case=sustained_k2
+    +test=sustained,+case=sustained_k2 \
+    +test=sustained,+case=sustained_k2_own
 ABORT_RESEND_RUNS := \
     +test=late,+components=14 \
     +test=straight,+components=14 \

@@ -139,6 +139,7 @@ NETLIST_BENCH_RUNS := \
     attr_interp_tb:+test=sustained,+case=sustained_k16 \
     attr_interp_tb:+test=sustained,+case=sustained_k16_shared \
     attr_interp_tb:+test=sustained,+case=sustained_k2 \
+    attr_interp_tb:+test=sustained,+case=sustained_k2_own \
     abort_resend_tb:+test=late,+components=14 \
     abort_resend_tb:+test=straight,+components=14 \
     abort_resend_tb:+test=during,+components=14 \
