@@ -193,6 +193,12 @@ command = "make -f tb/extra_benches.mk tag-reuse"
 says = "tag-reuse +test=tiles +case=tag_reuse: FAIL"
 
 [[fault]]
+name = "register_file_kept_across_abort"
+patch = "tests/faults/regfile_kept_across_abort.patch"
+command = "make -f tb/extra_benches.mk abort-resend"
+says = "the discarded copy's result"
+
+[[fault]]
 name = "cov_ready_late_into_core_reset"
 patch = "tests/faults/cov_ready_late.patch"
 command = "make -f tb/extra_benches.mk reset-edges"
