@@ -180,6 +180,8 @@ plusargs = [
     "+test=straight +components=13",
     "+test=straight +components=15",
     "+test=straight +components=16",
+    "+test=sweep +components=2 +trials=41",
+    "+test=sweep +components=14 +trials=41",
 ]
 
 # Faults that the extra benches and the final netlist's four-state check exist for. Of the RTL faults, the FIFO's

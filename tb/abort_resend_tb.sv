@@ -20,6 +20,10 @@ module abort_resend_tb;
   localparam int PHASE_LIMIT = 6000;
   localparam int MAX_CYCLES = 30000;
 
+  // Trials of the sweep, each a fabric reset in the middle of back-to-back quads of triangle 2
+  localparam int MAX_TRIALS = 99;
+  localparam int TRIAL_CYCLES = 3000;
+
   // Ports
   logic         clk = 1'b0;
   logic         rst_n = 1'b0;
@@ -70,12 +74,15 @@ module abort_resend_tb;
   bit    settings_ok = 1'b0;
   bit    configured = 1'b0;
   bit    checks_on = 1'b0;
+  int    trials = 41;
+  int    cycle_limit = MAX_CYCLES;
   int    failures = 0;
   string phase_name = "power-on";
 
   // Expectations, shifted only by +selftest
   int    latency_expected = LATENCY;
   int    admission_margin = 0;
+  int    coverage_extra = 0;
 
   // Case files: the discarded copy without its tile end, then the resend. The first quads go before the reset,
   // the rest after the resend. stale.hex holds the discarded copy's result for every beat.
@@ -123,6 +130,29 @@ module abort_resend_tb;
   int   stale_beats = 0;
   bit   quad_reported [0:MAX_QUADS-1];
 
+  // Sweep. Copy 0 is the first copy in the case (quads 0 and 1), copy 1 the resend (quads 2 and 3). Quads of
+  // triangle 2 go back to back, and a quad takes the resent copy's values when it is accepted after the resend's
+  // record of triangle 2 was taken.
+  bit   sweep_offers = 1'b0;
+  bit   sweep_stop = 1'b0;
+  bit   sweep_done = 1'b0;
+  int   sweep_accepts = 0;
+  int   sweep_cov = 0;
+  int   held_copy = 0;
+  int   resent_copy = 1;
+  int   resent_record = -1;
+  int   resent_accepts = 0;
+  int   last_held_accept = -1;
+  int   previous_accept = -1;
+  int   last_gap = 0;
+  int   held_gap = 0;
+  int   cadence = 0;
+  bit   watch_ready = 1'b0;
+  bit   ready_seen = 1'b0;
+  int   ready_fall_cycle = -1;
+  int   trial_offset [0:MAX_TRIALS-1];
+  int   trial_gap [0:MAX_TRIALS-1];
+
   task automatic fail(input string message);
     failures++;
     $display("BENCH FAIL %s (%s, %0.3f ns)", message, phase_name, $realtime);
@@ -139,10 +169,17 @@ module abort_resend_tb;
       fail("no +test= given");
       return;
     end
-    if (test_name != "late" && test_name != "straight" && test_name != "during") begin
-      fail($sformatf("unknown test %s: give late, straight or during", test_name));
+    if (test_name != "late" && test_name != "straight" && test_name != "during" && test_name != "sweep") begin
+      fail($sformatf("unknown test %s: give late, straight, during or sweep", test_name));
       return;
     end
+    if ($value$plusargs("trials=%d", trials) && (test_name != "sweep" || trials < 1 || trials > MAX_TRIALS
+                                                 || trials % 2 == 0)) begin
+      fail($sformatf("+trials=%0d needs +test=sweep and an odd count from 1 to %0d", trials, MAX_TRIALS));
+      return;
+    end
+    if (test_name == "sweep")
+      cycle_limit = TRIAL_CYCLES * (trials + 2);
     if ($value$plusargs("components=%d", components) && (components < 1 || components > 16)) begin
       fail($sformatf("+components=%0d is outside 1 to 16", components));
       return;
@@ -152,8 +189,9 @@ module abort_resend_tb;
     if ($value$plusargs("selftest=%s", selftest)) begin
       case (selftest)
         "latency": latency_expected = LATENCY + 1;
-        "first_beat", "resent_beat": ;
+        "first_beat", "resent_beat", "copy_beat": ;
         "admission": admission_margin = 1000;
+        "coverage": coverage_extra = MAX_TRIALS + 1;
         default: begin
           fail($sformatf("unknown +selftest=%s", selftest));
           return;
@@ -161,6 +199,10 @@ module abort_resend_tb;
       endcase
       if (selftest == "admission" && test_name != "during") begin
         fail("+selftest=admission needs +test=during");
+        return;
+      end
+      if ((selftest == "coverage" || selftest == "copy_beat") != (test_name == "sweep")) begin
+        fail($sformatf("+selftest=%s does not go with +test=%s", selftest, test_name));
         return;
       end
       $display("bench: selftest %s shifts one expectation; this run must fail", selftest);
@@ -243,6 +285,13 @@ module abort_resend_tb;
       results[quad_first[0]][0] = ~results[quad_first[0]][0];
     if (selftest == "resent_beat")
       results[quad_first[2 * before_quads]][0] = ~results[quad_first[2 * before_quads]][0];
+    if (selftest == "copy_beat")
+      results[quad_first[before_quads]][0] = ~results[quad_first[before_quads]][0];
+    if (test_name == "sweep" && (before_quads != 2 || quad_cov[0] != quad_cov[2] || quad_cov[1] != quad_cov[3])) begin
+      fail($sformatf("%squads.hex: the sweep needs the same two quads of triangle %0d in both copies", folder,
+                     quad_cov[0][19:12]));
+      return;
+    end
     $display("bench: %0d + %0d stream beats, %0d quads, %0d result beats", first_beats, beat_count - first_beats,
              quad_count, result_count);
   endtask
@@ -286,6 +335,11 @@ module abort_resend_tb;
     end
     if (reset_cycle >= 0 && fabric_rst_n === 1'b1 && param_ready === 1'b1)
       ready_after_reset = 1'b1;
+    if (watch_ready && ready_fall_cycle < 0) begin
+      if (ready_seen && param_ready !== 1'b1)
+        ready_fall_cycle = core_cycle;
+      ready_seen = param_ready === 1'b1;
+    end
     if (!fabric_enabled)
       offer_valid = 1'b0;
     else if (!offer_valid && fabric_cursor < fabric_limit) begin
@@ -317,10 +371,10 @@ module abort_resend_tb;
     logic [31:0] wanted;
     string       note;
 
-    quad = pending_quad[pending_head];
+    quad = pending_quad[pending_head % MAX_QUADS];
     index = quad_first[quad] + head_beat;
     if (head_beat == 0) begin
-      latency = core_cycle - pending_accept[pending_head];
+      latency = core_cycle - pending_accept[pending_head % MAX_QUADS];
       if (latency != latency_expected)
         fail($sformatf("quad %0d of triangle %0d (cov %h) first beat after %0d cycles, not %0d", quad,
                        quad_cov[quad][19:12], quad_cov[quad], latency, latency_expected));
@@ -334,7 +388,12 @@ module abort_resend_tb;
     if (frag_data !== results[index]) begin
       wrong_beats++;
       note = "";
-      if (quad >= before_quads && frag_data === stale[index]) begin
+      if (test_name == "sweep" && quad < 4) begin
+        if (frag_data === results[quad_first[quad ^ 2] + head_beat]) begin
+          stale_beats++;
+          note = ", the other copy's result";
+        end
+      end else if (quad >= before_quads && frag_data === stale[index]) begin
         stale_beats++;
         note = ", the discarded copy's result";
       end
@@ -368,8 +427,8 @@ module abort_resend_tb;
     int bound;
 
     core_cycle++;
-    if (core_cycle > MAX_CYCLES) begin
-      fail($sformatf("run exceeded %0d cycles", MAX_CYCLES));
+    if (core_cycle > cycle_limit) begin
+      fail($sformatf("run exceeded %0d cycles", cycle_limit));
       $finish;
     end
     if (!checks_on)
@@ -385,7 +444,31 @@ module abort_resend_tb;
         check_beat();
     end
 
-    if (raster_valid && cov_valid === 1'b1 && cov_ready === 1'b1) begin
+    if (sweep_offers && raster_valid && cov_valid === 1'b1 && cov_ready === 1'b1) begin
+      quad = sweep_cov;
+      if (previous_accept >= 0) begin
+        last_gap = core_cycle - previous_accept;
+        cadence = cadence == 0 || last_gap < cadence ? last_gap : cadence;
+      end
+      previous_accept = core_cycle;
+      if (resent_record >= 0 && beat_taken_cycle[resent_record] >= 0 && core_cycle > beat_taken_cycle[resent_record])
+      begin
+        quad += 2 * resent_copy;
+        resent_accepts++;
+      end else begin
+        quad += 2 * held_copy;
+        last_held_accept = core_cycle;
+        held_gap = last_gap;
+      end
+      accepted_count++;
+      sweep_accepts++;
+      pending_quad[pending_tail % MAX_QUADS] = quad;
+      pending_accept[pending_tail % MAX_QUADS] = core_cycle;
+      pending_tail++;
+      sweep_cov ^= 1;
+      raster_cursor = sweep_cov;
+      raster_valid = 1'b0;
+    end else if (!sweep_offers && raster_valid && cov_valid === 1'b1 && cov_ready === 1'b1) begin
       quad = raster_cursor;
       triangle = quad_cov[quad][19:12];
 
@@ -401,15 +484,15 @@ module abort_resend_tb;
       end
       accept_cycle[quad] = core_cycle;
       accepted_count++;
-      pending_quad[pending_tail] = quad;
-      pending_accept[pending_tail] = core_cycle;
+      pending_quad[pending_tail % MAX_QUADS] = quad;
+      pending_accept[pending_tail % MAX_QUADS] = core_cycle;
       pending_tail++;
       raster_cursor++;
       raster_valid = 1'b0;
     end
 
     // Next quad; a quad on offer stays until taken
-    if (!raster_valid && raster_cursor < raster_limit)
+    if (!raster_valid && (sweep_offers ? !sweep_stop : raster_cursor < raster_limit))
       raster_valid = 1'b1;
   endtask
 
@@ -504,9 +587,188 @@ module abort_resend_tb;
     end
   endtask
 
+  // Sweep: copy 0 goes first without its tile end. Every trial resets the fabric while quads of triangle 2 go
+  // back to back, resends the other copy and waits for two of its quads. Copy 0 is resent with its own tile end
+  // cut off, and the last trial resends copy 1 whole.
+
+  function automatic int copy_start(input int copy);
+    return copy == 0 ? 0 : first_beats;
+  endfunction
+
+  task automatic sweep_trial(input int trial, output bit reached);
+    int delay;
+    real shift;
+    string label;
+
+    reached = 1'b0;
+    label = $sformatf("trial %0d", trial);
+    begin_phase({label, ", before the reset"});
+    while (!(fabric_cursor == fabric_limit && last_held_accept >= 0 && (trial == 0 || resent_accepts >= 2))) begin
+      @(posedge clk);
+      if (phase_over()) begin
+        fail("quads of the held copy not accepted before the reset");
+        return;
+      end
+    end
+
+    // The reset moves by 7 core cycles a trial over 23, and by 0.173 ns within a fabric period
+    if (trial > 0) begin
+      held_copy = resent_copy;
+      resent_copy = 1 - held_copy;
+      resent_record = -1;
+      resent_accepts = 0;
+      last_held_accept = previous_accept;
+      held_gap = last_gap;
+    end
+    delay = (7 * trial) % 23;
+    shift = (0.173 * trial) - fabric_period * $floor(0.173 * trial / fabric_period);
+    repeat (delay) @(posedge clk);
+    #(shift);
+    fabric_enabled = 1'b0;
+    ready_fall_cycle = -1;
+    ready_seen = 1'b0;
+    watch_ready = 1'b1;
+    phase_name = {label, ", fabric reset"};
+    fabric_rst_n = 1'b0;
+    reset_cycle = core_cycle;
+    repeat (RESET_LOW_EDGES) @(posedge fabric_clk);
+    @(negedge fabric_clk);
+    #0.23;
+    fabric_rst_n = 1'b1;
+    watch_ready = 1'b0;
+
+    // Resend
+    begin_phase({label, ", the resend"});
+    for (int j = copy_start(resent_copy); j < beat_count; j++)
+      beat_taken_cycle[j] = -1;
+    fabric_cursor = copy_start(resent_copy);
+    fabric_limit = resent_copy == 0 ? first_beats : trial == trials - 1 ? beat_count : beat_count - 1;
+    resent_record = resent_record_beat(quad_cov[0][19:12]) - (resent_copy == 0 ? first_beats : 0);
+    fabric_enabled = 1'b1;
+    while (resent_accepts < 2) begin
+      @(posedge clk);
+      if (phase_over()) begin
+        fail($sformatf("%0d of 2 quads of the resent copy accepted, %0d of %0d resent beats taken", resent_accepts,
+                       fabric_cursor - copy_start(resent_copy), fabric_limit - copy_start(resent_copy)));
+        return;
+      end
+    end
+
+    if (last_held_accept < 0 || ready_fall_cycle < 0) begin
+      fail($sformatf("no quad of the held copy accepted or param_ready never fell (last acceptance %0d, fall %0d)",
+                     last_held_accept, ready_fall_cycle));
+      return;
+    end
+    trial_offset[trial] = last_held_accept - ready_fall_cycle;
+    trial_gap[trial] = held_gap;
+    reached = 1'b1;
+  endtask
+
+  task automatic sweep_report();
+    int low;
+    int high;
+    int hits;
+    int residues;
+    int count;
+    string line;
+
+    low = trial_offset[0];
+    high = trial_offset[0];
+    for (int t = 1; t < trials; t++) begin
+      low = trial_offset[t] < low ? trial_offset[t] : low;
+      high = trial_offset[t] > high ? trial_offset[t] : high;
+    end
+    line = "";
+    for (int offset = low; offset <= high; offset++) begin
+      count = 0;
+      for (int t = 0; t < trials; t++)
+        count += trial_offset[t] == offset;
+      line = {line, $sformatf(" %0d:%0d", offset, count)};
+    end
+    $display("bench: last quad of the held copy accepted this many core cycles after param_ready fell (offset:trials):%s",
+             line);
+
+    // The abort shows at the ports in the first cycle in which the waiting quad would have been accepted. A trial
+    // places it within two cycles of its last acceptance only if that quad followed the one before by two at most.
+    hits = 0;
+    for (int t = 0; t < trials; t++)
+      hits += trial_gap[t] >= 1 && trial_gap[t] <= 2;
+    $display("bench: %0d of %0d trials had a quad accepted within two cycles of the abort's effect at the ports",
+             hits, trials);
+    if (cadence > 2)
+      $display("bench: quads of triangle %0d accepted every %0d cycles at the least, so the ports place the abort only within %0d cycles of the last acceptance, and the offsets above sweep its phases",
+               quad_cov[0][19:12], cadence, cadence);
+
+    // Every phase of the acceptances against the reset is needed at least once
+    residues = 0;
+    for (int residue = 0; residue < cadence; residue++) begin
+      count = 0;
+      for (int t = 0; t < trials; t++)
+        count += ((trial_offset[t] % cadence) + cadence) % cadence == residue;
+      residues += count >= 1 + coverage_extra;
+    end
+    if (cadence < 1 || residues < cadence)
+      fail($sformatf("the offsets cover %0d of the %0d phases of acceptances every %0d cycles%s", residues, cadence,
+                     cadence, coverage_extra > 0 ? $sformatf(" (%0d trials each)", 1 + coverage_extra) : ""));
+  endtask
+
+  task automatic sweep_run();
+    bit reached;
+
+    $display("bench: %0d trials", trials);
+    fabric_cursor = 0;
+    fabric_limit = first_beats;
+    fabric_enabled = 1'b1;
+    sweep_cov = 0;
+    raster_cursor = 0;
+    sweep_offers = 1'b1;
+    for (int trial = 0; trial < trials; trial++) begin
+      sweep_trial(trial, reached);
+      if (!reached)
+        return;
+    end
+
+    // The last resend carries its tile end, so the other triangles and the release follow
+    begin_phase("the other triangles");
+    sweep_stop = 1'b1;
+    while (raster_valid)
+      @(posedge clk);
+    sweep_offers = 1'b0;
+    raster_cursor = 2 * before_quads;
+    raster_limit = quad_count;
+    while (!(quads_done() && fabric_cursor == beat_count)) begin
+      @(posedge clk);
+      if (phase_over()) begin
+        fail($sformatf("%0d of %0d quads of the other triangles accepted, %0d of %0d resent beats taken",
+                       raster_cursor - 2 * before_quads, quad_count - 2 * before_quads, fabric_cursor - first_beats,
+                       beat_count - first_beats));
+        return;
+      end
+    end
+    sweep_done = 1'b1;
+    sweep_report();
+  endtask
+
   task automatic finish_run();
     phase_name = "end";
     repeat (40) @(posedge clk);
+    if (test_name == "sweep") begin
+      $display("bench: %0d cycles, %0d quads accepted, %0d result beats checked, %0d wrong, %0d of them the other copy's",
+               core_cycle, accepted_count, beats_checked, wrong_beats, stale_beats);
+      if (sweep_done && (pending_head != pending_tail || accepted_count - sweep_accepts != quad_count - 2 * before_quads))
+        fail($sformatf("%0d quads without their beats, %0d of %0d quads of the other triangles accepted",
+                       pending_tail - pending_head, accepted_count - sweep_accepts, quad_count - 2 * before_quads));
+    end else begin
+      finish_checks();
+    end
+    if (failures == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL %0d failures", failures);
+    $finish;
+  endtask
+
+  task automatic finish_checks();
     if (accepted_count != quad_count || beats_checked != result_count)
       fail($sformatf("%0d of %0d quads accepted, %0d of %0d result beats checked", accepted_count, quad_count,
                      beats_checked, result_count));
@@ -517,11 +779,6 @@ module abort_resend_tb;
                accept_cycle[before_quads] - reset_cycle, wrong_beats, result_count, stale_beats);
     $display("bench: %0d cycles, %0d quads accepted, %0d result beats checked", core_cycle, accepted_count,
              beats_checked);
-    if (failures == 0)
-      $display("BENCH PASS");
-    else
-      $display("BENCH FAIL %0d failures", failures);
-    $finish;
   endtask
 
   initial begin : run
@@ -547,9 +804,13 @@ module abort_resend_tb;
     repeat (3) @(posedge fabric_clk);
     checks_on = 1'b1;
 
-    abort_block(reset_done);
-    if (reset_done)
-      resend_block();
+    if (test_name == "sweep")
+      sweep_run();
+    else begin
+      abort_block(reset_done);
+      if (reset_done)
+        resend_block();
+    end
     finish_run();
   end
 

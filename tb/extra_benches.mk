@@ -34,7 +34,9 @@ ABORT_RESEND_RUNS := \
     +test=straight,+components=14 \
     +test=during,+components=14 \
     +test=late,+components=2 \
-    $(foreach components,9 10 11 12 13 15 16,+test=straight,+components=$(components))
+    $(foreach components,9 10 11 12 13 15 16,+test=straight,+components=$(components)) \
+    +test=sweep,+components=2,+trials=41 \
+    +test=sweep,+components=14,+trials=41
 
 # Verilator build of one bench top from tb/TOP.sv
 $(EXTRA_DIR)/%/bench: $(EXTRA_DESIGN) tb/%.sv
@@ -146,7 +148,9 @@ ABORT_RESEND_SELFTESTS := \
     +test=late,+components=14,+selftest=first_beat:quad.0.of.triangle.2 \
     +test=late,+components=14,+selftest=resent_beat:quad.4.of.triangle.0 \
     +test=late,+components=14,+selftest=latency:first.beat.after.9.cycles,.not.10 \
-    +test=during,+components=14,+selftest=admission:not.after.cycle
+    +test=during,+components=14,+selftest=admission:not.after.cycle \
+    +test=sweep,+components=2,+trials=41,+selftest=copy_beat:quad.2.of.triangle.2 \
+    +test=sweep,+components=14,+trials=41,+selftest=coverage:phases.of.acceptances
 
 abort-resend-selftest: $(EXTRA_DIR)/abort_resend_tb/bench
 	$(call selftest_runs,abort-resend,$<,$(ABORT_RESEND_SELFTESTS))
