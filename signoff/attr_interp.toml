@@ -201,6 +201,12 @@ command = "make -f tb/extra_benches.mk abort-resend"
 says = "the discarded copy's result"
 
 [[fault]]
+name = "register_file_dropped_in_abort_cycle_only"
+patch = "tests/faults/regfile_dropped_in_abort_cycle_only.patch"
+command = "make -f tb/extra_benches.mk abort-resend"
+says = "the other copy's result"
+
+[[fault]]
 name = "cov_ready_late_into_core_reset"
 patch = "tests/faults/cov_ready_late.patch"
 command = "make -f tb/extra_benches.mk reset-edges"
