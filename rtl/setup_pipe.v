@@ -603,22 +603,34 @@ module setup_pipe (
 
       always @(posedge entry_0_clk) begin
         queue_entry_0 <= component_start;
-        queue_context_0 <= decode_flags[2];
       end
 
       always @(posedge entry_1_clk) begin
         queue_entry_1 <= component_start;
-        queue_context_1 <= decode_flags[2];
       end
 
+      // An abort compares these contexts with the front block's before the stream's first triangle writes them,
+      // and the gates do not mask an unwritten one as the RTL does, so they are reset.
       always @(posedge clk) begin
         if (core_reset) begin
           queued <= 2'd0;
           queue_head <= 1'b0;
           remaining <= 5'd0;
+          queue_context_0 <= 1'b0;
+          queue_context_1 <= 1'b0;
+          walk_context <= 1'b0;
         end else begin
           queued <= abort ? queued_back : queued_next;
           queue_head <= head_next;
+          if (push & ~tail) begin
+            queue_context_0 <= decode_flags[2];
+          end
+          if (push & tail) begin
+            queue_context_1 <= decode_flags[2];
+          end
+          if (pop) begin
+            walk_context <= head_context;
+          end
           if (walk_kill) begin
             remaining <= 5'd0;
           end else if (pop) begin
@@ -638,7 +650,6 @@ module setup_pipe (
 
       always @(posedge word_clk) begin
         word <= pop ? head : word + {9'd0, words};
-        walk_context <= pop ? head_context : walk_context;
       end
     end
   endgenerate
