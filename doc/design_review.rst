@@ -400,9 +400,56 @@ pages without the RTL under test.
      - minor
      - None in the design, whose behaviour is the one a user expects. A dropped block never takes or waits for an
        entry. It waits only behind the block that the reset cut while its header waited for an entry, because that
-       block is closed in stream order. The resend stops once the FIFO holds eight beats, quads of resident tiles
-       are accepted meanwhile, no block is lost or reordered, and the resend goes on with the first release that
+       block is closed in stream order. The parser reads ahead of the cut header only as the interface page's table
+       gives, quads of resident tiles are accepted meanwhile, no block is lost or reordered, and the resend goes on with the first release that
        frees an entry and the cut block's pages, which the rasterizer contract guarantees.
      - ``table_wait_tb`` (four runs: a cut header with one-page and with multi-page blocks, the cut tile's quads
        offered as soon as the contract allows, and no header waiting), an extra bench of sign-off and a run of
        ``make netlist-benches``; fault ``abort_lost_behind_full_table``
+
+Block starts and the aborted block's planes
+-------------------------------------------
+
+Two defects of release 3.0 were found at its ports after its hand-off, and the rate figures were found to be measured
+where they could not show the first. The tests were written from the specification and the interface page by an
+engineer other than the one who changed the RTL, and each fails on release 3.0's RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 8 30 28
+
+   * - Finding
+     - Severity
+     - Fix
+     - Covered by
+   * - B1. Setup took the next block only once the previous block's fetch side was idle, so every block's first plane
+       started 2 to 4 cycles late at K = 16 and 6 to 8 at K = 2, and a sustained stream of four-quad triangles lost
+       those cycles at every tile change (0.9964 at K = 16, 0.989 at K = 2).
+     - serious
+     - Setup's fetch side holds two blocks. It takes the next block once the current one's records are all
+       requested, each triangle carries its block's context, and an abort removes only the newest block's state.
+       Take and release are separate signals to residency and the vertex store.
+     - ``+test=sustained`` runs of the top-level testbench at K = 16 (own and shared vertices) and K = 2, an extra
+       bench of sign-off; ``test=workload`` figures
+   * - B2. With three new vertices a triangle at K = 2, setup's reads left the vertex store too few cycles to write
+       the next block's groups, so each block's records arrived late and each tile started 16 cycles late.
+     - serious
+     - The vertex store accepts a group whenever the ring has room and holds a half whose bank is being read until
+       that bank is free, in order.
+     - ``+test=sustained +case=sustained_k2_own`` (20 tiles of 128 four-quad triangles with three vertices of their
+       own at K = 2), an extra bench of sign-off
+   * - B3. ``setup_cycles_per_plane`` counted only intervals inside a block, and ``lane_throughput`` was taken where
+       setup already had a lead, so neither figure could show B1.
+     - serious
+     - The specification's Figures table and the workload run measure over every pair of triangles in stream order
+       and on a window in which setup has no lead.
+     - ``test=workload``, which fails while either figure misses its limit
+   * - B4. After a fabric reset, a quad of the resent block with the tag and triangle of the last quad before the
+       abort read the interpolator's register file, which still held the discarded copy's planes.
+     - serious
+     - An abort clears the file's valid flag in its own cycle and the next, since a quad accepted in the abort cycle
+       updates the file one cycle later. No other unit keeps state of an aborted block past the abort.
+     - ``abort_resend_tb`` (eleven runs at K = 2 and 9 to 16, quads offered 3,000 cycles after the resend, at once,
+       or while it arrives, and two runs that sweep 41 fabric resets against back-to-back quads of the aborted
+       triangle); faults ``register_file_kept_across_abort`` and ``register_file_dropped_in_abort_cycle_only``
+
