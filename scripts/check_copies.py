@@ -11,6 +11,7 @@ import sys
 INSTANCE = re.compile(r"^\s*(\w+)\s+\\(u_interp_ctrl\.s5_broadcast\[(\d+)\]\$_DFF_P_(_copy)?)\s+\((.*?)\);",
                       re.M | re.S)
 PIN = re.compile(r"\.(\w+)\(\s*(.*?)\s*\)(?=\s*[,)]|\s*$)", re.S)
+BUFFER = re.compile(r"^\s*BUF\w*\s+\\?\S+\s+\((.*?)\);", re.M | re.S)
 
 
 def main():
@@ -29,6 +30,25 @@ def main():
         (copies if is_copy else registers)[int(bit)] = entry
     if not copies:
         sys.exit("COPIES FAIL: no broadcast copies in the netlist")
+
+    # Repair buffers the scan enable tree, so a copy and its register can hang on different branches of it.
+    # Scan enable is compared at the root of its chain of non-inverting buffers.
+    buffer_input = {}
+    for match in BUFFER.finditer(text):
+        pins = dict(PIN.findall(match.group(1)))
+        if "A" in pins and "Y" in pins:
+            buffer_input[pins["Y"]] = pins["A"]
+
+    def root(net):
+        seen = set()
+        while net in buffer_input and net not in seen:
+            seen.add(net)
+            net = buffer_input[net]
+        return net
+
+    for entry in list(registers.values()) + list(copies.values()):
+        if entry.get("SE") is not None:
+            entry["SE"] = root(entry["SE"])
 
     if arguments.swap_data:
         first, second = sorted(copies)[:2]
