@@ -2,7 +2,8 @@
 
 PYTHON ?= python3
 CASE_NAMES := workload stalls resets k_sweep tiles fp_special random release abort invalid_config tag_reuse
-EXTRA_CASE_NAMES := sustained_k16 sustained_k16_shared sustained_k2 sustained_k2_own abort_resend
+EXTRA_CASE_NAMES := sustained_k16 sustained_k16_shared sustained_k2 sustained_k2_own sustained_k16_long \
+    sustained_k2_long sustained_k2_own_long abort_resend
 
 .PHONY: cases extra-cases model-test
 

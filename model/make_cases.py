@@ -1760,7 +1760,7 @@ EXTRA_ROOT = os.path.join(REPOSITORY, "tests", "extra_cases")
 SUSTAINED_TILES = 20
 
 
-def case_sustained(name, seed, components, triangles, shared, distinct):
+def case_sustained(name, seed, components, triangles, shared, distinct, tiles=SUSTAINED_TILES):
     """Tiles of four-quad triangles at one K, visited in stream order with each triangle's quads back to back, from
     the first quad of the stream on."""
     case = Case(name, seed)
@@ -1768,7 +1768,7 @@ def case_sustained(name, seed, components, triangles, shared, distinct):
     case.load_palette(common_palette(rng))
     case.config(components, 1)
     blocks = []
-    for _ in range(SUSTAINED_TILES):
+    for _ in range(tiles):
         tile = case.tile(palette_share=0.3)
         build_four_quad_tile(tile, Surface(rng, components), triangles, shared, distinct)
         blocks.append(case.add(tile))
@@ -1878,12 +1878,21 @@ def write_abort_resend(root):
 
 # At K = 16 every triangle has its own three vertices (V = 48), or pairs share their corners (V = 32). At K = 2
 # the 128 records repeat 32 triangles on shared corners (V = 64), which keeps the vertex stream well inside what
-# the decoder takes beside setup's reads.
+# the decoder takes beside setup's reads. The long cases carry a fabric reset in their first tiles, and the tiles
+# that the fabric sends again after it do not count towards the window.
+SUSTAINED_LONG_TILES = 26
+
 EXTRA_CASES = {
     "sustained_k16": lambda: case_sustained("sustained_k16", 0x5EED0011, 16, 16, False, None),
     "sustained_k16_shared": lambda: case_sustained("sustained_k16_shared", 0x5EED0013, 16, 16, True, None),
     "sustained_k2": lambda: case_sustained("sustained_k2", 0x5EED0012, 2, 128, True, 32),
     "sustained_k2_own": lambda: case_sustained("sustained_k2_own", 0x5EED0014, 2, 128, False, 32),
+    "sustained_k16_long": lambda: case_sustained("sustained_k16_long", 0x5EED0015, 16, 16, False, None,
+                                                 SUSTAINED_LONG_TILES),
+    "sustained_k2_long": lambda: case_sustained("sustained_k2_long", 0x5EED0016, 2, 128, True, 32,
+                                                SUSTAINED_LONG_TILES),
+    "sustained_k2_own_long": lambda: case_sustained("sustained_k2_own_long", 0x5EED0017, 2, 128, False, 32,
+                                                    SUSTAINED_LONG_TILES),
 }
 
 
