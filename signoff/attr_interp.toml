@@ -163,6 +163,11 @@ plusargs = [
     "+test=sustained +case=sustained_k16_shared",
     "+test=sustained +case=sustained_k2",
     "+test=sustained +case=sustained_k2_own",
+    "+test=sustained +case=sustained_k16_long +fabric_reset_quad=16",
+    "+test=sustained +case=sustained_k2_long +fabric_reset_quad=50",
+    "+test=sustained +case=sustained_k2_long +fabric_reset_quad=80",
+    "+test=sustained +case=sustained_k2_own_long +fabric_reset_quad=50",
+    "+test=sustained +case=sustained_k2_own_long +fabric_reset_quad=80",
 ]
 
 [[extra_bench]]

@@ -34,6 +34,7 @@ module attr_interp_tb;
   localparam int RESET_FABRIC_MARKER = 10;
   localparam int RESET_FABRIC_RESIDENT = 11;
   localparam int RESET_CORE_REVISIT = 12;
+  localparam int RESET_FABRIC_BEFORE_WINDOW = 19;
 
   // Resets around invalid configuration packets. The rasterizer waits at the first quad of a chosen tile, so that
   // the tile is sent again, until the fabric is in the middle of a later block.
@@ -138,6 +139,7 @@ module attr_interp_tb;
   int          window_components = 16;
   int          window_trim = 0;
   bit          window_hold = 1'b0;
+  int          window_reset_quad = 0;
   string       selftest = "";
   bit          restart_invalid = 1'b0;
   bit          want_invalid_configs = 1'b0;
@@ -209,6 +211,7 @@ module attr_interp_tb;
   int   event_threshold [0:15];
   int   event_kind [0:15];
   int   event_count = 0;
+  bit   window_after_reset = 1'b0;
 
   // Random streams, one per process
   logic [31:0] fabric_random = 32'h1;
@@ -572,11 +575,22 @@ module attr_interp_tb;
       return;
     end
 
+    // One fabric reset once this many quads are accepted, with the window after the tiles that it makes the
+    // fabric send again
+    if ($value$plusargs("fabric_reset_quad=%d", value)) begin
+      if (test_name != "sustained" || value < 1) begin
+        fail("+fabric_reset_quad needs +test=sustained and a count of at least 1");
+        return;
+      end
+      window_reset_quad = value;
+    end
+
     // Shifted expectations, which the window checks must report
     if ($value$plusargs("selftest=%s", text)) begin
       selftest = text;
       if (!measure_window || (selftest != "window_end" && selftest != "setup_bound"
-                              && !(selftest == "lead" && window_hold))) begin
+                              && !(selftest == "lead" && window_hold)
+                              && !(selftest == "resend_window" && window_reset_quad > 0))) begin
         fail($sformatf("unknown +selftest=%s for test %s", selftest, test_name));
         return;
       end
@@ -805,7 +819,8 @@ module attr_interp_tb;
   endtask
 
   // The throughput window is the longest run of blocks at the window's K whose triangles have four quads each, less
-  // window_trim blocks at either end. A sustained run takes its K from the case's first block.
+  // window_trim blocks at either end. A sustained run takes its K from the case's first block. With a fabric reset
+  // ahead of the window, the run is placed when the reset comes.
   task automatic find_window();
     int start;
     int length;
@@ -834,6 +849,8 @@ module attr_interp_tb;
         run_blocks = length;
       end
     end
+    if (window_reset_quad > 0)
+      return;
     for (int b = 0; b < run_blocks; b++) begin
       block_in_run[run_first_block + b] = 1'b1;
       for (int i = 0; i < 128; i++)
@@ -846,6 +863,37 @@ module attr_interp_tb;
     window_last_block = window_first_block + window_blocks - 1;
     for (int b = 0; b < window_blocks; b++)
       block_in_window[window_first_block + b] = 1'b1;
+  endtask
+
+  // The run and the window start at the first block whose header the fabric had not sent when the reset came, so
+  // that nothing it sends again counts. The window is trimmed at its end only.
+  task automatic place_window_after_reset(input int reached);
+    int first;
+    int last;
+
+    last = run_first_block + run_blocks - 1;
+    first = run_first_block;
+    while (first <= last && block_first[first] < reached)
+      first++;
+
+    // Starting at the aborted block instead takes the resend into the window
+    if (selftest == "resend_window" && reached < beat_count && beat_block[reached] >= run_first_block)
+      first = beat_block[reached];
+
+    run_first_block = first;
+    run_blocks = last - first + 1;
+    window_first_block = first;
+    window_blocks = run_blocks > window_trim ? run_blocks - window_trim : 0;
+    window_last_block = window_first_block + window_blocks - 1;
+    for (int b = 0; b < run_blocks; b++) begin
+      block_in_run[first + b] = 1'b1;
+      for (int i = 0; i < 128; i++)
+        run_lead_cycle[b][i] = -1;
+    end
+    for (int b = 0; b < window_blocks; b++)
+      block_in_window[first + b] = 1'b1;
+    $display("bench: fabric reset with stream beat %0d of tag %0d on offer; the run starts at tag %0d, with %0d tiles in the window",
+             reached, block_tag[beat_block[reached]], first < block_count ? block_tag[first] : -1, window_blocks);
   endtask
 
   // Blocks and quads that the directed scenarios need
@@ -1385,6 +1433,10 @@ module attr_interp_tb;
       power_on_vertex_packet = 1'b1;
       decode_captured = 1'b0;
     end else begin
+      if (window_after_reset) begin
+        window_after_reset = 1'b0;
+        place_window_after_reset(stream_cursor);
+      end
       block = fabric_restart_block;
       if (block < block_count) begin
         if (restart_invalid && restarts % 3 != 2)
@@ -2131,6 +2183,11 @@ module attr_interp_tb;
       event_threshold[event_count] = quad_count * (2 * i + 1) / (2 * both_resets + 1);
       event_count++;
     end
+    if (window_reset_quad > 0 && event_count < 16) begin
+      event_kind[event_count] = RESET_FABRIC_BEFORE_WINDOW;
+      event_threshold[event_count] = window_reset_quad;
+      event_count++;
+    end
     // The early release holds the stream from the start, and the reset in setup takes the first block that can
     // hold setup, so neither waits for traffic
     spaced = 0;
@@ -2199,6 +2256,24 @@ module attr_interp_tb;
         end
         $display("bench: fabric reset at %0.3f ns, stream beat %0d, %0d quads accepted", $realtime, offer_index,
                  accepted_count);
+        pulse_reset(1'b0, 1'b1);
+      end else if (event_kind[e] == RESET_FABRIC_BEFORE_WINDOW) begin
+        // A beat well inside a block is on offer, so the reset aborts that block whatever the fabric takes before
+        // the reset reaches it
+        waited = 0;
+        while (!(offer_valid && !offer_from_prefix && beat_block[offer_index] >= 0
+                 && offer_index > block_first[beat_block[offer_index]]
+                 && offer_index + 2 < block_last[beat_block[offer_index]])) begin
+          @(posedge clk);
+          waited++;
+          if (waited > 2000) begin
+            fail("fabric reset before the window: the fabric never offered a beat inside a block");
+            return;
+          end
+        end
+        $display("bench: fabric reset at %0.3f ns, stream beat %0d, %0d quads accepted", $realtime, offer_index,
+                 accepted_count);
+        window_after_reset = 1'b1;
         pulse_reset(1'b0, 1'b1);
       end else if (event_kind[e] == RESET_FABRIC_AT_END || event_kind[e] == RESET_FABRIC_AFTER_END
                    || event_kind[e] == RESET_FABRIC_EMPTY) begin

@@ -28,7 +28,12 @@ SUSTAINED_RUNS := \
     +test=sustained,+case=sustained_k16 \
     +test=sustained,+case=sustained_k16_shared \
     +test=sustained,+case=sustained_k2 \
-    +test=sustained,+case=sustained_k2_own
+    +test=sustained,+case=sustained_k2_own \
+    +test=sustained,+case=sustained_k16_long,+fabric_reset_quad=16 \
+    +test=sustained,+case=sustained_k2_long,+fabric_reset_quad=50 \
+    +test=sustained,+case=sustained_k2_long,+fabric_reset_quad=80 \
+    +test=sustained,+case=sustained_k2_own_long,+fabric_reset_quad=50 \
+    +test=sustained,+case=sustained_k2_own_long,+fabric_reset_quad=80
 ABORT_RESEND_RUNS := \
     +test=late,+components=14 \
     +test=straight,+components=14 \
@@ -133,12 +138,16 @@ define selftest_runs
 	[ $$failed -eq 0 ]
 endef
 
-# The window checks on the sustained case that shares its corners, and the workload's check that setup starts
-# the window without a lead
+# The window checks on the sustained case that shares its corners and after a fabric reset, the window after a
+# fabric reset started at the aborted tile, and the workload's check that setup starts the window without a lead
 SUSTAINED_SELFTESTS := \
     +test=sustained,+case=sustained_k16_shared,+selftest=window_end:lane_throughput:.1.cycles.of.the.window \
     +test=sustained,+case=sustained_k16_shared,+selftest=setup_bound:over.the.31.of.two.cycles.a.plane \
     +test=sustained,+case=sustained_k16_shared,+cov_gaps=10:quads.offered.after.the.cycle \
+    +test=sustained,+case=sustained_k2_long,+fabric_reset_quad=50,+selftest=window_end:lane_throughput:.1.cycles.of.the.window \
+    +test=sustained,+case=sustained_k16_long,+fabric_reset_quad=16,+selftest=setup_bound:over.the.31.of.two.cycles.a.plane \
+    +test=sustained,+case=sustained_k2_own_long,+fabric_reset_quad=80,+cov_gaps=10:quads.offered.after.the.cycle \
+    +test=sustained,+case=sustained_k2_own_long,+fabric_reset_quad=80,+selftest=resend_window:cycles.of.the.window.without.a.beat \
     +test=workload,+selftest=lead:setup.had.a.lead
 
 sustained-selftest: $(EXTRA_DIR)/attr_interp_tb/bench

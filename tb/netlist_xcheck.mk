@@ -140,6 +140,11 @@ NETLIST_BENCH_RUNS := \
     attr_interp_tb:+test=sustained,+case=sustained_k16_shared \
     attr_interp_tb:+test=sustained,+case=sustained_k2 \
     attr_interp_tb:+test=sustained,+case=sustained_k2_own \
+    attr_interp_tb:+test=sustained,+case=sustained_k16_long,+fabric_reset_quad=16 \
+    attr_interp_tb:+test=sustained,+case=sustained_k2_long,+fabric_reset_quad=50 \
+    attr_interp_tb:+test=sustained,+case=sustained_k2_long,+fabric_reset_quad=80 \
+    attr_interp_tb:+test=sustained,+case=sustained_k2_own_long,+fabric_reset_quad=50 \
+    attr_interp_tb:+test=sustained,+case=sustained_k2_own_long,+fabric_reset_quad=80 \
     abort_resend_tb:+test=late,+components=14 \
     abort_resend_tb:+test=straight,+components=14 \
     abort_resend_tb:+test=during,+components=14 \
