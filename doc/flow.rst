@@ -49,7 +49,8 @@ Commands
    * - ``make -f tb/extra_benches.mk extra-benches``
      - the extra benches alone in Verilator, which sign-off's configuration lists, each also under a target of its
        own (for example ``tag-reuse`` for case ``tag_reuse`` on the main testbench, ``reset-edges``, ``config-race``,
-       ``table-wait``, ``sustained`` for the sustained cases on the main testbench, ``abort-resend``);
+       ``table-wait``, ``sustained`` for the sustained cases on the main testbench, ``abort-resend``,
+       ``ring-turnover`` for large blocks that fill the vertex ring);
        ``table-wait-selftest``, ``sustained-selftest`` and ``abort-resend-selftest`` show those benches failing on
        shifted expectations
    * - ``make netlist-xcheck``, ``netlist-xcheck-strict``, ``netlist-xcheck-selftest``, ``netlist-benches``

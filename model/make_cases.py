@@ -1778,6 +1778,51 @@ def case_sustained(name, seed, components, triangles, shared, distinct, tiles=SU
     return case, order
 
 
+# Blocks whose vertices fill half the vertex ring, one or two triangles each, behind a block of 16 triangles at
+# K = 16 that fills the other half. Setup spends 512 cycles on that block's planes, so the decoder waits for ring
+# space with the second large block until setup releases that block, and writes into the space that it frees. At
+# K = 1 and K = 2 a large block is 256 groups, so two of them fill the ring exactly. With two triangles, the second
+# names the first one's corners. Every triangle has one quad, so that the rasterizer keeps up.
+
+RING_ROUNDS = 6
+RING_LARGE = 3
+RING_SLOW_COMPONENTS = 16
+
+
+def case_ring_turnover(name, seed, components, triangles):
+    case = Case(name, seed)
+    rng = case.rng
+    case.load_palette(common_palette(rng))
+    vertices = model.MAX_BLOCK_WORDS // (components + 2)
+    blocks = []
+    for _ in range(RING_ROUNDS):
+
+        # many planes, half the ring
+        case.config(RING_SLOW_COMPONENTS, 1)
+        slow = case.tile(palette_share=0.3)
+        slow.random_vertices(model.MAX_BLOCK_WORDS // (RING_SLOW_COMPONENTS + 2),
+                             surface=Surface(rng, RING_SLOW_COMPONENTS))
+        slow.random_triangles(model.MAX_ROWS // (RING_SLOW_COMPONENTS // 2))
+        slow.cover_all(limit=1)
+        blocks.append(case.add(slow))
+
+        case.config(components, 1)
+        for _ in range(RING_LARGE):
+            large = case.tile(palette_share=0.3)
+            large.random_vertices(vertices, surface=Surface(rng, components))
+            large.random_triangles(1)
+            if triangles == 2:
+                first = large.triangles[0]
+                large.add_triangle(first.indices, first.reciprocal)
+            large.cover_all(limit=1)
+            blocks.append(case.add(large))
+
+    order = []
+    for block in blocks:
+        order += whole(block, case.tiles[block])
+    return case, order
+
+
 # A block that a fabric reset aborts before its tile end, sent again under its tag with other component values.
 # Quads of triangle 2 go before the reset. After the resend come the same two quads again and one quad of every
 # other triangle, the last with the release bit.
@@ -1893,6 +1938,10 @@ EXTRA_CASES = {
                                                 SUSTAINED_LONG_TILES),
     "sustained_k2_own_long": lambda: case_sustained("sustained_k2_own_long", 0x5EED0017, 2, 128, False, 32,
                                                     SUSTAINED_LONG_TILES),
+    "ring_turnover_k1": lambda: case_ring_turnover("ring_turnover_k1", 0x5EED0021, 1, 1),
+    "ring_turnover_k2": lambda: case_ring_turnover("ring_turnover_k2", 0x5EED0022, 2, 1),
+    "ring_turnover_k16": lambda: case_ring_turnover("ring_turnover_k16", 0x5EED0023, 16, 1),
+    "ring_turnover_k2_reuse": lambda: case_ring_turnover("ring_turnover_k2_reuse", 0x5EED0024, 2, 2),
 }
 
 

@@ -126,7 +126,8 @@ built = "$views/attr_interp-4.0_*.lib"
 # Benches beside the main testbench, which the coverage and mutation checks run with it (tb/extra_benches.mk runs
 # them alone): tile tags that return after release, every output at the edges of each reset, configuration
 # packets against a fabric reset, a fabric reset against a full tile table, sustained streams of four-quad
-# triangles, and a block aborted while its quads are in flight and sent again with other values
+# triangles, a block aborted while its quads are in flight and sent again with other values, and large blocks that
+# hold the whole vertex ring
 
 [[extra_bench]]
 top = "attr_interp_tb"
@@ -189,6 +190,18 @@ plusargs = [
     "+test=sweep +components=14 +trials=41",
 ]
 
+# Large blocks that hold the whole vertex ring behind a block that keeps setup busy, so that the decoder waits for
+# each release
+[[extra_bench]]
+top = "attr_interp_tb"
+files = ["tb/attr_interp_tb.sv"]
+plusargs = [
+    "+test=ring_turnover +case=ring_turnover_k1",
+    "+test=ring_turnover +case=ring_turnover_k2",
+    "+test=ring_turnover +case=ring_turnover_k2_reuse",
+    "+test=ring_turnover +case=ring_turnover_k16",
+]
+
 # Faults that the extra benches and the final netlist's four-state check exist for. Of the RTL faults, the FIFO's
 # view in the flush cycle and the abort lost behind a full table also fail a run of the main testbench
 # (early_release and fabric_reset).
@@ -234,6 +247,12 @@ name = "abort_lost_behind_full_table"
 patch = "tests/faults/abort_lost_behind_full_table.patch"
 command = "make -f tb/extra_benches.mk table-wait"
 says = "BENCH FAIL param_ready high while the resend waits behind the cut header"
+
+[[fault]]
+name = "vertex_ring_written_past_oldest"
+patch = "tests/faults/vertex_ring_past_oldest.patch"
+command = "make -f tb/extra_benches.mk ring-turnover"
+says = "ring-turnover +test=ring_turnover +case=ring_turnover_k2: FAIL"
 
 [[fault]]
 name = "copy_loads_a_cycle_late"

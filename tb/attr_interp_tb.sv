@@ -480,6 +480,9 @@ module attr_interp_tb;
       measure_window = 1'b1;
       window_components = 0;
       window_trim = SUSTAINED_TRIM;
+    end else if (test_name == "ring_turnover") begin
+      // Tiles of large blocks from tests/extra_cases, named by +case, with quads offered on every cycle
+      case_root = "tests/extra_cases";
     end else if (test_name == "frag_stalls") begin
       case_name = "stalls";
       frag_stall_pct = 30;
@@ -570,8 +573,8 @@ module attr_interp_tb;
       both_resets = value;
     if ($value$plusargs("max_cycles=%d", value))
       max_cycles = value;
-    if (test_name == "sustained" && case_name == "") begin
-      fail("+test=sustained needs +case=");
+    if ((test_name == "sustained" || test_name == "ring_turnover") && case_name == "") begin
+      fail($sformatf("+test=%s needs +case=", test_name));
       return;
     end
 

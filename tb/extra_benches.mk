@@ -1,11 +1,11 @@
 # Benches beside the main testbench's twelve runs, as the sign-off configuration lists them under extra_bench:
 # returning tile tags (the main testbench on the tag_reuse case), reset edges, configuration packets against a
 # fabric reset, a fabric reset against a full tile table, sustained streams of four-quad triangles (the main
-# testbench on the cases in tests/extra_cases), and a block aborted while its quads are in flight and sent again
-# with other values
+# testbench on the cases in tests/extra_cases), a block aborted while its quads are in flight and sent again with
+# other values, and large blocks that hold the whole vertex ring (the main testbench again)
 
 .PHONY: extra-benches tag-reuse reset-edges config-race table-wait table-wait-selftest sustained sustained-selftest \
-    abort-resend abort-resend-selftest
+    abort-resend abort-resend-selftest ring-turnover
 
 BUILD ?= build
 EXTRA_DIR := $(BUILD)/extra_benches
@@ -42,6 +42,7 @@ ABORT_RESEND_RUNS := \
     $(foreach components,9 10 11 12 13 15 16,+test=straight,+components=$(components)) \
     +test=sweep,+components=2,+trials=41 \
     +test=sweep,+components=14,+trials=41
+RING_TURNOVER_RUNS := $(foreach case,k1 k2 k2_reuse k16,+test=ring_turnover,+case=ring_turnover_$(case))
 
 # Verilator build of one bench top from tb/TOP.sv
 $(EXTRA_DIR)/%/bench: $(EXTRA_DESIGN) tb/%.sv
@@ -117,6 +118,9 @@ sustained: $(EXTRA_DIR)/attr_interp_tb/bench
 abort-resend: $(EXTRA_DIR)/abort_resend_tb/bench
 	$(call extra_bench_runs,abort-resend,$<,$(ABORT_RESEND_RUNS))
 
+ring-turnover: $(EXTRA_DIR)/attr_interp_tb/bench
+	$(call extra_bench_runs,ring-turnover,$<,$(RING_TURNOVER_RUNS))
+
 # Runs whose expectation is shifted, each of which must fail with its own message. An entry is the run's plusargs
 # and the message, split at the first colon; a comma stands for a space in the plusargs and a dot for one in the
 # message.
@@ -167,7 +171,7 @@ abort-resend-selftest: $(EXTRA_DIR)/abort_resend_tb/bench
 # Every bench is run even when an earlier one fails
 extra-benches:
 	@failed=0; \
-	for bench in tag-reuse reset-edges config-race table-wait sustained abort-resend; do \
+	for bench in tag-reuse reset-edges config-race table-wait sustained abort-resend ring-turnover; do \
 	    $(MAKE) --no-print-directory -f tb/extra_benches.mk $$bench BUILD=$(BUILD) THREADS=$(EXTRA_THREADS) || failed=1; \
 	done; \
 	[ $$failed -eq 0 ]

@@ -151,7 +151,8 @@ NETLIST_BENCH_RUNS := \
     abort_resend_tb:+test=late,+components=2 \
     $(foreach components,9 10 11 12 13 15 16,abort_resend_tb:+test=straight,+components=$(components)) \
     abort_resend_tb:+test=sweep,+components=2,+trials=41 \
-    abort_resend_tb:+test=sweep,+components=14,+trials=41
+    abort_resend_tb:+test=sweep,+components=14,+trials=41 \
+    $(foreach case,k1 k2 k2_reuse k16,attr_interp_tb:+test=ring_turnover,+case=ring_turnover_$(case))
 
 netlist-benches: $(XCHECK_PREREQUISITE) $(NETLIST_XCHECK_DIR)/cells.v $(NETLIST_XCHECK_MODELS) tb/attr_interp_tb.sv \
     tb/reset_edges_tb.sv tb/config_race_tb.sv tb/table_wait_tb.sv tb/abort_resend_tb.sv
