@@ -6,22 +6,25 @@ This page gives the shader-core integrator what the block delivers and what it e
 behaviour and formats are in the attr_interp specification and the attr_interp interface document, and the
 floorplan and grid in the floorplan document.
 
-Release 3.0 (commit b66197b) is the signed-off release, and every section but the last describes it. Its figures
-come from its sign-off run, ``make -k signoff THREADS=8`` at b66197b from an empty build folder (run K in the
-release history). A figure marked "run K" stands in the committed records of that run (its sign-off record, the
-release notes of release 3.0, the release history and the README), and one marked "run K's build" was read from the reports in that run's build
-folder. Releases 1.0 to 2.0 had a larger box, other pin coordinates and other clock arrivals, which the last
-section lists.
+Release 4.0 is the signed-off release, and every section but the last describes it. Its figures come from its
+sign-off run, ``make -k signoff THREADS=8`` from an empty build folder in a clean checkout (run H in the release
+history). A figure marked "run H" stands in the committed records of that run (its sign-off record, the release
+notes of release 4.0, the release history and the README), and one marked "run H's build" was read from the
+reports of a build whose database equals run H's. Release 4.0 keeps release 3.0's outline, macros, pins, supplies
+and grid, and its clock tree, timing models and figures are its own. Release 3.0's figures are in its release notes
+and the release history. Releases 1.0 to 2.0 had a larger box, other pin coordinates and other clock arrivals,
+which the last section lists.
 
 Views
 -----
 
 ``make views`` writes every view from the final database of the flow into ``build/views/``. The abstract and the
 three timing models carry the release in their names and are committed in ``views/``. Their first line names
-``make views`` and commit 490dfde, the last commit that changed the layout's sources. ``make signoff`` builds
+``make views`` and commit af25d6a, the last commit that changed the layout's sources. ``make signoff`` builds
 these four before its sign-off run, and sign-off's ``rebuilt`` check holds the committed files equal to the ones
-just built (the abstract byte for byte, the models to 1% or 0.5 ps). In run K it passed on 4 of 4. The other
-views are large and are rebuilt from the committed files.
+just built (the abstract byte for byte, the models to 1% or 0.5 ps). In run H it passed on 4 of 4. The abstract
+equals release 3.0's (``views/attr_interp-3.0.lef``) below its first line, which ``make abstract-check`` confirms
+in every sign-off. The other views are large and are rebuilt from the committed files.
 
 .. list-table::
    :header-rows: 1
@@ -30,12 +33,12 @@ views are large and are rebuilt from the committed files.
      - contents
      - how it is built
      - committed
-   * - ``attr_interp-3.0.lef``
+   * - ``attr_interp-4.0.lef``
      - abstract: the bounding box as ``SIZE``, signal pins on M4 and M5, supply pins on M8 and M9, obstructions
        over the L only
      - the layout tool's abstract writer on the final database, with the obstruction cut to the L
      - ``views/``
-   * - ``attr_interp-3.0_slow.lib``, ``_typical.lib``, ``_fast.lib``
+   * - ``attr_interp-4.0_slow.lib``, ``_typical.lib``, ``_fast.lib``
      - timing models at SS, TT and FF
      - the layout tool's timing model writer on its own extraction, one corner a session, from ``func.sdc``
        without its driving cells, because the model would count the clock port's driver into every arc
@@ -57,16 +60,17 @@ views are large and are rebuilt from the committed files.
      - the layout tool's SDC writer
      - no
 
-The views of releases 1.0 to 2.0 stay in ``views/`` beside these (last section).
+Release 3.0's views (``attr_interp-3.0*``) and those of releases 1.0 to 2.0 (last section) stay in ``views/``
+beside these.
 
 Outline and the notch
 ---------------------
 
-The bounding box is 233.712 by 179.82 um (4,328 sites by 666 rows, 42,026.1 um2). In the block's own frame (R0,
-origin at the southwest corner) the northeast quarter, from (116.856, 89.91) to (233.712, 179.82) um, is the
-notch for the tile color buffer. Its inner corner lies 2,164 sites from the west edge and 333 rows from the south
-edge, and the block has no cell, wire, grid shape or pin in it. The floorplan document derives the box from the
-chip's cap of 42,042 um2 (section Outline).
+The outline and the notch are release 3.0's, unchanged in release 4.0. The bounding box is 233.712 by 179.82 um
+(4,328 sites by 666 rows, 42,026.1 um2). In the block's own frame (R0, origin at the southwest corner) the
+northeast quarter, from (116.856, 89.91) to (233.712, 179.82) um, is the notch for the tile color buffer. Its inner
+corner lies 2,164 sites from the west edge and 333 rows from the south edge, and the block has no cell, wire, grid
+shape or pin in it. The floorplan document derives the box from the chip's cap of 42,042 um2 (section Outline).
 
 LEF describes a block as a rectangle, so the abstract's ``SIZE`` is the whole bounding box, and only its
 obstructions follow the L. On every layer that carries them (the implant, well, gate and active layers, M1 to M9
@@ -83,7 +87,7 @@ the M8 straps of the west arm end 1.0 um west of the notch (x = 115.856 um) and 
 obstruction but not further, so signal wires and vias can run right up to the notch's west edge and floor. The
 tile color buffer's own shapes along those edges need the same care as at any abutment, and the chip's DRC
 across the edge settles it. The final floorplan check fails on any cell, row, pin, wire segment, via, patch or
-grid shape inside the notch, and found none on run K's final DEF (run K's build, ``notch_empty: 0 shapes
+grid shape inside the notch, and found none on run H's final DEF (run H's build, ``notch_empty: 0 shapes
 inside``).
 
 The final DEF carries the notch only as its L-shaped ``DIEAREA``. OpenROAD rebuilds the notch's blockage and
@@ -93,13 +97,14 @@ as a keep-out.
 Pins
 ----
 
-The block has 460 signal pins, on M4 on the west and east edges and on M5 on the south edge. The north edge and
-the notch's edges carry none. Every pin keeps the name, direction, layer, shape, edge and order along its edge
-that it had in releases 1.0 to 2.0, and only its coordinate along the edge moved with the smaller box. Each group
-lies within a stretch of its edge that the macros or the outline bound (floorplan document, Pins). In run K,
-``make compare-abstract`` held the built abstract to that of releases 1.0 to 2.0 (``views/attr_interp.lef``) on
-names, directions, layers, sides and the order of all 460 pins. The generated table "Pins of release 3.0"
-(``make pin-table``) gives every pin's centre in release 3.0 and in releases 1.0 to 2.0.
+The pins are release 3.0's, unchanged in release 4.0. The block has 460 signal pins, on M4 on the west and east
+edges and on M5 on the south edge. The north edge and the notch's edges carry none. Every pin keeps the name,
+direction, layer, shape, edge and order along its edge that it had in releases 1.0 to 2.0, and only its coordinate
+along the edge moved with the smaller box. Each group lies within a stretch of its edge that the macros or the
+outline bound (floorplan document, Pins). In run H's build, ``make compare-abstract`` held the built abstract to
+that of releases 1.0 to 2.0 (``views/attr_interp.lef``) on names, directions, layers, shapes, sides and the order
+of all 460 pins. The generated table "Pins of release 3.0" (``make pin-table``) gives every pin's centre in
+releases 3.0 and 4.0 and in releases 1.0 to 2.0.
 
 The positions below are the centres of the first and last pin of each group in the committed abstract, along the
 edge (y on the west and east edges, x on the south edge).
@@ -141,9 +146,9 @@ edge (y on the west and east edges, x on the south edge).
 Supplies
 --------
 
-``VDD`` and ``VSS`` are the block's M8 and M9 straps, 1.6 um wide, each pair at a pitch of 21.6 um. The chip's
-straps should land on them at that pitch or a multiple of it. The table gives the straps' lower left edges in the
-committed abstract.
+The supply straps and the grid are release 3.0's, unchanged in release 4.0. ``VDD`` and ``VSS`` are the block's M8
+and M9 straps, 1.6 um wide, each pair at a pitch of 21.6 um. The chip's straps should land on them at that pitch or
+a multiple of it. The table gives the straps' lower left edges in the committed abstract.
 
 .. list-table::
    :header-rows: 1
@@ -165,21 +170,21 @@ committed abstract.
      - 9 straps at y = 4.28 + 21.6 n um
      - from x = 1.08 um to 232.632 um below the notch, and to 115.856 um beside it
 
-Signals stay on M2 to M7 (run K's build, where sign-off finds no signal wire on M1, M8 or M9), so the chip can
+Signals stay on M2 to M7 (run H's build, where sign-off finds no signal wire on M1, M8 or M9), so the chip can
 route over the block on M8 and M9 between the straps.
 
 Sign-off's drop analysis feeds the grid at its M9 straps and draws the workload's power (below) at the typical 0.7
-V. In run K it reads 1.57% (10.96 mV) on ``VDD``, against the 3% that the specification allows on each rail. Its
-reports in run K's build put that worst point at the clock buffer of vertex bank 0 near the north edge, and give
-1.15% (8.07 mV) on ``VSS``. The block's drop and the chip's add, so the chip's grid down to the M9 straps has 1.43%
+V. In run H it reads 1.55% (10.86 mV) on ``VDD``, against the 3% that the specification allows on each rail. Its
+reports in run H's build put that worst point at the clock buffer of vertex bank 2 near the north edge, and give
+1.16% (8.12 mV) on ``VSS``. The block's drop and the chip's add, so the chip's grid down to the M9 straps has 1.45%
 left. Feeding the straps at bumps rather than along their length adds M9's own drop on top (floorplan document,
 Static drop). The fakerams' share of the power rests on their typical-only view, so the drop is an estimate.
 
 Power
 -----
 
-On the workload run of the testbench at 909 ps and the typical corner, sign-off's power check in run K gives
-77.28 mW, with 1.01 mW of leakage. The split below is sign-off's report in run K's build.
+On the workload run of the testbench at 909 ps and the typical corner, sign-off's power check in run H gives
+77.65 mW, with 1.01 mW of leakage. The split below is sign-off's report in run H's build.
 
 .. list-table::
    :header-rows: 1
@@ -189,9 +194,9 @@ On the workload run of the testbench at 909 ps and the typical corner, sign-off'
    * - the seven fakerams, as sign-off counts them (estimate, typical-only view)
      - 47.0
    * - standard cells, the total less the fakerams
-     - 30.27
+     - 30.64
    * - clock power, sign-off's figure
-     - 5.09
+     - 5.14
 
 Clocks
 ------
@@ -208,32 +213,32 @@ Clocks
    * - ``clk``
      - 909
      - SS / TT / FF
-     - 229.5-314.8 / 167.5-233.7 / 130.9-187.4
-     - 259.9 / 191.1 / 151.8
-     - 8.8 / 9.0 / 9.9
+     - 210.3-306.8 / 153.7-223.2 / 119.9-175.9
+     - 245.2 / 180.0 / 142.8
+     - 10.6 / 9.4 / 8.3
    * - ``fabric_clk``
      - 1250
      - SS / TT / FF
-     - 114.8-130.6 / 84.7-96.0 / 66.7-76.5
-     - 128.2 / 93.9 / 74.4
-     - 4.6 / 2.9 / 2.8
+     - 108.8-128.6 / 79.2-93.8 / 62.2-74.7
+     - 125.2 / 90.8 / 71.7
+     - 2.9 / 2.2 / 2.3
 
 The insertion delays are sign-off's timer without derates over every clock pin of the domain, fakerams included,
-counted from the clock pin (``make model-table`` on run K's build). The greatest ``clk`` insertion delay ends at
-the clock pin of vertex bank 3, whose load comes from the fakeram's typical-only view, so that figure is an
-estimate. The mean arrivals (run K) and port skews (run K's build) are sign-off's ``clocks`` check, with its 5%
-derates, over the registers (the mean of early and late) and over the 412 ``clk`` and 1,035 ``fabric_clk``
-registers on port paths. Sign-off times each clock from the input of the ``BUFx4_ASAP7_75t_L`` that the constraints
-put in front of every input pin, clock pins included, so the mean arrivals hold that driver's delay (12.4 ps for
-``clk`` at SS without derates, in the model-table session on run K's build). In run K sign-off's clock skew figure
-is 39.3 ps, and the clock slew at the registers is 31.1 ps at most, at TT. The two clocks are asynchronous, and all
+counted from the clock pin (``make model-table`` on run H's build). The greatest ``clk`` insertion delay ends at
+the clock pin of vertex bank 1, whose load comes from the fakeram's typical-only view, so that figure is an
+estimate. The mean arrivals and port skews (run H's build) are sign-off's ``clocks`` check, with its 5% derates,
+over the registers (the mean of early and late) and over the 412 ``clk`` and 1,035 ``fabric_clk`` registers on port
+paths. Sign-off times each clock from the input of the ``BUFx4_ASAP7_75t_L`` that the constraints put in front of
+every input pin, clock pins included, so the mean arrivals hold that driver's delay (14.3 to 14.8 ps for ``clk`` at
+SS without derates, in the model-table session on run H's build). In run H's build sign-off's clock skew figure is
+49.4 ps, and the clock slew at the registers is 29.2 ps at most, at TT. The two clocks are asynchronous, and all
 crossings lie inside the parameter FIFO, bounded to one core period.
 
 Port budgets count from the mean arrival at the registers. The chip's tree must therefore treat the block's ``clk``
 pin as a sink whose insertion delay is the block's tree up to that mean, balanced against the rasterizer's and the
 fragment pipe's registers, and likewise ``fabric_clk`` against the fabric's. After the pin, the reference register
-from which sign-off counts the budgets is clocked 247.8 ps later at SS, 182.2 ps at TT and 144.8 ps at FF for
-``clk``, and 122.8, 89.9 and 71.3 ps for ``fabric_clk`` (``make model-table`` on run K's build). A ``clk`` that
+from which sign-off counts the budgets is clocked 230.7 ps later at SS, 169.3 ps at TT and 134.4 ps at FF for
+``clk``, and 119.2, 86.5 and 68.3 ps for ``fabric_clk`` (``make model-table`` on run H's build). A ``clk`` that
 reaches the pin later than the neighbours' registers expect moves every port path of the block by the same amount.
 How far the arrival may move before a budget breaks is given under Interface budgets.
 
@@ -266,15 +271,15 @@ Interface budgets
 
 Every input is assumed to be driven by a ``BUFx4_ASAP7_75t_L``. The minimum delays are 0, and the block holds
 its hold checks against them. ``cov_ready`` is the one output with logic between the pins. ``cov_data`` reaches
-it combinationally, in the 149 ps that the two budgets leave (909 - 365 - 365 - 30), and in run K that path is
-the block's worst setup path at +16.1 ps at SS (``cov_data[16]`` to ``cov_ready``).
+it combinationally, in the 149 ps that the two budgets leave (909 - 365 - 365 - 30), and in run H that path is
+the block's worst setup path at +13.4 ps at SS (``cov_data[25]`` to ``cov_ready`` in run H's build).
 
 ``make compare-liberty`` checks that a top timed with the models keeps these budgets. It reads each model at
 20 ps of slew and the loads above, with 30 ps of setup and 8 ps of hold uncertainty and a 5% derate on the
 models' delays, and checks input setup and hold, output setup and hold and the path through ``cov_ready`` against
-the budgets, with the registers at the mean arrival of the Clocks table. In run N (``make -k signoff`` at the
-hand-off commit 040bdb8, whose views equal run K's) every check kept its margin at every corner. The windows of
-mean arrival within which every budget holds are from the same comparison's reports in run N's build.
+the budgets, with the registers at the mean arrival of the Clocks table. In run H every check kept its margin at
+every corner. The least margins and the windows of mean arrival within which every budget holds are from the
+comparison's reports in run H's build.
 
 .. list-table::
    :header-rows: 1
@@ -285,38 +290,36 @@ mean arrival within which every budget holds are from the same comparison's repo
      - ``clk`` arrival that keeps every budget (ps)
      - ``fabric_clk`` arrival that keeps every budget (ps)
    * - SS
-     - +13.6
-     - ``cov_data[14]`` through ``cov_ready``, setup
-     - 225.7 to 285.9
-     - 56.2 to 282.5
+     - +11.3
+     - ``cov_data[15]`` through ``cov_ready``, setup
+     - 218.8 to 276.7
+     - 49.0 to 277.3
    * - TT
-     - +43.4
+     - +42.8
      - ``cov_data[0]`` through ``cov_ready``, hold
-     - 139.8 to 240.4
-     - 49.8 to 195.4
+     - 123.4 to 230.4
+     - 43.6 to 191.7
    * - FF
-     - +28.2
-     - ``scan_in[14]`` input hold on ``fabric_clk``
-     - 114.2 to 181.6
-     - 46.2 to 144.3
+     - +30.6
+     - ``param_data[40]`` input hold on ``fabric_clk``
+     - 102.4 to 174.9
+     - 41.1 to 141.8
 
-The arrivals of the Clocks table lie inside every window. Run K's comparison, made before commit e76d972, placed
-the registers at release 1.0's mean arrivals moved by the models' change in least insertion delay (262.8 ps for
-``clk`` at SS) and read +42.3 ps at TT and +26.6 ps at FF (both ``scan_in[14]`` input hold on ``fabric_clk``). The
-windows, and the margin at SS on a path between two ports, do not depend on that choice. The generated table
-"Timing models of release 3.0 against release 2.0" (``make liberty-table``) sets each model beside release 2.0's
-by port group and for the clock pins.
+The arrivals of the Clocks table lie inside every window. The generated table "Timing models of release 4.0
+against release 3.0" (``make liberty-table``) sets each model beside release 3.0's by port group and for the clock
+pins.
 
 Resets
 ------
 
 ``rst_n`` and ``fabric_rst_n`` are asynchronous, active low, and each passes a two-flop synchronizer in its own
 domain. The clock must run during reset, and each reset must stay low for at least three cycles of its clock,
-``rst_n`` also for at least two ``fabric_clk`` cycles.
-Either reset may be asserted alone and in either order. Either one flushes the parameter FIFO, and
-``param_ready`` stays low until the flush is done and both domains are out of reset. After a core reset
-``cov_ready`` stays low until a tile header has arrived. The fabric then resumes as the specification's section
-on resets says, from the oldest tile that the rasterizer has not released, and after a core reset the rasterizer
+``rst_n`` also for at least two ``fabric_clk`` cycles. Either reset may be asserted alone and in either order.
+Either one flushes the parameter FIFO, and ``param_ready`` stays low until the flush is done and both domains are
+out of reset. A fabric reset alone also drops the planes that the interpolator keeps of the block it aborts, so a
+block that the fabric sends again after the reset is interpolated from the new copy only. After a core reset
+``cov_ready`` stays low until a tile header has arrived. The fabric then resumes as the specification's section on
+resets says, from the oldest tile that the rasterizer has not released, and after a core reset the rasterizer
 visits every tile again from that one.
 
 The fabric side must follow one rule that release 1.1 added to the stream contract. After a fabric reset alone it
@@ -327,14 +330,14 @@ stream"). After a core reset K = 1 with 8-bit deltas is in force until a valid c
 Scan
 ----
 
-The block has sixteen chains, fourteen on ``clk`` (1,228 or 1,229 flops) and two on ``fabric_clk`` (526 and
-525), 18,254 scan flops in all (run K, final floorplan and chain check, with the chain lengths from run K's
-build). ``scan_en`` high selects shift in every
-flop and opens every clock gate, and the ``shift`` mode times shift and capture at 5 ns. ASAP7's scan flop has
-only an inverted output, and each flop takes the previous one's inverted output on its scan input, so a bit
-inverts at every flop. A pattern loaded into a chain of length n appears at ``scan_out`` inverted when n is odd,
-and the state of the k-th flop from the chain's end comes out inverted when k is odd. ``make scan-shift`` shifts a
-random pattern through every chain of the final netlist, and passed on 16 of 16 in run K.
+The block has sixteen chains, fourteen on ``clk`` (1,243 or 1,244 flops) and two on ``fabric_clk`` (526 and 525),
+18,456 scan flops in all (run H, final floorplan and chain check, with the chain lengths from run H's build).
+``scan_en`` high selects shift in every flop and opens every clock gate, and the ``shift`` mode times shift and
+capture at 5 ns. ASAP7's scan flop has only an inverted output, and each flop takes the previous one's inverted
+output on its scan input, so a bit inverts at every flop. A pattern loaded into a chain of length n appears at
+``scan_out`` inverted when n is odd, and the state of the k-th flop from the chain's end comes out inverted when k
+is odd. ``make scan-shift`` shifts a random pattern through every chain of the final netlist, and passed on 16 of
+16 in run H.
 
 Timing models
 -------------
@@ -346,7 +349,7 @@ at sign-off's slews and the constraints' loads. Setup and hold of an input are t
 sign-off's with its 5% derates, which the models' checks carry too. Clock to output, the combinational arc and
 the insertion delays are against sign-off without derates, because the models carry none on their delay arcs,
 and the top's timer applies its own. Capacitance is the pin's and its net's. The figures below are the worst of
-each group of pins, in ps unless marked, from ``make model-table`` on run K's build.
+each group of pins, in ps unless marked, from ``make model-table`` on run H's build.
 
 .. list-table::
    :header-rows: 1
@@ -356,114 +359,120 @@ each group of pins, in ps unless marked, from ``make model-table`` on run K's bu
      - TT
      - FF
    * - setup of param_valid, param_data on fabric_clk
-     - 196.3 / 192.6 (+3.7)
-     - 121.7 / 119.6 (+2.1)
-     - 84.3 / 82.8 (+1.5)
+     - 242.6 / 239.6 (+3.1)
+     - 153.1 / 151.0 (+2.1)
+     - 108.3 / 106.9 (+1.4)
    * - hold of param_valid, param_data on fabric_clk
-     - 43.7 / 43.3 (+0.4)
-     - 39.6 / 39.1 (+0.6)
-     - 36.5 / 35.6 (+0.8)
+     - 43.3 / 43.1 (+0.2)
+     - 37.8 / 37.5 (+0.3)
+     - 35.0 / 33.9 (+1.1)
    * - setup of cov_valid, cov_data on clk
-     - 224.4 / 223.7 (+0.7)
-     - 145.1 / 144.3 (+0.8)
-     - 107.3 / 105.6 (+1.7)
+     - 232.6 / 231.7 (+0.9)
+     - 151.1 / 151.2 (-0.1)
+     - 113.1 / 113.8 (-0.8)
    * - hold of cov_valid, cov_data on clk
-     - 165.2 / 165.9 (-0.7)
-     - 123.9 / 124.0 (-0.1)
-     - 106.0 / 105.9 (+0.0)
+     - 159.6 / 158.7 (+0.9)
+     - 118.4 / 116.2 (+2.1)
+     - 96.3 / 94.3 (+2.1)
    * - setup of frag_ready on clk
-     - 154.0 / 151.8 (+2.1)
-     - 98.3 / 97.8 (+0.4)
-     - 68.8 / 68.9 (-0.1)
+     - 177.4 / 177.5 (-0.2)
+     - 115.1 / 115.7 (-0.6)
+     - 84.6 / 85.4 (-0.9)
    * - hold of frag_ready on clk
-     - 180.3 / 179.4 (+0.9)
-     - 133.2 / 132.2 (+1.0)
-     - 106.7 / 105.2 (+1.5)
+     - 122.4 / 121.1 (+1.3)
+     - 96.3 / 94.8 (+1.5)
+     - 79.3 / 77.7 (+1.6)
    * - clk to frag_valid, frag_data, frag_last, late
-     - 533.5 / 523.8 (+9.7)
-     - 368.6 / 361.6 (+7.0)
-     - 274.3 / 269.0 (+5.3)
+     - 504.4 / 508.0 (-3.6)
+     - 352.9 / 354.4 (-1.5)
+     - 265.7 / 266.7 (-1.0)
    * - clk to frag_valid, frag_data, frag_last, early
-     - 369.8 / 368.8 (+0.9)
-     - 261.2 / 259.4 (+1.7)
-     - 198.3 / 196.7 (+1.7)
+     - 355.2 / 352.3 (+2.8)
+     - 251.4 / 248.5 (+2.9)
+     - 191.9 / 189.3 (+2.6)
    * - clk to cov_ready, late
-     - 696.3 / 685.2 (+11.1)
-     - 486.2 / 478.1 (+8.1)
-     - 367.9 / 362.3 (+5.6)
+     - 701.6 / 695.8 (+5.8)
+     - 491.9 / 486.9 (+5.0)
+     - 374.0 / 370.0 (+4.0)
    * - clk to cov_ready, early
-     - 463.6 / 459.5 (+4.1)
-     - 334.0 / 331.0 (+3.0)
-     - 259.6 / 257.2 (+2.4)
+     - 439.0 / 431.7 (+7.3)
+     - 316.3 / 310.5 (+5.8)
+     - 245.4 / 240.7 (+4.7)
    * - fabric_clk to param_ready, late
-     - 458.4 / 447.6 (+10.8)
-     - 311.1 / 303.7 (+7.4)
-     - 227.4 / 222.3 (+5.1)
+     - 398.6 / 397.6 (+1.0)
+     - 269.1 / 268.1 (+1.0)
+     - 197.0 / 196.2 (+0.7)
    * - fabric_clk to param_ready, early
-     - 343.4 / 337.3 (+6.2)
-     - 238.3 / 233.8 (+4.5)
-     - 175.8 / 172.7 (+3.1)
+     - 336.6 / 334.5 (+2.1)
+     - 231.5 / 230.7 (+0.8)
+     - 169.0 / 168.2 (+0.7)
    * - cov_data to cov_ready, late
-     - 127.2 / 125.1 (+2.1)
-     - 93.4 / 91.4 (+2.1)
-     - 76.0 / 74.2 (+1.7)
+     - 129.7 / 126.7 (+3.1)
+     - 95.2 / 92.8 (+2.4)
+     - 77.3 / 75.3 (+2.1)
    * - cov_data to cov_ready, early
-     - 70.0 / 69.9 (+0.1)
-     - 52.0 / 51.9 (+0.1)
-     - 42.0 / 41.9 (+0.1)
+     - 70.0 / 69.6 (+0.4)
+     - 51.4 / 51.2 (+0.2)
+     - 41.1 / 40.9 (+0.2)
    * - clk pin capacitance (fF)
-     - 6.24 / 6.57 (-0.33)
-     - 6.33 / 6.66 (-0.33)
-     - 6.47 / 6.80 (-0.33)
+     - 7.96 / 7.84 (+0.12)
+     - 8.05 / 7.93 (+0.12)
+     - 8.19 / 8.07 (+0.12)
    * - clk insertion delay, min
-     - 231.5 / 229.5 (+2.0)
-     - 169.5 / 167.5 (+2.0)
-     - 132.8 / 130.9 (+1.8)
+     - 214.3 / 210.3 (+4.0)
+     - 157.2 / 153.7 (+3.5)
+     - 123.0 / 119.9 (+3.0)
    * - clk insertion delay, max (estimate)
-     - 315.9 / 314.8 (+1.1)
-     - 234.8 / 233.7 (+1.2)
-     - 188.4 / 187.4 (+1.0)
+     - 312.2 / 306.8 (+5.4)
+     - 227.9 / 223.2 (+4.7)
+     - 179.9 / 175.9 (+3.9)
    * - fabric_clk pin capacitance (fF)
-     - 3.11 / 3.15 (-0.04)
-     - 3.20 / 3.24 (-0.04)
-     - 3.34 / 3.38 (-0.04)
+     - 3.37 / 3.39 (-0.03)
+     - 3.46 / 3.48 (-0.02)
+     - 3.60 / 3.62 (-0.03)
    * - fabric_clk insertion delay, min
-     - 116.6 / 114.8 (+1.8)
-     - 86.2 / 84.7 (+1.4)
-     - 68.0 / 66.7 (+1.3)
+     - 110.0 / 108.8 (+1.1)
+     - 80.2 / 79.2 (+1.0)
+     - 63.3 / 62.2 (+1.1)
    * - fabric_clk insertion delay, max
-     - 132.5 / 130.6 (+1.9)
-     - 97.6 / 96.0 (+1.6)
-     - 77.8 / 76.5 (+1.3)
+     - 131.0 / 128.6 (+2.4)
+     - 95.6 / 93.8 (+1.8)
+     - 76.2 / 74.7 (+1.5)
 
-Every difference over 3 ps has the model reading more than sign-off, and the largest are the late
-clock-to-output rows (up to +11.1 ps at SS), which is on the safe side for setup at the receiving registers. Two
-groups go the other way:
+Every difference over 3 ps but one has the model reading more than sign-off. The largest are on ``cov_ready``
+(clock to output up to +7.3 ps early and +5.8 ps late, at SS) and on the ``clk`` insertion delays (+3.0 to
++5.4 ps). The input checks all lie within 3.1 ps of sign-off. Three groups are on the unsafe side:
 
-- The early clock-to-output rows (``param_ready`` up to +6.2 ps, ``cov_ready`` up to +4.1 ps, ``frag_*`` up to
-  +1.7 ps) have the model's output change later than sign-off's. A top that checks hold at the receiving
-  registers with the models reads up to 6.2 ps optimistic there, and should keep that margin or time the block
+- The early clock-to-output rows (``cov_ready`` up to +7.3 ps, ``frag_*`` up to +2.9 ps, ``param_ready`` up to
+  +2.1 ps) have the model's output change later than sign-off's. A top that checks hold at the receiving
+  registers with the models reads up to 7.3 ps optimistic there, and should keep that margin or time the block
   flat.
-- The hold of ``cov_*`` reads 0.7 ps less in the slow model than in sign-off.
+- The late clock-to-output row of ``frag_*`` reads 3.6 ps less in the slow model than in sign-off (1.5 ps at TT,
+  1.0 ps at FF), so setup at the receiving registers reads up to 3.6 ps optimistic. The fragment outputs keep
+  +188.5 ps against their budget at SS (Interface budgets, the comparison's reports in run H's build), so this
+  matters only for a top that moves that budget.
+- The setup of ``frag_ready`` reads up to 0.9 ps less in the models than in sign-off, and so does that of
+  ``cov_*`` at TT and FF.
 
 The models are what the layout tool's own timer reads on its own extraction, so the differences lie between that
 extraction and timer and sign-off's. Their causes were traced on release 1.0's layout (last section) and not
-again on release 3.0's.
+again on release 4.0's.
 
 The references differ too. Sign-off counts a port budget from the clock arrival at a reference register near the
-mean of the block's registers (247.8 ps after the ``clk`` pin at SS), while the models count every arc from the
+mean of the block's registers (230.7 ps after the ``clk`` pin at SS), while the models count every arc from the
 pin and carry the block's insertion delay inside their setup, hold and clock-to-output figures. A top timed with
 the models therefore needs no separate allowance for the block's tree.
 
 Flat timing
 -----------
 
-The block is one flat level, and its timing is signed off on the whole netlist. In run K the worst setup path
-keeps +16.1 ps at SS (``cov_data[16]`` to ``cov_ready``), and register and macro paths keep +16.3 ps (``make
-slack-classes``). The worst hold path keeps +9.6 ps at FF in both modes (``u_setup_pipe.assembly[2].x[1]`` to
-``x[4]`` on its scan input), and port paths +18.8 ps, each beyond the 30 and 8 ps of uncertainty. Flat timing of
-a block inside a chip has read hold 4 to 6 ps worse than the block alone, so a flat run of the shader core with
-this netlist and SPEF must check these margins again, hold first.
+The block is one flat level, and its timing is signed off on the whole netlist. In run H the worst setup path keeps
++13.4 ps at SS (``cov_data[25]`` to ``cov_ready``), and register and macro paths keep +16.1 ps (``make
+slack-classes``). The worst hold path keeps +10.6 ps at FF in both modes (``u_setup_pipe.u_adder_1.s1_smaller[17]``
+to ``s1_larger[16]`` on its scan input), and port paths +18.7 ps (``param_data[40]``), each beyond the 30 and 8 ps
+of uncertainty. Path names and the port paths' hold are from run H's build. Flat timing of a block inside a
+chip has read hold 4 to 6 ps worse than the block alone, so a flat run of the shader core with this netlist and
+SPEF must check these margins again, hold first.
 
 Estimated or open
 -----------------
@@ -471,14 +480,16 @@ Estimated or open
 - The fakerams have only a typical view. Sign-off derates their delays by 10% on both sides, and their power, the
   drop where it rests on that power, the greatest ``clk`` insertion delay and any model arc through them are
   estimates.
-- The early clock-to-output arcs of the models read up to 6.2 ps optimistic for hold at the receiving registers
-  (Timing models), and the causes of the differences were not traced on release 3.0's layout.
+- The early clock-to-output arcs of the models read up to 7.3 ps optimistic for hold at the receiving registers,
+  and the late ones of ``frag_*`` up to 3.6 ps optimistic for setup there (Timing models). The causes of the
+  differences were not traced on release 4.0's layout.
 - How close the router brings signal wires to the notch was measured on release 1.0's layout only, and the final
   floorplan check's self-test with shapes planted in the notch was played on the final DEFs of release 1.0's
-  layout (runs S and V). On run K's final DEF the check itself passed.
-- The copy link of the final netlist's equivalence chain is proven only from the all-zero power-up state, and
-  ``make equiv-copies`` on release 3.0's databases ended without an answer (release notes of release 3.0, Known
-  limitations, which also list the stage spread estimate after the broadcast copies).
+  layout (runs S and V). On run H's final DEF the check itself passed.
+- The copy link of the final netlist's equivalence chain is proven only from the all-zero power-up state
+  (release notes of release 4.0, Known limitations, which also list the stage spread estimate after the broadcast
+  copies). ``make equiv-copies`` on release 4.0's databases ends without an answer (695 s, exit 2, on run D3's
+  main build, whose databases equal run H's).
 
 Releases 1.0 to 2.0
 -------------------
@@ -486,7 +497,8 @@ Releases 1.0 to 2.0
 Releases 1.0 (e00e2fe, run V), 1.1 (8a7ef7d, run Y) and 2.0 (3aed42b, run R, not signed off) share one outline,
 one set of pin coordinates and one grid. Release 1.1 is release 1.0's layout with an ECO in the packet parser, so
 its clock tree is release 1.0's too, and release 2.0 was laid out anew in the same box. Port behaviour,
-constraints, budgets, resets and scan rules are those above. What each release changed for the integrator is in
+constraints, budgets, resets and scan rules are those above, except that their interpolator keeps an aborted block's
+planes (release notes of release 4.0). What each release changed for the integrator is in
 the release notes of release 1.0 (What the integrator takes), of release 1.1 (What changed for the integrator)
 and of release 2.0 (What changes for the integrator). Several of the figures below are held in no other document,
 and each names its run.
