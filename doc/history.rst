@@ -1,12 +1,22 @@
 Release history
 ===============
 
-``attr_interp`` has had four releases, each built from an empty build folder at its own commit and judged by
+``attr_interp`` has had five releases, each built from an empty build folder at its own commit and judged by
 sign-off. Release 1.0 laid out the frozen RTL in the 246.456 x 189.54 um box. Release 1.1 changed the packet parser
 by an ECO on that layout. Release 2.0 laid out release 1.1's function anew for hold margin, spare cells and power,
-and missed its own power goal. Release 3.0 put release 2.0's design into a box 10% smaller. Each release's notes
+and missed its own power goal. Release 3.0 put release 2.0's design into a box 10% smaller. Release 4.0 repaired
+setup's block starts and the interpolator's register file after an abort, in release 3.0's outline. Each release's notes
 give its views and limitations, and this page keeps the figures and pictures that stood in the README while that
 release was current. Every figure names its run, and the runs are listed at the end (`Runs`_).
+
+Release 4.0
+-----------
+
+Release 4.0 is commit a8e4d26: release 3.0's block, laid out anew in release 3.0's outline, with setup taking the
+next block while the current one's reads finish, the vertex store holding a group whose banks setup reads, the
+interpolator dropping its register file when a block is aborted, and the rate figures measured where setup has no
+lead. Its figures stand in the README and in its release notes, and its runs are Q, U1, D1 to D3, H and J
+(``runs/release-4.0.rst``).
 
 Release 3.0
 -----------
@@ -530,8 +540,8 @@ Z and R).
 Runs
 ----
 
-The table lists each run that the documents name by letter, with its commit and record. The hand-off runs N and
-P are also given in the README's status.
+The table lists each run that the documents name by letter, with its commit and record. Release 4.0's runs H and
+J are also given in the README's status.
 
 .. list-table::
    :header-rows: 1
@@ -540,6 +550,37 @@ P are also given in the README's status.
      - what
      - commit
      - record
+   * - J
+     - release 4.0: ``signoff run --release`` at the release commit on run H's build (SIGNOFF PASS, 31 checks)
+     - a8e4d26
+     - ``runs/release-4.0.rst``
+   * - H
+     - release 4.0: ``make -k signoff THREADS=8`` from an empty build folder in a clean checkout beside the locked
+       limits (SIGNOFF PASS, 30 checks, every own script passed)
+     - 8e575ed
+     - ``runs/release-4.0.rst``, ``runs/signoff.csv``
+   * - D3
+     - ``make -k signoff THREADS=8`` in the main checkout: every check but ``rebuilt``, whose views it wrote
+     - 93b6a7a
+     - ``runs/release-4.0.rst``
+   * - D2
+     - layout alone and sign-off's slack and electrical checks, with the vertex store's change
+     - 294a5cd
+     - ``runs/release-4.0.rst``
+   * - D1
+     - ``make -k signoff THREADS=8`` in the main checkout, before the vertex store's change (setup missed by 0.3 ps)
+     - 13a6e9b
+     - ``runs/release-4.0.rst``
+   * - U1
+     - the new tests on release 3.0's RTL: the workload run, three of four sustained runs and 13 of 13 abort-resend
+       runs fail
+     - 33ce2c1 (RTL of 292bc5a)
+     - ``runs/release-4.0.rst``
+   * - Q
+     - release 3.0 rebuilt on this machine: ``make -k signoff THREADS=8`` from an empty build folder (SIGNOFF PASS, 30
+       checks, every own script passed)
+     - 292bc5a
+     - ``runs/release-4.0.rst``
    * - N
      - hand-off of release 3.0: ``make -k signoff THREADS=8`` from an empty build folder in a clean checkout beside
        the locked limits (SIGNOFF PASS, 30 checks, every own script passed, final DEF equal to run K's)

@@ -457,6 +457,58 @@ sign-off step, else the flow's own; the floorplan record gives the placement and
      - pass
      - ``ci-steps.rst``
 
+Release 4.0 runs
+----------------
+
+Runs of release 4.0, release 3.0's block with setup's block starts, the vertex store's writes and the register file
+after an abort repaired, in release 3.0's outline. Slack is sign-off's in ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what
+     - commit
+     - result
+     - record
+   * - Q
+     - release 3.0 rebuilt on this machine: ``make -k signoff THREADS=8`` from an empty build folder
+     - 292bc5a
+     - SIGNOFF PASS, 30 checks; every own script passed
+     - ``release-4.0.rst``
+   * - U1
+     - the new tests on release 3.0's RTL
+     - testbench of 33ce2c1, RTL of 292bc5a
+     - workload run fails (0.996, 2.125); 3 of 4 sustained runs and 13 of 13 abort-resend runs fail
+     - ``release-4.0.rst``
+   * - D1
+     - ``make -k signoff THREADS=8`` in the main checkout, before the vertex store's change
+     - 13a6e9b
+     - SIGNOFF FAIL: setup -0.3 (``cov_data[12]`` to ``cov_ready``), a fault patch that no longer applied; the
+       four-state netlist run of the configuration race went unknown
+     - ``release-4.0.rst``
+   * - D2
+     - layout alone and ``signoff run --only slack,electrical``, with the vertex store's change
+     - 294a5cd
+     - setup +10.0, hold +10.5; both checks pass
+     - ``release-4.0.rst``
+   * - D3
+     - ``make -k signoff THREADS=8`` in the main checkout, with the context bits reset
+     - 93b6a7a
+     - every check but ``rebuilt`` (views not yet committed); setup +13.4, hold +10.6; the copy check failed until
+       457058f
+     - ``release-4.0.rst``
+   * - H
+     - release 4.0: ``make -k signoff THREADS=8`` in a clean checkout beside the locked limits
+     - 8e575ed
+     - SIGNOFF PASS, 30 checks; setup +13.4, hold +10.6; every own script passed; final DEF equal to run D3's
+     - ``release-4.0.rst``, ``signoff.csv``
+   * - J
+     - ``signoff run --release`` on run H's build
+     - a8e4d26
+     - SIGNOFF PASS, 31 checks, record 21 of 21, faults 9 of 9
+     - ``release-4.0.rst``
+
 RTL runs
 --------
 
