@@ -52,10 +52,10 @@ workload run, which are run U1's (release 3.0's RTL with the testbench of 33ce2c
 | utilization: 54% at the start | release 3.0's outline (specification, Outline): 65.0% routed of a 30,631 um2 L core | H, `make check-floorplan-final` |
 | full scan, 16 chains | 16 of 16 chains shift, 18,456 scan flops | H, `make scan-shift`; `make check-floorplan-final` |
 | coverage 90% of lines and branches; mutants 85% of 30 and 70% of 20 | 99.85% and 99.69%; 29 of 30 and 19 of 20 with the extra benches, 28 of 30 and 19 of 20 by the main testbench alone, which binds at a release | H, `coverage`, `mutants`; J |
-| DRC | no marker beyond the kit's stock markers | H, `drc` |
+| DRC | no marker beyond the 56,817 stock markers, on the 87 of 432 windows that the deck ran on | H, `drc` |
 | LVS | pass, with metal traced to the cells' pins, since ASAP7 has no LVS deck | H, `lvs` |
 | clock-domain crossings | pass (7 of 7) | H, `crossings` |
-| equivalence | final netlist proved equal to the synthesized one and to the RTL | H, `equiv`, `rtl` |
+| equivalence | final netlist proved equal to the synthesized one, and to the RTL except 943 of 56,344 compare points, which rest on 20,000 random cycles; compared with `scan_en` at 0 | H, `equiv`, `rtl` |
 
 | goal of release 4.0 | bound | run H |
 |---|---|---|
