@@ -550,6 +550,11 @@ J are also given in the README's status.
      - what
      - commit
      - record
+   * - C17
+     - CI (``.ci/run``) from a clean clone with an empty home folder beside the locked files: 12 of 12 steps in 8 min
+       30 s, lock passed
+     - 6d1ba39
+     - ``runs/ci-steps.rst``
    * - J
      - release 4.0: ``signoff run --release`` at the release commit on run H's build (SIGNOFF PASS, 31 checks)
      - a8e4d26

@@ -285,3 +285,38 @@ files with an empty home folder, passed 11 of 11 steps in 7 min 45 s, with lock 
      - 6
    * - ``view-comparisons``
      - 6
+
+Release 4.0 adds the sustained-stream and abort-resend benches with their self-tests and the vertex-ring runs in one
+step, ``sustained-and-resend``, and the view comparisons now read release 4.0's committed views. ``.ci/run`` at
+6d1ba39 (run C17), from a clean clone beside the locked files with an empty home folder, passed 12 of 12 steps in 8
+min 30 s, with lock passing in both sign-off steps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - seconds in run C17
+   * - ``model-tests``
+     - 14
+   * - ``signoff-function``
+     - 224
+   * - ``flow``
+     - 40
+   * - ``floorplan-check-selftest``
+     - 5
+   * - ``equivalence``
+     - 16
+   * - ``early``
+     - 123
+   * - ``config-checks``
+     - 40
+   * - ``table-wait``
+     - 8
+   * - ``sustained-and-resend``
+     - 19
+   * - ``spares``
+     - 11
+   * - ``netlist-xcheck``
+     - 5
+   * - ``view-comparisons``
+     - 5

@@ -508,6 +508,12 @@ after an abort repaired, in release 3.0's outline. Slack is sign-off's in ps.
      - a8e4d26
      - SIGNOFF PASS, 31 checks, record 21 of 21, faults 9 of 9
      - ``release-4.0.rst``
+   * - C17
+     - CI (``.ci/run``) from a clean clone with an empty home folder beside the locked files: 12 of 12 steps in 8 min
+       30 s
+     - 6d1ba39
+     - pass
+     - ``ci-steps.rst``
 
 RTL runs
 --------

@@ -23,7 +23,8 @@ PASS with 30 checks passed, and every own script of `make signoff` passed on the
 layout, so run H's database is release 4.0's. Run J (`signoff run --release` at a8e4d26 on run H's build, 18 min 18
 s) ended in SIGNOFF PASS with 31 checks passed, record (21 of 21) and faults (9 of 9) among them. Record
 `runs/release-4.0.rst`. Release 4.0 repairs two defects of release 3.0's RTL: setup started each block late, and a
-quad of a block sent again after a fabric reset could read the discarded copy's planes.
+quad of a block sent again after a fabric reset could read the discarded copy's planes. CI passed 12 of 12 steps at
+6d1ba39 (run C17, from a clean clone beside the locked files with an empty home folder, lock passing).
 
 Every figure in the two tables below comes from run H at 8e575ed, except the cycle counts of the workload run,
 which are the simulator's (`make -f tb/bench.mk bench` at a8e4d26), and release 3.0's figures on the new
