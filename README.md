@@ -71,25 +71,27 @@ Closed in release 4.0:
 
 - Setup starts every block's first plane on the two-cycle cadence of the planes inside a block, and the vertex store
   keeps up with the decoder when every triangle brings new vertices, so sustained four-quad streams lose no cycle at
-  tile changes, also after a fabric reset (extra-bench runs at K = 16 and K = 2 in run H; release 3.0's RTL fails
-  three of the four reset-free ones in run U1).
+  tile changes, also after a fabric reset (extra-bench runs at K = 16 and K = 2 in run H at 8e575ed, and the vertex-ring
+  runs in run J at a8e4d26; release 3.0's RTL of 292bc5a fails three of the four reset-free ones in run U1).
 - The interpolator drops the planes that it keeps of an aborted block, so a resent block's quads get the resent
-  values (13 abort-resend runs in run H; 13 of 13 fail on release 3.0's RTL in run U1; three faults of sign-off).
+  values (13 abort-resend runs in run H at 8e575ed; 13 of 13 fail on release 3.0's RTL in run U1; three faults of
+  sign-off, 9 of 9 faults caught in run J at a8e4d26).
 - `lane_throughput` and `setup_cycles_per_plane` are measured as the specification's Figures table now defines
-  them, and the workload run fails while either misses its limit.
+  them, and the workload run fails while either misses its limit (1.000 and 2.000 in run H at 8e575ed; 0.996 and
+  2.125 on release 3.0's RTL in run U1).
 - The specification, the interface document and the integration notes state the parser's read-ahead behind a
   waiting header, the ignored half of an odd record packet's last beat, the core reset's length against
   `fabric_clk`, that a fabric reset alone keeps the configuration and palette, and that nothing of an aborted copy
-  is used after the abort.
+  is used after the abort (documents at ff3dae2, 2834f18 and 713eec0).
 
 Open, none of them a sign-off item; the first two stand in `signoff/pending`:
 
-- The stage spread estimate after the broadcast copies reads 180.5 ps against 136.3 ps (`make stage-spread-broadcast` on run D3's database, equal to run H's); the routed figure passes at 29.7 ps.
-- Our equivalence chain proves the copy link only from the all-zero state (ABC), and `make equiv-copies` ends without an answer (695 s, exit 2, on run D3's databases, which equal run H's).
-- Sign-off's mutant check leaves one of 30 mutants surviving in the whole design and one of 20 in the control logic (run H); by the main testbench alone, which binds at a release, a second one of the 30 survives (run J): a triangle credit that an abort leaves taken (`rtl/setup_pipe.v:955`), which only the sustained runs after a fabric reset kill. The round-robin pointer of the vertex ports (`rtl/setup_pipe.v:529`, a survivor since release 3.0) changes only run lengths, which no specified figure fixes. The control survivor (`rtl/setup_pipe.v:1469`) drops the back block's record read in its first cycle of flight from the test that releases that block's ring space; a block becomes the back block one cycle after its take, by when its last record read is in its second cycle, so the term reads 0 in every run that was probed (eleven runs, over 200 releases of a back block). That is reasoning and probing, not a proof, and the vertex-ring runs written to catch it pass on it.
-- The sustained runs after a fabric reset catch a triangle credit that an abort leaves taken only for the reset positions that they use; other positions let that fault pass (`runs/release-4.0.rst`).
-- At K = 1 a block's first triangle reads three new vertices, whose position reads take longer than a strip triangle's (setup's unit bench read 2.013 cycles a plane on strips before the vertex store's change and 2.000 after it); four-quad triangles at K = 1 are bounded by their quads, so no beat is lost, and no committed run measures setup's own rate at K = 1.
-- The table-wait bench bounds its own waits where the interface gives none: 7 to 16 beats read ahead of a waiting header, and 100 core cycles from a release to `param_ready` rising.
+- The stage spread estimate after the broadcast copies reads 180.5 ps against 136.3 ps (`make stage-spread-broadcast` on run D3's database at 93b6a7a, equal to run H's at 8e575ed); the routed figure passes at 29.7 ps.
+- Our equivalence chain proves the copy link only from the all-zero state (ABC), and `make equiv-copies` ends without an answer (695 s, exit 2, on run D3's databases at 93b6a7a, which equal run H's at 8e575ed; the ABC proof took 114 s in run H).
+- Sign-off's mutant check leaves one of 30 mutants surviving in the whole design and one of 20 in the control logic (run H at 8e575ed); by the main testbench alone, which binds at a release, a second one of the 30 survives (run J at a8e4d26): a triangle credit that an abort leaves taken (`rtl/setup_pipe.v:955`), which only the sustained runs after a fabric reset kill. The round-robin pointer of the vertex ports (`rtl/setup_pipe.v:529`, a survivor since release 3.0) changes only run lengths, which no specified figure fixes. The control survivor (`rtl/setup_pipe.v:1469`) drops the back block's record read in its first cycle of flight from the test that releases that block's ring space; a block becomes the back block one cycle after its take, by when its last record read is in its second cycle, so the term reads 0 in every run that was probed (eleven runs of the RTL at 79a8ee9, over 200 releases of a back block). That is reasoning and probing, not a proof, and the vertex-ring runs written to catch it pass on it.
+- The sustained runs after a fabric reset catch a triangle credit that an abort leaves taken only for the reset positions that they use; other positions let that fault pass (a sweep of reset positions on the RTL at 4bdb735, `runs/release-4.0.rst`).
+- At K = 1 a block's first triangle reads three new vertices, whose position reads take longer than a strip triangle's (setup's unit bench read 2.013 cycles a plane on strips at 6946a2b and 2.000 at b71fae1); four-quad triangles at K = 1 are bounded by their quads, so no beat is lost, and no committed run measures setup's own rate at K = 1.
+- The table-wait bench bounds its own waits where the interface gives none: 7 to 16 beats read ahead of a waiting header, and 100 core cycles from a release to `param_ready` rising (13 to 20 measured in run T1 at 5f4c83d).
 - Release 2.0's verification weaknesses stand where release 4.0's tests do not reach them (release history, Release 2.0).
 
 The functional ECO of release 1.1 (`eco/`, `flow/eco/`, `tools/eco.mk`, `signoff/attr_interp_eco.toml`) stays in the
