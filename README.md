@@ -122,7 +122,7 @@ every result and is never committed.
 | 1.1 | 8a7ef7d | release 1.0 with an ECO in the packet parser, which pops an invalid configuration packet and changes nothing | signed off: run Y (SIGNOFF PASS for both configurations), run Z `--release` (SIGNOFF PASS, 31 checks) | `doc/release-1.1.rst`, `runs/eco-1.1.rst` |
 | 2.0 | 3aed42b | release 1.1's function laid out anew, with hold margin, 62 spare groups and power recovery | **not signed off**: run R ended in SIGNOFF OPEN, because its own goal of 15% less standard-cell power was missed after three attempts (30.328 mW against at most 26.244 mW); release 3.0 does not claim that goal | `doc/release-2.0.rst`, `runs/release-2.0.rst`, `runs/power-2.0.rst`, `runs/verification-2.0.rst` |
 | 3.0 | b66197b | release 2.0's design in a box 10% smaller | signed off: run K (SIGNOFF PASS, 30 checks), run M `--release` (SIGNOFF PASS, 31 checks); handed off at 040bdb8 with runs N (SIGNOFF PASS, 30 checks) and P `--release` (SIGNOFF PASS, 31 checks) | `doc/release-3.0.rst`, `runs/release-3.0.rst`, `runs/floorplan-3.0.rst`, `runs/handoff-3.0.rst` |
-| 4.0 | a8e4d26 | release 3.0's block with setup's block starts, the vertex store's writes and the register file after an abort repaired, laid out anew | RELEASE_VERDICT | `doc/release-4.0.rst`, `runs/release-4.0.rst` |
+| 4.0 | a8e4d26 | release 3.0's block with setup's block starts, the vertex store's writes and the register file after an abort repaired, laid out anew | signed off: run H (SIGNOFF PASS, 30 checks, every own script passing), run J `--release` (SIGNOFF PASS, 31 checks, record 21 of 21, faults 9 of 9) | `doc/release-4.0.rst`, `runs/release-4.0.rst` |
 
 An earlier release is built from a clone or worktree at its own commit, because its views' first line names the last
 commit of their sources and sign-off's `rebuilt` check compares them byte for byte. An export without history does
