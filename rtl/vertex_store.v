@@ -5,7 +5,8 @@
 // or {2, 3}, a record writes the triangle ring, and a tile header waits for residency before it opens the block at the
 // current write pointers. A small queue keeps the start of every block that setup has not released, so that writes never
 // overtake unread data, and an abort rewinds both rings to the start of the open block. Setup reads win over writes, so
-// a group whose banks are read is held and each of its halves is written on the first cycle that its bank is free.
+// each bank has a short write queue: a group's two halves join the queues of its pair and each bank writes its oldest
+// half on every cycle that setup does not read it.
 
 module vertex_store (
   input  wire         clk,
@@ -55,25 +56,26 @@ module vertex_store (
   localparam [2:0] ITEM_END    = 3'd3;
   localparam [2:0] ITEM_ABORT  = 3'd5;
 
-  // Ring limits, one write short of the register's lag
-  localparam [8:0] VERTEX_LIMIT   = 9'd509;
-  localparam [7:0] TRIANGLE_LIMIT = 8'd253;
+  // Ring limits, two writes short of full for the register's lag
+  localparam [9:0] VERTEX_LIMIT   = 10'd510;
+  localparam [8:0] TRIANGLE_LIMIT = 9'd254;
 
   genvar bank;
   genvar position;
 
-  // Write pointers: vertex ring in groups of four words
-  reg  [8:0]   vertex_pointer;
-  reg  [7:0]   triangle_pointer;
-  reg  [8:0]   block_vertex_base;
-  reg  [7:0]   block_triangle_base;
+  // Write pointers: vertex ring in groups of four words. The top bit counts laps, so that a ring holding two blocks
+  // of half its size is full rather than empty.
+  reg  [9:0]   vertex_pointer;
+  reg  [8:0]   triangle_pointer;
+  reg  [9:0]   block_vertex_base;
+  reg  [8:0]   block_triangle_base;
   reg          vertex_room;
   reg          triangle_room;
 
   // Blocks not yet released, oldest at the head
   reg  [1:0]   queue_head;
   reg  [2:0]   queue_count;
-  wire [67:0]  queue_bases;
+  wire [75:0]  queue_bases;
 
   // Read pipeline
   reg  [1:0]   pending_valid;
@@ -95,12 +97,12 @@ module vertex_store (
   wire [1:0]   read_take = vertex_read_valid & vertex_read_ready;
   wire         record_take = record_read_valid & record_read_ready;
 
-  // Held group: the halves still to be written, with their data and row
-  reg  [1:0]   held_half;
-  reg          held_pair;
-  reg  [7:0]   held_row;
-  reg  [127:0] held_data;
-  wire         held = held_half != 2'd0;
+  // Write queues, one a bank
+  localparam        QUEUE_DEPTH = 4;
+  localparam        QUEUE_BITS = $clog2(QUEUE_DEPTH);
+  wire [3:0]   queue_empty;
+  wire [3:0]   queue_room;
+  wire         queues_empty = &queue_empty;
 
   // Decoder items
   wire         pair = vertex_pointer[0];
@@ -114,9 +116,9 @@ module vertex_store (
 
   always @* begin
     case (store_kind)
-      ITEM_GROUP:  store_ready = vertex_room & ~held;
+      ITEM_GROUP:  store_ready = vertex_room & (pair ? &queue_room[3:2] : &queue_room[1:0]);
       ITEM_HEADER: store_ready = hdr_ready & ~queue_full;
-      ITEM_RECORD: store_ready = triangle_room & ~record_take & ~held;
+      ITEM_RECORD: store_ready = triangle_room & ~record_take & queues_empty;
       default:     store_ready = 1'b1;
     endcase
   end
@@ -133,61 +135,75 @@ module vertex_store (
   assign hdr_tag = store_data[7:0];
   assign hdr_triangles = store_data[15:8];
   assign hdr_components = store_data[20:16];
-  assign hdr_vertex_base = {vertex_pointer, 2'b00};
-  assign hdr_triangle_base = triangle_pointer;
+  assign hdr_vertex_base = {vertex_pointer[8:0], 2'b00};
+  assign hdr_triangle_base = triangle_pointer[7:0];
 
   // Vertex banks
   wire [3:0]   port_0_bank = read_take[0] ? (4'd1 << read_bank_0) : 4'd0;
   wire [3:0]   port_1_bank = read_take[1] ? (4'd1 << read_bank_1) : 4'd0;
-  wire [1:0]   write_half = vertex_write ? 2'b11 : held_half;
-  wire         write_pair = held ? held_pair : pair;
-  wire [3:0]   bank_write = write_pair ? {write_half, 2'b00} : {2'b00, write_half};
-  wire [7:0]   write_row = held ? held_row : vertex_pointer[8:1];
-  wire [127:0] write_data = held ? held_data : store_data;
-  wire [1:0]   pair_read = write_pair ? bank_read[3:2] : bank_read[1:0];
+  wire [3:0]   bank_push = vertex_write ? (pair ? 4'b1100 : 4'b0011) : 4'b0000;
+  wire [3:0]   bank_write;
   wire [31:0]  bank_address;
+  wire [255:0] bank_write_data;
 
   assign bank_read = port_0_bank | port_1_bank;
 
+  // A bank writes its oldest queued half, or the arriving half when its queue is empty, in every cycle without a
+  // read. Records wait for empty queues, because setup reads a block's vertices only after its records.
   generate
-    for (bank = 0; bank < 4; bank = bank + 1) begin : g_address
+    for (bank = 0; bank < 4; bank = bank + 1) begin : g_bank
+      reg  [QUEUE_BITS:0]        count;
+      reg  [QUEUE_BITS-1:0]      head;
+      wire [QUEUE_BITS-1:0]      tail = head + count[QUEUE_BITS-1:0];
+      wire [72*QUEUE_DEPTH-1:0]  entries;
+      wire [71:0]                arriving = {vertex_pointer[8:1], store_data[64*(bank%2) +: 64]};
+      wire [71:0]                oldest = queue_empty[bank] ? arriving : entries[72*head +: 72];
+
+      assign queue_empty[bank] = count == 0;
+      assign queue_room[bank] = count != QUEUE_DEPTH;
+      assign bank_write[bank] = ~bank_read[bank] & (~queue_empty[bank] | bank_push[bank]);
+      assign bank_write_data[64*bank +: 64] = oldest[63:0];
       assign bank_address[8*bank +: 8] = port_0_bank[bank] ? vertex_read_slot_0[9:2]
                                        : port_1_bank[bank] ? vertex_read_slot_1[9:2]
-                                       : write_row;
+                                       : oldest[71:64];
+
+      always @(posedge clk) begin
+        if (core_reset) begin
+          count <= 0;
+          head <= 0;
+        end else begin
+          count <= count + bank_push[bank] - bank_write[bank];
+          head <= head + bank_write[bank];
+        end
+      end
+
+      for (position = 0; position < QUEUE_DEPTH; position = position + 1) begin : g_entry
+        localparam [QUEUE_BITS-1:0] POSITION = position;
+        wire        entry_clk;
+        reg  [71:0] entry;
+
+        clock_gate u_entry_gate (
+          .clk         (clk),
+          .enable      (bank_push[bank] & (tail == POSITION)),
+          .test_enable (scan_en),
+          .gated_clk   (entry_clk)
+        );
+
+        always @(posedge entry_clk) begin
+          entry <= arriving;
+        end
+
+        assign entries[72*position +: 72] = entry;
+      end
     end
   endgenerate
-
-  // A half whose bank is read this cycle stays held. Records wait for the held group, because setup reads a
-  // block's vertices only after its records.
-  always @(posedge clk) begin
-    if (core_reset) begin
-      held_half <= 2'd0;
-    end else begin
-      held_half <= write_half & pair_read;
-    end
-  end
-
-  wire held_clk;
-
-  clock_gate u_held_gate (
-    .clk         (clk),
-    .enable      (vertex_write),
-    .test_enable (scan_en),
-    .gated_clk   (held_clk)
-  );
-
-  always @(posedge held_clk) begin
-    held_pair <= pair;
-    held_row <= vertex_pointer[8:1];
-    held_data <= store_data;
-  end
 
   sram_256x64 u_bank_0 (
     .clk        (clk),
     .enable     (bank_read[0] | bank_write[0]),
     .write      (~bank_read[0]),
     .address    (bank_address[7:0]),
-    .write_data (write_data[63:0]),
+    .write_data (bank_write_data[63:0]),
     .read_data  (bank_read_data[63:0])
   );
 
@@ -196,7 +212,7 @@ module vertex_store (
     .enable     (bank_read[1] | bank_write[1]),
     .write      (~bank_read[1]),
     .address    (bank_address[15:8]),
-    .write_data (write_data[127:64]),
+    .write_data (bank_write_data[127:64]),
     .read_data  (bank_read_data[127:64])
   );
 
@@ -205,7 +221,7 @@ module vertex_store (
     .enable     (bank_read[2] | bank_write[2]),
     .write      (~bank_read[2]),
     .address    (bank_address[23:16]),
-    .write_data (write_data[63:0]),
+    .write_data (bank_write_data[191:128]),
     .read_data  (bank_read_data[191:128])
   );
 
@@ -214,7 +230,7 @@ module vertex_store (
     .enable     (bank_read[3] | bank_write[3]),
     .write      (~bank_read[3]),
     .address    (bank_address[31:24]),
-    .write_data (write_data[127:64]),
+    .write_data (bank_write_data[255:192]),
     .read_data  (bank_read_data[255:192])
   );
 
@@ -223,7 +239,7 @@ module vertex_store (
     .clk        (clk),
     .enable     (record_take | record_write),
     .write      (~record_take),
-    .address    (record_take ? record_read_index : triangle_pointer),
+    .address    (record_take ? record_read_index : triangle_pointer[7:0]),
     .write_data (store_data[63:0]),
     .read_data  (triangle_read_data)
   );
@@ -238,7 +254,7 @@ module vertex_store (
     for (position = 0; position < 4; position = position + 1) begin : g_queue
       localparam [1:0] POSITION = position;
       wire        entry_clk;
-      reg  [16:0] entry_base;
+      reg  [18:0] entry_base;
 
       clock_gate u_entry_gate (
         .clk         (clk),
@@ -251,7 +267,7 @@ module vertex_store (
         entry_base <= {triangle_pointer, vertex_pointer};
       end
 
-      assign queue_bases[17*position +: 17] = entry_base;
+      assign queue_bases[19*position +: 19] = entry_base;
     end
   endgenerate
 
@@ -266,9 +282,9 @@ module vertex_store (
   end
 
   // Ring room from the oldest unreleased block, one cycle behind
-  wire [16:0]  oldest_base = queue_bases[17*queue_head +: 17];
-  wire [8:0]   vertex_used = vertex_pointer - oldest_base[8:0];
-  wire [7:0]   triangle_used = triangle_pointer - oldest_base[16:9];
+  wire [18:0]  oldest_base = queue_bases[19*queue_head +: 19];
+  wire [9:0]   vertex_used = vertex_pointer - oldest_base[9:0];
+  wire [8:0]   triangle_used = triangle_pointer - oldest_base[18:10];
 
   always @(posedge clk) begin
     if (core_reset) begin
@@ -283,13 +299,13 @@ module vertex_store (
   // Write pointers and the open block
   always @(posedge clk) begin
     if (core_reset) begin
-      vertex_pointer <= 9'd0;
-      triangle_pointer <= 8'd0;
+      vertex_pointer <= 10'd0;
+      triangle_pointer <= 9'd0;
       block_active <= 1'b0;
       block_tag <= 8'd0;
       block_records <= 8'd0;
-      block_vertex_base <= 9'd0;
-      block_triangle_base <= 8'd0;
+      block_vertex_base <= 10'd0;
+      block_triangle_base <= 9'd0;
       end_valid <= 1'b0;
       abort_valid <= 1'b0;
     end else begin
@@ -299,13 +315,13 @@ module vertex_store (
       if (abort_take) begin
         vertex_pointer <= block_vertex_base;
       end else if (vertex_write) begin
-        vertex_pointer <= vertex_pointer + 9'd1;
+        vertex_pointer <= vertex_pointer + 10'd1;
       end
 
       if (abort_take) begin
         triangle_pointer <= block_triangle_base;
       end else if (record_write) begin
-        triangle_pointer <= triangle_pointer + 8'd1;
+        triangle_pointer <= triangle_pointer + 9'd1;
       end
 
       if (header_take) begin
