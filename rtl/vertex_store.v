@@ -177,6 +177,9 @@ module vertex_store (
         end
       end
 
+      // An arriving half is stored only when it is not written at once
+      wire store_half = bank_push[bank] & (~queue_empty[bank] | bank_read[bank]);
+
       for (position = 0; position < QUEUE_DEPTH; position = position + 1) begin : g_entry
         localparam [QUEUE_BITS-1:0] POSITION = position;
         wire        entry_clk;
@@ -184,7 +187,7 @@ module vertex_store (
 
         clock_gate u_entry_gate (
           .clk         (clk),
-          .enable      (bank_push[bank] & (tail == POSITION)),
+          .enable      (store_half & (tail == POSITION)),
           .test_enable (scan_en),
           .gated_clk   (entry_clk)
         );
