@@ -2,6 +2,7 @@
 """Writes the testbench's vector cases in tests/cases/ from the reference model."""
 
 import argparse
+import math
 import os
 import random
 import struct
@@ -1778,6 +1779,182 @@ def case_sustained(name, seed, components, triangles, shared, distinct, tiles=SU
     return case, order
 
 
+# Sustained tiles whose records name three vertices drawn from the whole block. The vertices are coded with 8-bit
+# deltas and about a third of their words come from the palette, so the decoder writes the next block at its full
+# rate while setup reads corners anywhere in the current one. A position moves by at most an 8-bit delta (half a
+# pixel) from one vertex to the next or jumps to a palette entry, so the corners wander through the tile.
+
+WANDER_POSITIONS = 12
+WANDER_JUMP_RATE = 0.25
+WANDER_TRIES = 200
+PALETTE_SHARE_RANGE = (0.30, 0.37)
+
+
+def wander_palette(rng):
+    """Position entries inside the tile, then normal component values."""
+    positions = []
+    while len(positions) < WANDER_POSITIONS:
+        word = position_word(rng.randint(UNIT, 31 * UNIT))
+        if word not in positions:
+            positions.append(word)
+    values = []
+    while len(positions) + len(values) < model.PALETTE_ENTRIES:
+        magnitude = rng.choice((rng.uniform(0.01, 1.0), rng.uniform(0.01, 1.0), rng.uniform(1.0, 100.0)))
+        word = fp32(rng.choice((-1, 1)) * magnitude)
+        if word not in values:
+            values.append(word)
+    return positions, values
+
+
+def line_partner(apex, points):
+    """Indices of two points on one line through apex, or of one point on it; None if there are none."""
+    directions = {}
+    for index, point in enumerate(points):
+        step_x = point[0] - apex[0]
+        step_y = point[1] - apex[1]
+        if step_x == 0 and step_y == 0:
+            return (index,)
+        divisor = math.gcd(step_x, step_y)
+        step_x //= divisor
+        step_y //= divisor
+        if step_x < 0 or (step_x == 0 and step_y < 0):
+            step_x, step_y = -step_x, -step_y
+        if (step_x, step_y) in directions:
+            return directions[(step_x, step_y)], index
+        directions[(step_x, step_y)] = index
+    return None
+
+
+def check_no_collinear(points):
+    """Raise unless every three of the points make a triangle of non-zero area."""
+    for index, point in enumerate(points):
+        partner = line_partner(point, points[:index] + points[index + 1:])
+        if partner is None:
+            continue
+        others = [other + (other >= index) for other in partner]
+        if len(others) == 1:
+            raise RuntimeError(f"vertices {index} and {others[0]} share a position")
+        raise RuntimeError(f"vertices {index}, {others[0]} and {others[1]} lie on one line")
+
+
+def wander_vertices(tile, count, positions, values):
+    """Vertices of which no three lie on one line. The first vertex takes every word from the palette, because a
+    delta against zero gives no normal component value."""
+    limit = (1 << (tile.width - 1)) - 1
+
+    # A third jump to one entry in one coordinate lines up three vertices, so large blocks jump less often
+    jump_rate = min(WANDER_JUMP_RATE, 2 * WANDER_POSITIONS / count)
+    component_rate = ((tile.components + 2) / 3 - 2 * jump_rate) / tile.components
+    headings = [tile.rng.randint(-limit, limit) for _ in range(2)]
+    points = []
+    tile.preferences = []
+    for number in range(count):
+        for _ in range(WANDER_TRIES):
+            words = []
+            coded = []
+            for slot in range(tile.components + 2):
+                previous = tile.vertices[-1][slot] if tile.vertices else None
+                rate = jump_rate if slot < 2 else component_rate
+                if previous is None or tile.rng.random() < rate:
+                    words.append(tile.rng.choice(positions if slot < 2 else values))
+                    coded.append(True)
+                    continue
+                if slot < 2:
+                    step = max(-limit, min(limit, headings[slot] + tile.rng.randint(-limit // 3, limit // 3)))
+                    if not 0 <= model.position(previous) + step <= 32 * UNIT:
+                        step = -step
+                else:
+                    step = tile.rng.randint(-limit, limit)
+                words.append((previous + step) & model.WORD_MASK)
+                coded.append(False)
+            point = (model.position(words[0]), model.position(words[1]))
+            if line_partner(point, points) is None:
+                break
+        else:
+            raise RuntimeError(f"no place for vertex {number} off every line through two others")
+
+        # each heading turns now and then and follows the last step
+        for slot in range(2):
+            if not coded[slot]:
+                headings[slot] = model.signed_delta(words[slot], tile.vertices[-1][slot])
+            if tile.rng.random() < 0.1:
+                headings[slot] = tile.rng.randint(-limit, limit)
+        tile.add_vertex(point[0], point[1], words[2:], exact=True)
+        tile.preferences += coded
+        points.append(point)
+    check_no_collinear(points)
+
+
+def random_records(tile, triangles):
+    """Records on three vertices drawn from the whole block, each with four of its covered quads back to back.
+
+    Two vertices that follow each other without a jump lie within half a pixel in each coordinate, so not every
+    triple covers four quads. A triple whose triangle covers fewer is drawn again, about one in seven at V = 192
+    and 256 and one in five at V = 48."""
+    while len(tile.triangles) < triangles:
+        indices = tile.rng.sample(range(len(tile.vertices)), 3)
+        quads = coverage(*(tile.point(index) for index in indices))
+        if len(quads) >= 4:
+            start = tile.rng.randrange(len(quads) - 3)
+            tile.add_quads(tile.add_triangle(indices), quads[start:start + 4])
+
+
+def check_four_quads(tile):
+    counts = [0] * len(tile.triangles)
+    for mask, _, _, triangle in tile.quads:
+        if not mask:
+            raise RuntimeError(f"triangle {triangle} has a quad with an empty mask")
+        counts[triangle] += 1
+    for triangle, count in enumerate(counts):
+        if count != 4:
+            raise RuntimeError(f"triangle {triangle} has {count} quads, not four")
+
+
+def palette_share(beats, placement, components, width):
+    """Share of a block's vertex words that its stream codes as palette indices, read from the selectors."""
+    count = (beats[placement.header_index] >> 24 & 0x3FF) * (components + 2)
+    bits = 0
+    for beat, value in enumerate(beats[placement.header_index + 2:placement.end_index]):
+        bits |= value << (model.BEAT_BITS * beat)
+    position = 0
+    palette_words = 0
+    for group in range(-(-count // 4)):
+        selector = bits >> position & 0xF
+        position += 4
+        for lane in range(4):
+            indexed = selector >> lane & 1
+            position += model.PALETTE_INDEX_BITS if indexed else width
+            if indexed and 4 * group + lane < count:
+                palette_words += 1
+    return palette_words / count
+
+
+def case_sustained_random(name, seed, components, triangles, vertices, tiles=SUSTAINED_TILES):
+    case = Case(name, seed)
+    rng = case.rng
+    positions, values = wander_palette(rng)
+    case.load_palette(positions + values)
+    case.config(components, 0)
+    blocks = []
+    for _ in range(tiles):
+        tile = case.tile()
+        wander_vertices(tile, vertices, positions, values)
+        random_records(tile, triangles)
+        check_four_quads(tile)
+        blocks.append(case.add(tile))
+
+    # about a third of the words from the palette
+    shares = [palette_share(case.writer.beats, placement, components, model.DELTA_WIDTHS[0])
+              for placement in case.writer.blocks]
+    if not PALETTE_SHARE_RANGE[0] <= sum(shares) / len(shares) <= PALETTE_SHARE_RANGE[1]:
+        raise RuntimeError(f"{sum(shares) / len(shares):.3f} of the vertex words are palette-coded")
+
+    order = []
+    for block in blocks:
+        order += whole(block, case.tiles[block])
+    return case, order
+
+
 # Blocks whose vertices fill half the vertex ring, one or two triangles each, behind a block of 16 triangles at
 # K = 16 that fills the other half. Setup spends 512 cycles on that block's planes, so the decoder waits for ring
 # space with the second large block until setup releases that block, and writes into the space that it frees. At
@@ -1922,9 +2099,10 @@ def write_abort_resend(root):
 
 
 # At K = 16 every triangle has its own three vertices (V = 48), or pairs share their corners (V = 32). At K = 2
-# the 128 records repeat 32 triangles on shared corners (V = 64), which keeps the vertex stream well inside what
-# the decoder takes beside setup's reads. The long cases carry a fabric reset in their first tiles, and the tiles
-# that the fabric sends again after it do not count towards the window.
+# the 128 records repeat 32 triangles, which share corners in pairs (V = 64) or have three of their own (V = 96).
+# The random cases draw each record's corners from the whole block: at K = 2 from V = 192 and from V = 256, which
+# is half the vertex ring, and at K = 14 from V = 48. The long cases carry a fabric reset in their first tiles,
+# and the tiles that the fabric sends again after it do not count towards the window.
 SUSTAINED_LONG_TILES = 26
 
 EXTRA_CASES = {
@@ -1938,6 +2116,10 @@ EXTRA_CASES = {
                                                 SUSTAINED_LONG_TILES),
     "sustained_k2_own_long": lambda: case_sustained("sustained_k2_own_long", 0x5EED0017, 2, 128, False, 32,
                                                     SUSTAINED_LONG_TILES),
+    "sustained_k2_random": lambda: case_sustained_random("sustained_k2_random", 0x5EED0018, 2, 128, 192),
+    "sustained_k14_random": lambda: case_sustained_random("sustained_k14_random", 0x5EED0019, 14, 18, 48),
+    "sustained_k2_random_full": lambda: case_sustained_random("sustained_k2_random_full", 0x5EED001A, 2, 128,
+                                                              256),
     "ring_turnover_k1": lambda: case_ring_turnover("ring_turnover_k1", 0x5EED0021, 1, 1),
     "ring_turnover_k2": lambda: case_ring_turnover("ring_turnover_k2", 0x5EED0022, 2, 1),
     "ring_turnover_k16": lambda: case_ring_turnover("ring_turnover_k16", 0x5EED0023, 16, 1),
