@@ -169,6 +169,9 @@ plusargs = [
     "+test=sustained +case=sustained_k2_long +fabric_reset_quad=80",
     "+test=sustained +case=sustained_k2_own_long +fabric_reset_quad=50",
     "+test=sustained +case=sustained_k2_own_long +fabric_reset_quad=80",
+    "+test=sustained +case=sustained_k2_random",
+    "+test=sustained +case=sustained_k14_random",
+    "+test=sustained +case=sustained_k2_random_full",
 ]
 
 [[extra_bench]]
