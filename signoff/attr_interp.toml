@@ -155,7 +155,9 @@ top = "table_wait_tb"
 files = ["tb/table_wait_tb.sv"]
 plusargs = ["+test=cut_header", "+test=cut_pages", "+test=cut_rush", "+test=no_header"]
 
-# Twenty tiles from the first quad on, one beat a cycle from the third tile's first beat to the 18th tile's last
+# Twenty tiles from the first quad on, one beat a cycle from the third tile's first beat to the 18th tile's last.
+# The long cases have 26 tiles and a fabric reset in the first ones, and their window starts at the first tile
+# whose header the fabric had not sent when the reset came.
 [[extra_bench]]
 top = "attr_interp_tb"
 files = ["tb/attr_interp_tb.sv"]
