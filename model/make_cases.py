@@ -2147,6 +2147,30 @@ def build(name):
     return render(case, order)
 
 
+# Sustained cases of any shape, generated at build time for the sweep over K. The name and the seed follow from the
+# shape, so the same shape always gives the same vectors.
+
+def sustained_shape(text):
+    try:
+        components, triangles, vertices = (int(field) for field in text.split(","))
+    except ValueError:
+        raise argparse.ArgumentTypeError(f"{text}: expected K,T,V") from None
+    if not 1 <= components <= model.MAX_COMPONENTS:
+        raise argparse.ArgumentTypeError(f"{text}: K must be 1 to {model.MAX_COMPONENTS}")
+    if triangles < 1 or triangles * -(-components // 2) > model.MAX_ROWS:
+        raise argparse.ArgumentTypeError(f"{text}: T ceil(K/2) must be 1 to {model.MAX_ROWS}")
+    if vertices < 3 or vertices * (components + 2) > model.MAX_BLOCK_WORDS:
+        raise argparse.ArgumentTypeError(f"{text}: V must be at least 3 and V (K + 2) at most "
+                                         f"{model.MAX_BLOCK_WORDS}")
+    return components, triangles, vertices
+
+
+def build_sustained(components, triangles, vertices):
+    name = f"sustained_k{components}_t{triangles}_v{vertices}"
+    seed = 0x5EED00000000 | components << 24 | triangles << 12 | vertices
+    return render(*case_sustained_random(name, seed, components, triangles, vertices))
+
+
 def summary(vectors):
     corners = sorted(key for key in vectors.events if key.split(".")[1] not in ("inexact", "exact_zero"))
     return (f"{vectors.name}: {len(vectors.beats)} stream beats, {len(vectors.blocks)} blocks, "
@@ -2156,11 +2180,18 @@ def summary(vectors):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("cases", nargs="*", default=sorted(CASES),
+    parser.add_argument("cases", nargs="*",
                         help="case names, those in tests/cases by default")
     parser.add_argument("--out", help="folder that receives one folder per case, instead of tests/cases or "
                                       "tests/extra_cases")
+    parser.add_argument("--sustained", metavar="K,T,V", type=sustained_shape, action="append", default=[],
+                        help="a sustained case with records on random corners, T triangles and V vertices a "
+                             "block at K components, into --out")
     arguments = parser.parse_args()
+    if arguments.sustained and not arguments.out:
+        parser.error("--sustained needs --out")
+    if not arguments.cases and not arguments.sustained:
+        arguments.cases = sorted(CASES)
     known = sorted(CASES) + sorted(EXTRA_CASES) + ["abort_resend"]
     for name in arguments.cases:
         if name not in known:
@@ -2171,6 +2202,10 @@ def main():
             continue
         vectors = build(name)
         write_vectors(vectors, os.path.join(root, name))
+        print(summary(vectors))
+    for shape in arguments.sustained:
+        vectors = build_sustained(*shape)
+        write_vectors(vectors, os.path.join(arguments.out, vectors.name))
         print(summary(vectors))
 
 
