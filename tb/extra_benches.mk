@@ -2,10 +2,12 @@
 # returning tile tags (the main testbench on the tag_reuse case), reset edges, configuration packets against a
 # fabric reset, a fabric reset against a full tile table, sustained streams of four-quad triangles (the main
 # testbench on the cases in tests/extra_cases), a block aborted while its quads are in flight and sent again with
-# other values, and large blocks that hold the whole vertex ring (the main testbench again)
+# other values, and large blocks that hold the whole vertex ring (the main testbench again). The sustained sweep
+# runs the main testbench at every even K on random-corner cases that it generates in the build folder, and is not
+# in sign-off's list.
 
 .PHONY: extra-benches tag-reuse reset-edges config-race table-wait table-wait-selftest sustained sustained-selftest \
-    abort-resend abort-resend-selftest ring-turnover
+    abort-resend abort-resend-selftest ring-turnover sustained-sweep
 
 BUILD ?= build
 EXTRA_DIR := $(BUILD)/extra_benches
@@ -54,15 +56,16 @@ $(EXTRA_DIR)/%/bench: $(EXTRA_DESIGN) tb/%.sv
 	    --x-initial unique -j $(EXTRA_THREADS) -Mdir $(@D)/obj -o ../bench $(EXTRA_DESIGN) tb/$*.sv \
 	    > $(@D)/build.log 2>&1 || { grep -m 20 '%Error' $(@D)/build.log; echo "see $(@D)/build.log"; exit 1; }
 
-# Every run of one bench: its name, its binary, its runs. A run passes when it exits cleanly, prints no
-# BENCH FAIL, and its last BENCH line is BENCH PASS.
+# Every run of one bench: its name, its binary, its runs, and plusargs common to all its runs. A run passes when it
+# exits cleanly, prints no BENCH FAIL, and its last BENCH line is BENCH PASS.
 define extra_bench_runs
 	@passed=0; failed=0; \
 	for run in $(3); do \
 	    args=$$(echo $$run | tr ',' ' '); \
 	    log=$(dir $(2))$$(echo $$run | tr -d '+' | tr ',=' '__').log; \
 	    start=$$(date +%s%N); \
-	    $(2) +verilator+rand+reset+2 +verilator+seed+$(EXTRA_SEED) $$args +period_ns=$(EXTRA_PERIOD_NS) > $$log 2>&1; \
+	    $(2) +verilator+rand+reset+2 +verilator+seed+$(EXTRA_SEED) $$args $(4) +period_ns=$(EXTRA_PERIOD_NS) \
+	        > $$log 2>&1; \
 	    status=$$?; \
 	    time=$$(( ($$(date +%s%N) - start) / 1000000 )); \
 	    verdict=$$(grep '^BENCH ' $$log | tail -1); \
@@ -123,6 +126,21 @@ abort-resend: $(EXTRA_DIR)/abort_resend_tb/bench
 
 ring-turnover: $(EXTRA_DIR)/attr_interp_tb/bench
 	$(call extra_bench_runs,ring-turnover,$<,$(RING_TURNOVER_RUNS))
+
+# Sustained sweep over every even K, each case with the largest V that keeps V (K + 2) <= 1024 and the largest T
+# that keeps T ceil(K/2) <= 128. The generator names each case after its shape and seeds it from the shape.
+SWEEP_DIR := $(EXTRA_DIR)/sweep_cases
+SWEEP_CASES := $(shell for k in 2 4 6 8 10 12 14 16; do \
+    echo sustained_k$${k}_t$$((128 / ((k + 1) / 2)))_v$$((1024 / (k + 2))); done)
+SWEEP_RUNS := $(foreach case,$(SWEEP_CASES),+test=sustained,+case=$(case))
+
+$(SWEEP_DIR)/sustained_%/expect.hex: model/make_cases.py model/attr_interp_model.py
+	@mkdir -p $(SWEEP_DIR)
+	@PYTHONDONTWRITEBYTECODE=1 python3 model/make_cases.py --sustained $$(echo $* | tr -d 'ktv' | tr '_' ',') \
+	    --out $(SWEEP_DIR)
+
+sustained-sweep: $(EXTRA_DIR)/attr_interp_tb/bench $(SWEEP_CASES:%=$(SWEEP_DIR)/%/expect.hex)
+	$(call extra_bench_runs,sustained-sweep,$<,$(SWEEP_RUNS),+cases=$(SWEEP_DIR))
 
 # Runs whose expectation is shifted, each of which must fail with its own message. An entry is the run's plusargs
 # and the message, split at the first colon; a comma stands for a space in the plusargs and a dot for one in the
