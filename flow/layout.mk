@@ -138,11 +138,14 @@ check-floorplan-final: $(PNR_DIR)/6_final.def scripts/check_floorplan.tcl
 
 # Broadcast copies
 # Each copy must have its register's cell, clock, data and scan enable, so that it loads the register's value
-# at every edge. The check must also fail once the first two copies trade their data nets.
+# at every edge. The check must also fail once the first two copies trade their data nets, and once the first
+# copy's scan enable is inverted.
 check-copies: $(PNR_DIR)/3_broadcast.v scripts/check_copies.py
 	python3 scripts/check_copies.py $<
 	@if python3 scripts/check_copies.py $< --swap-data > /dev/null; then \
 	    echo "the copy check passed two copies with swapped data"; exit 1; fi
+	@if python3 scripts/check_copies.py $< --invert-enable > /dev/null; then \
+	    echo "the copy check passed a copy with an inverted scan enable"; exit 1; fi
 
 # Copy link in ABC
 # Yosys writes an AIGER of the folded and of the broadcast netlist, with scan enable low, the fakerams cut out

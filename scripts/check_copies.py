@@ -1,7 +1,8 @@
 #!/usr/bin/env python3
-"""Check that each broadcast copy is its register's twin: check_copies.py NETLIST [--swap-data]
+"""Check that each broadcast copy is its register's twin: check_copies.py NETLIST [--swap-data] [--invert-enable]
 
-With --swap-data the first two copies trade their data nets before the check, which must then fail.
+With --swap-data the first two copies trade their data nets before the check, and with --invert-enable the first
+copy's scan enable is taken through one more inverter. The check must then fail.
 """
 
 import argparse
@@ -11,13 +12,14 @@ import sys
 INSTANCE = re.compile(r"^\s*(\w+)\s+\\(u_interp_ctrl\.s5_broadcast\[(\d+)\]\$_DFF_P_(_copy)?)\s+\((.*?)\);",
                       re.M | re.S)
 PIN = re.compile(r"\.(\w+)\(\s*(.*?)\s*\)(?=\s*[,)]|\s*$)", re.S)
-BUFFER = re.compile(r"^\s*BUF\w*\s+\\?\S+\s+\((.*?)\);", re.M | re.S)
+BUFFER = re.compile(r"^\s*(BUF|INV)\w*\s+\\?\S+\s+\((.*?)\);", re.M | re.S)
 
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("netlist")
     parser.add_argument("--swap-data", action="store_true")
+    parser.add_argument("--invert-enable", action="store_true")
     arguments = parser.parse_args()
 
     registers = {}
@@ -31,24 +33,31 @@ def main():
     if not copies:
         sys.exit("COPIES FAIL: no broadcast copies in the netlist")
 
-    # Repair buffers the scan enable tree, so a copy and its register can hang on different branches of it.
-    # Scan enable is compared at the root of its chain of non-inverting buffers.
-    buffer_input = {}
+    # Repair buffers the scan enable tree with buffers and inverter pairs, so a copy and its register can hang on
+    # different branches of it. Scan enable is compared at the root of its chain of buffers and inverters, with the
+    # number of inversions on the way.
+    driver = {}
     for match in BUFFER.finditer(text):
-        pins = dict(PIN.findall(match.group(1)))
+        kind, body = match.groups()
+        pins = dict(PIN.findall(body))
         if "A" in pins and "Y" in pins:
-            buffer_input[pins["Y"]] = pins["A"]
+            driver[pins["Y"]] = (pins["A"], kind == "INV")
 
-    def root(net):
+    def root(net, inverted=False):
         seen = set()
-        while net in buffer_input and net not in seen:
+        while net in driver and net not in seen:
             seen.add(net)
-            net = buffer_input[net]
-        return net
+            net, inverting = driver[net]
+            inverted ^= inverting
+        return f"{'~' if inverted else ''}{net}"
 
     for entry in list(registers.values()) + list(copies.values()):
         if entry.get("SE") is not None:
             entry["SE"] = root(entry["SE"])
+
+    if arguments.invert_enable:
+        first = copies[min(copies)]
+        first["SE"] = first["SE"][1:] if first["SE"].startswith("~") else "~" + first["SE"]
 
     if arguments.swap_data:
         first, second = sorted(copies)[:2]
