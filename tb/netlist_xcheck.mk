@@ -145,6 +145,9 @@ NETLIST_BENCH_RUNS := \
     attr_interp_tb:+test=sustained,+case=sustained_k2_long,+fabric_reset_quad=80 \
     attr_interp_tb:+test=sustained,+case=sustained_k2_own_long,+fabric_reset_quad=50 \
     attr_interp_tb:+test=sustained,+case=sustained_k2_own_long,+fabric_reset_quad=80 \
+    attr_interp_tb:+test=sustained,+case=sustained_k2_random \
+    attr_interp_tb:+test=sustained,+case=sustained_k14_random \
+    attr_interp_tb:+test=sustained,+case=sustained_k2_random_full \
     abort_resend_tb:+test=late,+components=14 \
     abort_resend_tb:+test=straight,+components=14 \
     abort_resend_tb:+test=during,+components=14 \
