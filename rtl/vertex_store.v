@@ -177,9 +177,6 @@ module vertex_store (
         end
       end
 
-      // An arriving half is stored only when it is not written at once
-      wire store_half = bank_push[bank] & (~queue_empty[bank] | bank_read[bank]);
-
       for (position = 0; position < QUEUE_DEPTH; position = position + 1) begin : g_entry
         localparam [QUEUE_BITS-1:0] POSITION = position;
         wire        entry_clk;
@@ -187,7 +184,7 @@ module vertex_store (
 
         clock_gate u_entry_gate (
           .clk         (clk),
-          .enable      (store_half & (tail == POSITION)),
+          .enable      (bank_push[bank] & (tail == POSITION)),
           .test_enable (scan_en),
           .gated_clk   (entry_clk)
         );
