@@ -59,9 +59,9 @@ compare-abstract-selftest: $(ABSTRACT_RELEASE_BASE) $(ABSTRACT_RELEASE_NEW) scri
 	[ $$failed -eq 0 ]
 
 # Timing models
-# Each corner's model is compared with release 3.0's and held against the interface budgets of the integration
+# Each corner's model is compared with release 4.0's and held against the interface budgets of the integration
 # notes. Set LIBERTY_NEW_DIR and LIBERTY_NEW_NAME to committed models to run both targets without a layout.
-LIBERTY_BASE_RELEASE ?= 3.0
+LIBERTY_BASE_RELEASE ?= 4.0
 LIBERTY_BASE_DIR ?= views
 LIBERTY_BASE_NAME ?= $(DESIGN_TOP)-$(LIBERTY_BASE_RELEASE)
 LIBERTY_NEW_DIR ?= $(VIEWS_DIR)

@@ -68,11 +68,10 @@ scheme = "reset"
 from = ["u_core_reset_sync.stage2"]
 reason = "the synchronized core reset reaches the fabric side only through a second synchronizer, which starts the flush there"
 
-# Release 4.0's targets beside the locked limits
-# Release 4.0 is release 3.0's outline with setup's block starts and the interpolator's register file repaired.
-# The workload run changed with it, so that its window starts with no setup lead, and release 3.0's layout fails
-# that run's figures, so no power of release 3.0 on it exists to bound release 4.0's against. Power, leakage, the
-# workload's time and the cells placed are recorded.
+# Release 4.1's targets beside the locked limits
+# Release 4.1 is release 4.0 with write queues in the vertex store and rings that fill to their last slot. The
+# workload may take no longer than on release 4.0 (9,593.131 ns, run H). The queues add about a thousand flops, and
+# standard-cell power, total power, leakage and the cells placed are recorded.
 
 [[goal]]
 figure = "standard_cell_power_mw"
@@ -80,6 +79,7 @@ value = "power_mw - macro_power_mw"
 
 [[goal]]
 figure = "workload_ns"
+max = 9593.131
 
 [[goal]]
 figure = "power_mw"
@@ -111,17 +111,17 @@ figure = "setup_slack_shift_SS_ns"
 min = 0.0
 
 # Views for the integrator
-# The committed abstract and timing models of release 4.0 must equal those that make views builds from the final
+# The committed abstract and timing models of release 4.1 must equal those that make views builds from the final
 # layout. The abstract's pins are also held to release 2.0's names, directions, layers, sides and order
 # (make compare-abstract).
 
 [[rebuilt]]
-committed = "views/attr_interp-4.0.lef"
-built = "$views/attr_interp-4.0.lef"
+committed = "views/attr_interp-4.1.lef"
+built = "$views/attr_interp-4.1.lef"
 
 [[rebuilt]]
-committed = "views/attr_interp-4.0_*.lib"
-built = "$views/attr_interp-4.0_*.lib"
+committed = "views/attr_interp-4.1_*.lib"
+built = "$views/attr_interp-4.1_*.lib"
 
 # Benches beside the main testbench, which the coverage and mutation checks run with it (tb/extra_benches.mk runs
 # them alone): tile tags that return after release, every output at the edges of each reset, configuration
