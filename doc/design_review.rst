@@ -453,3 +453,43 @@ engineer other than the one who changed the RTL, and each fails on release 3.0's
        or while it arrives, and two runs that sweep 41 fabric resets against back-to-back quads of the aborted
        triangle); faults ``register_file_kept_across_abort`` and ``register_file_dropped_in_abort_cycle_only``
 
+
+Large blocks against setup's reads
+----------------------------------
+
+One defect of release 4.0 was found at its ports, in sustained streams whose records draw their corners from the
+whole block. The tests were written from the specification by an engineer other than the one who changed the RTL, and
+each fails on release 4.0's RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 8 30 28
+
+   * - Finding
+     - Severity
+     - Fix
+     - Covered by
+   * - L1. A held half stopped every later group and record, so each collision of a setup read with a decoder write
+       on a vertex bank cost the decoder a cycle. With corners drawn from the whole block, the next block's records
+       reached setup late and each tile started 24 to 100 cycles late (lane throughput 0.87 to 0.95).
+     - serious
+     - Each bank has a write queue of four halves. A group waits only while a queue of its pair is full, and a
+       record waits until every queue is empty.
+     - ``+test=sustained`` on ``sustained_k2_random`` (K = 2, V = 192), ``sustained_k14_random`` (K = 14, V = 48)
+       and ``sustained_k2_random_full`` (K = 2, V = 256), extra benches of sign-off; ``make -f tb/extra_benches.mk
+       sustained-sweep`` (every even K at half the vertex ring)
+   * - L2. Two blocks of half the vertex ring, or of 128 records, did not fit in the rings together, because the
+       pointers stopped a group short of the room register's lag. The last groups of the next block waited for setup
+       to release the current one.
+     - serious
+     - Both write pointers carry a lap bit, and the limits stand two writes short of full.
+     - ``sustained_k2_random_full`` and the sweep at K = 2 and K = 14; the vertex-ring turnover runs, which fail with
+       a limit one group higher, and fault ``vertex_ring_written_past_oldest``
+   * - L3. Records that name only vertices of one bank pair (at K = 2, only even vertices) make setup read that
+       pair's banks in three of every four cycles, which leaves the decoder too few cycles for the next block's
+       writes to that pair.
+     - serious
+     - None. That pair's banks then have too few free cycles for one group a cycle, so no queue depth restores it.
+       It stays open.
+     - No committed run. Probes with the sustained generator gave lane throughput 0.864 at K = 2, V = 256 and 0.961
+       at V = 192, and 1.000 at K = 6, V = 128.

@@ -122,25 +122,26 @@ Vertex and triangle rings
      - After a core reset
      - Meaning
    * - vertex write pointer
-     - 9
+     - 1 + 9
      - 0
-     - next group of four words in the ring of 2048 words (512 groups), where slot s lies in bank s mod 4 at row s div 4
+     - lap bit and next group of four words in the ring of 2048 words (512 groups), where slot s lies in bank s mod 4 at
+       row s div 4
    * - triangle write pointer
-     - 8
+     - 1 + 8
      - 0
-     - next record in the ring of 256
+     - lap bit and next record in the ring of 256
    * - open block bases
-     - 9, 8
+     - 10, 9
      - 0
      - both pointers at the open block's header, the rewind point of an abort
    * - block queue
-     - 4 x 17
+     - 4 x 19
      - empty
      - the bases of every block that setup has not released, oldest first. The rings never write past the oldest.
-   * - held group
-     - 2 + 1 + 8 + 128
-     - no half held
-     - the halves of the last group that still wait for their banks, with its pair, row and words
+   * - write queues
+     - 4 x 4 x (8 + 64)
+     - empty
+     - for each bank, up to four halves of groups that wait for the bank, oldest first, each with its row
    * - ``block_active``, ``block_tag``, ``block_records``
      - 1, 8, 8
      - 0
@@ -307,7 +308,9 @@ Decoder writes against setup reads on a vertex bank
    * - Case
      - Outcome
    * - setup reads a bank of the pair that the decoder writes next
-     - the read wins, and the decoder's two slots wait a cycle, both of them
+     - the read wins. The group is taken while both banks' write queues have room, and each bank writes its oldest
+       half in the next cycle without a read. A group waits only while a queue of its pair holds four halves, and a
+       record waits until every queue is empty
    * - setup's two read ports name one bank
      - port 0 wins, ``vertex_read_ready[1]`` is low and port 1 waits
    * - setup reads the triangle ring while the decoder writes a record
@@ -317,6 +320,7 @@ Decoder writes against setup reads on a vertex bank
        of a block is written before its first record counts
    * - the decoder would write over a slot or record that setup has not released
      - cannot happen: the decoder waits while the ring's used space from the oldest unreleased block is at its limit
+       (510 of 512 groups, 254 of 256 records, two short of full because the room test lags a cycle)
 
 Read data returns two cycles after the request is taken, in request order for each port.
 

@@ -86,12 +86,23 @@ To setup:
      - 1
      - from setup: pulse, setup has read everything of its oldest block, whose ring space is freed
 
-Setup reads win over decoder writes on a vertex bank. The decoder writes two slots a cycle into the bank pair {0, 1} or {2, 3}.
-When setup reads one of those banks, the vertex store takes the group anyway and holds it, and each half is written in the first
-cycle that its own bank is free. The next group and the next record wait until the held group is written, so a block's vertices
-are in the banks before its first record counts. We hold the group because setup reads 1.5 slots a cycle on triangles with
-three new vertices at K = 2, and a pair with both banks free in the same cycle is then too rare for the decoder's stream: the
-next block's vertices would be written only after the current block's last read.
+Setup reads win over decoder writes on a vertex bank. The decoder delivers up to one group of four words a cycle, whose
+two slots go to the bank pair {0, 1} or {2, 3}, and consecutive groups alternate between the pairs. Each bank has a write
+queue of four halves. A group is taken while both queues of its pair have room, and each bank writes its oldest half, or
+the arriving one when its queue is empty, in every cycle that setup does not read it. A record waits until every queue is
+empty, so a block's vertices are in the banks before its first record counts. The queues are there because setup reads up
+to two slots a cycle, and with records whose corners lie anywhere in the block, or a vertex stride that is a multiple of
+four words, those reads fall on one pair for several cycles in a row. Four halves a bank absorb such runs at every even K
+with V at half the ring, where two halves were not enough at K = 2 and V = 256.
+
+The write pointers carry a lap bit, so that the vertex ring holds two blocks of half its size (512 groups) and the
+triangle ring two blocks of 128 records. The room test reads a register, which lags the pointer by a cycle, so its limits
+stand two writes short of full.
+
+A block's records reach setup ahead of its tile only if the decoder keeps close to one group a cycle, because at V (K + 2)
+near 1024 a block needs four pages, and its header is taken only when the rasterizer releases the tile before the one in
+setup. Records that name only vertices of one pair are the exception. At K = 2 setup then reads that pair's banks in three
+of every four cycles, and a group rate of one a cycle cannot be kept at any queue depth.
 
 Residency and setup
 -------------------
