@@ -72,14 +72,14 @@ LIBERTY_NEW_NAME ?= $(VIEW_NAME)
 LIBERTY_BUDGETS := --period clk=909 --period fabric_clk=1250 --budget param=690 --budget cov=365 --budget frag=410 \
     --budget scan=40% --uncertainty 30 --hold-uncertainty 8 --derate 5 --load 4 --load param_ready=10 --slew 20
 
-# Mean clock arrival at the registers of release 4.0's layout, sign-off's clock figures in run H (integration
+# Mean clock arrival at the registers of release 4.1's layout, sign-off's clock figures in run F3 (integration
 # notes, Clocks). The script moves these by another model's change in insertion delay, so the base release is held
 # to the same arrivals shifted to its own tree.
 LIBERTY_ARRIVAL_DIR ?= views
-LIBERTY_ARRIVAL_NAME ?= $(DESIGN_TOP)-4.0
-LIBERTY_ARRIVAL_slow ?= clk=245.2 fabric_clk=125.2
-LIBERTY_ARRIVAL_typical ?= clk=180.0 fabric_clk=90.8
-LIBERTY_ARRIVAL_fast ?= clk=142.8 fabric_clk=71.7
+LIBERTY_ARRIVAL_NAME ?= $(DESIGN_TOP)-4.1
+LIBERTY_ARRIVAL_slow ?= clk=243.5 fabric_clk=130.5
+LIBERTY_ARRIVAL_typical ?= clk=179.5 fabric_clk=95.5
+LIBERTY_ARRIVAL_fast ?= clk=142.8 fabric_clk=75.6
 
 # old model, new model, corner
 compare_liberty = python3 scripts/compare_liberty.py $(1) $(2) $(LIBERTY_BUDGETS) \
