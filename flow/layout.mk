@@ -58,9 +58,9 @@ VIEWS_DIR := $(BUILD)/views
 VIEW_CORNERS := slow typical fast
 # The abstract and timing models are named after the release that the sources make, so that those of releases 1.0
 # (views/attr_interp.lef, views/attr_interp_*.lib), 1.1 (views/attr_interp-1.1_*.lib), 2.0
-# (views/attr_interp-2.0.lef, views/attr_interp-2.0_*.lib) and 3.0 (views/attr_interp-3.0.lef,
-# views/attr_interp-3.0_*.lib) stay beside them.
-VIEW_RELEASE := 4.0
+# (views/attr_interp-2.0.lef, views/attr_interp-2.0_*.lib), 3.0 (views/attr_interp-3.0.lef,
+# views/attr_interp-3.0_*.lib) and 4.0 (views/attr_interp-4.0.lef, views/attr_interp-4.0_*.lib) stay beside them.
+VIEW_RELEASE := 4.1
 VIEW_NAME := $(DESIGN_TOP)-$(VIEW_RELEASE)
 COMMITTED_VIEWS := $(VIEWS_DIR)/$(VIEW_NAME).lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(VIEW_NAME)_$(corner).lib)
 
@@ -138,11 +138,14 @@ check-floorplan-final: $(PNR_DIR)/6_final.def scripts/check_floorplan.tcl
 
 # Broadcast copies
 # Each copy must have its register's cell, clock, data and scan enable, so that it loads the register's value
-# at every edge. The check must also fail once the first two copies trade their data nets.
+# at every edge. The check must also fail once the first two copies trade their data nets, and once the first
+# copy's scan enable is inverted.
 check-copies: $(PNR_DIR)/3_broadcast.v scripts/check_copies.py
 	python3 scripts/check_copies.py $<
 	@if python3 scripts/check_copies.py $< --swap-data > /dev/null; then \
 	    echo "the copy check passed two copies with swapped data"; exit 1; fi
+	@if python3 scripts/check_copies.py $< --invert-enable > /dev/null; then \
+	    echo "the copy check passed a copy with an inverted scan enable"; exit 1; fi
 
 # Copy link in ABC
 # Yosys writes an AIGER of the folded and of the broadcast netlist, with scan enable low, the fakerams cut out
