@@ -19,14 +19,15 @@ Test and sign-off
 ``bash .ci/run`` is the test command. It runs the model tests, sign-off's lock, design, bench, coverage and mutant
 checks, the flow through placement with its checks, equivalence of the placed netlist, sign-off's early checks, the
 stream checker's self-tests and the mutants of the configuration check, the table-wait, sustained-stream and
-abort-resend benches with their self-tests, the spare check on the placed layout with its self-test, the four-state
-netlist check on the placed netlist, and the comparisons of release 4.0's abstract and timing models. The extra
+abort-resend benches with their self-tests, the vertex-ring runs, the sustained sweep over every even K, the spare
+check on the placed layout with its self-test, the four-state netlist check on the placed netlist, and the
+comparisons of release 4.1's abstract and timing models. The extra
 benches also run inside sign-off's coverage and mutant checks.
 
 ``make -k signoff`` builds the whole flow to GDS from the sources, the abstract and timing models, runs ``signoff``
 with ``--record``, and then the project's own scripts on the final database: stage spread, SLVT share, scan shift,
 reset check, final floorplan check, copy check, equivalence chain, abstract against release 3.0's, pins against
-release 2.0's, timing models against release 3.0's and the budgets, spare cells, slack by kind of path, the power
+release 2.0's, timing models against release 4.0's and the budgets, spare cells, slack by kind of path, the power
 breakdown and the four-state netlist checks. At release 1.1's commit it also made the ECO and its sign-off.
 
 Commands
@@ -52,7 +53,9 @@ Commands
        ``table-wait``, ``sustained`` for the sustained cases on the main testbench, ``abort-resend``,
        ``ring-turnover`` for large blocks that fill the vertex ring);
        ``table-wait-selftest``, ``sustained-selftest`` and ``abort-resend-selftest`` show those benches failing on
-       shifted expectations
+       shifted expectations. ``sustained-sweep``, which sign-off does not list, generates a sustained case with
+       records on random corners for every even K, with the largest V and T that the stream limits allow, and runs
+       the main testbench on each
    * - ``make netlist-xcheck``, ``netlist-xcheck-strict``, ``netlist-xcheck-selftest``, ``netlist-benches``
      - the final netlist (``XCHECK_NETLIST``) in four states from an all-unknown start: no unknown result bit on a
        valid beat, the same with strict flop models, the check failing on planted copies, and the extra benches on
@@ -76,9 +79,9 @@ Commands
        which must be killed
    * - ``make compare-abstract``, ``make compare-liberty``, ``make pin-table``, ``make liberty-table``
      - the built abstract's pins against release 1.0's (which release 2.0 keeps) on names, directions, layers, sides
-       and order; the built timing models against release 3.0's arc by arc and against the interface budgets at each
-       corner; the table of every pin's centre in both (``doc/pins-3.0.rst``, whose pins release 4.0 keeps) and the
-       models' table by port group (``doc/liberty-4.0.rst``). ``compare-abstract-selftest`` and ``compare-liberty-selftest`` show each comparison
+       and order; the built timing models against release 4.0's arc by arc and against the interface budgets at each
+       corner; the table of every pin's centre in both (``doc/pins-3.0.rst``, whose pins release 4.1 keeps) and the
+       models' table by port group (``doc/liberty-4.1.rst``). ``compare-abstract-selftest`` and ``compare-liberty-selftest`` show each comparison
        failing on damaged copies.
    * - ``make region-density``, ``make heatmaps``
      - density of the L core, each arm and the band above the coefficient macros, and pictures of placement density
@@ -142,13 +145,14 @@ Repository layout
      - the functional ECO flow on a released layout (make include and design file), with no patch in it since
        release 1.1's were folded into the sources
    * - ``signoff/``
-     - sign-off configuration of the sources with release 4.0's goals, that of a functional ECO, locked limits and
+     - sign-off configuration of the sources with release 4.1's goals, that of a functional ECO, locked limits and
        the pending list
    * - ``views/``
      - the LEF abstract and slow, typical and fast timing models of release 1.0 (``attr_interp.lef``,
        ``attr_interp_*.lib``), the timing models of release 1.1 (``attr_interp-1.1_*.lib``; its abstract is release
        1.0's), the abstract and models of release 2.0 (``attr_interp-2.0*``), those of release 3.0
-       (``attr_interp-3.0*``) and those of release 4.0 (``attr_interp-4.0*``, ``make views``)
+       (``attr_interp-3.0*``), those of release 4.0 (``attr_interp-4.0*``) and those of release 4.1
+       (``attr_interp-4.1*``, ``make views``)
    * - ``runs/``
      - table of runs and a record of each run that decided something
    * - ``tools/``
