@@ -6,25 +6,35 @@ This page gives the shader-core integrator what the block delivers and what it e
 behaviour and formats are in the attr_interp specification and the attr_interp interface document, and the
 floorplan and grid in the floorplan document.
 
-Release 4.0 is the signed-off release, and every section but the last describes it. Its figures come from its
-sign-off run, ``make -k signoff THREADS=8`` from an empty build folder in a clean checkout (run H in the release
-history). A figure marked "run H" stands in the committed records of that run (its sign-off record, the release
-notes of release 4.0, the release history and the README), and one marked "run H's build" was read from the
-reports of a build whose database equals run H's. Release 4.0 keeps release 3.0's outline, macros, pins, supplies
-and grid, and its clock tree, timing models and figures are its own. Release 3.0's figures are in its release notes
-and the release history. Releases 1.0 to 2.0 had a larger box, other pin coordinates and other clock arrivals,
-which the last section lists.
+Every section but the last describes release 4.1. It is release 4.0 with a write queue of four halves for each
+vertex bank and write pointers that carry a lap bit, laid out anew. Its figures come from its sign-off run,
+``make -k signoff THREADS=8`` in a clean checkout at a177491 (run G), which ended in SIGNOFF PASS, and the
+project's scripts in ``make signoff`` all passed on the same database. A figure marked "run G" was printed by that
+run, and one marked "run G's build" was read from the reports of a build whose database equals run G's. Release 4.1
+keeps release 3.0's outline, macros, pins, supplies, grid and constraints, and its clock tree, timing models and
+figures are its own.
+
+For the integrator nothing changes at the pins, and the timing models are new. The vertex store's queues are seen
+at the ports only in the sustained rate. Release 4.0 started tiles late on sustained streams of four-quad triangles
+whose records take their corners from anywhere in the block, and release 4.1 keeps one beat a cycle on them (design
+review, Large blocks against setup's reads). In run G's build every one of the twelve sustained runs among
+sign-off's extra benches, three of them with corners drawn from the whole block, measured a window
+``lane_throughput`` of 1.000 on the RTL, and in run G all twelve passed on the final netlist. One kind of stream
+still falls short (Estimated or open).
+
+Release 3.0's figures are in its release notes and the release history. The last section gives release 4.0 briefly,
+and the larger box, other pin coordinates and other clock arrivals of releases 1.0 to 2.0.
 
 Views
 -----
 
 ``make views`` writes every view from the final database of the flow into ``build/views/``. The abstract and the
 three timing models carry the release in their names and are committed in ``views/``. Their first line names
-``make views`` and commit af25d6a, the last commit that changed the layout's sources. ``make signoff`` builds
+``make views`` and commit 49f3ef9, the last commit that changed the layout's sources. ``make signoff`` builds
 these four before its sign-off run, and sign-off's ``rebuilt`` check holds the committed files equal to the ones
-just built (the abstract byte for byte, the models to 1% or 0.5 ps). In run H it passed on 4 of 4. The abstract
+just built (the abstract byte for byte, the models to 1% or 0.5 ps). In run G it passed on 4 of 4. The abstract
 equals release 3.0's (``views/attr_interp-3.0.lef``) below its first line, which ``make abstract-check`` confirms
-in every sign-off. The other views are large and are rebuilt from the committed files.
+in every sign-off, run G included. The other views are large and are rebuilt from the committed files.
 
 .. list-table::
    :header-rows: 1
@@ -33,12 +43,12 @@ in every sign-off. The other views are large and are rebuilt from the committed 
      - contents
      - how it is built
      - committed
-   * - ``attr_interp-4.0.lef``
+   * - ``attr_interp-4.1.lef``
      - abstract: the bounding box as ``SIZE``, signal pins on M4 and M5, supply pins on M8 and M9, obstructions
        over the L only
      - the layout tool's abstract writer on the final database, with the obstruction cut to the L
      - ``views/``
-   * - ``attr_interp-4.0_slow.lib``, ``_typical.lib``, ``_fast.lib``
+   * - ``attr_interp-4.1_slow.lib``, ``_typical.lib``, ``_fast.lib``
      - timing models at SS, TT and FF
      - the layout tool's timing model writer on its own extraction, one corner a session, from ``func.sdc``
        without its driving cells, because the model would count the clock port's driver into every arc
@@ -60,13 +70,13 @@ in every sign-off. The other views are large and are rebuilt from the committed 
      - the layout tool's SDC writer
      - no
 
-Release 3.0's views (``attr_interp-3.0*``) and those of releases 1.0 to 2.0 (last section) stay in ``views/``
-beside these.
+The views of releases 4.0 and 3.0 (``attr_interp-4.0*``, ``attr_interp-3.0*``) and those of releases 1.0 to 2.0
+(last section) stay in ``views/`` beside these.
 
 Outline and the notch
 ---------------------
 
-The outline and the notch are release 3.0's, unchanged in release 4.0. The bounding box is 233.712 by 179.82 um
+The outline and the notch are release 3.0's, unchanged in release 4.1. The bounding box is 233.712 by 179.82 um
 (4,328 sites by 666 rows, 42,026.1 um2). In the block's own frame (R0, origin at the southwest corner) the
 northeast quarter, from (116.856, 89.91) to (233.712, 179.82) um, is the notch for the tile color buffer. Its inner
 corner lies 2,164 sites from the west edge and 333 rows from the south edge, and the block has no cell, wire, grid
@@ -87,7 +97,7 @@ the M8 straps of the west arm end 1.0 um west of the notch (x = 115.856 um) and 
 obstruction but not further, so signal wires and vias can run right up to the notch's west edge and floor. The
 tile color buffer's own shapes along those edges need the same care as at any abutment, and the chip's DRC
 across the edge settles it. The final floorplan check fails on any cell, row, pin, wire segment, via, patch or
-grid shape inside the notch, and found none on run H's final DEF (run H's build, ``notch_empty: 0 shapes
+grid shape inside the notch, and found none on run G's final DEF (run G, ``notch_empty: 0 shapes
 inside``).
 
 The final DEF carries the notch only as its L-shaped ``DIEAREA``. OpenROAD rebuilds the notch's blockage and
@@ -97,14 +107,14 @@ as a keep-out.
 Pins
 ----
 
-The pins are release 3.0's, unchanged in release 4.0. The block has 460 signal pins, on M4 on the west and east
+The pins are release 3.0's, unchanged in release 4.1. The block has 460 signal pins, on M4 on the west and east
 edges and on M5 on the south edge. The north edge and the notch's edges carry none. Every pin keeps the name,
 direction, layer, shape, edge and order along its edge that it had in releases 1.0 to 2.0, and only its coordinate
 along the edge moved with the smaller box. Each group lies within a stretch of its edge that the macros or the
-outline bound (floorplan document, Pins). In run H's build, ``make compare-abstract`` held the built abstract to
+outline bound (floorplan document, Pins). In run G, ``make compare-abstract`` held the built abstract to
 that of releases 1.0 to 2.0 (``views/attr_interp.lef``) on names, directions, layers, shapes, sides and the order
 of all 460 pins. The generated table "Pins of release 3.0" (``make pin-table``) gives every pin's centre in
-releases 3.0 and 4.0 and in releases 1.0 to 2.0.
+release 3.0, which releases 4.0 and 4.1 keep, and in releases 1.0 to 2.0.
 
 The positions below are the centres of the first and last pin of each group in the committed abstract, along the
 edge (y on the west and east edges, x on the south edge).
@@ -146,7 +156,7 @@ edge (y on the west and east edges, x on the south edge).
 Supplies
 --------
 
-The supply straps and the grid are release 3.0's, unchanged in release 4.0. ``VDD`` and ``VSS`` are the block's M8
+The supply straps and the grid are release 3.0's, unchanged in release 4.1. ``VDD`` and ``VSS`` are the block's M8
 and M9 straps, 1.6 um wide, each pair at a pitch of 21.6 um. The chip's straps should land on them at that pitch or
 a multiple of it. The table gives the straps' lower left edges in the committed abstract.
 
@@ -170,21 +180,21 @@ a multiple of it. The table gives the straps' lower left edges in the committed 
      - 9 straps at y = 4.28 + 21.6 n um
      - from x = 1.08 um to 232.632 um below the notch, and to 115.856 um beside it
 
-Signals stay on M2 to M7 (run H's build, where sign-off finds no signal wire on M1, M8 or M9), so the chip can
+Signals stay on M2 to M7 (run G's build, where sign-off finds no signal wire on M1, M8 or M9), so the chip can
 route over the block on M8 and M9 between the straps.
 
 Sign-off's drop analysis feeds the grid at its M9 straps and draws the workload's power (below) at the typical 0.7
-V. In run H it reads 1.55% (10.86 mV) on ``VDD``, against the 3% that the specification allows on each rail. Its
-reports in run H's build put that worst point at the clock buffer of vertex bank 2 near the north edge, and give
-1.16% (8.12 mV) on ``VSS``. The block's drop and the chip's add, so the chip's grid down to the M9 straps has 1.45%
+V. In run G's build it reads 1.58% (11.06 mV) on ``VDD``, against the 3% that the specification allows on each
+rail. Its reports put that worst point at the clock buffer of vertex bank 0 near the north edge, and give 1.16%
+(8.09 mV) on ``VSS``. The block's drop and the chip's add, so the chip's grid down to the M9 straps has 1.42%
 left. Feeding the straps at bumps rather than along their length adds M9's own drop on top (floorplan document,
 Static drop). The fakerams' share of the power rests on their typical-only view, so the drop is an estimate.
 
 Power
 -----
 
-On the workload run of the testbench at 909 ps and the typical corner, sign-off's power check in run H gives
-77.65 mW, with 1.01 mW of leakage. The split below is sign-off's report in run H's build.
+On the workload run of the testbench at 909 ps and the typical corner, sign-off's power check in run G gives
+77.99 mW, with 1.00 mW of leakage. The split below is sign-off's report in run G's build.
 
 .. list-table::
    :header-rows: 1
@@ -192,11 +202,11 @@ On the workload run of the testbench at 909 ps and the typical corner, sign-off'
    * - figure
      - power (mW)
    * - the seven fakerams, as sign-off counts them (estimate, typical-only view)
-     - 47.0
+     - 47.03
    * - standard cells, the total less the fakerams
-     - 30.64
+     - 30.96
    * - clock power, sign-off's figure
-     - 5.14
+     - 5.16
 
 Clocks
 ------
@@ -213,32 +223,32 @@ Clocks
    * - ``clk``
      - 909
      - SS / TT / FF
-     - 210.3-306.8 / 153.7-223.2 / 119.9-175.9
-     - 245.2 / 180.0 / 142.8
-     - 10.6 / 9.4 / 8.3
+     - 211.2-285.0 / 154.9-211.9 / 120.8-170.5
+     - 243.5 / 179.5 / 142.8
+     - 11.0 / 9.3 / 9.5
    * - ``fabric_clk``
      - 1250
      - SS / TT / FF
-     - 108.8-128.6 / 79.2-93.8 / 62.2-74.7
-     - 125.2 / 90.8 / 71.7
-     - 2.9 / 2.2 / 2.3
+     - 115.2-129.9 / 84.7-95.4 / 66.9-75.8
+     - 130.5 / 95.5 / 75.6
+     - 5.1 / 3.5 / 3.1
 
 The insertion delays are sign-off's timer without derates over every clock pin of the domain, fakerams included,
-counted from the clock pin (``make model-table`` on run H's build). The greatest ``clk`` insertion delay ends at
+counted from the clock pin (``make model-table`` on run G's build). The greatest ``clk`` insertion delay ends at
 the clock pin of vertex bank 1, whose load comes from the fakeram's typical-only view, so that figure is an
-estimate. The mean arrivals and port skews (run H's build) are sign-off's ``clocks`` check, with its 5% derates,
-over the registers (the mean of early and late) and over the 412 ``clk`` and 1,035 ``fabric_clk`` registers on port
+estimate. The mean arrivals and port skews (run G's build) are sign-off's ``clocks`` check, with its 5% derates,
+over the registers (the mean of early and late) and over the 412 ``clk`` and 1,036 ``fabric_clk`` registers on port
 paths. Sign-off times each clock from the input of the ``BUFx4_ASAP7_75t_L`` that the constraints put in front of
-every input pin, clock pins included, so the mean arrivals hold that driver's delay (14.3 to 14.8 ps for ``clk`` at
-SS without derates, in the model-table session on run H's build). In run H's build sign-off's clock skew figure is
-49.4 ps, and the clock slew at the registers is 29.2 ps at most, at TT. The two clocks are asynchronous, and all
+every input pin, clock pins included, so the mean arrivals hold that driver's delay (12.2 to 12.7 ps for ``clk`` at
+SS without derates, in the model-table session on run G's build). In run G's build sign-off's clock skew figure is
+40.3 ps, and the clock slew at the registers is 29.6 ps at most, at TT. The two clocks are asynchronous, and all
 crossings lie inside the parameter FIFO, bounded to one core period.
 
 Port budgets count from the mean arrival at the registers. The chip's tree must therefore treat the block's ``clk``
 pin as a sink whose insertion delay is the block's tree up to that mean, balanced against the rasterizer's and the
 fragment pipe's registers, and likewise ``fabric_clk`` against the fabric's. After the pin, the reference register
-from which sign-off counts the budgets is clocked 230.7 ps later at SS, 169.3 ps at TT and 134.4 ps at FF for
-``clk``, and 119.2, 86.5 and 68.3 ps for ``fabric_clk`` (``make model-table`` on run H's build). A ``clk`` that
+from which sign-off counts the budgets is clocked 231.1 ps later at SS, 170.3 ps at TT and 135.6 ps at FF for
+``clk``, and 123.4, 90.4 and 71.6 ps for ``fabric_clk`` (``make model-table`` on run G's build). A ``clk`` that
 reaches the pin later than the neighbours' registers expect moves every port path of the block by the same amount.
 How far the arrival may move before a budget breaks is given under Interface budgets.
 
@@ -271,15 +281,15 @@ Interface budgets
 
 Every input is assumed to be driven by a ``BUFx4_ASAP7_75t_L``. The minimum delays are 0, and the block holds
 its hold checks against them. ``cov_ready`` is the one output with logic between the pins. ``cov_data`` reaches
-it combinationally, in the 149 ps that the two budgets leave (909 - 365 - 365 - 30), and in run H that path is
-the block's worst setup path at +13.4 ps at SS (``cov_data[25]`` to ``cov_ready`` in run H's build).
+it combinationally, in the 149 ps that the two budgets leave (909 - 365 - 365 - 30), and in run G that path is
+the block's worst setup path at +12.9 ps at SS (``cov_data[12]`` to ``cov_ready``).
 
 ``make compare-liberty`` checks that a top timed with the models keeps these budgets. It reads each model at
 20 ps of slew and the loads above, with 30 ps of setup and 8 ps of hold uncertainty and a 5% derate on the
 models' delays, and checks input setup and hold, output setup and hold and the path through ``cov_ready`` against
-the budgets, with the registers at the mean arrival of the Clocks table. In run H every check kept its margin at
+the budgets, with the registers at the mean arrival of the Clocks table. In run G every check kept its margin at
 every corner. The least margins and the windows of mean arrival within which every budget holds are from the
-comparison's reports in run H's build.
+comparison's reports in run G's build.
 
 .. list-table::
    :header-rows: 1
@@ -290,24 +300,24 @@ comparison's reports in run H's build.
      - ``clk`` arrival that keeps every budget (ps)
      - ``fabric_clk`` arrival that keeps every budget (ps)
    * - SS
-     - +11.3
-     - ``cov_data[15]`` through ``cov_ready``, setup
-     - 218.8 to 276.7
-     - 49.0 to 277.3
+     - +12.5
+     - ``cov_data[12]`` through ``cov_ready``, setup
+     - 197.7 to 259.7
+     - 59.6 to 286.6
    * - TT
-     - +42.8
-     - ``cov_data[0]`` through ``cov_ready``, hold
-     - 123.4 to 230.4
-     - 43.6 to 191.7
+     - +43.2
+     - ``param_data[82]`` input hold on ``fabric_clk``
+     - 127.5 to 234.5
+     - 52.3 to 198.0
    * - FF
-     - +30.6
-     - ``param_data[40]`` input hold on ``fabric_clk``
-     - 102.4 to 174.9
-     - 41.1 to 141.8
+     - +28.2
+     - ``param_data[82]`` input hold on ``fabric_clk``
+     - 103.9 to 178.5
+     - 47.4 to 146.2
 
-The arrivals of the Clocks table lie inside every window. The generated table "Timing models of release 4.0
-against release 3.0" (``make liberty-table``) sets each model beside release 3.0's by port group and for the clock
-pins.
+The arrivals of the Clocks table lie inside every window, and so do release 4.0's ``clk`` arrivals (last section).
+The generated table "Timing models of release 4.1 against release 4.0" (``make liberty-table``) sets each model
+beside release 4.0's by port group and for the clock pins.
 
 Resets
 ------
@@ -330,14 +340,13 @@ stream"). After a core reset K = 1 with 8-bit deltas is in force until a valid c
 Scan
 ----
 
-The block has sixteen chains, fourteen on ``clk`` (1,243 or 1,244 flops) and two on ``fabric_clk`` (526 and 525),
-18,456 scan flops in all (run H, final floorplan and chain check, with the chain lengths from run H's build).
-``scan_en`` high selects shift in every flop and opens every clock gate, and the ``shift`` mode times shift and
-capture at 5 ns. ASAP7's scan flop has only an inverted output, and each flop takes the previous one's inverted
-output on its scan input, so a bit inverts at every flop. A pattern loaded into a chain of length n appears at
-``scan_out`` inverted when n is odd, and the state of the k-th flop from the chain's end comes out inverted when k
-is odd. ``make scan-shift`` shifts a random pattern through every chain of the final netlist, and passed on 16 of
-16 in run H.
+The block has sixteen chains, fourteen on ``clk`` (1,317 or 1,318 flops) and two on ``fabric_clk`` (526 and 525),
+19,502 scan flops in all (run G, final floorplan and chain check and ``make scan-shift``). ``scan_en`` high selects
+shift in every flop and opens every clock gate, and the ``shift`` mode times shift and capture at 5 ns. ASAP7's scan
+flop has only an inverted output, and each flop takes the previous one's inverted output on its scan input, so a
+bit inverts at every flop. A pattern loaded into a chain of length n appears at ``scan_out`` inverted when n is odd,
+and the state of the k-th flop from the chain's end comes out inverted when k is odd. ``make scan-shift`` shifts a
+random pattern through every chain of the final netlist, and passed on 16 of 16 in run G.
 
 Timing models
 -------------
@@ -349,7 +358,7 @@ at sign-off's slews and the constraints' loads. Setup and hold of an input are t
 sign-off's with its 5% derates, which the models' checks carry too. Clock to output, the combinational arc and
 the insertion delays are against sign-off without derates, because the models carry none on their delay arcs,
 and the top's timer applies its own. Capacitance is the pin's and its net's. The figures below are the worst of
-each group of pins, in ps unless marked, from ``make model-table`` on run H's build.
+each group of pins, in ps unless marked, from ``make model-table`` on run G's build.
 
 .. list-table::
    :header-rows: 1
@@ -359,120 +368,119 @@ each group of pins, in ps unless marked, from ``make model-table`` on run H's bu
      - TT
      - FF
    * - setup of param_valid, param_data on fabric_clk
-     - 242.6 / 239.6 (+3.1)
-     - 153.1 / 151.0 (+2.1)
-     - 108.3 / 106.9 (+1.4)
+     - 203.2 / 201.9 (+1.4)
+     - 127.1 / 126.5 (+0.6)
+     - 90.4 / 90.1 (+0.3)
    * - hold of param_valid, param_data on fabric_clk
-     - 43.3 / 43.1 (+0.2)
-     - 37.8 / 37.5 (+0.3)
-     - 35.0 / 33.9 (+1.1)
+     - 54.5 / 54.1 (+0.4)
+     - 46.8 / 46.1 (+0.7)
+     - 41.5 / 40.5 (+0.9)
    * - setup of cov_valid, cov_data on clk
-     - 232.6 / 231.7 (+0.9)
-     - 151.1 / 151.2 (-0.1)
-     - 113.1 / 113.8 (-0.8)
+     - 250.7 / 244.5 (+6.3)
+     - 172.0 / 164.4 (+7.7)
+     - 131.6 / 126.8 (+4.9)
    * - hold of cov_valid, cov_data on clk
-     - 159.6 / 158.7 (+0.9)
-     - 118.4 / 116.2 (+2.1)
-     - 96.3 / 94.3 (+2.1)
+     - 145.5 / 145.8 (-0.3)
+     - 112.0 / 111.6 (+0.4)
+     - 92.9 / 91.8 (+1.1)
    * - setup of frag_ready on clk
-     - 177.4 / 177.5 (-0.2)
-     - 115.1 / 115.7 (-0.6)
-     - 84.6 / 85.4 (-0.9)
+     - 191.8 / 184.8 (+7.0)
+     - 121.9 / 117.9 (+4.0)
+     - 86.1 / 83.3 (+2.7)
    * - hold of frag_ready on clk
-     - 122.4 / 121.1 (+1.3)
-     - 96.3 / 94.8 (+1.5)
-     - 79.3 / 77.7 (+1.6)
+     - 149.6 / 146.3 (+3.3)
+     - 114.4 / 111.9 (+2.5)
+     - 92.6 / 90.1 (+2.5)
    * - clk to frag_valid, frag_data, frag_last, late
-     - 504.4 / 508.0 (-3.6)
-     - 352.9 / 354.4 (-1.5)
-     - 265.7 / 266.7 (-1.0)
+     - 515.7 / 508.3 (+7.4)
+     - 352.1 / 346.8 (+5.3)
+     - 261.3 / 257.4 (+3.9)
    * - clk to frag_valid, frag_data, frag_last, early
-     - 355.2 / 352.3 (+2.8)
-     - 251.4 / 248.5 (+2.9)
-     - 191.9 / 189.3 (+2.6)
+     - 359.1 / 356.1 (+3.0)
+     - 255.0 / 252.6 (+2.4)
+     - 195.1 / 193.0 (+2.1)
    * - clk to cov_ready, late
-     - 701.6 / 695.8 (+5.8)
-     - 491.9 / 486.9 (+5.0)
-     - 374.0 / 370.0 (+4.0)
+     - 680.4 / 664.5 (+15.8)
+     - 468.7 / 459.1 (+9.6)
+     - 350.0 / 343.0 (+7.0)
    * - clk to cov_ready, early
-     - 439.0 / 431.7 (+7.3)
-     - 316.3 / 310.5 (+5.8)
-     - 245.4 / 240.7 (+4.7)
+     - 425.9 / 423.1 (+2.8)
+     - 305.6 / 303.4 (+2.2)
+     - 235.8 / 234.1 (+1.7)
    * - fabric_clk to param_ready, late
-     - 398.6 / 397.6 (+1.0)
-     - 269.1 / 268.1 (+1.0)
-     - 197.0 / 196.2 (+0.7)
+     - 376.1 / 372.2 (+3.8)
+     - 255.5 / 252.5 (+2.9)
+     - 185.9 / 183.6 (+2.2)
    * - fabric_clk to param_ready, early
-     - 336.6 / 334.5 (+2.1)
-     - 231.5 / 230.7 (+0.8)
-     - 169.0 / 168.2 (+0.7)
+     - 334.3 / 328.1 (+6.2)
+     - 228.2 / 223.9 (+4.3)
+     - 168.0 / 164.7 (+3.3)
    * - cov_data to cov_ready, late
-     - 129.7 / 126.7 (+3.1)
-     - 95.2 / 92.8 (+2.4)
-     - 77.3 / 75.3 (+2.1)
+     - 128.4 / 127.3 (+1.1)
+     - 94.4 / 93.5 (+0.9)
+     - 76.8 / 76.0 (+0.7)
    * - cov_data to cov_ready, early
-     - 70.0 / 69.6 (+0.4)
-     - 51.4 / 51.2 (+0.2)
-     - 41.1 / 40.9 (+0.2)
+     - 77.7 / 77.0 (+0.7)
+     - 56.7 / 56.2 (+0.5)
+     - 44.8 / 44.4 (+0.4)
    * - clk pin capacitance (fF)
-     - 7.96 / 7.84 (+0.12)
-     - 8.05 / 7.93 (+0.12)
-     - 8.19 / 8.07 (+0.12)
+     - 6.52 / 6.74 (-0.23)
+     - 6.61 / 6.83 (-0.23)
+     - 6.75 / 6.97 (-0.23)
    * - clk insertion delay, min
-     - 214.3 / 210.3 (+4.0)
-     - 157.2 / 153.7 (+3.5)
-     - 123.0 / 119.9 (+3.0)
+     - 213.1 / 211.2 (+1.9)
+     - 156.8 / 154.9 (+1.9)
+     - 122.6 / 120.8 (+1.8)
    * - clk insertion delay, max (estimate)
-     - 312.2 / 306.8 (+5.4)
-     - 227.9 / 223.2 (+4.7)
-     - 179.9 / 175.9 (+3.9)
+     - 286.6 / 285.0 (+1.6)
+     - 213.4 / 211.9 (+1.5)
+     - 171.7 / 170.5 (+1.2)
    * - fabric_clk pin capacitance (fF)
-     - 3.37 / 3.39 (-0.03)
-     - 3.46 / 3.48 (-0.02)
-     - 3.60 / 3.62 (-0.03)
+     - 3.92 / 4.11 (-0.18)
+     - 4.01 / 4.20 (-0.18)
+     - 4.15 / 4.34 (-0.18)
    * - fabric_clk insertion delay, min
-     - 110.0 / 108.8 (+1.1)
-     - 80.2 / 79.2 (+1.0)
-     - 63.3 / 62.2 (+1.1)
+     - 117.0 / 115.2 (+1.8)
+     - 86.2 / 84.7 (+1.5)
+     - 68.3 / 66.9 (+1.3)
    * - fabric_clk insertion delay, max
-     - 131.0 / 128.6 (+2.4)
-     - 95.6 / 93.8 (+1.8)
-     - 76.2 / 74.7 (+1.5)
+     - 132.2 / 129.9 (+2.4)
+     - 97.6 / 95.4 (+2.2)
+     - 77.7 / 75.8 (+1.9)
 
-Every difference over 3 ps but one has the model reading more than sign-off. The largest are on ``cov_ready``
-(clock to output up to +7.3 ps early and +5.8 ps late, at SS) and on the ``clk`` insertion delays (+3.0 to
-+5.4 ps). The input checks all lie within 3.1 ps of sign-off. Three groups are on the unsafe side:
+Every difference over 3 ps has the model reading more than sign-off. The largest are on the late clock-to-output
+row of ``cov_ready`` (+15.8 ps at SS, +9.6 ps at TT and +7.0 ps at FF), the late row of ``frag_*`` (+3.9 to
++7.4 ps) and the setup of ``cov_*`` and ``frag_ready`` (up to +7.7 ps). On late delays and setup checks a higher
+figure is pessimistic. The insertion delays of both clocks read 1.2 to 2.4 ps more. Two groups are on the unsafe
+side:
 
-- The early clock-to-output rows (``cov_ready`` up to +7.3 ps, ``frag_*`` up to +2.9 ps, ``param_ready`` up to
-  +2.1 ps) have the model's output change later than sign-off's. A top that checks hold at the receiving
-  registers with the models reads up to 7.3 ps optimistic there, and should keep that margin or time the block
-  flat.
-- The late clock-to-output row of ``frag_*`` reads 3.6 ps less in the slow model than in sign-off (1.5 ps at TT,
-  1.0 ps at FF), so setup at the receiving registers reads up to 3.6 ps optimistic. The fragment outputs keep
-  +188.5 ps against their budget at SS (Interface budgets, the comparison's reports in run H's build), so this
-  matters only for a top that moves that budget.
-- The setup of ``frag_ready`` reads up to 0.9 ps less in the models than in sign-off, and so does that of
-  ``cov_*`` at TT and FF.
+- The early clock-to-output rows (``param_ready`` up to +6.2 ps, ``frag_*`` up to +3.0 ps, ``cov_ready`` up to
+  +2.8 ps, all at SS) have the model's output change later than sign-off's, and the early path from ``cov_data``
+  to ``cov_ready`` reads up to 0.7 ps longer. A top that checks hold at the receiving registers with the models
+  reads up to 6.2 ps optimistic there, and should keep that margin or time the block flat.
+- The hold of ``cov_*`` reads 0.3 ps less in the slow model than in sign-off.
+
+The clock pins read 0.23 fF (``clk``) and 0.18 fF (``fabric_clk``) less in the models than in sign-off's
+extraction, which a chip tree sized from the models should allow for.
 
 The models are what the layout tool's own timer reads on its own extraction, so the differences lie between that
 extraction and timer and sign-off's. Their causes were traced on release 1.0's layout (last section) and not
-again on release 4.0's.
+again on release 4.1's.
 
 The references differ too. Sign-off counts a port budget from the clock arrival at a reference register near the
-mean of the block's registers (230.7 ps after the ``clk`` pin at SS), while the models count every arc from the
+mean of the block's registers (231.1 ps after the ``clk`` pin at SS), while the models count every arc from the
 pin and carry the block's insertion delay inside their setup, hold and clock-to-output figures. A top timed with
 the models therefore needs no separate allowance for the block's tree.
 
 Flat timing
 -----------
 
-The block is one flat level, and its timing is signed off on the whole netlist. In run H the worst setup path keeps
-+13.4 ps at SS (``cov_data[25]`` to ``cov_ready``), and register and macro paths keep +16.1 ps (``make
-slack-classes``). The worst hold path keeps +10.6 ps at FF in both modes (``u_setup_pipe.u_adder_1.s1_smaller[17]``
-to ``s1_larger[16]`` on its scan input), and port paths +18.7 ps (``param_data[40]``), each beyond the 30 and 8 ps
-of uncertainty. Path names and the port paths' hold are from run H's build. Flat timing of a block inside a
-chip has read hold 4 to 6 ps worse than the block alone, so a flat run of the shader core with this netlist and
-SPEF must check these margins again, hold first.
+The block is one flat level, and its timing is signed off on the whole netlist. In run G the worst setup path keeps
++12.9 ps at SS (``cov_data[12]`` to ``cov_ready``), and register and macro paths keep +14.9 ps (``make
+slack-classes``). The worst hold path keeps +10.1 ps at FF in both modes (``u_packet_parser.components[1]`` to
+``block_vertices[7]`` on its scan input), and port paths +17.2 ps (``param_data[82]``), each beyond the 30 and 8 ps
+of uncertainty. Flat timing of a block inside a chip has read hold 4 to 6 ps worse than the block alone, so a flat
+run of the shader core with this netlist and SPEF must check these margins again, hold first.
 
 Estimated or open
 -----------------
@@ -480,19 +488,47 @@ Estimated or open
 - The fakerams have only a typical view. Sign-off derates their delays by 10% on both sides, and their power, the
   drop where it rests on that power, the greatest ``clk`` insertion delay and any model arc through them are
   estimates.
-- The early clock-to-output arcs of the models read up to 7.3 ps optimistic for hold at the receiving registers,
-  and the late ones of ``frag_*`` up to 3.6 ps optimistic for setup there (Timing models). The causes of the
-  differences were not traced on release 4.0's layout.
+- The early clock-to-output arcs of the models read up to 6.2 ps optimistic for hold at the receiving registers
+  (Timing models). The causes of the differences were not traced on release 4.1's layout.
+- Blocks whose records name only the vertices of one bank pair (at K = 2, only even vertices) make setup read that
+  pair's banks in most cycles, which leaves the decoder too few cycles to write the next block into that pair at one
+  group a cycle. Tiles of such a stream can start late, and no queue depth cures it. It stays open (design review,
+  Large blocks against setup's reads), and no committed run measures it.
 - How close the router brings signal wires to the notch was measured on release 1.0's layout only, and the final
   floorplan check's self-test with shapes planted in the notch was played on the final DEFs of release 1.0's
-  layout (runs S and V). On run H's final DEF the check itself passed.
+  layout (runs S and V). On run G's final DEF the check itself passed.
 - The copy link of the final netlist's equivalence chain is proven only from the all-zero power-up state
-  (release notes of release 4.0, Known limitations, which also list the stage spread estimate after the broadcast
-  copies). ``make equiv-copies`` on release 4.0's databases ends without an answer (695 s, exit 2, on run D3's
-  main build, whose databases equal run H's).
+  (``make equiv-copies-abc``, 123 s in run G). ``make equiv-copies`` on release 4.1's databases ends without an
+  answer (657 s, exit 2, on run G's build).
 
-Releases 1.0 to 2.0
--------------------
+Earlier releases
+----------------
+
+Release 4.0 (a8e4d26, run H) has release 4.1's outline, pins, supplies, grid and constraints. Its abstract
+``views/attr_interp-4.0.lef`` equals release 3.0's below its first line, and its timing models are
+``views/attr_interp-4.0_slow.lib``, ``_typical.lib`` and ``_fast.lib``. Its vertex store held a half whose bank
+setup read and made the next group and record wait for it, so sustained streams whose records take their corners
+from the whole block started tiles late. What it changed for the integrator is in the release notes of release 4.0
+(What changes for the integrator), and these notes as they stand at a8e4d26 give its figures in full. The main
+ones, from run H's committed records:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - release 4.0 (run H)
+   * - mean ``clk`` arrival at the registers, SS / TT / FF
+     - 245.2 / 180.0 / 142.8 ps
+   * - least margin of the models against the interface budgets
+     - +11.3 ps at SS (``cov_data[15]`` to ``cov_ready``)
+   * - worst setup and hold inside the block
+     - +13.4 ps at SS (``cov_data`` to ``cov_ready``, register and macro paths +16.1 ps) and +10.6 ps at FF
+   * - static drop on ``VDD``
+     - 1.55% (10.86 mV)
+   * - power on the workload
+     - 77.65 mW, of it 30.637 mW in the standard cells and 1.01 mW of leakage
+   * - scan
+     - 18,456 scan flops in sixteen chains
 
 Releases 1.0 (e00e2fe, run V), 1.1 (8a7ef7d, run Y) and 2.0 (3aed42b, run R, not signed off) share one outline,
 one set of pin coordinates and one grid. Release 1.1 is release 1.0's layout with an ECO in the packet parser, so
