@@ -234,13 +234,13 @@ Clocks
      - 5.1 / 3.5 / 3.1
 
 The insertion delays are sign-off's timer without derates over every clock pin of the domain, fakerams included,
-counted from the clock pin (``make model-table`` on run G's build). The greatest ``clk`` insertion delay ends at
+counted from the clock pin (``make model-table`` on run F3's build, whose final DEF equals run G's). The greatest ``clk`` insertion delay ends at
 the clock pin of vertex bank 1, whose load comes from the fakeram's typical-only view, so that figure is an
 estimate. The mean arrivals and port skews (run G's build) are sign-off's ``clocks`` check, with its 5% derates,
 over the registers (the mean of early and late) and over the 412 ``clk`` and 1,036 ``fabric_clk`` registers on port
 paths. Sign-off times each clock from the input of the ``BUFx4_ASAP7_75t_L`` that the constraints put in front of
 every input pin, clock pins included, so the mean arrivals hold that driver's delay (12.2 to 12.7 ps for ``clk`` at
-SS without derates, in the model-table session on run G's build). In run G's build sign-off's clock skew figure is
+SS without derates, in the model-table session on run F3's build). In run G's build sign-off's clock skew figure is
 40.3 ps, and the clock slew at the registers is 29.6 ps at most, at TT. The two clocks are asynchronous, and all
 crossings lie inside the parameter FIFO, bounded to one core period.
 
@@ -248,7 +248,7 @@ Port budgets count from the mean arrival at the registers. The chip's tree must 
 pin as a sink whose insertion delay is the block's tree up to that mean, balanced against the rasterizer's and the
 fragment pipe's registers, and likewise ``fabric_clk`` against the fabric's. After the pin, the reference register
 from which sign-off counts the budgets is clocked 231.1 ps later at SS, 170.3 ps at TT and 135.6 ps at FF for
-``clk``, and 123.4, 90.4 and 71.6 ps for ``fabric_clk`` (``make model-table`` on run G's build). A ``clk`` that
+``clk``, and 123.4, 90.4 and 71.6 ps for ``fabric_clk`` (``make model-table`` on run F3's build, whose final DEF equals run G's). A ``clk`` that
 reaches the pin later than the neighbours' registers expect moves every port path of the block by the same amount.
 How far the arrival may move before a budget breaks is given under Interface budgets.
 
@@ -358,7 +358,7 @@ at sign-off's slews and the constraints' loads. Setup and hold of an input are t
 sign-off's with its 5% derates, which the models' checks carry too. Clock to output, the combinational arc and
 the insertion delays are against sign-off without derates, because the models carry none on their delay arcs,
 and the top's timer applies its own. Capacitance is the pin's and its net's. The figures below are the worst of
-each group of pins, in ps unless marked, from ``make model-table`` on run G's build.
+each group of pins, in ps unless marked, from ``make model-table`` on run F3's build, whose final DEF equals run G's.
 
 .. list-table::
    :header-rows: 1
@@ -499,7 +499,7 @@ Estimated or open
   layout (runs S and V). On run G's final DEF the check itself passed.
 - The copy link of the final netlist's equivalence chain is proven only from the all-zero power-up state
   (``make equiv-copies-abc``, 123 s in run G). ``make equiv-copies`` on release 4.1's databases ends without an
-  answer (657 s, exit 2, on run G's build).
+  answer (657 s, exit 2, on run F3's databases, which equal run G's).
 
 Earlier releases
 ----------------
