@@ -1,13 +1,22 @@
 Release history
 ===============
 
-``attr_interp`` has had five releases, each built from an empty build folder at its own commit and judged by
+``attr_interp`` has had six releases, each built from an empty build folder at its own commit and judged by
 sign-off. Release 1.0 laid out the frozen RTL in the 246.456 x 189.54 um box. Release 1.1 changed the packet parser
 by an ECO on that layout. Release 2.0 laid out release 1.1's function anew for hold margin, spare cells and power,
 and missed its own power goal. Release 3.0 put release 2.0's design into a box 10% smaller. Release 4.0 repaired
-setup's block starts and the interpolator's register file after an abort, in release 3.0's outline. Each release's notes
+setup's block starts and the interpolator's register file after an abort, in release 3.0's outline, and release 4.1
+the vertex store's writes against setup's reads. Each release's notes
 give its views and limitations, and this page keeps the figures and pictures that stood in the README while that
 release was current. Every figure names its run, and the runs are listed at the end (`Runs`_).
+
+Release 4.1
+-----------
+
+Release 4.1 is commit abb4826: release 4.0's block, laid out anew in release 3.0's outline, with a write queue of
+four halves for each vertex bank in place of the held group, and write pointers with a lap bit, so that two blocks
+of half the ring fit in it together. Its figures stand in the README and in its release notes, and its runs are U2,
+F1 to F3, G and O (``runs/release-4.1.rst``).
 
 Release 4.0
 -----------
@@ -15,7 +24,7 @@ Release 4.0
 Release 4.0 is commit a8e4d26: release 3.0's block, laid out anew in release 3.0's outline, with setup taking the
 next block while the current one's reads finish, the vertex store holding a group whose banks setup reads, the
 interpolator dropping its register file when a block is aborted, and the rate figures measured where setup has no
-lead. Its figures stand in the README and in its release notes, and its runs are Q, U1, D1 to D3, H and J
+lead. Its figures stand in its release notes, and its runs are Q, U1, D1 to D3, H and J
 (``runs/release-4.0.rst``).
 
 Release 3.0
@@ -520,9 +529,9 @@ The design is one flat level, so no timing across a hierarchy of partitions is n
 Building an earlier release
 ---------------------------
 
-Releases 3.0 (b66197b), 1.1 (8a7ef7d) and 1.0 (e00e2fe) are signed off. Each release, release 2.0 (3aed42b)
-included, is built from a checkout of its own commit, since its views' first line names the last commit of its
-sources and sign-off's ``rebuilt`` check compares them byte for byte. An export without history does not serve.
+Releases 4.1 (abb4826), 4.0 (a8e4d26), 3.0 (b66197b), 1.1 (8a7ef7d) and 1.0 (e00e2fe) are signed off. Each
+release, release 2.0 (3aed42b) included, is built from a checkout of its own commit, since its views' first line
+names the last commit of its sources and sign-off's ``rebuilt`` check compares them byte for byte. An export without history does not serve.
 
 ::
 
@@ -540,8 +549,8 @@ Z and R).
 Runs
 ----
 
-The table lists each run that the documents name by letter, with its commit and record. Release 4.0's runs H and
-J are also given in the README's status.
+The table lists each run that the documents name by letter, with its commit and record. Release 4.1's runs G and
+O are also given in the README's status.
 
 .. list-table::
    :header-rows: 1
@@ -550,6 +559,33 @@ J are also given in the README's status.
      - what
      - commit
      - record
+   * - O
+     - release 4.1: ``signoff run --release`` at the release commit on run G's build (SIGNOFF PASS, 31 checks, record 21 of 21, faults 9 of 9)
+     - abb4826
+     - ``runs/release-4.1.rst``
+   * - G
+     - release 4.1: ``make -k signoff THREADS=8`` from an empty build folder in a clean checkout beside the locked
+       limits (SIGNOFF PASS, 30 checks, every own script passed, final DEF equal to run F3's)
+     - a177491
+     - ``runs/release-4.1.rst``, ``runs/signoff.csv``
+   * - F3
+     - ``make -k signoff THREADS=8`` in the main build: every check but ``rebuilt``, whose views it wrote
+     - 15db240
+     - ``runs/release-4.1.rst``
+   * - F2
+     - layout alone with queue entries loaded only for a waiting half, and sign-off's slack and power checks (setup
+       missed by 11.5 ps; the change was taken back)
+     - e0b9b9c
+     - ``runs/release-4.1.rst``
+   * - F1
+     - ``make -k signoff THREADS=8`` with the write queues: every check but ``rebuilt``; the copy check failed until
+       73dabb1
+     - 04f4e30
+     - ``runs/release-4.1.rst``
+   * - U2
+     - the new sustained cases and the sweep over K on release 4.0's RTL: three of three and six of eight fail
+     - 263e460 (RTL of 72c4f85)
+     - ``runs/release-4.1.rst``
    * - C17
      - CI (``.ci/run``) from a clean clone with an empty home folder beside the locked files: 12 of 12 steps in 8 min
        30 s, lock passed

@@ -457,6 +457,52 @@ sign-off step, else the flow's own; the floorplan record gives the placement and
      - pass
      - ``ci-steps.rst``
 
+Release 4.1 runs
+----------------
+
+Runs of release 4.1, release 4.0's block with write queues in the vertex store and rings that fill to their last
+slot, in release 3.0's outline. Slack is sign-off's in ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what
+     - commit
+     - result
+     - record
+   * - U2
+     - the new sustained cases and the sweep over K on release 4.0's RTL
+     - testbench of 263e460, RTL of 72c4f85
+     - three of three new sustained runs and six of eight sweep runs fail (0.835 to 0.994)
+     - ``release-4.1.rst``
+   * - F1
+     - ``make -k signoff THREADS=8`` with the write queues
+     - 04f4e30
+     - every check but ``rebuilt`` (views not yet written); setup +12.9, hold +10.1; the copy check failed until
+       73dabb1
+     - ``release-4.1.rst``
+   * - F2
+     - layout alone and ``signoff run --only slack,power``, queue entries loaded only for a waiting half
+     - e0b9b9c
+     - setup -11.5 (``cov_data[14]`` to ``cov_ready``); the change was taken back
+     - ``release-4.1.rst``
+   * - F3
+     - ``make -k signoff THREADS=8`` in the main build with release 4.1's configuration
+     - 15db240 (sources of 49f3ef9)
+     - every check but ``rebuilt``, whose views it wrote; setup +12.9, hold +10.1; every own script passed
+     - ``release-4.1.rst``
+   * - G
+     - release 4.1: ``make -k signoff THREADS=8`` in a clean checkout beside the locked limits
+     - a177491
+     - SIGNOFF PASS, 30 checks; setup +12.9, hold +10.1; every own script passed; final DEF equal to run F3's
+     - ``release-4.1.rst``, ``signoff.csv``
+   * - O
+     - ``signoff run --release`` on run G's build
+     - abb4826
+     - SIGNOFF PASS, 31 checks, record 21 of 21, faults 9 of 9
+     - ``release-4.1.rst``
+
 Release 4.0 runs
 ----------------
 
