@@ -320,3 +320,38 @@ min 30 s, with lock passing in both sign-off steps.
      - 5
    * - ``view-comparisons``
      - 5
+
+Release 4.1 adds the three sustained cases with corners from the whole block to the ``sustained`` runs and the
+sustained sweep over every even K to the ``sustained-and-resend`` step, and the view comparisons now read release
+4.1's committed views. ``.ci/run`` at 4fc2807 (run C20), from a clean clone beside the locked files with an empty
+home folder, passed 12 of 12 steps in 10 min 31 s, with lock passing in both sign-off steps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - seconds in run C20
+   * - ``model-tests``
+     - 19
+   * - ``signoff-function``
+     - 283
+   * - ``flow``
+     - 47
+   * - ``floorplan-check-selftest``
+     - 6
+   * - ``equivalence``
+     - 21
+   * - ``early``
+     - 137
+   * - ``config-checks``
+     - 46
+   * - ``table-wait``
+     - 7
+   * - ``sustained-and-resend``
+     - 39
+   * - ``spares``
+     - 13
+   * - ``netlist-xcheck``
+     - 7
+   * - ``view-comparisons``
+     - 6

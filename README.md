@@ -16,14 +16,16 @@ on the east edge. The empty northeast quarter is the shader core's tile color bu
 
 ## Status
 
-**Release 4.1 is commit abb4826 and is signed off.** Run G (`make -k signoff THREADS=8` at a177491 from an empty
-build folder in a clean checkout beside the locked limits, 30 min 28 s) built it from the RTL and ended in SIGNOFF
-PASS with 30 checks passed, and every own script of `make signoff` passed on the same database. The commits from
-a177491 to abb4826 add two documents' rows and run G's record and change no source of the layout or test, so run G's database is release
-4.1's. Run O (`signoff run --release` at abb4826 on run G's build, 20 min 32 s) ended in SIGNOFF PASS with 31 checks passed, record (21 of 21) and faults (9 of 9) among them. Record `runs/release-4.1.rst`.
-Release 4.1 repairs release 4.0's vertex store: setup's reads no longer hold up the decoder's writes, and two blocks
-of half the vertex ring fit in it together, so sustained streams whose records draw their corners from the whole
-block keep one beat a cycle.
+**Release 4.1 is commit abb4826 and is signed off.** Run G (`make -k signoff THREADS=8` at a177491 from an empty build
+folder in a clean checkout beside the locked limits, 30 min 28 s) built it from the RTL and ended in SIGNOFF PASS with
+30 checks passed, and every own script of `make signoff` passed on the same database. The commits from a177491 to
+abb4826 add two documents' rows and run G's record and change no source of the layout or test, so run G's database is
+release 4.1's. Run O (`signoff run --release` at abb4826 on run G's build, 20 min 32 s) ended in SIGNOFF PASS with 31
+checks passed, record (21 of 21) and faults (9 of 9) among them. Record `runs/release-4.1.rst`. Release 4.1 repairs
+release 4.0's vertex store: setup's reads no longer hold up the decoder's writes, and two blocks of half the vertex
+ring fit in it together, so sustained streams whose records draw their corners from the whole block keep one beat a
+cycle. CI passed 12 of 12 steps at 4fc2807 (run C20, from a clean clone beside the locked files with an empty home
+folder, lock passing).
 
 Every figure in the two tables below comes from run G at a177491, except the cycle counts of the workload run and
 the sustained sweep, which are the simulator's (`make -f tb/bench.mk bench` and `make -f tb/extra_benches.mk
