@@ -559,6 +559,11 @@ O are also given in the README's status.
      - what
      - commit
      - record
+   * - C20
+     - CI (``.ci/run``) from a clean clone with an empty home folder beside the locked files: 12 of 12 steps in 10
+       min 31 s, lock passed
+     - 4fc2807
+     - ``runs/ci-steps.rst``
    * - O
      - release 4.1: ``signoff run --release`` at the release commit on run G's build (SIGNOFF PASS, 31 checks, record 21 of 21, faults 9 of 9)
      - abb4826

@@ -502,6 +502,12 @@ slot, in release 3.0's outline. Slack is sign-off's in ps.
      - abb4826
      - SIGNOFF PASS, 31 checks, record 21 of 21, faults 9 of 9
      - ``release-4.1.rst``
+   * - C20
+     - CI (``.ci/run``) from a clean clone with an empty home folder beside the locked files: 12 of 12 steps in 10
+       min 31 s
+     - 4fc2807
+     - pass
+     - ``ci-steps.rst``
 
 Release 4.0 runs
 ----------------
