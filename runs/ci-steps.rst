@@ -355,3 +355,5 @@ home folder, passed 12 of 12 steps in 10 min 31 s, with lock passing in both sig
      - 7
    * - ``view-comparisons``
      - 6
+
+Run C21, ``.ci/run`` at b82a588 in the same way, passed 12 of 12 steps in 11 min 7 s.

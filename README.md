@@ -24,13 +24,13 @@ release 4.1's. Run O (`signoff run --release` at abb4826 on run G's build, 20 mi
 checks passed, record (21 of 21) and faults (9 of 9) among them. Record `runs/release-4.1.rst`. Release 4.1 repairs
 release 4.0's vertex store: setup's reads no longer hold up the decoder's writes, and two blocks of half the vertex
 ring fit in it together, so sustained streams whose records draw their corners from the whole block keep one beat a
-cycle. CI passed 12 of 12 steps at 4fc2807 (run C20, from a clean clone beside the locked files with an empty home
-folder, lock passing).
+cycle. CI passed 12 of 12 steps at 4fc2807 (run C20) and at b82a588 (run C21), each from a clean clone beside the
+locked files with an empty home folder, lock passing.
 
-Every figure in the two tables below comes from run G at a177491, except the cycle counts of the workload run and
-the sustained sweep, which are the simulator's (`make -f tb/bench.mk bench` and `make -f tb/extra_benches.mk
-sustained-sweep` on the RTL of 49f3ef9), and release 4.0's figures on the new sustained cases, which are run U2's
-(release 4.0's RTL with the testbench of 263e460).
+Every figure in the two tables below comes from run G at a177491, except the cycle counts of the workload run and the
+sustained sweep, which are the simulator's (`make -f tb/bench.mk bench` and `make -f tb/extra_benches.mk
+sustained-sweep` on the RTL of 49f3ef9, the sweep also in CI run C20 at 4fc2807), and release 4.0's figures on the new
+sustained cases, which are run U2's (release 4.0's RTL with the testbench of 263e460).
 
 | target (specification) | release 4.1 | run |
 |---|---|---|
@@ -42,7 +42,7 @@ sustained-sweep` on the RTL of 49f3ef9), and release 4.0's figures on the new su
 | lane throughput, at least 1.0, on a window in which setup has no lead | 1.000 | G, `bench`, `goals` |
 | setup, at most 2.0 cycles per plane, over every pair of triangles, block starts included | 2.000 | G, `bench`, `goals` |
 | decoder, at least 4.0 words per cycle | 4.00 | G, `bench`, `goals` |
-| one beat a cycle on sustained four-quad streams at even K, across tile changes | **every window without a lost cycle**: K = 16 and K = 2, after a fabric reset, with records on corners from the whole block at K = 2 (V = 192, 256) and K = 14 (V = 48), and at every even K with the largest blocks (release 4.0: 0.871 to 0.954 on the new cases, 0.835 to 1.000 in the sweep) | G, `coverage` (extra benches); sweep on the RTL; U2 |
+| one beat a cycle on sustained four-quad streams at even K, across tile changes | **every window without a lost cycle**: K = 16 and K = 2, after a fabric reset, with records on corners from the whole block at K = 2 (V = 192, 256) and K = 14 (V = 48), and at every even K with the largest blocks (release 4.0: 0.871 to 0.954 on the new cases, 0.835 to 1.000 in the sweep) | G, `coverage` (extra benches); sweep in CI runs C20 at 4fc2807 and C21 at b82a588; U2 |
 | a resent block's values after an abort | every result of the 13 abort-resend runs is the resent copy's | G, `coverage` (extra benches) |
 | lanes: 8 planned, 6 to 12 accepted | 8 (`u_lane_0` to `u_lane_7`) | G, synthesized netlist |
 | cells: about 50,000 planned, corrected to about 69,200 (microarchitecture document, Size) | 72,571 after synthesis (72,239 without buffers and ties, which sign-off's `size` check counts), 82,694 placed | G, `size`, `placement` |
