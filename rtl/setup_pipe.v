@@ -496,14 +496,15 @@ module setup_pipe (
     for (n = 0; n < 3; n = n + 1) begin
       candidate_sum = {1'b0, round_robin} + n[2:0];
       candidate = (candidate_sum >= 3'd3) ? candidate_sum[1:0] - 2'd3 : candidate_sum[1:0];
-      candidate_bank = stream_slot[10*candidate +: 2];
+      candidate_bank = {stream_slot[10*candidate + 9], stream_slot[10*candidate]};
       if (stream_eligible[candidate]) begin
         if (!position_port_0 && !port_0_stream) begin
           port_0_stream = 1'b1;
           port_0_role = candidate;
         end else if (!position_port_1 && !port_1_stream
-                     && candidate_bank != (position_port_0 ? position_slot[1:0]
-                                                              : stream_slot[10*port_0_role +: 2])) begin
+                     && candidate_bank != (position_port_0 ? {position_slot[9], position_slot[0]}
+                                                              : {stream_slot[10*port_0_role + 9],
+                                                                 stream_slot[10*port_0_role]})) begin
           port_1_stream = 1'b1;
           port_1_role = candidate;
         end

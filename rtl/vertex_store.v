@@ -1,12 +1,10 @@
-// Vertex and triangle rings.
+// Vertex and triangle buffers.
 //
-// Four 256x64 banks hold a ring of 2048 words, slot s in bank s mod 4 at row s div 4, and a fifth macro holds a ring of
-// 256 triangle records. Items from the decoder arrive in stream order: a group writes its two slots into bank pair {0, 1}
-// or {2, 3}, a record writes the triangle ring, and a tile header waits for residency before it opens the block at the
-// current write pointers. A small queue keeps the start of every block that setup has not released, so that writes never
-// overtake unread data, and an abort rewinds both rings to the start of the open block. Setup reads win over writes, so
-// each bank has a short write queue: a group's two halves join the queues of its pair and each bank writes its oldest
-// half on every cycle that setup does not read it.
+// Four 256x64 banks hold two vertex buffers of 1024 words, one a bank pair, and a fifth macro holds two triangle buffers
+// of 128 records. Tile blocks take the two halves in turn, so that setup reads one pair while the decoder fills the
+// other, whichever vertices the records name. A tile header waits while both halves hold blocks that setup has not
+// released, and an abort hands the open block's half to its resend. Items from the decoder arrive in stream order: a
+// group writes its two slots into one row of its block's pair and a record writes the block's triangle buffer.
 
 module vertex_store (
   input  wire         clk,
@@ -56,26 +54,13 @@ module vertex_store (
   localparam [2:0] ITEM_END    = 3'd3;
   localparam [2:0] ITEM_ABORT  = 3'd5;
 
-  // Ring limits, two writes short of full for the register's lag
-  localparam [9:0] VERTEX_LIMIT   = 10'd510;
-  localparam [8:0] TRIANGLE_LIMIT = 9'd254;
-
   genvar bank;
-  genvar position;
 
-  // Write pointers: vertex ring in groups of four words. The top bit counts laps, so that a ring holding two blocks
-  // of half its size is full rather than empty.
-  reg  [9:0]   vertex_pointer;
-  reg  [8:0]   triangle_pointer;
-  reg  [9:0]   block_vertex_base;
-  reg  [8:0]   block_triangle_base;
-  reg          vertex_room;
-  reg          triangle_room;
-
-  // Blocks not yet released, oldest at the head
-  reg  [1:0]   queue_head;
-  reg  [2:0]   queue_count;
-  wire [75:0]  queue_bases;
+  // Halves: blocks that setup has not released, the half of the next header and of the open block
+  reg  [1:0]   held;
+  reg          next_half;
+  reg          block_half;
+  reg  [7:0]   group_row;
 
   // Read pipeline
   reg  [1:0]   pending_valid;
@@ -85,9 +70,9 @@ module vertex_store (
   wire [255:0] bank_read_data;
   wire [63:0]  triangle_read_data;
 
-  // Setup reads: port 1 waits when port 0 takes its bank
-  wire [1:0]   read_bank_0 = vertex_read_slot_0[1:0];
-  wire [1:0]   read_bank_1 = vertex_read_slot_1[1:0];
+  // Setup reads: slot s lies in half s[9], bank {s[9], s[0]}, row s[8:1]. Port 1 waits when port 0 takes its bank.
+  wire [1:0]   read_bank_0 = {vertex_read_slot_0[9], vertex_read_slot_0[0]};
+  wire [1:0]   read_bank_1 = {vertex_read_slot_1[9], vertex_read_slot_1[0]};
 
   wire         read_conflict = vertex_read_valid[0] & (read_bank_0 == read_bank_1);
 
@@ -97,17 +82,9 @@ module vertex_store (
   wire [1:0]   read_take = vertex_read_valid & vertex_read_ready;
   wire         record_take = record_read_valid & record_read_ready;
 
-  // Write queues, one a bank
-  localparam        QUEUE_DEPTH = 4;
-  localparam        QUEUE_BITS = $clog2(QUEUE_DEPTH);
-  wire [3:0]   queue_empty;
-  wire [3:0]   queue_room;
-  wire         queues_empty = &queue_empty;
-
   // Decoder items
-  wire         pair = vertex_pointer[0];
   wire [3:0]   bank_read;
-  wire         queue_full = queue_count[2];
+  wire         halves_full = held[1];
   wire         is_group = store_kind == ITEM_GROUP;
   wire         is_header = store_kind == ITEM_HEADER;
   wire         is_record = store_kind == ITEM_RECORD;
@@ -116,9 +93,8 @@ module vertex_store (
 
   always @* begin
     case (store_kind)
-      ITEM_GROUP:  store_ready = vertex_room & (pair ? &queue_room[3:2] : &queue_room[1:0]);
-      ITEM_HEADER: store_ready = hdr_ready & ~queue_full;
-      ITEM_RECORD: store_ready = triangle_room & ~record_take & queues_empty;
+      ITEM_HEADER: store_ready = hdr_ready & ~halves_full;
+      ITEM_RECORD: store_ready = ~record_take;
       default:     store_ready = 1'b1;
     endcase
   end
@@ -131,70 +107,29 @@ module vertex_store (
   wire         abort_take = store_take & is_abort;
 
   // Residency header
-  assign hdr_valid = store_valid & is_header & ~queue_full;
+  assign hdr_valid = store_valid & is_header & ~halves_full;
   assign hdr_tag = store_data[7:0];
   assign hdr_triangles = store_data[15:8];
   assign hdr_components = store_data[20:16];
-  assign hdr_vertex_base = {vertex_pointer[8:0], 2'b00};
-  assign hdr_triangle_base = triangle_pointer[7:0];
+  assign hdr_vertex_base = {next_half, 10'd0};
+  assign hdr_triangle_base = {next_half, 7'd0};
 
-  // Vertex banks
+  // Vertex banks. A group writes one row of its block's pair in the cycle it arrives. Setup never reads that pair
+  // then, because the half holds no block older than the open one and setup reads the open block only after its
+  // first record. A read still wins the bank.
   wire [3:0]   port_0_bank = read_take[0] ? (4'd1 << read_bank_0) : 4'd0;
   wire [3:0]   port_1_bank = read_take[1] ? (4'd1 << read_bank_1) : 4'd0;
-  wire [3:0]   bank_push = vertex_write ? (pair ? 4'b1100 : 4'b0011) : 4'b0000;
-  wire [3:0]   bank_write;
+  wire [3:0]   bank_write = vertex_write ? (block_half ? 4'b1100 : 4'b0011) & ~bank_read : 4'b0000;
   wire [31:0]  bank_address;
-  wire [255:0] bank_write_data;
+  wire [255:0] bank_write_data = {2{store_data}};
 
   assign bank_read = port_0_bank | port_1_bank;
 
-  // A bank writes its oldest queued half, or the arriving half when its queue is empty, in every cycle without a
-  // read. Records wait for empty queues, because setup reads a block's vertices only after its records.
   generate
     for (bank = 0; bank < 4; bank = bank + 1) begin : g_bank
-      reg  [QUEUE_BITS:0]        count;
-      reg  [QUEUE_BITS-1:0]      head;
-      wire [QUEUE_BITS-1:0]      tail = head + count[QUEUE_BITS-1:0];
-      wire [72*QUEUE_DEPTH-1:0]  entries;
-      wire [71:0]                arriving = {vertex_pointer[8:1], store_data[64*(bank%2) +: 64]};
-      wire [71:0]                oldest = queue_empty[bank] ? arriving : entries[72*head +: 72];
-
-      assign queue_empty[bank] = count == 0;
-      assign queue_room[bank] = count != QUEUE_DEPTH;
-      assign bank_write[bank] = ~bank_read[bank] & (~queue_empty[bank] | bank_push[bank]);
-      assign bank_write_data[64*bank +: 64] = oldest[63:0];
-      assign bank_address[8*bank +: 8] = port_0_bank[bank] ? vertex_read_slot_0[9:2]
-                                       : port_1_bank[bank] ? vertex_read_slot_1[9:2]
-                                       : oldest[71:64];
-
-      always @(posedge clk) begin
-        if (core_reset) begin
-          count <= 0;
-          head <= 0;
-        end else begin
-          count <= count + bank_push[bank] - bank_write[bank];
-          head <= head + bank_write[bank];
-        end
-      end
-
-      for (position = 0; position < QUEUE_DEPTH; position = position + 1) begin : g_entry
-        localparam [QUEUE_BITS-1:0] POSITION = position;
-        wire        entry_clk;
-        reg  [71:0] entry;
-
-        clock_gate u_entry_gate (
-          .clk         (clk),
-          .enable      (bank_push[bank] & (tail == POSITION)),
-          .test_enable (scan_en),
-          .gated_clk   (entry_clk)
-        );
-
-        always @(posedge entry_clk) begin
-          entry <= arriving;
-        end
-
-        assign entries[72*position +: 72] = entry;
-      end
+      assign bank_address[8*bank +: 8] = port_0_bank[bank] ? vertex_read_slot_0[8:1]
+                                       : port_1_bank[bank] ? vertex_read_slot_1[8:1]
+                                       : group_row;
     end
   endgenerate
 
@@ -234,101 +169,59 @@ module vertex_store (
     .read_data  (bank_read_data[255:192])
   );
 
-  // Triangle ring
+  // Triangle buffers
   sram_256x64 u_triangle_ram (
     .clk        (clk),
     .enable     (record_take | record_write),
     .write      (~record_take),
-    .address    (record_take ? record_read_index : triangle_pointer[7:0]),
+    .address    (record_take ? record_read_index : {block_half, block_records[6:0]}),
     .write_data (store_data[63:0]),
     .read_data  (triangle_read_data)
   );
 
-  // Block queue
-  wire [2:0]   queue_after_release = queue_count - {2'd0, setup_release_valid & (queue_count != 3'd0)};
-  wire         release_take = setup_release_valid & (queue_count != 3'd0);
-  wire         drop_newest = abort_take & (queue_after_release != 3'd0);
-  wire [1:0]   queue_tail = queue_head + queue_count[1:0];
+  // Halves held. An abort drops the open block unless setup has already released it.
+  wire         release_take = setup_release_valid & (held != 2'd0);
+  wire [1:0]   held_after_release = held - {1'b0, release_take};
+  wire         drop_newest = abort_take & (held_after_release != 2'd0);
 
-  generate
-    for (position = 0; position < 4; position = position + 1) begin : g_queue
-      localparam [1:0] POSITION = position;
-      wire        entry_clk;
-      reg  [18:0] entry_base;
-
-      clock_gate u_entry_gate (
-        .clk         (clk),
-        .enable      (header_take & (queue_tail == POSITION)),
-        .test_enable (scan_en),
-        .gated_clk   (entry_clk)
-      );
-
-      always @(posedge entry_clk) begin
-        entry_base <= {triangle_pointer, vertex_pointer};
+  always @(posedge clk) begin
+    if (core_reset) begin
+      held <= 2'd0;
+      next_half <= 1'b0;
+    end else begin
+      held <= held_after_release - {1'b0, drop_newest} + {1'b0, header_take};
+      if (header_take) begin
+        next_half <= ~next_half;
+      end else if (drop_newest) begin
+        next_half <= block_half;
       end
-
-      assign queue_bases[19*position +: 19] = entry_base;
-    end
-  endgenerate
-
-  always @(posedge clk) begin
-    if (core_reset) begin
-      queue_head <= 2'd0;
-      queue_count <= 3'd0;
-    end else begin
-      queue_head <= queue_head + {1'b0, release_take};
-      queue_count <= queue_after_release - {2'd0, drop_newest} + {2'd0, header_take};
     end
   end
 
-  // Ring room from the oldest unreleased block, one cycle behind
-  wire [18:0]  oldest_base = queue_bases[19*queue_head +: 19];
-  wire [9:0]   vertex_used = vertex_pointer - oldest_base[9:0];
-  wire [8:0]   triangle_used = triangle_pointer - oldest_base[18:10];
-
+  // The open block
   always @(posedge clk) begin
     if (core_reset) begin
-      vertex_room <= 1'b1;
-      triangle_room <= 1'b1;
-    end else begin
-      vertex_room <= (queue_count == 3'd0) | (vertex_used <= VERTEX_LIMIT);
-      triangle_room <= (queue_count == 3'd0) | (triangle_used <= TRIANGLE_LIMIT);
-    end
-  end
-
-  // Write pointers and the open block
-  always @(posedge clk) begin
-    if (core_reset) begin
-      vertex_pointer <= 10'd0;
-      triangle_pointer <= 9'd0;
+      group_row <= 8'd0;
+      block_half <= 1'b0;
       block_active <= 1'b0;
       block_tag <= 8'd0;
       block_records <= 8'd0;
-      block_vertex_base <= 10'd0;
-      block_triangle_base <= 9'd0;
       end_valid <= 1'b0;
       abort_valid <= 1'b0;
     end else begin
       end_valid <= end_take;
       abort_valid <= abort_take;
 
-      if (abort_take) begin
-        vertex_pointer <= block_vertex_base;
+      if (header_take | abort_take) begin
+        group_row <= 8'd0;
       end else if (vertex_write) begin
-        vertex_pointer <= vertex_pointer + 10'd1;
-      end
-
-      if (abort_take) begin
-        triangle_pointer <= block_triangle_base;
-      end else if (record_write) begin
-        triangle_pointer <= triangle_pointer + 9'd1;
+        group_row <= group_row + 8'd1;
       end
 
       if (header_take) begin
         block_active <= 1'b1;
         block_tag <= store_data[7:0];
-        block_vertex_base <= vertex_pointer;
-        block_triangle_base <= triangle_pointer;
+        block_half <= next_half;
       end else if (end_take) begin
         block_active <= 1'b0;
       end
