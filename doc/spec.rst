@@ -8,7 +8,7 @@ fixed latency of 9 core cycles from the quad's acceptance, because the fragment 
 
 Data flows one way across the block. The parameter stream enters on the west edge in the fabric clock domain and crosses into
 the core clock through an asynchronous FIFO. The packet parser and attribute decoder write vertices and triangle records into
-their rings, setup reads them and writes planes into the coefficient store, and the interpolator reads the planes for each quad
+one of two buffers, setup reads them and writes planes into the coefficient store, and the interpolator reads the planes for each quad
 and sends results out on the east edge. Coverage arrives on the south edge.
 
 This document fixes everything that is seen at the ports. The reference model (``model/attr_interp_model.py``) implements the
@@ -200,7 +200,7 @@ when V or T is zero (a lone header beat then). Tags are sequential modulo 256 in
 The fabric keeps these limits, which the testbench's stream checker enforces on its own input:
 
 * A block's planes fit in 128 coefficient rows: T ceil(K/2) <= 128.
-* A block's vertex words fit in half the vertex ring: V (K + 2) <= 1024.
+* A block's vertex words fit in one of the two vertex buffers: V (K + 2) <= 1024.
 * Every vertex index in a triangle record is below V.
 * A palette precedes the first tile block after any reset.
 * A valid configuration packet precedes the first tile block after a fabric reset alone, blocks that the parser drops
@@ -394,9 +394,11 @@ The coefficient store holds 256 rows of two planes (component 2j in plane SRAM 0
 pages of 32 rows. Triangle i of a block uses rows i ceil(K/2) to (i + 1) ceil(K/2) - 1 of its block, so a block needs
 ceil(T ceil(K/2) / 32) pages, at most four. Block row q lies in page q div 32 of the block's page list, at row q mod 32.
 
-The residency table has four entries (tag, K, T, page list, state). A tile header is taken from the decoder when an entry and
-the block's pages are free, and the decoder waits at the header otherwise. Setup works on blocks in stream order and writes all
-planes of a triangle before the next. A block is complete when its tile end has arrived and all its triangles are written. An
+The residency table has four entries (tag, K, T, page list, state). Tile blocks fill the two vertex buffers in turn. A tile
+header is taken from the decoder when an entry is free and setup has read the last block in the buffer that the new block
+will fill, and the decoder waits at the header otherwise. The oldest block in the table without pages takes them as soon as
+enough are free, and setup starts a block only once it has its pages. Setup works on blocks in stream order and writes all planes of a
+triangle before the next. A block is complete when its tile end has arrived and all its triangles are written. An
 empty block (T = 0) needs no page and is complete at its tile end.
 
 Admission
@@ -486,7 +488,7 @@ during the flush.
 
 Fabric reset alone
    The core domain discards the block in progress, whose tile end it has not received: its pages and table entry are freed,
-   the vertex and triangle rings rewind to its start and its setup is aborted. The configuration and palette keep their
+   its resend will fill its vertex and triangle buffers again and its setup is aborted. The configuration and palette keep their
    values, and the fabric sends both again before the next block, as below. A resent block may differ from the discarded
    copy, and nothing of that copy is used after the abort. Completed blocks and quads in flight are untouched, and
    ``cov_ready`` keeps working for them.
@@ -508,12 +510,12 @@ within 128 behind it breaks the stream contract, and the testbench's stream chec
 
 A block that the parser drops never takes a table entry and never waits for one, whether the table is full or not. It can
 still wait behind the block that a fabric reset cut while that block's header was waiting for a free entry. The cut block
-is closed in stream order: its header takes the first entry that frees, together with its pages, and the abort behind it
-frees them again 9 cycles later. The parser reads ahead of the waiting header only as far as the interface document's
+is closed in stream order: its header takes the first entry that frees, and the abort behind it frees the entry again 9
+cycles later, together with any pages that the block has taken by then. The parser reads ahead of the waiting header only as far as the interface document's
 section A header against a full table allows, and the port then takes beats until the FIFO holds eight, so
 ``param_ready`` stays low from then on. Meanwhile quads of resident tiles are accepted
 as usual and their results leave in order, and quads of the cut tile are refused until its block has been sent again.
-When a release frees an entry and the cut block's pages, the cut block is closed, the parser drops the resent blocks that
+When a release frees an entry, the cut block is closed, the parser drops the resent blocks that
 are older than it, and the cut block's resent header takes an entry once the abort's hold is over. No block is lost or
 reordered.
 
@@ -526,8 +528,7 @@ header takes the freed entry, the abort frees it, blocks 20 to 23 are dropped an
 
 This never deadlocks within the rasterizer contract. Tiles are visited in stream order and at most two are open, so a
 rasterizer that offers a quad of the cut tile has released at least three of the four resident tiles, and a rasterizer
-that has not reached the cut tile still has quads of resident tiles to send, their release quads among them. With at most
-four pages a tile, those releases also free the cut block's pages.
+that has not reached the cut tile still has quads of resident tiles to send, their release quads among them.
 
 Outline
 -------
@@ -558,8 +559,8 @@ Internal units
      - four words per cycle from palette index or delta; palette and previous vertex in flops
    * - ``u_vertex_store``
      - ``vertex_store``
-     - four ``sram_256x64`` banks as a ring of 2048 words (slot s in bank s mod 4), one ``sram_256x64`` as a ring of 256
-       triangle records
+     - four ``sram_256x64`` banks as two vertex buffers of 1024 words (one bank pair each), one ``sram_256x64`` as two
+       buffers of 128 triangle records
    * - ``u_setup_pipe``
      - ``setup_pipe``
      - plane equations, one plane every two cycles
