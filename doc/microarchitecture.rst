@@ -38,10 +38,10 @@ To the residency table, in stream order:
      - K in force at the header
    * - ``hdr_vertex_base``
      - 11
-     - word address of the block's vertex 0 in the vertex ring, a multiple of 4
+     - word address of the block's vertex 0, the start of its vertex buffer (0 or 1024)
    * - ``hdr_triangle_base``
      - 8
-     - ring index of the block's record 0
+     - index of the block's record 0, the start of its triangle buffer (0 or 128)
    * - ``end_valid``
      - 1
      - pulse: the tile end of the block in progress, after all its records are written
@@ -66,13 +66,14 @@ To setup:
      - tag of that block
    * - ``block_records``
      - 8
-     - records of that block written to the triangle ring; every vertex of the block is written before the first record counts
+     - records of that block written to its triangle buffer; every vertex of the block is written before the first record
+       counts
    * - ``vertex_read_valid[1:0]``, ``vertex_read_ready[1:0]``
      - 2
      - two independent slot read requests per cycle, from setup
    * - ``vertex_read_slot_0``, ``vertex_read_slot_1``
      - 10
-     - slot address in the vertex ring (slot s is words 2s and 2s + 1, in bank s mod 4, row s div 4)
+     - slot address (slot s is words 2s and 2s + 1, in buffer s[9], bank {s[9], s[0]}, row s[8:1])
    * - ``vertex_data_valid[1:0]``, ``vertex_data_0``, ``vertex_data_1``
      - 64
      - read data, each port in its own request order, two cycles after the request is taken
@@ -84,25 +85,26 @@ To setup:
      - the record, two cycles after the request is taken
    * - ``setup_release_valid``
      - 1
-     - from setup: pulse, setup has read everything of its oldest block, whose ring space is freed
+     - from setup: pulse, setup has read everything of its oldest block, whose buffers are freed
 
-Setup reads win over decoder writes on a vertex bank. The decoder delivers up to one group of four words a cycle, whose
-two slots go to the bank pair {0, 1} or {2, 3}, and consecutive groups alternate between the pairs. Each bank has a write
-queue of four halves. A group is taken while both queues of its pair have room, and each bank writes its oldest half, or
-the arriving one when its queue is empty, in every cycle that setup does not read it. A record waits until every queue is
-empty, so a block's vertices are in the banks before its first record counts. The queues are there because setup reads up
-to two slots a cycle, and with records whose corners lie anywhere in the block, or a vertex stride that is a multiple of
-four words, those reads fall on one pair for several cycles in a row. Four halves a bank absorb such runs at every even K
-with V at half the ring, where two halves were not enough at K = 2 and V = 256.
+The four vertex banks form two vertex buffers of 1024 words, banks 0 and 1 for buffer 0 and banks 2 and 3 for buffer 1,
+and the triangle RAM holds two buffers of 128 records. Tile blocks take the two buffers in turn, so setup reads one bank
+pair while the decoder fills the other, whichever vertices the records name. A header toggles the buffer for the next
+block, and an abort hands the open block's buffer back to its resend. The vertex store counts the blocks that setup has
+not released (at most two) and offers a header to residency only while that count is below two, so the buffer that the
+new block takes holds no unreleased block.
 
-The write pointers carry a lap bit, so that the vertex ring holds two blocks of half its size (512 groups) and the
-triangle ring two blocks of 128 records. The room test reads a register, which lags the pointer by a cycle, so its limits
-stand two writes short of full.
+The decoder delivers up to one group of four words a cycle. A group writes its two slots into one row of its block's pair
+in the cycle it arrives, at a row count that the header and an abort clear. A record writes the next place in its
+block's triangle buffer. A read never meets a write on a bank. Setup reads a block's vertices only for records that count
+in ``block_records``, so after every group of the block, and the decoder starts on a pair only once setup has released
+the block that was there. Should the two meet, the read would still win the bank. For example, at K = 2 with V = 256 a
+block fills all 256 rows of its pair, and the next block's groups go to the other pair while setup reads the first.
 
-A block's records reach setup ahead of its tile only if the decoder keeps close to one group a cycle, because at V (K + 2)
-near 1024 a block needs four pages, and its header is taken only when the rasterizer releases the tile before the one in
-setup. Records that name only vertices of one pair are the exception. At K = 2 setup then reads that pair's banks in three
-of every four cycles, and a group rate of one a cycle cannot be kept at any queue depth.
+A block's records reach setup only after all its groups, and at V (K + 2) near 1024 a block has 256 groups. Such a
+block also needs four pages, which are free only once the rasterizer releases the tile before the one in setup. Its
+header is taken as soon as an entry and a buffer are free, and residency gives it the pages later, so the decoder fills
+the buffer while that tile still holds them.
 
 Residency and setup
 -------------------
