@@ -111,8 +111,11 @@ release 1.1 on, any other configuration packet is popped as one beat and leaves 
 deltas, a packet with K = 17 and one with K = 6 and code 3 leave K = 4 with 16-bit deltas for the next block. Release 1.0
 loads both fields from every configuration packet.
 
-Vertex and triangle rings
-~~~~~~~~~~~~~~~~~~~~~~~~~
+Vertex and triangle buffers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The four vertex banks hold two vertex buffers of 1024 words, buffer h in banks 2h and 2h + 1, and the triangle RAM holds
+two buffers of 128 records. Slot s (words 2s and 2s + 1) lies in buffer s[9], bank {s[9], s[0]}, row s[8:1].
 
 .. list-table::
    :header-rows: 1
@@ -121,34 +124,32 @@ Vertex and triangle rings
      - Width
      - After a core reset
      - Meaning
-   * - vertex write pointer
-     - 1 + 9
+   * - held
+     - 2
      - 0
-     - lap bit and next group of four words in the ring of 2048 words (512 groups), where slot s lies in bank s mod 4 at
-       row s div 4
-   * - triangle write pointer
-     - 1 + 8
+     - blocks whose header was taken and that setup has not released, at most two. A header waits while it is two.
+   * - next buffer
+     - 1
      - 0
-     - lap bit and next record in the ring of 256
-   * - open block bases
-     - 10, 9
+     - the buffer of the next header. It toggles at each header taken and returns to the open block's buffer at an
+       abort.
+   * - open block's buffer
+     - 1
      - 0
-     - both pointers at the open block's header, the rewind point of an abort
-   * - block queue
-     - 4 x 19
-     - empty
-     - the bases of every block that setup has not released, oldest first. The rings never write past the oldest.
-   * - write queues
-     - 4 x 4 x (8 + 64)
-     - empty
-     - for each bank, up to four halves of groups that wait for the bank, oldest first, each with its row
+     - the buffer that the open block's groups and records write
+   * - group row
+     - 8
+     - 0
+     - row of the open block's bank pair that its next group writes, cleared at a header and at an abort
    * - ``block_active``, ``block_tag``, ``block_records``
      - 1, 8, 8
      - 0
      - the open block and its records written so far
 
-A block's words start at its header's vertex pointer (``hdr_vertex_base``, a multiple of 4 words) and its records at its
-triangle pointer. All vertex words of a block are written before its first record counts in ``block_records``.
+A block's words start at the start of its buffer (``hdr_vertex_base`` = 1024 h) and its records likewise
+(``hdr_triangle_base`` = 128 h). A group writes one row of both banks of the pair in the cycle it arrives, and a record
+writes place ``block_records`` of the triangle buffer. All vertex words of a block are written before its first record
+counts in ``block_records``. An aborted block's resend fills the same buffers again.
 
 Tile table
 ~~~~~~~~~~
@@ -171,6 +172,14 @@ are not yet complete are kept in stream order in a list of entry numbers, whose 
      - 8, 5, 8
      - unchanged
      - from the header
+   * - page need
+     - 4
+     - unchanged
+     - pages of the block as a thermometer code, from the header
+   * - paged
+     - 1
+     - 0
+     - the block has taken its pages
    * - page list
      - 12
      - unchanged
@@ -203,10 +212,14 @@ are not yet complete are kept in stream order in a list of entry numbers, whose 
      - 4 x 2, 2, 3
      - empty
      - incomplete blocks, oldest first
+   * - page offset
+     - 3
+     - 0
+     - blocks in the list that have taken their pages. The next one takes pages when enough are free.
    * - fetch offset
      - 3
      - 0
-     - blocks in the list that setup has taken. The next one is shown on ``issue_*``.
+     - blocks in the list that setup has taken. The next one is shown on ``issue_*`` if it is below the page offset.
    * - done offset
      - 3
      - 0
@@ -253,8 +266,10 @@ An entry is in one of these states:
      - valid, abort hold running on it
      - the end of the hold, 9 cycles after the abort
 
-A header takes the lowest free entry and the lowest free pages in page order. For example, with pages 0, 3 and 5 to 7
-free, a block of three pages gets the page list 0, 3, 5. Row q of a block lies at coefficient row 32 page[q div 32] +
+A header takes the lowest free entry. The oldest listed block without pages takes the lowest free pages in page order
+once enough are free, in the cycle after its header at the earliest and never in an abort cycle. For example, with pages
+0, 3 and 5 to 7 free, a block of three pages gets the page list 0, 3, 5. A block of T = 0 takes none and counts as
+paged. Row q of a block lies at coefficient row 32 page[q div 32] +
 q mod 32.
 
 S is the block at the head of the list, or the tag after the newest block when the list is empty. When the head block
@@ -263,9 +278,9 @@ like S, so a triangle whose last plane is written in cycle c counts for admissio
 for the oldest listed block that still has triangles to write, which is S unless S has all its triangles and waits for
 its end or for ``issue_done``. The first header after a core reset sets S to its tag.
 
-Setup sees one block on ``issue_*``: the oldest listed block that it has not taken yet. It moves on when setup pulses
+Setup sees one block on ``issue_*``: the oldest listed block that it has not taken yet, once that block has its pages. It moves on when setup pulses
 ``issue_taken`` for the shown block. Setup takes a block once it has requested every record of the block before and has read
-the block before that to its end, so it reads at most two blocks at once, and it releases each block's ring space only after
+the block before that to its end, so it reads at most two blocks at once, and it releases each block's buffers only after
 that block's last read. ``issue_done`` comes after the block's ``issue_taken``.
 
 Coefficient write queue
@@ -307,20 +322,21 @@ Decoder writes against setup reads on a vertex bank
 
    * - Case
      - Outcome
-   * - setup reads a bank of the pair that the decoder writes next
-     - the read wins. The group is taken while both banks' write queues have room, and each bank writes its oldest
-       half in the next cycle without a read. A group waits only while a queue of its pair holds four halves, and a
-       record waits until every queue is empty
+   * - setup reads a bank of the pair that the decoder writes
+     - cannot happen: the decoder writes a pair only for the open block, after setup has released the block that was
+       in that buffer, and setup reads the open block only for records that count in ``block_records``, after its
+       last group. Should a read and a write meet on a bank, the read would win and that bank's half of the group
+       would not be written.
    * - setup's two read ports name one bank
      - port 0 wins, ``vertex_read_ready[1]`` is low and port 1 waits
-   * - setup reads the triangle ring while the decoder writes a record
+   * - setup reads the triangle RAM while the decoder writes a record
      - the read wins, and the record waits a cycle
    * - setup reads a slot that the decoder has not written
      - cannot happen: setup reads a block's vertices only for records that count in ``block_records``, and every vertex
        of a block is written before its first record counts
    * - the decoder would write over a slot or record that setup has not released
-     - cannot happen: the decoder waits while the ring's used space from the oldest unreleased block is at its limit
-       (510 of 512 groups, 254 of 256 records, two short of full because the room test lags a cycle)
+     - cannot happen: a header waits while both buffers hold blocks that setup has not released, and a block's words
+       and records fit in its own buffer by the stream limits (V (K + 2) <= 1024 and T <= 128)
 
 Read data returns two cycles after the request is taken, in request order for each port.
 
