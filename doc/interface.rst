@@ -380,8 +380,10 @@ pages are free from the next cycle.
      - it has read its rows in its cycles 2 and 3, before the release quad's cycle 2, so the free is safe
    * - a lookup of the released tag in the ``release_valid`` cycle
      - still hits
-   * - a header waits for the released pages
+   * - a header waits for the released entry
      - ``hdr_ready`` rises in the cycle after the free, and the header is taken then at the earliest
+   * - a block waits for the released pages
+     - it takes them in the first cycle in which they are free, and ``issue_*`` can show it from the next cycle
    * - a release names a tag that has no complete entry
      - ruled out by the admission rule. The entry of an aborted block is never freed by a release.
 
@@ -407,9 +409,11 @@ Admission against setup progress
 A header against a full table
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The front end waits at a header until ``hdr_ready``, which is registered. The header's page count is registered in the
-cycle after it is first offered, and ``hdr_ready`` is high from the cycle after that when a table entry is free, the
-block's pages are free and no abort hold is running. It falls in the cycle after a header is taken, so headers are taken
+The front end waits at a header until ``hdr_ready``, which is registered. The vertex store offers the header
+(``hdr_valid``) only while a buffer holds no block that setup has not released. The header's page count is registered
+in the cycle after it is first offered, and ``hdr_ready`` is high from the cycle after that when a table entry is free,
+the count is at most four and no abort hold is running. The entry keeps the count, and the block takes its pages later
+(Tile table). It falls in the cycle after a header is taken, so headers are taken
 at most every third cycle. The order of releases is free. A header that needs more than four pages (over 128 rows) is
 never taken, which the fabric contract rules out.
 
@@ -427,8 +431,9 @@ never taken, which the fabric contract rules out.
        that it drops), except while an abort item waits for a place. The port then takes beats until the FIFO holds
        eight.
    * - a fabric reset while a header waits for an entry
-     - the header stays and is taken when an entry and its pages are free. The abort item behind it takes one of the two
-       places and frees the entry and pages after the hold (An abort against a quad in flight).
+     - the header stays and is taken when an entry is free. The abort item behind it takes one of the two places and
+       frees the entry after the hold, with any pages that the block has taken by then (An abort against a quad in
+       flight).
    * - the resend behind that header
      - read ahead by the rule above, so the beats that the port takes before ``param_ready`` stays low depend on how
        many places the header's own items had filled before the reset. Blocks that the parser will drop wait in the
@@ -436,10 +441,10 @@ never taken, which the fabric contract rules out.
    * - quads while the resend waits
      - accepted for resident tiles by the admission rule, and refused for the cut tile, whose tag is S with W = 0
    * - the cut block's resent header
-     - taken like any header once the hold is over and an entry and its pages are free
+     - taken like any header once the hold is over and an entry is free
 
-The wait ends with the rasterizer's next release that leaves the cut block's pages free, and the rasterizer contract
-guarantees that release (specification, Resets).
+The wait ends with the rasterizer's next release, which frees an entry, and the rasterizer contract guarantees that
+release (specification, Resets).
 
 An abort against a quad in flight
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -453,8 +458,8 @@ because quads of S are admitted as soon as their triangle is written.
    * - Case
      - Outcome
    * - a quad of the block admitted in the abort cycle or before
-     - completes with correct results: the entry answers lookups and its pages stay reserved for 9 cycles after the abort
-       cycle, which covers the last row read of a K = 16 quad admitted in the abort cycle
+     - completes with correct results: the entry answers lookups and the pages that the block holds stay reserved for 9
+       cycles after the abort cycle, which covers the last row read of a K = 16 quad admitted in the abort cycle
    * - a quad of the block offered after the abort
      - refused while its triangle is not written again: if the block was S, W returns to 0 under the same tag
    * - planes of the block in the write queue, or arriving during the hold
@@ -467,7 +472,7 @@ because quads of S are admitted as soon as their triangle is written.
    * - a header offered during the hold
      - waits until the hold ends
    * - the block is sent again under the same tag
-     - it takes a new entry and pages like any header and starts from W = 0
+     - it takes a new entry like any header, then its pages, and starts from W = 0
 
 A configuration packet against a fabric reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -507,6 +512,7 @@ Resets against transfers in flight
      - as core reset
 
 After the flush ``param_ready`` rises only when both domains are out of reset, and the first beat offered then is taken.
-A core reset clears the tile table, the pages, the order list, the rings and the write queue. A fabric reset alone
+A core reset clears the tile table, the pages, the order list, the vertex store's held count, buffer choice and group
+row, and the coefficient write queue. A fabric reset alone
 leaves the tile table and setup's other blocks untouched, and the interpolator drops only the planes that its register file
 keeps, so that the block sent again reads its own planes.
