@@ -412,10 +412,10 @@ A header against a full table
 The front end waits at a header until ``hdr_ready``, which is registered. The vertex store offers the header
 (``hdr_valid``) only while a buffer holds no block that setup has not released. The header's page count is registered
 in the cycle after it is first offered, and ``hdr_ready`` is high from the cycle after that when a table entry is free,
-the count is at most four and no abort hold is running. The entry keeps the count, and the block takes its pages later
-(Tile table). It falls in the cycle after a header is taken, so headers are taken
-at most every third cycle. The order of releases is free. A header that needs more than four pages (over 128 rows) is
-never taken, which the fabric contract rules out.
+the count is at most four and no abort hold is running. ``hdr_ready`` falls in the cycle after a header is taken, so
+headers are taken at most every third cycle. The entry keeps the page count, and the block takes its pages later (Tile
+table). The order of releases is free. A header that needs more than four pages (over 128 rows) is never taken, which
+the fabric contract rules out.
 
 .. list-table::
    :header-rows: 1
@@ -513,6 +513,6 @@ Resets against transfers in flight
 
 After the flush ``param_ready`` rises only when both domains are out of reset, and the first beat offered then is taken.
 A core reset clears the tile table, the pages, the order list, the vertex store's held count, buffer choice and group
-row, and the coefficient write queue. A fabric reset alone
-leaves the tile table and setup's other blocks untouched, and the interpolator drops only the planes that its register file
-keeps, so that the block sent again reads its own planes.
+row, and the coefficient write queue. A fabric reset alone leaves the tile table and setup's other blocks untouched,
+and the interpolator drops only the planes that its register file keeps, so that the block sent again reads its own
+planes.
