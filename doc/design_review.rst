@@ -434,8 +434,7 @@ engineer other than the one who changed the RTL, and each fails on release 3.0's
    * - B2. With three new vertices a triangle at K = 2, setup's reads left the vertex store too few cycles to write
        the next block's groups, so each block's records arrived late and each tile started 16 cycles late.
      - serious
-     - The vertex store accepts a group whenever the ring has room and holds a half whose bank is being read until
-       that bank is free, in order.
+     - A group is written in the cycle it arrives, into the bank pair that setup is not reading (L1 and L3 below).
      - ``+test=sustained +case=sustained_k2_own`` (20 tiles of 128 four-quad triangles with three vertices of their
        own at K = 2), an extra bench of sign-off
    * - B3. ``setup_cycles_per_plane`` counted only intervals inside a block, and ``lane_throughput`` was taken where
@@ -473,23 +472,26 @@ each fails on release 4.0's RTL.
        on a vertex bank cost the decoder a cycle. With corners drawn from the whole block, the next block's records
        reached setup late and each tile started 24 to 100 cycles late (lane throughput 0.87 to 0.95).
      - serious
-     - Each bank has a write queue of four halves. A group waits only while a queue of its pair is full, and a
-       record waits until every queue is empty.
+     - Blocks fill the two bank pairs in turn, and a group is written in the cycle it arrives, because setup never
+       reads the pair that the decoder writes (L3).
      - ``+test=sustained`` on ``sustained_k2_random`` (K = 2, V = 192), ``sustained_k14_random`` (K = 14, V = 48)
        and ``sustained_k2_random_full`` (K = 2, V = 256), extra benches of sign-off; ``make -f tb/extra_benches.mk
-       sustained-sweep`` (every even K at half the vertex ring)
+       sustained-sweep`` (every even K with a full vertex buffer)
    * - L2. Two blocks of half the vertex ring, or of 128 records, did not fit in the rings together, because the
        pointers stopped a group short of the room register's lag. The last groups of the next block waited for setup
        to release the current one.
      - serious
-     - Both write pointers carry a lap bit, and the limits stand two writes short of full.
-     - ``sustained_k2_random_full`` and the sweep at K = 2 and K = 14; the vertex-ring turnover runs, which fail with
-       a limit one group higher, and fault ``vertex_ring_written_past_oldest``
+     - Each block has a buffer of its own, of 1024 words and 128 records, and a header waits only while both
+       buffers hold blocks that setup has not released.
+     - ``sustained_k2_random_full`` and the sweep at K = 2 and K = 14; the ring-turnover runs (``make -f
+       tb/extra_benches.mk ring-turnover``). No planted fault covers the buffer hand-over.
    * - L3. Records that name only vertices of one bank pair (at K = 2, only even vertices) make setup read that
        pair's banks in three of every four cycles, which leaves the decoder too few cycles for the next block's
        writes to that pair.
      - serious
-     - None. That pair's banks then have too few free cycles for one group a cycle, so no queue depth restores it.
-       It stays open.
-     - No committed run. Probes with the sustained generator gave lane throughput 0.864 at K = 2, V = 256 and 0.961
-       at V = 192, and 1.000 at K = 6, V = 128.
+     - Blocks fill the two bank pairs in turn, so setup reads one pair while the decoder fills the other, whichever
+       vertices the records name. Residency takes a header when an entry is free and gives the block its pages
+       later, so the decoder fills the next buffer while the tile before the one in setup still holds them.
+     - No committed run. Probes with the sustained generator on 20 tiles of four-quad triangles at K = 2 gave lane
+       throughput 1.000 with corners from the even vertices at V = 256 and from the odd ones at V = 192, against
+       0.864 and 0.961 on release 4.1's RTL.
