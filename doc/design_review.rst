@@ -401,8 +401,8 @@ pages without the RTL under test.
      - None in the design, whose behaviour is the one a user expects. A dropped block never takes or waits for an
        entry. It waits only behind the block that the reset cut while its header waited for an entry, because that
        block is closed in stream order. The parser reads ahead of the cut header only as the interface page's table
-       gives, quads of resident tiles are accepted meanwhile, no block is lost or reordered, and the resend goes on with the first release that
-       frees an entry and the cut block's pages, which the rasterizer contract guarantees.
+       gives, quads of resident tiles are accepted meanwhile, no block is lost or reordered, and the resend goes on
+       with the first release that frees an entry, which the rasterizer contract guarantees.
      - ``table_wait_tb`` (four runs: a cut header with one-page and with multi-page blocks, the cut tile's quads
        offered as soon as the contract allows, and no header waiting), an extra bench of sign-off and a run of
        ``make netlist-benches``; fault ``abort_lost_behind_full_table``

@@ -19,7 +19,7 @@ Test and sign-off
 ``bash .ci/run`` is the test command. It runs the model tests, sign-off's lock, design, bench, coverage and mutant
 checks, the flow through placement with its checks, equivalence of the placed netlist, sign-off's early checks, the
 stream checker's self-tests and the mutants of the configuration check, the table-wait, sustained-stream and
-abort-resend benches with their self-tests, the vertex-ring runs, the sustained sweep over every even K, the spare
+abort-resend benches with their self-tests, the ring-turnover runs, the sustained sweep over every even K, the spare
 check on the placed layout with its self-test, the four-state netlist check on the placed netlist, and the
 comparisons of release 4.1's abstract and timing models. The extra
 benches also run inside sign-off's coverage and mutant checks.
@@ -51,7 +51,7 @@ Commands
      - the extra benches alone in Verilator, which sign-off's configuration lists, each also under a target of its
        own (for example ``tag-reuse`` for case ``tag_reuse`` on the main testbench, ``reset-edges``, ``config-race``,
        ``table-wait``, ``sustained`` for the sustained cases on the main testbench, ``abort-resend``,
-       ``ring-turnover`` for large blocks that fill the vertex ring);
+       ``ring-turnover`` for large blocks that fill a vertex buffer);
        ``table-wait-selftest``, ``sustained-selftest`` and ``abort-resend-selftest`` show those benches failing on
        shifted expectations. ``sustained-sweep``, which sign-off does not list, generates a sustained case with
        records on random corners for every even K, with the largest V and T that the stream limits allow, and runs

@@ -124,9 +124,13 @@ quad until it is accepted and headers wait for pages, a stuck quad stops the str
 leave is found by this test.
 
 Left out of the message model: the timing of the pipeline (the pipeline model has it), the configuration and palette
-packets, the vertex and record rings (setup may write any triangle of a block once its header is taken, which allows more
-orders than the design), the FIFO flush handshake, and the length of the abort hold, which the model replaces by "until
-the quads in flight at the abort have read their rows".
+packets, the vertex and triangle buffers (setup may write any triangle of a block once its header is taken, which allows
+more orders than the design), the FIFO flush handshake, and the length of the abort hold, which the model replaces by
+"until the quads in flight at the abort have read their rows".
+
+Both models give a tile its pages together with its header. The design takes a header as soon as a table entry is free
+and gives the pages later to the oldest listed block without them (specification, Residency and admission), so a taken
+header whose block still waits for pages is in neither model.
 
 Pipeline model
 --------------
@@ -137,9 +141,9 @@ the port, the previous quad's last beat and the output room, then cycle 1 (looku
 register file entry 0 for one-beat quads, register file write), the release in cycle 4, cycles 5 to 8 as a delay line,
 the output register with the 16-entry buffer, the four-plane write queue that waits whenever the SRAMs are read, setup at
 one plane every two cycles, the tile table with its page allocation (lowest free pages first), and the registers that
-feed admission. The only stalls are the ones that the specification states: a queued write waits for a read, a header
-waits for pages, and ``cov_ready`` falls for the admission rule. ``frag_ready`` and the arrival of each tile end are
-chosen freely each cycle.
+feed admission. The only stalls are a queued write that waits for a read, a header that waits for pages, and
+``cov_ready`` falling for the admission rule. ``frag_ready`` and the arrival of each tile end are chosen freely each
+cycle.
 
 .. list-table:: Sizes
    :header-rows: 1
