@@ -269,8 +269,7 @@ An entry is in one of these states:
 A header takes the lowest free entry. The oldest listed block without pages takes the lowest free pages in page order
 once enough are free, in the cycle after its header at the earliest and never in an abort cycle. For example, with pages
 0, 3 and 5 to 7 free, a block of three pages gets the page list 0, 3, 5. A block of T = 0 takes none and counts as
-paged. Row q of a block lies at coefficient row 32 page[q div 32] +
-q mod 32.
+paged. Row q of a block lies at coefficient row 32 page[q div 32] + q mod 32.
 
 S is the block at the head of the list, or the tag after the newest block when the list is empty. When the head block
 completes, S moves to the next block in the cycle after, one block per cycle. W is the written count of S, registered
@@ -278,8 +277,8 @@ like S, so a triangle whose last plane is written in cycle c counts for admissio
 for the oldest listed block that still has triangles to write, which is S unless S has all its triangles and waits for
 its end or for ``issue_done``. The first header after a core reset sets S to its tag.
 
-Setup sees one block on ``issue_*``: the oldest listed block that it has not taken yet, once that block has its pages. It moves on when setup pulses
-``issue_taken`` for the shown block. Setup takes a block once it has requested every record of the block before and has read
+Setup sees one block on ``issue_*``: the oldest listed block that it has not taken yet, once that block has its pages.
+It moves on when setup pulses ``issue_taken`` for the shown block. Setup takes a block once it has requested every record of the block before and has read
 the block before that to its end, so it reads at most two blocks at once, and it releases each block's buffers only after
 that block's last read. ``issue_done`` comes after the block's ``issue_taken``.
 
