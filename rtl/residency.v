@@ -2,7 +2,7 @@
 //
 // A tile header takes a free entry, and the entry joins a list that keeps the incomplete blocks in stream
 // order, with the tile in setup (S) at its head. The oldest listed block without pages takes the lowest free
-// pages once enough are free, so that the decoder can fill the rings with a block while the tile before the
+// pages once enough are free, so that the decoder can fill a vertex buffer while the tile before the
 // one in setup still holds its pages. Setup is shown the next block with pages as soon as it has taken the
 // one before, and each written triangle counts for the oldest listed block that still has triangles to write.
 // A release frees a complete entry by tag, and an abort frees the block in progress after a hold that lets
