@@ -511,8 +511,9 @@ within 128 behind it breaks the stream contract, and the testbench's stream chec
 A block that the parser drops never takes a table entry and never waits for one, whether the table is full or not. It can
 still wait behind the block that a fabric reset cut while that block's header was waiting for a free entry. The cut block
 is closed in stream order: its header takes the first entry that frees, and the abort behind it frees the entry again 9
-cycles later, together with any pages that the block has taken by then. The parser reads ahead of the waiting header only as far as the interface document's
-section A header against a full table allows, and the port then takes beats until the FIFO holds eight, so
+cycles later, together with any pages that the block has taken by then. A header that waits only for a vertex buffer
+is taken once setup has read the older block in that buffer, which needs no release. The parser reads ahead of the
+waiting header only as far as the interface document's section A header against a full table allows, and the port then takes beats until the FIFO holds eight, so
 ``param_ready`` stays low from then on. Meanwhile quads of resident tiles are accepted
 as usual and their results leave in order, and quads of the cut tile are refused until its block has been sent again.
 When a release frees an entry, the cut block is closed, the parser drops the resent blocks that
