@@ -1,5 +1,6 @@
 # Protocol models in Murphi, checked with rumur outside CI
 
+BUILD ?= build
 MODEL_DIR := $(BUILD)/model
 MODEL_THREADS := 4
 MODEL_SECONDS := 300
