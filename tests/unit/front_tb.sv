@@ -653,8 +653,7 @@ module front_tb;
   // Setup model: reads each block back once its data counts as written, then releases it
   int           open_blocks [$];
   int           in_progress = -1;
-  int           expected_vertex_base = 0;
-  int           expected_triangle_base = 0;
+  int           expected_half = 0;
   int           reader_block = -1;
   int           next_slot;
   int           next_record;
@@ -701,8 +700,7 @@ module front_tb;
       port_expect[0].delete();
       port_expect[1].delete();
       record_expect.delete();
-      expected_vertex_base = 0;
-      expected_triangle_base = 0;
+      expected_half = 0;
       reader_vertex_valid <= 2'b00;
       reader_record_valid <= 1'b0;
       setup_release_valid <= 1'b0;
@@ -777,8 +775,7 @@ module front_tb;
             request_key[1] = -1;
             record_key = -1;
           end
-          expected_vertex_base = block_vertex_base[in_progress];
-          expected_triangle_base = block_triangle_base[in_progress];
+          expected_half = -1;
         end
         in_progress = -1;
       end
@@ -793,14 +790,20 @@ module front_tb;
           check(block_verified[b] == 0 || block_aborted[b] || core_reset_in_phase,
                 $sformatf("block %0d taken again after it was complete", b));
           check(hdr_triangles == block_t[b][7:0] && hdr_components == block_k[b][4:0], "header fields");
-          check(hdr_vertex_base == expected_vertex_base[10:0], $sformatf("vertex base %0d, expected %0d",
-                                                                       hdr_vertex_base, expected_vertex_base));
-          check(hdr_triangle_base == expected_triangle_base[7:0], "triangle base");
+          // Blocks take the two buffers in turn. After an abort the resend may take either buffer that setup has
+          // released.
+          check(hdr_vertex_base[9:0] == 10'd0 && hdr_triangle_base == {hdr_vertex_base[10], 7'd0},
+                $sformatf("bases %0d and %0d at the start of one buffer", hdr_vertex_base, hdr_triangle_base));
+          check(expected_half < 0 || hdr_vertex_base[10] == expected_half[0],
+                $sformatf("buffer %0d, expected %0d", hdr_vertex_base[10], expected_half));
+          foreach (open_blocks[i]) begin
+            check(block_vertex_base[open_blocks[i]] != hdr_vertex_base,
+                  $sformatf("header of block %0d into the buffer of unreleased block %0d", b, open_blocks[i]));
+          end
           block_vertex_base[b] = hdr_vertex_base;
           block_triangle_base[b] = hdr_triangle_base;
           block_ended[b] = 1'b0;
-          expected_vertex_base = (hdr_vertex_base + 4 * block_g[b]) % 2048;
-          expected_triangle_base = (hdr_triangle_base + block_t[b]) % 256;
+          expected_half = !hdr_vertex_base[10];
           open_blocks.push_back(b);
           in_progress = b;
         end
@@ -847,13 +850,15 @@ module front_tb;
               vertex_read_slot_1 <= (block_vertex_base[reader_block] / 2 + next_slot) % 1024;
             end
             next_slot++;
-          end else if ($urandom_range(0, 3) == 0) begin
+          end else if (reader_block >= 0 && vertices_available(reader_block) && $urandom_range(0, 3) == 0) begin
+            // Stray reads stay in the buffer of the block being read. Setup never reads the pair that the decoder
+            // fills, and a group write there loses its bank to a read.
             request_valid[p] = 1'b1;
             request_key[p] = -1;
             if (p == 0) begin
-              vertex_read_slot_0 <= $urandom_range(0, 1023);
+              vertex_read_slot_0 <= block_vertex_base[reader_block] / 2 + $urandom_range(0, 511);
             end else begin
-              vertex_read_slot_1 <= $urandom_range(0, 1023);
+              vertex_read_slot_1 <= block_vertex_base[reader_block] / 2 + $urandom_range(0, 511);
             end
           end
         end
@@ -997,7 +1002,7 @@ module front_tb;
     hdr_ready_percent = 100;
   endtask
 
-  // One block at a time, so the ring is empty and the reader idle while a block is decoded
+  // One block at a time, so both buffers are free and the reader idle while a block is decoded
   task automatic measure(int k, int code, int mode, int vertices, bit port_figure);
     int b;
     int first;
@@ -1137,8 +1142,8 @@ module front_tb;
     end
   endtask
 
-  // Setup falls behind: the ring fills with full-size blocks and the decoder must wait for releases.
-  task automatic phase_ring_full();
+  // Setup falls behind: two full-size blocks fill both buffers and the third header waits for a release.
+  task automatic phase_buffers_full();
     int stalled = 0;
     new_phase();
     hdr_ready_percent = 100;
@@ -1151,14 +1156,14 @@ module front_tb;
     start_stream();
     wait_core(2500);
     for (int i = 0; i < 200; i++) begin
-      if (store_valid && !store_ready && store_kind == 3'd0) begin
+      if (store_valid && !store_ready && store_kind == 3'd1 && !hdr_valid && open_blocks.size() == 2) begin
         stalled++;
       end
       wait_core(1);
     end
-    check(stalled == 200, $sformatf("decoder waits on a full ring (%0d of 200 cycles)", stalled));
+    check(stalled == 200, $sformatf("third header waits while both buffers are held (%0d of 200 cycles)", stalled));
     reader_paused = 1'b0;
-    wait_all_verified("ring full", 100000);
+    wait_all_verified("buffers full", 100000);
   endtask
 
   // Resets of either domain at random moments
@@ -1209,8 +1214,8 @@ module front_tb;
     if (test == "all" || test == "rate") begin
       phase_rate();
     end
-    if (test == "all" || test == "ring_full") begin
-      phase_ring_full();
+    if (test == "all" || test == "buffers_full") begin
+      phase_buffers_full();
     end
     if (test == "all" || test == "core_reset") begin
       phase_core_reset();
