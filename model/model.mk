@@ -1,10 +1,11 @@
 # Protocol models in Murphi, checked with rumur outside CI
 
+BUILD ?= build
 MODEL_DIR := $(BUILD)/model
 MODEL_THREADS := 4
 MODEL_SECONDS := 300
 MODEL_NAMES := residency quad_pipeline
-RESIDENCY_FAULTS := 1 2 3 4 5 6
+RESIDENCY_FAULTS := 1 2 3 4 5 6 7
 QUAD_PIPELINE_FAULTS := 1 2 3 4 5
 MODEL_CC := cc -std=c11 -O2 -mcx16
 
