@@ -59,9 +59,9 @@ compare-abstract-selftest: $(ABSTRACT_RELEASE_BASE) $(ABSTRACT_RELEASE_NEW) scri
 	[ $$failed -eq 0 ]
 
 # Timing models
-# Each corner's model is compared with release 4.0's and held against the interface budgets of the integration
+# Each corner's model is compared with release 4.1's and held against the interface budgets of the integration
 # notes. Set LIBERTY_NEW_DIR and LIBERTY_NEW_NAME to committed models to run both targets without a layout.
-LIBERTY_BASE_RELEASE ?= 4.0
+LIBERTY_BASE_RELEASE ?= 4.1
 LIBERTY_BASE_DIR ?= views
 LIBERTY_BASE_NAME ?= $(DESIGN_TOP)-$(LIBERTY_BASE_RELEASE)
 LIBERTY_NEW_DIR ?= $(VIEWS_DIR)
@@ -72,14 +72,14 @@ LIBERTY_NEW_NAME ?= $(VIEW_NAME)
 LIBERTY_BUDGETS := --period clk=909 --period fabric_clk=1250 --budget param=690 --budget cov=365 --budget frag=410 \
     --budget scan=40% --uncertainty 30 --hold-uncertainty 8 --derate 5 --load 4 --load param_ready=10 --slew 20
 
-# Mean clock arrival at the registers of release 4.1's layout, sign-off's clock figures in run F3 (integration
+# Mean clock arrival at the registers of release 4.2's layout, sign-off's clock figures in run B2 (integration
 # notes, Clocks). The script moves these by another model's change in insertion delay, so the base release is held
 # to the same arrivals shifted to its own tree.
 LIBERTY_ARRIVAL_DIR ?= views
-LIBERTY_ARRIVAL_NAME ?= $(DESIGN_TOP)-4.1
-LIBERTY_ARRIVAL_slow ?= clk=243.5 fabric_clk=130.5
-LIBERTY_ARRIVAL_typical ?= clk=179.5 fabric_clk=95.5
-LIBERTY_ARRIVAL_fast ?= clk=142.8 fabric_clk=75.6
+LIBERTY_ARRIVAL_NAME ?= $(DESIGN_TOP)-4.2
+LIBERTY_ARRIVAL_slow ?= clk=246.6 fabric_clk=126.8
+LIBERTY_ARRIVAL_typical ?= clk=180.7 fabric_clk=93.1
+LIBERTY_ARRIVAL_fast ?= clk=143.1 fabric_clk=73.8
 
 # old model, new model, corner
 compare_liberty = python3 scripts/compare_liberty.py $(1) $(2) $(LIBERTY_BUDGETS) \

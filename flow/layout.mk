@@ -59,8 +59,9 @@ VIEW_CORNERS := slow typical fast
 # The abstract and timing models are named after the release that the sources make, so that those of releases 1.0
 # (views/attr_interp.lef, views/attr_interp_*.lib), 1.1 (views/attr_interp-1.1_*.lib), 2.0
 # (views/attr_interp-2.0.lef, views/attr_interp-2.0_*.lib), 3.0 (views/attr_interp-3.0.lef,
-# views/attr_interp-3.0_*.lib) and 4.0 (views/attr_interp-4.0.lef, views/attr_interp-4.0_*.lib) stay beside them.
-VIEW_RELEASE := 4.1
+# views/attr_interp-3.0_*.lib), 4.0 (views/attr_interp-4.0.lef, views/attr_interp-4.0_*.lib) and 4.1
+# (views/attr_interp-4.1.lef, views/attr_interp-4.1_*.lib) stay beside them.
+VIEW_RELEASE := 4.2
 VIEW_NAME := $(DESIGN_TOP)-$(VIEW_RELEASE)
 COMMITTED_VIEWS := $(VIEWS_DIR)/$(VIEW_NAME).lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(VIEW_NAME)_$(corner).lib)
 

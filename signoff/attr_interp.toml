@@ -68,10 +68,10 @@ scheme = "reset"
 from = ["u_core_reset_sync.stage2"]
 reason = "the synchronized core reset reaches the fabric side only through a second synchronizer, which starts the flush there"
 
-# Release 4.1's targets beside the locked limits
-# Release 4.1 is release 4.0 with write queues in the vertex store and rings that fill to their last slot. The
-# workload may take no longer than on release 4.0 (9,593.131 ns, run H). The queues add about a thousand flops, and
-# standard-cell power, total power, leakage and the cells placed are recorded.
+# Release 4.2's targets beside the locked limits
+# Release 4.2 fills two vertex buffers in turn, one a bank pair, and gives a block its pages after its header. The
+# workload may take no longer than on release 4.0 (9,593.131 ns, run H), and standard-cell power, total power,
+# leakage and the cells placed are recorded.
 
 [[goal]]
 figure = "standard_cell_power_mw"
@@ -111,17 +111,17 @@ figure = "setup_slack_shift_SS_ns"
 min = 0.0
 
 # Views for the integrator
-# The committed abstract and timing models of release 4.1 must equal those that make views builds from the final
+# The committed abstract and timing models of release 4.2 must equal those that make views builds from the final
 # layout. The abstract's pins are also held to release 2.0's names, directions, layers, sides and order
 # (make compare-abstract).
 
 [[rebuilt]]
-committed = "views/attr_interp-4.1.lef"
-built = "$views/attr_interp-4.1.lef"
+committed = "views/attr_interp-4.2.lef"
+built = "$views/attr_interp-4.2.lef"
 
 [[rebuilt]]
-committed = "views/attr_interp-4.1_*.lib"
-built = "$views/attr_interp-4.1_*.lib"
+committed = "views/attr_interp-4.2_*.lib"
+built = "$views/attr_interp-4.2_*.lib"
 
 # Benches beside the main testbench, which the coverage and mutation checks run with it (tb/extra_benches.mk runs
 # them alone): tile tags that return after release, every output at the edges of each reset, configuration
