@@ -1885,14 +1885,16 @@ def wander_vertices(tile, count, positions, values):
     check_no_collinear(points)
 
 
-def random_records(tile, triangles):
-    """Records on three vertices drawn from the whole block, each with four of its covered quads back to back.
+def random_records(tile, triangles, corners=(1, 0)):
+    """Records on three vertices drawn from one residue class of the vertex index (modulus, residue), the whole
+    block by default, each with four of its covered quads back to back.
 
     Two vertices that follow each other without a jump lie within half a pixel in each coordinate, so not every
     triple covers four quads. A triple whose triangle covers fewer is drawn again, about one in seven at V = 192
     and 256 and one in five at V = 48."""
+    modulus, residue = corners
     while len(tile.triangles) < triangles:
-        indices = tile.rng.sample(range(len(tile.vertices)), 3)
+        indices = tile.rng.sample(range(residue, len(tile.vertices), modulus), 3)
         quads = coverage(*(tile.point(index) for index in indices))
         if len(quads) >= 4:
             start = tile.rng.randrange(len(quads) - 3)
@@ -1929,7 +1931,7 @@ def palette_share(beats, placement, components, width):
     return palette_words / count
 
 
-def case_sustained_random(name, seed, components, triangles, vertices, tiles=SUSTAINED_TILES):
+def case_sustained_random(name, seed, components, triangles, vertices, tiles=SUSTAINED_TILES, corners=(1, 0)):
     case = Case(name, seed)
     rng = case.rng
     positions, values = wander_palette(rng)
@@ -1939,7 +1941,7 @@ def case_sustained_random(name, seed, components, triangles, vertices, tiles=SUS
     for _ in range(tiles):
         tile = case.tile()
         wander_vertices(tile, vertices, positions, values)
-        random_records(tile, triangles)
+        random_records(tile, triangles, corners)
         check_four_quads(tile)
         blocks.append(case.add(tile))
 
@@ -2102,8 +2104,10 @@ def write_abort_resend(root):
 # the 128 records repeat 32 triangles, which share corners in pairs (V = 64) or have three of their own (V = 96).
 # The random cases draw each record's corners from the whole block: at K = 2 from V = 192 and from V = 256, which
 # is half the vertex ring, and at K = 14 from V = 48. The long cases carry a fabric reset in their first tiles,
-# and the tiles that the fabric sends again after it do not count towards the window.
+# and the tiles that the fabric sends again after it do not count towards the window. The class cases draw
+# every corner at K = 2 from the even vertices of V = 256 or from the odd ones of V = 192, over 14 tiles.
 SUSTAINED_LONG_TILES = 26
+SUSTAINED_CLASS_TILES = 14
 
 EXTRA_CASES = {
     "sustained_k16": lambda: case_sustained("sustained_k16", 0x5EED0011, 16, 16, False, None),
@@ -2120,6 +2124,10 @@ EXTRA_CASES = {
     "sustained_k14_random": lambda: case_sustained_random("sustained_k14_random", 0x5EED0019, 14, 18, 48),
     "sustained_k2_random_full": lambda: case_sustained_random("sustained_k2_random_full", 0x5EED001A, 2, 128,
                                                               256),
+    "sustained_k2_even": lambda: case_sustained_random("sustained_k2_even", 0x5EED001B, 2, 128, 256,
+                                                       SUSTAINED_CLASS_TILES, (2, 0)),
+    "sustained_k2_odd": lambda: case_sustained_random("sustained_k2_odd", 0x5EED001C, 2, 128, 192,
+                                                      SUSTAINED_CLASS_TILES, (2, 1)),
     "ring_turnover_k1": lambda: case_ring_turnover("ring_turnover_k1", 0x5EED0021, 1, 1),
     "ring_turnover_k2": lambda: case_ring_turnover("ring_turnover_k2", 0x5EED0022, 2, 1),
     "ring_turnover_k16": lambda: case_ring_turnover("ring_turnover_k16", 0x5EED0023, 16, 1),
@@ -2148,13 +2156,17 @@ def build(name):
 
 
 # Sustained cases of any shape, generated at build time for the sweep over K. The name and the seed follow from the
-# shape, so the same shape always gives the same vectors.
+# shape and the corner class, so the same shape always gives the same vectors. A class joins them only when it is
+# not the whole block, so that the whole-block cases keep the vectors that they had before classes existed.
 
 def sustained_shape(text):
+    fields = text.split(",")
+    if len(fields) == 3:
+        fields += ["1", "0"]
     try:
-        components, triangles, vertices = (int(field) for field in text.split(","))
+        components, triangles, vertices, modulus, residue = (int(field) for field in fields)
     except ValueError:
-        raise argparse.ArgumentTypeError(f"{text}: expected K,T,V") from None
+        raise argparse.ArgumentTypeError(f"{text}: expected K,T,V or K,T,V,M,R") from None
     if not 1 <= components <= model.MAX_COMPONENTS:
         raise argparse.ArgumentTypeError(f"{text}: K must be 1 to {model.MAX_COMPONENTS}")
     if triangles < 1 or triangles * -(-components // 2) > model.MAX_ROWS:
@@ -2162,13 +2174,18 @@ def sustained_shape(text):
     if vertices < 3 or vertices * (components + 2) > model.MAX_BLOCK_WORDS:
         raise argparse.ArgumentTypeError(f"{text}: V must be at least 3 and V (K + 2) at most "
                                          f"{model.MAX_BLOCK_WORDS}")
-    return components, triangles, vertices
+    if modulus < 1 or not 0 <= residue < modulus or len(range(residue, vertices, modulus)) < 3:
+        raise argparse.ArgumentTypeError(f"{text}: R must be below M and leave at least three of the V vertices")
+    return components, triangles, vertices, modulus, residue
 
 
-def build_sustained(components, triangles, vertices):
+def build_sustained(components, triangles, vertices, modulus=1, residue=0):
     name = f"sustained_k{components}_t{triangles}_v{vertices}"
     seed = 0x5EED00000000 | components << 24 | triangles << 12 | vertices
-    return render(*case_sustained_random(name, seed, components, triangles, vertices))
+    if modulus > 1:
+        name += f"_m{modulus}_r{residue}"
+        seed |= (modulus << 4 | residue) << 48
+    return render(*case_sustained_random(name, seed, components, triangles, vertices, corners=(modulus, residue)))
 
 
 def summary(vectors):
@@ -2184,9 +2201,10 @@ def main():
                         help="case names, those in tests/cases by default")
     parser.add_argument("--out", help="folder that receives one folder per case, instead of tests/cases or "
                                       "tests/extra_cases")
-    parser.add_argument("--sustained", metavar="K,T,V", type=sustained_shape, action="append", default=[],
+    parser.add_argument("--sustained", metavar="K,T,V[,M,R]", type=sustained_shape, action="append", default=[],
                         help="a sustained case with records on random corners, T triangles and V vertices a "
-                             "block at K components, into --out")
+                             "block at K components, into --out. With M and R every corner is a vertex whose "
+                             "index is R modulo M.")
     arguments = parser.parse_args()
     if arguments.sustained and not arguments.out:
         parser.error("--sustained needs --out")
