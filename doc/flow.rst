@@ -53,9 +53,10 @@ Commands
        ``table-wait``, ``sustained`` for the sustained cases on the main testbench, ``abort-resend``,
        ``ring-turnover`` for large blocks that fill the vertex ring);
        ``table-wait-selftest``, ``sustained-selftest`` and ``abort-resend-selftest`` show those benches failing on
-       shifted expectations. ``sustained-sweep``, which sign-off does not list, generates a sustained case with
-       records on random corners for every even K, with the largest V and T that the stream limits allow, and runs
-       the main testbench on each
+       shifted expectations. ``sustained-sweep``, which sign-off does not list, generates three sustained cases
+       for every even K, with the largest V and T that the stream limits allow, whose records take random corners
+       from the whole block, from one class of the vertex index modulo 2 and from one class modulo 4, and runs the
+       main testbench on each
    * - ``make netlist-xcheck``, ``netlist-xcheck-strict``, ``netlist-xcheck-selftest``, ``netlist-benches``
      - the final netlist (``XCHECK_NETLIST``) in four states from an all-unknown start: no unknown result bit on a
        valid beat, the same with strict flop models, the check failing on planted copies, and the extra benches on

@@ -130,15 +130,19 @@ ring-turnover: $(EXTRA_DIR)/attr_interp_tb/bench
 	$(call extra_bench_runs,ring-turnover,$<,$(RING_TURNOVER_RUNS))
 
 # Sustained sweep over every even K, each case with the largest V that keeps V (K + 2) <= 1024 and the largest T
-# that keeps T ceil(K/2) <= 128. The generator names each case after its shape and seeds it from the shape.
+# that keeps T ceil(K/2) <= 128. At each K one case draws corners from the whole block, one from a class of the
+# vertex index modulo 2 and one from a class modulo 4. The class moves with K (K/2 modulo 2 and modulo 4), so the
+# sweep covers both classes modulo 2 and all four modulo 4. The generator names each case after its shape and
+# class and seeds it from them.
 SWEEP_DIR := $(EXTRA_DIR)/sweep_cases
 SWEEP_CASES := $(shell for k in 2 4 6 8 10 12 14 16; do \
-    echo sustained_k$${k}_t$$((128 / ((k + 1) / 2)))_v$$((1024 / (k + 2))); done)
+    shape=sustained_k$${k}_t$$((128 / ((k + 1) / 2)))_v$$((1024 / (k + 2))); \
+    echo $$shape $${shape}_m2_r$$((k / 2 % 2)) $${shape}_m4_r$$((k / 2 % 4)); done)
 SWEEP_RUNS := $(foreach case,$(SWEEP_CASES),+test=sustained,+case=$(case))
 
 $(SWEEP_DIR)/sustained_%/expect.hex: model/make_cases.py model/attr_interp_model.py
 	@mkdir -p $(SWEEP_DIR)
-	@PYTHONDONTWRITEBYTECODE=1 python3 model/make_cases.py --sustained $$(echo $* | tr -d 'ktv' | tr '_' ',') \
+	@PYTHONDONTWRITEBYTECODE=1 python3 model/make_cases.py --sustained $$(echo $* | tr -d 'ktvmr' | tr '_' ',') \
 	    --out $(SWEEP_DIR)
 
 sustained-sweep: $(EXTRA_DIR)/attr_interp_tb/bench $(SWEEP_CASES:%=$(SWEEP_DIR)/%/expect.hex)
