@@ -257,8 +257,8 @@ command = "make -f tb/extra_benches.mk table-wait"
 says = "BENCH FAIL param_ready high while the resend waits behind the cut header"
 
 [[fault]]
-name = "vertex_ring_written_past_oldest"
-patch = "tests/faults/vertex_ring_past_oldest.patch"
+name = "vertex_buffer_taken_while_held"
+patch = "tests/faults/vertex_buffer_taken_while_held.patch"
 command = "make -f tb/extra_benches.mk ring-turnover"
 says = "ring-turnover +test=ring_turnover +case=ring_turnover_k2: FAIL"
 
