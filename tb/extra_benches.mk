@@ -38,7 +38,9 @@ SUSTAINED_RUNS := \
     +test=sustained,+case=sustained_k2_own_long,+fabric_reset_quad=80 \
     +test=sustained,+case=sustained_k2_random \
     +test=sustained,+case=sustained_k14_random \
-    +test=sustained,+case=sustained_k2_random_full
+    +test=sustained,+case=sustained_k2_random_full \
+    +test=sustained,+case=sustained_k2_even,+window_first=5,+window_tiles=10 \
+    +test=sustained,+case=sustained_k2_odd,+window_first=5,+window_tiles=10
 ABORT_RESEND_RUNS := \
     +test=late,+components=14 \
     +test=straight,+components=14 \
@@ -128,15 +130,19 @@ ring-turnover: $(EXTRA_DIR)/attr_interp_tb/bench
 	$(call extra_bench_runs,ring-turnover,$<,$(RING_TURNOVER_RUNS))
 
 # Sustained sweep over every even K, each case with the largest V that keeps V (K + 2) <= 1024 and the largest T
-# that keeps T ceil(K/2) <= 128. The generator names each case after its shape and seeds it from the shape.
+# that keeps T ceil(K/2) <= 128. At each K one case draws corners from the whole block, one from a class of the
+# vertex index modulo 2 and one from a class modulo 4. The class moves with K (K/2 modulo 2 and modulo 4), so the
+# sweep covers both classes modulo 2 and all four modulo 4. The generator names each case after its shape and
+# class and seeds it from them.
 SWEEP_DIR := $(EXTRA_DIR)/sweep_cases
 SWEEP_CASES := $(shell for k in 2 4 6 8 10 12 14 16; do \
-    echo sustained_k$${k}_t$$((128 / ((k + 1) / 2)))_v$$((1024 / (k + 2))); done)
+    shape=sustained_k$${k}_t$$((128 / ((k + 1) / 2)))_v$$((1024 / (k + 2))); \
+    echo $$shape $${shape}_m2_r$$((k / 2 % 2)) $${shape}_m4_r$$((k / 2 % 4)); done)
 SWEEP_RUNS := $(foreach case,$(SWEEP_CASES),+test=sustained,+case=$(case))
 
 $(SWEEP_DIR)/sustained_%/expect.hex: model/make_cases.py model/attr_interp_model.py
 	@mkdir -p $(SWEEP_DIR)
-	@PYTHONDONTWRITEBYTECODE=1 python3 model/make_cases.py --sustained $$(echo $* | tr -d 'ktv' | tr '_' ',') \
+	@PYTHONDONTWRITEBYTECODE=1 python3 model/make_cases.py --sustained $$(echo $* | tr -d 'ktvmr' | tr '_' ',') \
 	    --out $(SWEEP_DIR)
 
 sustained-sweep: $(EXTRA_DIR)/attr_interp_tb/bench $(SWEEP_CASES:%=$(SWEEP_DIR)/%/expect.hex)
@@ -163,8 +169,9 @@ define selftest_runs
 	[ $$failed -eq 0 ]
 endef
 
-# The window checks on the sustained case that shares its corners and after a fabric reset, the window after a
-# fabric reset started at the aborted tile, and the workload's check that setup starts the window without a lead
+# The window checks on the sustained case that shares its corners, after a fabric reset and on a placed window,
+# the window after a fabric reset started at the aborted tile, a placed window's beat count, and the workload's
+# check that setup starts the window without a lead
 SUSTAINED_SELFTESTS := \
     +test=sustained,+case=sustained_k16_shared,+selftest=window_end:lane_throughput:.1.cycles.of.the.window \
     +test=sustained,+case=sustained_k16_shared,+selftest=setup_bound:over.the.31.of.two.cycles.a.plane \
@@ -173,6 +180,8 @@ SUSTAINED_SELFTESTS := \
     +test=sustained,+case=sustained_k16_long,+fabric_reset_quad=16,+selftest=setup_bound:over.the.31.of.two.cycles.a.plane \
     +test=sustained,+case=sustained_k2_own_long,+fabric_reset_quad=80,+cov_gaps=10:quads.offered.after.the.cycle \
     +test=sustained,+case=sustained_k2_own_long,+fabric_reset_quad=80,+selftest=resend_window:cycles.of.the.window.without.a.beat \
+    +test=sustained,+case=sustained_k2_even,+window_first=5,+window_tiles=10,+selftest=window_end:lane_throughput:.1.cycles.of.the.window \
+    +test=sustained,+case=sustained_k2_odd,+window_first=5,+window_tiles=10,+selftest=window_beats:lane_throughput:.5120.beats.in.the.window \
     +test=workload,+selftest=lead:setup.had.a.lead
 
 sustained-selftest: $(EXTRA_DIR)/attr_interp_tb/bench
