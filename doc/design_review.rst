@@ -456,9 +456,9 @@ engineer other than the one who changed the RTL, and each fails on release 3.0's
 Large blocks against setup's reads
 ----------------------------------
 
-One defect of release 4.0 was found at its ports, in sustained streams whose records draw their corners from the
-whole block. The tests were written from the specification by an engineer other than the one who changed the RTL, and
-each fails on release 4.0's RTL.
+Defects of release 4.0 (L1, L2) and of release 4.1 (L3) were found at the ports, in sustained streams whose records
+draw their corners from the whole block or from one bank pair. The tests were written from the specification by an
+engineer other than the one who changed the RTL, and each fails on the RTL of the release that it was found in.
 
 .. list-table::
    :header-rows: 1
@@ -484,7 +484,8 @@ each fails on release 4.0's RTL.
      - Each block has a buffer of its own, of 1024 words and 128 records, and a header waits only while both
        buffers hold blocks that setup has not released.
      - ``sustained_k2_random_full`` and the sweep at K = 2 and K = 14; the ring-turnover runs (``make -f
-       tb/extra_benches.mk ring-turnover``). No planted fault covers the buffer hand-over.
+       tb/extra_benches.mk ring-turnover``), which fail with fault ``vertex_buffer_taken_while_held`` (a header taken while
+       both buffers are held)
    * - L3. Records that name only vertices of one bank pair (at K = 2, only even vertices) make setup read that
        pair's banks in three of every four cycles, which leaves the decoder too few cycles for the next block's
        writes to that pair.
@@ -492,6 +493,7 @@ each fails on release 4.0's RTL.
      - Blocks fill the two bank pairs in turn, so setup reads one pair while the decoder fills the other, whichever
        vertices the records name. Residency takes a header when an entry is free and gives the block its pages
        later, so the decoder fills the next buffer while the tile before the one in setup still holds them.
-     - No committed run. Probes with the sustained generator on 20 tiles of four-quad triangles at K = 2 gave lane
-       throughput 1.000 with corners from the even vertices at V = 256 and from the odd ones at V = 192, against
-       0.864 and 0.961 on release 4.1's RTL.
+     - ``+test=sustained`` on ``sustained_k2_even`` (K = 2, V = 256, corners from the even vertices) and
+       ``sustained_k2_odd`` (V = 192, odd vertices), extra benches of sign-off, which give 0.869 and 0.963 on release
+       4.1's RTL and 1.000 on release 4.2's; the sweep's cases with corners from one class of the vertex index
+       modulo 2 and modulo 4 at every even K; the page hand-over check of ``+test=early_release``
