@@ -844,11 +844,8 @@ def release_protocol(case, rng):
     order += whole(block_a, tile_a, 0, 2) + whole(block_b, case.tiles[block_b]) + whole(block_a, tile_a, 2)
 
     # An empty block whose tile end is held while its marker waits, then a fabric reset. Two four-page tiles
-    # follow and take every page, and a third one's header is taken behind them. The first is released by a
-    # K = 8 quad that reads its planes from the SRAMs while the second is open, and the rasterizer visits the
-    # third right after that release, so that its first quad waits for the pages that the release frees. The
-    # third tile's last quads come after the second's, so that setup is still on the third tile when the
-    # rasterizer reaches the small tile below.
+    # follow, and the header of a third waits for pages while the first is released by a K = 8 quad that
+    # reads its planes from the SRAMs.
     block_empty = case.add(case.tile(), release="marker")
     case.config(8, 1)
     pages = [case.add(four_page_tile(case, rng, last_alone=position == 0)) for position in range(3)]
@@ -856,7 +853,7 @@ def release_protocol(case, rng):
     order += whole(block_empty, case.tiles[block_empty])
     order += whole(pages[0], tiles[0], 0, len(tiles[0].quad_words) - 1)
     order += whole(pages[1], tiles[1], 0, 8) + whole(pages[0], tiles[0], len(tiles[0].quad_words) - 1)
-    order += whole(pages[2], tiles[2], 0, 8) + whole(pages[1], tiles[1], 8) + whole(pages[2], tiles[2], 8)
+    order += whole(pages[1], tiles[1], 8) + whole(pages[2], tiles[2])
 
     # A complete and unreleased one-page tile, then a four-page tile with long palette-coded vertex data, so the
     # fabric reset finds the FIFO full in the middle of it

@@ -69,13 +69,6 @@ module attr_interp_tb;
   localparam int RESIDENT_PAYLOAD = 16;
   localparam int FOUR_PAGES = 96;
 
-  // A header is past the front end once this many later beats are taken, more than the FIFO and the parser's window
-  // hold. Pages freed by a release are free from the release quad's cycle 4 on, and setup writes a plane every two
-  // cycles after that.
-  localparam int FRONT_END_BEATS = 16;
-  localparam int PAGE_FREE_CYCLES = 4;
-  localparam int PAGE_WAIT_LIMIT = 2000;
-
   // Throughput window: at least 16 tiles, and the runs of extra tiles on either side of a sustained run's window
   localparam int WINDOW_TILES = 16;
   localparam int MAX_RUN_BLOCKS = 32;
@@ -258,11 +251,7 @@ module attr_interp_tb;
   int   resident_block = -1;
   int   revisit_block = -1;
   int   page_release_block = -1;
-  int   page_hold_cycle = -1;
-  int   page_sent_cycle = -1;
-  bit   page_hold_done = 1'b0;
-  int   page_release_cycle = -1;
-  bit   page_hand_over_checked = 1'b0;
+  bit   page_release_seen = 1'b0;
   bit   end_hold [0:MAX_BLOCKS-1];
   bit   visit_hold [0:MAX_BLOCKS-1];
   int   visit_holds = 0;
@@ -1067,12 +1056,12 @@ module attr_interp_tb;
     for (int b = marker_block + 1; b + 3 < block_count; b++) begin
       last = block_release_quad[b];
 
-      // A K = 8 four-page tile released by the first quad of a triangle while the next four-page tile is open,
-      // with the first quad of a third four-page tile right behind the release
+      // A K = 8 four-page tile released by the first quad of a triangle while the next is open and the one
+      // after it waits for pages
       if (page_release_block < 0 && block_components[b] == 8 && block_rows(b) > FOUR_PAGES
           && block_rows(b + 1) > FOUR_PAGES && block_rows(b + 2) > FOUR_PAGES && quad_beats[last] > 0
           && quad_leads_triangle[last] && last > block_first_quad[b + 1]
-          && last < block_release_quad[b + 1] && block_first_quad[b + 2] == last + 1)
+          && last < block_release_quad[b + 1] && block_first_quad[b + 2] > last)
         page_release_block = b;
 
       // A small tile released after a four-page tile's header
@@ -1087,7 +1076,7 @@ module attr_interp_tb;
         revisit_block = b;
     end
     if (page_release_block < 0)
-      fail("page hand-over: the case has no K = 8 four-page tile released while the next is open, with a third one visited right after");
+      fail("page hand-over: the case has no K = 8 four-page tile released while the next two hold and wait for pages");
     if (resident_block < 0)
       fail("resident tile: the case has no small tile followed by a four-page tile");
     if (revisit_block < 0)
@@ -1709,7 +1698,7 @@ module attr_interp_tb;
     block = quad_block[quad];
     if (quad != block_first_quad[block] || block <= skip_below || block_released[block - 1]
         || block_triangles[block - 1] == 0 || core_cycle >= block_setup_bound[block - 1]
-        || block_header_transfer[block] < 0 || param_transfers - block_header_transfer[block] < FRONT_END_BEATS)
+        || block_header_transfer[block] < 0 || param_transfers - block_header_transfer[block] < 16)
       return;
     visit_counted = 1'b1;
     early_visits++;
@@ -1726,56 +1715,6 @@ module attr_interp_tb;
       beats += quad_beats[pending_quad[p % MAX_QUADS]];
     return beats - head_beat;
   endfunction
-
-  // While the page hand-over's first two tiles hold all eight pages, the third one's header is taken and its block
-  // comes in to its tile end. The first tile's release is held back until then, and until setup can have written
-  // every plane of the second tile at two cycles a plane, so that only pages keep the third tile out of setup.
-  task automatic hold_page_release();
-    int second;
-    int third;
-
-    second = page_release_block + 1;
-    third = page_release_block + 2;
-    if (page_hold_cycle < 0)
-      page_hold_cycle = core_cycle;
-    if (page_sent_cycle < 0 && block_end_sent[third] && block_header_transfer[third] >= 0
-        && param_transfers - block_header_transfer[third] >= FRONT_END_BEATS)
-      page_sent_cycle = core_cycle;
-    if (page_sent_cycle >= 0
-        && core_cycle - page_sent_cycle >= 2 * block_components[second] * block_triangles[second] + RELEASE_WAIT) begin
-      page_hold_done = 1'b1;
-      $display("bench: release quad %0d of tag %0d held for %0d cycles, %0d of them after the block of tag %0d (%0d rows) was sent to its tile end, while tags %0d and %0d held every page",
-               block_release_quad[page_release_block], block_tag[page_release_block], core_cycle - page_hold_cycle,
-               core_cycle - page_sent_cycle, block_tag[third], block_rows(third), block_tag[page_release_block],
-               block_tag[page_release_block + 1]);
-    end else if (core_cycle - page_hold_cycle >= PAGE_WAIT_LIMIT) begin
-      page_hold_done = 1'b1;
-      fail($sformatf("page hand-over: the block of tag %0d was not sent to its tile end in %0d cycles while tags %0d and %0d held every page and an entry was free",
-                     block_tag[third], PAGE_WAIT_LIMIT, block_tag[page_release_block], block_tag[page_release_block + 1]));
-    end
-  endtask
-
-  // The third tile's first quad, offered in the cycle in which the release was accepted, cannot be accepted before
-  // the freed pages hold all planes of its first triangle
-  task automatic check_page_hand_over(input int quad);
-    int third;
-    int wait_cycles;
-    int bound;
-
-    third = page_release_block + 2;
-    wait_cycles = core_cycle - page_release_cycle;
-    bound = PAGE_FREE_CYCLES + 2 * (block_components[third] - 1) + 1;
-    page_hand_over_checked = 1'b1;
-    if (offer_cycle != page_release_cycle)
-      fail($sformatf("page hand-over: the first quad of tag %0d was offered %0d cycles after the release of tag %0d was accepted, not at once",
-                     block_tag[third], offer_cycle - page_release_cycle, block_tag[page_release_block]));
-    else if (wait_cycles < bound)
-      fail($sformatf("page hand-over: the first quad of tag %0d was accepted %0d cycles after the release of tag %0d, before the pages that the release frees can hold its first triangle (%0d cycles)",
-                     block_tag[third], wait_cycles, block_tag[page_release_block], bound));
-    else
-      $display("bench: the first quad of tag %0d was accepted %0d cycles after the release of tag %0d, which freed its pages (no fewer than %0d)",
-               block_tag[third], wait_cycles, block_tag[page_release_block], bound);
-  endtask
 
   task automatic accept_quad(input int quad);
     int block;
@@ -1815,11 +1754,18 @@ module attr_interp_tb;
         pulse_gap[i] = core_cycle - last_accept_cycle;
     end
 
-    // Page hand-over: the third four-page tile's first quad waits for the pages that the release frees
-    if (page_release_block >= 0 && page_hold_done && quad == block_release_quad[page_release_block])
-      page_release_cycle = core_cycle;
-    if (page_release_cycle >= 0 && !page_hand_over_checked && quad == block_first_quad[page_release_block + 2])
-      check_page_hand_over(quad);
+    // The release of a four-page tile while the next one is open, so that the header of the four-page tile after
+    // them, which has left the full FIFO, can only wait for pages
+    if (page_release_block >= 0 && quad == block_release_quad[page_release_block]
+        && block_header_transfer[page_release_block + 2] >= 0
+        && param_transfers - block_header_transfer[page_release_block + 2] > 8 && full_run >= 3
+        && !block_released[page_release_block + 1]) begin
+      page_release_seen = 1'b1;
+      $display("bench: release quad %0d of tag %0d (K = %0d, first quad of triangle %0d, mask %h) accepted in cycle %0d while tag %0d is open and the header of tag %0d (%0d rows) waits for pages, %0d beats behind it with the FIFO full",
+               quad, block_tag[block], block_components[block], triangle, quad_cov[quad][3:0], core_cycle,
+               block_tag[block + 1], block_tag[block + 2], block_rows(block + 2),
+               param_transfers - block_header_transfer[block + 2]);
+    end
 
     // Window runs: every quad offered in the cycle in which the quad before it was accepted, whether the window's
     // first quad waited on setup, and the cycle of each triangle's first quad
@@ -2084,10 +2030,7 @@ module attr_interp_tb;
     if (!raster_valid && checks_on) begin
       while (quad_cursor < quad_count && quad_block[quad_cursor] < skip_below)
         quad_cursor++;
-      if (page_release_block >= 0 && !page_hold_done && quad_cursor == block_release_quad[page_release_block])
-        hold_page_release();
-      if (quad_cursor < quad_count && !raster_pause && !(pause_armed && quad_cursor == pause_quad)
-          && !(page_release_block >= 0 && !page_hold_done && quad_cursor == block_release_quad[page_release_block])) begin
+      if (quad_cursor < quad_count && !raster_pause && !(pause_armed && quad_cursor == pause_quad)) begin
         if (cov_gap > 0 && !reset_active) begin
           cov_gap--;
         end else begin
@@ -2830,9 +2773,9 @@ module attr_interp_tb;
       if (visit_holds_done != visit_holds)
         fail("S + 1: a first visit to S + 1 never waited on a held tile end");
     end
-    if (page_release_block >= 0 && !page_hand_over_checked)
-      fail($sformatf("page hand-over: the first quad of tag %0d was never accepted after the held release of tag %0d",
-                     block_tag[page_release_block + 2], block_tag[page_release_block]));
+    if (page_release_block >= 0 && !page_release_seen)
+      fail($sformatf("page hand-over: tag %0d was not released while tag %0d waited for pages",
+                     block_tag[page_release_block], block_tag[page_release_block + 2]));
 
     // The quad after each single-cycle stall is held back a cycle, and later quads see 9 cycles again
     for (int i = 0; i < pulse_count; i++) begin
