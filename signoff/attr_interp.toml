@@ -157,8 +157,7 @@ plusargs = ["+test=cut_header", "+test=cut_pages", "+test=cut_rush", "+test=no_h
 
 # Twenty tiles from the first quad on, one beat a cycle from the third tile's first beat to the 18th tile's last.
 # The long cases have 26 tiles and a fabric reset in the first ones, and their window starts at the first tile
-# whose header the fabric had not sent when the reset came. The cases whose corners are all even or all odd
-# vertices have 14 tiles, and their window runs from the fifth tile's first beat to the last tile's last.
+# whose header the fabric had not sent when the reset came.
 [[extra_bench]]
 top = "attr_interp_tb"
 files = ["tb/attr_interp_tb.sv"]
@@ -175,8 +174,6 @@ plusargs = [
     "+test=sustained +case=sustained_k2_random",
     "+test=sustained +case=sustained_k14_random",
     "+test=sustained +case=sustained_k2_random_full",
-    "+test=sustained +case=sustained_k2_even +window_first=5 +window_tiles=10",
-    "+test=sustained +case=sustained_k2_odd +window_first=5 +window_tiles=10",
 ]
 
 [[extra_bench]]

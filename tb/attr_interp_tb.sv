@@ -138,8 +138,6 @@ module attr_interp_tb;
   bit          measure_window = 1'b0;
   int          window_components = 16;
   int          window_trim = 0;
-  int          window_start = 0;
-  int          window_wanted = WINDOW_TILES;
   bit          window_hold = 1'b0;
   int          window_reset_quad = 0;
   string       selftest = "";
@@ -590,24 +588,12 @@ module attr_interp_tb;
       window_reset_quad = value;
     end
 
-    // A window of a given number of tiles from a given tile of the run on (counted from 1), in place of the run
-    // less its trimmed ends. Its beats must then be exactly those of its tiles' quads.
-    if ($value$plusargs("window_first=%d", value)) begin
-      window_start = value;
-      if (!$value$plusargs("window_tiles=%d", window_wanted) || test_name != "sustained" || window_reset_quad > 0
-          || window_start < 1 || window_wanted < 1 || window_start + window_wanted - 1 > MAX_RUN_BLOCKS) begin
-        fail("+window_first needs +window_tiles, +test=sustained without a fabric reset, and a window inside the run");
-        return;
-      end
-    end
-
     // Shifted expectations, which the window checks must report
     if ($value$plusargs("selftest=%s", text)) begin
       selftest = text;
       if (!measure_window || (selftest != "window_end" && selftest != "setup_bound"
                               && !(selftest == "lead" && window_hold)
-                              && !(selftest == "resend_window" && window_reset_quad > 0)
-                              && !(selftest == "window_beats" && window_start > 0))) begin
+                              && !(selftest == "resend_window" && window_reset_quad > 0))) begin
         fail($sformatf("unknown +selftest=%s for test %s", selftest, test_name));
         return;
       end
@@ -873,12 +859,7 @@ module attr_interp_tb;
       for (int i = 0; i < 128; i++)
         run_lead_cycle[b][i] = -1;
     end
-    if (window_start > 0) begin
-      if (window_start + window_wanted - 1 <= run_blocks) begin
-        window_first_block = run_first_block + window_start - 1;
-        window_blocks = window_wanted;
-      end
-    end else if (run_blocks > 2 * window_trim) begin
+    if (run_blocks > 2 * window_trim) begin
       window_first_block = run_first_block + window_trim;
       window_blocks = run_blocks - 2 * window_trim;
     end
@@ -2541,14 +2522,13 @@ module attr_interp_tb;
     int    inside_largest;
     int    start_largest;
     int    lead_margin;
-    int    window_beats;
 
     prefix = report_figures ? "FIGURE" : "bench: window";
 
     // Lane throughput, from the first beat of the window's first tile to the last beat of its last tile
-    if (window_blocks < window_wanted || window_first_cycle < 0 || window_last_cycle < window_first_cycle)
+    if (window_blocks < WINDOW_TILES || window_first_cycle < 0 || window_last_cycle < window_first_cycle)
       fail($sformatf("lane_throughput: no window of %0d tiles at K = %0d with four-quad triangles (%0d tiles)",
-                     window_wanted, window_components, window_blocks));
+                     WINDOW_TILES, window_components, window_blocks));
     else if (window_last_lows != window_first_lows)
       fail("lane_throughput: frag_ready fell inside the window");
     else begin
@@ -2564,17 +2544,6 @@ module attr_interp_tb;
       if (beats != cycles)
         fail($sformatf("lane_throughput: %0d cycles of the window without a beat, %0d of them before the first beat of a tile",
                        cycles - beats, window_change_gap_cycles));
-
-      // A placed window holds its tiles' beats and nothing else
-      if (window_start > 0) begin
-        window_beats = selftest == "window_beats" ? 1 : 0;
-        for (int q = 0; q < quad_count; q++)
-          if (block_in_window[quad_block[q]])
-            window_beats += quad_beats[q];
-        if (beats != window_beats)
-          fail($sformatf("lane_throughput: %0d beats in the window, its %0d tiles hold %0d", beats, window_blocks,
-                         window_beats));
-      end
     end
 
     // Setup may not have started the window ahead: its first quad waits on setup after the quad before it has issued

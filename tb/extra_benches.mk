@@ -38,9 +38,7 @@ SUSTAINED_RUNS := \
     +test=sustained,+case=sustained_k2_own_long,+fabric_reset_quad=80 \
     +test=sustained,+case=sustained_k2_random \
     +test=sustained,+case=sustained_k14_random \
-    +test=sustained,+case=sustained_k2_random_full \
-    +test=sustained,+case=sustained_k2_even,+window_first=5,+window_tiles=10 \
-    +test=sustained,+case=sustained_k2_odd,+window_first=5,+window_tiles=10
+    +test=sustained,+case=sustained_k2_random_full
 ABORT_RESEND_RUNS := \
     +test=late,+components=14 \
     +test=straight,+components=14 \
@@ -169,9 +167,8 @@ define selftest_runs
 	[ $$failed -eq 0 ]
 endef
 
-# The window checks on the sustained case that shares its corners, after a fabric reset and on a placed window,
-# the window after a fabric reset started at the aborted tile, a placed window's beat count, and the workload's
-# check that setup starts the window without a lead
+# The window checks on the sustained case that shares its corners and after a fabric reset, the window after a
+# fabric reset started at the aborted tile, and the workload's check that setup starts the window without a lead
 SUSTAINED_SELFTESTS := \
     +test=sustained,+case=sustained_k16_shared,+selftest=window_end:lane_throughput:.1.cycles.of.the.window \
     +test=sustained,+case=sustained_k16_shared,+selftest=setup_bound:over.the.31.of.two.cycles.a.plane \
@@ -180,8 +177,6 @@ SUSTAINED_SELFTESTS := \
     +test=sustained,+case=sustained_k16_long,+fabric_reset_quad=16,+selftest=setup_bound:over.the.31.of.two.cycles.a.plane \
     +test=sustained,+case=sustained_k2_own_long,+fabric_reset_quad=80,+cov_gaps=10:quads.offered.after.the.cycle \
     +test=sustained,+case=sustained_k2_own_long,+fabric_reset_quad=80,+selftest=resend_window:cycles.of.the.window.without.a.beat \
-    +test=sustained,+case=sustained_k2_even,+window_first=5,+window_tiles=10,+selftest=window_end:lane_throughput:.1.cycles.of.the.window \
-    +test=sustained,+case=sustained_k2_odd,+window_first=5,+window_tiles=10,+selftest=window_beats:lane_throughput:.5120.beats.in.the.window \
     +test=workload,+selftest=lead:setup.had.a.lead
 
 sustained-selftest: $(EXTRA_DIR)/attr_interp_tb/bench

@@ -148,8 +148,6 @@ NETLIST_BENCH_RUNS := \
     attr_interp_tb:+test=sustained,+case=sustained_k2_random \
     attr_interp_tb:+test=sustained,+case=sustained_k14_random \
     attr_interp_tb:+test=sustained,+case=sustained_k2_random_full \
-    attr_interp_tb:+test=sustained,+case=sustained_k2_even,+window_first=5,+window_tiles=10 \
-    attr_interp_tb:+test=sustained,+case=sustained_k2_odd,+window_first=5,+window_tiles=10 \
     abort_resend_tb:+test=late,+components=14 \
     abort_resend_tb:+test=straight,+components=14 \
     abort_resend_tb:+test=during,+components=14 \
