@@ -109,16 +109,12 @@ the buffer while that tile still holds them.
 Residency and setup
 -------------------
 
-``residency`` holds the tile table and assigns blocks to setup in stream order. A header takes a free entry, which keeps the
-block's page need from the header. The oldest listed block without pages takes the lowest free pages once enough are free,
-one block a cycle at most, and a block of T = 0 passes this step with none. No block takes pages in an abort cycle,
-because the abort frees only the pages that the aborted block holds in that cycle.
-
-Residency shows setup the next block that has its pages as soon as setup has taken the current one (``issue_taken``).
-Setup takes the next block once it has requested every record of the current one and has read the block before that
-to its end, so that the next block's records, positions and first component words are fetched while the current block's last words still stream, and its first plane starts two cycles after the current block's last
+``residency`` holds the tile table and assigns blocks to setup in stream order. It shows setup the next block as soon as setup
+has taken the current one (``issue_taken``). Setup takes the next block once it has requested every record of the current one
+and has read the block before that to its end, so that the next block's records, positions and first component words are
+fetched while the current block's last words still stream, and its first plane starts two cycles after the current block's last
 plane, as inside a block. At K = 1 the first triangle of a block has three new vertices, whose position reads take two cycles
-more than those of a strip triangle. Setup releases a block's buffers to the vertex store (``setup_release_valid``) only
+more than those of a strip triangle. Setup releases a block's ring space to the vertex store (``setup_release_valid``) only
 after that block's last read. Waiting for ``issue_done`` to show the next block cost about 32 cycles a block, which on
 four-page tiles at K = 16 lowered the lane throughput to about 0.94. ``issue_done`` pulses arrive in block order and mark
 blocks issued.
@@ -131,7 +127,7 @@ blocks issued.
      - Meaning
    * - ``issue_valid``
      - 1
-     - residency to setup: a block with pages is assigned
+     - residency to setup: a block is assigned
    * - ``issue_tag``, ``issue_components``, ``issue_triangles``
      - 8, 5, 8
      - its tag, K and T
@@ -535,4 +531,4 @@ plane starts every other cycle and takes 20 cycles, so up to ten planes are in f
 position differences, r, x0 and y0 and its control in registers of its own until the unit that needs them. The
 reciprocal r is not computed here. It comes with the triangle record and only rides along until the multiplier has
 formed A and B. The fetch side keeps three word queues, one for each vertex, and a triangle queue in flops, so that
-setup can start a plane on every other cycle although its two read ports can meet on a vertex bank.
+setup can start a plane on every other cycle while the vertex banks are shared with the decoder.
