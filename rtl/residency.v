@@ -1,12 +1,10 @@
 // Tile table and coefficient pages.
 //
-// A tile header takes a free entry, and the entry joins a list that keeps the incomplete blocks in stream
-// order, with the tile in setup (S) at its head. The oldest listed block without pages takes the lowest free
-// pages once enough are free, so that the decoder can fill a vertex buffer while the tile before the
-// one in setup still holds its pages. Setup is shown the next block with pages as soon as it has taken the
-// one before, and each written triangle counts for the oldest listed block that still has triangles to write.
-// A release frees a complete entry by tag, and an abort frees the block in progress after a hold that lets
-// its quads in flight read their rows.
+// A tile header takes a free entry and the lowest free pages, and the entry joins a list that keeps the
+// incomplete blocks in stream order, with the tile in setup (S) at its head. Setup is shown the next block
+// of the list as soon as it has taken the one before, and each written triangle counts for the oldest listed
+// block that still has triangles to write. A release frees a complete entry by tag, and an abort frees the
+// block in progress after a hold that lets its quads in flight read their rows.
 
 module residency (
   input  wire        clk,
@@ -60,7 +58,6 @@ module residency (
   reg  [3:0]  entry_valid;
   reg  [3:0]  entry_ended;
   reg  [3:0]  entry_issued;
-  reg  [3:0]  entry_paged;
   reg  [31:0] entry_written;
   reg  [7:0]  page_free;
 
@@ -69,7 +66,6 @@ module residency (
   reg  [1:0]  order_head;
   reg  [2:0]  order_count;
   reg  [2:0]  fetch_offset;
-  reg  [2:0]  page_offset;
   reg  [2:0]  done_offset;
 
   // Block in progress
@@ -86,7 +82,6 @@ module residency (
   wire [31:0] entry_triangles;
   wire [47:0] entry_pages;
   wire [31:0] entry_page_mask;
-  wire [15:0] entry_need;
   wire [43:0] entry_vertex_base;
   wire [31:0] entry_triangle_base;
 
@@ -94,11 +89,9 @@ module residency (
   wire [1:0]  issue_position = order_head + fetch_offset[1:0];
   wire [1:0]  done_position = order_head + done_offset[1:0];
   wire [1:0]  push_position = order_head + order_count[1:0];
-  wire [1:0]  page_position = order_head + page_offset[1:0];
   wire [1:0]  setup_entry = order_list[2*order_head +: 2];
   wire [1:0]  issue_entry = order_list[2*issue_position +: 2];
   wire [1:0]  done_entry = order_list[2*done_position +: 2];
-  wire [1:0]  page_entry = order_list[2*page_position +: 2];
   wire [3:0]  setup_select = 4'd1 << setup_entry;
   wire [3:0]  progress_select = 4'd1 << progress_entry;
   wire [3:0]  issue_select = 4'd1 << issue_entry;
@@ -121,10 +114,9 @@ module residency (
   wire        abort_accept = abort_valid & progress;
   wire        abort_pending = abort_hold != 4'd0;
   wire        abort_release = abort_hold == 4'd1;
-  wire        progress_paged = page_offset == order_count;
 
   // Setup progress
-  assign issue_valid = fetch_offset < page_offset;
+  assign issue_valid = fetch_offset < order_count;
   wire        fetch_accept = issue_taken & issue_valid;
   wire        done_accept = issue_done & (done_offset < order_count);
   wire        progress_fetched = (fetch_offset == order_count) | (fetch_accept & (issue_entry == progress_entry));
@@ -132,8 +124,7 @@ module residency (
 
   // Setup holds the block in progress from the cycle in which it is shown until its last plane. Setup
   // ignores the abort when it has not taken the block yet or finishes it in the same cycle.
-  assign setup_abort = abort_accept & progress_paged & (fetch_offset + 3'd1 >= order_count)
-                     & ~|(progress_select & entry_issued);
+  assign setup_abort = abort_accept & (fetch_offset + 3'd1 >= order_count) & ~|(progress_select & entry_issued);
 
   reg  [7:0]  issue_tag_select;
   reg  [4:0]  issue_components_select;
@@ -160,7 +151,7 @@ module residency (
         issue_vertex_base_select = issue_vertex_base_select | entry_vertex_base[11*n +: 11];
         issue_triangle_base_select = issue_triangle_base_select | entry_triangle_base[8*n +: 8];
       end
-      if (progress_select[n] & entry_paged[n]) begin
+      if (progress_select[n]) begin
         progress_page_mask = progress_page_mask | entry_page_mask[8*n +: 8];
       end
     end
@@ -261,25 +252,13 @@ module residency (
   reg  [1:0]  free_entry;
   integer     field;
 
-  // Pages of the oldest listed block without them
-  reg  [3:0]  page_need;
-
-  always @* begin
-    page_need = 4'd0;
-    for (n = 0; n < 4; n = n + 1) begin
-      if (page_entry == n[1:0]) begin
-        page_need = entry_need[4*n +: 4];
-      end
-    end
-  end
-
   // Lowest free pages in page order
   always @* begin
     allocate_mask = 8'd0;
     allocate_pages = 12'd0;
     allocate_rank = 4'd0;
     for (page = 0; page < 8; page = page + 1) begin
-      allocate_mask[page] = page_free[page] & (allocate_rank < 4'd4) & page_need[allocate_rank[1:0]];
+      allocate_mask[page] = page_free[page] & (allocate_rank < 4'd4) & header_pages[{1'b0, allocate_rank[1:0]}];
       for (field = 0; field < 4; field = field + 1) begin
         if (page_free[page] && (allocate_rank == field[3:0])) begin
           allocate_pages[3*field +: 3] = page[2:0];
@@ -299,16 +278,13 @@ module residency (
     end
   end
 
-  wire        header_fits = ~&entry_valid & ~header_pages[4];
+  wire        header_fits = ~&entry_valid
+                          & ~header_pages[4]
+                          & (~header_pages[3] | (free_pages >= 4'd4))
+                          & (~header_pages[2] | (free_pages >= 4'd3))
+                          & (~header_pages[1] | (free_pages >= 4'd2))
+                          & (~header_pages[0] | (free_pages >= 4'd1));
   wire        header_accept = hdr_valid & hdr_ready;
-
-  // The block in progress takes no pages in its abort cycle, because the abort frees only what it holds then.
-  wire        page_waiting = page_offset < order_count;
-  wire        page_fits = (~page_need[3] | (free_pages >= 4'd4))
-                        & (~page_need[2] | (free_pages >= 4'd3))
-                        & (~page_need[1] | (free_pages >= 4'd2))
-                        & (~page_need[0] | (free_pages >= 4'd1));
-  wire        page_assign = page_waiting & page_fits & ~abort_valid;
 
   // Release and abort frees
   reg  [3:0]  release_hit;
@@ -321,7 +297,7 @@ module residency (
                      & entry_valid[n]
                      & (entry_tag[8*n +: 8] == release_tag)
                      & ~(abort_pending & (abort_entry == n[1:0]));
-      if (release_hit[n] & entry_paged[n]) begin
+      if (release_hit[n]) begin
         release_pages = release_pages | entry_page_mask[8*n +: 8];
       end
     end
@@ -364,13 +340,10 @@ module residency (
   generate
     for (slot = 0; slot < 4; slot = slot + 1) begin : entry
       wire       allocate = header_accept & (free_entry == slot);
-      wire       assign_pages = page_assign & (page_entry == slot);
       wire       gated_clk;
-      wire       page_clk;
       reg [7:0]  tag;
       reg [4:0]  components;
       reg [7:0]  triangles;
-      reg [3:0]  need;
       reg [11:0] pages;
       reg [7:0]  page_mask;
       reg [10:0] vertex_base;
@@ -383,25 +356,14 @@ module residency (
         .gated_clk   (gated_clk)
       );
 
-      clock_gate u_page_clock_gate (
-        .clk         (clk),
-        .enable      (assign_pages),
-        .test_enable (scan_en),
-        .gated_clk   (page_clk)
-      );
-
       always @(posedge gated_clk) begin
         tag <= hdr_tag;
         components <= hdr_components;
         triangles <= hdr_triangles;
-        need <= header_pages[3:0];
-        vertex_base <= hdr_vertex_base;
-        triangle_base <= hdr_triangle_base;
-      end
-
-      always @(posedge page_clk) begin
         pages <= allocate_pages;
         page_mask <= allocate_mask;
+        vertex_base <= hdr_vertex_base;
+        triangle_base <= hdr_triangle_base;
       end
 
       assign entry_tag[8*slot +: 8] = tag;
@@ -409,7 +371,6 @@ module residency (
       assign entry_triangles[8*slot +: 8] = triangles;
       assign entry_pages[12*slot +: 12] = pages;
       assign entry_page_mask[8*slot +: 8] = page_mask;
-      assign entry_need[4*slot +: 4] = need;
       assign entry_vertex_base[11*slot +: 11] = vertex_base;
       assign entry_triangle_base[8*slot +: 8] = triangle_base;
     end
@@ -460,7 +421,6 @@ module residency (
       entry_valid <= 4'd0;
       entry_ended <= 4'd0;
       entry_issued <= 4'd0;
-      entry_paged <= 4'd0;
       entry_written <= 32'd0;
       page_free <= 8'hFF;
     end else begin
@@ -469,12 +429,8 @@ module residency (
           entry_valid[n] <= 1'b1;
           entry_ended[n] <= 1'b0;
           entry_issued[n] <= 1'b0;
-          entry_paged[n] <= 1'b0;
           entry_written[8*n +: 8] <= 8'd0;
         end else begin
-          if (page_assign && (page_entry == n[1:0])) begin
-            entry_paged[n] <= 1'b1;
-          end
           if (triangle_written && write_target[n]) begin
             entry_written[8*n +: 8] <= entry_written[8*n +: 8] + 8'd1;
           end
@@ -489,7 +445,7 @@ module residency (
           end
         end
       end
-      page_free <= (page_free & ~(page_assign ? allocate_mask : 8'd0))
+      page_free <= (page_free & ~(header_accept ? allocate_mask : 8'd0))
                  | release_pages
                  | (abort_release ? abort_pages : 8'd0);
     end
@@ -517,7 +473,6 @@ module residency (
       order_head <= 2'd0;
       order_count <= 3'd0;
       fetch_offset <= 3'd0;
-      page_offset <= 3'd0;
       done_offset <= 3'd0;
       admit_enable <= 1'b0;
       admit_setup_tag <= 8'd0;
@@ -530,10 +485,6 @@ module residency (
                     + {2'd0, fetch_accept}
                     - {2'd0, pop_setup}
                     - {2'd0, abort_accept & progress_fetched};
-      page_offset <= page_offset
-                   + {2'd0, page_assign}
-                   - {2'd0, pop_setup}
-                   - {2'd0, abort_accept & progress_paged};
       done_offset <= done_offset
                    + {2'd0, done_accept}
                    - {2'd0, pop_setup}

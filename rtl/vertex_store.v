@@ -235,6 +235,22 @@ module vertex_store (
     end
   end
 
+  // A group write and a setup read never meet on a bank, because the open block's half holds no block that setup
+  // still reads. The check starts once the core reset has been seen, and synthesis drops its flag.
+  reg          checks_on = 1'b0;
+
+  always @(posedge clk) begin
+    if (core_reset) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (checks_on && !core_reset) begin
+      assert (!vertex_write || (bank_read & (block_half ? 4'b1100 : 4'b0011)) == 4'd0);
+    end
+  end
+
   // Read data, two cycles after the request
   always @(posedge clk) begin
     if (core_reset) begin
