@@ -2105,9 +2105,8 @@ def write_abort_resend(root):
 # The random cases draw each record's corners from the whole block: at K = 2 from V = 192 and from V = 256, which
 # is half the vertex ring, and at K = 14 from V = 48. The long cases carry a fabric reset in their first tiles,
 # and the tiles that the fabric sends again after it do not count towards the window. The class cases draw
-# every corner at K = 2 from the even vertices of V = 256 or from the odd ones of V = 192, over 14 tiles.
+# every corner at K = 2 from the even vertices of V = 256 or from the odd ones of V = 192.
 SUSTAINED_LONG_TILES = 26
-SUSTAINED_CLASS_TILES = 14
 
 EXTRA_CASES = {
     "sustained_k16": lambda: case_sustained("sustained_k16", 0x5EED0011, 16, 16, False, None),
@@ -2125,9 +2124,9 @@ EXTRA_CASES = {
     "sustained_k2_random_full": lambda: case_sustained_random("sustained_k2_random_full", 0x5EED001A, 2, 128,
                                                               256),
     "sustained_k2_even": lambda: case_sustained_random("sustained_k2_even", 0x5EED001B, 2, 128, 256,
-                                                       SUSTAINED_CLASS_TILES, (2, 0)),
+                                                       corners=(2, 0)),
     "sustained_k2_odd": lambda: case_sustained_random("sustained_k2_odd", 0x5EED001C, 2, 128, 192,
-                                                      SUSTAINED_CLASS_TILES, (2, 1)),
+                                                      corners=(2, 1)),
     "ring_turnover_k1": lambda: case_ring_turnover("ring_turnover_k1", 0x5EED0021, 1, 1),
     "ring_turnover_k2": lambda: case_ring_turnover("ring_turnover_k2", 0x5EED0022, 2, 1),
     "ring_turnover_k16": lambda: case_ring_turnover("ring_turnover_k16", 0x5EED0023, 16, 1),

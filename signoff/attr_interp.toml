@@ -174,6 +174,8 @@ plusargs = [
     "+test=sustained +case=sustained_k2_random",
     "+test=sustained +case=sustained_k14_random",
     "+test=sustained +case=sustained_k2_random_full",
+    "+test=sustained +case=sustained_k2_even",
+    "+test=sustained +case=sustained_k2_odd",
 ]
 
 [[extra_bench]]

@@ -38,7 +38,9 @@ SUSTAINED_RUNS := \
     +test=sustained,+case=sustained_k2_own_long,+fabric_reset_quad=80 \
     +test=sustained,+case=sustained_k2_random \
     +test=sustained,+case=sustained_k14_random \
-    +test=sustained,+case=sustained_k2_random_full
+    +test=sustained,+case=sustained_k2_random_full \
+    +test=sustained,+case=sustained_k2_even \
+    +test=sustained,+case=sustained_k2_odd
 ABORT_RESEND_RUNS := \
     +test=late,+components=14 \
     +test=straight,+components=14 \

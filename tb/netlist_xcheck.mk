@@ -148,6 +148,8 @@ NETLIST_BENCH_RUNS := \
     attr_interp_tb:+test=sustained,+case=sustained_k2_random \
     attr_interp_tb:+test=sustained,+case=sustained_k14_random \
     attr_interp_tb:+test=sustained,+case=sustained_k2_random_full \
+    attr_interp_tb:+test=sustained,+case=sustained_k2_even \
+    attr_interp_tb:+test=sustained,+case=sustained_k2_odd \
     abort_resend_tb:+test=late,+components=14 \
     abort_resend_tb:+test=straight,+components=14 \
     abort_resend_tb:+test=during,+components=14 \
