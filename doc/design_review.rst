@@ -402,7 +402,8 @@ pages without the RTL under test.
        entry. It waits only behind the block that the reset cut while its header waited for an entry, because that
        block is closed in stream order. The parser reads ahead of the cut header only as the interface page's table
        gives, quads of resident tiles are accepted meanwhile, no block is lost or reordered, and the resend goes on
-       with the first release that frees an entry, which the rasterizer contract guarantees.
+       with the first release that frees an entry and the cut block's pages, which the rasterizer contract
+       guarantees.
      - ``table_wait_tb`` (four runs: a cut header with one-page and with multi-page blocks, the cut tile's quads
        offered as soon as the contract allows, and no header waiting), an extra bench of sign-off and a run of
        ``make netlist-benches``; fault ``abort_lost_behind_full_table``
@@ -491,8 +492,8 @@ engineer other than the one who changed the RTL, and each fails on the RTL of th
        writes to that pair.
      - serious
      - Blocks fill the two bank pairs in turn, so setup reads one pair while the decoder fills the other, whichever
-       vertices the records name. Residency takes a header when an entry is free and gives the block its pages
-       later, so the decoder fills the next buffer while the tile before the one in setup still holds them.
+       vertices the records name. The decoder then writes the next block at one group a cycle, so the block is
+       complete before setup reaches it although its header waits for pages until the rasterizer's release.
      - ``+test=sustained`` on ``sustained_k2_even`` (K = 2, V = 256, corners from the even vertices) and
        ``sustained_k2_odd`` (V = 192, odd vertices), extra benches of sign-off, which give 0.869 and 0.963 on release
        4.1's RTL and 1.000 on release 4.2's; the sweep's cases with corners from one class of the vertex index

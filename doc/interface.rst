@@ -172,14 +172,6 @@ are not yet complete are kept in stream order in a list of entry numbers, whose 
      - 8, 5, 8
      - unchanged
      - from the header
-   * - page need
-     - 4
-     - unchanged
-     - pages of the block as a thermometer code, from the header
-   * - paged
-     - 1
-     - 0
-     - the block has taken its pages
    * - page list
      - 12
      - unchanged
@@ -212,14 +204,10 @@ are not yet complete are kept in stream order in a list of entry numbers, whose 
      - 4 x 2, 2, 3
      - empty
      - incomplete blocks, oldest first
-   * - page offset
-     - 3
-     - 0
-     - blocks in the list that have taken their pages. The next one takes pages when enough are free.
    * - fetch offset
      - 3
      - 0
-     - blocks in the list that setup has taken. The next one is shown on ``issue_*`` if it is below the page offset.
+     - blocks in the list that setup has taken. The next one is shown on ``issue_*``.
    * - done offset
      - 3
      - 0
@@ -266,10 +254,9 @@ An entry is in one of these states:
      - valid, abort hold running on it
      - the end of the hold, 9 cycles after the abort
 
-A header takes the lowest free entry. The oldest listed block without pages takes the lowest free pages in page order
-once enough are free, in the cycle after its header at the earliest and never in an abort cycle. For example, with pages
-0, 3 and 5 to 7 free, a block of three pages gets the page list 0, 3, 5. A block of T = 0 takes none and counts as
-paged. Row q of a block lies at coefficient row 32 page[q div 32] + q mod 32.
+A header takes the lowest free entry and the lowest free pages in page order. For example, with pages 0, 3 and 5 to 7
+free, a block of three pages gets the page list 0, 3, 5. Row q of a block lies at coefficient row 32 page[q div 32] +
+q mod 32.
 
 S is the block at the head of the list, or the tag after the newest block when the list is empty. When the head block
 completes, S moves to the next block in the cycle after, one block per cycle. W is the written count of S, registered
@@ -277,8 +264,8 @@ like S, so a triangle whose last plane is written in cycle c counts for admissio
 for the oldest listed block that still has triangles to write, which is S unless S has all its triangles and waits for
 its end or for ``issue_done``. The first header after a core reset sets S to its tag.
 
-Setup sees one block on ``issue_*``: the oldest listed block that it has not taken yet, once that block has its pages.
-It moves on when setup pulses ``issue_taken`` for the shown block. Setup takes a block once it has requested every record of the block before and has read
+Setup sees one block on ``issue_*``: the oldest listed block that it has not taken yet. It moves on when setup pulses
+``issue_taken`` for the shown block. Setup takes a block once it has requested every record of the block before and has read
 the block before that to its end, so it reads at most two blocks at once, and it releases each block's buffers only after
 that block's last read. ``issue_done`` comes after the block's ``issue_taken``.
 
@@ -379,10 +366,8 @@ pages are free from the next cycle.
      - it has read its rows in its cycles 2 and 3, before the release quad's cycle 2, so the free is safe
    * - a lookup of the released tag in the ``release_valid`` cycle
      - still hits
-   * - a header waits for the released entry
+   * - a header waits for the released pages
      - ``hdr_ready`` rises in the cycle after the free, and the header is taken then at the earliest
-   * - a block waits for the released pages
-     - it takes them in the first cycle in which they are free, and ``issue_*`` can show it from the next cycle
    * - a release names a tag that has no complete entry
      - ruled out by the admission rule. The entry of an aborted block is never freed by a release.
 
@@ -409,11 +394,10 @@ A header against a full table
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The front end waits at a header until ``hdr_ready``, which is registered. The vertex store offers the header
-(``hdr_valid``) only while a buffer holds no block that setup has not released. The header's page count is registered
+(``hdr_valid``) only while the buffer that it will fill holds no block that setup has not released. The header's page count is registered
 in the cycle after it is first offered, and ``hdr_ready`` is high from the cycle after that when a table entry is free,
-the count is at most four and no abort hold is running. ``hdr_ready`` falls in the cycle after a header is taken, so
-headers are taken at most every third cycle. The entry keeps the page count, and the block takes its pages later (Tile
-table). The order of releases is free. A header that needs more than four pages (over 128 rows) is never taken, which
+the block's pages are free and no abort hold is running. ``hdr_ready`` falls in the cycle after a header is taken, so
+headers are taken at most every third cycle. The order of releases is free. A header that needs more than four pages (over 128 rows) is never taken, which
 the fabric contract rules out.
 
 .. list-table::
@@ -430,9 +414,8 @@ the fabric contract rules out.
        that it drops), except while an abort item waits for a place. The port then takes beats until the FIFO holds
        eight.
    * - a fabric reset while a header waits for an entry
-     - the header stays and is taken when an entry is free. The abort item behind it takes one of the two places and
-       frees the entry after the hold, with any pages that the block has taken by then (An abort against a quad in
-       flight).
+     - the header stays and is taken when an entry and its pages are free. The abort item behind it takes one of the two
+       places and frees the entry and pages after the hold (An abort against a quad in flight).
    * - the resend behind that header
      - read ahead by the rule above, so the beats that the port takes before ``param_ready`` stays low depend on how
        many places the header's own items had filled before the reset. Blocks that the parser will drop wait in the
@@ -440,10 +423,10 @@ the fabric contract rules out.
    * - quads while the resend waits
      - accepted for resident tiles by the admission rule, and refused for the cut tile, whose tag is S with W = 0
    * - the cut block's resent header
-     - taken like any header once the hold is over and an entry is free
+     - taken like any header once the hold is over and an entry and its pages are free
 
-The wait ends with the rasterizer's next release, which frees an entry, and the rasterizer contract guarantees that
-release (specification, Resets).
+The wait ends with the rasterizer's next release that leaves the cut block's pages free, and the rasterizer contract
+guarantees that release (specification, Resets).
 
 An abort against a quad in flight
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -457,8 +440,8 @@ because quads of S are admitted as soon as their triangle is written.
    * - Case
      - Outcome
    * - a quad of the block admitted in the abort cycle or before
-     - completes with correct results: the entry answers lookups and the pages that the block holds stay reserved for 9
-       cycles after the abort cycle, which covers the last row read of a K = 16 quad admitted in the abort cycle
+     - completes with correct results: the entry answers lookups and its pages stay reserved for 9 cycles after the abort
+       cycle, which covers the last row read of a K = 16 quad admitted in the abort cycle
    * - a quad of the block offered after the abort
      - refused while its triangle is not written again: if the block was S, W returns to 0 under the same tag
    * - planes of the block in the write queue, or arriving during the hold
@@ -471,7 +454,7 @@ because quads of S are admitted as soon as their triangle is written.
    * - a header offered during the hold
      - waits until the hold ends
    * - the block is sent again under the same tag
-     - it takes a new entry like any header, then its pages, and starts from W = 0
+     - it takes a new entry and pages like any header and starts from W = 0
 
 A configuration packet against a fabric reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

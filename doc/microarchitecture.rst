@@ -102,9 +102,9 @@ the block that was there. Should the two meet, the read would still win the bank
 block fills all 256 rows of its pair, and the next block's groups go to the other pair while setup reads the first.
 
 A block's records reach setup only after all its groups, and at V (K + 2) near 1024 a block has 256 groups. Such a
-block also needs four pages, which are free only once the rasterizer releases the tile before the one in setup. Its
-header is taken as soon as an entry and a buffer are free, and residency gives it the pages later, so the decoder fills
-the buffer while that tile still holds them.
+block also needs four pages, so its header is taken only when the rasterizer releases the tile before the one in
+setup. The decoder then writes its groups at one a cycle into the free pair and its records behind them, which at
+K = 2 and T = 128 ends before setup has finished the current block.
 
 Residency and setup
 -------------------

@@ -51,23 +51,20 @@ counterexample. Neither target runs in CI.
      - Time
      - Result
    * - ``residency``
-     - 4,626,549
-     - 26,692,303
-     - 217 s
-     - no error, 10 of 10 covers hit
+     - 2,288,249
+     - 13,105,761
+     - 88 to 97 s
+     - no error, 8 of 8 covers hit
    * - ``quad_pipeline``
      - 4,062,313
      - 13,482,553
      - 33 to 42 s
      - no error, 6 of 6 covers hit
 
-The residency run is twice the size it was while headers waited for pages, because a header now takes an entry while
-the pages are held, and it uses about three quarters of the five-minute limit.
-
-The covers name the collisions that a run must reach, for example a block that holds an entry and waits for pages held
-by two four-page tiles, the same block taking its pages at a release, a quad of S + 1 on the port, a block aborted while
-its quads are in flight, or a quad that is refused only for want of output room. A model whose guards rule such a case
-out by mistake would pass its assertions without testing them, so a cover that is never hit fails the run.
+The covers name the collisions that a run must reach, for example a header that waits for pages held by two four-page
+tiles, a quad of S + 1 on the port, a block aborted while its quads are in flight, or a quad that is refused only for
+want of output room. A model whose guards rule such a case out by mistake would pass its assertions without testing them,
+so a cover that is never hit fails the run.
 
 Message model
 -------------
@@ -77,12 +74,6 @@ a tile end, a triangle written by setup, a quad admitted at the port, a quad rea
 to the table), the rasterizer opening a tile and offering a quad, a fabric reset, the end of an abort hold and a core
 reset. Admission follows the specification, section "Admission", word for word: S is the oldest listed block that is not
 complete or else the expected tag, and W counts the triangles of S that are written.
-
-A header takes only an entry. The oldest listed block without pages takes the lowest free pages as soon as enough are
-free, which the model does at once after a header, a release or the end of an abort hold, and the blocks behind it wait
-even when their own pages would fit. Setup writes a block only once it has its pages, and an empty block is complete
-only once its turn for pages has come, since setup takes blocks in that order. An aborted block takes no pages after the
-abort and frees the ones it holds at the end of its hold.
 
 .. list-table:: Sizes
    :header-rows: 1
@@ -94,11 +85,11 @@ abort and frees the ones it holds at the end of its hold.
    * - tile table
      - 4 entries
      - 4
-     - two four-page tiles plus two empty blocks fill it, so headers wait on entries and blocks wait on pages
+     - two four-page tiles plus two empty blocks fill it, so headers wait on entries as well as on pages
    * - pages
      - 8, one per row group
      - 8 of 32 rows
-     - two four-page tiles fill the store and the third block waits in its entry for a release
+     - two four-page tiles fill the store and the third header waits for a release
    * - tile shapes
      - empty, or two triangles of two row groups (four pages)
      - up to 128 rows
@@ -129,13 +120,13 @@ pages are renumbered in stream order, since free ones hold nothing. With one-pag
 states without finishing in four minutes, and a window of 3 tiles grew it further, so the run keeps the two shapes above.
 
 Deadlock is an invariant: in every state some rule other than a reset must be enabled. Because the port holds an offered
-quad until it is accepted and headers wait for entries, a stuck quad stops the stream too, so a state that only a reset
-can leave is found by this test.
+quad until it is accepted and headers wait for pages, a stuck quad stops the stream too, so a state that only a reset can
+leave is found by this test.
 
 Left out of the message model: the timing of the pipeline (the pipeline model has it), the configuration and palette
-packets, the two vertex and record buffers and the header's wait for one of them (setup may write any triangle of a
-block once it has its pages, which allows more orders than the design), the FIFO flush handshake, and the length of the
-abort hold, which the model replaces by "until the quads in flight at the abort have read their rows".
+packets, the vertex and triangle buffers and a header's wait for one of them (setup may write any triangle of a block
+once its header is taken, which allows more orders than the design), the FIFO flush handshake, and the length of the abort hold, which the model replaces by "until
+the quads in flight at the abort have read their rows".
 
 Pipeline model
 --------------
@@ -144,12 +135,11 @@ Pipeline model
 the port, the previous quad's last beat and the output room, then cycle 1 (lookup, triangle change test, row), cycle 2
 (coefficient SRAM read on a triangle change, register file read for quads of two or more beats), cycle 3 (SRAM data or
 register file entry 0 for one-beat quads, register file write), the release in cycle 4, cycles 5 to 8 as a delay line,
-the output register with the 16-entry buffer, the four-plane write queue that waits whenever the SRAMs are read, setup
-at one plane every two cycles, the tile table with its page allocation (lowest free pages first), and the registers that
+the output register with the 16-entry buffer, the four-plane write queue that waits whenever the SRAMs are read, setup at
+one plane every two cycles, the tile table with its page allocation (lowest free pages first), and the registers that
 feed admission. The only stalls are the ones that the specification states: a queued write waits for a read, a header
-waits for pages, and ``cov_ready`` falls for the admission rule. The pipeline model still gives a block its pages with
-its header, the rule of release 4.1. It has not been changed to pages that follow the header, and its runs above are for
-that rule. ``frag_ready`` and the arrival of each tile end are chosen freely each cycle.
+waits for pages, and ``cov_ready`` falls for the admission rule. ``frag_ready`` and the arrival of each tile end are
+chosen freely each cycle.
 
 .. list-table:: Sizes
    :header-rows: 1
@@ -207,7 +197,7 @@ Counterexamples
 ---------------
 
 None of the design runs found an error. Each variant below breaks one rule and gives the counterexample listed, which
-the testbench case in the last column repeats against the RTL. Variant 7 has no case in the top-level testbench.
+the testbench case in the last column repeats against the RTL.
 
 .. list-table::
    :header-rows: 1
@@ -246,10 +236,6 @@ the testbench case in the last column repeats against the RTL. Variant 7 has no 
        resumes at C while the parser expects B.
      - decision 1; ``test=early_release``: core reset after the four-page tag 25 is released while tag 24 is
        open, then the four-page tags 26 and 27 are open together
-   * - message 7, setup writes a block without pages
-     - Two four-page tiles hold all eight pages and a third tile's header takes an entry. Setup writes the first two
-       tiles and then a triangle of the third, which has no page to write.
-     - the residency unit bench checks that setup is shown only blocks that have their pages
    * - pipeline 1, no output room test
      - Quads of K = 8 and K = 4 run back to back and ``frag_ready`` is low for one cycle. The next quad is accepted
        with more than nine beats undelivered, and its first beat is presented in cycle 10 although ``frag_ready`` stays

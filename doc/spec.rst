@@ -395,10 +395,9 @@ pages of 32 rows. Triangle i of a block uses rows i ceil(K/2) to (i + 1) ceil(K/
 ceil(T ceil(K/2) / 32) pages, at most four. Block row q lies in page q div 32 of the block's page list, at row q mod 32.
 
 The residency table has four entries (tag, K, T, page list, state). Tile blocks fill the two vertex buffers in turn. A tile
-header is taken from the decoder when an entry is free and setup has read the last block in the buffer that the new block
-will fill, and the decoder waits at the header otherwise. The oldest block in the table without pages takes them as soon as
-enough are free, and setup starts a block only once it has its pages. Setup works on blocks in stream order and writes all planes of a
-triangle before the next. A block is complete when its tile end has arrived and all its triangles are written. An
+header is taken from the decoder when an entry and the block's pages are free and setup has read the last block in the
+buffer that the new block will fill, and the decoder waits at the header otherwise. Setup works on blocks in stream order and
+writes all planes of a triangle before the next. A block is complete when its tile end has arrived and all its triangles are written. An
 empty block (T = 0) needs no page and is complete at its tile end.
 
 Admission
@@ -510,13 +509,13 @@ within 128 behind it breaks the stream contract, and the testbench's stream chec
 
 A block that the parser drops never takes a table entry and never waits for one, whether the table is full or not. It can
 still wait behind the block that a fabric reset cut while that block's header was waiting for a free entry. The cut block
-is closed in stream order: its header takes the first entry that frees, and the abort behind it frees the entry again 9
-cycles later, together with any pages that the block has taken by then. A header that waits only for a vertex buffer
+is closed in stream order: its header takes the first entry that frees, together with its pages, and the abort behind it
+frees them again 9 cycles later. A header that waits only for a vertex buffer
 is taken once setup has read the older block in that buffer, which needs no release. The parser reads ahead of the
 waiting header only as far as the interface document's section A header against a full table allows, and the port then takes beats until the FIFO holds eight, so
 ``param_ready`` stays low from then on. Meanwhile quads of resident tiles are accepted
 as usual and their results leave in order, and quads of the cut tile are refused until its block has been sent again.
-When a release frees an entry, the cut block is closed, the parser drops the resent blocks that
+When a release frees an entry and the cut block's pages, the cut block is closed, the parser drops the resent blocks that
 are older than it, and the cut block's resent header takes an entry once the abort's hold is over. No block is lost or
 reordered.
 
@@ -529,7 +528,8 @@ header takes the freed entry, the abort frees it, blocks 20 to 23 are dropped an
 
 This never deadlocks within the rasterizer contract. Tiles are visited in stream order and at most two are open, so a
 rasterizer that offers a quad of the cut tile has released at least three of the four resident tiles, and a rasterizer
-that has not reached the cut tile still has quads of resident tiles to send, their release quads among them.
+that has not reached the cut tile still has quads of resident tiles to send, their release quads among them. With at most
+four pages a tile, those releases also free the cut block's pages.
 
 Outline
 -------

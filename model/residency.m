@@ -14,7 +14,7 @@ const
   -- 1 admits S + 1, 2 admits the release of S once its triangles are written, 3 opens cov_ready after a core reset
   -- before a header, 4 takes a resent block older than the expected tag, 5 resumes the stream after a core reset at
   -- the block that was in progress instead of the oldest unreleased tile, 6 lets the rasterizer skip the tiles that it
-  -- released before a core reset, 7 lets setup write a block that has not taken its pages.
+  -- released before a core reset.
   FAULT: 0;
 
 type
@@ -39,7 +39,6 @@ type
     tag: tag_t;
     triangles: count_t;
     rows: rows_t;
-    paged: boolean;
     pages: array [slot_t] of page_t;
     ended: boolean;
     written: count_t;
@@ -325,11 +324,9 @@ begin
   return table[e].valid & !table[e].discarding;
 end;
 
--- Setup finishes a block only after taking it, and it takes blocks in the order in which they get their pages, so an
--- empty block too is complete only once it has been given its (empty) page list.
 function complete(e: entry_t): boolean;
 begin
-  return table[e].ended & table[e].paged & table[e].written = table[e].triangles;
+  return table[e].ended & table[e].written = table[e].triangles;
 end;
 
 -- S: the oldest listed block that is not complete, or the expected tag
@@ -358,14 +355,10 @@ begin
   return 0;
 end;
 
--- Setup works on the oldest listed block with triangles left, which need not be S when an empty block lies between,
--- and only once that block has its pages.
-function setup_writes(e: entry_t): boolean;
+-- Setup works on the oldest listed block with triangles left, which need not be S when an empty block lies between.
+function write_target_found(): boolean;
 begin
-  return listed(e) & table[e].written < table[e].triangles & (table[e].paged | FAULT = 7)
-    & forall f: entry_t do
-        !(listed(f) & table[f].written < table[f].triangles) | behind(table[f].tag, expected) <= behind(table[e].tag, expected)
-      endforall;
+  return exists e: entry_t do listed(e) & table[e].written < table[e].triangles endexists;
 end;
 
 function in_flight(t: tag_t): boolean;
@@ -394,45 +387,6 @@ begin
   endfor;
   undefine table[e];
   table[e].valid := false;
-end;
-
--- The oldest listed block without pages takes the lowest free pages as soon as enough are free. The blocks behind it
--- wait even when their own pages would fit, so pages are handed out in stream order.
-procedure give_pages(var given: boolean);
-var oldest: entry_or_none_t;
-    need: page_count_t;
-    s: 0..TILE_PAGES;
-begin
-  given := false;
-  oldest := 0;
-  while oldest != ENTRIES do
-    oldest := ENTRIES;
-    for e: entry_t do
-      if listed(e) & !table[e].paged then
-        if oldest = ENTRIES then
-          oldest := e;
-        elsif behind(table[e].tag, frontier) > behind(table[oldest].tag, frontier) then
-          oldest := e;
-        endif;
-      endif;
-    endfor;
-    if oldest != ENTRIES then
-      need := table[oldest].triangles * table[oldest].rows;
-      if free_pages() < need then
-        return;
-      endif;
-      s := 0;
-      for p: page_t do
-        if page_free[p] & s < need then
-          page_free[p] := false;
-          table[oldest].pages[s] := p;
-          s := s + 1;
-        endif;
-      endfor;
-      table[oldest].paged := true;
-      given := true;
-    endif;
-  endwhile;
 end;
 
 procedure kill_tile(t: tag_t);
@@ -504,7 +458,8 @@ end;
 
 function can_header(): boolean;
 begin
-  return !progress_valid & fabric != frontier & !header_stale() & !abort_valid & has_free_entry();
+  return !progress_valid & fabric != frontier & !header_stale() & !abort_valid
+    & has_free_entry() & free_pages() >= tile[fabric].triangles * tile[fabric].rows;
 end;
 
 function can_end(): boolean;
@@ -514,7 +469,7 @@ end;
 
 function can_write(): boolean;
 begin
-  return exists e: entry_t do setup_writes(e) endexists;
+  return write_target_found();
 end;
 
 function can_admit(): boolean;
@@ -572,13 +527,13 @@ begin
   fabric := next_tag(fabric);
 end;
 
--- The decoder waits at a header until an entry is free. The block takes its pages then or later, once the blocks
--- before it have theirs and enough are free.
+-- The decoder waits at a header until an entry and the block's pages are free.
 rule "tile header"
   can_header()
 ==>
-var e: entry_t;
-    given: boolean;
+var need: page_count_t;
+    s: 0..TILE_PAGES;
+    e: entry_t;
 begin
   for f: entry_t do
     if !table[f].valid then
@@ -595,11 +550,18 @@ begin
   table[e].tag := fabric;
   table[e].triangles := tile[fabric].triangles;
   table[e].rows := tile[fabric].rows;
-  table[e].paged := false;
   table[e].ended := false;
   table[e].written := 0;
   table[e].discarding := false;
-  give_pages(given);
+  need := tile[fabric].triangles * tile[fabric].rows;
+  s := 0;
+  for p: page_t do
+    if page_free[p] & s < need then
+      page_free[p] := false;
+      table[e].pages[s] := p;
+      s := s + 1;
+    endif;
+  endfor;
 
   expected_valid := true;
   expected := next_tag(fabric);
@@ -625,7 +587,10 @@ end;
 
 ruleset e: entry_t do
   rule "setup writes a triangle"
-    setup_writes(e)
+    listed(e) & table[e].written < table[e].triangles
+    & forall f: entry_t do
+        !(listed(f) & table[f].written < table[f].triangles) | behind(table[f].tag, expected) <= behind(table[e].tag, expected)
+      endforall
   ==>
   var p: page_t;
       base: 0..TILE_PAGES;
@@ -633,7 +598,6 @@ ruleset e: entry_t do
     base := table[e].written * table[e].rows;
     for r: rows_t do
       if r <= table[e].rows then
-        assert !isundefined(table[e].pages[base + r - 1]) "setup writes a block that holds no pages";
         p := table[e].pages[base + r - 1];
         assert !page_free[p] "setup writes a free page";
         assert isundefined(plane[p].tag) "setup overwrites a plane of a resident tile";
@@ -695,7 +659,6 @@ rule "quad reads its rows"
 var q: flight_rec;
     p: page_t;
     hit: 0..ENTRIES;
-    given: boolean;
 begin
   q := flight[0];
   for i: flight_index_t do
@@ -729,8 +692,6 @@ begin
       endif;
     endfor;
     assert hit = 1 "release without exactly one entry";
-    give_pages(given);
-    cover "a block that holds an entry without pages takes them at a release" given;
     forget_released();
     normalize();
   endif;
@@ -785,16 +746,14 @@ endruleset;
 
 -- Resets
 
--- The block in progress is discarded. Its entry, and the pages that it has taken by now, stay until the quads that are
--- in flight now have read their rows, which the abort hold covers in the design. A block without pages takes none
--- after the abort. The stream resends from the oldest unreleased tile and the parser
+-- The block in progress is discarded. Its entry and pages stay until the quads that are in flight now have read their
+-- rows, which the abort hold covers in the design. The stream resends from the oldest unreleased tile and the parser
 -- drops what is older than the tag that it expects.
 rule "fabric reset"
   true
 ==>
 begin
   if progress_valid then
-    cover "a block aborted before it took its pages" !table[progress_entry].paged;
     table[progress_entry].discarding := true;
     abort_valid := true;
     abort_entry := progress_entry;
@@ -809,13 +768,11 @@ end;
 rule "aborted block freed"
   can_discard()
 ==>
-var given: boolean;
 begin
   free_entry(abort_entry);
   abort_valid := false;
   undefine abort_entry;
   undefine abort_wait;
-  give_pages(given);
   normalize();
 end;
 
@@ -921,8 +878,9 @@ invariant "every held page belongs to one entry"
 
 -- Cases that the run must reach
 
-cover "a block waits for pages held by two four-page tiles"
-  exists e: entry_t do listed(e) & !table[e].paged & free_pages() < table[e].triangles * table[e].rows endexists;
+cover "a header waits for pages held by two four-page tiles"
+  !progress_valid & fabric != frontier & !header_stale() & !abort_valid & has_free_entry()
+  & free_pages() < tile[fabric].triangles * tile[fabric].rows;
 
 cover "a header waits for an entry"
   !progress_valid & fabric != frontier & !header_stale() & !has_free_entry();

@@ -163,15 +163,6 @@ module residency_tb;
   bit     taken;
   integer step;
 
-  function automatic bit paged_of(input [7:0] tag);
-    paged_of = 1'b0;
-    for (int n = 0; n < 4; n++) begin
-      if (dut.entry_valid[n] && (dut.entry_tag[8*n +: 8] == tag) && dut.entry_paged[n]) begin
-        paged_of = 1'b1;
-      end
-    end
-  endfunction
-
   task automatic directed();
     // reset state
     check(!admit_enable && !hdr_ready && !issue_valid, "idle after reset");
@@ -181,9 +172,6 @@ module residency_tb;
     check(taken, "first header taken");
     check(admit_enable, "admission enabled by the first header");
     check((admit_setup_tag == 8'd40) && (admit_next_tag == 8'd41) && (admit_written == 8'd0), "S is the first header's tag");
-    check(!issue_valid && !paged_of(8'd40), "block 40 not shown before it has its pages");
-    tick();
-    check(paged_of(8'd40), "block 40 takes its page in the cycle after its header");
     check(issue_valid && (issue_tag == 8'd40) && (issue_triangles == 8'd3) && (issue_components == 5'd4), "block 40 issued");
     check((issue_vertex_base == {7'd40, 4'd0}) && (issue_triangle_base == ~8'd40), "bases of block 40");
     check(issue_pages[2:0] == 3'd0, "block 40 on page 0");
@@ -236,7 +224,6 @@ module residency_tb;
     header(8'd42, 0, 16, 4, taken);
     check(taken, "empty header taken");
     check((admit_setup_tag == 8'd42) && (admit_written == 8'd0), "S at the empty block");
-    tick();
     check(issue_valid && (issue_tag == 8'd42) && (issue_triangles == 8'd0), "empty block issued");
     pulse_end();
     tick();
@@ -245,18 +232,17 @@ module residency_tb;
     tick();
     check((admit_setup_tag == 8'd43) && !issue_valid, "empty block complete, no block in setup");
 
-    // three pages free: a four-page block takes its entry and waits for a release for its pages
-    header(8'd43, 128, 2, 4, taken);
-    check(taken, "header 43 (four pages) taken with three pages free");
-    for (step = 0; step < 4; step = step + 1) begin
-      check(!issue_valid && !paged_of(8'd43), "block 43 waits for its pages");
-      tick();
-    end
-    check((admit_setup_tag == 8'd43) && (admit_written == 8'd0), "S at 43");
+    // three pages free: a four-page header waits for a release
+    header(8'd43, 128, 2, 6, taken);
+    check(!taken, "header 43 (four pages) waits with three free");
+    hdr_valid = 1'b1;
     pulse_release(8'd41);
-    check(!paged_of(8'd43), "pages taken in the cycle after the release");
     tick();
+    check(hdr_ready, "header 43 ready after the release of 41");
+    tick();
+    hdr_valid = 1'b0;
     check(issue_valid && (issue_tag == 8'd43) && (issue_pages == {3'd4, 3'd3, 3'd2, 3'd1}), "block 43 on the freed pages");
+    check((admit_setup_tag == 8'd43) && (admit_written == 8'd0), "S at 43");
     pulse_end();
     header(8'd44, 96, 1, 4, taken);
     check(taken, "header 44 (three pages) taken");
@@ -266,22 +252,19 @@ module residency_tb;
     check(lookup_pages[8:0] == {3'd7, 3'd6, 3'd5}, "block 44 on pages 5 to 7");
     check(dut.entry_valid == 4'b1111, "table full");
 
-    // a full table holds a header until an entry is free, and the block then waits for a page
+    // a full table holds a header until an entry and a page are free
     header(8'd45, 1, 1, 6, taken);
     check(!taken, "header 45 waits on a full table");
     hdr_valid = 1'b1;
     pulse_release(8'd42);
-    check(dut.page_free == 8'd0, "no page free");
-    tick();
-    check(hdr_ready, "an entry alone is enough");
-    tick();
-    hdr_valid = 1'b0;
     tick();
     tick();
-    check(!paged_of(8'd45) && (issue_tag == 8'd43), "block 45 listed without a page");
+    check(!hdr_ready, "an entry alone is not enough");
     pulse_release(8'd40);
     tick();
-    check(paged_of(8'd45), "block 45 takes the page freed by 40");
+    check(hdr_ready, "entry and page free");
+    tick();
+    hdr_valid = 1'b0;
     lookup_tag = 8'd45;
     #0.1;
     check((lookup_components == 5'd1) && (lookup_pages[2:0] == 3'd0), "block 45 on page 0");
@@ -306,7 +289,6 @@ module residency_tb;
     check(abort_pages == 8'd0, "abort hold over");
     header(8'd45, 1, 1, 4, taken);
     check(taken, "45 sent again after the hold");
-    tick();
     check(dut.page_free == 8'd0, "45 took page 0 again");
 
     // 43 and 44 complete, setup reaches 45
@@ -339,9 +321,7 @@ module residency_tb;
       tick();
     end
     header(8'd45, 1, 1, 4, taken);
-    check(taken && !issue_valid, "45 not shown before its page");
-    tick();
-    check(issue_valid && (issue_tag == 8'd45), "45 issued again");
+    check(taken && issue_valid && (issue_tag == 8'd45), "45 issued again");
     pulse_written();
     check(admit_written == 8'd1, "W of the new 45");
 
@@ -357,9 +337,7 @@ module residency_tb;
       tick();
     end
     header(8'd45, 1, 1, 4, taken);
-    check(taken && !issue_valid, "45 not shown before its page");
-    tick();
-    check(issue_valid && (issue_tag == 8'd45), "45 shown again");
+    check(taken && issue_valid && (issue_tag == 8'd45), "45 shown again");
     pulse_written();
 
     // abort after setup finished the block in progress
@@ -375,9 +353,7 @@ module residency_tb;
       tick();
     end
     header(8'd45, 1, 1, 4, taken);
-    check(taken && !issue_valid, "45 not shown before its page");
-    tick();
-    check(issue_valid && (issue_tag == 8'd45), "45 issued once more");
+    check(taken && issue_valid && (issue_tag == 8'd45), "45 issued once more");
     pulse_written();
     pulse_fetched();
     pulse_done();
@@ -404,24 +380,7 @@ module residency_tb;
     header(8'd45, 65, 3, 8, taken);
     check(!taken, "130 rows refused with seven pages free");
     header(8'd45, 64, 3, 4, taken);
-    tick();
     check(taken && (count_bits(dut.page_free) == 3), "128 rows take four pages");
-
-    // an abort of a block that never got its pages frees its entry alone
-    pulse_end();
-    header(8'd46, 128, 2, 4, taken);
-    check(taken, "header 46 (four pages) taken with three free");
-    tick();
-    check(!paged_of(8'd46), "block 46 waits for its pages");
-    abort_valid = 1'b1;
-    tick();
-    abort_valid = 1'b0;
-    check(abort_pages == 8'd0, "abort of 46 holds no pages");
-    for (step = 0; step < 9; step = step + 1) begin
-      tick();
-    end
-    check((dut.entry_valid == 4'b0011) && (count_bits(dut.page_free) == 3), "46's entry free, pages untouched");
-    check(dut.page_offset == dut.order_count, "no listed block waits for pages");
   endtask
 
 
@@ -442,7 +401,6 @@ module residency_tb;
   integer     block_components [0:255];
   reg [11:0]  block_pages [0:255];
   reg [7:0]   block_mask [0:255];
-  reg         block_paged [0:255];
   integer     block_written [0:255];
   reg         block_alive [0:255];
   reg         block_ended [0:255];
@@ -456,14 +414,6 @@ module residency_tb;
   integer     front_blocks = 0;
   integer     front_aborts = 0;
   integer     header_stuck = 0;
-  integer     page_stuck = 0;
-  integer     pages_late = 0;
-  reg         hold_running;
-  integer     oldest_waiting;
-  reg [7:0]   free_mask;
-  reg [7:0]   lowest_mask;
-  integer     lowest_count;
-  reg [7:0]   paged_tag;
 
   // Setup: a fetch stage takes the shown block and reads it, a compute stage hands over the triangles of
   // the blocks read, in order.
@@ -526,21 +476,6 @@ module residency_tb;
     end
   endfunction
 
-  integer     unpaged_aborts = 0;
-  integer     pages_waited = 0;
-
-  // Oldest resident block in stream order that is not being aborted and has no pages, or -1
-  function automatic integer oldest_unpaged();
-    reg [7:0] tag;
-    oldest_unpaged = -1;
-    for (int distance = 16; distance >= 0; distance--) begin
-      tag = front_tag - distance[7:0];
-      if ((oldest_unpaged < 0) && block_alive[tag] && (block_free_at[tag] < 0) && !block_paged[tag]) begin
-        oldest_unpaged = tag;
-      end
-    end
-  endfunction
-
   task automatic make_block(input [7:0] tag);
     integer rows;
     integer choice;
@@ -563,7 +498,6 @@ module residency_tb;
     for (tag_index = 0; tag_index < 256; tag_index = tag_index + 1) begin
       block_known[tag_index] = 1'b0;
       block_alive[tag_index] = 1'b0;
-      block_paged[tag_index] = 1'b0;
       block_written[tag_index] = 0;
       block_free_at[tag_index] = -1;
       block_complete_at[tag_index] = -1;
@@ -627,46 +561,17 @@ module residency_tb;
         end
       end
 
-      // pages given to the oldest listed block without them, the lowest free ones
-      held_mask = 8'd0;
-      for (tag_index = 0; tag_index < 256; tag_index = tag_index + 1) begin
-        if (block_alive[tag_index] && block_paged[tag_index]) begin
-          held_mask = held_mask | block_mask[tag_index];
-        end
-      end
-      if (dut.page_assign) begin
-        paged_tag = dut.entry_tag[8*dut.page_entry +: 8];
-        check(oldest_unpaged() == paged_tag, $sformatf("pages go to the oldest block without them (%0d, expected %0d, cycle %0d)",
-                                                       paged_tag, oldest_unpaged(), cycle));
-        check(count_bits(dut.allocate_mask) == pages_of(block_triangles[paged_tag], block_components[paged_tag]),
-              "page count of a block");
-        check((held_mask & dut.allocate_mask) == 8'd0, "new pages are not held by another block");
-        free_mask = ~held_mask;
-        lowest_mask = 8'd0;
-        lowest_count = 0;
-        for (other = 0; other < 8; other = other + 1) begin
-          if (free_mask[other] && (lowest_count < pages_of(block_triangles[paged_tag], block_components[paged_tag]))) begin
-            lowest_mask[other] = 1'b1;
-            lowest_count = lowest_count + 1;
-          end
-        end
-        check(dut.allocate_mask == lowest_mask, "the lowest free pages in page order");
-        block_pages[paged_tag] = dut.allocate_pages;
-        block_mask[paged_tag] = dut.allocate_mask;
-        block_paged[paged_tag] = 1'b1;
-        held_mask = held_mask | dut.allocate_mask;
-        if (page_stuck > 0) begin
-          pages_late = pages_late + 1;
-        end
-        page_stuck = 0;
-      end
-
-      // header: an entry only
+      // header
       if (hdr_valid && hdr_ready) begin
         check(!block_alive[hdr_tag], "no second entry for one tag");
+        check(dut.allocate_mask != 8'd0 || pages_of(hdr_triangles, hdr_components) == 0, "pages allocated");
+        check(count_bits(dut.allocate_mask) == pages_of(hdr_triangles, hdr_components), "page count of a header");
+        for (tag_index = 0; tag_index < 256; tag_index = tag_index + 1) begin
+          if (block_alive[tag_index]) begin
+            check((block_mask[tag_index] & dut.allocate_mask) == 8'd0, "new pages are not held by another block");
+          end
+        end
         block_alive[hdr_tag] = 1'b1;
-        block_paged[hdr_tag] = 1'b0;
-        block_mask[hdr_tag] = 8'd0;
         block_ended[hdr_tag] = 1'b0;
         block_issued[hdr_tag] = 1'b0;
         block_written[hdr_tag] = 0;
@@ -679,16 +584,17 @@ module residency_tb;
         header_stuck = 0;
       end else if (hdr_valid) begin
         live_entries = 0;
-        hold_running = 1'b0;
+        held_mask = 8'd0;
         for (tag_index = 0; tag_index < 256; tag_index = tag_index + 1) begin
           if (block_alive[tag_index]) begin
             live_entries = live_entries + 1;
-            hold_running = hold_running | (block_free_at[tag_index] >= 0);
+            held_mask = held_mask | block_mask[tag_index];
           end
         end
-        if ((live_entries < 4) && !hold_running && (pages_of(hdr_triangles, hdr_components) <= 4)) begin
+        free_count = 8 - count_bits(held_mask);
+        if ((live_entries < 4) && (free_count >= pages_of(hdr_triangles, hdr_components)) && (abort_pages == 8'd0)) begin
           header_stuck = header_stuck + 1;
-          check(header_stuck < 3, "a header with a free entry is taken within two cycles");
+          check(header_stuck < 3, "a header that fits is taken within two cycles");
         end else begin
           header_stuck = 0;
         end
@@ -738,11 +644,6 @@ module residency_tb;
       end
       if (abort_valid) begin
         front_aborts = front_aborts + 1;
-        check(dut.progress_page_mask == (block_paged[front_tag] ? block_mask[front_tag] : 8'd0),
-              $sformatf("abort holds exactly the pages that its block has taken (cycle %0d)", cycle));
-        if (!block_paged[front_tag]) begin
-          unpaged_aborts = unpaged_aborts + 1;
-        end
         check(setup_abort == setup_held, $sformatf("setup_abort exactly when setup holds the block (cycle %0d)", cycle));
         check(block_alive[front_tag], "aborted block resident");
         if (setup_abort) begin
@@ -797,25 +698,6 @@ module residency_tb;
             && (block_written[tag_index] == block_triangles[tag_index])) begin
           block_complete_at[tag_index] = cycle + 1;
         end
-      end
-
-      // the oldest block without pages takes them within two cycles of enough being free
-      held_mask = 8'd0;
-      for (tag_index = 0; tag_index < 256; tag_index = tag_index + 1) begin
-        if (block_alive[tag_index] && block_paged[tag_index]) begin
-          held_mask = held_mask | block_mask[tag_index];
-        end
-      end
-      oldest_waiting = oldest_unpaged();
-      if ((oldest_waiting >= 0) && !abort_valid
-          && (8 - count_bits(held_mask) >= pages_of(block_triangles[oldest_waiting], block_components[oldest_waiting]))) begin
-        page_stuck = page_stuck + 1;
-        check(page_stuck < 3, $sformatf("block %0d takes free pages within two cycles (cycle %0d)", oldest_waiting, cycle));
-      end else begin
-        if (oldest_waiting >= 0) begin
-          pages_waited = pages_waited + 1;
-        end
-        page_stuck = 0;
       end
 
       // rasterizer bookkeeping for the admitted quad
@@ -878,7 +760,6 @@ module residency_tb;
         check(issue_tag == setup_expect, $sformatf("blocks shown in stream order (%0d, expected %0d, cycle %0d)", issue_tag, setup_expect, cycle));
         check((issue_triangles == block_triangles[issue_tag][7:0]) && (issue_components == block_components[issue_tag][4:0]),
               "shown T and K");
-        check(block_paged[issue_tag], $sformatf("block %0d shown to setup only with its pages", issue_tag));
         used_fields = field_mask(pages_of(block_triangles[issue_tag], block_components[issue_tag]));
         check((issue_pages & used_fields) == (block_pages[issue_tag] & used_fields), "shown page list");
         fetch_busy = 1'b1;
@@ -998,11 +879,9 @@ module residency_tb;
     check(!raster_open[0] && !raster_open[1], "every tile released");
     check(dut.entry_valid == 4'd0, "table empty at the end");
     check(dut.page_free == 8'hFF, "every page free at the end");
-    $display("%0d blocks sent, %0d aborts (%0d while in setup, %0d without pages), %0d quads admitted, %0d releases",
-             front_blocks, front_aborts, setup_aborts, unpaged_aborts, quads_admitted, releases);
-    $display("%0d cycles with a block waiting for pages", pages_waited);
+    $display("%0d blocks sent, %0d aborts (%0d while in setup), %0d quads admitted, %0d releases",
+             front_blocks, front_aborts, setup_aborts, quads_admitted, releases);
     check(front_aborts > 5 && setup_aborts > 0, "aborts exercised");
-    check(unpaged_aborts > 0 && pages_waited > 0, "blocks waited for pages and some were aborted without them");
   endtask
 
   integer seed;
@@ -1019,7 +898,6 @@ module residency_tb;
         tick();
         core_reset = 1'b0;
         header(8'd7, triangles, components, 4, taken);
-        tick();
         if (triangles <= limit) begin
           check(taken && (8 - count_bits(dut.page_free) == pages_of(triangles, components)),
                 $sformatf("T = %0d, K = %0d takes its pages", triangles, components));
