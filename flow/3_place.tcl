@@ -38,9 +38,44 @@ foreach box [list \
     lappend corner_blockages $blockage
 }
 
+# Admission registers
+# cov_data reaches cov_ready through comparators of its tag and triangle fields with residency's admission
+# registers, within a budget of about 150 ps at SS. Drawn by their other loads, those registers pulled the
+# comparators 54 um west of the coverage pins, and one layout missed that path by 16 ps, while a register path
+# through the same comparators has some 300 ps to spare. The registers are held in rows beside the coverage pins
+# during global placement, so that the comparators land there too, and are legalized with the rest.
+set site [[lindex [$block getRows] 0] getSite]
+set site_width [$site getWidth]
+set row_height [$site getHeight]
+set pin_box [[lindex [[$block findBTerm cov_ready] getBPins] 0] getBBox]
+set admission {}
+foreach inst [$block getInsts] {
+    if {[string match {u_residency.admit_*} [$inst getName]]} {
+        lappend admission $inst
+    }
+}
+set column 0
+set row 1
+set start_x [expr {[$pin_box xMin] - round(6.0 * $dbu)}]
+foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $admission] {
+    set width [[$inst getMaster] getWidth]
+    if {$column + $width > round(12.0 * $dbu)} {
+        set column 0
+        incr row 2
+    }
+    set x [expr {($start_x + $column) / $site_width * $site_width}]
+    $inst setLocation $x [expr {[$core yMin] + $row * $row_height}]
+    $inst setPlacementStatus FIRM
+    incr column $width
+}
+puts "admission registers held beside the coverage pins: [llength $admission]"
+
 # Global placement
 # 0.68 leaves the taps and the repair room to spread into at the starting utilization of 61%.
 global_placement -timing_driven -density 0.68
+foreach inst $admission {
+    $inst setPlacementStatus PLACED
+}
 
 # Port buffers and electrical repair
 # scan_en is held by case analysis in both modes, so the port buffers and the repair would leave it alone with
