@@ -100,7 +100,11 @@ module interp_ctrl (
 
   wire       in_setup = offered_tag == admit_setup_tag;
   wire       in_next = offered_tag == admit_next_tag;
-  wire       triangle_written = offered_triangle < admit_written;
+  // The triangle compare is split by nibble, so that its depth from cov_data to cov_ready stays small.
+  wire       high_below = offered_triangle[7:4] < admit_written[7:4];
+  wire       high_equal = offered_triangle[7:4] == admit_written[7:4];
+  wire       low_below = offered_triangle[3:0] < admit_written[3:0];
+  wire       triangle_written = high_below | (high_equal & low_below);
   wire       setup_quad_ready = ~offered_release & (|offered_mask) & triangle_written;
   wire       offered_ready = ~in_next & (~in_setup | setup_quad_ready);
 
