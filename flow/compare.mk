@@ -72,14 +72,14 @@ LIBERTY_NEW_NAME ?= $(VIEW_NAME)
 LIBERTY_BUDGETS := --period clk=909 --period fabric_clk=1250 --budget param=690 --budget cov=365 --budget frag=410 \
     --budget scan=40% --uncertainty 30 --hold-uncertainty 8 --derate 5 --load 4 --load param_ready=10 --slew 20
 
-# Mean clock arrival at the registers of release 4.2's layout, sign-off's clock figures in run B2 (integration
+# Mean clock arrival at the registers of release 4.2's layout, sign-off's clock figures in run G2 (integration
 # notes, Clocks). The script moves these by another model's change in insertion delay, so the base release is held
 # to the same arrivals shifted to its own tree.
 LIBERTY_ARRIVAL_DIR ?= views
 LIBERTY_ARRIVAL_NAME ?= $(DESIGN_TOP)-4.2
-LIBERTY_ARRIVAL_slow ?= clk=246.6 fabric_clk=126.8
-LIBERTY_ARRIVAL_typical ?= clk=180.7 fabric_clk=93.1
-LIBERTY_ARRIVAL_fast ?= clk=143.1 fabric_clk=73.8
+LIBERTY_ARRIVAL_slow ?= clk=253.2 fabric_clk=128.1
+LIBERTY_ARRIVAL_typical ?= clk=185.7 fabric_clk=93.8
+LIBERTY_ARRIVAL_fast ?= clk=147.5 fabric_clk=74.2
 
 # old model, new model, corner
 compare_liberty = python3 scripts/compare_liberty.py $(1) $(2) $(LIBERTY_BUDGETS) \
