@@ -6,35 +6,39 @@ This page gives the shader-core integrator what the block delivers and what it e
 behaviour and formats are in the attr_interp specification and the attr_interp interface document, and the
 floorplan and grid in the floorplan document.
 
-Every section but the last describes release 4.1. It is release 4.0 with a write queue of four halves for each
-vertex bank and write pointers that carry a lap bit, laid out anew. Its figures come from its sign-off run,
-``make -k signoff THREADS=8`` in a clean checkout at a177491 (run G), which ended in SIGNOFF PASS, and the
-project's scripts in ``make signoff`` all passed on the same database. A figure marked "run G" was printed by that
-run, and one marked "run G's build" was read from the reports of a build whose database equals run G's. Release 4.1
+Every section but the last describes release 4.2. It is release 4.1 with a new vertex store, laid out anew. The
+four vertex banks form two vertex buffers of 1024 words, one for each bank pair, and the triangle RAM two buffers of
+128 records. Tile blocks take the buffers in turn, so setup reads one pair while the decoder fills the other,
+whichever vertices the records name, and the write queues and ring pointers of release 4.1 are gone. Its figures
+come from its sign-off run, ``make -k signoff THREADS=8`` in a clean checkout at 4e0dc0f (run G2), which ended in
+SIGNOFF PASS, and the project's scripts in ``make signoff`` all passed on the same database. A figure marked "run
+G2" was printed by that run, and one marked "run G2's build" was read from the reports of that build. Release 4.2
 keeps release 3.0's outline, macros, pins, supplies, grid and constraints, and its clock tree, timing models and
 figures are its own.
 
-For the integrator nothing changes at the pins, and the timing models are new. The vertex store's queues are seen
-at the ports only in the sustained rate. Release 4.0 started tiles late on sustained streams of four-quad triangles
-whose records take their corners from anywhere in the block, and release 4.1 keeps one beat a cycle on them (design
-review, Large blocks against setup's reads). In run G's build every one of the twelve sustained runs among
-sign-off's extra benches, three of them with corners drawn from the whole block, measured a window
-``lane_throughput`` of 1.000 on the RTL, and in run G all twelve passed on the final netlist. One kind of stream
-still falls short (Estimated or open).
+For the integrator nothing changes at the pins, and the timing models are new. The vertex buffers are seen at the
+ports only in the sustained rate and in one more wait at a tile header, which is taken only once setup has read the
+last block in the buffer that the new block will fill. That wait needs no release from the rasterizer
+(specification, Residency and admission). Release 4.1 started tiles late on sustained streams of four-quad
+triangles whose records name only the vertices of one bank pair (at K = 2, only even or only odd vertices), and
+release 4.2 keeps one beat a cycle on them (design review, Large blocks against setup's reads). In run G2's build
+every one of the fourteen sustained runs among sign-off's extra benches measured a window ``lane_throughput`` of
+1.000 on the RTL, three of them with corners drawn from the whole block and two with corners from one bank pair,
+and in run G2 all fourteen passed on the final netlist.
 
-Release 3.0's figures are in its release notes and the release history. The last section gives release 4.0 briefly,
-and the larger box, other pin coordinates and other clock arrivals of releases 1.0 to 2.0.
+Release 3.0's figures are in its release notes and the release history. The last section gives releases 4.1 and 4.0
+briefly, and the larger box, other pin coordinates and other clock arrivals of releases 1.0 to 2.0.
 
 Views
 -----
 
 ``make views`` writes every view from the final database of the flow into ``build/views/``. The abstract and the
 three timing models carry the release in their names and are committed in ``views/``. Their first line names
-``make views`` and commit 49f3ef9, the last commit that changed the layout's sources. ``make signoff`` builds
+``make views`` and commit 48cfd97, the last commit that changed the layout's sources. ``make signoff`` builds
 these four before its sign-off run, and sign-off's ``rebuilt`` check holds the committed files equal to the ones
-just built (the abstract byte for byte, the models to 1% or 0.5 ps). In run G it passed on 4 of 4. The abstract
+just built (the abstract byte for byte, the models to 1% or 0.5 ps). In run G2 it passed on 4 of 4. The abstract
 equals release 3.0's (``views/attr_interp-3.0.lef``) below its first line, which ``make abstract-check`` confirms
-in every sign-off, run G included. The other views are large and are rebuilt from the committed files.
+in every sign-off, run G2 included. The other views are large and are rebuilt from the committed files.
 
 .. list-table::
    :header-rows: 1
@@ -43,12 +47,12 @@ in every sign-off, run G included. The other views are large and are rebuilt fro
      - contents
      - how it is built
      - committed
-   * - ``attr_interp-4.1.lef``
+   * - ``attr_interp-4.2.lef``
      - abstract: the bounding box as ``SIZE``, signal pins on M4 and M5, supply pins on M8 and M9, obstructions
        over the L only
      - the layout tool's abstract writer on the final database, with the obstruction cut to the L
      - ``views/``
-   * - ``attr_interp-4.1_slow.lib``, ``_typical.lib``, ``_fast.lib``
+   * - ``attr_interp-4.2_slow.lib``, ``_typical.lib``, ``_fast.lib``
      - timing models at SS, TT and FF
      - the layout tool's timing model writer on its own extraction, one corner a session, from ``func.sdc``
        without its driving cells, because the model would count the clock port's driver into every arc
@@ -70,13 +74,13 @@ in every sign-off, run G included. The other views are large and are rebuilt fro
      - the layout tool's SDC writer
      - no
 
-The views of releases 4.0 and 3.0 (``attr_interp-4.0*``, ``attr_interp-3.0*``) and those of releases 1.0 to 2.0
-(last section) stay in ``views/`` beside these.
+The views of releases 4.1, 4.0 and 3.0 (``attr_interp-4.1*``, ``attr_interp-4.0*``, ``attr_interp-3.0*``) and
+those of releases 1.0 to 2.0 (last section) stay in ``views/`` beside these.
 
 Outline and the notch
 ---------------------
 
-The outline and the notch are release 3.0's, unchanged in release 4.1. The bounding box is 233.712 by 179.82 um
+The outline and the notch are release 3.0's, unchanged in release 4.2. The bounding box is 233.712 by 179.82 um
 (4,328 sites by 666 rows, 42,026.1 um2). In the block's own frame (R0, origin at the southwest corner) the
 northeast quarter, from (116.856, 89.91) to (233.712, 179.82) um, is the notch for the tile color buffer. Its inner
 corner lies 2,164 sites from the west edge and 333 rows from the south edge, and the block has no cell, wire, grid
@@ -97,7 +101,7 @@ the M8 straps of the west arm end 1.0 um west of the notch (x = 115.856 um) and 
 obstruction but not further, so signal wires and vias can run right up to the notch's west edge and floor. The
 tile color buffer's own shapes along those edges need the same care as at any abutment, and the chip's DRC
 across the edge settles it. The final floorplan check fails on any cell, row, pin, wire segment, via, patch or
-grid shape inside the notch, and found none on run G's final DEF (run G, ``notch_empty: 0 shapes
+grid shape inside the notch, and found none on run G2's final DEF (run G2, ``notch_empty: 0 shapes
 inside``).
 
 The final DEF carries the notch only as its L-shaped ``DIEAREA``. OpenROAD rebuilds the notch's blockage and
@@ -107,14 +111,14 @@ as a keep-out.
 Pins
 ----
 
-The pins are release 3.0's, unchanged in release 4.1. The block has 460 signal pins, on M4 on the west and east
+The pins are release 3.0's, unchanged in release 4.2. The block has 460 signal pins, on M4 on the west and east
 edges and on M5 on the south edge. The north edge and the notch's edges carry none. Every pin keeps the name,
 direction, layer, shape, edge and order along its edge that it had in releases 1.0 to 2.0, and only its coordinate
 along the edge moved with the smaller box. Each group lies within a stretch of its edge that the macros or the
-outline bound (floorplan document, Pins). In run G, ``make compare-abstract`` held the built abstract to
+outline bound (floorplan document, Pins). In run G2, ``make compare-abstract`` held the built abstract to
 that of releases 1.0 to 2.0 (``views/attr_interp.lef``) on names, directions, layers, shapes, sides and the order
 of all 460 pins. The generated table "Pins of release 3.0" (``make pin-table``) gives every pin's centre in
-release 3.0, which releases 4.0 and 4.1 keep, and in releases 1.0 to 2.0.
+release 3.0, which releases 4.0 to 4.2 keep, and in releases 1.0 to 2.0.
 
 The positions below are the centres of the first and last pin of each group in the committed abstract, along the
 edge (y on the west and east edges, x on the south edge).
@@ -156,7 +160,7 @@ edge (y on the west and east edges, x on the south edge).
 Supplies
 --------
 
-The supply straps and the grid are release 3.0's, unchanged in release 4.1. ``VDD`` and ``VSS`` are the block's M8
+The supply straps and the grid are release 3.0's, unchanged in release 4.2. ``VDD`` and ``VSS`` are the block's M8
 and M9 straps, 1.6 um wide, each pair at a pitch of 21.6 um. The chip's straps should land on them at that pitch or
 a multiple of it. The table gives the straps' lower left edges in the committed abstract.
 
@@ -180,21 +184,21 @@ a multiple of it. The table gives the straps' lower left edges in the committed 
      - 9 straps at y = 4.28 + 21.6 n um
      - from x = 1.08 um to 232.632 um below the notch, and to 115.856 um beside it
 
-Signals stay on M2 to M7 (run G's build, where sign-off finds no signal wire on M1, M8 or M9), so the chip can
+Signals stay on M2 to M7 (run G2's build, where sign-off finds no signal wire on M1, M8 or M9), so the chip can
 route over the block on M8 and M9 between the straps.
 
 Sign-off's drop analysis feeds the grid at its M9 straps and draws the workload's power (below) at the typical 0.7
-V. In run G's build it reads 1.58% (11.06 mV) on ``VDD``, against the 3% that the specification allows on each
-rail. Its reports put that worst point at the clock buffer of vertex bank 0 near the north edge, and give 1.16%
-(8.09 mV) on ``VSS``. The block's drop and the chip's add, so the chip's grid down to the M9 straps has 1.42%
+V. In run G2's build it reads 1.64% (11.47 mV) on ``VDD``, against the 3% that the specification allows on each
+rail. Its reports put that worst point at the clock buffer of vertex bank 2 near the north edge, and give 1.15%
+(8.07 mV) on ``VSS``. The block's drop and the chip's add, so the chip's grid down to the M9 straps has 1.36%
 left. Feeding the straps at bumps rather than along their length adds M9's own drop on top (floorplan document,
 Static drop). The fakerams' share of the power rests on their typical-only view, so the drop is an estimate.
 
 Power
 -----
 
-On the workload run of the testbench at 909 ps and the typical corner, sign-off's power check in run G gives
-77.99 mW, with 1.00 mW of leakage. The split below is sign-off's report in run G's build.
+On the workload run of the testbench at 909 ps and the typical corner, sign-off's power check in run G2 gives
+77.06 mW, with 1.01 mW of leakage. The split below is sign-off's report in run G2's build.
 
 .. list-table::
    :header-rows: 1
@@ -202,11 +206,11 @@ On the workload run of the testbench at 909 ps and the typical corner, sign-off'
    * - figure
      - power (mW)
    * - the seven fakerams, as sign-off counts them (estimate, typical-only view)
-     - 47.03
+     - 46.98
    * - standard cells, the total less the fakerams
-     - 30.96
+     - 30.08
    * - clock power, sign-off's figure
-     - 5.16
+     - 4.88
 
 Clocks
 ------
@@ -223,32 +227,32 @@ Clocks
    * - ``clk``
      - 909
      - SS / TT / FF
-     - 211.2-285.0 / 154.9-211.9 / 120.8-170.5
-     - 243.5 / 179.5 / 142.8
-     - 11.0 / 9.3 / 9.5
+     - 217.2-303.8 / 159.7-223.5 / 124.7-178.3
+     - 253.2 / 185.7 / 147.5
+     - 10.9 / 9.7 / 11.0
    * - ``fabric_clk``
      - 1250
      - SS / TT / FF
-     - 115.2-129.9 / 84.7-95.4 / 66.9-75.8
-     - 130.5 / 95.5 / 75.6
-     - 5.1 / 3.5 / 3.1
+     - 114.8-129.6 / 84.3-95.2 / 66.5-75.5
+     - 128.1 / 93.8 / 74.2
+     - 2.7 / 2.5 / 2.3
 
 The insertion delays are sign-off's timer without derates over every clock pin of the domain, fakerams included,
-counted from the clock pin (``make model-table`` on run F3's build, whose final DEF equals run G's). The greatest ``clk`` insertion delay ends at
+counted from the clock pin (``make model-table`` on run G2's build). The greatest ``clk`` insertion delay ends at
 the clock pin of vertex bank 1, whose load comes from the fakeram's typical-only view, so that figure is an
-estimate. The mean arrivals and port skews (run G's build) are sign-off's ``clocks`` check, with its 5% derates,
-over the registers (the mean of early and late) and over the 412 ``clk`` and 1,036 ``fabric_clk`` registers on port
+estimate. The mean arrivals and port skews (run G2's build) are sign-off's ``clocks`` check, with its 5% derates,
+over the registers (the mean of early and late) and over the 412 ``clk`` and 1,035 ``fabric_clk`` registers on port
 paths. Sign-off times each clock from the input of the ``BUFx4_ASAP7_75t_L`` that the constraints put in front of
-every input pin, clock pins included, so the mean arrivals hold that driver's delay (12.2 to 12.7 ps for ``clk`` at
-SS without derates, in the model-table session on run F3's build). In run G's build sign-off's clock skew figure is
-40.3 ps, and the clock slew at the registers is 29.6 ps at most, at TT. The two clocks are asynchronous, and all
+every input pin, clock pins included, so the mean arrivals hold that driver's delay (15.2 to 15.8 ps for ``clk`` at
+SS without derates, in the model-table session on run G2's build). In run G2's build sign-off's clock skew figure is
+51.4 ps, and the clock slew at the registers is 29.7 ps at most, at TT. The two clocks are asynchronous, and all
 crossings lie inside the parameter FIFO, bounded to one core period.
 
 Port budgets count from the mean arrival at the registers. The chip's tree must therefore treat the block's ``clk``
 pin as a sink whose insertion delay is the block's tree up to that mean, balanced against the rasterizer's and the
 fragment pipe's registers, and likewise ``fabric_clk`` against the fabric's. After the pin, the reference register
-from which sign-off counts the budgets is clocked 231.1 ps later at SS, 170.3 ps at TT and 135.6 ps at FF for
-``clk``, and 123.4, 90.4 and 71.6 ps for ``fabric_clk`` (``make model-table`` on run F3's build, whose final DEF equals run G's). A ``clk`` that
+from which sign-off counts the budgets is clocked 237.7 ps later at SS, 174.4 ps at TT and 138.7 ps at FF for
+``clk``, and 121.9, 89.3 and 70.7 ps for ``fabric_clk`` (``make model-table`` on run G2's build). A ``clk`` that
 reaches the pin later than the neighbours' registers expect moves every port path of the block by the same amount.
 How far the arrival may move before a budget breaks is given under Interface budgets.
 
@@ -281,15 +285,17 @@ Interface budgets
 
 Every input is assumed to be driven by a ``BUFx4_ASAP7_75t_L``. The minimum delays are 0, and the block holds
 its hold checks against them. ``cov_ready`` is the one output with logic between the pins. ``cov_data`` reaches
-it combinationally, in the 149 ps that the two budgets leave (909 - 365 - 365 - 30), and in run G that path is
-the block's worst setup path at +12.9 ps at SS (``cov_data[12]`` to ``cov_ready``).
+it combinationally, in the 149 ps that the two budgets leave (909 - 365 - 365 - 30), and in run G2's build that
+path keeps +17.9 ps at SS (``cov_data[12]`` to ``cov_ready``). The block's worst setup path now runs from
+``cov_data[20]`` into a register, at +13.8 ps (Flat timing).
 
 ``make compare-liberty`` checks that a top timed with the models keeps these budgets. It reads each model at
 20 ps of slew and the loads above, with 30 ps of setup and 8 ps of hold uncertainty and a 5% derate on the
 models' delays, and checks input setup and hold, output setup and hold and the path through ``cov_ready`` against
-the budgets, with the registers at the mean arrival of the Clocks table. In run G every check kept its margin at
-every corner. The least margins and the windows of mean arrival within which every budget holds are from the
-comparison's reports in run G's build.
+the budgets, with the registers at the mean arrival of the Clocks table. Run G2 ran it at the earlier arrivals of
+run B2, which the comparison held then, and every check kept its margin. Repeated on run G2's build at the
+arrivals of the Clocks table, the comparison kept every margin at every corner as well. The least margins and the
+windows of mean arrival within which every budget holds are from that comparison's reports in run G2's build.
 
 .. list-table::
    :header-rows: 1
@@ -300,24 +306,24 @@ comparison's reports in run G's build.
      - ``clk`` arrival that keeps every budget (ps)
      - ``fabric_clk`` arrival that keeps every budget (ps)
    * - SS
-     - +12.5
-     - ``cov_data[12]`` through ``cov_ready``, setup
-     - 197.7 to 259.7
-     - 59.6 to 286.6
+     - +11.2
+     - ``cov_data[20]`` input setup on ``clk``
+     - 167.9 to 264.4
+     - 60.0 to 284.5
    * - TT
-     - +43.2
-     - ``param_data[82]`` input hold on ``fabric_clk``
-     - 127.5 to 234.5
-     - 52.3 to 198.0
+     - +41.7
+     - ``param_data[103]`` input hold on ``fabric_clk``
+     - 126.1 to 230.9
+     - 52.1 to 196.9
    * - FF
-     - +28.2
-     - ``param_data[82]`` input hold on ``fabric_clk``
-     - 103.9 to 178.5
-     - 47.4 to 146.2
+     - +26.6
+     - ``frag_data[206]`` output hold on ``clk``
+     - 102.0 to 174.1
+     - 47.0 to 145.7
 
-The arrivals of the Clocks table lie inside every window, and so do release 4.0's ``clk`` arrivals (last section).
-The generated table "Timing models of release 4.1 against release 4.0" (``make liberty-table``) sets each model
-beside release 4.0's by port group and for the clock pins.
+The arrivals of the Clocks table lie inside every window, and so do release 4.1's ``clk`` arrivals (last section).
+The generated table "Timing models of release 4.2 against release 4.1" (``make liberty-table``) sets each model
+beside release 4.1's by port group and for the clock pins.
 
 Resets
 ------
@@ -340,13 +346,13 @@ stream"). After a core reset K = 1 with 8-bit deltas is in force until a valid c
 Scan
 ----
 
-The block has sixteen chains, fourteen on ``clk`` (1,317 or 1,318 flops) and two on ``fabric_clk`` (526 and 525),
-19,502 scan flops in all (run G, final floorplan and chain check and ``make scan-shift``). ``scan_en`` high selects
+The block has sixteen chains, fourteen on ``clk`` (1,227 or 1,228 flops) and two on ``fabric_clk`` (526 and 525),
+18,237 scan flops in all (run G2, final floorplan and chain check and ``make scan-shift``). ``scan_en`` high selects
 shift in every flop and opens every clock gate, and the ``shift`` mode times shift and capture at 5 ns. ASAP7's scan
 flop has only an inverted output, and each flop takes the previous one's inverted output on its scan input, so a
 bit inverts at every flop. A pattern loaded into a chain of length n appears at ``scan_out`` inverted when n is odd,
 and the state of the k-th flop from the chain's end comes out inverted when k is odd. ``make scan-shift`` shifts a
-random pattern through every chain of the final netlist, and passed on 16 of 16 in run G.
+random pattern through every chain of the final netlist, and passed on 16 of 16 in run G2.
 
 Timing models
 -------------
@@ -358,7 +364,7 @@ at sign-off's slews and the constraints' loads. Setup and hold of an input are t
 sign-off's with its 5% derates, which the models' checks carry too. Clock to output, the combinational arc and
 the insertion delays are against sign-off without derates, because the models carry none on their delay arcs,
 and the top's timer applies its own. Capacitance is the pin's and its net's. The figures below are the worst of
-each group of pins, in ps unless marked, from ``make model-table`` on run F3's build, whose final DEF equals run G's.
+each group of pins, in ps unless marked, from ``make model-table`` on run G2's build.
 
 .. list-table::
    :header-rows: 1
@@ -368,118 +374,119 @@ each group of pins, in ps unless marked, from ``make model-table`` on run F3's b
      - TT
      - FF
    * - setup of param_valid, param_data on fabric_clk
-     - 203.2 / 201.9 (+1.4)
-     - 127.1 / 126.5 (+0.6)
-     - 90.4 / 90.1 (+0.3)
+     - 217.5 / 213.2 (+4.3)
+     - 136.9 / 134.1 (+2.8)
+     - 95.8 / 94.3 (+1.5)
    * - hold of param_valid, param_data on fabric_clk
-     - 54.5 / 54.1 (+0.4)
-     - 46.8 / 46.1 (+0.7)
-     - 41.5 / 40.5 (+0.9)
+     - 54.3 / 52.7 (+1.6)
+     - 46.2 / 44.9 (+1.3)
+     - 40.8 / 39.4 (+1.4)
    * - setup of cov_valid, cov_data on clk
-     - 250.7 / 244.5 (+6.3)
-     - 172.0 / 164.4 (+7.7)
-     - 131.6 / 126.8 (+4.9)
+     - 244.3 / 241.7 (+2.6)
+     - 162.6 / 161.0 (+1.6)
+     - 118.1 / 118.3 (-0.2)
    * - hold of cov_valid, cov_data on clk
-     - 145.5 / 145.8 (-0.3)
-     - 112.0 / 111.6 (+0.4)
-     - 92.9 / 91.8 (+1.1)
+     - 165.8 / 164.5 (+1.3)
+     - 121.5 / 120.0 (+1.5)
+     - 96.3 / 95.6 (+0.7)
    * - setup of frag_ready on clk
-     - 191.8 / 184.8 (+7.0)
-     - 121.9 / 117.9 (+4.0)
-     - 86.1 / 83.3 (+2.7)
+     - 172.3 / 161.3 (+11.0)
+     - 102.7 / 95.3 (+7.3)
+     - 68.2 / 62.6 (+5.7)
    * - hold of frag_ready on clk
-     - 149.6 / 146.3 (+3.3)
-     - 114.4 / 111.9 (+2.5)
-     - 92.6 / 90.1 (+2.5)
+     - 141.2 / 142.8 (-1.5)
+     - 109.9 / 110.8 (-0.9)
+     - 91.2 / 91.7 (-0.5)
    * - clk to frag_valid, frag_data, frag_last, late
-     - 515.7 / 508.3 (+7.4)
-     - 352.1 / 346.8 (+5.3)
-     - 261.3 / 257.4 (+3.9)
+     - 504.1 / 498.8 (+5.3)
+     - 350.6 / 346.4 (+4.2)
+     - 262.5 / 259.3 (+3.2)
    * - clk to frag_valid, frag_data, frag_last, early
-     - 359.1 / 356.1 (+3.0)
-     - 255.0 / 252.6 (+2.4)
-     - 195.1 / 193.0 (+2.1)
+     - 358.3 / 356.7 (+1.6)
+     - 252.1 / 250.7 (+1.4)
+     - 191.3 / 190.1 (+1.1)
    * - clk to cov_ready, late
-     - 680.4 / 664.5 (+15.8)
-     - 468.7 / 459.1 (+9.6)
-     - 350.0 / 343.0 (+7.0)
+     - 648.1 / 643.8 (+4.3)
+     - 452.0 / 448.5 (+3.5)
+     - 342.7 / 339.9 (+2.8)
    * - clk to cov_ready, early
-     - 425.9 / 423.1 (+2.8)
-     - 305.6 / 303.4 (+2.2)
-     - 235.8 / 234.1 (+1.7)
+     - 392.4 / 387.7 (+4.6)
+     - 281.6 / 277.8 (+3.9)
+     - 217.7 / 214.4 (+3.3)
    * - fabric_clk to param_ready, late
-     - 376.1 / 372.2 (+3.8)
-     - 255.5 / 252.5 (+2.9)
-     - 185.9 / 183.6 (+2.2)
+     - 414.9 / 410.1 (+4.8)
+     - 279.2 / 275.8 (+3.4)
+     - 203.1 / 200.6 (+2.5)
    * - fabric_clk to param_ready, early
-     - 334.3 / 328.1 (+6.2)
-     - 228.2 / 223.9 (+4.3)
-     - 168.0 / 164.7 (+3.3)
+     - 336.7 / 332.4 (+4.3)
+     - 233.2 / 230.3 (+2.9)
+     - 172.2 / 170.1 (+2.1)
    * - cov_data to cov_ready, late
-     - 128.4 / 127.3 (+1.1)
-     - 94.4 / 93.5 (+0.9)
-     - 76.8 / 76.0 (+0.7)
+     - 124.4 / 123.6 (+0.9)
+     - 89.7 / 89.1 (+0.6)
+     - 71.3 / 70.8 (+0.5)
    * - cov_data to cov_ready, early
-     - 77.7 / 77.0 (+0.7)
-     - 56.7 / 56.2 (+0.5)
-     - 44.8 / 44.4 (+0.4)
+     - 78.8 / 78.0 (+0.9)
+     - 57.9 / 57.3 (+0.6)
+     - 46.1 / 45.6 (+0.5)
    * - clk pin capacitance (fF)
-     - 6.52 / 6.74 (-0.23)
-     - 6.61 / 6.83 (-0.23)
-     - 6.75 / 6.97 (-0.23)
+     - 7.46 / 8.55 (-1.09)
+     - 7.55 / 8.64 (-1.09)
+     - 7.69 / 8.78 (-1.09)
    * - clk insertion delay, min
-     - 213.1 / 211.2 (+1.9)
-     - 156.8 / 154.9 (+1.9)
-     - 122.6 / 120.8 (+1.8)
+     - 218.3 / 217.2 (+1.0)
+     - 160.8 / 159.7 (+1.1)
+     - 126.1 / 124.7 (+1.4)
    * - clk insertion delay, max (estimate)
-     - 286.6 / 285.0 (+1.6)
-     - 213.4 / 211.9 (+1.5)
-     - 171.7 / 170.5 (+1.2)
+     - 303.7 / 303.8 (-0.1)
+     - 224.0 / 223.5 (+0.5)
+     - 178.5 / 178.3 (+0.2)
    * - fabric_clk pin capacitance (fF)
-     - 3.92 / 4.11 (-0.18)
-     - 4.01 / 4.20 (-0.18)
-     - 4.15 / 4.34 (-0.18)
+     - 3.63 / 3.52 (+0.11)
+     - 3.72 / 3.61 (+0.11)
+     - 3.86 / 3.75 (+0.11)
    * - fabric_clk insertion delay, min
-     - 117.0 / 115.2 (+1.8)
-     - 86.2 / 84.7 (+1.5)
-     - 68.3 / 66.9 (+1.3)
+     - 116.7 / 114.8 (+1.9)
+     - 85.8 / 84.3 (+1.6)
+     - 67.9 / 66.5 (+1.4)
    * - fabric_clk insertion delay, max
-     - 132.2 / 129.9 (+2.4)
-     - 97.6 / 95.4 (+2.2)
-     - 77.7 / 75.8 (+1.9)
+     - 131.8 / 129.6 (+2.2)
+     - 96.8 / 95.2 (+1.6)
+     - 77.0 / 75.5 (+1.5)
 
-Every difference over 3 ps has the model reading more than sign-off. The largest are on the late clock-to-output
-row of ``cov_ready`` (+15.8 ps at SS, +9.6 ps at TT and +7.0 ps at FF), the late row of ``frag_*`` (+3.9 to
-+7.4 ps) and the setup of ``cov_*`` and ``frag_ready`` (up to +7.7 ps). On late delays and setup checks a higher
-figure is pessimistic. The insertion delays of both clocks read 1.2 to 2.4 ps more. Two groups are on the unsafe
-side:
+Every difference over 3 ps has the model reading more than sign-off. The largest is on the setup of
+``frag_ready`` (+11.0 ps at SS, +7.3 ps at TT and +5.7 ps at FF), and the late clock-to-output rows read 2.5 to
+5.3 ps more. On late delays and setup checks a higher figure is pessimistic. The insertion delays read from 0.1 ps
+less (the greatest ``clk`` delay at SS) to 2.2 ps more. Two groups are on the unsafe side:
 
-- The early clock-to-output rows (``param_ready`` up to +6.2 ps, ``frag_*`` up to +3.0 ps, ``cov_ready`` up to
-  +2.8 ps, all at SS) have the model's output change later than sign-off's, and the early path from ``cov_data``
-  to ``cov_ready`` reads up to 0.7 ps longer. A top that checks hold at the receiving registers with the models
-  reads up to 6.2 ps optimistic there, and should keep that margin or time the block flat.
-- The hold of ``cov_*`` reads 0.3 ps less in the slow model than in sign-off.
+- The early clock-to-output rows (``cov_ready`` up to +4.6 ps, ``param_ready`` up to +4.3 ps, ``frag_*`` up to
+  +1.6 ps, all at SS) have the model's output change later than sign-off's, and the early path from ``cov_data``
+  to ``cov_ready`` reads up to 0.9 ps longer. A top that checks hold at the receiving registers with the models
+  reads up to 4.6 ps optimistic there, and should keep that margin or time the block flat.
+- The hold of ``frag_ready`` reads 1.5 ps less in the slow model than in sign-off (0.9 ps at TT and 0.5 ps at FF),
+  and the setup of ``cov_*`` 0.2 ps less in the fast model.
 
-The clock pins read 0.23 fF (``clk``) and 0.18 fF (``fabric_clk``) less in the models than in sign-off's
-extraction, which a chip tree sized from the models should allow for.
+The ``clk`` pin reads 1.09 fF less in the models than in sign-off's extraction, which a chip tree sized from the
+models should allow for, and the ``fabric_clk`` pin 0.11 fF more.
 
 The models are what the layout tool's own timer reads on its own extraction, so the differences lie between that
 extraction and timer and sign-off's. Their causes were traced on release 1.0's layout (last section) and not
-again on release 4.1's.
+again on release 4.2's.
 
 The references differ too. Sign-off counts a port budget from the clock arrival at a reference register near the
-mean of the block's registers (231.1 ps after the ``clk`` pin at SS), while the models count every arc from the
+mean of the block's registers (237.7 ps after the ``clk`` pin at SS), while the models count every arc from the
 pin and carry the block's insertion delay inside their setup, hold and clock-to-output figures. A top timed with
 the models therefore needs no separate allowance for the block's tree.
 
 Flat timing
 -----------
 
-The block is one flat level, and its timing is signed off on the whole netlist. In run G the worst setup path keeps
-+12.9 ps at SS (``cov_data[12]`` to ``cov_ready``), and register and macro paths keep +14.9 ps (``make
-slack-classes``). The worst hold path keeps +10.1 ps at FF in both modes (``u_packet_parser.components[1]`` to
-``block_vertices[7]`` on its scan input), and port paths +17.2 ps (``param_data[82]``), each beyond the 30 and 8 ps
-of uncertainty. Flat timing of a block inside a chip has read hold 4 to 6 ps worse than the block alone, so a flat
+The block is one flat level, and its timing is signed off on the whole netlist. In run G2 the worst setup path keeps
++13.8 ps at SS (``cov_data[20]`` to ``u_interp_ctrl.s1_lookup_single``), and register and macro paths keep
++14.2 ps (``make slack-classes``). The path through ``cov_ready`` keeps +17.9 ps (``cov_data[12]``, run G2's
+build). The worst hold path keeps +8.6 ps at FF in both modes (``u_setup_pipe.u_product_1.s4_magnitude[4]`` to
+``s3_sum[18]`` on its scan input), and port paths +17.4 ps (``param_data[103]``), each beyond the 30 and 8 ps of
+uncertainty. Flat timing of a block inside a chip has read hold 4 to 6 ps worse than the block alone, so a flat
 run of the shader core with this netlist and SPEF must check these margins again, hold first.
 
 Estimated or open
@@ -488,23 +495,46 @@ Estimated or open
 - The fakerams have only a typical view. Sign-off derates their delays by 10% on both sides, and their power, the
   drop where it rests on that power, the greatest ``clk`` insertion delay and any model arc through them are
   estimates.
-- The early clock-to-output arcs of the models read up to 6.2 ps optimistic for hold at the receiving registers
-  (Timing models). The causes of the differences were not traced on release 4.1's layout.
-- Blocks whose records name only the vertices of one bank pair (at K = 2, only even vertices) make setup read that
-  pair's banks in most cycles, which leaves the decoder too few cycles to write the next block into that pair at one
-  group a cycle. Tiles of such a stream can start late, and no queue depth cures it. It stays open (design review,
-  Large blocks against setup's reads), and no committed run measures it.
+- The early clock-to-output arcs of the models read up to 4.6 ps optimistic for hold at the receiving registers
+  (Timing models). The causes of the differences were not traced on release 4.2's layout.
 - How close the router brings signal wires to the notch was measured on release 1.0's layout only, and the final
   floorplan check's self-test with shapes planted in the notch was played on the final DEFs of release 1.0's
-  layout (runs S and V). On run G's final DEF the check itself passed.
+  layout (runs S and V). On run G2's final DEF the check itself passed.
 - The copy link of the final netlist's equivalence chain is proven only from the all-zero power-up state
-  (``make equiv-copies-abc``, 123 s in run G). ``make equiv-copies`` on release 4.1's databases ends without an
-  answer (657 s, exit 2, on run F3's databases, which equal run G's).
+  (``make equiv-copies-abc``, 285 s in run G2). ``make equiv-copies`` on release 4.2's databases ends without an
+  answer (700 s, exit 2, with 152 compare points on copies without a partner, on run B4's databases, whose final
+  DEF equals run G2's).
 
 Earlier releases
 ----------------
 
-Release 4.0 (a8e4d26, run H) has release 4.1's outline, pins, supplies, grid and constraints. Its abstract
+Release 4.1 (abb4826, run G) has release 4.2's outline, pins, supplies, grid and constraints. Its abstract
+``views/attr_interp-4.1.lef`` equals release 3.0's below its first line, and its timing models are
+``views/attr_interp-4.1_slow.lib``, ``_typical.lib`` and ``_fast.lib``. Its vertex store kept the banks as one ring,
+with a write queue of four halves for each bank, so sustained streams whose records name only the vertices of one
+bank pair started tiles late. What it changed for the integrator is in the release notes of release 4.1 (What
+changes for the integrator), and these notes as they stand at 8ebab49 give its figures in full. The main ones, from
+run G and run G's build:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - release 4.1 (run G)
+   * - mean ``clk`` arrival at the registers, SS / TT / FF
+     - 243.5 / 179.5 / 142.8 ps
+   * - least margin of the models against the interface budgets
+     - +12.5 ps at SS (``cov_data[12]`` to ``cov_ready``)
+   * - worst setup and hold inside the block
+     - +12.9 ps at SS (``cov_data`` to ``cov_ready``, register and macro paths +14.9 ps) and +10.1 ps at FF
+   * - static drop on ``VDD``
+     - 1.58% (11.06 mV)
+   * - power on the workload
+     - 77.99 mW, of it 30.96 mW in the standard cells and 1.00 mW of leakage
+   * - scan
+     - 19,502 scan flops in sixteen chains
+
+Release 4.0 (a8e4d26, run H) has the same outline, pins, supplies, grid and constraints. Its abstract
 ``views/attr_interp-4.0.lef`` equals release 3.0's below its first line, and its timing models are
 ``views/attr_interp-4.0_slow.lib``, ``_typical.lib`` and ``_fast.lib``. Its vertex store held a half whose bank
 setup read and made the next group and record wait for it, so sustained streams whose records take their corners
