@@ -21,7 +21,7 @@ checks, the flow through placement with its checks, equivalence of the placed ne
 stream checker's self-tests and the mutants of the configuration check, the table-wait, sustained-stream and
 abort-resend benches with their self-tests, the ring-turnover runs, the sustained sweep over every even K, the spare
 check on the placed layout with its self-test, the four-state netlist check on the placed netlist, and the
-comparisons of release 4.1's abstract and timing models. The extra
+comparisons of release 4.2's abstract and timing models. The extra
 benches also run inside sign-off's coverage and mutant checks.
 
 ``make -k signoff`` builds the whole flow to GDS from the sources, the abstract and timing models, runs ``signoff``
@@ -80,9 +80,9 @@ Commands
        which must be killed
    * - ``make compare-abstract``, ``make compare-liberty``, ``make pin-table``, ``make liberty-table``
      - the built abstract's pins against release 1.0's (which release 2.0 keeps) on names, directions, layers, sides
-       and order; the built timing models against release 4.0's arc by arc and against the interface budgets at each
-       corner; the table of every pin's centre in both (``doc/pins-3.0.rst``, whose pins release 4.1 keeps) and the
-       models' table by port group (``doc/liberty-4.1.rst``). ``compare-abstract-selftest`` and ``compare-liberty-selftest`` show each comparison
+       and order; the built timing models against release 4.1's arc by arc and against the interface budgets at each
+       corner; the table of every pin's centre in both (``doc/pins-3.0.rst``, whose pins release 4.2 keeps) and the
+       models' table by port group (``doc/liberty-4.2.rst``). ``compare-abstract-selftest`` and ``compare-liberty-selftest`` show each comparison
        failing on damaged copies.
    * - ``make region-density``, ``make heatmaps``
      - density of the L core, each arm and the band above the coefficient macros, and pictures of placement density
@@ -146,14 +146,14 @@ Repository layout
      - the functional ECO flow on a released layout (make include and design file), with no patch in it since
        release 1.1's were folded into the sources
    * - ``signoff/``
-     - sign-off configuration of the sources with release 4.1's goals, that of a functional ECO, locked limits and
+     - sign-off configuration of the sources with release 4.2's goals, that of a functional ECO, locked limits and
        the pending list
    * - ``views/``
      - the LEF abstract and slow, typical and fast timing models of release 1.0 (``attr_interp.lef``,
        ``attr_interp_*.lib``), the timing models of release 1.1 (``attr_interp-1.1_*.lib``; its abstract is release
        1.0's), the abstract and models of release 2.0 (``attr_interp-2.0*``), those of release 3.0
-       (``attr_interp-3.0*``), those of release 4.0 (``attr_interp-4.0*``) and those of release 4.1
-       (``attr_interp-4.1*``, ``make views``)
+       (``attr_interp-3.0*``), those of release 4.0 (``attr_interp-4.0*``), those of release 4.1
+       (``attr_interp-4.1*``) and those of release 4.2 (``attr_interp-4.2*``, ``make views``)
    * - ``runs/``
      - table of runs and a record of each run that decided something
    * - ``tools/``
