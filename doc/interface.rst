@@ -312,7 +312,7 @@ Decoder writes against setup reads on a vertex bank
      - cannot happen: the decoder writes a pair only for the open block, after setup has released the block that was
        in that buffer, and setup reads the open block only for records that count in ``block_records``, after its
        last group. Should a read and a write meet on a bank, the read would win and that bank's half of the group
-       would not be written.
+       would not be written, and an assertion in the vertex store fails any simulation in which that happens.
    * - setup's two read ports name one bank
      - port 0 wins, ``vertex_read_ready[1]`` is low and port 1 waits
    * - setup reads the triangle RAM while the decoder writes a record

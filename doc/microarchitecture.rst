@@ -98,7 +98,7 @@ The decoder delivers up to one group of four words a cycle. A group writes its t
 in the cycle it arrives, at a row count that the header and an abort clear. A record writes the next place in its
 block's triangle buffer. A read never meets a write on a bank. Setup reads a block's vertices only for records that count
 in ``block_records``, so after every group of the block, and the decoder starts on a pair only once setup has released
-the block that was there. Should the two meet, the read would still win the bank. For example, at K = 2 with V = 256 a
+the block that was there. Should the two meet, the read would still win the bank, and an assertion fails the simulation. For example, at K = 2 with V = 256 a
 block fills all 256 rows of its pair, and the next block's groups go to the other pair while setup reads the first.
 
 A block's records reach setup only after all its groups, and at V (K + 2) near 1024 a block has 256 groups. Such a
