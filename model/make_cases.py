@@ -469,7 +469,7 @@ def check_contract(blocks, quad_words, uncovered_allowed=()):
         if block.rows() > model.MAX_ROWS:
             raise ValueError(f"block {block.tag:#x} needs {block.rows()} rows")
         if len(block.vertices) * (block.components + 2) > model.MAX_BLOCK_WORDS:
-            raise ValueError(f"block {block.tag:#x} overfills half the vertex ring")
+            raise ValueError(f"block {block.tag:#x} overfills a vertex buffer")
 
     for word in quad_words:
         if word >> 29:
@@ -1957,10 +1957,10 @@ def case_sustained_random(name, seed, components, triangles, vertices, tiles=SUS
     return case, order
 
 
-# Blocks whose vertices fill half the vertex ring, one or two triangles each, behind a block of 16 triangles at
-# K = 16 that fills the other half. Setup spends 512 cycles on that block's planes, so the decoder waits for ring
-# space with the second large block until setup releases that block, and writes into the space that it frees. At
-# K = 1 and K = 2 a large block is 256 groups, so two of them fill the ring exactly. With two triangles, the second
+# Blocks whose vertices fill a vertex buffer, one or two triangles each, behind a block of 16 triangles at
+# K = 16 that fills the other buffer. Setup spends 512 cycles on that block's planes, so the second large block
+# waits for a buffer until setup releases that block, and is written into the buffer that it frees. At K = 1 and
+# K = 2 a large block is 256 groups, a whole buffer. With two triangles, the second
 # names the first one's corners. Every triangle has one quad, so that the rasterizer keeps up.
 
 RING_ROUNDS = 6
@@ -2103,7 +2103,7 @@ def write_abort_resend(root):
 # At K = 16 every triangle has its own three vertices (V = 48), or pairs share their corners (V = 32). At K = 2
 # the 128 records repeat 32 triangles, which share corners in pairs (V = 64) or have three of their own (V = 96).
 # The random cases draw each record's corners from the whole block: at K = 2 from V = 192 and from V = 256, which
-# is half the vertex ring, and at K = 14 from V = 48. The long cases carry a fabric reset in their first tiles,
+# fills a vertex buffer, and at K = 14 from V = 48. The long cases carry a fabric reset in their first tiles,
 # and the tiles that the fabric sends again after it do not count towards the window. The class cases draw
 # every corner at K = 2 from the even vertices of V = 256 or from the odd ones of V = 192.
 SUSTAINED_LONG_TILES = 26

@@ -127,7 +127,7 @@ built = "$views/attr_interp-4.2_*.lib"
 # them alone): tile tags that return after release, every output at the edges of each reset, configuration
 # packets against a fabric reset, a fabric reset against a full tile table, sustained streams of four-quad
 # triangles, a block aborted while its quads are in flight and sent again with other values, and large blocks that
-# hold the whole vertex ring
+# fill a vertex buffer
 
 [[extra_bench]]
 top = "attr_interp_tb"
@@ -197,7 +197,7 @@ plusargs = [
     "+test=sweep +components=14 +trials=41",
 ]
 
-# Large blocks that hold the whole vertex ring behind a block that keeps setup busy, so that the decoder waits for
+# Large blocks that fill a vertex buffer behind a block that keeps setup busy, so that the decoder waits for
 # each release
 [[extra_bench]]
 top = "attr_interp_tb"

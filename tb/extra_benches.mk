@@ -2,7 +2,7 @@
 # returning tile tags (the main testbench on the tag_reuse case), reset edges, configuration packets against a
 # fabric reset, a fabric reset against a full tile table, sustained streams of four-quad triangles (the main
 # testbench on the cases in tests/extra_cases), a block aborted while its quads are in flight and sent again with
-# other values, and large blocks that hold the whole vertex ring (the main testbench again). The sustained sweep
+# other values, and large blocks that fill a vertex buffer (the main testbench again). The sustained sweep
 # runs the main testbench at every even K on random-corner cases that it generates in the build folder, and is not
 # in sign-off's list.
 
