@@ -1,22 +1,29 @@
 Release history
 ===============
 
-``attr_interp`` has had six releases, each built from an empty build folder at its own commit and judged by
+``attr_interp`` has had seven releases, each built from an empty build folder at its own commit and judged by
 sign-off. Release 1.0 laid out the frozen RTL in the 246.456 x 189.54 um box. Release 1.1 changed the packet parser
 by an ECO on that layout. Release 2.0 laid out release 1.1's function anew for hold margin, spare cells and power,
 and missed its own power goal. Release 3.0 put release 2.0's design into a box 10% smaller. Release 4.0 repaired
-setup's block starts and the interpolator's register file after an abort, in release 3.0's outline, and release 4.1
-the vertex store's writes against setup's reads. Each release's notes
+setup's block starts and the interpolator's register file after an abort, in release 3.0's outline, release 4.1
+the vertex store's writes against setup's reads, and release 4.2 the vertex store for records on one bank pair. Each release's notes
 give its views and limitations, and this page keeps the figures and pictures that stood in the README while that
 release was current. Every figure names its run, and the runs are listed at the end (`Runs`_).
+
+Release 4.2
+-----------
+
+Release 4.2 is commit b2b6071: release 4.1's block, laid out anew in release 3.0's outline, with two vertex buffers,
+one a bank pair, taken in turn by the tile blocks in place of the vertex ring and its write queues. Its figures stand
+in the README and in its release notes, and its runs are A2, U3, B2 to B4, F4, G2 and O2 (``runs/release-4.2.rst``).
 
 Release 4.1
 -----------
 
 Release 4.1 is commit abb4826: release 4.0's block, laid out anew in release 3.0's outline, with a write queue of
 four halves for each vertex bank in place of the held group, and write pointers with a lap bit, so that two blocks
-of half the ring fit in it together. Its figures stand in the README and in its release notes, and its runs are U2,
-F1 to F3, G and O (``runs/release-4.1.rst``).
+of half the ring fit in it together. Its figures stand in its release notes (the README of 64ca4b1 gave them too),
+and its runs are U2, F1 to F3, G and O (``runs/release-4.1.rst``).
 
 Release 4.0
 -----------
@@ -549,8 +556,8 @@ Z and R).
 Runs
 ----
 
-The table lists each run that the documents name by letter, with its commit and record. Release 4.1's runs G and
-O are also given in the README's status.
+The table lists each run that the documents name by letter, with its commit and record. Release 4.2's runs G2 and
+O2 are also given in the README's status.
 
 .. list-table::
    :header-rows: 1
@@ -559,6 +566,48 @@ O are also given in the README's status.
      - what
      - commit
      - record
+   * - C23
+     - CI (``.ci/run``) from a clean clone with an empty home folder beside the locked files: 12 of 12 steps in 24
+       min 53 s, lock passed
+     - 086c7c7
+     - ``runs/ci-steps.rst``
+   * - O2
+     - release 4.2: ``signoff run --release`` at the release commit on run G2's build (SIGNOFF PASS, 31 checks, record 21 of 21, faults 9 of 9)
+     - b2b6071
+     - ``runs/release-4.2.rst``
+   * - G2
+     - release 4.2: ``make -k signoff THREADS=8`` from an empty build folder in a clean checkout beside the locked
+       limits (SIGNOFF PASS, 30 checks, every own script passed, views equal to the committed ones)
+     - 4e0dc0f
+     - ``runs/release-4.2.rst``, ``runs/signoff.csv``
+   * - B4
+     - layout with the triangle compare written by nibble: the router's worst setup +16.9 ps; run G2's layout
+     - 48cfd97
+     - ``runs/release-4.2.rst``
+   * - B3
+     - layout with the admission registers held beside the coverage pins and ``signoff run --only slack``: +1.1 ps on
+       ``cov_data[12]`` to ``cov_ready``, below the +1.3 ps goal
+     - ac4e70e
+     - ``runs/release-4.2.rst``
+   * - F4
+     - ``make -k signoff THREADS=8`` in the main build: ``slack`` failed on ``cov_data[22]`` to ``cov_ready``
+       (-16.4 ps), stopped
+     - 16a4891
+     - ``runs/release-4.2.rst``
+   * - B2
+     - layout with the two vertex buffers and pages after the header, and sign-off's slack, electrical, power and
+       clocks checks (setup +14.4 ps)
+     - 04c8188
+     - ``runs/release-4.2.rst``
+   * - U3
+     - the new sustained cases and sweep on release 4.1's RTL: two of two new sustained runs and two of 24 sweep runs
+       fail
+     - RTL of 64ca4b1
+     - ``runs/release-4.2.rst``
+   * - A2
+     - probes of release 4.1's RTL with records on one bank pair, and of deeper write queues
+     - RTL of 64ca4b1
+     - ``runs/release-4.2.rst``
    * - C20
      - CI (``.ci/run``) from a clean clone with an empty home folder beside the locked files: 12 of 12 steps in 10
        min 31 s, lock passed

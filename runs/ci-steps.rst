@@ -357,3 +357,8 @@ home folder, passed 12 of 12 steps in 10 min 31 s, with lock passing in both sig
      - 6
 
 Run C21, ``.ci/run`` at b82a588 in the same way, passed 12 of 12 steps in 11 min 7 s.
+
+Run C23, ``.ci/run`` at 086c7c7 in the same way, passed 12 of 12 steps in 24 min 53 s, above the 20 minutes that
+CI aims at. Release 4.2's sign-off run (run O2) shared the machine's cores with it the whole time. Its longest steps
+were ``signoff-function`` (545 s), ``early`` (363 s) and ``sustained-and-resend`` (145 s, with the sweep's 24
+cases). The commits after 086c7c7 change comments and documents only.

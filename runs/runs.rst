@@ -457,6 +457,67 @@ sign-off step, else the flow's own; the floorplan record gives the placement and
      - pass
      - ``ci-steps.rst``
 
+Release 4.2 runs
+----------------
+
+Runs of release 4.2, release 4.1's block with two vertex buffers taken in turn, in release 3.0's outline. Slack is
+sign-off's in ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what
+     - commit
+     - result
+     - record
+   * - A2
+     - probes with records on one bank pair and with deeper write queues
+     - RTL of 64ca4b1
+     - 0.864 (even corners, V = 256) and 0.961 (odd corners, V = 192); queues of 64 halves a bank needed for 0.999
+     - ``release-4.2.rst``
+   * - U3
+     - the new sustained cases and the sweep on release 4.1's RTL
+     - RTL of 64ca4b1
+     - both new sustained runs (0.864, 0.961) and two of 24 sweep runs (0.864) fail
+     - ``release-4.2.rst``
+   * - B2
+     - layout alone and ``signoff run --only slack,electrical,power`` and ``--only clocks``, pages after the header
+     - 04c8188
+     - setup +14.4, hold +7.7; 77.339 mW
+     - ``release-4.2.rst``
+   * - F4
+     - ``make -k signoff THREADS=8`` in the main build, residency as in release 4.1
+     - 16a4891
+     - setup -16.4 (``cov_data[22]`` to ``cov_ready``); stopped
+     - ``release-4.2.rst``
+   * - B3
+     - layout alone and ``signoff run --only slack``, admission registers beside the coverage pins
+     - ac4e70e
+     - setup +1.1 (``cov_data[12]`` to ``cov_ready``), hold +10.5
+     - ``release-4.2.rst``
+   * - B4
+     - layout alone, the triangle compare by nibble
+     - 48cfd97
+     - the router's worst setup +16.9; views written from it
+     - ``release-4.2.rst``
+   * - G2
+     - release 4.2: ``make -k signoff THREADS=8`` in a clean checkout beside the locked limits
+     - 4e0dc0f
+     - SIGNOFF PASS, 30 checks; setup +13.8, hold +8.6; every own script passed; views equal to run B4's
+     - ``release-4.2.rst``, ``signoff.csv``
+   * - O2
+     - ``signoff run --release`` on run G2's build
+     - b2b6071
+     - SIGNOFF PASS, 31 checks, record 21 of 21, faults 9 of 9
+     - ``release-4.2.rst``
+   * - C23
+     - CI (``.ci/run``) from a clean clone with an empty home folder beside the locked files: 12 of 12 steps in 24
+       min 53 s, beside run O2
+     - 086c7c7
+     - pass
+     - ``ci-steps.rst``
+
 Release 4.1 runs
 ----------------
 
