@@ -362,3 +362,7 @@ Run C23, ``.ci/run`` at 086c7c7 in the same way, passed 12 of 12 steps in 24 min
 CI aims at. Release 4.2's sign-off run (run O2) shared the machine's cores with it the whole time. Its longest steps
 were ``signoff-function`` (545 s), ``early`` (363 s) and ``sustained-and-resend`` (145 s, with the sweep's 24
 cases). The commits after 086c7c7 change comments and documents only.
+
+Run C24, ``.ci/run`` at 81c64ca with nothing else running, passed 12 of 12 steps in 22 min 41 s, still above the
+20 minutes that CI aims at. Its longest steps were ``signoff-function`` (509 s) and ``early``; the sustained sweep's
+24 cases add about 45 s to release 4.1's CI. The commit after 81c64ca changes the README only.

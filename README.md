@@ -23,7 +23,7 @@ b2b6071 add the integration notes, the model comparison's clock arrivals and run
 the layout or test, so run G2's database is release 4.2's. Run O2 (`signoff run --release` at b2b6071 on run G2's
 build) ended in SIGNOFF PASS with 31 checks passed, record (21 of 21) and faults (9 of 9) among them (2,784 s). Record `runs/release-4.2.rst`. Release 4.2 repairs release 4.1's vertex store for records
 that name only vertices of one bank pair: tile blocks now fill two vertex buffers in turn, one a bank pair, so setup
-reads one pair while the decoder fills the other. CI passed 12 of 12 steps at 086c7c7 (run C23, 24 min 53 s while run O2 shared the machine, above CI's 20-minute aim), from a clean clone beside the locked files with an empty home folder, lock passing.
+reads one pair while the decoder fills the other. CI passed 12 of 12 steps at 81c64ca (run C24, 22 min 41 s with the machine to itself, above CI's 20-minute aim; run C23 at 086c7c7 took 24 min 53 s beside run O2), from a clean clone beside the locked files with an empty home folder, lock passing. CI's time over its aim is open.
 
 Every figure in the two tables below comes from run G2 at 4e0dc0f, except the cycle counts of the workload run and
 the sustained sweep, which are the simulator's (`make -f tb/bench.mk bench` and `make -f tb/extra_benches.mk
