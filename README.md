@@ -91,6 +91,7 @@ Open, none of them a sign-off item; the first two stand in `signoff/pending`:
 - Our equivalence chain proves the copy link only from the all-zero state (ABC, 285 s in run G2 at 4e0dc0f), and `make equiv-copies` ends without an answer (700 s, exit 2, on run B4's databases of 48cfd97's sources).
 - Sign-off's mutant check leaves one of 30 mutants surviving in the whole design and two of 20 in the control logic (run G2 at 4e0dc0f); by the main testbench alone, which binds at a release, a second one of the 30 survives (run O2 at b2b6071): a triangle credit that an abort leaves taken (`rtl/setup_pipe.v:956`), which only the sustained runs after a fabric reset kill. The round-robin pointer of the vertex ports (`rtl/setup_pipe.v:530`, a survivor since release 3.0) changes only run lengths, which no specified figure fixes. The control survivor `rtl/setup_pipe.v:1470` drops the back block's record read in its first cycle of flight from the test that releases that block's buffer; a block becomes the back block one cycle after its take, by when its last record read is in its second cycle, so the term reads 0 in every run that was probed (eleven runs of the RTL at 79a8ee9). The control survivor `rtl/vertex_store.v:203` changes the reset value of the open block's group row, which every header clears before the block's first group. Both are reasoning and probing, not proofs.
 - The sustained runs after a fabric reset catch a triangle credit that an abort leaves taken only for the reset positions that they use; other positions let that fault pass (a sweep of reset positions on the RTL at 4bdb735, `runs/release-4.0.rst`; not repeated on release 4.2's RTL).
+- CI takes 22 min 41 s (run C24 at 81c64ca), above its 20-minute aim; `signoff-function` (509 s) and `early` (350 s) are most of it.
 - The sweep runs on the RTL only (24 of 24 on the RTL of 48cfd97, and in CI run C23 at 086c7c7), not on the netlist, and is not in sign-off's list.
 - At K = 1 a block's first triangle reads three new vertices, whose position reads take longer than a strip triangle's (setup's unit bench read 2.013 cycles a plane on strips at 6946a2b and 2.000 at b71fae1); four-quad triangles at K = 1 are bounded by their quads, so no beat is lost, and no committed run measures setup's own rate at K = 1.
 - The table-wait bench bounds its own waits where the interface gives none: 7 to 16 beats read ahead of a waiting header, and 100 core cycles from a release to `param_ready` rising (13 to 20 measured in run T1 at 5f4c83d).
